@@ -1,0 +1,538 @@
+Flatworm-VOQ interface
+======================
+
+This note specifies what is seen at the ports and registers of the two levels, ``voq_group`` (the top) and
+``uplink_port`` (the partition, placed four times as ``u_port0`` to ``u_port3``). It is complete enough to
+verify from. Internal structure belongs to the plan.
+
+Conventions
+-----------
+
+All functional ports are synchronous to a rising clock edge. "Cycle t" is the clock period that ends at
+rising edge t, so a transfer "in cycle t" means that valid and ready are both high when sampled at edge t.
+Multi-bit fields are little-endian: byte i of a flit is ``data[8*i+7:8*i]``. Unless stated otherwise a
+register field that is not listed reads as zero and ignores writes.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk_core``
+     - Core clock, 677.9 ps (1.475 GHz).
+   * - ``clk_axi``
+     - AXI4-Lite clock, 1,355.8 ps. It rises with every other rising edge of ``clk_core`` and is timed as a
+       synchronous, related clock.
+   * - ``rst_core_n``
+     - Core reset, active low, asynchronous at the port. It must stay low for at least 4 ``clk_core`` cycles.
+   * - ``rst_axi_n``
+     - AXI reset, active low, asynchronous at the port. It must stay low for at least 4 ``clk_axi`` cycles.
+
+Each reset is synchronized into its own domain, so it takes effect two to three cycles after the port
+changes, and leaves reset the same way. The partitions receive the core reset one register later.
+
+A core reset alone:
+
+- empties every queue and buffer, sets every register of the core domain to its reset value and stops the
+  slot sequencer (``CAL_CONTROL.run`` is cleared). The calendar entries keep their contents;
+- holds ``dl<k>_ready`` low and ``ul<u>_valid`` low, and holds ``ul<u>_stomp`` high, which aborts any frame
+  open at the uplink MAC (see "Uplinks"). All three hold from at most 6 ``clk_core`` cycles after
+  ``rst_core_n`` falls until the reset ends;
+- completes an AXI access that was accepted before the core reset took effect with ``SLVERR`` (read data
+  zero), and holds off every new AXI access (``axi_awready``, ``axi_wready`` and ``axi_arready`` low) until
+  the core reset ends and the target of the access has finished its own reset;
+- leaves the ring running.
+
+After a core reset each downlink buffer drops arriving flits until it sees a header (``dl<k>_head`` high),
+because the source is not in our reset and may resume in mid-frame. Dropped flits are counted in
+``DL_FRAMING_DROPS``.
+
+An AXI reset alone returns the AXI front end to idle (all ``axi_*`` outputs low) and cancels the register
+file's access in flight one ``clk_core`` cycle later. The late reply of that access is dropped. A write
+cancelled this way may or may not have taken effect; the order is free. Traffic is not affected.
+
+The ring stages have no reset. ``ring_out_valid`` follows ``ring_in_valid`` through every reset.
+
+The first cycle in which a port can accept a transfer after a reset is an ordinary cycle: a transfer
+offered in it is taken as in any other.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 12 52
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``dl<k>_valid``, k = 0..3
+     - in
+     - clk_core
+     - Downlink k offers a flit.
+   * - ``dl<k>_ready``
+     - out
+     - clk_core
+     - Downlink buffer k takes the flit. Driven from a register.
+   * - ``dl<k>_data[511:0]``
+     - in
+     - clk_core
+     - Flit.
+   * - ``dl<k>_head``
+     - in
+     - clk_core
+     - The flit is a frame header.
+   * - ``ul<u>_valid``, u = 0..3
+     - out
+     - clk_core
+     - Uplink u presents a flit. Driven from a register.
+   * - ``ul<u>_ready``
+     - in
+     - clk_core
+     - The uplink MAC takes the flit.
+   * - ``ul<u>_data[511:0]``
+     - out
+     - clk_core
+     - Frame data.
+   * - ``ul<u>_sop``, ``ul<u>_eop``
+     - out
+     - clk_core
+     - First and last flit of a frame.
+   * - ``ul<u>_empty[5:0]``
+     - out
+     - clk_core
+     - Unused bytes in the last flit, valid with ``ul<u>_eop``, zero otherwise.
+   * - ``ul<u>_stomp``
+     - out
+     - clk_core
+     - With ``ul<u>_eop``: end the frame with a stomped FCS. With ``ul<u>_valid`` low: abort.
+   * - ``ring_in_valid``, ``ring_in_data[511:0]``
+     - in
+     - clk_core
+     - Inter-group ring, from the west neighbour.
+   * - ``ring_out_valid``, ``ring_out_data[511:0]``
+     - out
+     - clk_core
+     - Inter-group ring, to the east neighbour.
+   * - ``axi_*``
+     - 
+     - clk_axi
+     - AXI4-Lite target, see "Register access".
+   * - ``test_mode``
+     - in
+     - static
+     - 0 in func, 1 in shift and capture.
+   * - ``test_clk0`` .. ``test_clk4``
+     - in
+     - 
+     - Test clocks of scan groups 0 to 4 (partition k is group k, the top is group 4).
+   * - ``scan_en0`` .. ``scan_en4``
+     - in
+     - test_clk<g>
+     - Scan enable of group g.
+   * - ``scan_in[143:0]``, ``scan_out[143:0]``
+     - in, out
+     - test_clk<g>
+     - Chain c belongs to group c / 32 (``[31:0]`` to partition 0, ..., ``[127:96]`` to partition 3) and
+       chains 128 to 143 to the top.
+
+The AXI4-Lite ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``, ``axi_wvalid``,
+``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``,
+``axi_arvalid``, ``axi_arready``, ``axi_araddr[15:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``
+and ``axi_rresp[1:0]``. The protection signals are not used and not present.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Clock of the partition's scan group (clk_core in func).
+   * - ``rst_n``
+     - in
+     - Synchronous reset, active low, from a top register.
+   * - ``in_valid``, ``in_data[511:0]``, ``in_head``
+     - in
+     - Flits from the crossbar, from a top register. A frame arrives whole, header first.
+   * - ``in_ready``
+     - out
+     - High outside reset. Frames are admitted or dropped, never stalled.
+   * - ``ul_*``
+     - 
+     - As the top's ``ul<u>_*``. ``ul_ready`` comes straight from the top port.
+   * - ``slot_open``, ``slot_guard``, ``slot_queue[5:0]``, ``slot_cycles_left[15:0]``
+     - in
+     - Slot of this uplink, from a top register (see "Slot calendar").
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:2]``, ``cfg_wdata[31:0]``
+     - in
+     - Configuration request, one cycle, from a top register.
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - Configuration response, one cycle.
+   * - ``cfg_reset_done``
+     - out
+     - The partition has left reset and takes configuration requests.
+   * - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
+     - in, in, out
+     - Scan. Chains are stitched in the layout; the RTL drives ``scan_out`` low.
+
+Flits and frames
+----------------
+
+A frame is one header flit and one or more data flits. The header is marked by ``dl<k>_head``
+(``in_head`` at a partition) and stays inside the block. Its fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Rule
+   * - ``[1:0]``
+     - uplink
+     - Uplink that the frame leaves on.
+   * - ``[7:2]``
+     - queue
+     - Virtual output queue in that uplink's partition, below ``NUM_QUEUES``.
+   * - ``[21:8]``
+     - length
+     - Frame length in bytes, 64 to 9,216.
+   * - ``[511:22]``
+     - 
+     - Ignored.
+
+A frame of length L bytes has ceil(L / 64) data flits, at most 144. Byte i of the frame is byte i mod 64 of
+data flit i / 64. The last flit carries L mod 64 bytes (64 if that is zero), and its ``ul_empty`` is the
+number of unused bytes, (64 - L mod 64) mod 64. Unused bytes of a last flit are zero at the uplink.
+
+``NUM_QUEUES`` is a parameter of the design, set once for all partitions (32 unless the plan says
+otherwise) and readable in ``CONFIG`` and ``PORT_INFO``.
+
+Downlinks
+---------
+
+A flit is transferred in a cycle in which ``dl<k>_valid`` and ``dl<k>_ready`` are both high. Downlink k's
+frames are written into downlink buffer k, which keeps one queue per uplink in 128 flits of shared store, and
+forwards them cut-through to the crossbar.
+
+- The buffer reads ``dl<k>_head`` only where it expects a header. Inside a frame the marker is ignored and
+  the flit is data.
+- A header whose length is below 64 or above 9,216 is malformed. It and every following flit up to the
+  next flit with ``dl<k>_head`` high are dropped and counted in ``DL_FRAMING_DROPS``. So are flits that
+  arrive without a header after a core reset.
+- ``dl<k>_ready`` is low during a core reset, during a BIST of that buffer, and while the buffer has no room
+  for a further flit. It is never low for another reason, so a downlink that offers one flit a cycle is
+  accepted at that rate while the buffer drains at the same rate.
+
+Crossbar
+--------
+
+The crossbar joins the four downlink buffers to the four partitions by single-pass dual round-robin request
+and grant with exhaustive service, as in The Dual Round Robin Matching Switch with Exhaustive Service,
+sections II and III, resolved in one cycle. A downlink buffer requests an uplink for a queue that holds the
+header of a frame. Each output grants one requesting input by round robin.
+
+- A match holds to the end of a frame, and continues with the next frame of the same queue while one has
+  started (its header has arrived), so frames reach a partition whole and never interleaved.
+- The exhaustive service is bounded, which the reference leaves open. Once another input requests the
+  output, or the matched input holds a started frame for another uplink, the match ends at the first frame
+  boundary after 256 flits of the match. Both round-robin pointers then move past the pair.
+- The next match is requested and granted while the current frame's last flit is read, so frames from
+  different inputs follow back to back at an output with no idle cycle.
+- Frames from one downlink to one uplink leave in the order in which they arrived.
+- When several inputs request one output at once, the output's round-robin pointer decides. The grant order
+  is otherwise free.
+
+The crossbar sends to a partition only while that partition's ``in_ready`` is high.
+
+Uplinks
+-------
+
+A flit is transferred in a cycle in which ``ul<u>_valid`` and ``ul<u>_ready`` are both high. Each frame
+leaves as its data flits, the first with ``ul_sop`` and the last with ``ul_eop`` and ``ul_empty``. A frame is
+open at the MAC from the transfer of its ``ul_sop`` flit to the transfer of its ``ul_eop`` flit.
+
+- While ``ul_valid`` is high and ``ul_ready`` low, the flit and its flags stay unchanged, except in the last
+  cycle of a send window (see below).
+- ``ul_valid`` falls without a transfer only at the end of a send window.
+- An abort is a cycle with ``ul_stomp`` high and ``ul_valid`` low. It needs no handshake. The MAC ends an
+  open frame at once with a stomped FCS, and ignores an abort while no frame is open.
+- A ``ul_sop`` flit transferred while a frame is open aborts the open frame in the same way. The partition
+  never does this.
+
+Slot calendar
+-------------
+
+The slot timer runs from the end of a core reset whether or not the calendar runs. Every slot lasts
+``SLOT_CYCLES`` cycles, of which the first ``GUARD_CYCLES`` are the guard and the rest the send window. New
+values of ``SLOT_CYCLES``, ``GUARD_CYCLES`` and ``CAL_CONTROL.run`` take effect at the next slot boundary.
+When ``run`` takes effect the calendar starts with entry 0 and steps one entry a slot, through entries 0 to
+``CAL_LENGTH`` - 1 and round again. Entry e enables uplink u for that slot when its bit ``8u+7`` is set, and
+then names the queue in bits ``[8u+5:8u]``. A slot that does not enable an uplink, and every slot while the
+calendar is stopped, is closed for that uplink.
+
+Timing at the ports: take cycle 0 as the first cycle after a core reset in which ``dl0_ready`` is high. Slot
+boundaries at the uplink ports then fall at cycle ``SLOT_OFFSET`` = 24 and after every further slot length,
+each slot's length being the ``SLOT_CYCLES`` in force for it. The send window of a slot that starts at
+boundary b covers cycles b + G to b + S - 1, with G and S in force for that slot. In a send window, L is the
+number of window cycles left including the current one: S - G in the first, 1 in the last.
+
+The sequencer reads each calendar entry from its memory during the slot before the entry is used. An AXI
+write to that entry in the same slot may or may not be used for that slot; the order is free, and a slot
+never mixes the old and the new entry.
+
+At a partition's pins, ``slot_open`` is high for a whole enabled slot, ``slot_guard`` during its guard,
+``slot_queue`` names the queue, and ``slot_cycles_left`` holds S - G during the guard and L during the send
+window. A partition's pipeline from these pins to its ``ul_*`` ports is three cycles: the values of a cycle
+c at the uplink ports are sampled at the partition's pins at edge c - 3. A partition that first samples a
+send-window value at edge t can therefore transfer its first flit in cycle t + 3.
+
+Drain and deferral
+------------------
+
+In an enabled slot, partition u serves only the queue that the slot names. It reads ahead from the start of
+the guard, so that a flit can be transferred in the first cycle of the send window.
+
+- The deferral rule: with R the value of ``DRAIN_RATE`` (cycles per flit, unsigned 4.4 fixed point) and F
+  the frame's data flits, the frame's first flit is presented (``ul_valid`` rising with ``ul_sop``) only in a
+  window cycle with L >= ceil(F x R / 16) + 1. A head frame that does not meet the rule waits for a later
+  slot and counts once in ``DEFERRALS`` for each slot in which it waits at the head of the window.
+- A frame whose rule cannot be met even in the first cycle of a whole window, ceil(F x R / 16) + 1 > S - G,
+  is dropped when it reaches the head of the queue in a window, and counted in ``DROPS``. For frames of
+  9,216 bytes at the reset rate this needs a send window of at least 280 cycles.
+- A presented ``ul_sop`` flit that is not transferred by the end of the window is withdrawn, and the frame
+  is not open. It is presented again in a later slot.
+- Closing: if a frame is open in the last window cycle (L = 1), the flit presented in that cycle carries
+  ``ul_eop`` and ``ul_stomp``. It is the frame's next flit if the partition holds it, otherwise a filler with
+  data zero and ``ul_empty`` = 63. If that flit is not transferred, the partition drives an abort in the first
+  cycle after the window. Either way the frame is truncated. It counts in ``TRUNCATIONS``, and the rest of the
+  frame, stored or still to arrive, is discarded. The queue sends nothing more until the discard is done.
+- A frame that ends normally in the last window cycle (its own ``ul_eop`` flit is transferred) is whole.
+
+An uplink is eligible in a send-window cycle in which its queue holds, and has held for at least eight
+cycles, the next flit of the open frame, or the header and first data flit of a frame that the deferral rule
+lets start. With ``ul_ready`` high in every eligible cycle, a flit is transferred in every such cycle.
+With the slot open, the queue empty and ``ul_ready`` high, a flit that enters a partition leaves at the
+uplink within eight cycles.
+
+Partition admission
+-------------------
+
+A partition holds 2,048 flits (256 pages of eight). A frame is admitted at its header only if the free pages
+cover all of its flits, header included. Otherwise it is dropped as it arrives and counted in ``DROPS`` of
+its queue. A header whose queue is not below ``NUM_QUEUES``, or whose length is out of range, is dropped with
+its frame and counted in ``MALFORMED``. While BIST runs every frame is dropped and counted in ``DROPS``.
+``in_ready`` stays high outside reset.
+
+Ring
+----
+
+``ring_out_valid`` and ``ring_out_data`` equal ``ring_in_valid`` and ``ring_in_data`` delayed by exactly two
+``clk_core`` cycles, in every reset state.
+
+Register access
+---------------
+
+The AXI4-Lite target has 16-bit addresses and 32-bit data. It handles one access at a time.
+
+- ``axi_awready`` and ``axi_wready`` are high while the target is idle and out of reset, and each channel is
+  taken independently. The access starts when both address and data are held.
+- ``axi_arready`` is high only while the target is idle, out of reset, and holds no part of a write, so a
+  write offered with a read in the same cycle goes first.
+- Responses: ``OKAY`` (0); ``SLVERR`` (2) for a write whose ``axi_wstrb`` is not 4'b1111, which has no
+  effect, and for an access cut short by a core reset; ``DECERR`` (3) for an address outside the map.
+  ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` are ignored.
+- An access completes within 40 ``clk_axi`` cycles of its acceptance, unless a reset intervenes. An access to
+  a partition waits until that partition's ``cfg_reset_done`` is high.
+
+The partition's configuration bus takes one request at a time: ``cfg_valid`` for one cycle with
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, answered by ``cfg_ack`` for one cycle, with ``cfg_rdata`` for a
+read (zero for a write), within 4 cycles. Offsets in a partition's window are ``cfg_addr`` x 4.
+
+Global registers
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x564F5147.
+   * - 0x0004
+     - ``CONFIG``
+     - RO
+     - ``[7:0]`` ``NUM_QUEUES``, ``[15:8]`` number of uplinks (4).
+   * - 0x0008
+     - ``PORT_READY``
+     - RO
+     - ``[3:0]`` ``cfg_reset_done`` of each partition.
+   * - 0x0010
+     - ``CAL_CONTROL``
+     - RW
+     - ``[0]`` run. Reset 0. Takes effect at the next slot boundary.
+   * - 0x0014
+     - ``CAL_LENGTH``
+     - RW
+     - ``[8:0]`` entries used, 1 to 256; 0 and values above 256 are stored as 256. Reset 1.
+   * - 0x0018
+     - ``SLOT_CYCLES``
+     - RW
+     - ``[15:0]`` slot length. Reset 512. A value below ``GUARD_CYCLES`` + 2 is taken as
+       ``GUARD_CYCLES`` + 2 when the slot starts.
+   * - 0x001C
+     - ``GUARD_CYCLES``
+     - RW
+     - ``[7:0]`` guard length. Reset 16. Values below 8 are stored as 8.
+   * - 0x0020
+     - ``CAL_STATUS``
+     - RO
+     - ``[0]`` calendar running, ``[15:8]`` entry of the current slot.
+   * - 0x0030 + 4k
+     - ``DL_FRAMING_DROPS``
+     - RC
+     - ``[15:0]`` flits dropped by downlink buffer k while out of frame. Wraps.
+   * - 0x0040
+     - ``BIST_CONTROL``
+     - WO
+     - Writing 1 to bit k (0..3) starts BIST of downlink buffer k, bit 4 of the calendar memory.
+   * - 0x0044
+     - ``BIST_STATUS``
+     - RO
+     - ``[4:0]`` busy, ``[12:8]`` done since the last start, ``[20:16]`` failed.
+   * - 0x0048
+     - ``BIST_FAIL_MAP``
+     - RO
+     - ``[15:0]`` failing macro 4k + m of downlink buffer k, ``[16]`` calendar memory.
+   * - 0x1000 + 4e
+     - ``CAL_ENTRY``
+     - RW
+     - Calendar entry e, 0 to 255, all 32 bits stored as written.
+   * - 0x4000 + 0x1000p
+     - partition p
+     - 
+     - 4 KB window of partition p, 0 to 3.
+
+RC registers are cleared by any write. When a count event and the clearing write fall in the same cycle, the
+clear acts first and the event is counted. Addresses outside these ranges, and holes between the global
+registers below 0x1000, answer ``DECERR``.
+
+Partition registers
+-------------------
+
+Every offset in a partition's window is mapped; unlisted ones read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 60
+
+   * - Offset
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - ``PORT_INFO``
+     - RO
+     - ``[7:0]`` ``NUM_QUEUES``, ``[24:16]`` pages (256).
+   * - 0x004
+     - ``DRAIN_RATE``
+     - RW
+     - ``[7:0]`` cycles per flit, 4.4 fixed point. Reset 0x1F (1.9375). Values below 0x10 are stored as 0x10.
+   * - 0x008
+     - ``FREE_PAGES``
+     - RO
+     - ``[8:0]`` free pages.
+   * - 0x00C
+     - ``MALFORMED``
+     - RC
+     - ``[15:0]`` malformed headers. Wraps.
+   * - 0x010
+     - ``BIST_CONTROL``
+     - WO
+     - Writing 1 to bit 0 starts BIST of the partition's 32 macros.
+   * - 0x014
+     - ``BIST_STATUS``
+     - RO
+     - ``[0]`` busy, ``[1]`` done since the last start, ``[2]`` failed.
+   * - 0x018
+     - ``BIST_FAIL_MAP``
+     - RO
+     - Bit 4b + m: macro m (data bits ``[128m+127:128m]``) of bank b failed.
+   * - 0x100 + 0x20q
+     - ``FRAMES``
+     - RC
+     - Queue q: frames sent whole. 32 bits, wraps.
+   * - 0x104 + 0x20q
+     - ``BYTES``
+     - RC
+     - Queue q: bytes of frames sent whole. 32 bits, wraps.
+   * - 0x108 + 0x20q
+     - ``DROPS``
+     - RC
+     - Queue q: frames dropped. 16 bits, wraps.
+   * - 0x10C + 0x20q
+     - ``DEFERRALS``
+     - RC
+     - Queue q: slots in which the head frame was deferred. 16 bits, wraps.
+   * - 0x110 + 0x20q
+     - ``TRUNCATIONS``
+     - RC
+     - Queue q: frames truncated at a slot's close. 16 bits, wraps.
+   * - 0x114 + 0x20q
+     - ``FLITS``
+     - RO
+     - Queue q: flits stored, headers included.
+
+Memory BIST
+-----------
+
+BIST runs a March C- test (both data backgrounds) on every macro of its unit and reports pass or fail per
+macro. It runs only on a quiesced unit:
+
+- Partition: a start waits until ingress is between frames and no frame is open at the uplink. While it
+  runs, ingress drops and counts every frame and the drain sends nothing. When it ends, every queue is empty
+  and all pages are free. Frames stored before the start are discarded without being counted.
+- Downlink buffer: a start waits until the buffer's input and its crossbar output are both between frames.
+  ``dl<k>_ready`` is low while it runs. When it ends the buffer is empty. Stored frames are discarded.
+- Calendar memory: the sequencer stops (``run`` is cleared) and every entry reads zero afterwards.
+
+A start while the unit's BIST is busy is ignored. ``done`` and ``failed`` refer to the last run.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A bank read and a write to the same bank in one cycle
+     - The read goes first. The write waits one cycle in the bank's holding register, and no write stalls.
+   * - Two inputs requesting one output
+     - The output's round-robin pointer decides; see "Crossbar".
+   * - An AXI write and the sequencer's read of the calendar memory
+     - The sequencer reads first and the write waits a cycle. Whether the slot uses the old or the new entry
+       is free; it never mixes them.
+   * - A register write and a counter update
+     - The clearing write acts first, then the event is counted.
+   * - An AXI read and write offered together
+     - The write goes first.
+   * - A BIST start and traffic
+     - BIST waits for a frame boundary, as above.
+   * - A configuration access and a partition reset
+     - The access waits for ``cfg_reset_done``.
