@@ -230,9 +230,10 @@ forwards them cut-through to the crossbar.
 - A header whose length is below 64 or above 9,216 is malformed. It and every following flit up to the
   next flit with ``dl<k>_head`` high are dropped and counted in ``DL_FRAMING_DROPS``. So are flits that
   arrive without a header after a core reset.
-- ``dl<k>_ready`` is low during a core reset, during a BIST of that buffer, and while the buffer has no room
-  for a further flit. It is never low for another reason, so a downlink that offers one flit a cycle is
-  accepted at that rate while the buffer drains at the same rate.
+- ``dl<k>_ready`` is low during a core reset, during a BIST of that buffer, and for lack of room, which it
+  reports only while at least 120 of its 128 flit places are taken or promised to flits already accepted.
+  It is never low for another reason, so a downlink that offers one flit a cycle is accepted at that rate
+  while the buffer drains at the same rate.
 
 Crossbar
 --------
@@ -245,8 +246,12 @@ header of a frame. Each output grants one requesting input by round robin.
 - A match holds to the end of a frame, and continues with the next frame of the same queue while one has
   started (its header has arrived), so frames reach a partition whole and never interleaved.
 - The exhaustive service is bounded, which the reference leaves open. Once another input requests the
-  output, or the matched input holds a started frame for another uplink, the match ends at the first frame
-  boundary after 256 flits of the match. Both round-robin pointers then move past the pair.
+  output, or the matched input holds a started frame for another uplink, the match ends at the first or
+  second frame boundary after 256 flits of the match. Both round-robin pointers then move past the pair.
+- An input whose match has ended by the bound keeps requesting the first output that refuses it after that,
+  until it is granted, and its request makes that output's match contended. Otherwise a refused input moves
+  on to its next queue. So with every source sending one flit a cycle, a frame whose header has arrived in a
+  downlink buffer starts to cross within 2,800 cycles, five matches of at most 256 + 2 x 145 flits.
 - The next match is requested and granted while the current frame's last flit is read, so frames from
   different inputs follow back to back at an output with no idle cycle.
 - Frames from one downlink to one uplink leave in the order in which they arrived.
@@ -293,7 +298,7 @@ never mixes the old and the new entry.
 
 At a partition's pins, ``slot_open`` is high for a whole enabled slot, ``slot_guard`` during its guard,
 ``slot_queue`` names the queue, and ``slot_cycles_left`` holds S - G during the guard and L during the send
-window. A partition's pipeline from these pins to its ``ul_*`` ports is three cycles: the values of a cycle
+window. For a closed uplink all four are zero. A partition's pipeline from these pins to its ``ul_*`` ports is three cycles: the values of a cycle
 c at the uplink ports are sampled at the partition's pins at edge c - 3. A partition that first samples a
 send-window value at edge t can therefore transfer its first flit in cycle t + 3.
 
@@ -303,7 +308,8 @@ Drain and deferral
 In an enabled slot, partition u serves only the queue that the slot names. It reads ahead from the start of
 the guard, so that a flit can be transferred in the first cycle of the send window.
 
-- The deferral rule: with R the value of ``DRAIN_RATE`` (cycles per flit, unsigned 4.4 fixed point) and F
+- The deferral rule: with R the value of ``DRAIN_RATE`` at the start of the slot (cycles per flit, unsigned
+  4.4 fixed point; a new value takes effect at the next slot boundary) and F
   the frame's data flits, the frame's first flit is presented (``ul_valid`` rising with ``ul_sop``) only in a
   window cycle with L >= ceil(F x R / 16) + 1. A head frame that does not meet the rule waits for a later
   slot and counts once in ``DEFERRALS`` for each slot in which it waits at the head of the window.
@@ -318,6 +324,9 @@ the guard, so that a flit can be transferred in the first cycle of the send wind
   cycle after the window. Either way the frame is truncated. It counts in ``TRUNCATIONS``, and the rest of the
   frame, stored or still to arrive, is discarded. The queue sends nothing more until the discard is done.
 - A frame that ends normally in the last window cycle (its own ``ul_eop`` flit is transferred) is whole.
+- A discard, after a truncation or of a frame too long for a whole window, takes up to three cycles for each
+  page that the discarded frame occupies, plus six. The queue sends nothing during it, and those cycles are
+  not eligible (below).
 
 An uplink is eligible in a send-window cycle in which its queue holds, and has held for at least eight
 cycles, the next flit of the open frame, or the header and first data flit of a frame that the deferral rule
@@ -328,9 +337,11 @@ uplink within eight cycles.
 Partition admission
 -------------------
 
-A partition holds 2,048 flits (256 pages of eight). A frame is admitted at its header only if the free pages
-cover all of its flits, header included. Otherwise it is dropped as it arrives and counted in ``DROPS`` of
-its queue. A header whose queue is not below ``NUM_QUEUES``, or whose length is out of range, is dropped with
+A partition holds 2,048 flits (256 pages of eight). A frame of F data flits is admitted at its header only
+if at least ceil((F + 1) / 8) pages are free. Room left in the last page of its queue is not counted, and a
+page freed in the two cycles before the header arrives may or may not be counted yet. Otherwise the frame is
+dropped as it arrives and counted in ``DROPS`` of its queue. A queue that empties keeps its last page, so
+``FREE_PAGES`` returns to 256 only after a reset or a BIST. A header whose queue is not below ``NUM_QUEUES``, or whose length is out of range, is dropped with
 its frame and counted in ``MALFORMED``. While BIST runs every frame is dropped and counted in ``DROPS``.
 ``in_ready`` stays high outside reset.
 
@@ -350,7 +361,8 @@ The AXI4-Lite target has 16-bit addresses and 32-bit data. It handles one access
 - ``axi_arready`` is high only while the target is idle, out of reset, and holds no part of a write, so a
   write offered with a read in the same cycle goes first.
 - Responses: ``OKAY`` (0); ``SLVERR`` (2) for a write whose ``axi_wstrb`` is not 4'b1111, which has no
-  effect, and for an access cut short by a core reset; ``DECERR`` (3) for an address outside the map.
+  effect, and for an access cut short by a core reset; ``DECERR`` (3) for an address outside the map, which
+  wins over a bad strobe.
   ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` are ignored.
 - An access completes within 40 ``clk_axi`` cycles of its acceptance, unless a reset intervenes. An access to
   a partition waits until that partition's ``cfg_reset_done`` is high.
@@ -402,7 +414,7 @@ Global registers
    * - 0x0020
      - ``CAL_STATUS``
      - RO
-     - ``[0]`` calendar running, ``[15:8]`` entry of the current slot.
+     - ``[0]`` calendar running, ``[15:8]`` entry of the current slot (zero while stopped).
    * - 0x0030 + 4k
      - ``DL_FRAMING_DROPS``
      - RC
@@ -509,7 +521,11 @@ macro. It runs only on a quiesced unit:
   and all pages are free. Frames stored before the start are discarded without being counted.
 - Downlink buffer: a start waits until the buffer's input and its crossbar output are both between frames.
   ``dl<k>_ready`` is low while it runs. When it ends the buffer is empty. Stored frames are discarded.
-- Calendar memory: the sequencer stops (``run`` is cleared) and every entry reads zero afterwards.
+- Calendar memory: ``run`` is cleared when the start is written, the current slot finishes from its stored
+  entry and the sequencer stops at the next slot boundary. While the test runs, AXI accesses to the entries
+  answer ``OKAY``, reads return zero and writes are ignored. Every entry reads zero afterwards.
+
+A core reset aborts a running BIST; the memory's contents are then undefined.
 
 A start while the unit's BIST is busy is ignored. ``done`` and ``failed`` refer to the last run.
 
