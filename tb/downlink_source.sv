@@ -1,0 +1,141 @@
+module downlink_source #(
+  parameter int INDEX = 0
+) (
+  input  logic         clk_core,
+  output logic         valid,
+  output logic [511:0] data,
+  output logic         head,
+  input  logic         ready
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic [511:0] pending_data [$];
+  bit           pending_head [$];
+  int           sequence_number;
+  int           budget;                // flits still allowed, -1 without limit
+  int           pace;                  // a new flit at most every pace cycles
+  int           pace_count;
+  bit           head_noise;            // set dl_head on some data flits
+  bit           garbage_tail;          // random bytes after the end of a frame
+  bit           endless;
+  int           endless_uplink;
+  int           endless_queue;
+  int           endless_length;
+  bit           taken;
+  longint       offered;
+  longint       accepted;
+
+  function automatic logic [511:0] random_flit();
+    logic [511:0] flit;
+    for (int w = 0; w < 16; w++) begin
+      flit[32 * w +: 32] = $urandom;
+    end
+    return flit;
+  endfunction
+
+  // The first word of every data flit carries a tag: marker, downlink, sequence and flit index.
+  function automatic int push_frame(int uplink, int queue, int length);
+    logic [511:0] flit;
+    int flits;
+    int tail;
+    int number;
+    number = sequence_number;
+    sequence_number++;
+    flit = random_flit();
+    flit[1:0] = uplink[1:0];
+    flit[7:2] = queue[5:0];
+    flit[21:8] = length[13:0];
+    pending_data.push_back(flit);
+    pending_head.push_back(1'b1);
+    flits = (length + 63) / 64;
+    if (flits < 1) begin
+      flits = 1;
+    end
+    tail = length % 64;
+    for (int i = 0; i < flits; i++) begin
+      flit = random_flit();
+      flit[31:0] = {6'b101101, INDEX[1:0], number[15:0], i[7:0]};
+      if (i == flits - 1 && tail != 0 && !garbage_tail) begin
+        for (int b = tail; b < 64; b++) begin
+          flit[8 * b +: 8] = 8'h00;
+        end
+      end
+      pending_data.push_back(flit);
+      pending_head.push_back(head_noise && ($urandom % 8 == 0));
+    end
+    return number;
+  endfunction
+
+  function automatic void push_raw(logic [511:0] flit, bit flit_head);
+    pending_data.push_back(flit);
+    pending_head.push_back(flit_head);
+  endfunction
+
+  function automatic int queued();
+    return pending_data.size();
+  endfunction
+
+  function automatic void clear();
+    pending_data.delete();
+    pending_head.delete();
+    endless = 0;
+  endfunction
+
+  initial begin
+    valid = 0;
+    data = '0;
+    head = 0;
+    sequence_number = 0;
+    budget = -1;
+    pace = 1;
+    pace_count = 0;
+    head_noise = 0;
+    garbage_tail = 0;
+    endless = 0;
+    taken = 0;
+    offered = 0;
+    accepted = 0;
+  end
+
+  always @(posedge clk_core) begin
+    taken = valid && ready;
+    if (valid) begin
+      offered++;
+    end
+    if (taken) begin
+      accepted++;
+    end
+  end
+
+  // A flit stays offered until it is taken.
+  always @(negedge clk_core) begin
+    if (taken) begin
+      void'(pending_data.pop_front());
+      void'(pending_head.pop_front());
+      taken = 0;
+      valid = 0;
+    end
+    if (pace_count > 0) begin
+      pace_count--;
+    end
+    if (!valid) begin
+      if (pending_data.size() == 0 && endless) begin
+        void'(push_frame(endless_uplink, endless_queue, endless_length));
+      end
+      if (pending_data.size() > 0 && budget != 0 && pace_count == 0) begin
+        valid = 1;
+        data = pending_data[0];
+        head = pending_head[0];
+        pace_count = pace;
+        if (budget > 0) begin
+          budget--;
+        end
+      end else begin
+        data = random_flit();
+        head = $urandom % 2;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1738 @@
+module voq_group_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // REGISTER ADDRESSES
+  localparam logic [15:0] A_ID = 16'h0000;
+  localparam logic [15:0] A_CONFIG = 16'h0004;
+  localparam logic [15:0] A_PORT_READY = 16'h0008;
+  localparam logic [15:0] A_CAL_CONTROL = 16'h0010;
+  localparam logic [15:0] A_CAL_LENGTH = 16'h0014;
+  localparam logic [15:0] A_SLOT_CYCLES = 16'h0018;
+  localparam logic [15:0] A_GUARD_CYCLES = 16'h001C;
+  localparam logic [15:0] A_CAL_STATUS = 16'h0020;
+  localparam logic [15:0] A_DL_FRAMING = 16'h0030;
+  localparam logic [15:0] A_BIST_CONTROL = 16'h0040;
+  localparam logic [15:0] A_BIST_STATUS = 16'h0044;
+  localparam logic [15:0] A_BIST_FAIL_MAP = 16'h0048;
+  localparam logic [15:0] A_CAL_ENTRY = 16'h1000;
+
+  // PARTITION OFFSETS
+  localparam int P_PORT_INFO = 'h000;
+  localparam int P_DRAIN_RATE = 'h004;
+  localparam int P_FREE_PAGES = 'h008;
+  localparam int P_MALFORMED = 'h00C;
+  localparam int P_BIST_CONTROL = 'h010;
+  localparam int P_BIST_STATUS = 'h014;
+  localparam int P_BIST_FAIL_MAP = 'h018;
+
+  // QUEUE REGISTERS
+  localparam int Q_FRAMES = 0;
+  localparam int Q_BYTES = 1;
+  localparam int Q_DROPS = 2;
+  localparam int Q_DEFERRALS = 3;
+  localparam int Q_TRUNCATIONS = 4;
+  localparam int Q_FLITS = 5;
+
+  // UPLINK READY PATTERNS
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_LINE = 2;
+  localparam int READY_RANDOM = 3;
+  localparam int READY_WINDOW = 4;
+
+  // FORCED OUTCOMES
+  localparam int EXPECT_DELIVER = 1;
+  localparam int EXPECT_DROP = 2;
+
+  localparam longint WATCHDOG_CYCLES = 60000;
+
+  // CLOCKS AND RESETS
+  real    period_ns;
+  logic   clk_core;
+  logic   clk_axi;
+  logic   rst_core_n;
+  logic   rst_axi_n;
+
+  // PORTS
+  logic [3:0]   dl_valid;
+  logic [3:0]   dl_ready;
+  logic [3:0]   dl_head;
+  logic [511:0] dl_data [4];
+  logic [3:0]   ul_valid;
+  logic [3:0]   ul_ready;
+  logic [3:0]   ul_sop;
+  logic [3:0]   ul_eop;
+  logic [3:0]   ul_stomp;
+  logic [5:0]   ul_empty [4];
+  logic [511:0] ul_data [4];
+  logic         ring_in_valid;
+  logic [511:0] ring_in_data;
+  logic         ring_out_valid;
+  logic [511:0] ring_out_data;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [15:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [15:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         test_mode;
+  logic [4:0]   test_clk;
+  logic [4:0]   scan_en;
+  logic [143:0] scan_in;
+  logic [143:0] scan_out;
+
+  // BENCH STATE
+  string  test_name;
+  int     seed;
+  int     ready_mode [4];
+  int     ready_low_from [4];
+  int     ready_low_to [4];
+  int     ready_percent [4];
+  int     ready_phase [4];
+  bit     ring_toggle;
+  bit     traffic_on;
+  int     traffic_length;
+  int     traffic_queues;
+  bit     finished;
+
+  // DESIGN
+  voq_group dut (
+    .clk_core       (clk_core),
+    .clk_axi        (clk_axi),
+    .rst_core_n     (rst_core_n),
+    .rst_axi_n      (rst_axi_n),
+    .dl0_valid      (dl_valid[0]),
+    .dl0_ready      (dl_ready[0]),
+    .dl0_data       (dl_data[0]),
+    .dl0_head       (dl_head[0]),
+    .dl1_valid      (dl_valid[1]),
+    .dl1_ready      (dl_ready[1]),
+    .dl1_data       (dl_data[1]),
+    .dl1_head       (dl_head[1]),
+    .dl2_valid      (dl_valid[2]),
+    .dl2_ready      (dl_ready[2]),
+    .dl2_data       (dl_data[2]),
+    .dl2_head       (dl_head[2]),
+    .dl3_valid      (dl_valid[3]),
+    .dl3_ready      (dl_ready[3]),
+    .dl3_data       (dl_data[3]),
+    .dl3_head       (dl_head[3]),
+    .ul0_valid      (ul_valid[0]),
+    .ul0_ready      (ul_ready[0]),
+    .ul0_data       (ul_data[0]),
+    .ul0_sop        (ul_sop[0]),
+    .ul0_eop        (ul_eop[0]),
+    .ul0_empty      (ul_empty[0]),
+    .ul0_stomp      (ul_stomp[0]),
+    .ul1_valid      (ul_valid[1]),
+    .ul1_ready      (ul_ready[1]),
+    .ul1_data       (ul_data[1]),
+    .ul1_sop        (ul_sop[1]),
+    .ul1_eop        (ul_eop[1]),
+    .ul1_empty      (ul_empty[1]),
+    .ul1_stomp      (ul_stomp[1]),
+    .ul2_valid      (ul_valid[2]),
+    .ul2_ready      (ul_ready[2]),
+    .ul2_data       (ul_data[2]),
+    .ul2_sop        (ul_sop[2]),
+    .ul2_eop        (ul_eop[2]),
+    .ul2_empty      (ul_empty[2]),
+    .ul2_stomp      (ul_stomp[2]),
+    .ul3_valid      (ul_valid[3]),
+    .ul3_ready      (ul_ready[3]),
+    .ul3_data       (ul_data[3]),
+    .ul3_sop        (ul_sop[3]),
+    .ul3_eop        (ul_eop[3]),
+    .ul3_empty      (ul_empty[3]),
+    .ul3_stomp      (ul_stomp[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .test_mode      (test_mode),
+    .test_clk0      (test_clk[0]),
+    .test_clk1      (test_clk[1]),
+    .test_clk2      (test_clk[2]),
+    .test_clk3      (test_clk[3]),
+    .test_clk4      (test_clk[4]),
+    .scan_en0       (scan_en[0]),
+    .scan_en1       (scan_en[1]),
+    .scan_en2       (scan_en[2]),
+    .scan_en3       (scan_en[3]),
+    .scan_en4       (scan_en[4]),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // SOURCES
+  downlink_source #(.INDEX(0)) u_source0 (
+    .clk_core (clk_core),
+    .valid    (dl_valid[0]),
+    .data     (dl_data[0]),
+    .head     (dl_head[0]),
+    .ready    (dl_ready[0])
+  );
+
+  downlink_source #(.INDEX(1)) u_source1 (
+    .clk_core (clk_core),
+    .valid    (dl_valid[1]),
+    .data     (dl_data[1]),
+    .head     (dl_head[1]),
+    .ready    (dl_ready[1])
+  );
+
+  downlink_source #(.INDEX(2)) u_source2 (
+    .clk_core (clk_core),
+    .valid    (dl_valid[2]),
+    .data     (dl_data[2]),
+    .head     (dl_head[2]),
+    .ready    (dl_ready[2])
+  );
+
+  downlink_source #(.INDEX(3)) u_source3 (
+    .clk_core (clk_core),
+    .valid    (dl_valid[3]),
+    .data     (dl_data[3]),
+    .head     (dl_head[3]),
+    .ready    (dl_ready[3])
+  );
+
+  axi_lite_master u_axi (
+    .clk_core    (clk_core),
+    .clk_axi     (clk_axi),
+    .rst_axi_n   (rst_axi_n),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp)
+  );
+
+  // REFERENCE MODEL AND SCOREBOARD
+  voq_reference u_reference (
+    .clk_core       (clk_core),
+    .clk_axi        (clk_axi),
+    .rst_core_n     (rst_core_n),
+    .rst_axi_n      (rst_axi_n),
+    .dl_valid       (dl_valid),
+    .dl_ready       (dl_ready),
+    .dl_head        (dl_head),
+    .dl_data        (dl_data),
+    .ul_valid       (ul_valid),
+    .ul_ready       (ul_ready),
+    .ul_sop         (ul_sop),
+    .ul_eop         (ul_eop),
+    .ul_stomp       (ul_stomp),
+    .ul_empty       (ul_empty),
+    .ul_data        (ul_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp)
+  );
+
+  // CLOCKS
+  // clk_axi toggles in the same step as each rising clk_core edge, so it rises with every other one.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.6779;
+    end
+    clk_core = 0;
+    clk_axi = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1;
+      clk_axi = ~clk_axi;
+      #(period_ns / 2.0);
+      clk_core = 0;
+    end
+  end
+
+  // STATIC TEST INPUTS
+  initial begin
+    test_mode = 0;
+    test_clk = '0;
+    scan_en = '0;
+    scan_in = '0;
+    rst_core_n = 0;
+    rst_axi_n = 0;
+  end
+
+  // UPLINK READY
+  always @(negedge clk_core) begin
+    int left;
+    for (int u = 0; u < 4; u++) begin
+      case (ready_mode[u])
+        READY_HIGH: ul_ready[u] = 1;
+        READY_LOW: ul_ready[u] = 0;
+        READY_LINE: begin
+          ready_phase[u] += 4000;
+          if (ready_phase[u] >= 7552) begin
+            ready_phase[u] -= 7552;
+            ul_ready[u] = 1;
+          end else begin
+            ul_ready[u] = 0;
+          end
+        end
+        READY_RANDOM: ul_ready[u] = ($urandom % 100) < ready_percent[u];
+        default: begin
+          left = u_reference.window_left_at(u_reference.now, u);
+          ul_ready[u] = !(left >= ready_low_from[u] && left <= ready_low_to[u]);
+        end
+      endcase
+    end
+  end
+
+  // RING
+  always @(negedge clk_core) begin
+    if (ring_toggle) begin
+      ring_in_valid = ~ring_in_valid;
+      ring_in_data = ~ring_in_data;
+    end else begin
+      ring_in_valid = $urandom % 2;
+      for (int w = 0; w < 16; w++) begin
+        ring_in_data[32 * w +: 32] = $urandom;
+      end
+    end
+  end
+
+  initial begin
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    ring_toggle = 0;
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_HIGH;
+      ready_low_from[u] = 0;
+      ready_low_to[u] = -1;
+      ready_percent[u] = 100;
+      ready_phase[u] = 1888 * u;
+      ul_ready[u] = 1;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    finished = 0;
+    while (u_reference.now < WATCHDOG_CYCLES && !finished) begin
+      @(posedge clk_core);
+    end
+    if (!finished) begin
+      u_reference.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // HELPERS
+  function automatic void fail(string message);
+    u_reference.fail(message);
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  function automatic logic [15:0] port_address(int p, int offset);
+    return 16'h4000 + 16'(p * 'h1000) + 16'(offset);
+  endfunction
+
+  function automatic logic [15:0] queue_address(int p, int q, int kind);
+    return port_address(p, 'h100 + 32 * q + 4 * kind);
+  endfunction
+
+  function automatic logic [31:0] entry_of(int queue0, int queue1, int queue2, int queue3);
+    logic [31:0] entry;
+    int queues [4];
+    queues[0] = queue0;
+    queues[1] = queue1;
+    queues[2] = queue2;
+    queues[3] = queue3;
+    entry = 32'h0;
+    for (int u = 0; u < 4; u++) begin
+      if (queues[u] >= 0) begin
+        entry[8 * u +: 8] = 8'h80 | 8'(queues[u]);
+      end
+    end
+    return entry;
+  endfunction
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] value);
+    logic [1:0] response;
+    bit done;
+    u_axi.write(address, value, 4'hF, response, done);
+    if (!done) begin
+      fail($sformatf("bench: write to %h did not complete", address));
+    end
+  endtask
+
+  task automatic axi_write_strobes(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobes,
+                                   output logic [1:0] response);
+    bit done;
+    u_axi.write(address, value, strobes, response, done);
+    if (!done) begin
+      fail($sformatf("bench: write to %h did not complete", address));
+    end
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    bit done;
+    u_axi.read(address, value, response, done);
+    if (!done) begin
+      fail($sformatf("bench: read of %h did not complete", address));
+    end
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    axi_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("read of %h returned %h, the test expects %h", address, value, expected));
+    end
+  endtask
+
+  task automatic expect_response(input logic [15:0] address, input bit write, input logic [3:0] strobes,
+                                 input logic [1:0] expected);
+    logic [1:0] response;
+    logic [31:0] value;
+    bit done;
+    if (write) begin
+      u_axi.write(address, 32'hA5A5_0001, strobes, response, done);
+    end else begin
+      u_axi.read(address, value, response, done);
+    end
+    if (!done || response !== expected) begin
+      fail($sformatf("%s of %h answered %0d, the test expects %0d", write ? "write" : "read", address, response,
+                     expected));
+    end
+  endtask
+
+  function automatic int push(int k, int uplink, int queue, int length);
+    case (k)
+      0: return u_source0.push_frame(uplink, queue, length);
+      1: return u_source1.push_frame(uplink, queue, length);
+      2: return u_source2.push_frame(uplink, queue, length);
+      default: return u_source3.push_frame(uplink, queue, length);
+    endcase
+  endfunction
+
+  function automatic void push_raw(int k, logic [511:0] flit, bit flit_head);
+    case (k)
+      0: u_source0.push_raw(flit, flit_head);
+      1: u_source1.push_raw(flit, flit_head);
+      2: u_source2.push_raw(flit, flit_head);
+      default: u_source3.push_raw(flit, flit_head);
+    endcase
+  endfunction
+
+  function automatic int queued(int k);
+    case (k)
+      0: return u_source0.queued();
+      1: return u_source1.queued();
+      2: return u_source2.queued();
+      default: return u_source3.queued();
+    endcase
+  endfunction
+
+  function automatic void set_budget(int k, int budget);
+    case (k)
+      0: u_source0.budget = budget;
+      1: u_source1.budget = budget;
+      2: u_source2.budget = budget;
+      default: u_source3.budget = budget;
+    endcase
+  endfunction
+
+  function automatic void set_pace(int k, int pace);
+    case (k)
+      0: u_source0.pace = pace;
+      1: u_source1.pace = pace;
+      2: u_source2.pace = pace;
+      default: u_source3.pace = pace;
+    endcase
+  endfunction
+
+  function automatic void set_endless(int k, bit on, int uplink, int queue, int length);
+    case (k)
+      0: begin
+        u_source0.endless_uplink = uplink;
+        u_source0.endless_queue = queue;
+        u_source0.endless_length = length;
+        u_source0.endless = on;
+      end
+      1: begin
+        u_source1.endless_uplink = uplink;
+        u_source1.endless_queue = queue;
+        u_source1.endless_length = length;
+        u_source1.endless = on;
+      end
+      2: begin
+        u_source2.endless_uplink = uplink;
+        u_source2.endless_queue = queue;
+        u_source2.endless_length = length;
+        u_source2.endless = on;
+      end
+      default: begin
+        u_source3.endless_uplink = uplink;
+        u_source3.endless_queue = queue;
+        u_source3.endless_length = length;
+        u_source3.endless = on;
+      end
+    endcase
+  endfunction
+
+  function automatic void set_noise(bit head_noise, bit garbage_tail);
+    u_source0.head_noise = head_noise;
+    u_source1.head_noise = head_noise;
+    u_source2.head_noise = head_noise;
+    u_source3.head_noise = head_noise;
+    u_source0.garbage_tail = garbage_tail;
+    u_source1.garbage_tail = garbage_tail;
+    u_source2.garbage_tail = garbage_tail;
+    u_source3.garbage_tail = garbage_tail;
+  endfunction
+
+  function automatic int sources_queued();
+    return queued(0) + queued(1) + queued(2) + queued(3);
+  endfunction
+
+  // Budgets change on a rising edge, so every source sees them at the same falling edge.
+  task automatic hold_sources(bit hold);
+    @(posedge clk_core);
+    for (int k = 0; k < 4; k++) begin
+      set_budget(k, hold ? 0 : -1);
+    end
+  endtask
+
+  task automatic wait_sources_empty(int limit);
+    int waited;
+    waited = 0;
+    while ((sources_queued() > 0 || dl_valid != 4'h0) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic reset_core(int length);
+    @(negedge clk_core);
+    rst_core_n = 0;
+    cycles(length);
+    rst_core_n = 1;
+  endtask
+
+  task automatic wait_t0();
+    while (!u_reference.t0_known) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_slot_start();
+    longint count;
+    count = u_reference.slot_count;
+    while (u_reference.slot_count == count) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic begin_test();
+    logic [31:0] value;
+    cycles(10);
+    rst_axi_n = 1;
+    rst_core_n = 1;
+    wait_t0();
+    wait_slot_start();
+    expect_read(A_ID, 32'h564F5147);
+    axi_read(A_CONFIG, value);
+    $display("NOTE NUM_QUEUES %0d", value[7:0]);
+  endtask
+
+  // Entries and drain rates are written before; run takes effect one slot after the other settings.
+  task automatic configure_calendar(int slot, int guard, int length, bit run);
+    if (u_reference.next_boundary - u_reference.now < 160 || !u_reference.slot_active) begin
+      wait_slot_start();
+    end
+    axi_write(A_SLOT_CYCLES, (slot > 256) ? 96 : slot);
+    axi_write(A_GUARD_CYCLES, guard);
+    axi_write(A_CAL_LENGTH, length);
+    wait_slot_start();
+    if (slot > 256) begin
+      axi_write(A_SLOT_CYCLES, slot);
+    end
+    axi_write(A_CAL_CONTROL, run);
+  endtask
+
+  task automatic set_rates(int rate0, int rate1, int rate2, int rate3);
+    axi_write(port_address(0, P_DRAIN_RATE), rate0);
+    axi_write(port_address(1, P_DRAIN_RATE), rate1);
+    axi_write(port_address(2, P_DRAIN_RATE), rate2);
+    axi_write(port_address(3, P_DRAIN_RATE), rate3);
+  endtask
+
+  task automatic wait_drained(int limit);
+    int waited;
+    waited = 0;
+    while (u_reference.pending_frames() > 0 && waited < limit) begin
+      cycles(16);
+      waited += 16;
+    end
+    if (u_reference.pending_frames() > 0) begin
+      fail($sformatf("%0d frames still waiting after %0d cycles of drain", u_reference.pending_frames(), limit));
+    end
+  endtask
+
+  task automatic read_queue_counters(int p, int q, bit with_flits);
+    logic [31:0] value;
+    axi_read(queue_address(p, q, Q_FRAMES), value);
+    axi_read(queue_address(p, q, Q_BYTES), value);
+    axi_read(queue_address(p, q, Q_DROPS), value);
+    axi_read(queue_address(p, q, Q_DEFERRALS), value);
+    axi_read(queue_address(p, q, Q_TRUNCATIONS), value);
+    if (with_flits) begin
+      axi_read(queue_address(p, q, Q_FLITS), value);
+    end
+  endtask
+
+  // Drains, resolves every frame and reads the counters, which the model checks.
+  task automatic finish_traffic(int drain_limit, int queue_list []);
+    logic [31:0] value;
+    traffic_on = 0;
+    for (int k = 0; k < 4; k++) begin
+      set_endless(k, 0, 0, 0, 64);
+    end
+    wait_sources_empty(20000);
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_HIGH;
+    end
+    $display("NOTE %0d frames to deliver before the drain", u_reference.pending_frames());
+    wait_drained(drain_limit);
+    cycles(200);
+    u_reference.resolve_all();
+    for (int p = 0; p < 4; p++) begin
+      foreach (queue_list[i]) begin
+        read_queue_counters(p, queue_list[i], 1);
+      end
+      axi_read(port_address(p, P_FREE_PAGES), value);
+      axi_read(port_address(p, P_MALFORMED), value);
+      axi_read(A_DL_FRAMING + 16'(4 * p), value);
+    end
+  endtask
+
+  function automatic int random_length();
+    int pick;
+    pick = $urandom % 100;
+    if (pick < 15) begin
+      return 64 + ($urandom % 2);
+    end
+    if (pick < 65) begin
+      return 66 + ($urandom % 300);
+    end
+    if (pick < 88) begin
+      return 366 + ($urandom % 1200);
+    end
+    if (pick < 98) begin
+      return 1566 + ($urandom % 2500);
+    end
+    return 9216;
+  endfunction
+
+  // FEEDERS
+  task automatic feed_rotation(int k, int length, int queues);
+    int i;
+    i = 0;
+    while (traffic_on) begin
+      while (queued(k) < 64 && traffic_on) begin
+        void'(push(k, (i + k) % 4, (i / 4) % queues, length));
+        i++;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic feed_random(int k, int queue_low, int queue_count, bit all_uplinks);
+    while (traffic_on) begin
+      while (queued(k) < 40 && traffic_on) begin
+        void'(push(k, all_uplinks ? $urandom % 4 : (k + $urandom % 2) % 4, queue_low + $urandom % queue_count,
+                   random_length()));
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic start_rotation(int length, int queues);
+    traffic_on = 1;
+    for (int k = 0; k < 4; k++) begin
+      automatic int source = k;
+      fork
+        feed_rotation(source, length, queues);
+      join_none
+    end
+  endtask
+
+  task automatic start_random(int queue_low, int queue_count, bit all_uplinks);
+    traffic_on = 1;
+    for (int k = 0; k < 4; k++) begin
+      automatic int source = k;
+      fork
+        feed_random(source, queue_low, queue_count, all_uplinks);
+      join_none
+    end
+  endtask
+
+  function automatic real percent(longint part, longint whole);
+    if (whole == 0) begin
+      return 0.0;
+    end
+    return 100.0 * real'(part) / real'(whole);
+  endfunction
+
+  function automatic real lowest_line_rate();
+    real lowest;
+    lowest = 100.0;
+    for (int u = 0; u < 4; u++) begin
+      if (u_reference.rate_eligible[u] == 0) begin
+        fail($sformatf("ul%0d had no eligible cycle", u));
+        lowest = 0.0;
+      end else if (percent(u_reference.rate_sent[u], u_reference.rate_eligible[u]) < lowest) begin
+        lowest = percent(u_reference.rate_sent[u], u_reference.rate_eligible[u]);
+      end
+    end
+    return lowest;
+  endfunction
+
+  function automatic void clear_rate_counts();
+    for (int u = 0; u < 4; u++) begin
+      u_reference.rate_eligible[u] = 0;
+      u_reference.rate_sent[u] = 0;
+      u_reference.rate_missed[u] = 0;
+      u_reference.dl_offered[u] = 0;
+      u_reference.dl_accepted[u] = 0;
+    end
+  endfunction
+
+  function automatic real lowest_accept();
+    real lowest;
+    lowest = 100.0;
+    for (int k = 0; k < 4; k++) begin
+      if (u_reference.dl_offered[k] > 0 && percent(u_reference.dl_accepted[k], u_reference.dl_offered[k]) < lowest) begin
+        lowest = percent(u_reference.dl_accepted[k], u_reference.dl_offered[k]);
+      end
+    end
+    return lowest;
+  endfunction
+
+  // TEST: WORKLOAD
+  // Every partition takes a flit each cycle from a rotating permutation of 1,024-byte frames, and every
+  // uplink drains at 400 Gb/s in its slots while the ring toggles each cycle.
+  task automatic test_workload();
+    real line_rate;
+    real accept;
+    real start_ns;
+    real end_ns;
+    int queue_list [];
+    ring_toggle = 1;
+    begin_test();
+    u_reference.strict_timing = 1;
+    for (int e = 0; e < 4; e++) begin
+      axi_write(A_CAL_ENTRY + 16'(4 * e), entry_of(e, e, e, e));
+    end
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_LINE;
+    end
+    hold_sources(1);
+    start_rotation(1024, 4);
+    cycles(2);
+    hold_sources(0);
+    clear_rate_counts();
+    configure_calendar(256, 16, 4, 1);
+    wait_slot_start();
+    u_reference.enforce_line_rate = 4'hF;
+    for (int u = 0; u < 4; u++) begin
+      u_reference.rate_eligible[u] = 0;
+      u_reference.rate_sent[u] = 0;
+      u_reference.rate_missed[u] = 0;
+    end
+    start_ns = $realtime;
+    repeat (6) begin
+      wait_slot_start();
+    end
+    end_ns = $realtime;
+    line_rate = lowest_line_rate();
+    accept = lowest_accept();
+    for (int u = 0; u < 4; u++) begin
+      $display("NOTE ul%0d eligible %0d sent %0d", u, u_reference.rate_eligible[u], u_reference.rate_sent[u]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      $display("NOTE dl%0d offered %0d accepted %0d", k, u_reference.dl_offered[k], u_reference.dl_accepted[k]);
+    end
+    $display("FIGURE uplink_line_rate_pct %0.2f", line_rate);
+    $display("FIGURE downlink_accept_pct %0.2f", accept);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+    if (line_rate < 100.0) begin
+      fail($sformatf("uplink line rate %0.2f%% below 100%%", line_rate));
+    end
+    if (accept < 100.0) begin
+      fail($sformatf("downlink acceptance %0.2f%% below 100%%", accept));
+    end
+    u_reference.enforce_line_rate = 4'h0;
+    ring_toggle = 0;
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    queue_list = '{0, 1, 2, 3};
+    finish_traffic(12000, queue_list);
+  endtask
+
+  // TEST: LINE RATE OF SHORT FRAMES AND SLOT START
+  // Queue 1 of every partition holds 64-byte frames and queue 2 65-byte frames, loaded by a rotating
+  // permutation at one flit a cycle per downlink. Uplinks 0 and 1 drain with ul_ready always high,
+  // uplinks 2 and 3 at the 400 Gb/s pattern, and every window must start in its first cycle.
+  task automatic test_line_rate();
+    real accept;
+    real line_rate;
+    int queue_list [];
+    begin_test();
+    u_reference.strict_timing = 1;
+    axi_write(A_CAL_ENTRY, entry_of(1, 1, 1, 1));
+    axi_write(A_CAL_ENTRY + 4, entry_of(2, 2, 2, 2));
+    set_rates(16'h10, 16'h10, 16'h1F, 16'h1F);
+    ready_mode[2] = READY_LINE;
+    ready_mode[3] = READY_LINE;
+    hold_sources(1);
+    for (int i = 0; i < 128; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(push(k, (i + k) % 4, 1, 64));
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(push(k, (i + k) % 4, 2, 65));
+      end
+    end
+    clear_rate_counts();
+    hold_sources(0);
+    configure_calendar(136, 8, 2, 1);
+    wait_sources_empty(2000);
+    accept = lowest_accept();
+    $display("FIGURE rotation_accept_pct %0.2f", accept);
+    if (accept < 100.0) begin
+      fail($sformatf("rotation of 64- and 65-byte frames accepted at %0.2f%%", accept));
+    end
+    wait_slot_start();
+    u_reference.enforce_line_rate = 4'hF;
+    repeat (4) begin
+      wait_slot_start();
+      if (u_reference.slot_run) begin
+        cycles(8);
+        for (int u = 0; u < 4; u++) begin
+          if (u_reference.window_first_gap[u] > 0 && ready_mode[u] == READY_HIGH) begin
+            fail($sformatf("ul%0d: first flit of the window %0d cycles after the guard", u,
+                           u_reference.window_first_gap[u]));
+          end
+        end
+      end
+    end
+    cycles(136);
+    line_rate = lowest_line_rate();
+    $display("FIGURE short_frame_line_rate_pct %0.2f", line_rate);
+    if (line_rate < 100.0) begin
+      fail($sformatf("line rate of 64- and 65-byte frames %0.2f%%", line_rate));
+    end
+    u_reference.enforce_line_rate = 4'h0;
+    queue_list = '{1, 2};
+    finish_traffic(4000, queue_list);
+  endtask
+
+  // TEST: RANDOM UL_READY
+  task automatic test_ready_random();
+    int queue_list [];
+    begin_test();
+    for (int e = 0; e < 6; e++) begin
+      axi_write(A_CAL_ENTRY + 16'(4 * e), entry_of(e % 6, (e + 1) % 6, (e + 2) % 6, (e + 3) % 6));
+    end
+    axi_write(A_CAL_ENTRY + 24, entry_of(0, -1, 0, -1));
+    axi_write(A_CAL_ENTRY + 28, 32'h0);
+    set_rates(16'h10 + $urandom % 32, 16'h10 + $urandom % 32, 16'h10 + $urandom % 32, 16'h10 + $urandom % 32);
+    set_noise(1, 0);
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_RANDOM;
+      ready_percent[u] = 40 + $urandom % 50;
+    end
+    for (int k = 0; k < 4; k++) begin
+      set_pace(k, 1 + $urandom % 2);
+    end
+    configure_calendar(200, 12, 8, 1);
+    start_random(0, 6, 1);
+    cycles(1000);
+    queue_list = '{0, 3, 5};
+    finish_traffic(20000, queue_list);
+  endtask
+
+  // TEST: INCAST
+  // Downlink 0 sends to uplink 0 without end, downlink 1 shares uplink 0 with its frames for uplink 1,
+  // and downlink 2 sends one frame F to the busy uplink 0 and then frames for uplink 2 without end.
+  task automatic test_incast();
+    int queue_list [];
+    int sequence_f;
+    int f;
+    int frame_f;
+    int other_flits;
+    int worst_other;
+    longint last_time;
+    longint worst_gap;
+    longint stop_time;
+    bit seen_dl1;
+    begin_test();
+    axi_write(A_CAL_ENTRY, entry_of(5, 6, 7, 8));
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    configure_calendar(1024, 8, 1, 1);
+    set_endless(0, 1, 0, 5, 1500);
+    set_endless(3, 1, 3, 8, 1500);
+    traffic_on = 1;
+    fork
+      begin
+        int i;
+        i = 0;
+        while (traffic_on) begin
+          while (queued(1) < 64 && traffic_on) begin
+            void'(push(1, i % 2, 5 + i % 2, 1500));
+            i++;
+          end
+          @(posedge clk_core);
+        end
+      end
+    join_none
+    cycles(400);
+    sequence_f = push(2, 0, 5, 1500);
+    set_endless(2, 1, 2, 7, 1500);
+    cycles(1600);
+    traffic_on = 0;
+    stop_time = u_reference.now;
+    for (int k = 0; k < 4; k++) begin
+      set_endless(k, 0, 0, 0, 64);
+    end
+    wait_sources_empty(4000);
+    wait_drained(8000);
+
+    // Service bounds at uplink 0, whose single queue keeps the crossbar's order
+    frame_f = -1;
+    worst_other = 0;
+    other_flits = 0;
+    seen_dl1 = 0;
+    for (int i = 0; i < u_reference.delivered[0].size(); i++) begin
+      f = u_reference.delivered[0][i];
+      if (u_reference.delivered_time[0][i] > stop_time) begin
+        break;
+      end
+      if (u_reference.frame_downlink[f] == 2 && frame_f < 0) begin
+        frame_f = f;
+      end
+      if (u_reference.frame_downlink[f] == 1) begin
+        if (seen_dl1 && other_flits > worst_other) begin
+          worst_other = other_flits;
+        end
+        seen_dl1 = 1;
+        other_flits = 0;
+      end else begin
+        other_flits += u_reference.frame_flits[f] + 1;
+      end
+    end
+    $display("NOTE uplink 0: at most %0d flits of other downlinks between frames of downlink 1", worst_other);
+    if (worst_other > 3 * (256 + 25)) begin
+      fail($sformatf("uplink 0 served %0d flits of other downlinks between two frames of downlink 1", worst_other));
+    end
+    for (int i = 0; i < u_reference.delivered[0].size(); i++) begin
+      if (u_reference.frame_downlink[u_reference.delivered[0][i]] == 2 && frame_f < 0) begin
+        frame_f = u_reference.delivered[0][i];
+      end
+    end
+    if (frame_f < 0) begin
+      fail("frame F of downlink 2 never reached uplink 0");
+    end else begin
+      $display("NOTE frame F waited %0d cycles", u_reference.frame_sop_time[frame_f] - u_reference.frame_head_time[frame_f]);
+      if (u_reference.frame_sop_time[frame_f] - u_reference.frame_head_time[frame_f] > 1500) begin
+        fail($sformatf("frame F of downlink 2 waited %0d cycles for uplink 0",
+                       u_reference.frame_sop_time[frame_f] - u_reference.frame_head_time[frame_f]));
+      end
+    end
+    worst_gap = 0;
+    last_time = -1;
+    for (int i = 0; i < u_reference.delivered[1].size(); i++) begin
+      f = u_reference.delivered[1][i];
+      if (u_reference.frame_downlink[f] == 1 && u_reference.delivered_time[1][i] < stop_time) begin
+        if (last_time >= 0 && u_reference.delivered_time[1][i] - last_time > worst_gap) begin
+          worst_gap = u_reference.delivered_time[1][i] - last_time;
+        end
+        last_time = u_reference.delivered_time[1][i];
+      end
+    end
+    $display("NOTE uplink 1: longest gap between frames of downlink 1 %0d cycles", worst_gap);
+    if (worst_gap > 1500) begin
+      fail($sformatf("downlink 1's frames for uplink 1 stalled for %0d cycles", worst_gap));
+    end
+    queue_list = '{5, 6, 7, 8};
+    finish_traffic(8000, queue_list);
+  endtask
+
+  // TEST: SLOT CLOSE, TRUNCATION, DEFERRAL, FRAME TOO LONG
+  // Uplink 0: remainder stored, then ul_ready low through the close (abort).
+  // Uplink 1: source stopped mid-frame (filler), twice.
+  // Uplink 2: source slower than the drain, remainder partly stored.
+  // Uplink 3: frame too long for a window, a deferral and a withdrawn ul_sop.
+  task automatic test_slot_close();
+    int queue_list [];
+    int window;
+    begin_test();
+    u_reference.strict_timing = 1;
+    u_reference.enforce_line_rate = 4'h8;
+    set_noise(1, 1);
+    axi_write(A_CAL_ENTRY, entry_of(1, 1, 1, 1));
+    axi_write(A_CAL_ENTRY + 4, 32'h0);
+    set_rates(16'h10, 16'h10, 16'h10, 16'h1F);
+    hold_sources(1);
+    configure_calendar(96, 16, 2, 1);
+    void'(push(0, 0, 1, 3840));
+    void'(push(0, 0, 1, 250));
+    void'(push(0, 0, 1, 3840));
+    void'(push(0, 0, 1, 100));
+    void'(push(1, 1, 1, 2560));
+    void'(push(3, 3, 1, 2624));
+    void'(push(3, 3, 1, 1920));
+    void'(push(3, 3, 1, 1900));
+    void'(push(2, 2, 1, 3200));
+    void'(push(2, 2, 1, 128));
+    set_pace(2, 3);
+    @(posedge clk_core);
+    set_budget(0, -1);
+    set_budget(1, 11);
+    set_budget(3, -1);
+    while (u_reference.next_boundary - u_reference.now > 48) begin
+      cycles(1);
+    end
+    set_budget(2, -1);
+    window = 0;
+    while (window < 4) begin
+      wait_slot_start();
+      if (!u_reference.slot_run) begin
+        continue;
+      end
+      if (u_reference.slot_index != 0) begin
+        case (window)
+          1: begin
+            set_budget(1, 40);
+            void'(push(1, 1, 1, 180));
+            void'(push(1, 1, 1, 1280));
+            void'(push(1, 1, 1, 128));
+          end
+          2: begin
+            set_budget(1, -1);
+            void'(push(3, 3, 1, 300));
+          end
+          default: begin
+          end
+        endcase
+        continue;
+      end
+      for (int u = 0; u < 4; u++) begin
+        ready_mode[u] = READY_WINDOW;
+        ready_low_from[u] = 0;
+        ready_low_to[u] = -1;
+      end
+      case (window)
+        0: begin
+          ready_low_from[0] = 2;
+          ready_low_to[0] = 60;
+          ready_low_from[2] = 2;
+          ready_low_to[2] = 16;
+        end
+        1: begin
+          ready_low_from[0] = 1;
+          ready_low_to[0] = 60;
+          ready_low_from[1] = 1;
+          ready_low_to[1] = 1;
+        end
+        2: begin
+          ready_low_from[3] = 1;
+          ready_low_to[3] = 80;
+        end
+        default: begin
+        end
+      endcase
+      window++;
+    end
+    wait_slot_start();
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_HIGH;
+    end
+
+    // Outcomes the scenario was built for
+    cycles(50);
+    expect_read(queue_address(0, 1, Q_TRUNCATIONS), 32'd2);
+    expect_read(queue_address(0, 1, Q_FRAMES), 32'd2);
+    expect_read(queue_address(1, 1, Q_TRUNCATIONS), 32'd2);
+    expect_read(queue_address(1, 1, Q_FRAMES), 32'd2);
+    expect_read(queue_address(2, 1, Q_TRUNCATIONS), 32'd1);
+    expect_read(queue_address(2, 1, Q_FRAMES), 32'd1);
+    expect_read(queue_address(3, 1, Q_TRUNCATIONS), 32'd0);
+    expect_read(queue_address(3, 1, Q_FRAMES), 32'd3);
+    expect_read(queue_address(3, 1, Q_DROPS), 32'd1);
+    queue_list = '{1};
+    finish_traffic(3000, queue_list);
+  endtask
+
+  // TEST: ADMISSION, MALFORMED HEADERS, LONGEST FRAME
+  task automatic test_admission();
+    logic [511:0] flit;
+    logic [31:0] value;
+    int number;
+    begin_test();
+    u_reference.strict_timing = 1;
+    axi_write(A_CAL_ENTRY, entry_of(3, 3, 3, 3));
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    configure_calendar(512, 16, 1, 0);
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+
+      // Malformed at the downlink: length 63, length 9,217, and a stray data flit
+      flit = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+              $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      flit[21:0] = {14'd63, 6'd3, k[1:0]};
+      push_raw(k, flit, 1);
+      push_raw(k, ~flit, 0);
+      flit[21:0] = {14'd9217, 6'd3, k[1:0]};
+      push_raw(k, flit, 1);
+      push_raw(k, ~flit, 0);
+      push_raw(k, flit, 0);
+      void'(push(k, k, 3, 64));
+      push_raw(k, ~flit, 0);
+
+      // Malformed at the partition: queue out of range
+      void'(push(k, k, 40 + 5 * k, 100));
+      void'(push(k, k, 63, 64));
+
+      // Fill queue 3 with the longest frames
+      for (int i = 0; i < 15; i++) begin
+        number = push(k, k, 3, 9216);
+        u_reference.expect_outcome(k, number, i < 14 ? EXPECT_DELIVER : EXPECT_DROP);
+      end
+      number = push(k, k, 3, 64);
+      u_reference.expect_outcome(k, number, EXPECT_DELIVER);
+      number = push(k, k, 3, 1024);
+      u_reference.expect_outcome(k, number, EXPECT_DROP);
+      number = push(k, k, 3, 64);
+      u_reference.expect_outcome(k, number, EXPECT_DELIVER);
+    end
+    hold_sources(0);
+    wait_sources_empty(4000);
+    cycles(200);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd1);
+      expect_read(queue_address(p, 3, Q_FLITS), 32'd2036);
+      expect_read(queue_address(p, 3, Q_DROPS), 32'd2);
+      expect_read(port_address(p, P_MALFORMED), 32'd2);
+      expect_read(A_DL_FRAMING + 16'(4 * p), 32'd6);
+    end
+
+    // One window of 496 cycles at one cycle per flit sends the 64-byte frame and three of 9,216 bytes
+    wait_slot_start();
+    axi_write(A_CAL_CONTROL, 1);
+    wait_slot_start();
+    axi_write(A_CAL_CONTROL, 0);
+    wait_slot_start();
+    cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(queue_address(p, 3, Q_FRAMES), 32'd4);
+      expect_read(queue_address(p, 3, Q_BYTES), 32'd27712);
+      expect_read(queue_address(p, 3, Q_DEFERRALS), 32'd1);
+      expect_read(queue_address(p, 3, Q_FLITS), 32'd1599);
+      axi_read(port_address(p, P_FREE_PAGES), value);
+    end
+
+    // A core reset empties the full partitions
+    reset_core(8);
+    wait_t0();
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd256);
+      expect_read(queue_address(p, 3, Q_FLITS), 32'd0);
+      expect_read(queue_address(p, 3, Q_FRAMES), 32'd0);
+      expect_read(port_address(p, P_MALFORMED), 32'd0);
+    end
+    u_reference.resolve_all();
+  endtask
+
+  // TEST: CORE RESET
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    longint accepted;
+    int queue_list [];
+    begin_test();
+    axi_write(A_CAL_ENTRY, entry_of(2, 2, 2, 2));
+    axi_write(A_CAL_ENTRY + 4 * 200, 32'h0000_0000);
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    for (int k = 0; k < 4; k++) begin
+      set_endless(k, 1, k, 2, 2000);
+    end
+    configure_calendar(200, 16, 1, 1);
+    wait_slot_start();
+    cycles(60);
+
+    // Downlink 1 waits between frames with a header offered through the reset
+    set_endless(1, 0, 0, 0, 64);
+    while (queued(1) > 0 || dl_valid[1]) begin
+      cycles(1);
+    end
+
+    // A partition read in flight when the core reset starts completes with SLVERR
+    accepted = u_axi.accepted_edge;
+    fork
+      begin
+        logic [31:0] cut_value;
+        logic [1:0] cut_response;
+        bit cut_done;
+        u_axi.read(queue_address(1, 2, Q_FRAMES), cut_value, cut_response, cut_done);
+        if (!cut_done) begin
+          fail("read in flight at the core reset never completed");
+        end
+      end
+    join_none
+    while (u_axi.accepted_edge == accepted) begin
+      cycles(1);
+    end
+    cycles(1);
+    rst_core_n = 0;
+    void'(push(1, 1, 2, 640));
+    set_endless(0, 0, 0, 0, 64);
+    set_endless(2, 0, 0, 0, 64);
+    set_endless(3, 0, 0, 0, 64);
+    while (u_axi.busy) begin
+      cycles(1);
+    end
+
+    // An access offered during the reset is taken in the first cycle it can be
+    fork
+      begin
+        u_axi.read(port_address(2, P_PORT_INFO), value, response, done);
+      end
+    join_none
+    cycles(10);
+    rst_core_n = 1;
+    wait_t0();
+    while (u_axi.busy) begin
+      cycles(1);
+    end
+    if (!u_axi.last_done) begin
+      fail("read offered during the core reset did not complete");
+    end
+    axi_read(A_DL_FRAMING, value);
+    $display("NOTE downlink 0 dropped %0d flits after the reset", value);
+    if (value == 0) begin
+      fail("downlink 0 resumed mid-frame after the reset without a framing drop");
+    end
+    expect_read(port_address(0, P_FREE_PAGES), 32'd256);
+    expect_read(A_CAL_CONTROL, 32'd0);
+    expect_read(A_SLOT_CYCLES, 32'd512);
+
+    // A write in flight when the core reset starts
+    accepted = u_axi.accepted_edge;
+    fork
+      begin
+        u_axi.write(A_CAL_ENTRY + 4 * 200, 32'h1234_5678, 4'hF, response, done);
+      end
+    join_none
+    while (u_axi.accepted_edge == accepted) begin
+      cycles(1);
+    end
+    cycles(1);
+    reset_core(8);
+    wait_t0();
+    while (u_axi.busy) begin
+      cycles(1);
+    end
+    axi_read(A_CAL_ENTRY + 4 * 200, value);
+    $display("NOTE calendar entry 200 after the cut write: %h", value);
+
+    // Traffic resumes
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    for (int k = 0; k < 4; k++) begin
+      set_endless(k, 1, k, 2, 700);
+    end
+    configure_calendar(200, 16, 1, 1);
+    wait_slot_start();
+    cycles(400);
+    queue_list = '{2};
+    finish_traffic(4000, queue_list);
+  endtask
+
+  // TEST: AXI RESET
+  task automatic test_reset_axi();
+    logic [31:0] value;
+    logic [31:0] cut_value;
+    logic [1:0] response;
+    logic [1:0] cut_response;
+    bit done;
+    bit cut_done;
+    longint accepted;
+    int queue_list [];
+    begin_test();
+    axi_write(A_CAL_ENTRY, entry_of(1, 1, 1, 1));
+    axi_write(A_CAL_ENTRY + 4, entry_of(2, 2, 2, 2));
+    axi_write(A_CAL_ENTRY + 4 * 250, 32'h0);
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_RANDOM;
+      ready_percent[u] = 80;
+    end
+    for (int k = 0; k < 4; k++) begin
+      set_pace(k, 2);
+    end
+    start_random(1, 2, 1);
+    configure_calendar(160, 16, 2, 1);
+    wait_slot_start();
+    cycles(300);
+
+    // A partition counter read cut by the AXI reset, and a read waiting through it
+    accepted = u_axi.accepted_edge;
+    fork
+      begin
+        u_axi.read(queue_address(3, 1, Q_FRAMES), cut_value, cut_response, cut_done);
+      end
+    join_none
+    while (u_axi.accepted_edge == accepted) begin
+      cycles(1);
+    end
+    cycles(1);
+    rst_axi_n = 0;
+    while (u_axi.busy) begin
+      cycles(1);
+    end
+    fork
+      begin
+        u_axi.read(A_ID, value, response, done);
+      end
+    join_none
+    cycles(10);
+    rst_axi_n = 1;
+    cycles(2);
+    while (u_axi.busy) begin
+      cycles(1);
+    end
+    if (!u_axi.last_done || u_axi.last_value !== 32'h564F5147 || u_axi.last_response !== 2'd0) begin
+      fail($sformatf("first read after the AXI reset returned %h response %0d", u_axi.last_value,
+                     u_axi.last_response));
+    end
+
+    // A calendar entry write cut by the AXI reset may or may not take effect
+    accepted = u_axi.accepted_edge;
+    fork
+      begin
+        u_axi.write(A_CAL_ENTRY + 4 * 250, 32'h1234_5678, 4'hF, response, done);
+      end
+    join_none
+    while (u_axi.accepted_edge == accepted) begin
+      cycles(1);
+    end
+    cycles(1);
+    rst_axi_n = 0;
+    cycles(10);
+    rst_axi_n = 1;
+    while (u_axi.busy) begin
+      cycles(1);
+    end
+    axi_read(A_CAL_ENTRY + 4 * 250, value);
+    $display("NOTE calendar entry 250 after the cut write: %h", value);
+    cycles(600);
+    queue_list = '{1, 2};
+    finish_traffic(8000, queue_list);
+  endtask
+
+  // TEST: REGISTERS
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] write_value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [1:0] response;
+    bit write_first;
+    int queue_list [];
+    int entries [4];
+    begin_test();
+
+    // Reset values
+    expect_read(A_PORT_READY, 32'hF);
+    expect_read(A_CAL_CONTROL, 32'h0);
+    expect_read(A_CAL_LENGTH, 32'd1);
+    expect_read(A_SLOT_CYCLES, 32'd512);
+    expect_read(A_GUARD_CYCLES, 32'd16);
+    axi_read(A_CAL_STATUS, value);
+    expect_read(A_BIST_STATUS, 32'h0);
+    expect_read(A_BIST_FAIL_MAP, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      expect_read(A_DL_FRAMING + 16'(4 * k), 32'h0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      axi_read(port_address(p, P_PORT_INFO), value);
+      expect_read(port_address(p, P_DRAIN_RATE), 32'h1F);
+      expect_read(port_address(p, P_FREE_PAGES), 32'd256);
+      expect_read(port_address(p, P_MALFORMED), 32'h0);
+      expect_read(port_address(p, P_BIST_STATUS), 32'h0);
+      expect_read(port_address(p, P_BIST_FAIL_MAP), 32'h0);
+      expect_read(port_address(p, 'h01C), 32'h0);
+      expect_read(port_address(p, 'h0FC), 32'h0);
+      expect_read(port_address(p, 'hFFC), 32'h0);
+      expect_read(queue_address(p, 31, Q_FLITS), 32'h0);
+      expect_read(queue_address(p, 0, 6), 32'h0);
+      expect_read(queue_address(p, 40, Q_FRAMES), 32'h0);
+    end
+
+    // Stored values and limits, written just after a slot boundary
+    wait_slot_start();
+    axi_write(A_GUARD_CYCLES, 3);
+    expect_read(A_GUARD_CYCLES, 32'd8);
+    axi_write(A_GUARD_CYCLES, 32'h1FF);
+    expect_read(A_GUARD_CYCLES, 32'hFF);
+    axi_write(A_GUARD_CYCLES, 16);
+    axi_write(A_CAL_LENGTH, 0);
+    expect_read(A_CAL_LENGTH, 32'd256);
+    axi_write(A_CAL_LENGTH, 300);
+    expect_read(A_CAL_LENGTH, 32'd256);
+    axi_write(A_CAL_LENGTH + 3, 32'hFFFF_FE05);
+    expect_read(A_CAL_LENGTH + 1, 32'd5);
+    axi_write(A_SLOT_CYCLES, 32'h0001_0064);
+    expect_read(A_SLOT_CYCLES, 32'h64);
+    axi_write(A_ID, 32'h0);
+    expect_read(A_ID, 32'h564F5147);
+    axi_write(A_BIST_STATUS, 32'hFFFF_FFFF);
+    expect_read(A_BIST_STATUS, 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      axi_write(port_address(p, P_DRAIN_RATE), 32'h05);
+      expect_read(port_address(p, P_DRAIN_RATE), 32'h10);
+      axi_write(port_address(p, P_DRAIN_RATE), 32'h1AB);
+      expect_read(port_address(p, P_DRAIN_RATE), 32'hAB);
+      axi_write_strobes(port_address(p, P_DRAIN_RATE), 32'h22, 4'b0111, response);
+      expect_read(port_address(p, P_DRAIN_RATE), 32'hAB);
+      axi_write(port_address(p, P_FREE_PAGES), 32'h0);
+      axi_write(port_address(p, P_PORT_INFO), 32'h0);
+    end
+    for (int e = 0; e < 256; e += 51) begin
+      write_value = $urandom;
+      axi_write(A_CAL_ENTRY + 16'(4 * e), write_value);
+      expect_read(A_CAL_ENTRY + 16'(4 * e), write_value);
+    end
+    axi_write_strobes(A_CAL_ENTRY + 16'd4, 32'h1111_1111, 4'b0000, response);
+    axi_read(A_CAL_ENTRY + 16'd4, value);
+
+    // Write data ahead of its address
+    u_axi.write_data_first(A_CAL_ENTRY + 16'd12, 32'h0BAD_F00D, 5, response, write_first);
+    if (!write_first || response !== 2'd0) begin
+      fail($sformatf("write with its data ahead of the address: done %0d response %0d", write_first, response));
+    end
+    expect_read(A_CAL_ENTRY + 16'd12, 32'h0BAD_F00D);
+
+    // DECERR and SLVERR
+    expect_response(16'h000C, 0, 4'hF, 2'd3);
+    expect_response(16'h0024, 0, 4'hF, 2'd3);
+    expect_response(16'h002C, 1, 4'hF, 2'd3);
+    expect_response(16'h004C, 0, 4'hF, 2'd3);
+    expect_response(16'h0FFC, 1, 4'hF, 2'd3);
+    expect_response(16'h1400, 0, 4'hF, 2'd3);
+    expect_response(16'h3FFC, 1, 4'hF, 2'd3);
+    expect_response(16'h8000, 0, 4'hF, 2'd3);
+    expect_response(16'hFFFC, 1, 4'hF, 2'd3);
+    expect_response(port_address(2, P_MALFORMED), 1, 4'b1110, 2'd2);
+    expect_response(A_CAL_ENTRY + 16'd8, 1, 4'b0001, 2'd2);
+
+    // A write and a read offered together: the write goes first
+    u_axi.write_with_read(A_CAL_ENTRY + 16'd36, 32'hCAFE_0009, A_CAL_ENTRY + 16'd36, write_response, value,
+                          read_response, write_first);
+    if (!write_first || value !== 32'hCAFE_0009) begin
+      fail($sformatf("write and read offered together: write first %0d, read %h", write_first, value));
+    end
+
+    // AXI writes meeting the sequencer's reads of entry 1, observed through uplinks 0 and 1
+    axi_write(A_CAL_ENTRY, entry_of(2, 4, 1, -1));
+    entries[0] = entry_of(2, 4, 1, -1);
+    entries[1] = entry_of(3, 3, 1, -1);
+    axi_write(A_CAL_ENTRY + 4, entries[0]);
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    configure_calendar(100, 16, 2, 1);
+    set_endless(0, 1, 0, 2, 1024);
+    set_endless(1, 1, 0, 3, 1024);
+    set_endless(2, 1, 1, 3, 1024);
+    set_endless(3, 1, 1, 4, 1024);
+    for (int i = 0; i < 24; i++) begin
+      cycles(20 + $urandom % 40);
+      axi_write(A_CAL_ENTRY + 4, entries[i % 2]);
+      axi_read(A_CAL_STATUS, value);
+    end
+    axi_write(A_CAL_ENTRY + 4, entries[1]);
+    for (int k = 0; k < 4; k++) begin
+      set_endless(k, 0, 0, 0, 64);
+    end
+
+    // Counter clears against frames counted on uplink 2
+    set_endless(2, 1, 2, 1, 64);
+    for (int i = 0; i < 12; i++) begin
+      cycles($urandom % 30);
+      axi_write(queue_address(2, 1, Q_FRAMES), 32'h0);
+      cycles($urandom % 30);
+      axi_read(queue_address(2, 1, Q_FRAMES), value);
+      axi_write(queue_address(2, 1, Q_BYTES), 32'h0);
+      axi_read(queue_address(2, 1, Q_BYTES), value);
+    end
+    set_endless(2, 0, 0, 0, 64);
+    wait_sources_empty(2000);
+
+    // Framing and malformed counters, and their clears
+    for (int k = 0; k < 4; k++) begin
+      push_raw(k, {16{$urandom}}, 0);
+      push_raw(k, {16{$urandom}}, 0);
+      void'(push(k, 2, 50, 200));
+    end
+    wait_sources_empty(400);
+    cycles(100);
+    for (int k = 0; k < 4; k++) begin
+      expect_read(A_DL_FRAMING + 16'(4 * k), 32'd2);
+    end
+    cycles(300);
+    expect_read(port_address(2, P_MALFORMED), 32'd4);
+    axi_write(A_DL_FRAMING + 16'd4, 32'h0);
+    expect_read(A_DL_FRAMING + 16'd4, 32'd0);
+    axi_write(port_address(2, P_MALFORMED), 32'h0);
+    expect_read(port_address(2, P_MALFORMED), 32'd0);
+    wait_drained(4000);
+
+    // Slots shorter than the guard plus two: a window of two cycles carries one 64-byte frame
+    axi_write(A_CAL_ENTRY + 16'd8, entry_of(-1, -1, -1, 6));
+    hold_sources(1);
+    for (int i = 0; i < 30; i++) begin
+      void'(push(3, 3, 6, 64));
+    end
+    hold_sources(0);
+    wait_sources_empty(400);
+    cycles(100);
+    wait_slot_start();
+    axi_write(A_CAL_ENTRY, entry_of(-1, -1, -1, 6));
+    wait_slot_start();
+    axi_write(A_CAL_LENGTH, 1);
+    axi_write(A_GUARD_CYCLES, 8);
+    axi_write(A_SLOT_CYCLES, 5);
+    expect_read(A_SLOT_CYCLES, 32'd5);
+    u_reference.strict_timing = 1;
+    wait_slot_start();
+    wait_slot_start();
+    u_reference.enforce_line_rate = 4'h8;
+    wait_drained(1000);
+    u_reference.enforce_line_rate = 4'h0;
+    u_reference.strict_timing = 0;
+    queue_list = '{1, 3, 6};
+    finish_traffic(4000, queue_list);
+  endtask
+
+  // TEST: MEMORY BIST IN MID-TRAFFIC
+  // Partitions 0 and 1 and downlink buffer 2 start their BIST in mid-traffic. Queue 7 of partition 0,
+  // which no slot serves, holds frames stored long before, which must be discarded without a count.
+  task automatic test_bist();
+    logic [31:0] value;
+    logic [31:0] port_value [2];
+    int waited;
+    int queue_list [];
+    bit seen [7];
+    begin_test();
+    axi_write(A_CAL_ENTRY, entry_of(1, 1, 1, 1));
+    axi_write(A_CAL_ENTRY + 4, 32'h0);
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    for (int i = 0; i < 8; i++) begin
+      void'(push(3, 0, 7, 200 + 50 * i));
+    end
+    configure_calendar(128, 16, 2, 1);
+    wait_sources_empty(400);
+    start_random(1, 1, 0);
+    wait_slot_start();
+    cycles(300);
+
+    // Partitions 0 and 1 start while a frame is open at uplink 1, and downlink buffer 2 while its input is
+    // in the middle of a frame; a second start is ignored
+    waited = 0;
+    while (u_reference.open_frame[1] < 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    axi_write(port_address(1, P_BIST_CONTROL), 32'h1);
+    axi_write(port_address(0, P_BIST_CONTROL), 32'h1);
+    waited = 0;
+    while (!(u_reference.dl_frame[2] >= 0 && u_reference.frame_got[u_reference.dl_frame[2]] >= 5 &&
+             u_reference.frame_flits[u_reference.dl_frame[2]] -
+             u_reference.frame_got[u_reference.dl_frame[2]] >= 20) && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      fail("bench: downlink 2 never in the middle of a long frame");
+    end
+    $display("NOTE downlink buffer 2 BIST requested %0d flits into a frame of %0d",
+             u_reference.frame_got[u_reference.dl_frame[2]], u_reference.frame_flits[u_reference.dl_frame[2]]);
+    axi_write(A_BIST_CONTROL, 32'h4);
+    cycles(100);
+    axi_write(port_address(1, P_BIST_CONTROL), 32'h1);
+    cycles(100);
+    traffic_on = 0;
+    wait_sources_empty(2000);
+
+    // The calendar BIST starts in a slot that enables no uplink
+    wait_slot_start();
+    while (u_reference.slot_index != 1) begin
+      wait_slot_start();
+    end
+    axi_write(A_BIST_CONTROL, 32'h10);
+    for (int i = 0; i < 7; i++) begin
+      seen[i] = 0;
+    end
+    waited = 0;
+    do begin
+      cycles(64);
+      waited += 64;
+      axi_read(A_BIST_STATUS, value);
+      axi_read(port_address(0, P_BIST_STATUS), port_value[0]);
+      axi_read(port_address(1, P_BIST_STATUS), port_value[1]);
+      for (int i = 0; i < 5; i++) begin
+        if (!seen[i] && !value[i] && value[8 + i]) begin
+          $display("NOTE BIST unit %0d of BIST_STATUS done within %0d cycles", i, waited);
+          seen[i] = 1;
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (!seen[5 + p] && port_value[p][1:0] == 2'b10) begin
+          $display("NOTE BIST of partition %0d done within %0d cycles", p, waited);
+          seen[5 + p] = 1;
+        end
+      end
+    end while ((value[4:0] != 5'h0 || port_value[0][0] || port_value[1][0]) && waited < 6000);
+    if (value[12:8] != 5'b10100 || port_value[0][1:0] != 2'b10 || port_value[1][1:0] != 2'b10) begin
+      fail($sformatf("BIST status %h, partition 0 %h, partition 1 %h after %0d cycles", value, port_value[0],
+                     port_value[1], waited));
+    end
+    expect_read(A_BIST_FAIL_MAP, 32'h0);
+    expect_read(port_address(0, P_BIST_FAIL_MAP), 32'h0);
+    expect_read(port_address(1, P_BIST_FAIL_MAP), 32'h0);
+    expect_read(A_CAL_CONTROL, 32'h0);
+    expect_read(A_CAL_ENTRY, 32'h0);
+    expect_read(A_CAL_ENTRY + 4 * 255, 32'h0);
+    cycles(200);
+    expect_read(port_address(0, P_FREE_PAGES), 32'd256);
+    expect_read(port_address(1, P_FREE_PAGES), 32'd256);
+    expect_read(queue_address(0, 7, Q_FLITS), 32'd0);
+    expect_read(queue_address(0, 7, Q_DROPS), 32'd0);
+
+    // Traffic resumes through the tested units
+    axi_write(A_CAL_ENTRY, entry_of(1, 1, 1, 1));
+    axi_write(A_CAL_ENTRY + 4, entry_of(1, 1, 1, 1));
+    for (int k = 0; k < 4; k++) begin
+      set_pace(k, 1);
+    end
+    start_random(1, 1, 1);
+    configure_calendar(128, 16, 2, 1);
+    wait_slot_start();
+    cycles(400);
+    queue_list = '{1, 7};
+    finish_traffic(6000, queue_list);
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    traffic_on = 0;
+    $display("NOTE test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "line_rate": test_line_rate();
+      "ready_random": test_ready_random();
+      "incast": test_incast();
+      "slot_close": test_slot_close();
+      "admission": test_admission();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "registers": test_registers();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(20);
+    finished = 1;
+    $display("FIGURE cycles %0d", u_reference.now);
+    $display("NOTE %0d frames, %0d AXI reads, %0d AXI writes, %0d reads unchecked while busy",
+             u_reference.frame_count, u_reference.axi_reads, u_reference.axi_writes, u_reference.unchecked_reads);
+    for (int u = 0; u < 4; u++) begin
+      $display("NOTE ul%0d delivered %0d frames", u, u_reference.delivered[u].size());
+    end
+    if (u_reference.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", u_reference.errors);
+    end
+    $finish;
+  end
+
+endmodule
