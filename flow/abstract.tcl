@@ -1,0 +1,26 @@
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+set results $::env(FLOW_RESULTS)
+set corner $::env(FLOW_CORNER)
+set views $results/views
+file mkdir $views
+
+# One corner a session: with several loaded, a model takes delays from the wrong corner. The macros have
+# one view only, so it serves every corner.
+foreach liberty $::env(FLOW_LIBS_SLOW) {
+  read_liberty [string map [list _SS_ _${corner}_] $liberty]
+}
+read_db $results/$::env(FLOW_VIEW_SOURCE).odb
+
+# The model leaves out the port drivers, which would otherwise count into every arc.
+set ::timing_view 1
+read_sdc $SDC_FILE
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME $views/${DESIGN_NAME}_$corner.lib
+
+# The abstract blocks every layer that the level uses over its whole area, so the level above reaches
+# only the pins.
+if {$corner eq [lindex $::env(FLOW_VIEW_CORNERS) 0]} {
+  write_abstract_lef -bloat_occupied_layers $views/$DESIGN_NAME.lef
+}

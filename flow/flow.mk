@@ -1,0 +1,133 @@
+FLOW_LEVELS := uplink_port voq_group
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+KIT_VTS := RVT LVT SLVT
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_LIBS_SLOW := $(foreach vt,$(KIT_VTS), \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# LEVEL SETTINGS
+# Read from the level's settings.tcl, so that make and the stages share one copy.
+flow_setting = $(shell printf 'source flow/%s/settings.tcl; puts [join $$%s]\n' $(1) $(2) | tclsh)
+
+# STAGE KEYS
+# A stage runs again only when the content of its inputs changes: files, settings, tool versions and the
+# key of the stage before it. Dates play no part.
+stage_key = { printf '%s\n' '$(TOOL_VERSIONS)' 'threads $(THREADS)' 'kit $(PLATFORM_DIR)' "$(2)"; \
+  sha256sum $(1); } | sha256sum | cut -c1-64
+
+# $(1) stage prefix, $(2) input files, $(3) outputs, $(4) command, $(5) settings outside the files
+define run_stage
+	@mkdir -p $(dir $(1))logs
+	@key=$$($(call stage_key,$(2),$(5))); \
+	name=$(notdir $(1)); \
+	if [ -f $(1).key ] && [ "$$(cat $(1).key)" = "$$key" ] && ls $(3) > /dev/null 2>&1; then \
+	  echo "$$name: unchanged"; \
+	else \
+	  rm -f $(1).key; \
+	  echo "$$name: running, log in $(dir $(1))logs/$$name.log"; \
+	  start=$$(date +%s); \
+	  if $(4) > $(dir $(1))logs/$$name.log 2>&1; then \
+	    echo $$key > $(1).key; \
+	    echo "$$name: done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 30 $(dir $(1))logs/$$name.log; \
+	    echo "$$name: failed after $$(( $$(date +%s) - start )) s"; \
+	    exit 1; \
+	  fi; \
+	fi
+endef
+
+# LEVELS
+define flow_level
+$(1)_BUILD := build/$(1)
+$(1)_TOP := $$(call flow_setting,$(1),DESIGN_NAME)
+$(1)_SOURCES := $$(call flow_setting,$(1),VERILOG_FILES)
+$(1)_SDC := $$(call flow_setting,$(1),SDC_FILE)
+$(1)_MACROS := $$(call flow_setting,$(1),MACRO_MASTERS)
+$(1)_BLACKBOXES := $$(call flow_setting,$(1),SYNTH_BLACKBOXES)
+$(1)_DONT_USE := $$(call flow_setting,$(1),SYNTH_DONT_USE_CELLS)
+$(1)_EFFORT := $$(call flow_setting,$(1),SYNTH_EFFORT)
+$(1)_LIBS_SLOW := $$(KIT_LIBS_SLOW) $$(foreach macro,$$($(1)_MACROS),$$(KIT_LIB_DIR)/$$(macro).lib)
+$(1)_LEFS := $$(KIT_LEFS) $$(foreach macro,$$($(1)_MACROS),$$(PLATFORM_DIR)/lef/$$(macro).lef)
+
+$(1)_SYNTH_ENV := SYNTH_TOP='$$($(1)_TOP)' SYNTH_SOURCES='$$($(1)_SOURCES)' SYNTH_SDC='$$($(1)_SDC)' \
+  SYNTH_SDC_DIRS='$$(SYNTH_SDC_DIRS)' \
+  SYNTH_BLACKBOXES='$$($(1)_BLACKBOXES)' SYNTH_DONT_USE='$$($(1)_DONT_USE)' SYNTH_EFFORT=$$($(1)_EFFORT) \
+  SYNTH_LIBERTY='$$($(1)_LIBS_SLOW)' SYNTH_LEF='$$($(1)_LEFS)' SYNTH_THREADS=$(THREADS) \
+  SYNTH_NETLIST=$$($(1)_BUILD)/synth.v SYNTH_REPORTS=$$($(1)_BUILD)/reports
+
+$(1)_LAYOUT_ENV := FLOW_LEVEL=$(1) FLOW_RESULTS=$$($(1)_BUILD) FLOW_HOOKS='$$(LAYOUT_HOOKS)' \
+  FLOW_LEFS='$$($(1)_LEFS)' FLOW_LIBS_SLOW='$$($(1)_LIBS_SLOW)'
+
+$(1)_SETTINGS := flow/$(1)/settings.tcl flow/flow.mk tools/tools.mk
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1)
+
+synth-$(1):
+	$$(call run_stage,$$($(1)_BUILD)/synth,flow/flow.mk tools/tools.mk $$(SYNTH_SCRIPT) $$($(1)_SOURCES) \
+	  $$($(1)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LEFS),$$($(1)_BUILD)/synth.v,env $$($(1)_SYNTH_ENV) $$(SYNTH_RUN), \
+	  $$($(1)_SYNTH_ENV))
+
+floorplan-$(1): synth-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/floorplan,$$($(1)_SETTINGS) flow/floorplan.tcl $$($(1)_BUILD)/synth.key, \
+	  $$($(1)_BUILD)/floorplan.odb,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/floorplan.tcl)
+
+pdn-$(1): floorplan-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/pdn,$$($(1)_SETTINGS) flow/pdn.tcl $$($(1)_BUILD)/floorplan.key, \
+	  $$($(1)_BUILD)/pdn.odb,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/pdn.tcl)
+
+scan-$(1): pdn-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/scan,$$($(1)_SETTINGS) flow/scan.tcl $$($(1)_BUILD)/pdn.key, \
+	  $$($(1)_BUILD)/scan.odb,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/scan.tcl)
+
+place-$(1): scan-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/place,$$($(1)_SETTINGS) flow/place.tcl $$(LAYOUT_HOOKS) $$($(1)_BUILD)/scan.key, \
+	  $$($(1)_BUILD)/place.odb,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/place.tcl)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# VIEWS
+# A level's abstract and one timing model a corner, each corner in a session of its own. They come from
+# the placed level until it is routed.
+VIEW_CORNERS := SS TT FF
+VIEW_SOURCE := place
+
+define level_view
+.PHONY: abstract-$(1) abstract-$(1)-$(2)
+abstract-$(1): abstract-$(1)-$(2)
+abstract-$(1)-$(2): $(VIEW_SOURCE)-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/abstract_$(2),$$($(1)_SETTINGS) flow/abstract.tcl \
+	  $$($(1)_BUILD)/$(VIEW_SOURCE).key,$$($(1)_BUILD)/views/$$($(1)_TOP)_$(2).lib \
+	  $$($(1)_BUILD)/views/$$($(1)_TOP).lef,env $$($(1)_LAYOUT_ENV) FLOW_CORNER=$(2) \
+	  FLOW_VIEW_CORNERS='$(VIEW_CORNERS)' FLOW_VIEW_SOURCE=$(VIEW_SOURCE) $$(LAYOUT_RUN) flow/abstract.tcl)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call level_view,$(level),$(corner)))))
+
+# A level that places partitions, its black boxes in synthesis, reads their abstracts and slow models with
+# its cells and macros, and its layout stages run again when these change. The lists are given again at
+# the end of the environment, so that they win.
+define partition_user
+$(1)_VIEW_FILES := $$(foreach block,$$($(1)_BLACKBOXES),$$($$(block)_BUILD)/views/$$(block).lef \
+  $$($$(block)_BUILD)/views/$$(block)_SS.lib)
+$(1)_SETTINGS += $$($(1)_VIEW_FILES)
+$(1)_LAYOUT_ENV += FLOW_LEFS='$$($(1)_LEFS) $$(filter %.lef,$$($(1)_VIEW_FILES))' \
+  FLOW_LIBS_SLOW='$$($(1)_LIBS_SLOW) $$(filter %.lib,$$($(1)_VIEW_FILES))'
+floorplan-$(1): $$(addprefix abstract-,$$($(1)_BLACKBOXES))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(if $($(level)_BLACKBOXES),$(eval $(call partition_user,$(level)))))
+
+# A level's own stage scripts count with its settings.
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)_SETTINGS += $(filter-out %/settings.tcl,$(wildcard flow/$(level)/*.tcl))))

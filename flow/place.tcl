@@ -1,0 +1,227 @@
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+set results $::env(FLOW_RESULTS)
+
+foreach liberty $::env(FLOW_LIBS_SLOW) {
+  read_liberty $liberty
+}
+read_db $results/scan.odb
+read_sdc $SDC_FILE
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# Settings that only the router takes stand with the tools.
+foreach hook $::env(FLOW_HOOKS) {
+  source $hook
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# LEVEL FENCES
+# A level that places partitions fences some cells into its channels. The scan stage made the flops anew,
+# so this comes here.
+if {[file exists flow/$::env(FLOW_LEVEL)/fences.tcl]} {
+  source flow/$::env(FLOW_LEVEL)/fences.tcl
+}
+
+# FIRST PLACEMENT
+# Places the flops for the scan stitch; timing comes after the chains exist.
+global_placement -density $PLACE_DENSITY
+
+# SCAN FLOPS
+set twin_names {}
+foreach {flop twin} $SCAN_CELLS {
+  lappend twin_names $twin
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^([^_]+)_} [[$inst getMaster] getName] -> base] && [lsearch -exact $twin_names $base] >= 0} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+
+set scan_inputs {}
+foreach port [get_ports $SCAN_INPUTS] {
+  lappend scan_inputs [get_full_name $port]
+}
+set scan_outputs {}
+foreach port [get_ports $SCAN_OUTPUTS] {
+  lappend scan_outputs [get_full_name $port]
+}
+set scan_inputs [lsort -dictionary $scan_inputs]
+set scan_outputs [lsort -dictionary $scan_outputs]
+set chains [llength $scan_inputs]
+if {$chains == 0 || $chains != [llength $scan_outputs]} {
+  error "scan ports do not pair: $chains inputs, [llength $scan_outputs] outputs"
+}
+set flop_count [llength $flops]
+set longest [expr {($flop_count + $chains - 1) / $chains}]
+if {$longest > $SCAN_MAX_LENGTH} {
+  error "$flop_count scan flops in $chains chains make chains of $longest, over $SCAN_MAX_LENGTH"
+}
+
+# CHAIN ORDER
+# Each chain takes a vertical strip with an equal share of the flops. It runs north through the
+# strip's left half and back south through its right half, so both its ends lie near the south edge,
+# where its ports are. Falling-edge flops go last, so that no chain needs a lockup latch.
+set flops [lsort -integer -index 0 $flops]
+set chain_flops {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $flop_count / $chains}]
+  set last [expr {($chain + 1) * $flop_count / $chains - 1}]
+  set strip [lrange $flops $first $last]
+  set middle [expr {[llength $strip] / 2}]
+  set north [lsort -integer -index 1 [lrange $strip 0 [expr {$middle - 1}]]]
+  set south [lsort -integer -decreasing -index 1 [lrange $strip $middle end]]
+  set rising {}
+  set falling {}
+  foreach entry [concat $north $south] {
+    set inst [lindex $entry 2]
+    if {[string match $SCAN_FALLING_CELLS [[$inst getMaster] getName]]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  lappend chain_flops [concat $rising $falling]
+}
+
+# STITCH
+# The cells that tied the scan outputs low in the netlist are removed once nothing reads them.
+set dead_nets {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm [lindex $scan_inputs $chain]]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [lindex $scan_inputs $chain]]
+    $port connect $net
+  }
+  set index 0
+  foreach inst [lindex $chain_flops $chain] {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block scan_chain${chain}_$index]
+      $output connect $net
+    }
+    incr index
+  }
+  set port [$block findBTerm [lindex $scan_outputs $chain]]
+  if {[$port getNet] ne "NULL"} {
+    lappend dead_nets [[$port getNet] getName]
+    $port disconnect
+  }
+  $port connect $net
+}
+
+while {[llength $dead_nets] > 0} {
+  set net [$block findNet [lindex $dead_nets 0]]
+  set dead_nets [lrange $dead_nets 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver "NULL"
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  odb::dbNet_destroy $net
+  if {$driver ne "NULL"} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend dead_nets [[$iterm getNet] getName]
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+}
+
+# SCAN PORTS
+# Each chain's ports move to the south edge below its first and last flop.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [lindex $chain_flops $chain 0]
+  set last [lindex $chain_flops $chain end]
+  foreach port [list [lindex $scan_inputs $chain] [lindex $scan_outputs $chain]] inst [list $first $last] {
+    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+    place_pin -pin_name $port -layer $IO_PLACER_V -location [list $x 0] -force_to_die_boundary
+  }
+}
+
+# LEVEL SCAN PORTS
+# A level that places partitions keeps its scan ports on another edge.
+if {[file exists flow/$::env(FLOW_LEVEL)/scan_ports.tcl]} {
+  source flow/$::env(FLOW_LEVEL)/scan_ports.tcl
+}
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $PLACE_DENSITY
+estimate_parasitics -placement
+
+# REPAIR
+# Every port that switches gets a buffer. buffer_ports passes over the scan enable and scan inputs, which
+# the functional constraints hold constant, so these get theirs here, and repair builds the enable's tree.
+buffer_ports
+foreach port [concat [get_ports $SCAN_ENABLE] [get_ports $SCAN_INPUTS]] {
+  set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _]
+  insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $PORT_BUFFER_CELL \
+    -buffer_name ${name}buffer -net_name ${name}buffered
+}
+repair_design -case_ports
+repair_timing -setup
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# RESULTS
+set reports $results/reports
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports/place_hold.txt
+report_worst_slack -max > $reports/place_summary.txt
+report_tns >> $reports/place_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_summary.txt
+report_design_area >> $reports/place_summary.txt
+
+set report [open $reports/place_summary.txt a]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+set counts(all) 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  regexp {_([A-Z]+)$} [$master getName] -> threshold
+  incr counts($threshold)
+  incr counts(all)
+}
+puts $report [format "core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+foreach threshold [lsort [array names counts]] {
+  puts $report [format "cells %-4s %7d  %5.1f%%" $threshold $counts($threshold) \
+    [expr {100.0 * $counts($threshold) / $counts(all)}]]
+}
+puts $report [format "scan chains %d, longest %d flops" $chains $longest]
+close $report
+puts [read [open $reports/place_summary.txt]]
+
+write_db $results/place.odb
+write_def $results/place.def

@@ -1,0 +1,67 @@
+# SYNTHESIS
+set DESIGN_NAME uplink_port
+# The package goes first, as the files are read as one compilation unit.
+set VERILOG_FILES rtl/common/voq_pkg.sv
+foreach file [lsort [glob rtl/common/*.sv rtl/port/*.sv]] {
+  if {$file ni $VERILOG_FILES} {
+    lappend VERILOG_FILES $file
+  }
+}
+set SDC_FILE constraints/uplink_port/func.sdc
+set SYNTH_BLACKBOXES {}
+set MACRO_MASTERS {fakeram_256x128}
+# Scan flops come from the scan stage, and flops without a scan twin stay out.
+set SYNTH_DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF*}
+set SYNTH_EFFORT medium
+
+# FLOORPLAN
+set CORE_UTILIZATION 62
+set PLACE_GROWTH 1.18                  ;# taps, port buffers and repair over the scan netlist, as placed
+set CORE_MARGIN 1.08
+set PLACE_SITE asap7sc7p5t
+set MAKE_TRACKS $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Four rows of eight macros, each row four facing pairs whose pins face across a pin channel.
+set MACRO_ROWS 4
+set MACRO_PAIRS 4
+set MACRO_PIN_CHANNEL 15.12            ;# 12.96 um of rows between the halos for the bank registers
+set MACRO_BACK_GAP 0
+set MACRO_ROW_GAP 4.32
+set MACRO_SOUTH_SHARE 0.55             ;# of the height beside the macros, for ingress and writes
+set MACRO_ORDER_REGEXP {g_bank\[(\d+)\]\.g_macro\[(\d+)\]}
+set MACRO_PLACE_HALO {1.08 1.08}
+set MACRO_ROWS_HALO_X 1.08
+set MACRO_ROWS_HALO_Y 1.08
+
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE 25
+
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set PINS_NORTH {ul_*}
+set PINS_CENTRE {clk}                   ;# south edge centre, below the top's clock root
+
+# POWER GRID
+set PDN_RAIL_WIDTH 0.018
+set PDN_RAIL_PITCH 0.54
+set PDN_STRAP_LAYER M5
+set PDN_STRAP_WIDTH 0.12
+set PDN_STRAP_SPACING 0.072
+set PDN_STRAP_PITCH 5.4
+set PDN_STRAP_OFFSET 2.4                ;# midway between macro pin edges, which repeat every 5.4 um
+
+# SCAN
+set SCAN_ENABLE scan_en
+set SCAN_INPUTS {scan_in[*]}
+set SCAN_OUTPUTS {scan_out[*]}
+set SCAN_MAX_LENGTH 1200
+set SCAN_CELLS {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set SCAN_EXEMPT_CELLS {ICG* DLL* DHL*}     ;# latches of the clock gates
+set SCAN_FALLING_CELLS {SDFL*}
+
+# PLACEMENT
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M5
+set PLACE_DENSITY 0.60
+set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
