@@ -12,7 +12,7 @@ package voq_pkg;
   // QUEUES
   localparam int NUM_UPLINKS = 4;
   localparam int NUM_DOWNLINKS = 4;
-  localparam int NUM_QUEUES = 32;
+  localparam int NUM_QUEUES = 15;
   localparam int QUEUE_BITS = 6;
 
   // PARTITION STORE
