@@ -1,0 +1,46 @@
+# CLOCKS
+create_clock -name clk -period 677.9 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# The scan enable is low outside shift, so each flop takes its functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# With the enable low no flop takes its scan input, so the chains' inputs carry nothing in this mode.
+set_case_analysis 0 [get_ports scan_in*]
+
+source [file join [file dirname [info script]] environment.sdc]
+
+source /opt/signoff/sdc.tcl
+set clock [at_mean_arrival clk]
+
+# CLK
+
+# CROSSBAR, SLOT CALENDAR, CONFIGURATION AND RESET
+# Each of these ports meets a top register, and every input is registered at once inside. Of the cycle the
+# top keeps 450 ps: clock-to-output 85 ps, up to 600 um of repeated route 290 ps, and 70 ps for the top
+# register's place in the 30 ps skew window and the derate on the clock branches that the two do not have
+# in common.
+set top_inputs [get_ports {in_valid in_data* in_head slot_* cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n}]
+set top_outputs [get_ports {in_ready cfg_ack cfg_rdata* cfg_reset_done}]
+set_input_delay {*}$clock -max 450 $top_inputs
+set_input_delay {*}$clock -min 0 $top_inputs
+set_output_delay {*}$clock -max 450 $top_outputs
+set_output_delay {*}$clock -min 0 $top_outputs
+
+# UPLINK
+# The uplink ports run straight to the top's ports: their 270 ps, and 50 ps for the port buffer in the north
+# margin and its wire.
+set uplink_outputs [get_ports {ul_valid ul_data* ul_sop ul_eop ul_empty* ul_stomp}]
+set_input_delay {*}$clock -max 320 [get_ports ul_ready]
+set_input_delay {*}$clock -min 0 [get_ports ul_ready]
+set_output_delay {*}$clock -max 320 $uplink_outputs
+set_output_delay {*}$clock -min 0 $uplink_outputs
+
+# SCAN
+# The tester reads the chains only in shift, so nothing samples scan_out here. The delay only gives the
+# ports a clock, and the false path takes them out of this mode.
+set_output_delay -clock clk -max 0 [get_ports scan_out*]
+set_output_delay -clock clk -min 0 [get_ports scan_out*]
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,22 @@
+{
+  "top": "uplink_port",
+  "files": ["rtl/common/voq_pkg.sv", "rtl/common/*.sv", "rtl/port/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.6779, "target_ns": 0.6779}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "voq_group_tb",
+    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "inc": [],
+    "instance": "dut.g_port[0].u_port",
+    "plusargs": ["+test=workload", "+test=line_rate", "+test=ready_random", "+test=incast", "+test=slot_close",
+                 "+test=admission", "+test=reset_core", "+test=reset_axi", "+test=registers", "+test=bist"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/voq_reference.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/uplink_port/settings.tcl", "sdc": ["constraints/uplink_port/func.sdc"]},
+  "goal": {"figure": "bench_uplink_line_rate_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,79 @@
+include = "signoff/uplink_port.limits.toml"
+design = "designs/uplink_port.json"
+patience = 2
+
+[files]
+synth = "build/uplink_port/synth.v"
+def = "build/uplink_port/final.def"
+gds = "build/uplink_port/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/uplink_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/uplink_port/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/uplink_port/capture.sdc"]
+
+# PORT BUDGETS
+# Crossbar, slot, configuration and reset ports meet top registers, and the partition registers every input
+# at once. The top keeps 450 ps of the cycle: clock-to-output 85 ps, up to 600 um of repeated route 290 ps,
+# and 70 ps for its register's place in the 30 ps skew window and the derate on the clock branches that
+# the two registers do not have in common.
+
+[[timing.port]]
+name = ["in_*", "slot_*", "cfg_*", "rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+# In shift 1 ns lies between the levels: the top shifts at 4 ns, partition 0 at 5 ns and partition 3 at 3 ns.
+# The top keeps its 450 ps of that nanosecond, which puts both budgets 4,450 ps after the partition's edge.
+
+[[timing.port]]
+name = ["in_*", "slot_*", "cfg_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 4.450]
+output_ns = [0.0, 4.450]
+
+# The uplink ports run straight to the top's ports: their 270 ps, and 50 ps for the port buffer in the north
+# margin and its wire.
+
+[[timing.port]]
+name = "ul_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+# The tester's 2 ns, and up to 400 ps of the top's route from its ports.
+
+[[timing.port]]
+name = ["ul_*", "scan_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched in the layout; the RTL ties the scan outputs low and leaves the scan inputs unread"
