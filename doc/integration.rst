@@ -111,7 +111,7 @@ select the test clocks.
      - ``test_clk<k>``, ``scan_en<k>``
    * - 4
      - Top, AXI domain included
-     - ``scan_in[143:128]``, ``scan_out`` alike
+     - ``scan_in[147:128]``, ``scan_out`` alike
      - ``test_clk4``, ``scan_en4``
 
 - Shift runs at 200 MHz. ``test_clk<k>`` rises at k ns of the 5 ns period, so the five groups switch on

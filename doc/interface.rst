@@ -134,11 +134,11 @@ Top-level ports
      - in
      - test_clk<g>
      - Scan enable of group g.
-   * - ``scan_in[143:0]``, ``scan_out[143:0]``
+   * - ``scan_in[147:0]``, ``scan_out[147:0]``
      - in, out
      - test_clk<g>
      - Chain c belongs to group c / 32 (``[31:0]`` to partition 0, ..., ``[127:96]`` to partition 3) and
-       chains 128 to 143 to the top.
+       chains 128 to 147 to the top.
 
 The AXI4-Lite ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``, ``axi_wvalid``,
 ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``,
@@ -248,10 +248,12 @@ header of a frame. Each output grants one requesting input by round robin.
 - The exhaustive service is bounded, which the reference leaves open. Once another input requests the
   output, or the matched input holds a started frame for another uplink, the match ends at the first or
   second frame boundary after 256 flits of the match. Both round-robin pointers then move past the pair.
-- An input whose match has ended by the bound keeps requesting the first output that refuses it after that,
-  until it is granted, and its request makes that output's match contended. Otherwise a refused input moves
-  on to its next queue. So with every source sending one flit a cycle, a frame whose header has arrived in a
-  downlink buffer starts to cross within 2,800 cycles, five matches of at most 256 + 2 x 145 flits.
+- An input requests, by its round-robin pointer, among the uplinks that are free or ending a frame. A queue
+  whose oldest started frame has waited 512 cycles for its uplink becomes urgent: its input ends its current
+  match at the next frame boundary, starts no other match, and requests only that uplink, free or busy, until
+  it is granted. An urgent request makes the uplink's match contended, and an uplink grants urgent requests,
+  by its round-robin pointer, before normal ones. So with every source sending one flit a cycle, a frame
+  whose header has arrived in a downlink buffer starts to cross within 3,000 cycles.
 - The next match is requested and granted while the current frame's last flit is read, so frames from
   different inputs follow back to back at an output with no idle cycle.
 - Frames from one downlink to one uplink leave in the order in which they arrived.
@@ -319,8 +321,9 @@ the guard, so that a flit can be transferred in the first cycle of the send wind
 - A presented ``ul_sop`` flit that is not transferred by the end of the window is withdrawn, and the frame
   is not open. It is presented again in a later slot.
 - Closing: if a frame is open in the last window cycle (L = 1), the flit presented in that cycle carries
-  ``ul_eop`` and ``ul_stomp``. It is the frame's next flit if the partition holds it, otherwise a filler with
-  data zero and ``ul_empty`` = 63. If that flit is not transferred, the partition drives an abort in the first
+  ``ul_eop`` and ``ul_stomp``. It is the frame's next flit if that flit has been in the partition for at
+  least eight cycles, a filler with data zero and ``ul_empty`` = 63 if the flit has not arrived, and either
+  one otherwise. If the next flit is the frame's own last flit, it may go out whole, without ``ul_stomp``. If that flit is not transferred, the partition drives an abort in the first
   cycle after the window. Either way the frame is truncated. It counts in ``TRUNCATIONS``, and the rest of the
   frame, stored or still to arrive, is discarded. The queue sends nothing more until the discard is done.
 - A frame that ends normally in the last window cycle (its own ``ul_eop`` flit is transferred) is whole.
@@ -340,9 +343,10 @@ Partition admission
 A partition holds 2,048 flits (256 pages of eight). A frame of F data flits is admitted at its header only
 if at least ceil((F + 1) / 8) pages are free. Room left in the last page of its queue is not counted, and a
 page freed in the two cycles before the header arrives may or may not be counted yet. Otherwise the frame is
-dropped as it arrives and counted in ``DROPS`` of its queue. A queue that empties keeps its last page, so
-``FREE_PAGES`` returns to 256 only after a reset or a BIST. A header whose queue is not below ``NUM_QUEUES``, or whose length is out of range, is dropped with
-its frame and counted in ``MALFORMED``. While BIST runs every frame is dropped and counted in ``DROPS``.
+dropped as it arrives and counted in ``DROPS`` of its queue. A queue that empties keeps the page of its last
+flit, unless that flit lay in the page's last bank (bank 7), in which case the page is freed as well. A
+header whose queue is not below ``NUM_QUEUES``, or whose length is out of range, is dropped with its frame
+and counted in ``MALFORMED``. While BIST runs every frame is dropped and counted in ``DROPS``.
 ``in_ready`` stays high outside reset.
 
 Ring

@@ -342,7 +342,7 @@ test clock, because one enable timed against five phases could not meet the 2 ns
 Scan chains never cross groups, and capture is not staggered, so no chain or capture path runs between two
 staggered edges. Functional paths between the top and a partition are still timed in shift, where the
 nearest edges of two groups lie 1 ns apart.
-A partition has 32 chains and the top 16 (144 in all), each at most 1,200 flops and balanced within the
+A partition has 32 chains and the top 20 (148 in all), each at most 1,200 flops and balanced within the
 group. With the flop estimates below that is about 660 flops a chain in a partition and 940 in the top.
 
 Six clock muxes stand together at the clock root, in the centre of the south band, selected by the static

@@ -1,5 +1,5 @@
 # SCAN GROUPS
-# Chains 32k to 32k + 31 belong to partition k, and chains 128 to 143 to the top (group 4).
+# Chains 32k to 32k + 31 belong to partition k, and chains 128 to 147 to the top (group 4).
 proc group_ports {name group} {
   set first [expr {32 * $group}]
   set last [expr {$group == 4 ? 143 : $first + 31}]

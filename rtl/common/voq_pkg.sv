@@ -22,7 +22,7 @@ package voq_pkg;
 
   // SCAN
   localparam int PORT_SCAN_CHAINS = 32;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 20;
   localparam int ALL_SCAN_CHAINS = NUM_UPLINKS * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // HEADER FIELDS

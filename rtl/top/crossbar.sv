@@ -50,24 +50,28 @@ module crossbar
   logic [NUM_UPLINKS-1:0][1:0] output_input;
   logic [NUM_UPLINKS-1:0][1:0] output_pointer;
   logic [NUM_UPLINKS-1:0] partition_ready;
+  logic [NUM_DOWNLINKS-1:0] urgent;             // a queue of the buffer has waited too long
+  logic [NUM_DOWNLINKS-1:0][1:0] urgent_uplink;
 
   // LOOK-AHEAD
   // The buffers are too far apart for a grant to wait for this cycle's read. The crossbar acts on
   // last_ready, so that every input of the arbitration comes from a register. That read can still
   // be refused for a bank conflict, so a new match's grant is held as an offer until the previous
   // input's last flit has been read, and the buffer keeps a grant that arrives early until then.
+  // The input that an offer waits for is kept one-hot beside it, so that grant_valid leaves the
+  // offer registers through three gates on its way to the far buffers.
   logic [NUM_DOWNLINKS-1:0] last_pending;       // acted on last_ready, the read not seen yet
   logic [NUM_DOWNLINKS-1:0] issued;             // last_issue of the previous cycle
   logic [NUM_DOWNLINKS-1:0] offer_valid;
   logic [NUM_DOWNLINKS-1:0][1:0] offer_uplink;
   logic [NUM_DOWNLINKS-1:0] offer_fresh;
-  logic [NUM_UPLINKS-1:0] wait_valid;           // the uplink's previous input still ends a frame
-  logic [NUM_UPLINKS-1:0][1:0] wait_input;
+  logic [NUM_DOWNLINKS-1:0] offer_waits;        // the uplink's previous input still ends a frame
+  logic [NUM_DOWNLINKS-1:0][NUM_DOWNLINKS-1:0] offer_wait_input;
   logic [NUM_DOWNLINKS-1:0] offer_go;
 
   always_comb begin
     for (int downlink = 0; downlink < NUM_DOWNLINKS; downlink++) begin
-      offer_go[downlink] = !offer_fresh[downlink] || !wait_valid[offer_uplink[downlink]] || issued[wait_input[offer_uplink[downlink]]];
+      offer_go[downlink] = !offer_waits[downlink] || (offer_wait_input[downlink] & issued) != '0;
     end
   end
 
@@ -99,7 +103,7 @@ module crossbar
     for (int downlink = 0; downlink < NUM_DOWNLINKS; downlink++) begin
       other_waiting[downlink] = (frame_waiting[downlink] & ~(4'b0001 << input_uplink[downlink])) != '0;
       expire_now[downlink] = bound_reached[downlink] && (contended[input_uplink[downlink]] || other_waiting[downlink]);
-      continue_ready[downlink] = frame_waiting[downlink][input_uplink[downlink]] && !expire[downlink];
+      continue_ready[downlink] = frame_waiting[downlink][input_uplink[downlink]] && !expire[downlink] && !urgent[downlink];
     end
   end
 
@@ -128,9 +132,62 @@ module crossbar
     end
   end
 
+  // URGENT QUEUES
+  // A queue that holds a started frame and is not served ages by one each cycle. At 512 it makes
+  // its buffer urgent: the buffer ends its match at the next frame boundary and then requests that
+  // uplink alone, free or busy, until it is granted. Its frame there keeps the uplink's match
+  // contended, so that match ends at the bound.
+  localparam int AGE_BITS = 10;
+
+  logic [NUM_DOWNLINKS-1:0][NUM_UPLINKS-1:0][AGE_BITS-1:0] age;
+  logic [NUM_DOWNLINKS-1:0][NUM_UPLINKS-1:0] unserved;
+  logic [NUM_DOWNLINKS-1:0][NUM_UPLINKS-1:0] aged;
+  logic [NUM_DOWNLINKS-1:0][2:0] aged_choice;
+  logic [NUM_DOWNLINKS-1:0] urgent_over;
+
+  always_comb begin
+    for (int downlink = 0; downlink < NUM_DOWNLINKS; downlink++) begin
+      for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
+        unserved[downlink][uplink] = frame_waiting[downlink][uplink] && !(input_matched[downlink] && input_uplink[downlink] == 2'(uplink));
+        aged[downlink][uplink] = unserved[downlink][uplink] && age[downlink][uplink][AGE_BITS-1];
+      end
+      aged_choice[downlink] = first_from(aged[downlink], input_pointer[downlink]);
+
+      // Served, or its frame gone with a BIST
+      urgent_over[downlink] = (input_matched[downlink] && input_uplink[downlink] == urgent_uplink[downlink]) || !frame_waiting[downlink][urgent_uplink[downlink]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age <= '0;
+      urgent <= '0;
+      urgent_uplink <= '0;
+    end else begin
+      for (int downlink = 0; downlink < NUM_DOWNLINKS; downlink++) begin
+        for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
+          if (!unserved[downlink][uplink]) begin
+            age[downlink][uplink] <= '0;
+          end else if (!age[downlink][uplink][AGE_BITS-1]) begin
+            age[downlink][uplink] <= age[downlink][uplink] + AGE_BITS'(1);
+          end
+        end
+        if (urgent[downlink]) begin
+          if (urgent_over[downlink]) begin
+            urgent[downlink] <= 1'b0;
+          end
+        end else if (aged_choice[downlink][2]) begin
+          urgent[downlink] <= 1'b1;
+          urgent_uplink[downlink] <= aged_choice[downlink][1:0];
+        end
+      end
+    end
+  end
+
   // REQUEST
   // A buffer without a match requests from its pointer, one ending its match from one past its
-  // uplink, each the first uplink that may be free for which it holds a frame.
+  // uplink, each the first uplink that may be free for which it holds a frame. An urgent buffer
+  // requests its urgent uplink alone, and only once it has no match or is ending one.
   logic [NUM_DOWNLINKS-1:0][2:0] idle_choice;
   logic [NUM_DOWNLINKS-1:0][2:0] finish_choice;
   logic [NUM_DOWNLINKS-1:0] request_valid;
@@ -140,7 +197,10 @@ module crossbar
     for (int downlink = 0; downlink < NUM_DOWNLINKS; downlink++) begin
       idle_choice[downlink] = first_from(frame_waiting[downlink] & may_free, input_pointer[downlink]);
       finish_choice[downlink] = first_from(frame_waiting[downlink] & may_free, input_uplink[downlink] + 2'd1);
-      if (input_matched[downlink]) begin
+      if (urgent[downlink]) begin
+        request_valid[downlink] = (!input_matched[downlink] || finishes[downlink]) && frame_waiting[downlink][urgent_uplink[downlink]];
+        request_target[downlink] = urgent_uplink[downlink];
+      end else if (input_matched[downlink]) begin
         request_valid[downlink] = finishes[downlink] && finish_choice[downlink][2];
         request_target[downlink] = finish_choice[downlink][1:0];
       end else begin
@@ -152,24 +212,34 @@ module crossbar
 
   // GRANT
   // An available uplink grants from its pointer, or from one past its buffer when the bound ended
-  // the match.
+  // the match, urgent requests before normal ones.
   logic [NUM_UPLINKS-1:0][NUM_DOWNLINKS-1:0] requests;
   logic [NUM_UPLINKS-1:0][1:0] grant_start;
+  logic [NUM_UPLINKS-1:0][2:0] urgent_choice;
+  logic [NUM_UPLINKS-1:0][2:0] normal_choice;
   logic [NUM_UPLINKS-1:0][2:0] grant_choice;
   logic [NUM_UPLINKS-1:0] output_grant;
   logic [NUM_DOWNLINKS-1:0] granted;
+  logic [NUM_DOWNLINKS-1:0] granted_waits;      // the granting uplink's previous input ends a frame
+  logic [NUM_DOWNLINKS-1:0][NUM_DOWNLINKS-1:0] granted_wait_input;
 
   always_comb begin
     granted = '0;
+    granted_waits = '0;
+    granted_wait_input = '0;
     for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
       for (int downlink = 0; downlink < NUM_DOWNLINKS; downlink++) begin
         requests[uplink][downlink] = request_valid[downlink] && request_target[downlink] == 2'(uplink);
       end
       grant_start[uplink] = output_expires[uplink] ? output_input[uplink] + 2'd1 : output_pointer[uplink];
-      grant_choice[uplink] = first_from(requests[uplink], grant_start[uplink]);
+      urgent_choice[uplink] = first_from(requests[uplink] & urgent, grant_start[uplink]);
+      normal_choice[uplink] = first_from(requests[uplink], grant_start[uplink]);
+      grant_choice[uplink] = urgent_choice[uplink][2] ? urgent_choice[uplink] : normal_choice[uplink];
       output_grant[uplink] = available[uplink] && grant_choice[uplink][2];
       if (output_grant[uplink]) begin
         granted[grant_choice[uplink][1:0]] = 1'b1;
+        granted_waits[grant_choice[uplink][1:0]] = output_finishes[uplink];
+        granted_wait_input[grant_choice[uplink][1:0]] = NUM_DOWNLINKS'(1) << output_input[uplink];
       end
     end
   end
@@ -186,6 +256,8 @@ module crossbar
       offer_valid <= '0;
       offer_uplink <= '0;
       offer_fresh <= '0;
+      offer_waits <= '0;
+      offer_wait_input <= '0;
     end else begin
       issued <= last_issue;
       expire <= expire_now;
@@ -205,11 +277,19 @@ module crossbar
         end
 
         if (granted[downlink]) begin
+          offer_waits[downlink] <= granted_waits[downlink];
+          offer_wait_input[downlink] <= granted_wait_input[downlink];
+        end else if (offer_go[downlink]) begin
+          offer_waits[downlink] <= 1'b0;
+        end
+
+        if (granted[downlink]) begin
           input_matched[downlink] <= 1'b1;
           input_uplink[downlink] <= request_target[downlink];
           input_pointer[downlink] <= request_target[downlink];
         end else if (!continues[downlink]) begin
-          if (request_valid[downlink]) begin
+          // A refused normal request moves on, an urgent one stays
+          if (request_valid[downlink] && !urgent[downlink]) begin
             input_pointer[downlink] <= request_target[downlink] + 2'd1;
           end else if (finishes[downlink]) begin
             input_pointer[downlink] <= input_uplink[downlink] + 2'd1;
@@ -227,8 +307,6 @@ module crossbar
       output_matched <= '0;
       output_input <= '0;
       output_pointer <= '0;
-      wait_valid <= '0;
-      wait_input <= '0;
       partition_ready <= '0;
     end else begin
       partition_ready <= out_ready;
@@ -237,17 +315,10 @@ module crossbar
           output_matched[uplink] <= 1'b1;
           output_input[uplink] <= grant_choice[uplink][1:0];
           output_pointer[uplink] <= grant_choice[uplink][1:0];
-          wait_valid[uplink] <= output_finishes[uplink];
-          wait_input[uplink] <= output_input[uplink];
-        end else begin
-          if (output_finishes[uplink]) begin
-            output_matched[uplink] <= 1'b0;
-            if (output_expires[uplink]) begin
-              output_pointer[uplink] <= output_input[uplink] + 2'd1;
-            end
-          end
-          if (wait_valid[uplink] && issued[wait_input[uplink]]) begin
-            wait_valid[uplink] <= 1'b0;
+        end else if (output_finishes[uplink]) begin
+          output_matched[uplink] <= 1'b0;
+          if (output_expires[uplink]) begin
+            output_pointer[uplink] <= output_input[uplink] + 2'd1;
           end
         end
       end

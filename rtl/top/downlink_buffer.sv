@@ -22,14 +22,11 @@ module downlink_buffer
   output logic flit_head,
   output logic [1:0] flit_uplink,
   output logic [FLIT_BITS-1:0] flit_data,
-  input  logic bist_request,
-  output logic bist_granted,
-  input  logic bist_ce,
-  input  logic bist_we,
-  input  logic [5:0] bist_addr,
-  input  logic bist_data,
-  output logic [2*FLIT_BITS-1:0] bist_rdata,
-  input  logic bist_release
+  input  logic bist_start,                      // one-cycle pulse, ignored while busy
+  output logic bist_busy,
+  output logic bist_done,                       // held until the next run starts
+  output logic bist_failed,
+  output logic [3:0] bist_fail_map              // macro m: bank m / 2, flit half m % 2
 );
 
   localparam int ROWS = 64;
@@ -41,26 +38,44 @@ module downlink_buffer
 
   // STATE CLEAR
   // A core reset and a granted BIST both return the buffer to empty.
+  logic bist_request;                           // from the start until the test is over
+  logic bist_granted;                           // the macros belong to the test
+  logic bist_release;                           // the test is over at the coming edge
   logic clear;
 
   assign clear = !rst_n || bist_granted;
 
   // ARRIVAL REGISTER
+  // The uplink of the arriving flit and the range check of its length field are decoded on the
+  // way in, because the bank decision and the store hang on them. The uplink comes from the header
+  // field where a header is expected and from the open frame otherwise.
   logic arrival_valid;
   logic arrival_head;
   logic arrival_take;
   logic arrival_clock;
   logic [FLIT_BITS-1:0] arrival_data;
+  logic [1:0] arrival_uplink;
+  logic arrival_legal;
+  logic [LENGTH_BITS-1:0] offered_length;
+  logic next_expect_header;
+  logic [1:0] next_frame_uplink;
 
   assign arrival_take = dl_valid && dl_ready;
+  assign offered_length = dl_data[HEADER_LENGTH_LSB +: LENGTH_BITS];
 
   always_ff @(posedge clk) begin
     if (clear) begin
       arrival_valid <= 1'b0;
       arrival_head <= 1'b0;
+      arrival_uplink <= 2'd0;
+      arrival_legal <= 1'b0;
     end else begin
       arrival_valid <= arrival_take;
       arrival_head <= dl_head;
+      if (arrival_take) begin
+        arrival_uplink <= next_expect_header ? dl_data[HEADER_UPLINK_LSB +: 2] : next_frame_uplink;
+        arrival_legal <= offered_length >= LENGTH_BITS'(MIN_FRAME_BYTES) && offered_length <= LENGTH_BITS'(MAX_FRAME_BYTES);
+      end
     end
   end
 
@@ -82,7 +97,6 @@ module downlink_buffer
   logic [1:0] frame_uplink;
   logic [7:0] frame_remaining;                  // data flits still to come
   logic [LENGTH_BITS-1:0] header_length;
-  logic length_legal;
   logic [7:0] header_data_flits;
   logic frame_start;
   logic frame_continue;
@@ -90,17 +104,16 @@ module downlink_buffer
   logic drop;
   logic [1:0] store_uplink;
   logic store_last;
-  logic next_expect_header;
   logic [7:0] next_frame_remaining;
 
   assign header_length = arrival_data[HEADER_LENGTH_LSB +: LENGTH_BITS];
-  assign length_legal = header_length >= LENGTH_BITS'(MIN_FRAME_BYTES) && header_length <= LENGTH_BITS'(MAX_FRAME_BYTES);
   assign header_data_flits = header_length[LENGTH_BITS-1:FLIT_BYTE_BITS] + 8'(header_length[FLIT_BYTE_BITS-1:0] != '0);
-  assign frame_start = arrival_valid && expect_header && arrival_head && length_legal;
+  assign frame_start = arrival_valid && expect_header && arrival_head && arrival_legal;
   assign frame_continue = arrival_valid && !expect_header;
   assign store = frame_start || frame_continue;
-  assign drop = arrival_valid && expect_header && !(arrival_head && length_legal);
-  assign store_uplink = expect_header ? arrival_data[HEADER_UPLINK_LSB +: 2] : frame_uplink;
+  assign drop = arrival_valid && expect_header && !(arrival_head && arrival_legal);
+  assign store_uplink = arrival_uplink;
+  assign next_frame_uplink = frame_start ? arrival_uplink : frame_uplink;
   assign store_last = frame_continue && frame_remaining == 8'd1;
 
   always_comb begin
@@ -125,9 +138,7 @@ module downlink_buffer
       expect_header <= next_expect_header;
       frame_remaining <= next_frame_remaining;
       framing_drop <= drop;
-      if (frame_start) begin
-        frame_uplink <= store_uplink;
-      end
+      frame_uplink <= next_frame_uplink;
     end
   end
 
@@ -248,6 +259,7 @@ module downlink_buffer
   logic hold_next_valid;
   logic hold_next_bank;
   logic [ROW_BITS-1:0] hold_next_row;
+  logic conflict_any;
   logic [1:0] conflict;
   logic last_write_bank;
   logic free_choice;
@@ -264,9 +276,13 @@ module downlink_buffer
   assign chosen_bank = hold_next_valid ? !hold_next_bank : !last_write_bank;
   assign store_bank = free_choice ? chosen_bank : write_parity[store_uplink];
 
+  // A header that chooses its bank never meets the waiting write, so the conflict needs only the
+  // queue's parity and not the chosen bank
+  assign conflict_any = hold_next_valid && arrival_valid && !free_choice && write_parity[store_uplink] == hold_next_bank;
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      conflict[bank] = hold_next_valid && hold_next_bank == 1'(bank) && arrival_valid && store_bank == 1'(bank);
+      conflict[bank] = conflict_any && hold_next_bank == 1'(bank);
     end
   end
 
@@ -281,21 +297,22 @@ module downlink_buffer
   // READ ISSUE
   // A grant is used in the cycle it arrives and then kept as the served queue until the frame's
   // last flit is read. A grant that arrives while that flit still waits, because its read was
-  // refused for a bank conflict, is kept until the flit is read.
+  // refused for a bank conflict, is kept until the flit is read. The grant comes from the crossbar
+  // across the band, so the queue to read is chosen by serve_valid alone and grant_valid only
+  // decides at the end whether the read goes.
   logic serve_valid;
   logic [1:0] serve_uplink;
   logic pending_valid;
   logic [1:0] pending_uplink;
   logic pending_fresh;
   logic take_grant;
-  logic active;
   logic [1:0] active_uplink;
   logic [NUM_UPLINKS-1:0] readable;
+  logic serve_go;
+  logic grant_go;
   logic read_go;
   logic head_bank;
   logic [ROW_BITS-1:0] head;
-  logic [ROW_BITS-1:0] following_row;
-  logic following_last;
 
   always_comb begin
     for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
@@ -304,26 +321,29 @@ module downlink_buffer
   end
 
   assign take_grant = grant_valid && !serve_valid;
-  assign active = take_grant || serve_valid;
-  assign active_uplink = take_grant ? grant_uplink : serve_uplink;
-  assign read_go = active && readable[active_uplink];
-  assign last_issue = last_ready && readable[serve_uplink];
+  assign active_uplink = serve_valid ? serve_uplink : grant_uplink;
+  assign serve_go = readable[serve_uplink];
+  assign grant_go = readable[grant_uplink];
+  assign read_go = serve_valid ? serve_go : grant_valid && grant_go;
+  assign last_issue = last_ready && serve_go;
   assign head_bank = read_parity[active_uplink];
   assign head = head_row[active_uplink];
 
-  // The entry after the head, looked up for the served and for the granted queue in parallel,
-  // because grant_valid arrives late and grant_uplink early
+  // The entry after the head, looked up for the served and for the granted queue in parallel and
+  // chosen by serve_valid, so that grant_valid stays out of the lookup
   logic serve_bank;
   logic [ROW_BITS-1:0] serve_head;
   logic grant_bank;
   logic [ROW_BITS-1:0] grant_head;
+  logic [ROW_BITS-1:0] following_row;
+  logic following_last;
 
   assign serve_bank = read_parity[serve_uplink];
   assign serve_head = head_row[serve_uplink];
   assign grant_bank = read_parity[grant_uplink];
   assign grant_head = head_row[grant_uplink];
-  assign following_row = take_grant ? link_row[grant_bank][grant_head] : link_row[serve_bank][serve_head];
-  assign following_last = take_grant ? link_last[grant_bank][grant_head] : link_last[serve_bank][serve_head];
+  assign following_row = serve_valid ? link_row[serve_bank][serve_head] : link_row[grant_bank][grant_head];
+  assign following_last = serve_valid ? link_last[serve_bank][serve_head] : link_last[grant_bank][grant_head];
 
   // Next served queue at the end of a frame
   logic switch_valid;
@@ -428,22 +448,56 @@ module downlink_buffer
   logic [NUM_UPLINKS-1:0] shown;
   logic [NUM_UPLINKS-1:0] list_empty;
   logic [NUM_UPLINKS-1:0][FLITS_BITS-1:0] next_allocated;
+  logic [NUM_UPLINKS-1:0] next_queue_empty;
+  logic [NUM_UPLINKS-1:0][FLITS_BITS-1:0] visible_shown;
   logic [NUM_UPLINKS-1:0][FLITS_BITS-1:0] next_visible;
+  logic [NUM_UPLINKS-1:0] next_several;
+  logic [NUM_UPLINKS-1:0][FLITS_BITS-1:0] headers_shown;
+  logic [NUM_UPLINKS-1:0] header_taken;
   logic [NUM_UPLINKS-1:0][FLITS_BITS-1:0] next_headers;
+  logic [NUM_UPLINKS-1:0] next_waiting;
   logic [NUM_UPLINKS-1:0][ROW_BITS-1:0] next_head_row;
   logic [NUM_UPLINKS-1:0] next_head_last;
   logic [NUM_UPLINKS-1:0] next_nonempty;
 
+  // The read decides last, so each count is prepared for both outcomes and the read picks one
   always_comb begin
     for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
       stored[uplink] = store && store_uplink == 2'(uplink);
       taken[uplink] = read_go && active_uplink == 2'(uplink);
       shown[uplink] = visible_valid && visible_uplink == 2'(uplink);
+      header_taken[uplink] = taken[uplink] && read_at_header[uplink];
       list_empty[uplink] = queue_empty[uplink] || (allocated[uplink] == FLITS_BITS'(1) && taken[uplink]);
-      next_allocated[uplink] = allocated[uplink] + FLITS_BITS'(stored[uplink]) - FLITS_BITS'(taken[uplink]);
-      next_visible[uplink] = visible[uplink] + FLITS_BITS'(shown[uplink]) - FLITS_BITS'(taken[uplink]);
+
+      case ({stored[uplink], taken[uplink]})
+        2'b10: next_allocated[uplink] = allocated[uplink] + FLITS_BITS'(1);
+        2'b01: next_allocated[uplink] = allocated[uplink] - FLITS_BITS'(1);
+        default: next_allocated[uplink] = allocated[uplink];
+      endcase
+      if (stored[uplink] == taken[uplink]) begin
+        next_queue_empty[uplink] = allocated[uplink] == '0;
+      end else begin
+        next_queue_empty[uplink] = taken[uplink] && allocated[uplink] == FLITS_BITS'(1);
+      end
+
+      visible_shown[uplink] = visible[uplink] + FLITS_BITS'(shown[uplink]);
+      if (taken[uplink]) begin
+        next_visible[uplink] = visible_shown[uplink] - FLITS_BITS'(1);
+        next_several[uplink] = visible_shown[uplink] > FLITS_BITS'(2);
+      end else begin
+        next_visible[uplink] = visible_shown[uplink];
+        next_several[uplink] = visible_shown[uplink] > FLITS_BITS'(1);
+      end
       next_nonempty[uplink] = shown[uplink] || visible_several[uplink] || (visible_nonempty[uplink] && !taken[uplink]);
-      next_headers[uplink] = headers[uplink] + FLITS_BITS'(shown[uplink] && visible_header) - FLITS_BITS'(taken[uplink] && read_at_header[uplink]);
+
+      headers_shown[uplink] = headers[uplink] + FLITS_BITS'(shown[uplink] && visible_header);
+      if (header_taken[uplink]) begin
+        next_headers[uplink] = headers_shown[uplink] - FLITS_BITS'(1);
+        next_waiting[uplink] = headers_shown[uplink] > FLITS_BITS'(1);
+      end else begin
+        next_headers[uplink] = headers_shown[uplink];
+        next_waiting[uplink] = headers_shown[uplink] != '0;
+      end
 
       // Head pointer, also when the last entry leaves as a new one arrives
       next_head_row[uplink] = head_row[uplink];
@@ -477,15 +531,15 @@ module downlink_buffer
     end else begin
       for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
         allocated[uplink] <= next_allocated[uplink];
-        queue_empty[uplink] <= next_allocated[uplink] == '0;
+        queue_empty[uplink] <= next_queue_empty[uplink];
         visible[uplink] <= next_visible[uplink];
         headers[uplink] <= next_headers[uplink];
         visible_nonempty[uplink] <= next_nonempty[uplink];
-        visible_several[uplink] <= next_visible[uplink] > FLITS_BITS'(1);
+        visible_several[uplink] <= next_several[uplink];
 
         // Once the input has stopped for a BIST no new frame goes to the crossbar. Before that the
         // buffer keeps draining, so that a full buffer can take the rest of its input frame.
-        frame_waiting[uplink] <= next_headers[uplink] != '0 && !input_stopped;
+        frame_waiting[uplink] <= next_waiting[uplink] && !input_stopped;
 
         if (stored[uplink]) begin
           write_parity[uplink] <= !store_bank;
@@ -533,7 +587,11 @@ module downlink_buffer
       spare_row <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        free_count[bank] <= free_count[bank] - FREE_BITS'(store && store_bank == 1'(bank)) + FREE_BITS'(read_go && head_bank == 1'(bank));
+        case ({store && store_bank == 1'(bank), read_go && head_bank == 1'(bank)})
+          2'b10: free_count[bank] <= free_count[bank] - FREE_BITS'(1);
+          2'b01: free_count[bank] <= free_count[bank] + FREE_BITS'(1);
+          default: free_count[bank] <= free_count[bank];
+        endcase
         if (spare_refill[bank]) begin
           spare_valid[bank] <= free_rows[bank] != '0;
           spare_row[bank] <= lowest_row[bank];
@@ -566,6 +624,14 @@ module downlink_buffer
       read_row <= head;
     end
   end
+
+  // BIST ENGINE SIGNALS
+  logic engine_start;
+  logic engine_busy;
+  logic engine_ce;
+  logic engine_we;
+  logic [ROW_BITS-1:0] engine_addr;
+  logic engine_data;
 
   // MACRO ACCESS
   // Per bank: the read, else the held write, else the write register. The decisions for the next
@@ -632,10 +698,10 @@ module downlink_buffer
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       if (bist_granted) begin
-        bank_ce[bank] = bist_ce;
-        bank_we[bank] = bist_we;
-        bank_addr[bank] = bist_addr;
-        bank_wdata[bank] = {FLIT_BITS{bist_data}};
+        bank_ce[bank] = engine_ce;
+        bank_we[bank] = engine_we;
+        bank_addr[bank] = engine_addr;
+        bank_wdata[bank] = {FLIT_BITS{engine_data}};
       end else begin
         bank_ce[bank] = access_ce[bank];
         bank_we[bank] = access_we[bank];
@@ -739,13 +805,14 @@ module downlink_buffer
   end
 
   assign flit_data = flit_bank ? read_data[1] : read_data[0];
-  assign bist_rdata = read_data;
 
   // INPUT READY
   // dl_valid and dl_head are used only in the last gates before the ready register. The bank of a
   // flit is known only after its header is decoded, so the flit in the arrival register and one
   // taken at this edge are each counted against both banks. A row freed at this edge counts from
-  // the next, so the room comes from registers alone.
+  // the next, so the room comes from registers alone. Each queue alternates banks, so the banks
+  // differ by at most four rows, and ready falls for room only with at least 120 of the 128 places
+  // taken or promised.
   logic [1:0][FREE_BITS-1:0] free_after;
   logic room_idle;
   logic room_busy;
@@ -764,9 +831,23 @@ module downlink_buffer
   assign room_idle = free_after[0] >= FREE_BITS'(1) && free_after[1] >= FREE_BITS'(1);
   assign room_busy = free_after[0] >= FREE_BITS'(2) && free_after[1] >= FREE_BITS'(2);
   assign boundary_idle = next_expect_header;
-  assign boundary_busy = next_expect_header ? !dl_head : next_frame_remaining == 8'd1;
-  assign stop_idle = input_stopped || (bist_request && boundary_idle);
-  assign stop_busy = input_stopped || (bist_request && boundary_busy);
+
+  // The flit taken at this edge ends its frame: a header of one data flit (64 bytes, the shortest)
+  // has just started it, or it is the frame's last flit
+  always_comb begin
+    if (next_expect_header) begin
+      boundary_busy = !dl_head;
+    end else if (frame_start) begin
+      boundary_busy = header_length <= LENGTH_BITS'(FLIT_BYTES);
+    end else if (frame_continue) begin
+      boundary_busy = frame_remaining == 8'd2;
+    end else begin
+      boundary_busy = frame_remaining == 8'd1;
+    end
+  end
+
+  assign stop_idle = input_stopped || (bist_request && !bist_granted && boundary_idle);
+  assign stop_busy = input_stopped || (bist_request && !bist_granted && boundary_busy);
 
   // The buffer is already empty when the release arrives, so ready may rise at that edge
   assign ready_blocked = !rst_n || (bist_granted && !bist_release);
@@ -787,10 +868,12 @@ module downlink_buffer
   // BIST HANDOVER
   // The macros go to the test once the input is stopped, no frame is being read, the last read has
   // left the macros and no grant can still arrive: two cycles after frame_waiting falls, with no
-  // grant held by the crossbar.
+  // grant held by the crossbar. The engine starts on the edge after the handover and the buffer
+  // takes its macros back, empty, on the edge after the engine finishes.
   logic stop_seen;
   logic stop_settled;
   logic quiet;
+  logic handover;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -803,16 +886,53 @@ module downlink_buffer
   end
 
   assign quiet = stop_settled && !grant_offered && !serve_valid && !read_valid && !macro_valid;
+  assign handover = bist_request && !bist_granted && quiet;
+  assign bist_release = bist_granted && !engine_start && !engine_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      bist_request <= 1'b0;
       bist_granted <= 1'b0;
-    end else if (bist_release) begin
-      bist_granted <= 1'b0;
-    end else if (bist_request && quiet) begin
-      bist_granted <= 1'b1;
+      engine_start <= 1'b0;
+    end else begin
+      engine_start <= handover;
+      if (bist_release) begin
+        bist_request <= 1'b0;
+        bist_granted <= 1'b0;
+      end else begin
+        if (bist_start) begin
+          bist_request <= 1'b1;
+        end
+        if (handover) begin
+          bist_granted <= 1'b1;
+        end
+      end
     end
   end
+
+  assign bist_busy = bist_request;
+
+  // March test of the four macros, compared beside them. Read data reach the engine through the
+  // read registers, two edges after its request register.
+  mbist_engine #(
+    .ADDR_BITS(ROW_BITS),
+    .WORD_BITS(MACRO_BITS),
+    .MACROS(4),
+    .READ_LATENCY(2)
+  ) u_mbist (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(engine_start),
+    .busy(engine_busy),
+    .done(bist_done),
+    .failed(bist_failed),
+    .fail_map(bist_fail_map),
+    .mem_ce(engine_ce),
+    .mem_we(engine_we),
+    .mem_addr(engine_addr),
+    .mem_data(engine_data),
+    .mem_rdata(read_data)
+  );
 
   // CHECKS
   decisions_agree: assert property (@(posedge clk) disable iff (clear !== 1'b0) read_hit == {read_valid && read_bank, read_valid && !read_bank} && hold_drain == (hold_valid && !read_hit[hold_bank]) && direct_write == (write_valid && !read_hit[write_bank] && !(hold_drain && hold_bank == write_bank)));
@@ -821,6 +941,7 @@ module downlink_buffer
   read_after_hold: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(hold_valid && read_hit[hold_bank] && hold_row == read_row));
   read_after_write: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(write_valid && read_hit[write_bank] && write_row == read_row));
   row_available: assert property (@(posedge clk) disable iff (clear !== 1'b0) !store || spare_valid[store_bank]);
+  room_rule: assert property (@(posedge clk) disable iff (clear !== 1'b0) bist_request || (arrival_take ? room_busy : room_idle) || 8'(2 * ROWS) - 8'(free_count[0]) - 8'(free_count[1]) + 8'(store) - 8'(read_go) + 8'(arrival_take) >= 8'd120);
   one_grant_kept: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(grant_valid && pending_valid));
 
 endmodule

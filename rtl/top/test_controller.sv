@@ -1,4 +1,4 @@
-// Memory BIST control of the downlink buffers and the calendar memory.
+// Memory BIST of the calendar memory and status of every BIST of the top.
 module test_controller (
   input  logic clk,
   input  logic rst_n,
@@ -7,14 +7,11 @@ module test_controller (
   output logic [4:0] bist_done,
   output logic [4:0] bist_failed,
   output logic [16:0] bist_fail_map,
-  output logic [3:0] dl_bist_request,
-  input  logic [3:0] dl_bist_granted,
-  output logic dl_bist_ce,
-  output logic dl_bist_we,
-  output logic [5:0] dl_bist_addr,
-  output logic dl_bist_data,
-  input  logic [3:0][1023:0] dl_bist_rdata,
-  output logic [3:0] dl_bist_release,
+  output logic [3:0] dl_bist_start,             // one-cycle pulse to buffer k
+  input  logic [3:0] dl_bist_busy,
+  input  logic [3:0] dl_bist_done,
+  input  logic [3:0] dl_bist_failed,
+  input  logic [3:0][3:0] dl_bist_fail_map,
   output logic cal_bist_active,
   output logic cal_bist_ce,
   output logic cal_bist_we,
@@ -24,74 +21,54 @@ module test_controller (
   input  logic cal_bist_idle
 );
 
-  // DOWNLINK ENGINE
-  // One engine tests every granted buffer together on the shared macro bus. A buffer granted while a
-  // test runs waits for the next one.
-  logic downlink_start;
-  logic downlink_engine_busy;
-  logic downlink_engine_done;
-  logic downlink_engine_failed;
-  logic [15:0] downlink_engine_fail_map;
-
-  mbist_engine #(
-    .ADDR_BITS(6),
-    .WORD_BITS(256),
-    .MACROS(16),
-    .READ_LATENCY(2)
-  ) u_downlink_engine (
-    .clk(clk),
-    .rst_n(rst_n),
-    .start(downlink_start),
-    .busy(downlink_engine_busy),
-    .done(downlink_engine_done),
-    .failed(downlink_engine_failed),
-    .fail_map(downlink_engine_fail_map),
-    .mem_ce(dl_bist_ce),
-    .mem_we(dl_bist_we),
-    .mem_addr(dl_bist_addr),
-    .mem_data(dl_bist_data),
-    .mem_rdata(dl_bist_rdata)
-  );
-
   // A start while the unit is busy is ignored
   logic [4:0] accepted_start;
 
   assign accepted_start = bist_start & ~bist_busy;
 
-  // DOWNLINK SEQUENCE
-  logic [3:0] downlink_batch;
-  logic downlink_testing;
-  logic [3:0] downlink_ready;
-  logic downlink_launch;
-  logic downlink_finish;
-
-  assign downlink_ready = dl_bist_request & dl_bist_granted;
-  assign downlink_launch = !downlink_testing && downlink_ready != 4'd0;
-
-  // The engine raises busy one edge after the start pulse
-  assign downlink_finish = downlink_testing && !downlink_start && !downlink_engine_busy;
+  // DOWNLINK STATUS
+  // Each buffer runs its own engine beside its macros. Its status crosses the south band into
+  // registers here, and a run is over once its busy has been seen high and then low again.
+  logic [3:0] buffer_busy;
+  logic [3:0] buffer_done;
+  logic [3:0] buffer_failed;
+  logic [3:0][3:0] buffer_fail_map;
+  logic [3:0] downlink_running;
+  logic [3:0] downlink_seen;
+  logic [3:0] downlink_finish;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dl_bist_request <= 4'd0;
-      dl_bist_release <= 4'd0;
-      downlink_batch <= 4'd0;
-      downlink_testing <= 1'b0;
-      downlink_start <= 1'b0;
+      buffer_busy <= 4'd0;
+      buffer_done <= 4'd0;
+      buffer_failed <= 4'd0;
+      buffer_fail_map <= '0;
     end else begin
-      downlink_start <= downlink_launch;
-      dl_bist_release <= downlink_finish ? downlink_batch : 4'd0;
-      if (downlink_launch) begin
-        downlink_batch <= downlink_ready;
-        downlink_testing <= 1'b1;
-      end else if (downlink_finish) begin
-        downlink_testing <= 1'b0;
-      end
+      buffer_busy <= dl_bist_busy;
+      buffer_done <= dl_bist_done;
+      buffer_failed <= dl_bist_failed;
+      buffer_fail_map <= dl_bist_fail_map;
+    end
+  end
+
+  assign downlink_finish = downlink_running & downlink_seen & ~buffer_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dl_bist_start <= 4'd0;
+      downlink_running <= 4'd0;
+      downlink_seen <= 4'd0;
+    end else begin
+      dl_bist_start <= accepted_start[3:0];
       for (int buffer = 0; buffer < 4; buffer++) begin
         if (accepted_start[buffer]) begin
-          dl_bist_request[buffer] <= 1'b1;
-        end else if (downlink_finish && downlink_batch[buffer]) begin
-          dl_bist_request[buffer] <= 1'b0;
+          downlink_running[buffer] <= 1'b1;
+          downlink_seen[buffer] <= 1'b0;
+        end else if (downlink_finish[buffer]) begin
+          downlink_running[buffer] <= 1'b0;
+          downlink_seen[buffer] <= 1'b0;
+        end else if (downlink_running[buffer] && buffer_busy[buffer]) begin
+          downlink_seen[buffer] <= 1'b1;
         end
       end
     end
@@ -205,10 +182,10 @@ module test_controller (
           bist_done[buffer] <= 1'b0;
           bist_failed[buffer] <= 1'b0;
           bist_fail_map[4*buffer +: 4] <= 4'd0;
-        end else if (downlink_finish && downlink_batch[buffer]) begin
-          bist_done[buffer] <= 1'b1;
-          bist_failed[buffer] <= downlink_engine_fail_map[4*buffer +: 4] != 4'd0;
-          bist_fail_map[4*buffer +: 4] <= downlink_engine_fail_map[4*buffer +: 4];
+        end else if (downlink_finish[buffer]) begin
+          bist_done[buffer] <= buffer_done[buffer];
+          bist_failed[buffer] <= buffer_failed[buffer];
+          bist_fail_map[4*buffer +: 4] <= buffer_fail_map[buffer];
         end
       end
       if (accepted_start[4]) begin
@@ -223,11 +200,11 @@ module test_controller (
     end
   end
 
-  assign bist_busy = {cal_bist_active, dl_bist_request};
+  assign bist_busy = {cal_bist_active, downlink_running};
 
   // CHECKS
   // Off until the synchronized reset is known and released
-  downlink_result_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !downlink_finish || (downlink_engine_done && downlink_engine_failed == (downlink_engine_fail_map != 16'd0)));
+  downlink_result_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (downlink_finish & ~buffer_done) == 4'd0);
   calendar_result_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(calendar_state == CALENDAR_TEST && !calendar_engine_busy) || calendar_engine_done);
 
 endmodule

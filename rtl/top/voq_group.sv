@@ -171,14 +171,11 @@ module voq_group
   logic [NUM_DOWNLINKS-1:0] flit_head;
   logic [NUM_DOWNLINKS-1:0][1:0] flit_uplink;
   logic [NUM_DOWNLINKS-1:0][FLIT_BITS-1:0] flit_data;
-  logic [NUM_DOWNLINKS-1:0] dl_bist_request;
-  logic [NUM_DOWNLINKS-1:0] dl_bist_granted;
-  logic dl_bist_ce;
-  logic dl_bist_we;
-  logic [5:0] dl_bist_addr;
-  logic dl_bist_data;
-  logic [NUM_DOWNLINKS-1:0][2*FLIT_BITS-1:0] dl_bist_rdata;
-  logic [NUM_DOWNLINKS-1:0] dl_bist_release;
+  logic [NUM_DOWNLINKS-1:0] dl_bist_start;
+  logic [NUM_DOWNLINKS-1:0] dl_bist_busy;
+  logic [NUM_DOWNLINKS-1:0] dl_bist_done;
+  logic [NUM_DOWNLINKS-1:0] dl_bist_failed;
+  logic [NUM_DOWNLINKS-1:0][3:0] dl_bist_fail_map;
 
   for (genvar downlink = 0; downlink < NUM_DOWNLINKS; downlink++) begin : g_downlink
     downlink_buffer u_downlink_buffer (
@@ -202,14 +199,11 @@ module voq_group
       .flit_head(flit_head[downlink]),
       .flit_uplink(flit_uplink[downlink]),
       .flit_data(flit_data[downlink]),
-      .bist_request(dl_bist_request[downlink]),
-      .bist_granted(dl_bist_granted[downlink]),
-      .bist_ce(dl_bist_ce),
-      .bist_we(dl_bist_we),
-      .bist_addr(dl_bist_addr),
-      .bist_data(dl_bist_data),
-      .bist_rdata(dl_bist_rdata[downlink]),
-      .bist_release(dl_bist_release[downlink])
+      .bist_start(dl_bist_start[downlink]),
+      .bist_busy(dl_bist_busy[downlink]),
+      .bist_done(dl_bist_done[downlink]),
+      .bist_failed(dl_bist_failed[downlink]),
+      .bist_fail_map(dl_bist_fail_map[downlink])
     );
   end
 
@@ -388,14 +382,11 @@ module voq_group
     .bist_done(bist_done),
     .bist_failed(bist_failed),
     .bist_fail_map(bist_fail_map),
-    .dl_bist_request(dl_bist_request),
-    .dl_bist_granted(dl_bist_granted),
-    .dl_bist_ce(dl_bist_ce),
-    .dl_bist_we(dl_bist_we),
-    .dl_bist_addr(dl_bist_addr),
-    .dl_bist_data(dl_bist_data),
-    .dl_bist_rdata(dl_bist_rdata),
-    .dl_bist_release(dl_bist_release),
+    .dl_bist_start(dl_bist_start),
+    .dl_bist_busy(dl_bist_busy),
+    .dl_bist_done(dl_bist_done),
+    .dl_bist_failed(dl_bist_failed),
+    .dl_bist_fail_map(dl_bist_fail_map),
     .cal_bist_active(cal_bist_active),
     .cal_bist_ce(cal_bist_ce),
     .cal_bist_we(cal_bist_we),
@@ -440,37 +431,125 @@ module voq_group
   assign ul_ready = {ul3_ready, ul2_ready, ul1_ready, ul0_ready};
   assign port_scan_en = {scan_en3, scan_en2, scan_en1, scan_en0};
 
-  for (genvar port = 0; port < NUM_UPLINKS; port++) begin : g_port
-    uplink_port u_port (
-      .clk(port_clock[port]),
-      .rst_n(port_reset_n[port]),
-      .in_valid(in_valid[port]),
-      .in_ready(in_ready[port]),
-      .in_data(in_data[port]),
-      .in_head(in_head[port]),
-      .ul_valid(ul_valid[port]),
-      .ul_ready(ul_ready[port]),
-      .ul_data(ul_data[port]),
-      .ul_sop(ul_sop[port]),
-      .ul_eop(ul_eop[port]),
-      .ul_empty(ul_empty[port]),
-      .ul_stomp(ul_stomp[port]),
-      .slot_open(port_slot_open[port]),
-      .slot_guard(port_slot_guard[port]),
-      .slot_queue(port_slot_queue[port]),
-      .slot_cycles_left(port_slot_cycles_left[port]),
-      .cfg_valid(cfg_valid[port]),
-      .cfg_write(cfg_write[port]),
-      .cfg_addr(cfg_addr[port]),
-      .cfg_wdata(cfg_wdata[port]),
-      .cfg_ack(cfg_ack[port]),
-      .cfg_rdata(cfg_rdata[port]),
-      .cfg_reset_done(cfg_reset_done[port]),
-      .scan_en(port_scan_en[port]),
-      .scan_in(scan_in[PORT_SCAN_CHAINS*port +: PORT_SCAN_CHAINS]),
-      .scan_out(scan_out[PORT_SCAN_CHAINS*port +: PORT_SCAN_CHAINS])
-    );
-  end
+  uplink_port u_port0 (
+    .clk(port_clock[0]),
+    .rst_n(port_reset_n[0]),
+    .in_valid(in_valid[0]),
+    .in_ready(in_ready[0]),
+    .in_data(in_data[0]),
+    .in_head(in_head[0]),
+    .ul_valid(ul_valid[0]),
+    .ul_ready(ul_ready[0]),
+    .ul_data(ul_data[0]),
+    .ul_sop(ul_sop[0]),
+    .ul_eop(ul_eop[0]),
+    .ul_empty(ul_empty[0]),
+    .ul_stomp(ul_stomp[0]),
+    .slot_open(port_slot_open[0]),
+    .slot_guard(port_slot_guard[0]),
+    .slot_queue(port_slot_queue[0]),
+    .slot_cycles_left(port_slot_cycles_left[0]),
+    .cfg_valid(cfg_valid[0]),
+    .cfg_write(cfg_write[0]),
+    .cfg_addr(cfg_addr[0]),
+    .cfg_wdata(cfg_wdata[0]),
+    .cfg_ack(cfg_ack[0]),
+    .cfg_rdata(cfg_rdata[0]),
+    .cfg_reset_done(cfg_reset_done[0]),
+    .scan_en(port_scan_en[0]),
+    .scan_in(scan_in[31:0]),
+    .scan_out(scan_out[31:0])
+  );
+
+  uplink_port u_port1 (
+    .clk(port_clock[1]),
+    .rst_n(port_reset_n[1]),
+    .in_valid(in_valid[1]),
+    .in_ready(in_ready[1]),
+    .in_data(in_data[1]),
+    .in_head(in_head[1]),
+    .ul_valid(ul_valid[1]),
+    .ul_ready(ul_ready[1]),
+    .ul_data(ul_data[1]),
+    .ul_sop(ul_sop[1]),
+    .ul_eop(ul_eop[1]),
+    .ul_empty(ul_empty[1]),
+    .ul_stomp(ul_stomp[1]),
+    .slot_open(port_slot_open[1]),
+    .slot_guard(port_slot_guard[1]),
+    .slot_queue(port_slot_queue[1]),
+    .slot_cycles_left(port_slot_cycles_left[1]),
+    .cfg_valid(cfg_valid[1]),
+    .cfg_write(cfg_write[1]),
+    .cfg_addr(cfg_addr[1]),
+    .cfg_wdata(cfg_wdata[1]),
+    .cfg_ack(cfg_ack[1]),
+    .cfg_rdata(cfg_rdata[1]),
+    .cfg_reset_done(cfg_reset_done[1]),
+    .scan_en(port_scan_en[1]),
+    .scan_in(scan_in[63:32]),
+    .scan_out(scan_out[63:32])
+  );
+
+  uplink_port u_port2 (
+    .clk(port_clock[2]),
+    .rst_n(port_reset_n[2]),
+    .in_valid(in_valid[2]),
+    .in_ready(in_ready[2]),
+    .in_data(in_data[2]),
+    .in_head(in_head[2]),
+    .ul_valid(ul_valid[2]),
+    .ul_ready(ul_ready[2]),
+    .ul_data(ul_data[2]),
+    .ul_sop(ul_sop[2]),
+    .ul_eop(ul_eop[2]),
+    .ul_empty(ul_empty[2]),
+    .ul_stomp(ul_stomp[2]),
+    .slot_open(port_slot_open[2]),
+    .slot_guard(port_slot_guard[2]),
+    .slot_queue(port_slot_queue[2]),
+    .slot_cycles_left(port_slot_cycles_left[2]),
+    .cfg_valid(cfg_valid[2]),
+    .cfg_write(cfg_write[2]),
+    .cfg_addr(cfg_addr[2]),
+    .cfg_wdata(cfg_wdata[2]),
+    .cfg_ack(cfg_ack[2]),
+    .cfg_rdata(cfg_rdata[2]),
+    .cfg_reset_done(cfg_reset_done[2]),
+    .scan_en(port_scan_en[2]),
+    .scan_in(scan_in[95:64]),
+    .scan_out(scan_out[95:64])
+  );
+
+  uplink_port u_port3 (
+    .clk(port_clock[3]),
+    .rst_n(port_reset_n[3]),
+    .in_valid(in_valid[3]),
+    .in_ready(in_ready[3]),
+    .in_data(in_data[3]),
+    .in_head(in_head[3]),
+    .ul_valid(ul_valid[3]),
+    .ul_ready(ul_ready[3]),
+    .ul_data(ul_data[3]),
+    .ul_sop(ul_sop[3]),
+    .ul_eop(ul_eop[3]),
+    .ul_empty(ul_empty[3]),
+    .ul_stomp(ul_stomp[3]),
+    .slot_open(port_slot_open[3]),
+    .slot_guard(port_slot_guard[3]),
+    .slot_queue(port_slot_queue[3]),
+    .slot_cycles_left(port_slot_cycles_left[3]),
+    .cfg_valid(cfg_valid[3]),
+    .cfg_write(cfg_write[3]),
+    .cfg_addr(cfg_addr[3]),
+    .cfg_wdata(cfg_wdata[3]),
+    .cfg_ack(cfg_ack[3]),
+    .cfg_rdata(cfg_rdata[3]),
+    .cfg_reset_done(cfg_reset_done[3]),
+    .scan_en(port_scan_en[3]),
+    .scan_in(scan_in[127:96]),
+    .scan_out(scan_out[127:96])
+  );
 
   assign ul0_valid = ul_valid[0];
   assign ul0_data = ul_data[0];

@@ -50,8 +50,8 @@ module reset_check_tb;
   logic         test_mode;
   logic [4:0]   test_clk;
   logic [4:0]   scan_en;
-  logic [143:0] scan_in;
-  logic [143:0] scan_out;
+  logic [147:0] scan_in;
+  logic [147:0] scan_out;
 
   // BENCH STATE
   bit     ring_known;
