@@ -8,7 +8,7 @@
     "top": "voq_group_tb",
     "files": ["rtl/top/*.sv", "tb/*.sv"],
     "inc": [],
-    "instance": "dut.g_port[0].u_port",
+    "instance": "dut.u_port0",
     "plusargs": ["+test=workload", "+test=line_rate", "+test=ready_random", "+test=incast", "+test=slot_close",
                  "+test=admission", "+test=reset_core", "+test=reset_axi", "+test=registers", "+test=bist"]
   },
