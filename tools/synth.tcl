@@ -55,8 +55,10 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# The inner stages guide the equivalence checker. Those of an earlier run would mislead it, so they go first.
 set synthesis_options [list -effort [setting SYNTH_EFFORT medium]]
 if {[setting SYNTH_STAGES] ne ""} {
+  file delete -force [setting SYNTH_STAGES]
   lappend synthesis_options -stages [setting SYNTH_STAGES]
 }
 synthesize {*}$synthesis_options
