@@ -64,7 +64,8 @@ $(1)_SYNTH_ENV := SYNTH_TOP='$$($(1)_TOP)' SYNTH_SOURCES='$$($(1)_SOURCES)' SYNT
   SYNTH_SDC_DIRS='$$(SYNTH_SDC_DIRS)' \
   SYNTH_BLACKBOXES='$$($(1)_BLACKBOXES)' SYNTH_DONT_USE='$$($(1)_DONT_USE)' SYNTH_EFFORT=$$($(1)_EFFORT) \
   SYNTH_LIBERTY='$$($(1)_LIBS_SLOW)' SYNTH_LEF='$$($(1)_LEFS)' SYNTH_THREADS=$(THREADS) \
-  SYNTH_NETLIST=$$($(1)_BUILD)/synth.v SYNTH_REPORTS=$$($(1)_BUILD)/reports
+  SYNTH_NETLIST=$$($(1)_BUILD)/synth.v SYNTH_REPORTS=$$($(1)_BUILD)/reports \
+  SYNTH_STAGES=$$($(1)_BUILD)/stages
 
 $(1)_LAYOUT_ENV := FLOW_LEVEL=$(1) FLOW_RESULTS=$$($(1)_BUILD) FLOW_HOOKS='$$(LAYOUT_HOOKS)' \
   FLOW_LEFS='$$($(1)_LEFS)' FLOW_LIBS_SLOW='$$($(1)_LIBS_SLOW)'
@@ -131,3 +132,38 @@ $(foreach level,$(FLOW_LEVELS),$(if $($(level)_BLACKBOXES),$(eval $(call partiti
 
 # A level's own stage scripts count with its settings.
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)_SETTINGS += $(filter-out %/settings.tcl,$(wildcard flow/$(level)/*.tcl))))
+
+# LAST STAGE
+# The stage that the flow reaches today. The report, the gate, the equivalence check and the picture read
+# its results.
+FLOW_LAST_STAGE := place
+
+# REPORT AND GATE
+# The report writes one line per item into reports/gate.txt. The gate fails on every failing item that
+# signoff/pending does not list, and on a report that it can't read.
+define level_report
+.PHONY: report-$(1) gate-$(1) picture-$(1)
+
+report-$(1): $(FLOW_LAST_STAGE)-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/report,$$($(1)_SETTINGS) flow/report.tcl $$(wildcard constraints/$(1)/*.sdc) \
+	  $$($(1)_BUILD)/$(FLOW_LAST_STAGE).key,$$($(1)_BUILD)/reports/gate.txt, \
+	  env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$(FLOW_LAST_STAGE) $$(LAYOUT_CHECK_RUN) flow/report.tcl,stage $(FLOW_LAST_STAGE))
+
+gate-$(1): report-$(1)
+	@tclsh scripts/flow_gate.tcl $(1) $$($(1)_BUILD)/reports/gate.txt signoff/pending
+
+# PICTURE
+picture-$(1): $(FLOW_LAST_STAGE)-$(1)
+	@mkdir -p doc/images
+	@env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$(FLOW_LAST_STAGE) FLOW_PICTURE=doc/images/$(1).png $$(PICTURE_RUN) \
+	  flow/picture.tcl > $$($(1)_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $$($(1)_BUILD)/logs/picture.log; exit 1; }
+	@echo "picture-$(1): doc/images/$(1).png from $$($(1)_BUILD)/$(FLOW_LAST_STAGE).def"
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_report,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call equiv_level,$(level))))
+
+.PHONY: gate-ci equiv-ci pictures
+gate-ci: gate-uplink_port gate-voq_group
+equiv-ci: equiv-uplink_port equiv-voq_group
+pictures: picture-uplink_port picture-voq_group

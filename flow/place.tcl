@@ -18,11 +18,11 @@ foreach hook $::env(FLOW_HOOKS) {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# LEVEL FENCES
-# A level that places partitions fences some cells into its channels. The scan stage made the flops anew,
-# so this comes here.
-if {[file exists flow/$::env(FLOW_LEVEL)/fences.tcl]} {
-  source flow/$::env(FLOW_LEVEL)/fences.tcl
+# LEVEL PREPLACEMENT
+# A level that places partitions fixes some cells by query and holds others in regions. The scan stage
+# made the flops anew, so this comes here.
+if {[file exists flow/$::env(FLOW_LEVEL)/preplace.tcl]} {
+  source flow/$::env(FLOW_LEVEL)/preplace.tcl
 }
 
 # FIRST PLACEMENT
@@ -159,7 +159,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # LEVEL SCAN PORTS
-# A level that places partitions keeps its scan ports on another edge.
+# A level that places partitions keeps its scan ports on another edge, and frees the cells that it held in
+# regions for the first placement.
 if {[file exists flow/$::env(FLOW_LEVEL)/scan_ports.tcl]} {
   source flow/$::env(FLOW_LEVEL)/scan_ports.tcl
 }

@@ -1,8 +1,13 @@
 # SYNTHESIS
 set DESIGN_NAME uplink_port
-# The package goes first, as the files are read as one compilation unit.
+# The package goes first, as the files are read as one compilation unit. A file in rtl/asap7 stands in for
+# the common file of its name, which puts the kit's clock gate in place of the behavioural one.
 set VERILOG_FILES rtl/common/voq_pkg.sv
 foreach file [lsort [glob rtl/common/*.sv rtl/port/*.sv]] {
+  set kit_file rtl/asap7/[file tail $file]
+  if {[file exists $kit_file]} {
+    set file $kit_file
+  }
   if {$file ni $VERILOG_FILES} {
     lappend VERILOG_FILES $file
   }
@@ -56,7 +61,7 @@ set SCAN_INPUTS {scan_in[*]}
 set SCAN_OUTPUTS {scan_out[*]}
 set SCAN_MAX_LENGTH 1200
 set SCAN_CELLS {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
-set SCAN_EXEMPT_CELLS {ICG* DLL* DHL*}     ;# latches of the clock gates
+set SCAN_EXEMPT_CELLS {ICG*}              ;# clock gates
 set SCAN_FALLING_CELLS {SDFL*}
 
 # PLACEMENT

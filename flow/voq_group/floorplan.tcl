@@ -167,7 +167,7 @@ set x [expr {$margin + [snap_down [expr {$centre - 3 * $mux_pitch - $margin}] $s
 foreach name [lsort -dictionary [lmap inst $muxes {$inst getName}]] {
   set inst [$block findInst $name]
   set width [[$inst getMaster] getWidth]
-  foreach span $taken {
+  foreach span [lsort -integer -index 0 $taken] {
     lassign $span low high
     if {$x < $high && $x + $width > $low} {
       set x [snap_up [expr {$high - $margin}] $site_width]
@@ -258,8 +258,8 @@ set_io_pin_constraint -pin_names $west_ports -region left:[microns $margin]-[mic
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
 
 # RESULTS
-# Utilization counts cells, with the scan twins that the scan stage swaps in, and macros over the rows
-# left after the partitions and halos are cut out.
+# Utilization counts cells, with the scan twins that the scan stage swaps in, over the rows left after the
+# partitions, macros and halos are cut out.
 array set scan_twin $SCAN_CELLS
 set cell_area 0.0
 set scan_area 0.0

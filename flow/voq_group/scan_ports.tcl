@@ -23,3 +23,8 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $west_ports \
   -region left:[expr {[[$block getCoreArea] yMin] / double($dbu)}]-[expr {$band_top / double($dbu)}]
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+
+# WEST END
+# The region guided the first placement only. Repair buffers join no region, and legalizing would move
+# those that it puts inside far away, so the region goes before repair.
+odb::dbRegion_destroy [$block findRegion west_end]

@@ -1,8 +1,14 @@
 # SYNTHESIS
 set DESIGN_NAME voq_group
-# The package goes first, as the files are read as one compilation unit. The partition stays a black box.
+# The package goes first, as the files are read as one compilation unit. A file in rtl/asap7 stands in for
+# the common file of its name, which puts the kit's clock gate in place of the behavioural one. The partition
+# stays a black box.
 set VERILOG_FILES rtl/common/voq_pkg.sv
 foreach file [lsort [glob rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv]] {
+  set kit_file rtl/asap7/[file tail $file]
+  if {[file exists $kit_file]} {
+    set file $kit_file
+  }
   if {$file ni $VERILOG_FILES} {
     lappend VERILOG_FILES $file
   }
@@ -38,8 +44,15 @@ set MACRO_PLACE_HALO {1.08 1.08}
 set MACRO_ROWS_HALO_X 1.08
 set MACRO_ROWS_HALO_Y 1.08
 
-# Both ring stages stand in fences in the channels between partitions 0 and 1 and between 2 and 3.
+# The ring stages and the partition to the west of the channel that holds each.
 set RING_STAGES {u_ring_stage1 0 u_ring_stage2 2}
+# Each drives a partition's width of M6 within the slew limit.
+set RING_BUFFER_CELL BUFx12f_ASAP7_75t_R
+set RING_INVERTER_CELL INVx13_ASAP7_75t_R
+
+# Units held at the west end of the band, and the width of that region
+set WEST_UNITS {u_axi_registers u_slot_calendar u_test_controller}
+set WEST_END_WIDTH 80.0
 
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAPCELL_DISTANCE 25
@@ -71,13 +84,13 @@ set PDN_BUMP_PITCH 50.0
 set SCAN_ENABLE scan_en4
 set SCAN_INPUTS {}
 set SCAN_OUTPUTS {}
-for {set chain 128} {$chain < 144} {incr chain} {
+for {set chain 128} {$chain < 148} {incr chain} {
   lappend SCAN_INPUTS "scan_in\[$chain\]"
   lappend SCAN_OUTPUTS "scan_out\[$chain\]"
 }
 set SCAN_MAX_LENGTH 1200
 set SCAN_CELLS {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
-set SCAN_EXEMPT_CELLS {ICG* DLL* DHL*}     ;# latches of the clock gates
+set SCAN_EXEMPT_CELLS {ICG*}              ;# clock gates
 set SCAN_FALLING_CELLS {SDFL*}
 
 # PLACEMENT

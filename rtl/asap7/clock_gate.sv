@@ -1,0 +1,17 @@
+// Integrated clock gate built from the ASAP7 library cell.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // The smallest drive serves, as the clock tree builder buffers every gated clock below the gate.
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
