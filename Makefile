@@ -1,0 +1,77 @@
+# Flatworm-VOQ build. The tools' commands are in tools/tools.mk.
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+.DEFAULT_GOAL := ci
+
+RTL_SOURCES := rtl/common/voq_pkg.sv $(filter-out rtl/common/voq_pkg.sv,$(wildcard rtl/common/*.sv)) \
+  $(wildcard rtl/port/*.sv rtl/top/*.sv)
+MACRO_MODELS := $(wildcard rtl/macros/*.v)
+SIGNOFF_LEVELS := uplink_port voq_group
+
+# SIGN-OFF GROUPS USED BY CI
+CI_SIGNOFF_ONLY := lock,design,bench
+
+.PHONY: ci lint signoff-ci early-ci checks-ci
+
+# CONTINUOUS INTEGRATION
+# The sign-off command on the sources, the flow at full size as far as it goes, equivalence of the last
+# netlist, the early constraint check on each placed level and the floorplan targets.
+ci: signoff-ci place-uplink_port place-voq_group gate-ci equiv-ci early-ci checks-ci
+
+signoff-ci:
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff/ci-$$level || exit 1; \
+	done
+
+early-ci: place-uplink_port place-voq_group
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --early build/$$level/place.def --out build/signoff/early-$$level || exit 1; \
+	done
+
+checks-ci: check-floorplan-uplink_port check-floorplan-voq_group reset-check-rtl
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module voq_group $(RTL_SOURCES) $(MACRO_MODELS)
+
+# OWN CHECKS
+define floorplan_check
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1):
+	@mkdir -p $$($(1)_BUILD)/reports
+	@env $$($(1)_LAYOUT_ENV) CHECK_DEF=$$(or $$(CHECK_DEF),$$($(1)_BUILD)/place.def) $$(LAYOUT_CHECK_RUN) \
+	  scripts/check_floorplan.tcl > $$($(1)_BUILD)/reports/floorplan_check.txt 2>&1; \
+	  status=$$$$?; grep -v '^\[INFO' $$($(1)_BUILD)/reports/floorplan_check.txt; exit $$$$status
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call floorplan_check,$(level))))
+
+RESET_CHECK := build/reset_check
+RESET_CHECK_BENCH := tests/reset_check/reset_check_tb.sv
+RESET_CHECK_SEED := 1
+RESET_CHECK_NETLISTS := synth final
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+.PHONY: reset-check reset-check-rtl $(addprefix reset-check-,$(RESET_CHECK_NETLISTS))
+reset-check: reset-check-rtl $(addprefix reset-check-,$(RESET_CHECK_NETLISTS))
+
+reset-check-rtl:
+	@mkdir -p $(RESET_CHECK)
+	@printf '%s\n' $(RTL_SOURCES) $(MACRO_MODELS) $(RESET_CHECK_BENCH) > $(RESET_CHECK)/rtl.f
+	@$(call SIM_FOUR_STATE,$(RESET_CHECK)/rtl.f,reset_check_tb,$(RESET_CHECK_SEED)) > $(RESET_CHECK)/rtl.log 2>&1; \
+	  status=$$?; tail -n 20 $(RESET_CHECK)/rtl.log; exit $$status
+
+# The kit models only its RVT cells; the LVT and SLVT models are copied under their names at run time.
+$(RESET_CHECK)/cells.f: $(CELL_MODELS)
+	@mkdir -p $(RESET_CHECK)/cells
+	@for vt in L SL; do for model in $(CELL_MODELS); do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(RESET_CHECK)/cells/$${vt}_$$(basename $$model); \
+	done; done
+	@ls $(CELL_MODELS) $(RESET_CHECK)/cells/*.v > $@
+
+$(addprefix reset-check-,$(RESET_CHECK_NETLISTS)): reset-check-%: $(RESET_CHECK)/cells.f
+	@cat $< > $(RESET_CHECK)/$*.f
+	@printf '%s\n' $(MACRO_MODELS) build/uplink_port/$*.v build/voq_group/$*.v $(RESET_CHECK_BENCH) >> $(RESET_CHECK)/$*.f
+	@$(call SIM_FOUR_STATE_NETLIST,$(RESET_CHECK)/$*.f,reset_check_tb,$(RESET_CHECK_SEED)) > $(RESET_CHECK)/$*.log 2>&1; \
+	  status=$$?; tail -n 20 $(RESET_CHECK)/$*.log; exit $$status
