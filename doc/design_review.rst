@@ -3,10 +3,17 @@ Flatworm-VOQ design review
 
 The plan was reviewed before any design work by reviewers who had no part in it. They worked concrete cases
 through it and reported only faults that they could show. R1 to R15 come from that review. S1 to S4 come
-from a second review of the changed architecture. Every fix is now in the plan and the interface.
+from a second review of the changed architecture. Later changes of the architecture got the same review,
+and C1 to C6 come from it. M1 to M5 are findings of the protocol models that changed the design, and L1 is
+a finding of the top's first placement.
 
-Testbench runs go by the names that select them (``+test=NAME``). Rows whose run needs a routed design (R8,
-R9, R13 and R14) are covered by the first full layout pass.
+Testbench runs go by the names that select them (``+test=NAME``). A row whose covering run needs a routed
+design says so in its last column. Neither level is routed yet, so those rows are not covered yet. R9 is
+not met in the top's first placement (L1), C3 is open, and the models document is not yet brought up to
+date (C6). Every other fix is in the plan and the interface.
+
+First reviews
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +76,7 @@ R9, R13 and R14) are covered by the first full layout pass.
      - Port delays count from the mean clock arrival at the port registers. One insertion for every register,
        at most 300 ps in a partition and 500 ps in all, and port registers within 30 ps of the mean.
      - First full layout pass, with timing and clock checks at each level, flat timing and the skew report.
+       Needs a routed design.
    * - R9
      - The band's cut beside the crossbar needs about 1,850 wires against about 1,940 raw tracks, less the
        supply stacks.
@@ -76,6 +84,7 @@ R9, R13 and R14) are covered by the first full layout pass.
      - The crossbar buses and the ring run on M6 over the partitions. Supply stacks only at strap crossings.
        A 100 um band.
      - First full layout pass, with a global route of the top without overflow and its congestion map.
+       Needs a routed design.
    * - R10
      - ``rst_axi_n`` pulses while a partition read is in flight, and its late reply answers the next read. A
        core reset after a write leaves the front end waiting. A first write to a partition is lost.
@@ -101,13 +110,14 @@ R9, R13 and R14) are covered by the first full layout pass.
        derate.
      - moderate
      - Macro paths are planned for 320 ps and a 72 ps setup. Figures on the macros are estimates.
-     - First full layout pass, with the macro paths' slack against that margin.
+     - First full layout pass, with the macro paths' slack against that margin. Needs a routed design.
    * - R14
      - In capture the five test clocks arrive over separate wires. A short top-to-partition path that holds
        in func fails hold in capture.
      - moderate
      - The test clocks run as a matched bundle, and capture is timed as its own mode with hold repair.
      - First full layout pass, with hold in capture at FF, flat timing and the hold-buffer share in capture.
+       Needs a routed design.
    * - R15
      - A 9,216-byte frame was given 145 data flits. It has 144.
      - minor
@@ -139,3 +149,166 @@ R9, R13 and R14) are covered by the first full layout pass.
      - Such a head frame is dropped and counted, using the truncation skip. The interface states the
        shortest window for 9,216-byte frames, 280 cycles at the reset drain rate.
      - Run ``slot_close``.
+
+Review of the later changes
+---------------------------
+
+The changes reviewed were the crossbar's urgent-queue rule, the downlink buffer's shared holding register
+and its own BIST engine, the partition's frame-end bits, divider-based deferral, two-stage page lookups,
+free-page map with prefetch, page freeing, one-at-a-time discard and uplink output stage, the top's 20
+scan chains and the top's measured size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Downlink 0 holds two urgent queues, F for uplink u and G for uplink v, and serves one urgent queue at
+       a time. Uplinks u and v each serve three other urgent inputs first. With a contended match of P = 400
+       to 545 cycles, G waits 655 + 6P cycles, 3,055 to 3,925 in all, beyond the 3,000-cycle crossing bound.
+     - moderate
+     - The interface states the bound for at most one urgent queue per buffer, and up to 1,650 cycles more
+       for each further urgent queue of the same buffer. Serving urgent queues in order of age is not built.
+     - Run ``incast``, its sweep and light-load phases. No run is built to hold several urgent queues in
+       one buffer.
+   * - C2
+     - Window of 100 cycles, ``DRAIN_RATE`` 0x10. Queue A is truncated, and its 13-page discard takes about
+       45 cycles. In the next slot queue B's head frame is too long for the window and is dropped. A
+       partition runs one discard at a time, so B's discard ends about 29 cycles after the interface's limit,
+       and a stored frame behind it loses eligible cycles.
+     - moderate
+     - The interface says that a discard runs after any discard already running in the partition, and that
+       the cycles in which it waits are not eligible.
+     - Run ``truncation``, for single discards only. Overlapping discards have no directed test yet.
+   * - C3
+     - The pipeline model checked that a page is freed only when the head moves into the next page. The
+       design also frees the page of a queue that empties after a flit in bank 7, and adds the prefetch of
+       free pages, the two-stage lookups with forwarding and the discard at a page in three cycles. The model
+       has none of these.
+     - moderate
+     - Open. The pipeline model is to be brought to the design's freeing rule and forwarding.
+     - Runs ``truncation`` and ``admission`` reach these cases at the ports. The pipeline model once
+       updated.
+   * - C4
+     - A new match's first read meets a held write in its bank twice in a row, where headers of a non-empty
+       queue arrive back to back. The crossbar output then idles two cycles, not the one that the interface
+       allowed.
+     - minor
+     - The interface allows one or two idle cycles.
+     - Run ``line_rate``, its handover phase, and the acceptance figure of run ``workload``.
+   * - C5
+     - The divider latches R when the guard starts at the partition's pins, three cycles before the slot
+       boundary at the uplink ports, while the interface took R at the start of the slot. A write of
+       ``DRAIN_RATE`` in those three cycles would give a different deferral decision from the interface's.
+     - minor
+     - The interface defines R as the value three cycles before the slot boundary at the uplink ports.
+     - Run ``ready_random``, with random drain rates. No run yet writes ``DRAIN_RATE`` just before a slot
+       boundary.
+   * - C6
+     - 4 x 69,000 + 70,000 = 346,000 cells against the specification's about 310,000. The plan still gave
+       33,000 cells and 137 mW for the top and one BIST engine for all downlink buffers, and the models
+       document still describes a free list kept as a stack.
+     - minor
+     - The plan gives the measured counts and states that the top is off its estimate. Its power and BIST
+       tables are updated. The models document is not updated yet.
+     - Partition sizing run, the top's first synthesis and placement.
+
+Claims that the review checked and found holding:
+
+- The deferral rule in the divider's floor form equals ceil(F x R / 16) + 1 <= L for every F from 1 to 144,
+  R from 0x10 to 0xFF and L from 1 to 4,199, and the divider with its step-down gives the exact quotient.
+- The shortest window for 9,216-byte frames at 0x1F is 280 cycles.
+- The downlink buffer with one holding register has 59 states and none of them stalls a write. Its banks
+  differ by at most four flits, which the room rule needs.
+- An acceptance of 100 in the workload with rotating 1,024-byte frames.
+- The admission count equals floor((L + 63) / 512) + 1 pages.
+- Page allocation keeps up with a two-entry prefetch, the discard of the longest frame takes 63 cycles, and
+  the two-stage lookups keep the latency within eight cycles.
+- Scan chains stay under 1,200 flops.
+- The power and IR estimates at the measured cell counts. The top's drop stays within its 12.6 mV share.
+- The south band's worst cut carries about 1,400 wires against about 1,400 M6 tracks, which leaves only M4
+  as margin.
+
+Protocol models
+---------------
+
+These findings of the crossbar model and the partition pipeline model changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The reference's refusal rule moves a refused input's pointer past the output. Downlink 1 sends back
+       to back to uplink 0, and downlink 0 sends frame F to uplink 0, then back to back to uplink 1. Every
+       release of uplink 0 falls inside a match of downlink 0, and every request of downlink 0 falls inside
+       a frame at uplink 0, so F never leaves.
+     - serious
+     - The urgent-queue rule: a queue that has waited 512 cycles requests only its uplink until it is
+       granted, and urgent requests are granted first.
+     - Run ``incast``, sweep phase. Crossbar model with aging in the incast case, and its copy without aging,
+       which must fail.
+   * - M2
+     - A refused request kept only by an input whose last match ended at the bound. Downlink 1 sends to
+       uplink 1 and holds one frame for uplink 0, and downlink 0 sends a 64-byte frame to uplink 0 every few
+       cycles. Downlink 1's matches end because its next header comes a cycle after the frame boundary,
+       never at the bound, so its request never stays. Each of its requests falls inside one of downlink
+       0's frames, and its frame for uplink 0 waits for ever while uplink 0 is mostly idle.
+     - serious
+     - The urgent-queue rule, as M1.
+     - Run ``incast``, light-load phase. Crossbar model with aging in the light-load case, and its copy
+       without aging, which must fail.
+   * - M3
+     - Back-to-back 64-byte frames. The next header must be read beside the last data flit, but the
+       header's length reaches the drain two cycles after its read request, too late for a frame of one data
+       flit. The header waits a cycle and the uplink falls below line rate.
+     - serious
+     - An end bit for every stored flit, in flops (2,048 a partition), written by ingress and looked up at
+       read issue.
+     - Run ``line_rate``. Pipeline model.
+   * - M4
+     - Two two-flit frames fill a page exactly and both leave in one window. Freeing the page as its last
+       row leaves puts the queue's tail page on the free list, and the queue's next frame links a new page
+       from a free page. A discard that ends at a page end fails the same way.
+     - serious
+     - A page is freed when the head moves into the next page, and a queue that empties keeps the page of
+       its last flit. The design later freed that page too where the last flit lies in bank 7 (C3).
+     - Runs ``admission`` and ``truncation``. Pipeline model, without the bank-7 case (C3).
+   * - M5
+     - A read in the last cycle of a window and the next slot's first read in the same bank read that bank
+       in two successive cycles, and a write held for it would stall.
+     - moderate
+     - The model issues no read in the last cycle of a window. The design keeps the banks of its last two
+       read cycles and never reads a bank again within three cycles, across slot changes as well.
+     - Runs ``line_rate`` and ``slot_close``. The buffer manager's assertions. Pipeline model.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The top's first placement. Its global route ends with 1,509 tracks of overflow in the south band,
+       worst near downlink buffer 1's pin channels at the south edge. Most of the crossbar buses to
+       partitions 0 and 3 run in the band instead of on M6 over the partitions, so R9 is not yet met.
+     - serious
+     - Open, to be fixed in the layout.
+     - A global route of the top without overflow, and its congestion map in the run record. Needs a routed
+       design for the final check.

@@ -2,11 +2,63 @@ Flatworm-VOQ integration notes
 ==============================
 
 Flatworm-VOQ is one port group of the switch, and the chip places it eight times. Each copy is one hard
-block of about 832.6 x 596.8 um, placed R0, with its downlinks on the south edge, its uplinks on the north
+block of 832.572 x 604.260 um, placed R0, with its downlinks on the south edge, its uplinks on the north
 edge and the inter-group ring entering on the west edge and leaving on the east edge. Inside it four
 partitions (``u_port0`` to ``u_port3``) are hardened once and placed four times. The chip sees one GDS and
 one abstract. Ports, registers and protocols are specified in the Flatworm-VOQ interface, and the design
 behind them in the Flatworm-VOQ plan.
+
+Ports
+-----
+
+The block has 5,603 signal pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 10 12 16
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Clock
+   * - Downlinks
+     - ``dl0_*`` to ``dl3_*``: valid, ready, data[511:0], head
+     - 2,060
+     - south
+     - clk_core
+   * - Uplinks
+     - ``ul0_*`` to ``ul3_*``: valid, ready, data[511:0], sop, eop, empty[5:0], stomp
+     - 2,092
+     - north
+     - clk_core
+   * - Ring
+     - ``ring_in_valid``, ``ring_in_data[511:0]`` and ``ring_out_valid``, ``ring_out_data[511:0]``
+     - 1,026
+     - west, east
+     - clk_core
+   * - AXI4-Lite
+     - ``axi_*``, 16-bit addresses, 32-bit data, no protection signals
+     - 114
+     - west
+     - clk_axi
+   * - Scan
+     - ``scan_in[147:0]``, ``scan_out[147:0]``, ``scan_en0`` to ``scan_en4``
+     - 301
+     - west
+     - test clock of the group
+   * - Test
+     - ``test_mode``, ``test_clk0`` to ``test_clk4``
+     - 6
+     - west
+     - static, clocks
+   * - Clocks and resets
+     - ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``
+     - 4
+     - south centre
+     - asynchronous resets
+
+There are 148 scan chains: 32 in each partition and 20 in the top.
 
 Hand-off views
 --------------
@@ -46,6 +98,10 @@ Hand-off views
      - func at 1.25 times the heaviest load and at the workload's power, shift
 
 The macros' Liberty views are typical only, so the timing model's macro paths are estimates.
+
+None of these views exists yet, because the flow stops at placement. The flow writes the partition's
+abstract and its timing models at SS, TT and FF from the partition's placement, for use in the top's own
+flow only.
 
 Clocks and latency
 ------------------
@@ -182,15 +238,32 @@ until the chip gives us its real sites.
    * - shift
      - Every flop toggling, each group's charge taken over its own 1 ns of the 5 ns period.
 
-Our first estimate of the heaviest load is about 640 mW, 800 mW at 1.25 times, or about 14 mA a VDD bump.
-It rests on the specification's SRAM figures and a per-cell estimate, and the final figure comes from the
-power run on the final netlist.
+Our estimate of the heaviest load is about 680 mW, 850 mW at 1.25 times, or about 13 mA for each of the
+102 VDD bump sites of the assumed grid. It rests on the specification's SRAM figures, the measured cell and
+flop counts and a per-cell estimate. The final figure comes from the power run on the final netlist, which
+has not been made.
 
 Open items
 ----------
 
-- The partition's pins are placed on the right edges by the automatic pin placer, and the top's pin
-  script is not written. The order above is not yet enforced at either level.
-- The IR maps use assumed bump sites until the chip gives its own.
+- Neither level is routed. The flow stops at placement, and no clock tree is built, so insertion, skew
+  and hold are not measured.
+- Sign-off has not run on any layout, and none of the hand-off views exists.
+- The top's global route at placement ends with 1,509 tracks of overflow in the south band, worst near
+  downlink buffer 1's pin channels. Most of the crossbar buses to partitions 0 and 3 run in the band instead
+  of on M6 over the partitions (design review L1).
+- The pipeline model does not yet have the design's page freeing (a queue that empties after a flit in
+  bank 7 frees that page), the prefetch of free pages, the two-stage lookups with forwarding or the
+  discard at a page in three cycles (design review C3).
+- The interface's crossing bound holds with at most one urgent queue in each downlink buffer. Each further
+  urgent queue of the same buffer adds up to 1,650 cycles, and no run is built to hold several (design
+  review C1).
+- Overlapping discards in one partition have no directed test (design review C2).
+- The block is about 345,000 cells against the specification's about 310,000, because the top is about
+  twice its estimate.
+- The downlink and ring buses are placed in the order above. The ``ul<u>_*`` ports follow the partition's
+  pins, which the automatic pin placer puts on the north edge in no fixed order, and the west ports are
+  placed by it beside their cells. Their order is not yet enforced.
+- The IR maps use assumed bump sites until the chip gives its own, and our IR script is not written yet.
 - M8 and M9 take M7's sheet resistance in our estimate, because the kit's views give none for them.
 - Every timing and power figure on the macros rests on typical-only views and is an estimate.

@@ -215,8 +215,8 @@ A frame of length L bytes has ceil(L / 64) data flits, at most 144. Byte i of th
 data flit i / 64. The last flit carries L mod 64 bytes (64 if that is zero), and its ``ul_empty`` is the
 number of unused bytes, (64 - L mod 64) mod 64. Unused bytes of a last flit are zero at the uplink.
 
-``NUM_QUEUES`` is a parameter of the design, set once for all partitions (32 unless the plan says
-otherwise) and readable in ``CONFIG`` and ``PORT_INFO``.
+``NUM_QUEUES`` is a parameter of the design, set once for all partitions (15, from the first synthesis) and
+readable in ``CONFIG`` and ``PORT_INFO``.
 
 Downlinks
 ---------
@@ -249,13 +249,16 @@ header of a frame. Each output grants one requesting input by round robin.
   output, or the matched input holds a started frame for another uplink, the match ends at the first or
   second frame boundary after 256 flits of the match. Both round-robin pointers then move past the pair.
 - An input requests, by its round-robin pointer, among the uplinks that are free or ending a frame. A queue
-  whose oldest started frame has waited 512 cycles for its uplink becomes urgent: its input ends its current
+  that has held a started frame for 512 cycles without being served becomes urgent: its input ends its current
   match at the next frame boundary, starts no other match, and requests only that uplink, free or busy, until
   it is granted. An urgent request makes the uplink's match contended, and an uplink grants urgent requests,
-  by its round-robin pointer, before normal ones. So with every source sending one flit a cycle, a frame
-  whose header has arrived in a downlink buffer starts to cross within 3,000 cycles.
+  by its round-robin pointer, before normal ones. So with every source sending one flit a cycle, and at most
+  one urgent queue in each downlink buffer at a time, a frame whose header has arrived in a downlink buffer
+  starts to cross within 3,000 cycles. Each further urgent queue of the same buffer can add three contended
+  matches, up to 1,650 cycles.
 - The next match is requested and granted while the current frame's last flit is read, so frames from
-  different inputs follow back to back at an output with no idle cycle.
+  different inputs follow back to back at an output. The first read of a new match waits one cycle, at most
+  twice in a row, where it meets a held write in its bank, and the output is then idle for those cycles.
 - Frames from one downlink to one uplink leave in the order in which they arrived.
 - When several inputs request one output at once, the output's round-robin pointer decides. The grant order
   is otherwise free.
@@ -300,36 +303,40 @@ never mixes the old and the new entry.
 
 At a partition's pins, ``slot_open`` is high for a whole enabled slot, ``slot_guard`` during its guard,
 ``slot_queue`` names the queue, and ``slot_cycles_left`` holds S - G during the guard and L during the send
-window. For a closed uplink all four are zero. A partition's pipeline from these pins to its ``ul_*`` ports is three cycles: the values of a cycle
-c at the uplink ports are sampled at the partition's pins at edge c - 3. A partition that first samples a
-send-window value at edge t can therefore transfer its first flit in cycle t + 3.
+window. For a closed uplink all four are zero. A partition's pipeline from these pins to its ``ul_*`` ports
+is three cycles: the values of a cycle c at the uplink ports are sampled at the partition's pins at edge
+c - 3. A partition that first samples a send-window value at edge t can therefore transfer its first flit in
+cycle t + 3.
 
 Drain and deferral
 ------------------
 
 In an enabled slot, partition u serves only the queue that the slot names. It reads ahead from the start of
-the guard, so that a flit can be transferred in the first cycle of the send window.
+the guard, so that a flit can be transferred in the first cycle of the send window. A slot that names a
+queue at or above ``NUM_QUEUES`` sends nothing.
 
-- The deferral rule: with R the value of ``DRAIN_RATE`` at the start of the slot (cycles per flit, unsigned
-  4.4 fixed point; a new value takes effect at the next slot boundary) and F
-  the frame's data flits, the frame's first flit is presented (``ul_valid`` rising with ``ul_sop``) only in a
-  window cycle with L >= ceil(F x R / 16) + 1. A head frame that does not meet the rule waits for a later
-  slot and counts once in ``DEFERRALS`` for each slot in which it waits at the head of the window.
+- The deferral rule: with R the value of ``DRAIN_RATE`` three cycles before the slot boundary at the uplink
+  ports (cycles per flit, unsigned 4.4 fixed point) and F the frame's data flits, the frame's first flit is
+  presented (``ul_valid`` rising with ``ul_sop``) only in a window cycle with L >= ceil(F x R / 16) + 1. A
+  head frame that does not meet the rule waits for a later slot and counts once in ``DEFERRALS`` for each slot
+  in which it waits at the head of the window.
 - A frame whose rule cannot be met even in the first cycle of a whole window, ceil(F x R / 16) + 1 > S - G,
   is dropped when it reaches the head of the queue in a window, and counted in ``DROPS``. For frames of
   9,216 bytes at the reset rate this needs a send window of at least 280 cycles.
 - A presented ``ul_sop`` flit that is not transferred by the end of the window is withdrawn, and the frame
   is not open. It is presented again in a later slot.
 - Closing: if a frame is open in the last window cycle (L = 1), the flit presented in that cycle carries
-  ``ul_eop`` and ``ul_stomp``. It is the frame's next flit if that flit has been in the partition for at
-  least eight cycles, a filler with data zero and ``ul_empty`` = 63 if the flit has not arrived, and either
-  one otherwise. If the next flit is the frame's own last flit, it may go out whole, without ``ul_stomp``. If that flit is not transferred, the partition drives an abort in the first
-  cycle after the window. Either way the frame is truncated. It counts in ``TRUNCATIONS``, and the rest of the
-  frame, stored or still to arrive, is discarded. The queue sends nothing more until the discard is done.
+  ``ul_eop`` and ``ul_stomp``. It is the frame's next flit if that flit has been in the partition for at least
+  eight cycles, a filler with data zero and ``ul_empty`` = 63 if the flit has not arrived, and either one
+  otherwise. If the next flit is the frame's own last flit, it may go out whole, without ``ul_stomp``. If that
+  flit is not transferred, the partition drives an abort in the first cycle after the window. Either way the
+  frame is truncated. It counts in ``TRUNCATIONS``, and the rest of the frame, stored or still to arrive, is
+  discarded. The queue sends nothing more until the discard is done.
 - A frame that ends normally in the last window cycle (its own ``ul_eop`` flit is transferred) is whole.
 - A discard, after a truncation or of a frame too long for a whole window, takes up to three cycles for each
-  page that the discarded frame occupies, plus six. The queue sends nothing during it, and those cycles are
-  not eligible (below).
+  page that the discarded frame occupies, plus six, after any discard already running in the same partition,
+  since a partition runs one discard at a time. The queue sends nothing during it or while it waits, and
+  those cycles are not eligible (below).
 
 An uplink is eligible in a send-window cycle in which its queue holds, and has held for at least eight
 cycles, the next flit of the open frame, or the header and first data flit of a frame that the deferral rule
@@ -542,7 +549,9 @@ Ordering where requests meet
    * - Requests
      - Outcome
    * - A bank read and a write to the same bank in one cycle
-     - The read goes first. The write waits one cycle in the bank's holding register, and no write stalls.
+     - In a partition the read goes first, and the write waits one cycle in the bank's holding register. In a
+       downlink buffer a held write goes before the crossbar's read, which waits a cycle (see "Crossbar").
+       No write stalls at either level.
    * - Two inputs requesting one output
      - The output's round-robin pointer decides; see "Crossbar".
    * - An AXI write and the sequencer's read of the calendar memory

@@ -39,10 +39,11 @@ There are two levels. The partition ``uplink_port`` is hardened once and placed 
      - Input register, header decode, admission of a whole frame or its drop
    * -
      - ``buffer_manager``
-     - Page allocator, queue pointers and counts, holding register of each bank, bank scheduling
+     - Free-page map, page and frame-end tables, queue pointers and counts, head advance and discard,
+       holding register of each bank, bank scheduling, the partition's BIST engine
    * -
      - ``drain_engine``
-     - Slot handling, read-ahead, deferral, closing flit, abort, truncation skip, uplink MAC interface
+     - Slot handling, read-ahead, deferral, closing flit, abort, discard requests, uplink MAC interface
    * -
      - ``queue_counters``
      - Frame, byte, drop, deferral and truncation counters of each queue
@@ -51,10 +52,10 @@ There are two levels. The partition ``uplink_port`` is hardened once and placed 
      - Configuration bus target, configuration and status
    * -
      - ``mbist_engine``
-     - March C- test of the 32 macros
+     - March C- engine, one in the buffer manager for the 32 macros
    * - voq_group
      - ``downlink_buffer`` x4
-     - Four queues, one per uplink, in four macros, forwarded cut-through
+     - Four queues, one per uplink, in four macros, forwarded cut-through, with a BIST engine of its own
    * -
      - ``crossbar``
      - Request and grant in one cycle, 4:1 data multiplexers, output registers
@@ -67,7 +68,7 @@ There are two levels. The partition ``uplink_port`` is hardened once and placed 
        which is also the configuration bus master
    * -
      - ``test_controller``
-     - BIST of the downlink buffers and the calendar macro
+     - BIST engine of the calendar macro, start and status of every BIST in the top
    * -
      - ``ring_stage`` x2
      - The two ring pipeline registers
@@ -75,9 +76,15 @@ There are two levels. The partition ``uplink_port`` is hardened once and placed 
 Macros, clock gates, clock muxes and synchronizers stand behind the wrappers ``sram_256x128``,
 ``sram_64x256``, ``sram_256x32``, ``clock_gate``, ``clock_mux``, ``sync_cell`` and ``reset_sync``.
 
-We estimate 69,000 cells in a partition and 33,000 in the top, about 309,000 in all, with 145 macros. The
-number of queues per partition, ``NUM_QUEUES``, moves the size most. It is planned at 32 and may be set
-between 12 and 38 after the first synthesis, to bring a partition nearest 69,000 cells.
+We estimated 69,000 cells in a partition and 33,000 in the top, about 310,000 in all, with 145 macros.
+The number of queues per partition, ``NUM_QUEUES``, moves the size most. It was planned at 32, may lie
+between 12 and 38, and is set to bring a partition nearest 69,000 cells. The sizing run (Partition sizing:
+NUM_QUEUES) gave 68,738 cells at 15 queues, so ``NUM_QUEUES`` is 15.
+
+The top has no sizing parameter and is well off its estimate. Its first synthesis in the flow gave 70,436
+cells, 20,485 of them flops, mostly wide data registers: about 16,000 flops in the four downlink buffers,
+2,300 in the crossbar and 1,026 in the two ring stages. The block is therefore about 345,000 cells against
+the specification's about 310,000. We did not pad or cut function to move either level.
 
 Flits, frames and queues
 ------------------------
@@ -89,15 +96,35 @@ Downlink buffers
 ~~~~~~~~~~~~~~~~
 
 A downlink buffer keeps four queues, one per uplink, in a shared store of 128 flits. The store is two banks
-of two ``sram_64x256`` macros (512 bits, 64 rows each), and each queue is a linked list of rows. Consecutive
-flits of a queue alternate between the banks, so a read never takes one bank twice in a row inside a match.
-The buffer forwards cut-through, so a flit can leave in the cycle after it is written.
+of two ``sram_64x256`` macros (512 bits, 64 rows each), and each queue is a linked list of rows. Each bank
+keeps one free row taken in advance, so a write needs no search. The buffer forwards cut-through, so a flit
+can leave in the cycle after it is written.
 
-As in a partition, a read wins its bank and a write that meets it waits a cycle in the bank's holding
-register. With only two banks, a read and a write can meet in the same bank in two successive cycles. That
-needs a new match and a new input frame to repeat their last bank together. The buffer then holds the read
-back for a cycle and lets the held write take the bank, so ``dl<k>_ready`` never drops for a bank conflict.
-The cost is a cycle without a flit toward the crossbar.
+Consecutive flits of a queue alternate between the banks, so a read never takes one bank twice in a row
+inside a match. A header that enters an empty queue picks its bank. It takes the bank without a waiting
+write, or else the bank that the last write did not take, so that writes keep alternating.
+
+The buffer reads at most one flit a cycle, so at most one write can be waiting, and one holding register
+serves both banks:
+
+- A read takes its bank, and a write that meets it waits in the holding register.
+- The held write goes to its bank at the first edge at which that bank is not read.
+- Where the held write would still be waiting when a further write needs the same bank, the read is not
+  issued. The held write takes the bank and the read waits a cycle, so a write never stalls.
+
+Inside a match the last case cannot arise, because reads alternate banks. It arises at the first read of a
+new match, which may take the bank read last, and at most twice in a row, when headers of a non-empty queue
+arrive back to back. The crossbar output then idles for one or two cycles. A held write reaches its bank
+within three edges, and a flit becomes visible to the read side two edges after its planned write, so a
+read never meets a write still pending for its row. The access decisions of each edge are made a cycle
+ahead and registered, so the macro pins and the conflict check start at flops.
+
+``dl<k>_ready`` falls only in a core reset, during a BIST of the buffer and for lack of room. The room check
+works from registers alone. It counts the flit in the arrival register and the one taken at this edge
+against both banks, because their bank is known only once the header is decoded, and counts a freed row
+from the next cycle. Each queue alternates banks, so the banks differ by at most four rows, and ready falls
+only with at least 120 of the 128 places taken or promised. A buffer that drains one flit a cycle
+therefore takes one a cycle.
 
 After a core reset the buffer drops flits until it sees a header, because the source is not in our reset
 and may resume in mid-frame.
@@ -111,15 +138,39 @@ holds to the end of a frame and continues with the next frame of the same queue 
 started, so frames reach a partition whole and never interleaved.
 
 We bound the exhaustive service, which the reference leaves unbounded. Once another input requests the
-output, or the matched input holds a started frame for another uplink, the match ends at the first frame
-boundary after 256 flits. Both round-robin pointers then move past the pair. Without the bound, a downlink
-sending back to back to one uplink would hold that output for ever, and the other buffers would fill. The
-bound is longer than the longest frame (145 flits), and a match that keeps another input waiting lasts at
-most about 400 cycles (256 flits and one frame).
+output, or the matched input holds a started frame for another uplink, the match ends at a frame boundary
+after 256 flits. Both round-robin pointers then move past the pair. Without the bound, a downlink sending
+back to back to one uplink would hold that output for ever, and the other buffers would fill. The decision
+is registered to shorten the arbitration, so a match can run one frame past the bound. A match that keeps
+another input waiting therefore lasts up to about 400 cycles, or about 545 where it runs one frame past the
+bound (256 flits and one or two frames of up to 145 flits).
+
+The bound alone does not serve every queue. The crossbar model found two request rules under which a queue
+waits for ever: the reference's own rule, which moves a refused input's pointer past the output, and a
+request kept only by an input whose last match ended at the bound. In both, every request of the waiting
+input falls inside a frame at its output. We therefore add an urgent-queue rule:
+
+- Each queue that holds a started frame and is not being served counts its waiting cycles. The count
+  starts again when the queue is served.
+- At 512 cycles the queue becomes urgent, one queue a buffer at a time. Its buffer ends its current match
+  at the next frame boundary, starts no other match, and requests only that uplink, free or busy, until it
+  is granted.
+- An urgent request makes the uplink's match contended, so that match ends at the bound. The uplink grants
+  urgent requests, by its round-robin pointer, before normal ones.
+- A refused normal request moves on as in the reference. A refused urgent request stays.
+
+The interface gives the crossing bound that results. It holds with at most one urgent queue in each buffer
+at a time. A buffer serves its urgent queues one after another, so each further urgent queue of the same
+buffer lengthens the wait by up to three contended matches (design review C1). Serving urgent queues in
+order of age would remove that term, and is not built.
 
 The next match is requested and granted while the current frame's last flit is read from its buffer. The
-multiplexer select travels with the data, so frames from different inputs follow back to back at an output
-with no idle cycle. Each output has a register that feeds its partition's input register directly.
+buffers are too far from the crossbar for a grant to wait for that read, so the crossbar acts on a
+registered flag from each buffer that its next flit ends a frame. That read can still wait for a held
+write, so a new match's grant is held as an offer until the previous input's last flit has been read. The
+multiplexer select travels with the data, so frames from different inputs follow back to back at an
+output, apart from the one or two idle cycles where the first read of a new match waits. Each output has a
+register that feeds its partition's input register directly.
 
 Partition store
 ~~~~~~~~~~~~~~~
@@ -127,11 +178,11 @@ Partition store
 A partition holds 2,048 flits in eight banks. A bank is four ``sram_256x128`` macros side by side (512
 bits) and 256 rows deep, so the store is 32 macros and 128 KB. Queues share it as linked lists of 256
 pages. A page is one row in each of the eight banks, and flit k of a page lies in bank k, so consecutive
-flits of a queue walk the banks in order. Next-page pointers, the free-page list and each queue's head,
-tail and count are flops.
+flits of a queue walk the banks in order. Next-page pointers, a frame-end bit for every stored flit, the
+free-page map and each queue's head, tail and count are flops.
 
 Eight banks serve one write and up to two reads a cycle with room to spare. Because the flits of a queue
-walk the banks, the drain never reads one bank in two successive cycles.
+walk the banks, the drain never needs to read one bank in two successive cycles.
 
 Every bank takes one access a cycle:
 
@@ -141,45 +192,89 @@ Every bank takes one access a cycle:
 - A holding register may be written and emptied in the same cycle.
 
 So a write never stalls. A stall would need the same bank to be read in two successive cycles. The cycle
-model of the partition pipeline must show that no write stalls.
+model of the partition pipeline checks that no write stalls, and an assertion in the buffer manager checks
+it in simulation.
+
+Pages and lookups
+~~~~~~~~~~~~~~~~~
+
+- Frame ends. Ingress has each frame's length from its header and writes an end bit for every stored flit,
+  256 x 8 bits in flops. The drain looks the bit up when it issues a read, so it knows at issue that a data
+  flit ends its frame and can read the next header beside it. The header's own length reaches the drain two
+  cycles after its read request, which is too late for a frame of one data flit. The pipeline model led to
+  this table, which costs 2,048 flops.
+- Lookups. The next-page and frame-end tables are read in two stages: sixteen candidates by the high half of
+  the page number, registered, then one by the low half. A lookup answers in the cycle after its page is
+  presented, and the table write of that cycle's edge is forwarded, so the answer is the table as it stands
+  after that edge. A read that enters the next page waits until that page's link and frame ends have been
+  looked up. The review of these changes found that the two stages keep the latency within the interface's
+  eight cycles.
+- Free pages. A 256-bit map marks the free pages. The lowest free page is found in one cycle and moves into a
+  two-entry prefetch in the next, so a flit in bank 0 opens its page from the prefetch without a search. A
+  page freed in the two cycles before a header may not yet count toward that header's admission.
+- Freeing. One head advance engine serves the queues in turn. It moves a queue's head over flits that have
+  left at the uplink or are discarded, up to the end of its page each cycle, and frees every page that the
+  head leaves. A queue that empties keeps the page of its last flit, because its tail still points into that
+  page. The exception is a last flit in bank 7: the queue's next flit opens a new page anyway, so that page
+  is freed as well. A new page is linked from the previous one only while the queue still holds a page,
+  because a page freed under an empty queue may already belong to another queue.
+- Discards. The same engine runs the discard after a truncation and that of a frame too long for a whole
+  window, one discard at a time in a partition, at one page in three cycles. A frame still arriving is
+  discarded as far as it is stored, and ingress drops the rest of it. A discard that finds another one
+  running waits for it (design review C2).
 
 Admission
 ~~~~~~~~~
 
-At its header a frame is admitted only if the free pages cover it whole, header included. Otherwise all of
-it is dropped as it arrives and counted. ``in_ready`` therefore stays high outside reset, and the crossbar
-never waits for a partition. While BIST runs, every frame is dropped and counted.
+At its header a frame is admitted only if the free pages cover it whole, header included. Room left in the
+last page of its queue is not counted. Otherwise all of it is dropped as it arrives and counted.
+``in_ready`` therefore stays high outside reset, and the crossbar never waits for a partition. While BIST
+runs, every frame is dropped and counted.
 
 Drain
 ~~~~~
 
 The drain engine serves the queue that the calendar names for its uplink.
 
-- Read-ahead. The engine starts reading when the slot opens, during the guard, into a small FIFO in front
-  of the uplink output register. The slot reaches the partition's pins three cycles before the uplink
+- Read-ahead. The engine starts reading when the slot opens, during the guard, into a FIFO of six flits in
+  front of the uplink output register. The slot reaches the partition's pins three cycles before the uplink
   ports. The first read is registered a cycle later and reaches ``ul_data`` four edges after that (see the
-  latency table), well inside a guard of at least eight cycles, even when it waits a cycle for the rule
-  below.
-- First read of a slot. It waits a cycle if it would read the bank read last.
-- Double read. A frame's header is read in the same cycle as the previous frame's last data flit. It lies
-  in the next bank, so that cycle reads two different banks and no header costs a cycle in which the MAC is
-  ready. Reads advance one or two banks a cycle and never read one bank in two successive cycles. The drain
-  leaves one idle read cycle between slots.
+  latency table), well inside a guard of at least eight cycles, even when it waits for the rule below.
+- Bank spacing. The engine keeps the banks of its last two read cycles and never reads a bank again within
+  three cycles, across a change of slot or queue as well. A held write therefore always reaches its bank
+  before that bank is read again. The pipeline model gets the same result by issuing no read in the last
+  cycle of a window.
+- Double read. A frame's header is read in the same cycle as the previous frame's last data flit, which the
+  frame-end bit marks at issue. The header lies in the next bank, so that cycle reads two different banks
+  and no header costs a cycle in which the MAC is ready. Reads advance one or two banks a cycle.
 - Deferral. A frame that cannot finish before the slot closes, at the drain rate set in ``DRAIN_RATE``, is
-  deferred to a later slot. Its data flits are read before the decision returns, so the header costs no
-  cycle. A deferred frame's speculative reads are dropped, and the read pointer returns to its header.
+  deferred to a later slot. The interface's rule, ceil(F x R / 16) + 1 <= L, is the same as
+  F <= floor(16 x (L - 1) / R). The engine divides this quotient out during the guard, one bit a cycle, from
+  R as it stands at the partition's pins when the guard starts, which is three cycles before the slot
+  boundary at the ports. As L falls the quotient is stepped down: 16 x (L - 1) drops by 16 a cycle and R is
+  at least 16, so one correction of the remainder a cycle is enough. Above L = 16 x R every frame fits. A
+  frame's data flits are read before the decision returns, so the header costs no cycle. A deferred frame's
+  speculative reads are dropped, and the read pointer returns to its header.
 - Closing flit. If a frame is still open in the last cycle of the send window, the flit presented in that
   cycle carries ``ul_eop`` and ``ul_stomp``. It is the frame's next stored flit, or a filler. The engine
   does not need to know whether the MAC will be ready in that cycle.
 - Abort. If the closing flit is not taken, the engine drives an abort in the first cycle after the window,
   ``ul_stomp`` high with ``ul_valid`` low, which needs no handshake. Either way the MAC ends the frame with a
   stomped FCS.
-- Truncation skip. After a truncation the engine skips the rest of the frame, stored or still to arrive. It
-  advances the head over it without reading and frees its pages. The queue sends nothing until the skip is
-  done.
+- Truncation discard. After a truncation the rest of the frame, stored or still to arrive, is discarded by
+  the head advance engine, which moves the head over it without reading and frees its pages. The queue
+  sends nothing until the discard is done.
 - Oversize drop. A head frame that could not finish even in a whole send window is dropped and counted
-  when it reaches the head in a window, using the same skip. Otherwise it would be deferred for ever and
+  when it reaches the head in a window, by the same discard. Otherwise it would be deferred for ever and
   block its queue. The interface gives the shortest window that passes the longest frame.
+
+``ul_ready`` arrives late from the north edge. It drives only the uplink output registers, where it is the
+last select between new content and the flit held there, and one register that records it for the rest of
+the engine. The content for both cases is prepared from registers. Each FIFO pointer and count that a load
+moves is kept twice, as it stands after a load and after a hold, and the recorded ``ul_ready`` picks one a
+cycle later. The output registers take a copy of the reset registered beside them. In the partition's first
+placement ``ul_ready`` still passed about eleven logic levels into the FIFO state and missed timing by
+-142.9 ps (Partition placement 1), and this output stage replaces that one.
 
 Cut-through latency
 -------------------
@@ -253,7 +348,8 @@ from TT to SS. We therefore plan macro paths for a clock-to-output of 320 ps (21
 of 72 ps (50 ps typical).
 
 BIST runs March C- with both data backgrounds. A run makes 20 accesses to every row, ten for each
-background, and tests every macro of a unit at once:
+background, and tests every macro of a unit at once. Every unit has its own engine (``mbist_engine``)
+beside its macros:
 
 .. list-table::
    :header-rows: 1
@@ -263,22 +359,23 @@ background, and tests every macro of a unit at once:
      - Engine
      - Operations a run
    * - Partition, 32 macros
-     - ``mbist_engine`` in the partition
+     - in the partition's ``buffer_manager``
      - 20 x 256 = 5,120
-   * - Downlink buffers, 4 macros each
-     - one engine in ``test_controller`` for all granted buffers
+   * - Downlink buffer, 4 macros
+     - in each ``downlink_buffer``, four in all
      - 20 x 64 = 1,280
    * - Calendar macro
-     - a second engine in ``test_controller``
-     - 20 x 256 = 5,120
+     - in ``test_controller``
+     - 20 x 256 = 5,120, then 256 writes that clear it
 
 BIST runs only on a quiesced unit. A partition's run starts at a frame boundary, ingress drops and counts
-whole frames while it runs, the drain stays idle, and the free list and queues are set up afresh at the
+whole frames while it runs, the drain stays idle, and the free-page map and queues are set up afresh at the
 end. A calendar run stops the sequencer. Software starts every run through AXI4-Lite.
 
-Each buffer's read data (1,024 bits) feeds one comparator per macro. The comparators must be placed beside
-their buffer so that only a mismatch bit per macro crosses the band, which has no room for four 1,024-bit
-buses.
+Each engine compares read data beside its macros, through the unit's own read registers. A downlink
+buffer's read data (1,024 bits) therefore never crosses the band, which has no room for four such buses.
+Only each buffer's start, busy, done and four-bit fail map travel to ``test_controller``, which holds the
+status registers of every BIST in the top.
 
 Clocks and modes
 ----------------
@@ -343,7 +440,9 @@ Scan chains never cross groups, and capture is not staggered, so no chain or cap
 staggered edges. Functional paths between the top and a partition are still timed in shift, where the
 nearest edges of two groups lie 1 ns apart.
 A partition has 32 chains and the top 20 (148 in all), each at most 1,200 flops and balanced within the
-group. With the flop estimates below that is about 660 flops a chain in a partition and 940 in the top.
+group. The partition's first placement has 32 chains of 686 to 687 flops (Partition placement 1), and the
+top's first placement 20 chains of 1,024 to 1,025 flops (20,485 in all). The top can take about 3,500 more
+flops before it needs more chains.
 
 Six clock muxes stand together at the clock root, in the centre of the south band, selected by the static
 input ``test_mode``. Group k's mux selects ``clk_core`` or ``test_clk<k>``. The AXI domain's mux selects
@@ -391,8 +490,8 @@ chip's ring runs through our resets.
 Floorplan
 ---------
 
-The sizes below are derived from the estimates, the macro sizes and the specification's 62% utilization.
-We derive the outline again from the first synthesis.
+The flow derives each outline from the synthesized netlist, the macro sizes and the specification's 62%
+utilization. The sizes below are those of the current floorplan of each level, as the flow reports them.
 
 Partition
 ~~~~~~~~~
@@ -413,21 +512,23 @@ pins. The multiplexer is distributed over the rows, so data narrow as they move 
 
    * - Size
      - Derivation
-   * - Width 194.29 um
-     - Four pairs of 16.72 um macros and a 15.12 um pin channel, 4 x (2 x 16.72 + 15.12) = 194.24 um, on the
-       site grid. The pin channel is seven steps of the 2.16 um macro grid.
-   * - Cells 13,986 um2
-     - About 21,000 scan flops at 0.36 um2 and 48,000 other cells at 0.12 um2 give 13,320 um2, with 5% more
-       for taps, port buffers and repair.
-   * - Core 194.29 x 489.24 um
-     - (13,986 + 44,944) / 0.62 = 95,048 um2, which is 489.2 um or 1,812 rows.
-   * - Outline 196.45 x 491.40 um
+   * - Width 194.292 um
+     - Four pairs of 16.72 um macros and a 15.12 um pin channel, 4 x (2 x 16.72 + 15.12) = 194.24 um,
+       rounded up to the site grid. The pin channel is seven steps of the 2.16 um macro grid.
+   * - Cells 14,848 um2
+     - The synthesized cells (10,978 um2) and the growth of swapping in scan flops (1,605 um2), times 1.18 for
+       taps, port buffers and repair, the growth seen in placement.
+   * - Core 194.292 x 496.530 um
+     - (14,848 + 44,943) / 0.62 = 96,438 um2, which is 496.36 um, rounded up to 1,839 rows.
+   * - Outline 196.452 x 498.690 um
      - A margin of 1.08 um around the core.
    * - Macro rows
      - Row pitch 88.56 um (84 um and a 4.32 um gap, on the macro grid), so the four rows take 349.68 um. Of
-       the 139.6 um left, 55% goes to the south strip (76.7 um) and the rest to the north strip (62.9 um).
+       the 146.85 um left, 55% goes to the south strip (78.84 um, on the macro grid) and the rest to the
+       north strip (68.01 um).
 
-The flop estimate comes from the registers that the plan fixes:
+The flop estimate came from the registers that the design fixes. The sizing run measured 21,990 flops at 15
+queues, about 7% above it.
 
 .. list-table::
    :header-rows: 1
@@ -443,16 +544,20 @@ The flop estimate comes from the registers that the plan fixes:
      - 4,100
    * - Bank multiplexer, read-ahead FIFO and uplink register
      - 3,100
-   * - Next-page pointers and free list
-     - 2,300
-   * - Queue head, tail, count and skip state
-     - 1,400
-   * - Queue counters, 32 x 112 bits
-     - 3,600
+   * - Next-page pointers, free-page map and prefetch
+     - 2,600
+   * - Frame-end bits, 256 x 8
+     - 2,048
+   * - Two-stage lookup registers
+     - 400
+   * - Queue head, tail and count, head advance and discard state
+     - 600
+   * - Queue counters, 15 x 112 bits
+     - 1,700
    * - Slot, configuration, drain control and BIST
      - 800
    * - Total
-     - about 21,000
+     - about 20,600
 
 Top
 ~~~
@@ -469,18 +574,22 @@ pairs of macros oriented like a partition's. The calendar macro stands at the we
 
    * - Size
      - Derivation
-   * - Channels 12 um
-     - The specification's limit. A channel holds a ring stage (513 flops, about 185 um2) and the repeaters of
-       the buses above it, under 10% of its area. We take the whole 12 um, because the rows there are short,
-       and each micron taken off the three channels would save only 0.36% of the die width.
+   * - Channels 11.964 um
+     - The specification's limit is 12 um. Each partition starts on the M5 track grid, so that its pins meet
+       the top's tracks, and 11.964 um is the widest channel under the limit that keeps them there (a
+       partition pitch of 208.416 um). A channel holds a ring stage (513 flops, about 185 um2) and the
+       repeaters of the buses above it, under 10% of its area. We take the widest channel, because the rows
+       there are short, and each micron taken off the three channels would save only 0.36% of the die
+       width.
    * - Margins 5.4 um
      - West, north and east, 20 rows, for the port buffers of the ring and the uplinks.
-   * - South band 100 um
-     - The worst cut beside the crossbar carries about 1,380 wires. M6 gives 1,562 tracks in 100 um, about
-       1,400 after the supply stacks. The logic strip above the macros (about 52 um) adds about 1,000 M4
-       tracks, which local wiring shares.
-   * - Die 832.6 x 596.8 um
-     - Width 4 x 196.45 + 3 x 12 + 2 x 5.4. Height 100 + 491.4 + 5.4. The ratio is 1.40:1.
+   * - South band 100.170 um
+     - 100 um rounded up to whole rows. The worst cut beside the crossbar carries about 1,380 wires. M6 gives
+       1,562 tracks in 100 um, about 1,400 after the supply stacks. The logic strip above the macros (about
+       52 um) adds about 1,000 M4 tracks, which local wiring shares.
+   * - Die 832.572 x 604.260 um
+     - Width 5.424 + 3 x 208.416 + 196.452 + 5.4, rounded up to the site grid. Height 100.170 + 498.690 +
+       5.4. The ratio is 1.38:1.
 
 The worst cut of the band lies just west of the crossbar. It carries the output buses of buffers 0 and 1
 (about 1,040 wires) and the slot, configuration and scan wires of partitions 2 and 3 (about 340). If the
@@ -488,6 +597,12 @@ band runs short, the 130 scan wires of partitions 2 and 3 can move to M6 over th
 crossbar's four output buses have no room in the band. They run on M6 over the partitions, where about
 7,700 tracks lie over each partition, and drop on M7 into the band just south of each partition's ``in_*``
 pins.
+
+The top's first placement does not meet this yet. Its global route ends with 1,509 tracks of overflow in the
+south band, worst near the pin channels of downlink buffer 1, at the south edge, where demand reaches 185%
+of what detailed routing can fill. Most of the crossbar buses to partitions 0 and 3 run in the band instead
+of on M6 over the partitions. Design review R9 is therefore not met, and the fix in the layout is open
+(design review L1).
 
 The top can place no cell over a partition. No top wire runs unbuffered over a partition for more than a
 partition's width (about 200 um, about 80 ps on M6), and repeaters for longer runs stand in the channels.
@@ -606,22 +721,24 @@ levels add, so we share the limit out:
      - 0.8%
 
 The sign-off command measures at the workload's own power, so its limits are the last column. Our own IR
-script checks 1.25 times the load in func, and the shift model, in which every flop toggles and each group's
-charge is taken over its own 1 ns.
+script is to check 1.25 times the load in func, and the shift model, in which every flop toggles and each
+group's charge is taken over its own 1 ns. It is not written yet.
 
-The first estimate of the heaviest load is below. The SRAM rows use the specification's figures, scaled by
-each macro's access rate. A partition writes one bank (four macros) a cycle and, as a bound, reads two banks
-(a header beside every data flit). A downlink buffer writes and reads a bank each cycle. The cell rows are
-our estimate at SS, 3 uW a flop (its clock pin, its share of the tree and its data) and 0.5 uW for any other
-cell with its wires. The long top buses are added from their wire capacitance (0.176 fF/um on M6). The
-ring's 513 wires cross the whole width and toggle every cycle (24 mW), and the crossbar's 2,080 wires of
-about 300 um carry random data (19 mW). All rows are estimates.
+The estimate of the heaviest load is below. No power or IR run has been made yet, so every row is an
+estimate. The SRAM rows use the specification's figures, scaled by each macro's access rate. A partition
+writes one bank (four macros) a cycle and, as a bound, reads two banks (a header beside every data flit). A
+downlink buffer writes and reads a bank each cycle. The cell rows take the measured counts, the partition's
+from the sizing run at 15 queues and the top's from its first synthesis. At SS we estimate 3 uW a flop (its
+clock pin, its share of the tree and its data) and 0.5 uW for any other cell with its wires. The long
+top buses are added from their wire capacitance (0.176 fF/um on M6). The ring's 513 wires cross the whole
+width and toggle every cycle (24 mW), and the crossbar's 2,080 wires of about 300 um carry random data (19
+mW).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Load (mW)
+   * - Load (mW, estimate)
      - Partition
      - Top
      - Block
@@ -630,34 +747,35 @@ about 300 um carry random data (19 mW). All rows are estimates.
      - 16 x 2.5 + 0.1 = 40.1
      - 192.1
    * - Flops
-     - 21,000 x 3 uW = 63.0
-     - 15,000 x 3 uW = 45.0
-     - 297.0
+     - 21,990 x 3 uW = 66.0
+     - 20,485 x 3 uW = 61.5
+     - 325.5
    * - Other cells
-     - 48,000 x 0.5 uW = 24.0
-     - 18,000 x 0.5 uW = 9.0
-     - 105.0
+     - 46,700 x 0.5 uW = 23.4
+     - 49,900 x 0.5 uW = 25.0
+     - 118.6
    * - Ring and crossbar buses
      -
      - 24 + 19 = 43.0
      - 43.0
    * - Total
-     - 125.0
-     - 137.1
-     - 637.1
+     - 127.4
+     - 169.6
+     - 679.2
 
-At 1.25 times this is 796 mW, or 1.26 A at 0.63 V. Over about 90 VDD bumps each bump carries about 14 mA.
-We take M8 and M9 at M7's sheet resistance (0.40 ohm/sq), because the kit's views give none for them. With
-the straps above, the mesh then drops about 2 to 4 mV from a bump to the far edge of its share, and the
-stacks about 1 mV more. Along a partition's M5 straps, between the top's stacks 12.5 um apart, the drop is
-about 1 mV on average and 3 mV where flops are densest. A partition's own check feeds it over its whole
-straps and does not see this part, so we count it in the top's share. The top's part then comes to about 4
-to 8 mV against its 12.6 mV. Inside a partition the rails between straps 5.4 um apart drop well under 1
-mV.
+At 1.25 times this is 849 mW, or 1.35 A at 0.63 V. The top's power grid has 102 VDD bump sites on its 50 um
+grid, so each bump carries about 13 mA. We take M8 and M9 at M7's sheet resistance (0.40 ohm/sq), because
+the kit's views give none for them. With the straps above, the mesh then drops about 2 to 4 mV from a bump
+to the far edge of its share, and the stacks about 1 mV more. Along a partition's M5 straps, between the
+top's stacks 12.5 um apart, the drop is about 1 mV on average and 3 mV where flops are densest. A
+partition's own check feeds it over its whole straps and does not see this part, so we count it in the
+top's share. The top's part then comes to about 4 to 8 mV against its 12.6 mV. The current per bump is
+slightly lower than in the first estimate (14 mA), and a partition's power per area is within 1% of it, so
+these drops stand. Inside a partition the rails between straps 5.4 um apart drop well under 1 mV.
 
-In shift a group's flops switch together. At about 3 fJ a flop for each shift cycle, a partition draws about
-80 mW over its 1 ns and the top about 90 mW, against 156 mW and 171 mW at 1.25 times the functional load. So
-the functional map governs, and the shift map is kept to show it.
+In shift a group's flops switch together. Scaled from the first estimate by the measured flop counts, a
+partition draws about 84 mW over its 1 ns and the top about 123 mW, against 159 mW and 212 mW at 1.25 times
+the functional load. So the functional map governs, and the shift map is kept to show it.
 
 Timing budgets
 --------------
@@ -700,10 +818,11 @@ and chip integration balances its side to that arrival. Insertion delay is there
      - 2,980 ps
      - 5,000 - 2,000 - 20
 
-``ul_ready`` is the one functional input that reaches logic unregistered. It drives the enable of the uplink
-output register (522 flops) as a valid/ready source must, through a buffer tree of its own. The scan signals
-and ``test_mode`` run from port to pin with no top register, because a top register is on group 4's clock
-and would make a chain cross groups.
+``ul_ready`` is the one functional input that reaches logic unregistered. It decides whether the uplink
+output registers (522 flops) load, as a valid/ready source must, and reaches only those and the one flop
+that records it (see "Drain"), through a buffer tree of its own. The scan signals and ``test_mode`` run
+from port to pin with no top register, because a top register is on group 4's clock and would make a chain
+cross groups.
 
 Crossing between top and partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -780,7 +899,7 @@ its timing model.
      - Derivation
    * - Partition insertion
      - at most 300 ps at SS
-     - About six buffer levels of about 50 ps over 196 x 491 um, 21,000 flops and 32 macros
+     - About six buffer levels of about 50 ps over 196 x 499 um, 22,000 flops and 32 macros
    * - Whole insertion
      - at most 500 ps at SS
      - The partition's and about 200 ps from the root to the farthest partition pin, about 360 um
