@@ -18,20 +18,32 @@ when it runs past five minutes. The logs stay in ``build/model/``.
 
 Final runs, with four threads:
 
-=================== ========== ============ ========== ======
-Run                 States     Rules fired  Time       Result
-=================== ========== ============ ========== ======
-``crossbar``        405,266    1,528,994    7 s        pass
-``crossbar_incast`` 291        427          below 1 s  pass
-``port_pipeline``   5,140,216  45,649,452   157 s      pass
-=================== ========== ============ ========== ======
+================================ ========== ============ ========== ===================
+Run                              States     Rules fired  Time       Result
+================================ ========== ============ ========== ===================
+``crossbar``                     2,580,626  9,311,458    55 s       pass
+``crossbar_incast``              316        446          below 1 s  pass
+``crossbar_light_load``          35,624     105,596      1 s        pass
+``crossbar_incast_no_aging``     257        356          below 1 s  counterexample,
+                                                                    expected
+``crossbar_light_load_no_aging`` 18,610     47,990       below 1 s  counterexample,
+                                                                    expected
+``port_pipeline``                5,140,216  45,649,452   150 s      pass
+================================ ========== ============ ========== ===================
 
 The whole of ``make model``, with translation and compilation, takes about
-three minutes.
+four minutes. The counterexample runs stop at their first error, so their
+counts vary a little from run to run with four threads.
 
-``crossbar_incast`` is ``crossbar.m`` with ``INCAST_CASE`` set, made by the
-make rule. Its cover points are dropped, because its restricted sources do not
-reach all of the general run's.
+The four other crossbar runs are copies of ``crossbar.m`` with some constants
+changed, made by the make rule. ``crossbar_incast`` and ``crossbar_light_load``
+restrict the sources to the two cases below. Their cover points are dropped,
+because the restricted sources do not reach all of the general run's. The two
+runs ending in ``_no_aging`` also set ``AGING`` to false, which leaves the
+reference's request rule alone. They are counterexample runs: ``make model``
+passes them only when they end in a wait past the bound, and fails them if
+they pass. They keep the starvation traces below reproducible and show that
+the wait check catches them.
 
 Crossbar model
 --------------
@@ -44,21 +56,34 @@ input holds one virtual output queue per uplink, three flits deep, and frames
 have two flits, a header and a data flit. One rule firing is one clock cycle.
 Within it the messages pass in the order the crossbar resolves them: each
 matched input reads a flit and sends it to its uplink, inputs send requests,
-uplinks answer each request with a grant, a refusal or a release, and the
-inputs take the answers. Flits written by a downlink in a cycle are visible to
-the crossbar from the next cycle.
+uplinks answer each request with a grant or a refusal, and the inputs take the
+answers. Flits written by a downlink in a cycle are visible to the crossbar
+from the next cycle.
 
 The arbitration is the single-pass dual round robin of The Dual Round Robin
-Matching Switch with Exhaustive Service, sections II and III, with the
-project's rules on top:
+Matching Switch with Exhaustive Service, sections II and III, with the rules
+of the specification's section "Crossbar" on top:
 
-- A match holds to the end of a frame and continues into the next frame of
-  the same queue while that frame has started (its header is in the queue).
+- A match holds to the end of a frame and continues into the next frame of the
+  same queue while that frame has started (its header is in the queue).
 - The next match is requested and granted in the cycle in which the current
   frame's last flit is read, so frames follow back to back.
+- An input requests, from its round-robin pointer, the first uplink that is
+  free or ending a frame and for which it holds a started frame. A refused
+  input moves its pointer past that uplink. An input that ends a match starts
+  from the uplink after it.
 - Once another input has requested the uplink, or the matched input holds a
-  frame for another uplink, the match ends at the first frame boundary after
-  ``BOUND`` flits, and both pointers move past the pair.
+  started frame for its other uplink, the match is contended. A contended
+  match ends at the first frame boundary at which the bound decision is set.
+  As in the RTL, that decision is registered and uses the flit count of two
+  cycles before, so a boundary at exactly ``BOUND`` flits does not end the
+  match, and one more frame follows. The uplink's pointer then moves past the
+  input.
+- A queue that has waited ``AGE`` cycles is urgent. Its input ends its current
+  match at the next frame boundary, starts no other match, and requests that
+  uplink every cycle until it is granted. An urgent request makes the uplink's
+  match contended. An uplink grants urgent requests before normal ones, each
+  by its round-robin pointer.
 
 Each source writes at most one flit a cycle, to any queue, frames back to back
 or with gaps, without end. Inside a frame the data flit follows the header
@@ -70,164 +95,217 @@ Checks
 - A message that the receiver's state does not expect is an error: a flit from
   an input that is not matched to the uplink, a header inside an open frame, a
   data flit with no open frame, a request from the matched input inside a
-  frame, an answer to an input that did not request, a request with no answer.
+  frame, a normal request for an uplink inside a frame, a refused request to
+  continue a match, a grant to an urgent input for another uplink, an answer
+  to an input that did not request, a request with no answer.
 - Frames carry a tag per queue, so the uplink checks the order of frames and
   that a data flit belongs to the open frame.
-- A match is one to one, and both ends agree on it and on its flit count.
+- A match is one to one, and both ends agree on it and on its flit count. An
+  urgent queue holds a started frame and is not matched.
 - No deadlock (the checker's own detection).
-- Bounded waiting: every queue holding a started frame while its pair is not
-  matched counts a cycle of waiting, every cycle, with no exclusions. The
-  count must stay within ``3 * BOUND - 1 + 3 * (MAX_GAP - 1)``, which is 14 at
-  the model's sizes. In the incast case it must stay within ``BOUND``.
-- Six cover points make sure the run reaches a read that waits for a data
-  flit, a refusal inside a frame, a match that continues while another input
-  waits, a release at the bound, an input that leaves at the bound for its
-  other queue, and an uplink passed to the other input at a frame boundary.
+- Bounded waiting: every queue holding a started frame while its input is not
+  matched to its uplink counts a cycle of waiting, every cycle, with no
+  exclusions. Every one of the four queues is checked. The count must stay
+  within ``max(AGE, M) + M + 2 * (MAX_GAP - 1)``, with ``M = BOUND + 2`` the
+  longest contended match in cycles. That is 16 at the model's sizes. In the
+  two restricted cases it must stay within 12.
+- Eleven cover points make sure the general run reaches a read that waits for
+  a data flit, a queue that becomes urgent while its input is matched, an
+  urgent input leaving its match at a frame boundary, an urgent request
+  refused inside a frame, an urgent request granted before a normal one
+  against the pointer, a normal request refused at a free uplink, a match that
+  continues while another input requests, a contended match that runs past
+  ``BOUND`` flits, a match ended at the bound, an input leaving at the bound
+  for its other queue, and an uplink passed to the other input at a frame
+  boundary.
 
-The incast case restricts the sources: input 1 sends frames back to back to
-uplink 0, input 0 sends one frame F to uplink 0 and then frames back to back to
-uplink 1, with any starting offset between the two.
+The two restricted cases are the traces that starved a queue under the earlier
+rules:
+
+- Incast. Input 1 sends frames back to back to uplink 0. Input 0 sends one
+  frame F to uplink 0 and then frames back to back to uplink 1, with any
+  starting offset between the two.
+- Light load. Input 0 sends only to uplink 0, with at least one idle cycle
+  after each frame. Input 1 sends anything.
 
 Sizes
 ~~~~~
 
-``BOUND`` is 4 flits (256 in the design). With 2, a contended match always ends
-after its first frame, so the run never shows a match continuing while another
-input waits. The queue depth of three flits holds the data flit being read and
-the whole next frame. A depth of four gives the same bound (887,026 states,
-15 s).
+``BOUND`` is 4 flits (256 in the design), so that a contended match runs two
+or three frames and the registered decision's extra frame shows. ``AGE`` is 8
+cycles, twice ``BOUND`` as in the design (512), and above the longest
+contended match of 6 cycles, as 512 is above 401 in the design. The queue
+depth of three flits holds the data flit being read and the whole next frame.
+A depth of four gives the same bound (9,817,298 states, 208 s). A depth of two
+lowers it, because a queue of two flits cannot feed back-to-back frames, so it
+would hide the longest matches.
 
 Left out
 ~~~~~~~~
 
-- Four inputs and outputs. With four, a queue can wait behind up to three
-  holders at each uplink, and the bound below grows accordingly.
+- Four inputs and outputs. Three inputs and two outputs, or two and three,
+  run past five minutes (over eleven million states) even with ``BOUND`` 2 and
+  no gaps. The four-port bound below is derived, not checked.
 - Frame lengths other than two flits, and the downlink buffer's banks and
   holding registers (its flits simply become visible a cycle after they are
-  written).
-- The multiplexer select travelling with the data, and any pipeline between
-  the crossbar and the partition.
+  written). In the RTL a last-flit read refused for a bank conflict holds the
+  next grant as an offer. The model's reads never wait for a bank.
+- The partition's ``in_ready`` (always high here), the multiplexer select
+  travelling with the data, and any pipeline between the crossbar and the
+  partition.
 - Resets and BIST.
 
 Decisions
 ~~~~~~~~~
 
-- A refused input keeps requesting the same uplink until it is granted. This
-  is the request rule of section II of the reference. Section III moves the
-  pointer past a refusing output, and that starves a queue (see below).
-- "Another input has requested" is latched for the whole match, from the grant
-  that starts it. With refused inputs requesting again, the latch is set
-  exactly when another input is waiting.
-- The uplink's pointer moves past the input whenever a match ends, not only at
-  the bound. The arbiter then never favours the input it has just served.
-- When the matched input reaches the bound and holds a frame for its other
-  uplink, it does not ask to continue. It requests the other uplink in the
-  same cycle, and the missing continuation ends the match at the uplink.
-- When the uplink ends a match at the bound, the input learns it from the
-  release, moves its pointer past the uplink and requests again the next
-  cycle, so that input loses one cycle for each release.
+- The wait that ages a queue is counted per queue, not per frame. It counts
+  the cycles in which the queue holds a started frame and its input is not
+  matched to its uplink, and it restarts at zero when the queue is matched.
+  Cycles that a frame spends behind earlier frames of its own queue do not
+  count. In the RTL this is one counter per queue.
+- A queue is urgent from the start of the cycle after its count reaches
+  ``AGE``.
+- An input with more than one urgent queue takes the first from its pointer
+  and keeps that target until it is granted. Otherwise a second queue reaching
+  ``AGE`` could take the input away from the first.
+- A refused urgent request does not move the input's pointer.
+- Contention is latched for the whole match and set by any request from
+  another input, a normal one at a frame boundary or an urgent one in any
+  cycle. The RTL sets it whenever another input holds a started frame for the
+  uplink, which is never later, so its matches end no later than the model's.
+- As in the RTL, an uplink's pointer is set to the input it grants and moves
+  past that input only when the bound ends the match. After a match that ends
+  because its queue ran dry, that input wins the next tie at the uplink. This
+  is how input 0 wins every tie in the light-load trace below. Aging bounds
+  it.
 - Gaps inside a frame must be bounded. If a downlink may hold back a frame's
   data flit without limit, any rule that keeps frames whole lets that frame
-  delay other queues. With refused inputs requesting again, an input refused
-  by an uplink whose frame has stalled also leaves its other queue waiting,
-  while that queue's uplink is free, for as long as the stall lasts. The
-  specification should bound gaps inside a downlink frame, or the testbench's
-  wait check must leave out the cycles in which a frame stalls.
+  delay other queues, and an urgent input waiting at an uplink whose frame has
+  stalled leaves all its queues waiting. The specification should bound gaps
+  inside a downlink frame, or the testbench's wait check must leave out the
+  cycles in which a frame stalls.
 
 Findings
 ~~~~~~~~
 
-**The refusal rule of section III starves a queue.** With that rule
-(``KEEP_REFUSED`` false) the incast case fails within a second. In the trace
-below, each line gives the flit on each uplink in that cycle and what the
-arbiter did. F's header and input 1's first header are written in cycle 1.
+**The reference's request rule alone starves a queue, in both cases.** With
+``AGING`` false both restricted runs fail within a second, and both also fail
+with the limit raised to 40 cycles. In the incast trace, F waits from cycle 2.
+Input 0's matches on uplink 1 end at the bound, because input 0 holds F for
+its other uplink, but each time input 0 looks for a free uplink, uplink 0 is inside one of input 1's
+frames, so input 0 takes uplink 1 again. When input 1's contended match ends
+in cycle 14, no other input is requesting, so uplink 0 grants input 1 again,
+and that match is never contended:
 
-===== ================== ================== =================================
+===== ================== ================== ==================================
 Cycle Uplink 0           Uplink 1           Arbitration
-===== ================== ================== =================================
-2     idle               idle               both ask for uplink 0, which
-                                            grants input 1, so input 0 moves
-                                            its pointer to uplink 1
-3     input 1 header     idle               input 0 has nothing yet for
-                                            uplink 1, asks for uplink 0 again
-                                            and is refused
-4     input 1 data       idle               input 1 continues, uplink 1
-                                            grants input 0
-5     input 1 header     input 0 header
-6     input 1 data,      input 0 data       uplink 0 releases input 1 at the
-      4th flit                              bound, but input 0 continues on
-                                            uplink 1 and does not ask
-7     idle               input 0 header     uplink 0 grants input 1 again
-8     input 1 header     input 0 data,      input 0 leaves uplink 1 at its
-                         4th flit           bound and asks for uplink 0,
-                                            which is inside a frame, so input
-                                            0 moves its pointer to uplink 1
-9     input 1 data       idle               uplink 1 grants input 0
-10    input 1 header     input 0 header
-11    input 1 data,      input 0 data       as cycle 6
-      4th flit
-12    idle               input 0 header     as cycle 7
-===== ================== ================== =================================
+===== ================== ================== ==================================
+16    input 1 data       input 0 header     input 0's match is past the bound
+17    input 1 header     input 0 data       input 0 leaves, uplink 0 is not
+                                            ending a frame, so input 0 asks
+                                            for uplink 1 again and gets it
+18    input 1 data       input 0 header     uplink 0 ends a frame, input 0 is
+                                            inside one and does not ask
+===== ================== ================== ==================================
 
-From cycle 8 the pattern repeats every five cycles. Each uplink carries four
-flits in five, every release of uplink 0 falls inside a match of input 0, and
-every request of input 0 falls inside a frame at uplink 0. A run with the
-limit raised to 40 cycles follows it to the limit. F is never sent. Setting
-``KEEP_REFUSED`` to false in ``model/crossbar.m`` reproduces both traces.
+From cycle 17 the pattern repeats every six cycles: input 0's frames on
+uplink 1 end in odd cycles and input 1's frames on uplink 0 in even cycles. F
+is never sent.
 
-The general run fails the same way within seven seconds, and the starvation
-does not need a busy uplink. In one trace (from a run with gaps of one cycle)
-input 0 sends a two-flit frame to uplink 0 every five cycles, so uplink 0 is
-busy two cycles in five. Input 1 sends frames to uplink 1 and has one frame
-for uplink 0. Each time input 1 reaches its bound and asks for uplink 0,
-uplink 0 is inside one of input 0's frames, so input 1 returns to uplink 1 for
-another ``BOUND`` flits. Its frame for uplink 0 never leaves, while uplink 0 is
-idle 60% of the time. The bound on exhaustive service cannot help, because
-input 0's matches end after one frame anyway.
+In the light-load trace, input 1 holds a frame for uplink 0 and sends to
+uplink 1. Input 0 sends single frames to uplink 0, some with a late data flit.
+Each time input 1 asks for uplink 0, the uplink is inside one of input 0's
+frames, or input 0 asks in the same cycle and wins the tie, because uplink 0's
+pointer stays at input 0. Uplink 0 carries a flit in fewer than half the
+cycles, and the frame waits past 40 cycles.
 
-Two narrower rules fail as well. Keeping a refused input's request only when
-the refusing uplink has already served ``BOUND`` flits fails on the last trace,
-because input 0's matches never reach the bound. Keeping it only for an input
-whose previous match ended at the bound fails even with no gap inside any
-frame. In that trace input 1 sends to uplink 1 and has one frame for uplink 0,
-and input 0 sends one two-flit frame to uplink 0 every five cycles. Each of
-input 1's matches at uplink 1 ends because the next header arrives one cycle
-after the frame boundary, so no match of input 1 ever ends at the bound. Its
-request for uplink 0 always falls inside one of input 0's frames, it moves on
-each time, and its frame for uplink 0 never leaves.
+**With aging, every wait is bounded.** The general run passes at 16 cycles and
+fails at 15. The incast and light-load runs pass at 12 and fail at 11. The
+longest trace:
 
-**With refused inputs requesting again, every wait is bounded.** The general
-run passes at 14 cycles and fails at 13. The longest wait has three holder
-periods: the queue's input waits at another uplink behind the other input's
-``BOUND`` flits, then holds that uplink for ``BOUND`` flits itself, then finds
-its own uplink granted to the other input in the same cycle and waits for its
-``BOUND`` flits. Each period can also stall once on a late data flit. We
-checked the figure at other sizes, each time passing at the bound and failing
-one below:
+===== =========================================================================
+Cycle Event
+===== =========================================================================
+2     Input 1's frame for uplink 0 starts waiting. Both inputs ask for uplink 0,
+      and its pointer gives it to input 0.
+10    The queue has waited 8 cycles and is urgent. Input 1 reads a header on
+      uplink 1, and the data flit is a cycle late. Input 0 ends its match on
+      uplink 0, because its next header is not visible yet.
+11    Input 0 asks for uplink 0 again and is granted, since no urgent request
+      is there yet.
+12    Input 1 reads its data flit, leaves uplink 1 and asks for uplink 0 as
+      urgent. It is refused inside input 0's frame, which makes the match
+      contended.
+15    Input 0's match reaches 4 flits at a frame boundary. The registered bound
+      decision is not set yet, so the match continues.
+17    Input 0's third data flit is a cycle late.
+18    Input 0 reads it, the bound ends the match, and uplink 0 grants input 1.
+      The queue has waited 16 cycles.
+===== =========================================================================
 
-========= =========== ========== =========================
-BOUND (B) MAX_GAP (G) Worst wait ``3B - 1 + 3(G - 1)``
-========= =========== ========== =========================
-2         1           5          5
-4         1           11         11
-6         1           17         17
-2         2           7          8
-4         2           14         14
-6         2           20         20
-4         3           17         17
-========= =========== ========== =========================
+The longest wait has one of two forms. With ``L`` the longest frame (2 here),
+``M = BOUND + L`` the longest contended match, and one late data flit in each
+of two periods:
 
-A gap of one cycle inside a frame never stalls a read, because a match starts
-only after the header is visible. In the incast case F waits at most ``BOUND``
-cycles (checked tight at ``BOUND`` 2, 4 and 6).
+- Aging: the queue waits ``AGE`` cycles, and its input's current frame ends
+  within ``L - 1`` more. The uplink was granted to the other input in the
+  cycle before the urgent request, so it grants the urgent input at most
+  ``M - 1`` cycles after the request. That is ``AGE + (L - 1) + (M - 1)``, 14
+  cycles, plus 2 for the late flits.
+- Chain: the queue starts waiting while its input is urgent for its other
+  queue. That grant comes within ``M - 1`` cycles, the input reads one frame of
+  ``L``, and its urgent request for this queue then waits up to ``M - 1``
+  again. That is ``2M + L - 2``, 12 cycles, plus 2.
 
-For the design's four inputs, a holder period is at most ``BOUND`` plus the
-longest frame less one flit (256 + 145 - 1 = 400 cycles without stalls), and a
-queue waits behind at most three holders at each of the two uplinks it needs,
-plus its own input's period: 7 x 400 = 2,800 cycles, about 1.9 us. This figure
-is derived, not checked by the model. The cost of the fix is that a refused
-input stops serving its other queues while it waits, up to one holder period
-per holder. A downlink buffer of 128 flits can fill in that time under
+We checked the figure at other sizes, each time passing at the bound and
+failing one below:
+
+========= =========== ================== ================= ================
+BOUND (B) MAX_GAP (G) AGE up to B + 2    AGE 8             AGE 10
+========= =========== ================== ================= ================
+2         2           10                 14                16
+4         2           14                 16                18
+6         2           18                 18                20
+4         1           12                 14                16
+4         0           12                 14                16
+========= =========== ================== ================= ================
+
+Each figure equals ``max(AGE, M) + M + 2(G - 1)``, and a gap of zero gives the
+same as a gap of one, because a gap of one cycle inside a frame never stalls a
+read.
+
+**For the design we derive 5,899 cycles, and 3,000 cannot be confirmed.** We
+derive the bound for four inputs and outputs and sources that send one flit a cycle, so no read waits
+for a flit:
+
+- A contended match lasts at most ``M = 256 + 145 = 401`` cycles, because a
+  boundary at exactly 256 flits does not end it and one more frame of up to
+  145 flits follows.
+- An urgent request waits for the match in progress, granted at the latest in
+  the cycle before the request, and for at most two other urgent inputs ahead
+  of it by the uplink's pointer, each with a contended match. It is granted
+  within ``3M - 1 = 1,202`` cycles. The model has one other input, so there it
+  is ``M - 1``.
+- A queue is urgent after 512 cycles, and its input's current frame ends
+  within 144 more. A queue whose input is urgent for no other queue therefore
+  waits at most 512 + 144 + 1,202 = 1,858 cycles.
+- The input may be urgent for another of its queues first. After each urgent
+  grant it reads one frame and turns to its next urgent queue, which costs
+  ``L + 3M - 1 = 1,347`` cycles. The input's pointer lets at most three of its
+  other queues go first. With four uplinks the first of them can become urgent
+  just before this queue does, because the input can hold a third uplink
+  while both queues age. The wait is then at most 1,858 + 3 x 1,347 = 5,899
+  cycles, about 4.0 us.
+
+With only two uplinks an input can wait for its other queue's grant only if it
+did so before this queue started waiting, so the model's chain starts with at
+most ``M - 1`` cycles and cannot show the four-port chain. With one other
+queue ahead the argument already allows 1,858 + 1,347 = 3,205 cycles, so the
+specification's 3,000 cycles is not supported under this rule. The figure of
+5,899 cycles is an upper bound from this argument. We have no trace that
+reaches it, and no model checks it. The cost of aging is that an urgent input
+serves none of its queues while it waits, up to 1,202 cycles for each urgent
+grant, so a downlink buffer of 128 flits fills and ``dl<k>_ready`` falls under
 sustained contention.
 
 Partition pipeline model
@@ -436,30 +514,37 @@ phase, and sweep the arrival of the watched frame over one frame period.
 #   Test
 === ================================================================================
 1   Incast. Downlink 1 sends back to back to uplink 0, and downlink 0 sends frame F
-    to uplink 0, then back to back to uplink 1. F leaves within the bound.
+    to uplink 0, then back to back to uplink 1, with the two streams' frame ends
+    one cycle apart. F becomes urgent and leaves within the bound.
 2   Light load. Downlink 0 sends one 64-byte frame to uplink 0 every few cycles,
     and downlink 1 sends back to back to uplink 1 with one frame for uplink 0.
     That frame leaves within the bound.
-3   Longest wait: three holder periods as in the model's worst case, each with a
-    late data flit. Every queue's wait stays within the specified bound.
-4   Frames from two downlinks to one uplink at a frame boundary: no idle cycle
+3   Longest wait without a chain: a queue becomes urgent while its downlink is
+    inside a frame, and its uplink is granted to another downlink in the cycle
+    before the urgent request, with a frame boundary at exactly 256 flits in that
+    match. Then the same with the downlink urgent for another queue first. Every
+    queue's wait stays within the specified bound.
+4   Urgent requests from two downlinks and a normal request at one uplink: the
+    urgent ones are granted first, in the uplink's round-robin order, and an
+    urgent downlink starts no other match while it waits.
+5   Frames from two downlinks to one uplink at a frame boundary: no idle cycle
     between them, and no interleaving.
-5   Back-to-back 64-byte frames with ``ul_ready`` high: the header of each frame is
+6   Back-to-back 64-byte frames with ``ul_ready`` high: the header of each frame is
     read with the previous data flit, and the line rate figure is 100.
-6   A write that meets a read, then a holding register written and emptied in one
+7   A write that meets a read, then a holding register written and emptied in one
     cycle, then the drain reading that flit as early as it can.
-7   A queue drained or skipped exactly to a page end, another queue allocating the
+8   A queue drained or skipped exactly to a page end, another queue allocating the
     page after, then a new frame for the first queue.
-8   Truncation at close with a stored next flit (stomp), with a source that ran dry
+9   Truncation at close with a stored next flit (stomp), with a source that ran dry
     (filler), and with ``ul_ready`` low in the closing cycle (abort), each with the
     remainder stored, partly stored and still arriving, followed by the same
     queue's next slot.
-9   A head frame longer than the window, still arriving: dropped and counted, and
+10  A head frame longer than the window, still arriving: dropped and counted, and
     the queue's next frame sent in the same slot once the skip is done.
-10  A short frame followed by one that is deferred: the flits read ahead are
+11  A short frame followed by one that is deferred: the flits read ahead are
     dropped and the deferred frame is sent whole in the queue's next slot.
-11  A skip of one queue freeing a page in the same cycle as the drain of another.
-12  The store filled until frames are dropped at their header: only whole frames
+12  A skip of one queue freeing a page in the same cycle as the drain of another.
+13  The store filled until frames are dropped at their header: only whole frames
     are dropped, ``in_ready`` stays high, and every page returns to the free list
     when the queues drain.
 === ================================================================================
@@ -467,9 +552,13 @@ phase, and sweep the arrival of the watched frame over one frame period.
 For the specification
 ---------------------
 
-- A refused input keeps requesting the same uplink until it is granted,
-  whatever ended its previous match, and the wait bound on a queue holding a
-  started frame.
+- The wait bound of the section "Crossbar": 5,900 cycles (5,899 derived above)
+  instead of 3,000, unless the rule changes.
+- How a queue's wait is counted for aging (per queue, restarting when the
+  queue is matched), that an input keeps its urgent target until it is granted,
+  and that a refused urgent request does not move the input's pointer.
+- That an uplink's pointer stays at the input it granted unless the bound ends
+  the match.
 - Whether a downlink may leave gaps inside a frame, and how long.
 - The end bit per stored flit, and how the drain uses it to read a header with
   the last data flit.

@@ -1,18 +1,32 @@
 const
+  INPUTS: 2;               -- downlink buffers, one arrival each in the rule below
+  OUTPUTS: 2;              -- uplinks
   BOUND: 4;                -- flits from one input before a contended match ends
+  AGE: 8;                  -- waiting cycles after which a queue is urgent
   DEPTH: 3;                -- flits per virtual output queue
   MAX_GAP: 2;              -- idle cycles a source may leave inside a frame
-  KEEP_REFUSED: true;      -- a refused input keeps requesting the same uplink
-  INCAST_CASE: false;      -- only the incast sources
+  AGING: true;             -- false leaves the reference's request rule alone
 
-  -- longest wait of a queue holding a started frame, three holder periods
-  WAIT_LIMIT: INCAST_CASE ? BOUND : 3 * BOUND - 1 + 3 * (MAX_GAP - 1);
+  -- sources
+  ANY_SOURCES: 0;
+  INCAST: 1;               -- input 1 streams to uplink 0, input 0 sends F there and streams to uplink 1
+  LIGHT_LOAD: 2;           -- input 0 sends to uplink 0 only, with an idle cycle after each frame
+  SOURCES: ANY_SOURCES;
+
+  -- Longest wait of a queue holding a started frame. The general figure holds
+  -- for a MAX_GAP of 1 or more, and the restricted cases' figure for these
+  -- sizes only.
+  LONGEST_MATCH: BOUND + 2;
+  WAIT_LIMIT: (SOURCES = INCAST | SOURCES = LIGHT_LOAD) ? 12
+              : (AGE > LONGEST_MATCH ? AGE : LONGEST_MATCH) + LONGEST_MATCH + 2 * (MAX_GAP - 1);
 
 type
-  Port: 0..1;
+  Input: 0..INPUTS-1;
+  Output: 0..OUTPUTS-1;
+  Choice: 0..OUTPUTS;      -- 0 writes nothing, k writes a flit for uplink k - 1
   Tag: 0..1;
   Count: 0..DEPTH;
-  Served: 0..BOUND;
+  Served: 0..BOUND-1;      -- saturates where the bound is reached
   Wait: 0..WAIT_LIMIT;
 
   Flit: record
@@ -27,52 +41,57 @@ type
 
   InputState: record
     matched: boolean;
-    output: Port;
+    output: Output;
     served: Served;
-    pointer: Port;
+    expire: boolean;       -- registered bound decision
+    pointer: Output;
+    urgent: boolean;
+    target: Output;        -- uplink of the urgent queue
   end;
 
   OutputState: record
     matched: boolean;
-    input: Port;
+    input: Input;
     open: boolean;         -- header received, data flit not yet
     tag: Tag;
     served: Served;
     contended: boolean;    -- another input has requested during this match
-    pointer: Port;
-    expect: array [Port] of Tag;
+    pointer: Input;
+    expect: array [Input] of Tag;
   end;
 
   Source: record
     open: boolean;         -- header written, data flit not yet
-    output: Port;
+    output: Output;
     tag: Tag;
     gap: 0..MAX_GAP;
-    next: array [Port] of Tag;
+    next: array [Output] of Tag;
     started: boolean;      -- first frame sent, in the incast case only
+    resting: boolean;      -- frame just ended, in the light load case only
   end;
 
   FlitMessage: record
     valid: boolean;
-    input: Port;
+    input: Input;
     head: boolean;
     tag: Tag;
   end;
 
   RequestMessage: record
     valid: boolean;
-    output: Port;
+    output: Output;
     continuing: boolean;
+    urgent: boolean;
   end;
 
-  Response: enum { NONE, GRANT, REFUSE, RELEASE };
+  Response: enum { NONE, GRANT, REFUSE };
 
 var
-  queue: array [Port] of array [Port] of Queue;
-  inputs: array [Port] of InputState;
-  outputs: array [Port] of OutputState;
-  sources: array [Port] of Source;
-  waiting: array [Port] of array [Port] of Wait;
+  queue: array [Input] of array [Output] of Queue;
+  inputs: array [Input] of InputState;
+  outputs: array [Output] of OutputState;
+  sources: array [Input] of Source;
+  waiting: array [Input] of array [Output] of Wait;
 
 -- QUEUES
 
@@ -93,22 +112,9 @@ begin
   q.count := q.count - 1;
 end;
 
-function first_waiting(i: Port; from: Port): Port;
-begin
-  if queue[i][from].count > 0 then
-    return from;
-  end;
-  return 1 - from;
-end;
-
-function any_waiting(i: Port): boolean;
-begin
-  return queue[i][0].count > 0 | queue[i][1].count > 0;
-end;
-
 -- SOURCES
 
-function stream_output(i: Port): Port;
+function stream_output(i: Input): Output;
 begin
   if sources[i].open then
     return sources[i].output;
@@ -119,9 +125,7 @@ begin
   return 0;
 end;
 
--- input 1 sends to uplink 0 back to back, input 0 sends one frame there and
--- then sends to uplink 1 back to back
-function incast_allowed(i: Port; choice: 0..2): boolean;
+function incast_allowed(i: Input; choice: Choice): boolean;
 begin
   if choice = 0 then
     return !sources[i].started | queue[i][stream_output(i)].count = DEPTH;
@@ -129,9 +133,20 @@ begin
   return choice - 1 = stream_output(i);
 end;
 
-function arrival_allowed(i: Port; choice: 0..2): boolean;
+function light_load_allowed(i: Input; choice: Choice): boolean;
 begin
-  if INCAST_CASE & !incast_allowed(i, choice) then
+  if i != 0 | choice = 0 then
+    return true;
+  end;
+  return choice = 1 & (sources[0].open | !sources[0].resting);
+end;
+
+function arrival_allowed(i: Input; choice: Choice): boolean;
+begin
+  if SOURCES = INCAST & !incast_allowed(i, choice) then
+    return false;
+  end;
+  if SOURCES = LIGHT_LOAD & !light_load_allowed(i, choice) then
     return false;
   end;
   if choice = 0 then
@@ -144,13 +159,16 @@ begin
   return queue[i][choice - 1].count < DEPTH;
 end;
 
-procedure arrive(i: Port; choice: 0..2);
+procedure arrive(i: Input; choice: Choice);
 var
-  o: Port;
+  o: Output;
 begin
   if choice = 0 then
     if sources[i].open & sources[i].gap < MAX_GAP then
       sources[i].gap := sources[i].gap + 1;
+    end;
+    if !sources[i].open then
+      sources[i].resting := false;
     end;
   else
     o := choice - 1;
@@ -160,6 +178,7 @@ begin
       undefine sources[i].output;
       undefine sources[i].tag;
       undefine sources[i].gap;
+      sources[i].resting := SOURCES = LIGHT_LOAD & i = 0;
     else
       push(queue[i][o], true, sources[i].next[o]);
       sources[i].open := true;
@@ -167,14 +186,14 @@ begin
       sources[i].tag := sources[i].next[o];
       sources[i].gap := 0;
       sources[i].next[o] := 1 - sources[i].next[o];
-      sources[i].started := INCAST_CASE;
+      sources[i].started := SOURCES = INCAST;
     end;
   end;
 end;
 
 -- MATCH STATE
 
-procedure end_output_match(o: Port);
+procedure end_output_match(o: Output);
 begin
   outputs[o].matched := false;
   undefine outputs[o].input;
@@ -182,55 +201,81 @@ begin
   undefine outputs[o].contended;
 end;
 
-procedure end_input_match(i: Port);
+procedure end_input_match(i: Input);
 begin
   inputs[i].matched := false;
   undefine inputs[i].output;
   undefine inputs[i].served;
+  undefine inputs[i].expire;
 end;
 
 -- CYCLE
 
 -- One rule firing is one clock cycle. Its messages are local, because the
 -- crossbar resolves flit, request and grant within the cycle in that order.
-ruleset arrival0: 0..2; arrival1: 0..2 do
+ruleset arrival0: Choice; arrival1: Choice do
 rule "cycle"
   arrival_allowed(0, arrival0) & arrival_allowed(1, arrival1)
 ==>
 var
-  link: array [Port] of FlitMessage;
-  request: array [Port] of RequestMessage;
-  response: array [Port] of array [Port] of Response;
-  boundary: array [Port] of boolean;
-  pending: array [Port] of array [Port] of boolean;
-  requested: array [Port] of boolean;
-  o: Port;
-  m: Port;
-  handover: boolean;
-  g: Port;
+  link: array [Output] of FlitMessage;
+  request: array [Input] of RequestMessage;
+  response: array [Output] of array [Input] of Response;
+  pending: array [Input] of array [Output] of boolean;
+  reached: array [Input] of boolean;    -- BOUND - 1 flits read before this cycle
+  elsewhere: array [Input] of boolean;  -- matched input holds a frame for another uplink
+  boundary: array [Input] of boolean;
+  free: array [Output] of boolean;      -- uplink free or ending a frame
+  expired: array [Input] of boolean;    -- input left its match at the bound
+  fresh: array [Input] of boolean;      -- input granted a new match
+  requested: array [Input] of boolean;
+  others: boolean;
+  normal: boolean;
   found: boolean;
-  continuing: boolean;
-  expire: boolean;
-  other_request: boolean;
+  handover: boolean;
+  o: Output;
+  p: Output;
+  m: Input;
+  g: Input;
 begin
-  -- queues waiting at the start
-  for i: Port do
-    for p: Port do
-      pending[i][p] := queue[i][p].count > 0 & !(inputs[i].matched & inputs[i].output = p);
-      if pending[i][p] then
-        assert queue[i][p].entry[0].head "unmatched queue does not start with a header";
+  -- state at the start of the cycle
+  for i: Input do
+    reached[i] := false;
+    elsewhere[i] := false;
+    for q: Output do
+      pending[i][q] := queue[i][q].count > 0 & !(inputs[i].matched & inputs[i].output = q);
+      if pending[i][q] then
+        assert queue[i][q].entry[0].head "unmatched queue does not start with a header";
+        elsewhere[i] := elsewhere[i] | inputs[i].matched;
+      end;
+    end;
+    if inputs[i].matched then
+      reached[i] := inputs[i].served >= BOUND - 1;
+    end;
+  end;
+
+  -- urgency, from the waiting counts at the start of the cycle
+  if AGING then
+    for i: Input do
+      for k := 0 to OUTPUTS - 1 do
+        p := (inputs[i].pointer + k) % OUTPUTS;
+        if !inputs[i].urgent & pending[i][p] & waiting[i][p] >= AGE then
+          inputs[i].urgent := true;
+          inputs[i].target := p;
+          cover "queue becomes urgent while its input is matched" inputs[i].matched;
+        end;
       end;
     end;
   end;
 
   -- matched inputs read
-  for p: Port do
-    link[p].valid := false;
-    undefine link[p].input;
-    undefine link[p].head;
-    undefine link[p].tag;
+  for q: Output do
+    link[q].valid := false;
+    undefine link[q].input;
+    undefine link[q].head;
+    undefine link[q].tag;
   end;
-  for i: Port do
+  for i: Input do
     boundary[i] := false;
     if inputs[i].matched then
       o := inputs[i].output;
@@ -241,7 +286,7 @@ begin
         link[o].tag := queue[i][o].entry[0].tag;
         boundary[i] := !queue[i][o].entry[0].head;
         pop(queue[i][o]);
-        if inputs[i].served < BOUND then
+        if inputs[i].served < BOUND - 1 then
           inputs[i].served := inputs[i].served + 1;
         end;
       else
@@ -251,133 +296,164 @@ begin
   end;
 
   -- uplinks receive
-  for p: Port do
-    if link[p].valid then
-      if !outputs[p].matched then
+  for q: Output do
+    if link[q].valid then
+      if !outputs[q].matched then
         error "flit at an uplink with no match";
       end;
-      if outputs[p].input != link[p].input then
+      if outputs[q].input != link[q].input then
         error "flit from an input that is not matched to this uplink";
       end;
-      if link[p].head then
-        if outputs[p].open then
+      if link[q].head then
+        if outputs[q].open then
           error "header inside an open frame: frames interleaved";
         end;
-        if link[p].tag != outputs[p].expect[link[p].input] then
+        if link[q].tag != outputs[q].expect[link[q].input] then
           error "frame out of order";
         end;
-        outputs[p].open := true;
-        outputs[p].tag := link[p].tag;
+        outputs[q].open := true;
+        outputs[q].tag := link[q].tag;
       else
-        if !outputs[p].open then
+        if !outputs[q].open then
           error "data flit with no open frame";
         end;
-        if link[p].tag != outputs[p].tag then
+        if link[q].tag != outputs[q].tag then
           error "data flit of another frame";
         end;
-        outputs[p].open := false;
-        undefine outputs[p].tag;
-        outputs[p].expect[link[p].input] := 1 - outputs[p].expect[link[p].input];
+        outputs[q].open := false;
+        undefine outputs[q].tag;
+        outputs[q].expect[link[q].input] := 1 - outputs[q].expect[link[q].input];
       end;
-      if outputs[p].served < BOUND then
-        outputs[p].served := outputs[p].served + 1;
+      if outputs[q].served < BOUND - 1 then
+        outputs[q].served := outputs[q].served + 1;
       end;
+    end;
+  end;
+
+  -- uplinks that an input may ask for
+  for q: Output do
+    free[q] := true;
+    if outputs[q].matched then
+      free[q] := boundary[outputs[q].input];
     end;
   end;
 
   -- requests, including the look-ahead at a frame's last flit
-  for i: Port do
+  for i: Input do
     request[i].valid := false;
     undefine request[i].output;
     undefine request[i].continuing;
-    if inputs[i].matched then
-      if boundary[i] then
-        o := inputs[i].output;
-        continuing := queue[i][o].count > 0
-                      & !(inputs[i].served >= BOUND & queue[i][1 - o].count > 0);
-        cover "input leaves at the bound for its other queue" !continuing & queue[i][o].count > 0;
-        if continuing then
-          request[i].valid := true;
-          request[i].output := o;
-          request[i].continuing := true;
-        else
-          end_input_match(i);
-          inputs[i].pointer := 1 - o;
-        end;
+    undefine request[i].urgent;
+    expired[i] := false;
+    if inputs[i].matched & boundary[i] then
+      o := inputs[i].output;
+      if queue[i][o].count > 0 & !inputs[i].expire & !inputs[i].urgent then
+        request[i].valid := true;
+        request[i].output := o;
+        request[i].continuing := true;
+        request[i].urgent := false;
+      else
+        cover "input leaves at the bound for another queue" inputs[i].expire & elsewhere[i];
+        cover "urgent input leaves its match at a frame boundary" inputs[i].urgent;
+        expired[i] := inputs[i].expire;
+        end_input_match(i);
+        inputs[i].pointer := (o + 1) % OUTPUTS;
       end;
     end;
-    if !inputs[i].matched & any_waiting(i) then
-      o := first_waiting(i, inputs[i].pointer);
-      inputs[i].pointer := o;
-      request[i].valid := true;
-      request[i].output := o;
-      request[i].continuing := false;
+    if !inputs[i].matched then
+      if inputs[i].urgent then
+        request[i].valid := true;
+        request[i].output := inputs[i].target;
+        request[i].continuing := false;
+        request[i].urgent := true;
+      else
+        for k := 0 to OUTPUTS - 1 do
+          p := (inputs[i].pointer + k) % OUTPUTS;
+          if !request[i].valid & queue[i][p].count > 0 & free[p] then
+            request[i].valid := true;
+            request[i].output := p;
+            request[i].continuing := false;
+            request[i].urgent := false;
+          end;
+        end;
+      end;
     end;
   end;
 
   -- grants
-  for p: Port do
+  for q: Output do
     handover := false;
-    for i: Port do
-      response[p][i] := NONE;
-      requested[i] := request[i].valid & request[i].output = p;
+    for i: Input do
+      response[q][i] := NONE;
+      requested[i] := request[i].valid & request[i].output = q;
     end;
-    if outputs[p].matched & !boundary[outputs[p].input] then
+    if outputs[q].matched & !boundary[outputs[q].input] then
       -- inside a frame
-      for i: Port do
+      for i: Input do
         if requested[i] then
-          if i = outputs[p].input then
+          if i = outputs[q].input then
             error "matched input requests its own uplink inside a frame";
           end;
-          response[p][i] := REFUSE;
-          outputs[p].contended := true;
-          cover "request refused inside a frame" true;
+          if !request[i].urgent then
+            error "normal request for an uplink inside a frame";
+          end;
+          response[q][i] := REFUSE;
+          outputs[q].contended := true;
+          cover "urgent request refused inside a frame" true;
         end;
       end;
     else
-      if outputs[p].matched then
+      if outputs[q].matched then
         -- frame boundary
-        m := outputs[p].input;
-        other_request := requested[1 - m];
-        expire := outputs[p].served >= BOUND & (outputs[p].contended | other_request);
-        if requested[m] & !expire then
-          cover "match continues while another input waits" outputs[p].contended | other_request;
-          response[p][m] := GRANT;
-          if other_request then
-            response[p][1 - m] := REFUSE;
-            outputs[p].contended := true;
+        m := outputs[q].input;
+        if requested[m] & request[m].continuing then
+          others := false;
+          for i: Input do
+            if i != m & requested[i] then
+              response[q][i] := REFUSE;
+              outputs[q].contended := true;
+              others := true;
+            end;
           end;
+          cover "contended match runs past BOUND flits" outputs[q].served >= BOUND - 1 & outputs[q].contended;
+          cover "match continues while another input requests" others;
+          response[q][m] := GRANT;
         else
+          cover "uplink ends a match at the bound" expired[m];
           handover := true;
-          end_output_match(p);
-          outputs[p].pointer := 1 - m;
-          if requested[m] then
-            response[p][m] := RELEASE;
-            cover "uplink ends a match at the bound" true;
+          end_output_match(q);
+          if expired[m] then
+            outputs[q].pointer := (m + 1) % INPUTS;
           end;
         end;
       end;
-      if !outputs[p].matched then
-        -- round robin
+      if !outputs[q].matched then
+        -- round robin, urgent requests first
         found := false;
-        for k: Port do
-          if !found then
-            g := (outputs[p].pointer + k) % 2;
-            if requested[g] & response[p][g] = NONE then
+        for pass := 0 to 1 do
+          for k := 0 to INPUTS - 1 do
+            g := (outputs[q].pointer + k) % INPUTS;
+            if !found & requested[g] & (pass = 1 | request[g].urgent) then
               found := true;
+              normal := false;
+              others := false;
+              for i: Input do
+                if i != g & requested[i] then
+                  response[q][i] := REFUSE;
+                  others := true;
+                  normal := normal | !request[i].urgent;
+                end;
+              end;
+              cover "urgent request granted before a normal one" pass = 0 & normal & outputs[q].pointer != g;
+              cover "normal request refused at a free uplink" normal;
+              cover "uplink passes to another input at a frame boundary" handover;
+              response[q][g] := GRANT;
+              outputs[q].matched := true;
+              outputs[q].input := g;
+              outputs[q].pointer := g;
+              outputs[q].served := 0;
+              outputs[q].contended := others;
             end;
-          end;
-        end;
-        if found then
-          cover "uplink passes to the other input at a frame boundary" handover;
-          response[p][g] := GRANT;
-          outputs[p].matched := true;
-          outputs[p].input := g;
-          outputs[p].pointer := g;
-          outputs[p].served := 0;
-          outputs[p].contended := requested[1 - g];
-          if requested[1 - g] & response[p][1 - g] = NONE then
-            response[p][1 - g] := REFUSE;
           end;
         end;
       end;
@@ -385,48 +461,63 @@ begin
   end;
 
   -- responses
-  for i: Port do
-    for p: Port do
-      if request[i].valid & request[i].output = p then
-        switch response[p][i]
+  for i: Input do
+    fresh[i] := false;
+    for q: Output do
+      if request[i].valid & request[i].output = q then
+        switch response[q][i]
         case NONE:
           error "request not answered";
         case GRANT:
           if !request[i].continuing then
+            fresh[i] := true;
             inputs[i].matched := true;
-            inputs[i].output := p;
+            inputs[i].output := q;
             inputs[i].served := 0;
+            inputs[i].pointer := q;
+            if inputs[i].urgent then
+              if inputs[i].target != q then
+                error "urgent input granted another uplink";
+              end;
+              inputs[i].urgent := false;
+              undefine inputs[i].target;
+            end;
           end;
         case REFUSE:
           if request[i].continuing then
-            error "continuing request refused without release";
+            error "continuing request refused";
           end;
-          if !KEEP_REFUSED then
-            inputs[i].pointer := 1 - p;
+          if !request[i].urgent then
+            inputs[i].pointer := (q + 1) % OUTPUTS;
           end;
-        case RELEASE:
-          if !request[i].continuing then
-            error "release sent to an input that is not matched";
-          end;
-          end_input_match(i);
-          inputs[i].pointer := 1 - p;
         end;
       else
-        if response[p][i] != NONE then
+        if response[q][i] != NONE then
           error "response to an input that did not request";
         end;
       end;
     end;
   end;
 
-  -- wait counters
-  for i: Port do
-    for p: Port do
-      if pending[i][p] & !(inputs[i].matched & inputs[i].output = p) then
-        assert waiting[i][p] < WAIT_LIMIT "queue waited past the bound";
-        waiting[i][p] := waiting[i][p] + 1;
+  -- registered bound decision
+  for i: Input do
+    if inputs[i].matched then
+      if fresh[i] then
+        inputs[i].expire := false;
       else
-        waiting[i][p] := 0;
+        inputs[i].expire := reached[i] & (outputs[inputs[i].output].contended | elsewhere[i]);
+      end;
+    end;
+  end;
+
+  -- wait counters
+  for i: Input do
+    for q: Output do
+      if pending[i][q] & !(inputs[i].matched & inputs[i].output = q) then
+        assert waiting[i][q] < WAIT_LIMIT "queue waited past the bound";
+        waiting[i][q] := waiting[i][q] + 1;
+      else
+        waiting[i][q] := 0;
       end;
     end;
   end;
@@ -439,33 +530,38 @@ end;
 
 -- START
 
-ruleset input_pointer0: Port; input_pointer1: Port; output_pointer0: Port; output_pointer1: Port do
+ruleset input_pointer0: Output; input_pointer1: Output; output_pointer0: Input; output_pointer1: Input do
 startstate "reset"
 begin
-  for i: Port do
-    for p: Port do
-      queue[i][p].count := 0;
+  for i: Input do
+    for q: Output do
+      queue[i][q].count := 0;
       for k := 0 to DEPTH - 1 do
-        undefine queue[i][p].entry[k];
+        undefine queue[i][q].entry[k];
       end;
-      waiting[i][p] := 0;
+      waiting[i][q] := 0;
     end;
     end_input_match(i);
+    inputs[i].pointer := 0;
+    inputs[i].urgent := false;
+    undefine inputs[i].target;
     sources[i].open := false;
     undefine sources[i].output;
     undefine sources[i].tag;
     undefine sources[i].gap;
     sources[i].started := false;
-    for p: Port do
-      sources[i].next[p] := 0;
+    sources[i].resting := false;
+    for q: Output do
+      sources[i].next[q] := 0;
     end;
   end;
-  for p: Port do
-    end_output_match(p);
-    outputs[p].open := false;
-    undefine outputs[p].tag;
-    for i: Port do
-      outputs[p].expect[i] := 0;
+  for q: Output do
+    end_output_match(q);
+    outputs[q].pointer := 0;
+    outputs[q].open := false;
+    undefine outputs[q].tag;
+    for i: Input do
+      outputs[q].expect[i] := 0;
     end;
   end;
   inputs[0].pointer := input_pointer0;
@@ -478,17 +574,24 @@ end;
 -- PROPERTIES
 
 invariant "a match is one to one and both ends agree"
-  forall i: Port do
+  forall i: Input do
     inputs[i].matched ->
       (outputs[inputs[i].output].matched & outputs[inputs[i].output].input = i
        & outputs[inputs[i].output].served = inputs[i].served)
   end
-  & forall p: Port do
-    outputs[p].matched ->
-      (inputs[outputs[p].input].matched & inputs[outputs[p].input].output = p)
+  & forall q: Output do
+    outputs[q].matched ->
+      (inputs[outputs[q].input].matched & inputs[outputs[q].input].output = q)
   end;
 
 invariant "an uplink frame is open only under a match"
-  forall p: Port do
-    outputs[p].open -> outputs[p].matched
+  forall q: Output do
+    outputs[q].open -> outputs[q].matched
+  end;
+
+invariant "an urgent queue holds a started frame and is not matched"
+  forall i: Input do
+    inputs[i].urgent ->
+      (queue[i][inputs[i].target].count > 0
+       & !(inputs[i].matched & inputs[i].output = inputs[i].target))
   end;

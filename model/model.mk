@@ -1,13 +1,16 @@
 MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
-MODEL_CHECKS := crossbar crossbar_incast port_pipeline
-MODEL_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(MODEL_CHECKS))
+MODEL_CHECKS := crossbar crossbar_incast crossbar_light_load port_pipeline
+MODEL_COUNTEREXAMPLES := crossbar_incast_no_aging crossbar_light_load_no_aging
+MODEL_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(MODEL_CHECKS) $(MODEL_COUNTEREXAMPLES))
 
 # PROTOCOL MODELS
 
 # A verifier exits non-zero on a counterexample and on a cover point that no
-# state reaches, so both fail here as well as a run past the time limit.
+# state reaches, so both fail here as well as a run past the time limit. The
+# runs without aging keep the reference's rule alone. They must fail on the
+# wait bound, because they show the starvation that aging removes.
 .PHONY: model
 model: $(MODEL_VERIFIERS)
 	@status=0; \
@@ -25,6 +28,17 @@ model: $(MODEL_VERIFIERS)
 	    echo "model $$check: pass, $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $$log)"; \
 	  fi; \
 	done; \
+	for check in $(MODEL_COUNTEREXAMPLES); do \
+	  log=$(MODEL_BUILD)/$$check.log; \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$check > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && [ $$code -ne 124 ] && grep -q "queue waited past the bound" $$log; then \
+	    echo "model $$check: counterexample as expected, $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $$log)"; \
+	  else \
+	    echo "model $$check: FAIL, expected a wait past the bound, see $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # VERIFIERS
@@ -36,12 +50,28 @@ $(MODEL_BUILD)/%.c: model/%.m
 	mkdir -p $(@D)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
-$(MODEL_BUILD)/crossbar_incast.c: $(MODEL_BUILD)/crossbar_incast.m
-	rumur --threads $(MODEL_THREADS) --output $@ $<
+# CROSSBAR CASES
 
-# The incast case restricts the sources, so the general run's cover points
-# are removed from its copy rather than reported as never reached.
-$(MODEL_BUILD)/crossbar_incast.m: model/crossbar.m
+# Each case is a copy of the crossbar model with some constants changed. Its
+# restricted sources do not reach all of the general run's cover points, so
+# those are removed from the copy rather than reported as never reached.
+CROSSBAR_CASES := crossbar_incast crossbar_light_load $(MODEL_COUNTEREXAMPLES)
+CROSSBAR_CASE_MODELS := $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(CROSSBAR_CASES)))
+
+$(MODEL_BUILD)/crossbar_incast.m: CASE_SETTINGS := SOURCES=INCAST
+$(MODEL_BUILD)/crossbar_light_load.m: CASE_SETTINGS := SOURCES=LIGHT_LOAD
+$(MODEL_BUILD)/crossbar_incast_no_aging.m: CASE_SETTINGS := SOURCES=INCAST AGING=false
+$(MODEL_BUILD)/crossbar_light_load_no_aging.m: CASE_SETTINGS := SOURCES=LIGHT_LOAD AGING=false
+
+$(CROSSBAR_CASE_MODELS): model/crossbar.m
 	mkdir -p $(@D)
-	sed -e 's/^  INCAST_CASE: false;/  INCAST_CASE: true;/' -e '/^ *cover "/d' $< > $@
-	grep -q '^  INCAST_CASE: true;' $@
+	sed -e '/^ *cover "/d' $< > $@
+	for setting in $(CASE_SETTINGS); do \
+	  name=$${setting%%=*}; \
+	  value=$${setting#*=}; \
+	  sed -i "s/^  $$name: [^;]*;/  $$name: $$value;/" $@; \
+	  grep -q "^  $$name: $$value;" $@ || exit 1; \
+	done
+
+$(CROSSBAR_CASE_MODELS:.m=.c): %.c: %.m
+	rumur --threads $(MODEL_THREADS) --output $@ $<
