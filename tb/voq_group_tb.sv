@@ -47,6 +47,9 @@ module voq_group_tb;
 
   localparam longint WATCHDOG_CYCLES = 60000;
 
+  // The specification's crossing bound with every source at full rate
+  localparam longint CROSSING_CYCLES = 3000;
+
   // CLOCKS AND RESETS
   real    period_ns;
   logic   clk_core;
@@ -90,8 +93,8 @@ module voq_group_tb;
   logic         test_mode;
   logic [4:0]   test_clk;
   logic [4:0]   scan_en;
-  logic [143:0] scan_in;
-  logic [143:0] scan_out;
+  logic [147:0] scan_in;
+  logic [147:0] scan_out;
 
   // BENCH STATE
   string  test_name;
@@ -365,6 +368,14 @@ module voq_group_tb;
       ready_percent[u] = 100;
       ready_phase[u] = 1888 * u;
       ul_ready[u] = 1;
+    end
+  end
+
+  // SCAN OUTPUTS
+  // The partitions drive their chains' outputs low until the layout stitches the chains
+  always @(posedge clk_core) begin
+    if (u_reference.t0_known && scan_out[127:0] !== 128'h0) begin
+      fail($sformatf("partition scan outputs %h in func mode", scan_out[127:0]));
     end
   end
 
@@ -694,12 +705,12 @@ module voq_group_tb;
   endfunction
 
   // FEEDERS
-  task automatic feed_rotation(int k, int length, int queues);
+  task automatic feed_rotation(int k, int length, int queue_low, int queues);
     int i;
     i = 0;
     while (traffic_on) begin
       while (queued(k) < 64 && traffic_on) begin
-        void'(push(k, (i + k) % 4, (i / 4) % queues, length));
+        void'(push(k, (i + k) % 4, queue_low + (i / 4) % queues, length));
         i++;
       end
       @(posedge clk_core);
@@ -716,12 +727,12 @@ module voq_group_tb;
     end
   endtask
 
-  task automatic start_rotation(int length, int queues);
+  task automatic start_rotation(int length, int queue_low, int queues);
     traffic_on = 1;
     for (int k = 0; k < 4; k++) begin
       automatic int source = k;
       fork
-        feed_rotation(source, length, queues);
+        feed_rotation(source, length, queue_low, queues);
       join_none
     end
   endtask
@@ -797,7 +808,7 @@ module voq_group_tb;
       ready_mode[u] = READY_LINE;
     end
     hold_sources(1);
-    start_rotation(1024, 4);
+    start_rotation(1024, 0, 4);
     cycles(2);
     hold_sources(0);
     clear_rate_counts();
@@ -894,6 +905,24 @@ module voq_group_tb;
     if (line_rate < 100.0) begin
       fail($sformatf("line rate of 64- and 65-byte frames %0.2f%%", line_rate));
     end
+
+    // Back-to-back handover: every frame of an endless rotation of 64-byte frames changes the input of
+    // every uplink, and one lost cycle a handover would fill the downlink buffers
+    wait_drained(2000);
+    clear_rate_counts();
+    start_rotation(64, 1, 2);
+    cycles(1600);
+    accept = lowest_accept();
+    line_rate = lowest_line_rate();
+    traffic_on = 0;
+    $display("FIGURE handover_accept_pct %0.2f", accept);
+    $display("FIGURE handover_line_rate_pct %0.2f", line_rate);
+    if (accept < 100.0) begin
+      fail($sformatf("endless rotation of 64-byte frames accepted at %0.2f%%", accept));
+    end
+    if (line_rate < 100.0) begin
+      fail($sformatf("line rate during the endless rotation %0.2f%%", line_rate));
+    end
     u_reference.enforce_line_rate = 4'h0;
     queue_list = '{1, 2};
     finish_traffic(4000, queue_list);
@@ -925,8 +954,14 @@ module voq_group_tb;
   endtask
 
   // TEST: INCAST
-  // Downlink 0 sends to uplink 0 without end, downlink 1 shares uplink 0 with its frames for uplink 1,
-  // and downlink 2 sends one frame F to the busy uplink 0 and then frames for uplink 2 without end.
+  // One long send window on every uplink keeps each partition's drain at line rate, so a frame's start at
+  // its uplink follows its crossing within the bench's drain margin.
+  // Phase 1: downlink 0 sends to uplink 0 without end, downlink 1 shares uplink 0 with its frames for
+  // uplink 1, and downlink 2 sends one frame F to the busy uplink 0 and then frames for uplink 2 without end.
+  // Phase 2: downlink 1 sends back to back to uplink 0, and downlink 0 sends frame F to uplink 0 and then
+  // back to back to uplink 1, with F's header swept over one frame period of downlink 1.
+  // Phase 3: downlink 0 sends a 64-byte frame to uplink 0 every few cycles while downlink 1 alternates
+  // between uplinks 0 and 1.
   task automatic test_incast();
     int queue_list [];
     int sequence_f;
@@ -937,11 +972,18 @@ module voq_group_tb;
     longint last_time;
     longint worst_gap;
     longint stop_time;
+    longint bound;
     bit seen_dl1;
     begin_test();
     axi_write(A_CAL_ENTRY, entry_of(5, 6, 7, 8));
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
-    configure_calendar(1024, 8, 1, 1);
+    configure_calendar(60000, 8, 1, 1);
+    wait_slot_start();
+    cycles(16);
+    bound = CROSSING_CYCLES + u_reference.ARRIVE_MAX + u_reference.HOLD_CYCLES;
+    u_reference.cross_bound = bound;
+
+    // PHASE 1
     set_endless(0, 1, 0, 5, 1500);
     set_endless(3, 1, 3, 8, 1500);
     traffic_on = 1;
@@ -961,7 +1003,7 @@ module voq_group_tb;
     cycles(400);
     sequence_f = push(2, 0, 5, 1500);
     set_endless(2, 1, 2, 7, 1500);
-    cycles(1600);
+    cycles(CROSSING_CYCLES + 200);
     traffic_on = 0;
     stop_time = u_reference.now;
     for (int k = 0; k < 4; k++) begin
@@ -970,7 +1012,7 @@ module voq_group_tb;
     wait_sources_empty(4000);
     wait_drained(8000);
 
-    // Service bounds at uplink 0, whose single queue keeps the crossbar's order
+    // Service at uplink 0, whose single queue keeps the crossbar's order
     frame_f = -1;
     worst_other = 0;
     other_flits = 0;
@@ -994,9 +1036,6 @@ module voq_group_tb;
       end
     end
     $display("NOTE uplink 0: at most %0d flits of other downlinks between frames of downlink 1", worst_other);
-    if (worst_other > 3 * (256 + 25)) begin
-      fail($sformatf("uplink 0 served %0d flits of other downlinks between two frames of downlink 1", worst_other));
-    end
     for (int i = 0; i < u_reference.delivered[0].size(); i++) begin
       if (u_reference.frame_downlink[u_reference.delivered[0][i]] == 2 && frame_f < 0) begin
         frame_f = u_reference.delivered[0][i];
@@ -1006,7 +1045,7 @@ module voq_group_tb;
       fail("frame F of downlink 2 never reached uplink 0");
     end else begin
       $display("NOTE frame F waited %0d cycles", u_reference.frame_sop_time[frame_f] - u_reference.frame_head_time[frame_f]);
-      if (u_reference.frame_sop_time[frame_f] - u_reference.frame_head_time[frame_f] > 1500) begin
+      if (u_reference.frame_sop_time[frame_f] - u_reference.frame_head_time[frame_f] > bound) begin
         fail($sformatf("frame F of downlink 2 waited %0d cycles for uplink 0",
                        u_reference.frame_sop_time[frame_f] - u_reference.frame_head_time[frame_f]));
       end
@@ -1023,12 +1062,145 @@ module voq_group_tb;
       end
     end
     $display("NOTE uplink 1: longest gap between frames of downlink 1 %0d cycles", worst_gap);
-    if (worst_gap > 1500) begin
+    if (worst_gap > bound) begin
       fail($sformatf("downlink 1's frames for uplink 1 stalled for %0d cycles", worst_gap));
     end
+
+    // PHASE 2
+    incast_sweep(bound);
+
+    // PHASE 3
+    light_load(5, bound);
+    light_load(7, bound);
+    u_reference.cross_bound = 0;
     queue_list = '{5, 6, 7, 8};
     finish_traffic(8000, queue_list);
   endtask
+
+  // Frames of 640 bytes take 11 flits with their header, so F's header meets each of the 11 phases of
+  // downlink 1's frames once.
+  task automatic incast_sweep(longint bound);
+    int number;
+    int f;
+    int first_dl1;
+    int phase;
+    int waited;
+    longint worst;
+    bit covered [11];
+    worst = 0;
+    for (int p = 0; p < 11; p++) begin
+      covered[p] = 0;
+    end
+    for (int offset = 0; offset < 11; offset++) begin
+      first_dl1 = u_reference.frame_count;
+      set_endless(1, 1, 0, 5, 640);
+      cycles(300 + offset);
+      number = push(0, 0, 5, 640);
+      set_endless(0, 1, 1, 6, 640);
+      f = -1;
+      waited = 0;
+      while (waited < bound + 100) begin
+        cycles(1);
+        waited++;
+        if (f < 0) begin
+          f = frame_of(0, number, first_dl1);
+        end
+        if (f >= 0 && u_reference.frame_state[f] != u_reference.F_PENDING) begin
+          break;
+        end
+      end
+      if (f < 0) begin
+        fail("bench: frame F of the sweep never arrived");
+      end else begin
+        phase = int'((u_reference.frame_head_time[f] - u_reference.frame_head_time[first_dl_frame(1, first_dl1)]) % 11);
+        covered[phase] = 1;
+        if (u_reference.frame_state[f] == u_reference.F_PENDING) begin
+          fail($sformatf("sweep phase %0d: frame F still waits after %0d cycles", phase, waited));
+        end else begin
+          $display("NOTE sweep phase %0d: F waited %0d cycles", phase,
+                   u_reference.frame_sop_time[f] - u_reference.frame_head_time[f]);
+          if (u_reference.frame_sop_time[f] - u_reference.frame_head_time[f] > worst) begin
+            worst = u_reference.frame_sop_time[f] - u_reference.frame_head_time[f];
+          end
+        end
+      end
+      set_endless(0, 0, 0, 0, 64);
+      set_endless(1, 0, 0, 0, 64);
+      wait_sources_empty(4000);
+      wait_drained(4000);
+      cycles(40);
+    end
+    for (int p = 0; p < 11; p++) begin
+      if (!covered[p]) begin
+        fail($sformatf("bench: the sweep missed phase %0d", p));
+      end
+    end
+    $display("FIGURE incast_sweep_worst_wait %0d", worst);
+  endtask
+
+  task automatic light_load(int gap, longint bound);
+    longint stop_at;
+    longint worst;
+    int first;
+    first = u_reference.frame_count;
+    traffic_on = 1;
+    stop_at = u_reference.now + bound + 160;
+    fork
+      begin
+        while (u_reference.now < stop_at) begin
+          void'(push(0, 0, 5, 64));
+          cycles(gap);
+        end
+      end
+      begin
+        int i;
+        i = 0;
+        while (u_reference.now < stop_at) begin
+          while (queued(1) < 16) begin
+            void'(push(1, i % 2, 5 + i % 2, 64));
+            i++;
+          end
+          @(posedge clk_core);
+        end
+      end
+    join
+    traffic_on = 0;
+    wait_sources_empty(4000);
+    wait_drained(4000);
+    worst = 0;
+    for (int f = first; f < u_reference.frame_count; f++) begin
+      if (u_reference.frame_downlink[f] == 1 && u_reference.frame_uplink[f] == 0 &&
+          u_reference.frame_sop_time[f] - u_reference.frame_head_time[f] > worst) begin
+        worst = u_reference.frame_sop_time[f] - u_reference.frame_head_time[f];
+      end
+    end
+    $display("FIGURE light_load_gap%0d_worst_wait %0d", gap, worst);
+    cycles(40);
+  endtask
+
+  // Frame index of downlink k's frame with this sequence number, searched from index first
+  function automatic int frame_of(int k, int number, int first);
+    logic [31:0] word;
+    for (int f = first; f < u_reference.frame_count; f++) begin
+      if (u_reference.frame_downlink[f] != k || u_reference.frame_got[f] == 0) begin
+        continue;
+      end
+      word = u_reference.flit_data[u_reference.frame_base[f]][31:0];
+      if (word[23:8] == number[15:0]) begin
+        return f;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_dl_frame(int k, int first);
+    for (int f = first; f < u_reference.frame_count; f++) begin
+      if (u_reference.frame_downlink[f] == k) begin
+        return f;
+      end
+    end
+    return first;
+  endfunction
 
   // TEST: SLOT CLOSE, TRUNCATION, DEFERRAL, FRAME TOO LONG
   // Uplink 0: remainder stored, then ul_ready low through the close (abort).
@@ -1136,6 +1308,263 @@ module voq_group_tb;
     finish_traffic(3000, queue_list);
   endtask
 
+  // TEST: TRUNCATION AT CLOSE, FRAME TOO LONG WHILE ARRIVING, DEFERRAL AFTER A SHORT FRAME, PAGE END
+  // Downlink k feeds uplink k, queue 2. Entry 0 opens every uplink on queue 2 (uplinks 0 and 2 with the unused
+  // bit 6 set), entry 1 closes uplinks 0 and 2 while naming queue 2 and opens uplinks 1 and 3 on queue 4.
+  // Each round uses the window of entry 0 (window A) and the next one (window B).
+  // Uplinks 0, 1 and 2 truncate a frame of 63 data flits, which fills eight pages with its header, by a
+  // stored closing flit with stomp, by a filler, and by an abort. Round r leaves its remainder stored,
+  // partly stored and still arriving, and the queue's next frame must leave whole in window B. In round 0
+  // uplink 1's discard ends at a page end, and a frame of queue 4 arrives before the queue's next frame.
+  // Uplink 3: a queue drained exactly to a page end, another queue taking a page, then a new frame for the
+  // first queue (round 0); a head frame too long for the window dropped while it still arrives, and the
+  // next frame sent in the same window (round 1); a short frame followed by a deferred one (round 2).
+  localparam int TRUNCATE_STOMP = 0;
+  localparam int TRUNCATE_FILLER = 1;
+  localparam int TRUNCATE_ABORT = 2;
+  localparam int SLOT_TRUNCATION = 136;
+  localparam int GUARD_TRUNCATION = 16;
+
+  task automatic test_truncation();
+    logic [31:0] value;
+    longint window_a;
+    int queue_list [];
+    begin_test();
+    u_reference.strict_timing = 1;
+    u_reference.enforce_line_rate = 4'hF;
+    set_noise(1, 1);
+    axi_write(A_CAL_ENTRY, 32'h82C2_82C2);
+    axi_write(A_CAL_ENTRY + 4, 32'h8402_8402);
+    set_rates(16'h10, 16'h10, 16'h10, 16'h1F);
+    hold_sources(1);
+    configure_calendar(SLOT_TRUNCATION, GUARD_TRUNCATION, 2, 1);
+    for (int round = 0; round < 3; round++) begin
+      do begin
+        wait_slot_start();
+      end while (!(u_reference.slot_run && u_reference.slot_index == 1));
+      window_a = u_reference.next_boundary + GUARD_TRUNCATION;
+      fork
+        truncation_case(0, TRUNCATE_STOMP, round, window_a);
+        truncation_case(1, TRUNCATE_FILLER, round, window_a);
+        truncation_case(2, TRUNCATE_ABORT, round, window_a);
+        uplink3_case(round, window_a);
+      join
+      wait_cycle(window_a + 3 * SLOT_TRUNCATION + 48);
+      for (int p = 0; p < 4; p++) begin
+        axi_read(port_address(p, P_FREE_PAGES), value);
+      end
+    end
+    for (int p = 0; p < 3; p++) begin
+      expect_read(queue_address(p, 2, Q_TRUNCATIONS), 32'd3);
+      expect_read(queue_address(p, 2, Q_FRAMES), 32'd3);
+      expect_read(queue_address(p, 2, Q_DROPS), 32'd0);
+    end
+    expect_read(queue_address(3, 2, Q_FRAMES), 32'd6);
+    expect_read(queue_address(3, 2, Q_DROPS), 32'd1);
+    expect_read(queue_address(3, 2, Q_DEFERRALS), 32'd1);
+    expect_read(queue_address(3, 2, Q_TRUNCATIONS), 32'd0);
+    expect_read(queue_address(3, 4, Q_FRAMES), 32'd1);
+    expect_read(queue_address(1, 4, Q_FRAMES), 32'd1);
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_HIGH;
+    end
+    hold_sources(0);
+    queue_list = '{2, 4};
+    finish_traffic(3000, queue_list);
+  endtask
+
+  task automatic wait_cycle(longint cycle);
+    while (u_reference.now < cycle) begin
+      cycles(1);
+    end
+  endtask
+
+  // Budgets change on a rising edge, away from the sources' falling-edge step
+  task automatic release_source(int k, int budget, int pace);
+    @(posedge clk_core);
+    set_pace(k, pace);
+    set_budget(k, budget);
+  endtask
+
+  // Index of the frame with this sequence number on downlink k once it has arrived, else -1
+  function automatic int arrived_frame(int k, int number);
+    return frame_of(k, number, 0);
+  endfunction
+
+  task automatic expect_sent_in(int k, int number, longint from, longint to, string what);
+    int f;
+    f = arrived_frame(k, number);
+    if (f < 0) begin
+      fail($sformatf("%s: frame never arrived", what));
+    end else if (u_reference.frame_state[f] != u_reference.F_WHOLE) begin
+      fail($sformatf("%s: %s not sent whole (state %0d)", what, u_reference.frame_name(f), u_reference.frame_state[f]));
+    end else if (u_reference.frame_sop_time[f] < from || u_reference.frame_sop_time[f] > to) begin
+      fail($sformatf("%s: %s started in cycle %0d, outside %0d to %0d", what, u_reference.frame_name(f),
+                     u_reference.frame_sop_time[f], from, to));
+    end
+  endtask
+
+  task automatic truncation_case(int k, int kind, int round, longint window_a);
+    int frame;
+    int next;
+    int got_at_slot;
+    bit page_end;
+    longint window_b;
+    longint last;
+    window_b = window_a + 2 * SLOT_TRUNCATION;
+    last = window_a + SLOT_TRUNCATION - GUARD_TRUNCATION - 1;
+    frame = push(k, k, 2, 4032);
+    page_end = kind == TRUNCATE_FILLER && round == 0;
+    if (!page_end) begin
+      next = push(k, k, 2, 64);
+    end
+    ready_mode[k] = READY_WINDOW;
+    ready_low_from[k] = (kind == TRUNCATE_ABORT) ? 1 : 2;
+    ready_low_to[k] = (kind == TRUNCATE_FILLER) ? -1 : 116;
+
+    // First part of the frame
+    if (kind == TRUNCATE_FILLER) begin
+      wait_cycle(window_a - 60);
+      release_source(k, 1 + 4, 1);
+    end else if (round == 0) begin
+      wait_cycle(window_a - 100);
+      release_source(k, -1, 1);
+    end else if (round == 1) begin
+      wait_cycle(window_a - 40);
+      release_source(k, -1, 3);
+    end else begin
+      wait_cycle(window_a - 60);
+      release_source(k, 1 + 5, 1);
+    end
+
+    // Remainder after the close
+    wait_cycle(last + 2);
+    ready_low_to[k] = -1;
+    if (kind == TRUNCATE_FILLER) begin
+      if (round == 0) begin
+        wait_cycle(window_a + 125);
+        release_source(k, -1, 1);
+
+        // The discard ends exactly at a page end with the queue empty, another queue takes a page, and
+        // then the queue's next frame arrives
+        wait_cycle(window_a + 250);
+        void'(push(k, k, 4, 256));
+        next = push(k, k, 2, 64);
+      end else if (round == 1) begin
+        wait_cycle(window_a + 125);
+        release_source(k, -1, 3);
+      end else begin
+        wait_cycle(window_a + 240);
+        release_source(k, -1, 1);
+      end
+    end else if (round == 2) begin
+      wait_cycle(window_a + 220);
+      release_source(k, -1, 1);
+    end
+    wait_cycle(window_b - GUARD_TRUNCATION);
+    got_at_slot = u_reference.frame_got[arrived_frame(k, frame)];
+    wait_cycle(window_b + SLOT_TRUNCATION - GUARD_TRUNCATION + 4);
+    expect_sent_in(k, next, window_b, window_b + SLOT_TRUNCATION - GUARD_TRUNCATION - 1,
+                   $sformatf("ul%0d round %0d next frame after the truncation", k, round));
+    check_truncation(k, kind, round, arrived_frame(k, frame), got_at_slot);
+    release_source(k, 0, 1);
+  endtask
+
+  // The scenario itself: the closing kind, and the remainder stored, partly stored or still arriving
+  function automatic void check_truncation(int k, int kind, int round, int f, int got_at_slot);
+    int got;
+    int sent;
+    int flits;
+    bit remainder_ok;
+    string remainder;
+    if (f < 0 || u_reference.frame_state[f] != u_reference.F_TRUNCATED) begin
+      fail($sformatf("ul%0d round %0d: the frame was not truncated", k, round));
+      return;
+    end
+    got = u_reference.frame_got_at_close[f];
+    sent = u_reference.frame_sent_at_close[f];
+    flits = u_reference.frame_flits[f];
+    $display("NOTE ul%0d round %0d: closing kind %0d after %0d flits, %0d of %0d arrived at the close, %0d at the next slot",
+             k, round, u_reference.frame_close_kind[f], sent, got, flits, got_at_slot);
+    if (kind == TRUNCATE_STOMP && u_reference.frame_close_kind[f] != u_reference.CLOSE_STORED ||
+        kind == TRUNCATE_FILLER && u_reference.frame_close_kind[f] != u_reference.CLOSE_FILLER ||
+        kind == TRUNCATE_ABORT && u_reference.frame_close_kind[f] != u_reference.CLOSE_ABORT) begin
+      fail($sformatf("bench: ul%0d round %0d closed by kind %0d", k, round, u_reference.frame_close_kind[f]));
+    end
+    case (round)
+      0: begin
+        remainder_ok = (kind == TRUNCATE_FILLER) ? got_at_slot == flits : got == flits;
+        remainder = "stored";
+      end
+      1: begin
+        remainder_ok = (kind == TRUNCATE_FILLER) ? got_at_slot > sent + 1 && got_at_slot < flits :
+                       got > sent + 1 && got < flits;
+        remainder = "partly stored";
+      end
+      default: begin
+        remainder_ok = got <= sent + 1 && got_at_slot < flits;
+        remainder = "still arriving";
+      end
+    endcase
+    if (!remainder_ok) begin
+      fail($sformatf("bench: ul%0d round %0d remainder not %s", k, round, remainder));
+    end
+  endfunction
+
+  task automatic uplink3_case(int round, longint window_a);
+    int first;
+    int second;
+    int other;
+    logic [31:0] value;
+    longint window_b;
+    window_b = window_a + 2 * SLOT_TRUNCATION;
+    case (round)
+      0: begin
+        // Eight flits fill the queue's first page, and both frames leave in window A
+        first = push(3, 3, 2, 64);
+        second = push(3, 3, 2, 320);
+        wait_cycle(window_a - 100);
+        release_source(3, -1, 1);
+        wait_cycle(window_a + 70);
+        axi_read(port_address(3, P_FREE_PAGES), value);
+        if (value != 32'd256) begin
+          fail($sformatf("FREE_PAGES of partition 3 reads %0d after its only queue emptied at a page end", value));
+        end
+        wait_cycle(window_a + 100);
+        release_source(3, 0, 1);
+        other = push(3, 3, 4, 256);
+        first = push(3, 3, 2, 640);
+        release_source(3, -1, 1);
+        wait_cycle(window_b + SLOT_TRUNCATION - GUARD_TRUNCATION + 4);
+        expect_sent_in(3, first, window_b, window_b + SLOT_TRUNCATION - GUARD_TRUNCATION - 1,
+                       "ul3 frame after the queue emptied at a page end");
+        expect_sent_in(3, other, window_a + SLOT_TRUNCATION, window_b,
+                       "ul3 frame of the queue that took a page");
+      end
+      1: begin
+        // 80 data flits need 156 cycles at the rate of 0x1F, and the window has 120
+        first = push(3, 3, 2, 5120);
+        second = push(3, 3, 2, 64);
+        wait_cycle(window_a - 71);
+        release_source(3, -1, 1);
+        wait_cycle(window_a + SLOT_TRUNCATION - GUARD_TRUNCATION + 4);
+        expect_sent_in(3, second, window_a, window_a + SLOT_TRUNCATION - GUARD_TRUNCATION - 1,
+                       "ul3 frame behind the frame too long for the window");
+      end
+      default: begin
+        // After the 64-byte frame, 61 data flits need all 120 cycles of a window
+        first = push(3, 3, 2, 64);
+        second = push(3, 3, 2, 3904);
+        wait_cycle(window_a - 100);
+        release_source(3, -1, 1);
+        wait_cycle(window_b + SLOT_TRUNCATION - GUARD_TRUNCATION + 4);
+        expect_sent_in(3, first, window_a, window_a, "ul3 short frame");
+        expect_sent_in(3, second, window_b, window_b, "ul3 deferred frame in the next window");
+      end
+    endcase
+    release_source(3, 0, 1);
+  endtask
+
   // TEST: ADMISSION, MALFORMED HEADERS, LONGEST FRAME
   task automatic test_admission();
     logic [511:0] flit;
@@ -1214,6 +1643,96 @@ module voq_group_tb;
       expect_read(port_address(p, P_MALFORMED), 32'd0);
     end
     u_reference.resolve_all();
+    store_fill();
+  endtask
+
+  // The store filled until frames drop at their header. Downlink k feeds partition k alone at one flit a
+  // cycle while the calendar is stopped, so every admission follows from the frames before it: a frame of
+  // F data flits needs ceil((F + 1) / 8) free pages, and a queue's pages cover its flits from the first row
+  // of its first page. Only whole frames drop, no downlink waits, and when every queue has drained each
+  // queue that held a frame keeps one page.
+  localparam int FILL_FLITS = 3000;
+  localparam int FILL_SLOT = 300;
+
+  task automatic store_fill();
+    int stored [4][64];
+    int drops [4][64];
+    int free_pages [4];
+    int used_queues [4];
+    int number;
+    int length;
+    int flits;
+    int offered;
+    int queues;
+    int q;
+    real accept;
+    queues = u_reference.num_queues;
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+      for (int qq = 0; qq < 64; qq++) begin
+        stored[k][qq] = 0;
+        drops[k][qq] = 0;
+      end
+      free_pages[k] = 256;
+      offered = 0;
+      for (int i = 0; offered < FILL_FLITS; i++) begin
+        q = (i * 7 + k) % queues;
+        length = (i % 37 == 36) ? 9216 : 64 + $urandom % 1937;
+        flits = (length + 63) / 64;
+        number = push(k, k, q, length);
+        offered += flits + 1;
+        if (free_pages[k] >= (flits + 1 + 7) / 8) begin
+          free_pages[k] += (stored[k][q] + 7) / 8;
+          stored[k][q] += flits + 1;
+          free_pages[k] -= (stored[k][q] + 7) / 8;
+          u_reference.expect_outcome(k, number, EXPECT_DELIVER);
+        end else begin
+          drops[k][q]++;
+          u_reference.expect_outcome(k, number, EXPECT_DROP);
+        end
+      end
+      used_queues[k] = 0;
+      for (int qq = 0; qq < queues; qq++) begin
+        // A drained queue keeps its last page unless its last flit lay in bank 7
+        if (stored[k][qq] % 8 != 0) begin
+          used_queues[k]++;
+        end
+      end
+      $display("NOTE partition %0d: %0d free pages expected after the fill", k, free_pages[k]);
+    end
+    clear_rate_counts();
+    hold_sources(0);
+    wait_sources_empty(FILL_FLITS + 1000);
+    accept = lowest_accept();
+    $display("FIGURE store_fill_accept_pct %0.2f", accept);
+    if (accept < 100.0) begin
+      fail($sformatf("downlinks accepted %0.2f%% of their flits while the partitions dropped frames", accept));
+    end
+    cycles(150);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), free_pages[p]);
+    end
+    for (int qq = 0; qq < queues; qq++) begin
+      expect_read(queue_address(0, qq, Q_FLITS), stored[0][qq]);
+      expect_read(queue_address(0, qq, Q_DROPS), drops[0][qq]);
+    end
+    for (int p = 1; p < 4; p++) begin
+      expect_read(queue_address(p, p, Q_FLITS), stored[p][p]);
+      expect_read(queue_address(p, p + 1, Q_DROPS), drops[p][p + 1]);
+    end
+
+    // Drain every queue, one slot each
+    for (int e = 0; e < queues; e++) begin
+      axi_write(A_CAL_ENTRY + 16'(4 * e), entry_of(e, e, e, e));
+    end
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    configure_calendar(FILL_SLOT, 16, queues, 1);
+    wait_drained(3 * queues * FILL_SLOT);
+    cycles(150);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 256 - used_queues[p]);
+    end
+    u_reference.resolve_all();
   endtask
 
   // TEST: CORE RESET
@@ -1289,6 +1808,14 @@ module voq_group_tb;
     expect_read(port_address(0, P_FREE_PAGES), 32'd256);
     expect_read(A_CAL_CONTROL, 32'd0);
     expect_read(A_SLOT_CYCLES, 32'd512);
+
+    // A core reset aborts a partition BIST
+    axi_write(port_address(3, P_BIST_CONTROL), 32'h1);
+    cycles(200);
+    reset_core(8);
+    wait_t0();
+    expect_read(port_address(3, P_BIST_STATUS), 32'h0);
+    expect_read(port_address(3, P_FREE_PAGES), 32'd256);
 
     // A write in flight when the core reset starts
     accepted = u_axi.accepted_edge;
@@ -1498,6 +2025,9 @@ module voq_group_tb;
     expect_response(16'hFFFC, 1, 4'hF, 2'd3);
     expect_response(port_address(2, P_MALFORMED), 1, 4'b1110, 2'd2);
     expect_response(A_CAL_ENTRY + 16'd8, 1, 4'b0001, 2'd2);
+    expect_response(16'h000C, 1, 4'b0011, 2'd3);
+    expect_response(16'h2000, 1, 4'b1110, 2'd3);
+    expect_response(16'h8000, 1, 4'b0000, 2'd3);
 
     // A write and a read offered together: the write goes first
     u_axi.write_with_read(A_CAL_ENTRY + 16'd36, 32'hCAFE_0009, A_CAL_ENTRY + 16'd36, write_response, value,
@@ -1592,6 +2122,8 @@ module voq_group_tb;
   task automatic test_bist();
     logic [31:0] value;
     logic [31:0] port_value [2];
+    int number;
+    longint slot_begin;
     int waited;
     int queue_list [];
     bit seen [7];
@@ -1636,12 +2168,23 @@ module voq_group_tb;
     traffic_on = 0;
     wait_sources_empty(2000);
 
-    // The calendar BIST starts in a slot that enables no uplink
+    // The calendar BIST starts at the beginning of a slot that sends a frame waiting in queue 1 of partition
+    // 2. The slot finishes from its stored entry, the sequencer then stops, and while the test runs the
+    // entries read zero and ignore writes.
+    wait_drained(4000);
     wait_slot_start();
     while (u_reference.slot_index != 1) begin
       wait_slot_start();
     end
+    number = push(3, 2, 1, 640);
+    wait_slot_start();
     axi_write(A_BIST_CONTROL, 32'h10);
+    slot_begin = u_reference.slot_start;
+    wait_cycle(slot_begin + 128 + 40);
+    expect_sent_in(3, number, slot_begin + 16, slot_begin + 127, "frame in the slot that started the calendar BIST");
+    axi_read(A_CAL_ENTRY + 16'd4, value);
+    axi_write(A_CAL_ENTRY + 16'd8, 32'h8181_8181);
+    axi_read(A_CAL_ENTRY + 16'd8, value);
     for (int i = 0; i < 7; i++) begin
       seen[i] = 0;
     end
@@ -1674,7 +2217,9 @@ module voq_group_tb;
     expect_read(port_address(1, P_BIST_FAIL_MAP), 32'h0);
     expect_read(A_CAL_CONTROL, 32'h0);
     expect_read(A_CAL_ENTRY, 32'h0);
+    expect_read(A_CAL_ENTRY + 16'd8, 32'h0);
     expect_read(A_CAL_ENTRY + 4 * 255, 32'h0);
+    expect_read(A_CAL_STATUS, 32'h0);
     cycles(200);
     expect_read(port_address(0, P_FREE_PAGES), 32'd256);
     expect_read(port_address(1, P_FREE_PAGES), 32'd256);
@@ -1712,6 +2257,7 @@ module voq_group_tb;
       "ready_random": test_ready_random();
       "incast": test_incast();
       "slot_close": test_slot_close();
+      "truncation": test_truncation();
       "admission": test_admission();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();

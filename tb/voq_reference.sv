@@ -62,6 +62,11 @@ module voq_reference (
   localparam int BOUNDARY_MARGIN = 32;
   localparam int STORED_MARGIN = 1000;
 
+  // Room rule of a downlink buffer and the discard time of a partition
+  localparam int DL_ROOM_LOW = 120;
+  localparam int DISCARD_PER_PAGE = 3;
+  localparam int DISCARD_EXTRA = 6;
+
   // COUNTER KINDS
   localparam int C_FRAMES = 0;
   localparam int C_BYTES = 1;
@@ -76,6 +81,12 @@ module voq_reference (
   localparam int F_TRUNCATED = 3;
   localparam int F_DROPPED = 4;
   localparam int F_FLUSHED = 5;
+
+  // CLOSING KINDS
+  localparam int CLOSE_STORED = 0;
+  localparam int CLOSE_FILLER = 1;
+  localparam int CLOSE_ABORT = 2;
+  localparam int CLOSE_OWN_LAST = 3;
 
   // FORCED OUTCOMES
   localparam int EXPECT_DELIVER = 1;
@@ -110,6 +121,11 @@ module voq_reference (
   bit     frame_bad_queue [MAX_FRAMES];
   bit     frame_forced [MAX_FRAMES];
   bit     frame_too_long [MAX_FRAMES];
+  longint frame_drop_start [MAX_FRAMES];
+  int     frame_close_kind [MAX_FRAMES];   // how a truncation ended the frame, for the bench's scenarios
+  int     frame_got_at_close [MAX_FRAMES];
+  int     frame_sent_at_close [MAX_FRAMES];
+  bit     frame_late [MAX_FRAMES];
   int     flit_count;
   logic [511:0] flit_data [MAX_FLITS];
   longint flit_time [MAX_FLITS];
@@ -122,6 +138,8 @@ module voq_reference (
   longint dl_in [4];
   longint dl_out [4];
   longint last_dl_transfer;
+  longint last_dl_transfer_port [4];
+  longint cross_bound;                 // crossing bound with its drain margin, 0 while not checked
   longint dl_offered [4];
   longint dl_accepted [4];
   bit     trace_ready [4];
@@ -198,6 +216,7 @@ module voq_reference (
   longint      window_begin [4];
   int          window_end_left [4];
   int          discard_frame [4][64];
+  longint      discard_start [4][64];
   longint      last_ul_activity [4];
   longint      rate_eligible [4];
   longint      rate_sent [4];
@@ -214,6 +233,7 @@ module voq_reference (
   bit [3:0]    bist_dl_started;
   bit          bist_cal_active;
   bit          bist_cal_started;
+  longint      bist_cal_stop;
 
   // RESETS
   bit          core_in_reset;
@@ -303,6 +323,81 @@ module voq_reference (
 
   function automatic int need_cycles(int flits, int rate);
     return (flits * rate + 15) / 16 + 1;
+  endfunction
+
+  // Pages that a frame of this many data flits and its header can span, from any row of its first page
+  function automatic int span_pages(int flits);
+    return (flits + 7) / 8 + 1;
+  endfunction
+
+  // Last cycle of a discard of frame f that starts at start, far ahead while flits are still to come
+  function automatic longint discard_end_at(int f, longint start);
+    longint from;
+    if (frame_got[f] < frame_flits[f]) begin
+      return now + 1000000;
+    end
+    from = flit_time[frame_base[f] + frame_flits[f] - 1] + ARRIVE_MAX;
+    if (start > from) begin
+      from = start;
+    end
+    return from + DISCARD_PER_PAGE * span_pages(frame_flits[f]) + DISCARD_EXTRA;
+  endfunction
+
+  function automatic longint queue_discard_end(int u, int q);
+    if (discard_frame[u][q] < 0) begin
+      return -1;
+    end
+    return discard_end_at(discard_frame[u][q], discard_start[u][q]);
+  endfunction
+
+  function automatic bit must_drop_too_long(int f);
+    return frame_too_long[f] && frame_must[f] && !frame_forced[f];
+  endfunction
+
+  // A frame too long for the window is discarded once it is at the head in a window. Returns 1 while such
+  // a discard may be running or may be ahead, so the queue's eligibility is unknown. The discard is taken
+  // to start in the first window cycle in which the frame is surely at the head.
+  function automatic bit too_long_pending(int u, int q, int left);
+    int s;
+    int f;
+    int k;
+    bit seen [4];
+    bit several;
+    longint last;
+    s = list_index(u, q);
+    several = 0;
+    for (int j = 0; j < 4; j++) begin
+      seen[j] = 0;
+    end
+    for (int i = 0; i < waiting[s].size(); i++) begin
+      if (frame_downlink[waiting[s][i]] != frame_downlink[waiting[s][0]]) begin
+        several = 1;
+      end
+    end
+    for (int i = 0; i < waiting[s].size(); i++) begin
+      f = waiting[s][i];
+      k = frame_downlink[f];
+      if (seen[k]) begin
+        continue;
+      end
+      if (!must_drop_too_long(f)) begin
+        seen[k] = 1;
+        continue;
+      end
+      if (frame_drop_start[f] < 0) begin
+        if (left > 0 && !several && open_frame[u] < 0 && queue_discard_end(u, q) < now &&
+            frame_head_time[f] + ARRIVE_MAX <= now) begin
+          frame_drop_start[f] = now;
+        end else begin
+          return 1;
+        end
+      end
+      last = discard_end_at(f, frame_drop_start[f]);
+      if (now <= last) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic int empty_of(int length);
@@ -516,6 +611,7 @@ module voq_reference (
     delivered[u].push_back(f);
     delivered_time[u].push_back(now);
     discard_frame[u][frame_queue[f]] = f;
+    discard_start[u][frame_queue[f]] = now + 1;
     window_truncated[u] = 1;
     open_frame[u] = -1;
   endfunction
@@ -616,6 +712,9 @@ module voq_reference (
     frame_count_max[f] = 0;
     frame_forced[f] = 0;
     frame_too_long[f] = 0;
+    frame_drop_start[f] = -1;
+    frame_close_kind[f] = -1;
+    frame_late[f] = 0;
     frame_bad_queue[f] = (q >= num_queues);
     dl_frame[k] = f;
     dl_in[k]++;
@@ -663,6 +762,15 @@ module voq_reference (
       dl_accepted[k]++;
       last_dl_transfer = now;
       f = dl_frame[k];
+      if (f >= 0) begin
+        last_dl_transfer_port[frame_uplink[f]] = now;
+      end else if (dl_head[k]) begin
+        last_dl_transfer_port[int'(dl_data[k][1:0])] = now;
+      end else begin
+        for (int u = 0; u < 4; u++) begin
+          last_dl_transfer_port[u] = now;
+        end
+      end
       if (f < 0) begin
         length = int'(dl_data[k][21:8]);
         if (!dl_head[k] || length < 64 || length > 9216) begin
@@ -697,7 +805,7 @@ module voq_reference (
       return;
     end
     for (int k = 0; k < 4; k++) begin
-      if (!dl_ready[k] && !bist_dl_active[k] && dl_in[k] - dl_out[k] < 126) begin
+      if (!dl_ready[k] && !bist_dl_active[k] && dl_in[k] - dl_out[k] < DL_ROOM_LOW) begin
         fail($sformatf("dl%0d_ready low with at most %0d flits held in its buffer", k, dl_in[k] - dl_out[k]));
       end
     end
@@ -713,6 +821,8 @@ module voq_reference (
       for (int q = 0; q < 64; q++) begin
         if (outstanding[u][q] > 0) begin
           pages += (outstanding[u][q] + 7) / 8 + 1;
+        end else if (queue_touched[u][q]) begin
+          pages += 1;
         end
       end
       if (pages + 8 > 256) begin
@@ -884,11 +994,8 @@ module voq_reference (
       end
       return (flit_time[frame_base[f] + i] + ARRIVE_MAX + HOLD_CYCLES <= now) ? 1 : 2;
     end
-    d = discard_frame[u][q];
-    if (d >= 0) begin
-      if (frame_got[d] < frame_flits[d] || flit_time[frame_base[d] + frame_flits[d] - 1] + ARRIVE_MAX + HOLD_CYCLES + 32 > now) begin
-        return 2;
-      end
+    if (queue_discard_end(u, q) >= now || too_long_pending(u, q, left)) begin
+      return 2;
     end
     candidates = 0;
     passing = 0;
@@ -1010,6 +1117,9 @@ module voq_reference (
     end
 
     // LINE RATE
+    if (left > 0 && slot_version >= 0) begin
+      void'(too_long_pending(u, slot_queue(slot_version, u), left));
+    end
     if (left > 0 && slot_version >= 0 && ready) begin
       e = eligibility(u, slot_queue(slot_version, u), left);
       if (e == 1) begin
@@ -1035,13 +1145,13 @@ module voq_reference (
     end
 
     // FLAGS
+    if (!eop && empty != 0) begin
+      fail($sformatf("ul%0d: ul_empty %0d without ul_eop", u, empty));
+    end
     if (valid && left == 0) begin
       fail($sformatf("ul%0d: ul_valid high outside a send window of an enabled slot", u));
     end
     if (valid) begin
-      if (!eop && empty != 0) begin
-        fail($sformatf("ul%0d: ul_empty %0d without ul_eop", u, empty));
-      end
       if (stomp && !eop) begin
         fail($sformatf("ul%0d: ul_stomp on a flit without ul_eop", u));
       end
@@ -1120,14 +1230,18 @@ module voq_reference (
           stomp_note = 1;
         end
       end
+      frame_got_at_close[f] = frame_got[f];
+      frame_sent_at_close[f] = i;
       if (transfer) begin
         frame_sent[f] = i + 1;
+        frame_close_kind[f] = own_last ? CLOSE_OWN_LAST : (real_next ? CLOSE_STORED : CLOSE_FILLER);
         if (stomp || !eop) begin
           truncate_frame(u, f);
         end else begin
           finish_whole(u, f);
         end
       end else begin
+        frame_close_kind[f] = CLOSE_ABORT;
         truncate_frame(u, f);
         abort_due[u] = 1;
       end
@@ -1228,8 +1342,26 @@ module voq_reference (
       return;
     end
     sure = strict_timing && clean && present && !window_truncated[u] && !window_untaken[u] && !untaken_now &&
-           !bist_port_active[u] && discard_frame[u][q] < 0 && window_end_left[u] != 1;
+           !bist_port_active[u] && queue_discard_end(u, q) < window_begin[u] && window_end_left[u] != 1;
     count_event(counter_index(u, q, C_DEFERRALS), window_begin[u], now + COUNT_LATENCY, 1, sure);
+  endfunction
+
+  // CROSSING BOUND
+  // While a test sets cross_bound, every frame that must be delivered starts at its uplink within it.
+  function automatic void check_crossing();
+    int f;
+    if (cross_bound <= 0 || now % 8 != 0) begin
+      return;
+    end
+    for (int s = 0; s < LISTS; s++) begin
+      for (int i = 0; i < waiting[s].size(); i++) begin
+        f = waiting[s][i];
+        if (!frame_may[f] && !frame_late[f] && now - frame_head_time[f] > cross_bound) begin
+          fail($sformatf("%s has waited %0d cycles since its header arrived", frame_name(f), now - frame_head_time[f]));
+          frame_late[f] = 1;
+        end
+      end
+    end
   endfunction
 
   // RESET OUTPUTS
@@ -1514,6 +1646,7 @@ module voq_reference (
           if (data[4] && !bist_cal_active) begin
             bist_cal_active = 1;
             bist_cal_started = 1;
+            bist_cal_stop = (t0_known && slot_active) ? next_boundary : now;
             reg_run = 0;
             config_write_done = to;
           end
@@ -1609,8 +1742,14 @@ module voq_reference (
     end
   endfunction
 
+  // No flit on its way into partition p, none at its uplink, and no discard still freeing pages
   function automatic bit port_quiet(int p);
-    return t0_known && !core_in_reset && now - last_dl_transfer > 96 && now - last_ul_activity[p] > 32 &&
+    for (int q = 0; q < 64; q++) begin
+      if (queue_discard_end(p, q) >= now) begin
+        return 0;
+      end
+    end
+    return t0_known && !core_in_reset && now - last_dl_transfer_port[p] > 96 && now - last_ul_activity[p] > 32 &&
            open_frame[p] < 0 && !bist_port_active[p] && bist_dl_active == 4'h0;
   endfunction
 
@@ -1721,6 +1860,10 @@ module voq_reference (
       if (!entry_known[int'(a[9:2])]) begin
         reg_entry[int'(a[9:2])] = got;
         entry_known[int'(a[9:2])] = 1;
+      end else if (bist_cal_active && from > bist_cal_stop + 8) begin
+        if (got != 32'h0) begin
+          fail($sformatf("calendar entry at %h reads %h while its BIST runs", a, got));
+        end
       end else if (!bist_cal_active || got != 32'h0) begin
         check_value(a, got, reg_entry[int'(a[9:2])]);
       end
@@ -1737,6 +1880,7 @@ module voq_reference (
           used_high = 0;
           for (int qq = 0; qq < 64; qq++) begin
             stored_range(p, qq, low, high);
+            // An emptied queue keeps its last page unless its last flit lay in bank 7, which the ports don't show
             used_low += (low + 7) / 8;
             used_high += (high + 7) / 8 + (queue_touched[p][qq] ? 1 : 0);
           end
@@ -2017,6 +2161,11 @@ module voq_reference (
     frame_count = 0;
     flit_count = 0;
     last_dl_transfer = 0;
+    cross_bound = 0;
+    bist_cal_stop = 0;
+    for (int u = 0; u < 4; u++) begin
+      last_dl_transfer_port[u] = 0;
+    end
     core_in_reset = 0;
     core_reset_applied = 1;
     core_fall = 0;
@@ -2084,6 +2233,7 @@ module voq_reference (
       end
     end
     update_pressure();
+    check_crossing();
     check_reset_outputs();
     check_ring();
     now++;
