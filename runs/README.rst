@@ -1,0 +1,46 @@
+Runs
+====
+
+One line per run that reached a stage. Slack is the worst setup slack at SS with 5% derate and 20 ps
+uncertainty; before a clock tree the clocks are ideal. Records of the runs that decided something are in the
+files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - uplink_port
+     - synthesis x 9 (12 to 38 queues)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 66,909 to 84,055 cells
+     - partition_sizing.rst
+   * - uplink_port
+     - placement, 15 queues
+     - -142.9
+     - -5,780
+     - not timed
+     - not run
+     - not run
+     - 62.2%, 107,817 cells
+     - partition_place_1.rst
+   * - voq_group
+     - placement, global route in a scratch session
+     - -33.8
+     - -134
+     - +30 (ideal)
+     - 1,509 tracks
+     - not run
+     - 161,441 instances
+     - top_place_1.rst
