@@ -4,7 +4,6 @@ module drain_engine
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic port_rst_n,
   input  logic scan_en,
 
   // SLOT
@@ -83,8 +82,8 @@ module drain_engine
 );
 
   localparam int FIFO_DEPTH = 6;
-  localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
-  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(FIFO_DEPTH - 1);
+  localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 1);
+  localparam logic [FIFO_DEPTH-1:0] FIRST_ENTRY = FIFO_DEPTH'(1);
 
   // SLOT INPUT REGISTERS
   // A value at the slot pins reaches the uplink pins three cycles later: input register, slot
@@ -252,6 +251,9 @@ module drain_engine
   logic [QUEUE_BITS-1:0] read_queue;       // queue whose flits the read-ahead holds
   logic [QUEUE_BITS-1:0] target_queue;     // queue to take up after a stop
   logic local_restart;                     // stop for a discard in the same queue
+  read_state_t stored_read_state;
+  logic [QUEUE_BITS-1:0] stored_target_queue;
+  logic stored_local_restart;
   logic [PAGE_BITS-1:0] read_page;
   logic [2:0] read_bank;
   logic read_resolved;                     // read_page holds the next flit
@@ -275,6 +277,8 @@ module drain_engine
   logic [2:0][2:0] tag_header_bank;
 
   // FIFO STATE
+  // Pointers are one-hot, so that every entry select is an AND-OR over the six entries and no read
+  // can pass the end.
   logic [FLIT_BITS-1:0] fifo_data [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] fifo_sop;
   logic [FIFO_DEPTH-1:0] fifo_end;
@@ -283,11 +287,11 @@ module drain_engine
   logic [LENGTH_BITS-1:0] fifo_length [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] fifo_fits;        // the entry's frame may start now
   logic [FIFO_DEPTH-1:0] fifo_too_long;    // the entry's frame never fits a window
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] display_pointer;
-  logic [POINTER_BITS-1:0] release_pointer;
-  logic [POINTER_BITS:0] used_count;       // written and not yet sent
-  logic [POINTER_BITS:0] shown_count;      // written and not yet loaded for the uplink
+  logic [FIFO_DEPTH-1:0] write_pointer;
+  logic [FIFO_DEPTH-1:0] display_pointer;
+  logic [FIFO_DEPTH-1:0] release_pointer;
+  logic [COUNT_BITS-1:0] used_count;       // written and not yet sent
+  logic [COUNT_BITS-1:0] shown_count;      // written and not yet loaded for the uplink
 
   // OUTPUT STATE
   logic out_valid;
@@ -584,7 +588,7 @@ module drain_engine
     logic [7:0] stored_flits;
     logic [LENGTH_BITS-1:0] stored_length;
 
-    assign entry_write = fifo_write && write_pointer == POINTER_BITS'(entry);
+    assign entry_write = fifo_write && write_pointer[entry];
 
     clock_gate u_entry_gate (
       .clk(clk),
@@ -623,6 +627,8 @@ module drain_engine
   logic [5:0] entry_empty;
   logic [7:0] entry_flits;
   logic [LENGTH_BITS-1:0] entry_length;
+  logic entry_fits;
+  logic entry_too_long;
   logic entry_ready;
   logic open_if_free;
   logic stop_new;
@@ -634,18 +640,31 @@ module drain_engine
   logic start_now;
   logic request_conflict;
 
-  assign entry_data = fifo_data[display_pointer];
-  assign entry_sop = fifo_sop[display_pointer];
-  assign entry_end = fifo_end[display_pointer];
-  assign entry_empty = fifo_empty[display_pointer];
-  assign entry_flits = fifo_flits[display_pointer];
-  assign entry_length = fifo_length[display_pointer];
+  always_comb begin
+    entry_data = '0;
+    entry_empty = '0;
+    entry_flits = '0;
+    entry_length = '0;
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      if (display_pointer[entry]) begin
+        entry_data = entry_data | fifo_data[entry];
+        entry_empty = entry_empty | fifo_empty[entry];
+        entry_flits = entry_flits | fifo_flits[entry];
+        entry_length = entry_length | fifo_length[entry];
+      end
+    end
+  end
+
+  assign entry_sop = |(fifo_sop & display_pointer);
+  assign entry_end = |(fifo_end & display_pointer);
+  assign entry_fits = |(fifo_fits & display_pointer);
+  assign entry_too_long = |(fifo_too_long & display_pointer);
   assign entry_ready = shown_count != '0;
   assign open_if_free = out_valid ? !out_end : frame_open;
   assign request_conflict = request_valid && request_queue != read_queue;
   assign stop_new = deferred_slot || bist_pending || ingress_bist || request_conflict || read_state == READ_IDLE || read_state == READ_STOP || read_state == READ_WAIT;
-  assign fit_allows = fit_ready && fifo_fits[display_pointer];
-  assign too_long = !fit_ready || fifo_too_long[display_pointer];
+  assign fit_allows = fit_ready && entry_fits;
+  assign too_long = !fit_ready || entry_too_long;
   assign sop_candidate = entry_ready && entry_sop && !open_if_free && next_window && !stop_new;
   assign drop_now = sop_candidate && too_long && fit_ready;
   assign defer_now = sop_candidate && !too_long && !fit_allows;
@@ -718,38 +737,76 @@ module drain_engine
   end
 
   // UPLINK OUTPUT REGISTER
-  // ul_ready drives the register's enable, so a flit moves on in the cycle it is taken.
+  // ul_ready comes late from the top port, so it is only the last select between new and stalled
+  // content here. The rest of the engine learns from ready_taken, one edge later, whether the
+  // register loaded.
   logic output_free;
-  logic transfer;
+  logic ready_taken;                       // ul_ready at the last edge
+  logic shown_valid;                       // a flit was shown in the last cycle
+  logic output_loaded;                     // the output register loaded at the last edge
+  logic uplink_rst_n;
   logic data_clock;
+  logic [FLIT_BITS-1:0] load_data;
 
   assign output_free = ul_ready || !out_valid;
-  assign transfer = out_valid && ul_ready;
+  assign load_data = free_filler ? '0 : entry_data;
 
+  // Content for a cycle with ul_ready low: the held flit as the window changes it, or the new
+  // content when no flit is held
+  logic stalled_valid;
+  logic stalled_sop;
+  logic stalled_end;
+  logic stalled_stomp;
+  logic [5:0] stalled_empty;
+  logic stalled_filler;
+
+  always_comb begin
+    if (out_valid) begin
+      stalled_valid = hold_valid;
+      stalled_sop = hold_sop;
+      stalled_end = hold_end;
+      stalled_stomp = hold_stomp;
+      stalled_empty = hold_empty;
+      stalled_filler = out_filler;
+    end else begin
+      stalled_valid = free_valid;
+      stalled_sop = free_sop;
+      stalled_end = free_end;
+      stalled_stomp = free_stomp;
+      stalled_empty = free_empty;
+      stalled_filler = free_filler;
+    end
+  end
+
+  // The partition's reset register stands at the far edge, so the registers at the uplink pins
+  // take a copy registered beside them, one edge after the engine.
+  always_ff @(posedge clk) begin
+    uplink_rst_n <= rst_n;
+  end
+
+  // Open for every new flit or filler, so that the enable comes from registers alone
   clock_gate u_output_gate (
     .clk(clk),
-    .enable(output_free),
+    .enable(free_valid),
     .test_enable(scan_en),
     .gated_clk(data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    if (free_filler) begin
-      out_data <= '0;
-    end else begin
-      out_data <= entry_data;
+    if (output_free) begin
+      out_data <= load_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n || !rst_n) begin
+    if (!uplink_rst_n) begin
       out_valid <= 1'b0;
       out_sop <= 1'b0;
       out_end <= 1'b0;
       out_stomp <= 1'b1;
       out_empty <= '0;
       out_filler <= 1'b0;
-    end else if (output_free) begin
+    end else if (ul_ready) begin
       out_valid <= free_valid;
       out_sop <= free_sop;
       out_end <= free_end;
@@ -757,20 +814,21 @@ module drain_engine
       out_empty <= free_empty;
       out_filler <= free_filler;
     end else begin
-      out_valid <= hold_valid;
-      out_sop <= hold_sop;
-      out_end <= hold_end;
-      out_stomp <= hold_stomp;
-      out_empty <= hold_empty;
+      out_valid <= stalled_valid;
+      out_sop <= stalled_sop;
+      out_end <= stalled_end;
+      out_stomp <= stalled_stomp;
+      out_empty <= stalled_empty;
+      out_filler <= stalled_filler;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free) begin
-      out_flits <= entry_flits;
-      out_length <= entry_length;
-    end
+    ready_taken <= ul_ready;
   end
+
+  // Without a flit held, the register loads whatever ul_ready does
+  assign output_loaded = ready_taken || !shown_valid;
 
   // Flags are cleared with ul_valid, so the ports are driven straight from registers
   assign ul_valid = out_valid;
@@ -781,77 +839,136 @@ module drain_engine
   assign ul_stomp = out_stomp;
 
   // FIFO POINTERS
-  // Sums are formed ahead of the late ul_ready and pop decisions, which only select.
-  logic display_pop;
-  logic release_pop;
-  logic [POINTER_BITS:0] used_kept;
-  logic [POINTER_BITS:0] used_released;
-  logic [POINTER_BITS:0] used_next;
-  logic [POINTER_BITS-1:0] release_following;
-  logic [POINTER_BITS-1:0] release_next;
-  logic [POINTER_BITS:0] shown_kept;
-  logic [POINTER_BITS:0] shown_popped;
-  logic [POINTER_BITS-1:0] display_following;
+  // Each pointer and count that a load of the output register moves is kept twice, as it stands
+  // after a load and after a hold, and output_loaded picks the copy in force.
+  logic [FIFO_DEPTH-1:0] display_loaded;
+  logic [FIFO_DEPTH-1:0] display_held;
+  logic [FIFO_DEPTH-1:0] release_loaded;
+  logic [FIFO_DEPTH-1:0] release_held;
+  logic [COUNT_BITS-1:0] used_loaded;
+  logic [COUNT_BITS-1:0] used_held;
+  logic [COUNT_BITS-1:0] shown_loaded;
+  logic [COUNT_BITS-1:0] shown_held;
 
-  assign display_pop = output_free && free_from_fifo;
-  assign release_pop = transfer && !out_filler;
-  assign used_kept = used_count + (POINTER_BITS+1)'(fifo_write);
-  assign used_released = used_kept - 1'b1;
-  assign used_next = release_pop ? used_released : used_kept;
-  assign release_following = release_pointer == LAST_ENTRY ? '0 : release_pointer + 1'b1;
-  assign release_next = release_pop ? release_following : release_pointer;
-  assign shown_kept = shown_count + (POINTER_BITS+1)'(fifo_write);
-  assign shown_popped = shown_kept - 1'b1;
-  assign display_following = display_pointer == LAST_ENTRY ? '0 : display_pointer + 1'b1;
+  assign display_pointer = output_loaded ? display_loaded : display_held;
+  assign release_pointer = output_loaded ? release_loaded : release_held;
+  assign used_count = output_loaded ? used_loaded : used_held;
+  assign shown_count = output_loaded ? shown_loaded : shown_held;
+
+  // A load sends the flit shown now, unless it is a filler
+  logic release_candidate;
+  logic [FIFO_DEPTH-1:0] release_following;
+  logic [FIFO_DEPTH-1:0] release_after_load;
+  logic [FIFO_DEPTH-1:0] display_following;
+  logic [FIFO_DEPTH-1:0] display_after_load;
+  logic [FIFO_DEPTH-1:0] display_after_hold;
+  logic [COUNT_BITS-1:0] used_kept;
+  logic [COUNT_BITS-1:0] used_after_load;
+  logic [COUNT_BITS-1:0] shown_kept;
+  logic [COUNT_BITS-1:0] shown_after_load;
+  logic [COUNT_BITS-1:0] shown_after_hold;
+
+  assign release_candidate = out_valid && !out_filler;
+  assign release_following = {release_pointer[FIFO_DEPTH-2:0], release_pointer[FIFO_DEPTH-1]};
+  assign release_after_load = release_candidate ? release_following : release_pointer;
+  assign used_kept = used_count + COUNT_BITS'(fifo_write);
+  assign used_after_load = used_kept - COUNT_BITS'(release_candidate);
+  assign shown_kept = shown_count + COUNT_BITS'(fifo_write);
+  assign display_following = {display_pointer[FIFO_DEPTH-2:0], display_pointer[FIFO_DEPTH-1]};
 
   // After a window every flit not yet sent is shown again
+  always_comb begin
+    if (next_after) begin
+      display_after_load = release_after_load;
+      display_after_hold = release_pointer;
+      shown_after_load = used_after_load;
+      shown_after_hold = used_kept;
+    end else if (free_from_fifo) begin
+      display_after_load = display_following;
+      display_after_hold = display_pointer;
+      shown_after_load = shown_kept - COUNT_BITS'(1);
+      shown_after_hold = shown_kept;
+    end else begin
+      display_after_load = display_pointer;
+      display_after_hold = display_pointer;
+      shown_after_load = shown_kept;
+      shown_after_hold = shown_kept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      write_pointer <= '0;
-      display_pointer <= '0;
-      release_pointer <= '0;
-      used_count <= '0;
-      shown_count <= '0;
+      write_pointer <= FIRST_ENTRY;
+      display_loaded <= FIRST_ENTRY;
+      display_held <= FIRST_ENTRY;
+      release_loaded <= FIRST_ENTRY;
+      release_held <= FIRST_ENTRY;
+      used_loaded <= '0;
+      used_held <= '0;
+      shown_loaded <= '0;
+      shown_held <= '0;
     end else begin
       if (fifo_write) begin
-        write_pointer <= write_pointer == LAST_ENTRY ? '0 : write_pointer + 1'b1;
+        write_pointer <= {write_pointer[FIFO_DEPTH-2:0], write_pointer[FIFO_DEPTH-1]};
       end
-      release_pointer <= release_next;
-      used_count <= used_next;
-      if (next_after) begin
-        display_pointer <= release_next;
-        shown_count <= used_next;
-      end else if (display_pop) begin
-        display_pointer <= display_following;
-        shown_count <= shown_popped;
-      end else begin
-        shown_count <= shown_kept;
-      end
+      display_loaded <= display_after_load;
+      display_held <= display_after_hold;
+      release_loaded <= release_after_load;
+      release_held <= release_pointer;
+      used_loaded <= used_after_load;
+      used_held <= used_kept;
+      shown_loaded <= shown_after_load;
+      shown_held <= shown_after_hold;
     end
   end
 
   // FRAME STATE AT THE UPLINK
-  logic open_after_transfer;
+  logic open_loaded;
+  logic open_held;
+  logic deferred_loaded;
+  logic deferred_held;
+  logic deferral_clear;
+  logic [7:0] flits_loaded;
+  logic [7:0] flits_held;
+  logic [LENGTH_BITS-1:0] length_loaded;
+  logic [LENGTH_BITS-1:0] length_held;
 
-  assign open_after_transfer = transfer ? !out_end : frame_open;
+  assign frame_open = output_loaded ? open_loaded : open_held;
+  assign out_flits = output_loaded ? flits_loaded : flits_held;
+  assign out_length = output_loaded ? length_loaded : length_held;
+  assign deferred_slot = output_loaded ? deferred_loaded : deferred_held;
+  assign deferral_clear = !next_window || ingress_bist;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_open <= 1'b0;
-      deferred_slot <= 1'b0;
+      open_loaded <= 1'b0;
+      open_held <= 1'b0;
+      deferred_loaded <= 1'b0;
+      deferred_held <= 1'b0;
     end else begin
-      frame_open <= open_after_transfer && !next_after;
-      if (!next_window || ingress_bist) begin
-        deferred_slot <= 1'b0;
-      end else if (defer_now && output_free) begin
-        deferred_slot <= 1'b1;
-      end
+      open_loaded <= open_if_free && !next_after;
+      open_held <= frame_open && !next_after;
+      deferred_loaded <= !deferral_clear && (deferred_slot || defer_now);
+      deferred_held <= !deferral_clear && deferred_slot;
     end
+  end
+
+  // Size of the frame of the flit shown, for the bookkeeping of its transfer
+  always_ff @(posedge clk) begin
+    flits_loaded <= entry_flits;
+    flits_held <= out_flits;
+    length_loaded <= entry_length;
+    length_held <= out_length;
   end
 
   assign drain_quiet = !frame_open && !out_valid;
 
   // SENT FLITS
+  // This cycle's outcomes are registered for both cases, and output_loaded confirms them
+  logic abort_loaded;
+  logic abort_held;
+  logic drop_pending;
+  logic deferral_pending;
   logic sent_valid;
   logic sent_sop;
   logic sent_end;
@@ -866,17 +983,24 @@ module drain_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sent_valid <= 1'b0;
-      aborted <= 1'b0;
-      dropped <= 1'b0;
-      deferred <= 1'b0;
+      shown_valid <= 1'b0;
+      abort_loaded <= 1'b0;
+      abort_held <= 1'b0;
+      drop_pending <= 1'b0;
+      deferral_pending <= 1'b0;
     end else begin
-      sent_valid <= transfer;
-      aborted <= next_after && open_after_transfer;
-      dropped <= drop_now && output_free;
-      deferred <= defer_now && output_free && !deferred_slot;
+      shown_valid <= out_valid;
+      abort_loaded <= next_after && open_if_free;
+      abort_held <= next_after && frame_open;
+      drop_pending <= drop_now;
+      deferral_pending <= defer_now && !deferred_slot;
     end
   end
+
+  assign sent_valid = ready_taken && shown_valid;
+  assign aborted = output_loaded ? abort_loaded : abort_held;
+  assign dropped = output_loaded && drop_pending;
+  assign deferred = output_loaded && deferral_pending;
 
   // The queue travels with the sent flits, because the read-ahead may already serve the next slot's queue
   logic [QUEUE_BITS-1:0] sent_queue;
@@ -1000,8 +1124,25 @@ module drain_engine
   logic flush_allowed;
   logic target_settled;
   logic discard;
+  logic drop_stop_pending;
+  logic drop_stop;
 
-  assign discard = (truncated && sent_queue == read_queue) || (drop_now && output_free);
+  // A drop stops the read-ahead as a discard does, but it is confirmed only by output_loaded, so
+  // its stop is applied to the stored state on the way out.
+  always_ff @(posedge clk) begin
+    if (!rst_n || ingress_bist || bist_finished) begin
+      drop_stop_pending <= 1'b0;
+    end else begin
+      drop_stop_pending <= drop_now && !(slot_open_in && slot_queue_in != read_queue);
+    end
+  end
+
+  assign drop_stop = output_loaded && drop_stop_pending;
+  assign read_state = drop_stop ? READ_STOP : stored_read_state;
+  assign target_queue = drop_stop ? read_queue : stored_target_queue;
+  assign local_restart = drop_stop || stored_local_restart;
+
+  assign discard = truncated && sent_queue == read_queue;
   assign flush_allowed = next_after || (!out_valid && !frame_open && (local_restart || !next_window));
   // A queue is settled while its head does not move
   assign target_settled = !(engine_busy && engine_queue == target_queue) && !(request_valid && request_queue == target_queue) && !((truncated || dropped) && sent_queue == target_queue) && !(discard_valid && discard_queue == target_queue);
@@ -1009,44 +1150,48 @@ module drain_engine
   assign flush = (read_state == READ_STOP && flush_allowed) || ingress_bist;
   assign load_target = (read_state == READ_WAIT || (read_state == READ_STOP && flush_allowed)) && snapshot_queue == target_queue && snapshot_settled && target_settled && !ingress_bist;
 
+  // A state that is not written keeps its value in force
   always_ff @(posedge clk) begin
+    stored_read_state <= read_state;
+    stored_target_queue <= target_queue;
+    stored_local_restart <= local_restart;
     if (!rst_n || ingress_bist || bist_finished) begin
-      read_state <= READ_IDLE;
-      local_restart <= 1'b0;
+      stored_read_state <= READ_IDLE;
+      stored_local_restart <= 1'b0;
     end else begin
       case (read_state)
         READ_IDLE: begin
           if (slot_open_in) begin
-            read_state <= READ_STOP;
-            target_queue <= slot_queue_in;
-            local_restart <= 1'b0;
+            stored_read_state <= READ_STOP;
+            stored_target_queue <= slot_queue_in;
+            stored_local_restart <= 1'b0;
           end
         end
         READ_STOP, READ_WAIT: begin
           if (slot_open_in && slot_queue_in != target_queue) begin
-            target_queue <= slot_queue_in;
-            local_restart <= 1'b0;
+            stored_target_queue <= slot_queue_in;
+            stored_local_restart <= 1'b0;
           end
           if (load_target) begin
-            read_state <= READ_LOOKUP;
+            stored_read_state <= READ_LOOKUP;
             read_queue <= target_queue;
           end else if (read_state == READ_STOP && flush_allowed) begin
-            read_state <= READ_WAIT;
+            stored_read_state <= READ_WAIT;
           end
         end
         default: begin
           if (slot_open_in && slot_queue_in != read_queue) begin
-            read_state <= READ_STOP;
-            target_queue <= slot_queue_in;
-            local_restart <= 1'b0;
+            stored_read_state <= READ_STOP;
+            stored_target_queue <= slot_queue_in;
+            stored_local_restart <= 1'b0;
           end else if (discard) begin
-            read_state <= READ_STOP;
-            target_queue <= read_queue;
-            local_restart <= 1'b1;
+            stored_read_state <= READ_STOP;
+            stored_target_queue <= read_queue;
+            stored_local_restart <= 1'b1;
           end else if (read_state == READ_LOOKUP) begin
-            read_state <= READ_ENDS;
+            stored_read_state <= READ_ENDS;
           end else if (read_state == READ_ENDS) begin
-            read_state <= READ_RUN;
+            stored_read_state <= READ_RUN;
           end
         end
       endcase

@@ -42,8 +42,8 @@ module uplink_port
 );
 
   // RESET
-  // The pin reset is registered once more for the partition's own tree. The uplink flags, in_ready
-  // and reset-done also follow the pin directly, so they react a cycle sooner.
+  // The pin reset is registered once more for the partition's own tree. in_ready and reset-done
+  // also follow the pin directly, so they react a cycle sooner.
   logic core_rst_n;
 
   always_ff @(posedge clk) begin
@@ -221,7 +221,6 @@ module uplink_port
   drain_engine u_drain (
     .clk(clk),
     .rst_n(core_rst_n),
-    .port_rst_n(rst_n),
     .scan_en(scan_en),
     .slot_open(slot_open),
     .slot_guard(slot_guard),
