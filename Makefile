@@ -12,23 +12,30 @@ MACRO_MODELS := $(wildcard rtl/macros/*.v)
 SIGNOFF_LEVELS := uplink_port voq_group
 
 # SIGN-OFF GROUPS USED BY CI
-CI_SIGNOFF_ONLY := lock,design,bench
+# Mutants run since the first landing whose bench passed; coverage joins at RTL freeze.
+CI_SIGNOFF_ONLY := lock,design,bench,mutants
+CI_SIGNOFF_CORES := 4
 
-.PHONY: ci lint signoff-ci early-ci checks-ci
+.PHONY: ci flow-ci early-ci checks-ci $(addprefix signoff-ci-,$(SIGNOFF_LEVELS))
 
 # CONTINUOUS INTEGRATION
-# The sign-off command on the sources, the flow at full size as far as it goes, equivalence of the last
-# netlist, the early constraint check on each placed level and the floorplan targets.
-ci: signoff-ci place-uplink_port place-voq_group gate-ci equiv-ci early-ci checks-ci
+# The sign-off command on the sources at each level, beside the flow at full size as far as it goes, the
+# flow gate, equivalence of the last netlists, the early constraint check on each placed level, and the
+# floorplan and reset checks. The three parts run side by side.
+ci:
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) flow-ci
+	@echo "ci: $(words $(SIGNOFF_LEVELS) flow) passed, 0 failed"
 
-signoff-ci:
-	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff/ci-$$level || exit 1; \
-	done
+$(addprefix signoff-ci-,$(SIGNOFF_LEVELS)): signoff-ci-%:
+	signoff run signoff/$*.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-$*
 
-early-ci: place-uplink_port place-voq_group
+flow-ci:
+	@$(MAKE) --no-print-directory -j 1 place-uplink_port place-voq_group gate-ci equiv-ci early-ci checks-ci
+
+early-ci:
 	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --early build/$$level/place.def --out build/signoff/early-$$level || exit 1; \
+	  signoff run signoff/$$level.toml --early build/$$level/place.def -j $(CI_SIGNOFF_CORES) \
+	    --out build/signoff/early-$$level || exit 1; \
 	done
 
 checks-ci: check-floorplan-uplink_port check-floorplan-voq_group reset-check-rtl

@@ -44,3 +44,30 @@ files named in the last column.
      - not run
      - 161,441 instances
      - top_place_1.rst
+   * - uplink_port
+     - placement, rebuilt uplink stage
+     - -67.4
+     - -428
+     - +19.5 func, -9.6 shift (ideal)
+     - not run
+     - not run
+     - 61.4%, 100,164 cells
+     - partition_place_2.rst
+   * - uplink_port
+     - placement, flags in a north strip (reverted)
+     - -247.9
+     - -65,676
+     - not read
+     - not run
+     - not run
+     - 62.0%
+     - partition_place_2.rst
+   * - voq_group
+     - placement on the rebuilt partition's abstract
+     - -33.8 func, -737.3 shift
+     - -134
+     - +23.5 (ideal)
+     - not run
+     - not run
+     - 161,441 instances
+     - top_place_1.rst

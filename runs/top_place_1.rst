@@ -52,4 +52,14 @@ partitions: for ``u_port0`` about 8,700 um of horizontal guide lies in the band 
 partition. The next layout run has to steer those buses onto M6 over the partitions and keep cells out of
 the buffers' pin channels.
 
-Not run: clock tree, detailed routing, IR drop, ``signoff --early`` on this placement.
+The flow gate, run again on the same placement after the partition's uplink stage was rebuilt, adds two
+findings that this record did not have at first. In shift mode the worst setup slack is -737.3 ps:
+``scan_en4`` reaches the top's 20,485 scan flops through a chain of about 50 buffers that repair built for
+fanout and slew (2.7 ns after the 2 ns input delay), where a balanced tree is needed. And the layout tool's
+``check_setup`` reports the reset synchronizers' first stages (func) and the partition reset registers
+(shift and capture, through the test-mode bypass) as unconstrained, though each is bounded by
+``set_max_delay`` from its reset port; the sign-off command's early constrained check passes them. Both are
+listed in ``signoff/pending``. The gate also found the top's own chains 144 to 147 without a tester delay
+in shift, which the shift constraints now cover.
+
+Not run: clock tree, detailed routing, IR drop.

@@ -2,7 +2,7 @@
 # Chains 32k to 32k + 31 belong to partition k, and chains 128 to 147 to the top (group 4).
 proc group_ports {name group} {
   set first [expr {32 * $group}]
-  set last [expr {$group == 4 ? 143 : $first + 31}]
+  set last [expr {$group == 4 ? 147 : $first + 31}]
   set ports {}
   for {set chain $first} {$chain <= $last} {incr chain} {
     lappend ports {*}[get_ports "$name\[$chain\]"]
