@@ -70,6 +70,16 @@ load_ff = 10.0
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
 
+# The partition is tested where it stands, by the top's bench, which builds the top's macros too.
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
 # SCAN
 
 [[inserted]]
