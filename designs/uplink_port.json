@@ -15,7 +15,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "tb/voq_reference.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32"],
   "platform": "asap7",
   "flow": {"config": "flow/uplink_port/settings.tcl", "sdc": ["constraints/uplink_port/func.sdc"]},
   "goal": {"figure": "bench_uplink_line_rate_pct", "claimed": null},

@@ -48,6 +48,8 @@ Open, each listed with its figure in `signoff/pending`:
   (runs/partition_place_2.rst), and the top's `ul<k>_ready` paths into the partitions, -33.8 ps;
 - the top's scan enable reaches its flops through a buffer chain, -737.3 ps in shift;
 - the top's global route overflows in the south band beside downlink buffer 1 (design review R9, L1);
+- mutants: the top's bench catches 23 of 30 (bar 26) and 13 of 20 in control logic (bar 14); the
+  survivors and the tests they call for are in runs/bench.rst;
 - coverage is not in CI yet (it joins at RTL freeze); the project's own IR, flat-timing, scan-shift and
   BIST netlist scripts are not written;
 - the partition pipeline model predates the design's page-freeing rule (design review C3);
@@ -59,7 +61,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command (`signoff run --only lock,design,bench`) at both levels, synthesis,
+It runs the sign-off command (`signoff run --only lock,design,bench,mutants`) at both levels, synthesis,
 floorplan, power grid, scan and placement of both levels at full size, a gate on each level's flow report
 against `signoff/pending`, equivalence of the placed netlists with the RTL, `signoff run --early` on each
 placed level, and the project's floorplan and reset checks. `make model` runs the protocol models outside
