@@ -59,9 +59,12 @@ coverage, gate-level simulation, the four-state simulator on all twelve runs.
 Mutants
 -------
 
-The sign-off command's mutant check ran once on the top before CI took it up (the RTL and bench above,
-2,477 s): 23 of 30 mutants over all modules caught (the bar is 26) and 13 of 20 in control logic (the bar
-is 14). The survivors, with the test that each calls for:
+The sign-off command's mutant check ran on both levels before CI took it up, on the RTL and bench above.
+At the partition, whose mutants are drawn from the partition's RTL and tested in all four copies where they
+stand, it passed both bars (1,361 s); its survivors are four in the queue counters and the page tables and
+three in control logic. At the top (2,477 s) it caught 23 of 30 mutants over all modules (the bar is 26) and
+13 of 20 in control logic (the bar is 14), the same in the CI run of runs/ci.rst. The top's survivors, with
+the test that each calls for:
 
 .. list-table::
    :header-rows: 1

@@ -48,8 +48,8 @@ Open, each listed with its figure in `signoff/pending`:
   (runs/partition_place_2.rst), and the top's `ul<k>_ready` paths into the partitions, -33.8 ps;
 - the top's scan enable reaches its flops through a buffer chain, -737.3 ps in shift;
 - the top's global route overflows in the south band beside downlink buffer 1 (design review R9, L1);
-- mutants: the top's bench catches 23 of 30 (bar 26) and 13 of 20 in control logic (bar 14); the
-  survivors and the tests they call for are in runs/bench.rst;
+- mutants at the top: the bench catches 23 of 30 (bar 26) and 13 of 20 in control logic (bar 14); the
+  survivors and the tests they call for are in runs/bench.rst (the partition's mutants pass);
 - coverage is not in CI yet (it joins at RTL freeze); the project's own IR, flat-timing, scan-shift and
   BIST netlist scripts are not written;
 - the partition pipeline model predates the design's page-freeing rule (design review C3);
