@@ -33,6 +33,10 @@ foreach parameter [setting SYNTH_PARAMETERS] {
 foreach module [setting SYNTH_BLACKBOXES] {
   lappend source_options -blackbox $module
 }
+# Modules that keep their borders, so that a late input stays the last select
+if {[setting SYNTH_KEEP_MODULES] ne ""} {
+  set_keep_hierarchy {*}[setting SYNTH_KEEP_MODULES]
+}
 read_rtl {*}$source_options {*}[setting SYNTH_SOURCES]
 
 # REGISTERS
