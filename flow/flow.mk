@@ -57,12 +57,14 @@ $(1)_MACROS := $$(call flow_setting,$(1),MACRO_MASTERS)
 $(1)_BLACKBOXES := $$(call flow_setting,$(1),SYNTH_BLACKBOXES)
 $(1)_DONT_USE := $$(call flow_setting,$(1),SYNTH_DONT_USE_CELLS)
 $(1)_EFFORT := $$(call flow_setting,$(1),SYNTH_EFFORT)
+$(1)_KEEP_MODULES := $$(call flow_setting,$(1),SYNTH_KEEP_MODULES)
 $(1)_LIBS_SLOW := $$(KIT_LIBS_SLOW) $$(foreach macro,$$($(1)_MACROS),$$(KIT_LIB_DIR)/$$(macro).lib)
 $(1)_LEFS := $$(KIT_LEFS) $$(foreach macro,$$($(1)_MACROS),$$(PLATFORM_DIR)/lef/$$(macro).lef)
 
 $(1)_SYNTH_ENV := SYNTH_TOP='$$($(1)_TOP)' SYNTH_SOURCES='$$($(1)_SOURCES)' SYNTH_SDC='$$($(1)_SDC)' \
   SYNTH_SDC_DIRS='$$(SYNTH_SDC_DIRS)' \
   SYNTH_BLACKBOXES='$$($(1)_BLACKBOXES)' SYNTH_DONT_USE='$$($(1)_DONT_USE)' SYNTH_EFFORT=$$($(1)_EFFORT) \
+  SYNTH_KEEP_MODULES='$$($(1)_KEEP_MODULES)' \
   SYNTH_LIBERTY='$$($(1)_LIBS_SLOW)' SYNTH_LEF='$$($(1)_LEFS)' SYNTH_THREADS=$(THREADS) \
   SYNTH_NETLIST=$$($(1)_BUILD)/synth.v SYNTH_REPORTS=$$($(1)_BUILD)/reports \
   SYNTH_STAGES=$$($(1)_BUILD)/stages

@@ -18,6 +18,8 @@ set MACRO_MASTERS {fakeram_256x128}
 # Scan flops come from the scan stage, and flops without a scan twin stay out.
 set SYNTH_DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF*}
 set SYNTH_EFFORT medium
+# ul_ready stays the last select of the uplink flag registers
+set SYNTH_KEEP_MODULES {ready_select}
 
 # FLOORPLAN
 set CORE_UTILIZATION 62
@@ -68,5 +70,9 @@ set SCAN_FALLING_CELLS {SDFL*}
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M5
 set PLACE_DENSITY 0.60
+# The uplink flag registers and their select by ul_ready, held beside the ul_* pins
+set UPLINK_STRIP_HEIGHT 21.6
+set UPLINK_STRIP_CELLS {u_drain.out_valid* u_drain.out_sop* u_drain.out_end* u_drain.out_stomp* u_drain.out_empty*
+  u_drain.out_filler* u_drain.u_ready_select/*}
 set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}

@@ -19,6 +19,7 @@ set MACRO_MASTERS {fakeram7_64x256 fakeram7_256x32}
 # Scan flops come from the scan stage, and flops without a scan twin stay out.
 set SYNTH_DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF*}
 set SYNTH_EFFORT medium
+set SYNTH_KEEP_MODULES {}
 
 # FLOORPLAN
 set PLACE_SITE asap7sc7p5t

@@ -798,29 +798,36 @@ module drain_engine
     end
   end
 
+  // Reset is taken into both candidates, so that the select by ul_ready stays the last gate before
+  // the registers. Synthesis keeps ready_select whole.
+  localparam int FLAG_BITS = 11;
+  logic [FLAG_BITS-1:0] flags_reset;
+  logic [FLAG_BITS-1:0] flags_free;
+  logic [FLAG_BITS-1:0] flags_stalled;
+  logic [FLAG_BITS-1:0] flags_next;
+
+  assign flags_reset = {1'b0, 1'b0, 1'b0, 1'b1, 6'd0, 1'b0};
+  assign flags_free = uplink_rst_n ?
+    {free_valid, free_sop, free_end, free_stomp, free_empty, free_filler} : flags_reset;
+  assign flags_stalled = uplink_rst_n ?
+    {stalled_valid, stalled_sop, stalled_end, stalled_stomp, stalled_empty, stalled_filler} : flags_reset;
+
+  ready_select #(
+    .WIDTH(FLAG_BITS)
+  ) u_ready_select (
+    .select(ul_ready),
+    .when_high(flags_free),
+    .when_low(flags_stalled),
+    .selected(flags_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (!uplink_rst_n) begin
-      out_valid <= 1'b0;
-      out_sop <= 1'b0;
-      out_end <= 1'b0;
-      out_stomp <= 1'b1;
-      out_empty <= '0;
-      out_filler <= 1'b0;
-    end else if (ul_ready) begin
-      out_valid <= free_valid;
-      out_sop <= free_sop;
-      out_end <= free_end;
-      out_stomp <= free_stomp;
-      out_empty <= free_empty;
-      out_filler <= free_filler;
-    end else begin
-      out_valid <= stalled_valid;
-      out_sop <= stalled_sop;
-      out_end <= stalled_end;
-      out_stomp <= stalled_stomp;
-      out_empty <= stalled_empty;
-      out_filler <= stalled_filler;
-    end
+    out_valid <= flags_next[10];
+    out_sop <= flags_next[9];
+    out_end <= flags_next[8];
+    out_stomp <= flags_next[7];
+    out_empty <= flags_next[6:1];
+    out_filler <= flags_next[0];
   end
 
   always_ff @(posedge clk) begin
