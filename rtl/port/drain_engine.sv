@@ -745,7 +745,6 @@ module drain_engine
   logic shown_valid;                       // a flit was shown in the last cycle
   logic output_loaded;                     // the output register loaded at the last edge
   logic uplink_rst_n;
-  logic data_clock;
   logic [FLIT_BITS-1:0] load_data;
 
   assign output_free = ul_ready || !out_valid;
@@ -784,15 +783,9 @@ module drain_engine
     uplink_rst_n <= rst_n;
   end
 
-  // Open for every new flit or filler, so that the enable comes from registers alone
-  clock_gate u_output_gate (
-    .clk(clk),
-    .enable(free_valid),
-    .test_enable(scan_en),
-    .gated_clk(data_clock)
-  );
-
-  always_ff @(posedge data_clock) begin
+  // Loaded whenever the register is free and read only with ul_valid. free_valid is too deep a cone to
+  // reach a clock gate, whose pin lies early in the tree.
+  always_ff @(posedge clk) begin
     if (output_free) begin
       out_data <= load_data;
     end

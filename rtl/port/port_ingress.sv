@@ -4,7 +4,6 @@ module port_ingress
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
 
   // CROSSBAR SIDE
   input  logic in_valid,
@@ -43,17 +42,9 @@ module port_ingress
   logic flit_valid;
   logic flit_head;
   logic [FLIT_BITS-1:0] flit_data;
-  logic flit_clock;
   logic flit_enable;
 
   assign flit_enable = in_valid && in_ready;
-
-  clock_gate u_flit_gate (
-    .clk(clk),
-    .enable(flit_enable),
-    .test_enable(scan_en),
-    .gated_clk(flit_clock)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,7 +54,9 @@ module port_ingress
     end
   end
 
-  always_ff @(posedge flit_clock) begin
+  // Loaded every cycle and read only with flit_valid. A clock gate here would take its enable from the
+  // port after the input budget, at a clock pin early in the tree, which the cycle cannot hold.
+  always_ff @(posedge clk) begin
     flit_head <= in_head;
     flit_data <= in_data;
   end

@@ -84,7 +84,6 @@ module uplink_port
   port_ingress u_ingress (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
