@@ -132,3 +132,134 @@ The RTL of 07:12 passes.
 
 Not yet run: the floorplan check on a placed or routed top and on a routed partition, and the reset check on
 the flow's top netlist and on either final netlist.
+
+Scan shift and memory BIST on the netlist
+-----------------------------------------
+
+Both tests (``make scan-shift``, ``make bist-netlist``; ``scripts/gatesim.mk``) run the whole design flat in the
+simulator's four-state mode without timing: the top's netlist, the partition's netlist in its four places, the
+macro models and the kit's cell models. The final netlists did not exist when they were written, so both were
+first run on netlists written from the placed databases (``make gatesim-netlists``), about 570,000 instances:
+the partition placed at 13:16 and the top at 10:54.
+
+``make scan-shift`` holds every scan enable high and runs the five test clocks at 5 ns, group k rising at k ns,
+with inputs driven and outputs strobed 2 ns after each group's edge. It flushes zeros, measures each chain with
+a marker bit, then loads and unloads a 0011 and a pseudo-random pattern. Every output bit must equal the input
+one chain length earlier, inverted for an odd length, and the chains must hold every flop of the netlists.
+``make bist-netlist`` starts every BIST through AXI4-Lite and reads the status registers.
+
+.. code-block:: text
+
+   group 0  chains 688 to 689 flops
+   group 4  chains 1024 to 1025 flops
+   flops on chains  108557  equal to the 108557 flops of the netlists  PASS
+   scan shift passed: 148 chains, 108557 flops
+   calendar memory    busy 0 done 1 failed 0 fail map 00000000, seen done 5396 cycles after the start ...  PASS
+   memory BIST passed: 9 units, 145 macros
+
+The shift takes 5,302 cycles and about 15 s, the BIST about 8 s. The bad inputs are copies made in
+build/gatesim: netlists with chain flops changed, and a macro model with one bit stuck in one instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Bad input
+     - Line printed
+   * - Flops 100 of chain 3 and 600 of chain 20 exchange their scan inputs (chains of 1,188 and 188)
+     - ``chain   3 group 0  length 1188  <= 1200, data unchanged  FAIL  3566 bits compared, 1175 wrong``,
+       and the same for chain 20 in every partition
+   * - The same with flops 50 and 650
+     - ``chain   3 group 0  length 1288 ... FAIL ... unknown at the end of the flush, over the limit``
+   * - Scan input of flop 500 of top chain 140 tied low
+     - ``chain 140 group 4  length    0 ... FAIL  no marker in 2400 cycles``
+   * - Flop 300 of chain 7 left out of its chain
+     - ``flops on chains  108553  equal to the 108557 flops of the netlists  FAIL``
+   * - Bit 37 of u_port2 bank 3 macro 1 stuck at 1
+     - ``partition 2        busy 0 done 1 failed 1 fail map 00002000 ... FAIL``
+   * - Bit 200 of downlink buffer 1 bank 0 half 1 stuck at 0
+     - ``downlink buffer 1  busy 0 done 1 failed 1 fail map 00000020 ... FAIL``
+   * - Bit 5 of the calendar macro stuck at 1
+     - ``calendar memory    busy 0 done 1 failed 1 fail map 00010000 ... FAIL``
+   * - A fault named for an instance that does not exist
+     - ``bist-netlist: no macro instance ends in u_port7.u_buffer.g_bank[3].g_macro[1].u_sram.u_macro``
+   * - No final netlist
+     - ``scan_shift: no netlist build/uplink_port/final.v``
+
+The simulation has no timing, so it checks the order of the staggered edges but not the hold paths that
+they make; those are timed by the sign-off command and the flat timing below.
+
+Flat timing across the hierarchy
+--------------------------------
+
+``make flat-timing`` (``scripts/flat_timing.tcl``) times the top's netlist with each of the four partition
+instances given the partition's own netlist and parasitics (``read_spef -path u_portK``), one session for each
+mode and corner (SS, TT, FF), with propagated clocks, the modes' constraints and the 10% derate on the macros'
+typical views. It prints worst setup and hold slack, total negative slack and failing endpoints for each
+mode and corner, and fails on any negative slack and on anything it could not read: a missing netlist or
+parasitics file, a partition that links as an empty box, a cell with no timing view, a net without
+parasitics, an SDC object that is not found, an unclocked register or ideal clocks.
+
+It was first run on netlists written from the placed databases, with ideal clocks and parasitics estimated
+from the placement, where it reproduced the flow's -33.7 ps on ``ul<k>_ready`` into ``out_stomp`` at SS.
+Those figures rest on no tree and no extraction and are not results. The bad inputs are in
+build/flat_timing/bad; each exited non-zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Line printed
+   * - The partition's ``ul_ready`` input buffer replaced by six delay cells
+     - ``SS func setup worst -555.0 ps, total -1071747.8 ps, 2096 of 241545 endpoints failing >= 0 ps FAIL``
+       (39.3 PASS before)
+   * - A partition parasitics file that does not exist
+     - ``SS func parasitics no file ...: wires count as zero every loaded net annotated FAIL``
+   * - A partition parasitics file with one net renamed
+     - ``parasitics ... 4 warnings ... FAIL``
+   * - The top's parasitics given as the partition's
+     - ``parasitics cannot read ...: [ERROR STA-1644] ... FAIL``
+   * - A partition netlist with ports only
+     - ``netlists 161458 cells, 134812 timed; ... 4 instances wrong ... FAIL``, then ``u_port0 is an empty box``
+   * - The top's netlist with ``u_port1``'s ``clk`` unconnected
+     - ``clocks ideal, 22050 register clock pins unclocked; ... FAIL``
+   * - A netlist that does not exist
+     - ``netlists cannot read ... [ERROR ORD-2008] ... FAIL``
+
+Layout metrics
+--------------
+
+``make check-layout-LEVEL`` (``scripts/check_layout.tcl``) reads a level's database (``CHECK_DB``, by default
+its final one) and prints the SLVT share of the standard cells (taps, fill and decap left out; limit 28%), the
+area share of the cells that hold repair inserted, for each mode (limit 7%; where the flow repairs all modes
+at once, the total stands for each), the clock insertion at SS (the plan's 300 ps inside the partition and
+500 ps for the whole) and, at the top, the spread of the port registers' clock arrival about the mean at SS, TT
+and FF (34 ps, 5% of the period). At the partition level the port registers' spread is the sign-off command's
+clocks check and is not repeated here. The bad inputs are copies in build/checks_layout/cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Line printed
+   * - The placed DEF with 7,500 RVT cells renamed to SLVT
+     - ``SLVT share 29.97%, 26588 of 88723 cells ... <= 28.0% of cells FAIL``
+   * - Hold cells tripled, no records
+     - ``hold buffers func 7.06%, 13399 hold cells of all modes; no record hold_repair_func.txt, so the total
+       stands ... FAIL``
+   * - A func record with one name that is not in the database
+     - ``hold buffers func 2.47%, 4470 cells in hold_repair_func.txt, 1 of them not in the database ... FAIL``
+   * - A delay cell on the clock leaf of the partition's latest register
+     - ``clock insertion max 913.4 ps at u_drain.g_entry[2].stored_length[12]$_DFF_P_/CLK`` (733.1 without it) FAIL
+   * - A top whose partition models predate the partition's tree
+     - ``insertion, partitions not measured: uplink_port_SS.lib gives 0.00000 ps inside at u_port3/clk ... FAIL``
+   * - A delay cell before ``u_port3/clk`` on a balanced test tree
+     - ``port registers SS ... farthest +137.9 (u_port3/clk) ... FAIL`` (+17.4 PASS without it)
+   * - A delay cell on the leaf of a ``dl0`` input register
+     - ``port registers SS ... farthest +169.8 (g_downlink[0]...arrival_data[25]$_DFF_P_/CLK) ... FAIL``
+   * - The top's DEF with ``u_port3`` moved 2.16 um east
+     - ``partition channels channels 11.96, 11.96, 14.12 um, 1 wrong ... FAIL``
+   * - No final database
+     - ``cannot read the design: no file build/voq_group/final.odb``, exit 1

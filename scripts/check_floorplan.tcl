@@ -91,6 +91,7 @@ set core [$block getCoreArea]
 set srams {}
 set partitions {}
 set cells {}
+set spacers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -99,7 +100,9 @@ foreach inst [$block getInsts] {
     } else {
       lappend partitions $inst
     }
-  } elseif {[$master getType] ne "CORE_SPACER"} {
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    incr spacers
+  } else {
     lappend cells $inst
   }
 }
@@ -115,10 +118,10 @@ foreach net [$block getNets] {
 puts "level $level ($target(kind)), $def_file, [expr {$routed ? "routed" : "not routed"}]"
 
 # UTILIZATION
-# Cells, taps and macros over the core. The outline is sized from the synthesized netlist with an allowance
-# for taps, port buffers and repair, and the clock tree and hold buffers come later. Cells are about 15 points
-# of the 62, so 2 points either way is about 13% of the cell area. That holds the growth, and a netlist that
-# moves further needs a new outline.
+# Cells, taps and macros over the core, without the fill and decap cells of a routed level. The outline is
+# sized from the synthesized netlist with an allowance for taps, port buffers and repair, and the clock tree
+# and hold buffers come later. Cells are about 15 points of the 62, so 2 points either way is about 13% of
+# the cell area. That holds the growth, and a netlist that moves further needs a new outline.
 if {$target(kind) eq "partition"} {
   set limit "[join $utilization_limits -]%, setting $utilization_target"
   measure utilization $limit {
@@ -137,6 +140,9 @@ if {$target(kind) eq "partition"} {
     set measured [format "%.2f%%, cells %.0f and macros %.0f over %.0f um2, setting %s" $utilization \
       [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] \
       [setting CORE_UTILIZATION]]
+    if {$spacers > 0} {
+      append measured ", $spacers fill and decap left out"
+    }
     lassign $utilization_limits low high
     set verdict [expr {$utilization >= $low && $utilization <= $high \
       && [setting CORE_UTILIZATION] == $utilization_target ? "PASS" : "FAIL"}]

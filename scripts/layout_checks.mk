@@ -1,0 +1,22 @@
+# LAYOUT CHECKS
+# SLVT share, hold buffers, clock insertion and, at a level with partitions, the port registers' clocks at
+# every corner, one session a corner. The database is the level's final one; CHECK_DB names another
+# database or DEF for every level, LAYOUT_CHECK_STAGE another stage's, and a missing one fails. Misses that
+# signoff/pending lists under check/LEVEL/NAME are printed and pass.
+LAYOUT_CHECK_STAGE ?= final
+LAYOUT_CHECK_PENDING := signoff/pending
+
+define layout_check
+$(1)_CHECK_CORNERS := $(if $($(1)_BLACKBOXES),SS TT FF,SS)
+
+.PHONY: check-layout-$(1)
+check-layout-$(1):
+	@mkdir -p $$($(1)_BUILD)/reports
+	@status=0; for corner in $$($(1)_CHECK_CORNERS); do \
+	  env $$($(1)_LAYOUT_ENV) CHECK_DB=$$(or $$(CHECK_DB),$$($(1)_BUILD)/$$(LAYOUT_CHECK_STAGE).odb) \
+	    CHECK_CORNER=$$$$corner CHECK_PENDING=$$(LAYOUT_CHECK_PENDING) $$(LAYOUT_CHECK_RUN) scripts/check_layout.tcl \
+	    || status=1; \
+	done > $$($(1)_BUILD)/reports/layout_check.txt 2>&1; \
+	grep -v '^\[INFO' $$($(1)_BUILD)/reports/layout_check.txt; exit $$$$status
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call layout_check,$(level))))
