@@ -38,6 +38,8 @@ module buffer_manager
   input  logic [2:0] read_header_bank,
   input  logic [PAGE_BITS-1:0] read_header_row,
   output logic [BANKS-1:0][FLIT_BITS-1:0] bank_data,
+  input  logic [BANKS-1:0] merge_select,
+  output logic [FLIT_BITS-1:0] merged_data,
 
   // LOOKUPS
   input  logic [PAGE_BITS-1:0] end_lookup_page,
@@ -851,6 +853,27 @@ module buffer_manager
     no_read_of_held_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(read_enable[bank] && hold_present && read_row[bank] == hold_address && !bist_running));
   end
+
+  // ROW MERGE
+  // Macro row r holds banks 2r and 2r + 1. The selected bank's read data joins the data from the rows south
+  // of it, so that one flit's width runs north through the rows to the drain, not eight. Synthesis keeps
+  // row_merge whole, and placement puts each beside its row.
+  localparam int BANK_ROWS = BANKS / 2;
+  logic [BANK_ROWS:0][FLIT_BITS-1:0] row_data;
+
+  assign row_data[0] = '0;
+
+  for (genvar row = 0; row < BANK_ROWS; row++) begin : g_row
+    row_merge u_merge (
+      .south(row_data[row]),
+      .first(bank_data[2*row]),
+      .second(bank_data[2*row+1]),
+      .select(merge_select[2*row +: 2]),
+      .north(row_data[row+1])
+    );
+  end
+
+  assign merged_data = row_data[BANK_ROWS];
 
   no_double_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(free_valid && free_map[free_page]));

@@ -42,6 +42,8 @@ module drain_engine
   output logic [2:0] read_header_bank,
   output logic [PAGE_BITS-1:0] read_header_row,
   input  logic [BANKS-1:0][FLIT_BITS-1:0] bank_data,
+  output logic [BANKS-1:0] merge_select,
+  input  logic [FLIT_BITS-1:0] merged_data,
 
   // LOOKUPS
   output logic [PAGE_BITS-1:0] end_lookup_page,
@@ -270,7 +272,7 @@ module drain_engine
 
   // READ PIPELINE TAGS
   logic [2:0] tag_data_valid;
-  logic [2:0][2:0] tag_data_bank;
+  logic [1:0][2:0] tag_data_bank;
   logic [2:0] tag_sop;
   logic [2:0] tag_end;
   logic [2:0] tag_header_valid;
@@ -547,8 +549,13 @@ module drain_engine
     end
   end
 
+  // The bank of the data in its last stage, one-hot, for the row merge in the buffer
   always_ff @(posedge clk) begin
-    tag_data_bank <= {tag_data_bank[1:0], read_bank};
+    merge_select <= BANKS'(1) << tag_data_bank[1];
+  end
+
+  always_ff @(posedge clk) begin
+    tag_data_bank <= {tag_data_bank[0], read_bank};
     tag_sop <= {tag_sop[1:0], read_first};
     tag_end <= {tag_end[1:0], data_end};
     tag_header_bank <= {tag_header_bank[1:0], read_header_bank};
@@ -571,12 +578,12 @@ module drain_engine
   end
 
   // FIFO WRITE
-  // The bank multiplexer output is registered in the FIFO entry.
+  // The bank multiplexer output, merged row by row in the buffer, is registered in the FIFO entry.
   logic fifo_write;
   logic [FLIT_BITS-1:0] fifo_input;
 
   assign fifo_write = tag_data_valid[2];
-  assign fifo_input = bank_data[tag_data_bank[2]];
+  assign fifo_input = merged_data;
 
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
     logic entry_clock;

@@ -123,6 +123,8 @@ module uplink_port
   logic [2:0] read_header_bank;
   logic [PAGE_BITS-1:0] read_header_row;
   logic [BANKS-1:0][FLIT_BITS-1:0] bank_data;
+  logic [BANKS-1:0] merge_select;
+  logic [FLIT_BITS-1:0] merged_data;
   logic [PAGE_BITS-1:0] end_lookup_page;
   logic [BANKS-1:0] end_lookup_row;
   logic [PAGE_BITS-1:0] link_lookup_page;
@@ -177,6 +179,8 @@ module uplink_port
     .read_header_bank(read_header_bank),
     .read_header_row(read_header_row),
     .bank_data(bank_data),
+    .merge_select(merge_select),
+    .merged_data(merged_data),
     .end_lookup_page(end_lookup_page),
     .end_lookup_row(end_lookup_row),
     .link_lookup_page(link_lookup_page),
@@ -248,6 +252,8 @@ module uplink_port
     .read_header_bank(read_header_bank),
     .read_header_row(read_header_row),
     .bank_data(bank_data),
+    .merge_select(merge_select),
+    .merged_data(merged_data),
     .end_lookup_page(end_lookup_page),
     .end_lookup_row(end_lookup_row),
     .link_lookup_page(link_lookup_page),
