@@ -496,8 +496,11 @@ utilization. The sizes below are those of the current floorplan of each level, a
 Partition
 ~~~~~~~~~
 
-The 32 macros stand in four rows of eight. Each row holds two whole banks as four facing pairs, with the
-slices of a bank in neighbouring macros. The left macro of a pair is MY and the right one R0, so their pins
+The 32 macros stand in four rows of eight. Each row holds two whole banks as four facing pairs: pair m holds
+slice m of both banks, so that a slice's write data (the same 128 bits for both macros) and its read data run
+up one column on the vertical layers. The macros block M1 to M4 and the partition routes only to M5, so no
+horizontal wire crosses a macro row; the first floorplan, with a bank's slices side by side, did not route
+(runs/partition_route_1.rst). The left macro of a pair is MY and the right one R0, so their pins
 face each other across a pin channel. The backs of neighbouring pairs abut. The pin channel holds the
 holding and read registers of its two macros, about 250 um2, under a density limit that keeps tracks free
 for the 2 x 267 macro pins.
@@ -523,9 +526,9 @@ pins. The multiplexer is distributed over the rows, so data narrow as they move 
    * - Outline 196.452 x 498.690 um
      - A margin of 1.08 um around the core.
    * - Macro rows
-     - Row pitch 88.56 um (84 um and a 4.32 um gap, on the macro grid), so the four rows take 349.68 um. Of
-       the 146.85 um left, 55% goes to the south strip (78.84 um, on the macro grid) and the rest to the
-       north strip (68.01 um).
+     - Row pitch 97.2 um (84 um and a 12.96 um corridor of rows for the control and the clock tree, on the
+       macro grid), so the four rows take 375.6 um. Of the 120.93 um left, 55% goes to the south strip and
+       the rest to the north strip.
 
 The flop estimate came from the registers that the design fixes. The sizing run measured 21,990 flops at 15
 queues, about 7% above it.
@@ -899,7 +902,9 @@ its timing model.
      - Derivation
    * - Partition insertion
      - at most 300 ps at SS
-     - About six buffer levels of about 50 ps over 196 x 499 um, 22,000 flops and 32 macros
+     - About six buffer levels of about 50 ps over 196 x 499 um, 22,000 flops and 32 macros. Not met: the
+       clk pin stands at the south edge and the farthest registers about 590 um from it, and the trees built
+       give 403 to 502 ps (runs/partition_cts_1.rst); a listed miss
    * - Whole insertion
      - at most 500 ps at SS
      - The partition's and about 200 ps from the root to the farthest partition pin, about 360 um

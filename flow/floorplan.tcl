@@ -83,8 +83,10 @@ initialize_floorplan -site $PLACE_SITE \
 source $MAKE_TRACKS
 
 # MACROS
-# Macros are found by master and ordered by the numbers in their names (bank, then slice), so that
-# each row holds two whole banks and the slices of a bank sit in neighbouring pairs.
+# Macros are found by master and ordered by the numbers in their names (bank, then slice). Each row holds
+# two whole banks. With MACRO_SLICE_PAIRS, slice m of both banks of a row face each other across pair m's
+# pin channel, so that a slice's write data and read data run in one column and need no horizontal wire
+# across the macros, which block M1 to M4; without it the slices of a bank sit in neighbouring pairs.
 set keyed {}
 foreach inst $macros {
   set key [string map {\\ {}} [$inst getName]]
@@ -92,6 +94,10 @@ foreach inst $macros {
     set numbers [lrange [regexp -inline $MACRO_ORDER_REGEXP $key] 1 end]
     if {[llength $numbers] == 0} {
       error "macro [$inst getName] does not match $MACRO_ORDER_REGEXP"
+    }
+    if {$MACRO_SLICE_PAIRS} {
+      lassign $numbers bank slice
+      set numbers [list [expr {$bank / 2}] $slice [expr {$bank % 2}]]
     }
     set key {}
     foreach number $numbers {

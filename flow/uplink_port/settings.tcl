@@ -18,8 +18,8 @@ set MACRO_MASTERS {fakeram_256x128}
 # Scan flops come from the scan stage, and flops without a scan twin stay out.
 set SYNTH_DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF*}
 set SYNTH_EFFORT medium
-# ul_ready stays the last select of the uplink flag registers
-set SYNTH_KEEP_MODULES {ready_select}
+# ul_ready stays the last select of the uplink flag registers, and the bank read data merge row by row
+set SYNTH_KEEP_MODULES {ready_select row_merge}
 
 # FLOORPLAN
 set CORE_UTILIZATION 62
@@ -33,7 +33,8 @@ set MACRO_ROWS 4
 set MACRO_PAIRS 4
 set MACRO_PIN_CHANNEL 15.12            ;# 12.96 um of rows between the halos for the bank registers
 set MACRO_BACK_GAP 0
-set MACRO_ROW_GAP 4.32
+set MACRO_ROW_GAP 12.96                ;# a corridor of rows between macro rows for horizontal wires
+set MACRO_SLICE_PAIRS 1                ;# slice m of a row's two banks across pair m's channel
 set MACRO_SOUTH_SHARE 0.55             ;# of the height beside the macros, for ingress and writes
 set MACRO_ORDER_REGEXP {g_bank\[(\d+)\]\.g_macro\[(\d+)\]}
 set MACRO_PLACE_HALO {1.08 1.08}
@@ -76,3 +77,4 @@ set UPLINK_STRIP_CELLS {u_drain.out_valid* u_drain.out_sop* u_drain.out_end* u_d
   u_drain.out_filler* u_drain.u_ready_select/*}
 set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+
