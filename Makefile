@@ -3,6 +3,10 @@
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/layout_checks.mk
+include scripts/flat_timing.mk
+include scripts/gatesim.mk
+include scripts/ir.mk
 
 .DEFAULT_GOAL := ci
 
@@ -16,7 +20,8 @@ SIGNOFF_LEVELS := uplink_port voq_group
 CI_SIGNOFF_ONLY := lock,design,bench,mutants
 CI_SIGNOFF_CORES := 4
 
-.PHONY: ci flow-ci early-ci checks-ci $(addprefix signoff-ci-,$(SIGNOFF_LEVELS))
+.PHONY: ci flow-ci early-ci checks-ci $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) signoff own-checks handoff \
+  $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix handoff-,$(SIGNOFF_LEVELS))
 
 # CONTINUOUS INTEGRATION
 # The sign-off command on the sources at each level, beside the flow at full size as far as it goes, the
@@ -39,6 +44,37 @@ early-ci:
 	done
 
 checks-ci: check-floorplan-uplink_port check-floorplan-voq_group reset-check-rtl
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each in full, one at a time, then the
+# project's own checks. A level's run waits for the levels below it, whose views it reads.
+SIGNOFF_CORES := 4
+
+signoff:
+	@$(MAKE) --no-print-directory -j 1 signoff-uplink_port signoff-voq_group own-checks
+
+signoff-uplink_port: gds-uplink_port
+	signoff run signoff/uplink_port.toml -j $(SIGNOFF_CORES) --out build/signoff/uplink_port
+
+signoff-voq_group: gds-voq_group abstract-uplink_port
+	signoff run signoff/voq_group.toml -j $(SIGNOFF_CORES) --out build/signoff/voq_group
+
+own-checks: check-floorplan-uplink_port check-floorplan-voq_group check-layout-uplink_port check-layout-voq_group \
+  flat-timing scan-shift bist-netlist reset-check ir-uplink_port ir-voq_group
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of every mode, for chip integration.
+define handoff_level
+handoff-$(1): gds-$(1) abstract-$(1)
+	@rm -rf build/handoff/$(1)
+	@mkdir -p build/handoff/$(1)
+	cp $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final.v $$($(1)_BUILD)/final.spef build/handoff/$(1)/
+	cp $$($(1)_BUILD)/views/$(1).lef $$($(1)_BUILD)/views/$(1)_*.lib build/handoff/$(1)/
+	cp constraints/$(1)/*.sdc build/handoff/$(1)/
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff: $(addprefix handoff-,$(SIGNOFF_LEVELS))
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module voq_group $(RTL_SOURCES) $(MACRO_MODELS)

@@ -11,11 +11,21 @@ foreach liberty $::env(FLOW_LIBS_SLOW) {
 }
 read_db $results/$::env(FLOW_VIEW_SOURCE).odb
 
-# The model leaves out the port drivers, which would otherwise count into every arc.
+# The model leaves out the port drivers, which would otherwise count into every arc. Once the tree is built,
+# the model carries its insertion delay, and once the level is routed, its extracted wires.
+set source $::env(FLOW_VIEW_SOURCE)
 set ::timing_view 1
+set ::clock_tree_built [expr {$source ni {floorplan pdn scan place}}]
 read_sdc $SDC_FILE
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$source in {route eco final}} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME $views/${DESIGN_NAME}_$corner.lib
 

@@ -15,20 +15,26 @@ KIT_LIBS_SLOW := $(foreach vt,$(KIT_VTS), \
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# GDS
+# KLayout's Python streams the DEF with the kit's layer map and each cell's layout.
+GDS_PYTHON := python3
+GDS_TECHNOLOGY := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LAYOUTS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # LEVEL SETTINGS
 # Read from the level's settings.tcl, so that make and the stages share one copy.
 flow_setting = $(shell printf 'source flow/%s/settings.tcl; puts [join $$%s]\n' $(1) $(2) | tclsh)
 
 # STAGE KEYS
-# A stage runs again only when the content of its inputs changes: files, settings, tool versions and the
-# key of the stage before it. Dates play no part.
+# A stage runs again only when the content of its inputs changes: files, settings, its command line, tool
+# versions and the key of the stage before it. Dates play no part, nor do other rules of the make files.
 stage_key = { printf '%s\n' '$(TOOL_VERSIONS)' 'threads $(THREADS)' 'kit $(PLATFORM_DIR)' "$(2)"; \
   sha256sum $(1); } | sha256sum | cut -c1-64
 
 # $(1) stage prefix, $(2) input files, $(3) outputs, $(4) command, $(5) settings outside the files
 define run_stage
 	@mkdir -p $(dir $(1))logs
-	@key=$$($(call stage_key,$(2),$(5))); \
+	@key=$$($(call stage_key,$(2),$(4) $(5))); \
 	name=$(notdir $(1)); \
 	if [ -f $(1).key ] && [ "$$(cat $(1).key)" = "$$key" ] && ls $(3) > /dev/null 2>&1; then \
 	  echo "$$name: unchanged"; \
@@ -72,12 +78,13 @@ $(1)_SYNTH_ENV := SYNTH_TOP='$$($(1)_TOP)' SYNTH_SOURCES='$$($(1)_SOURCES)' SYNT
 $(1)_LAYOUT_ENV := FLOW_LEVEL=$(1) FLOW_RESULTS=$$($(1)_BUILD) FLOW_HOOKS='$$(LAYOUT_HOOKS)' \
   FLOW_LEFS='$$($(1)_LEFS)' FLOW_LIBS_SLOW='$$($(1)_LIBS_SLOW)'
 
-$(1)_SETTINGS := flow/$(1)/settings.tcl flow/flow.mk tools/tools.mk
+$(1)_SETTINGS := flow/$(1)/settings.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) tree-$(1) cts-$(1) groute-$(1) droute-$(1) \
+  eco-$(1) finish-$(1) gds-$(1)
 
 synth-$(1):
-	$$(call run_stage,$$($(1)_BUILD)/synth,flow/flow.mk tools/tools.mk $$(SYNTH_SCRIPT) $$($(1)_SOURCES) \
+	$$(call run_stage,$$($(1)_BUILD)/synth,$$(SYNTH_SCRIPT) $$($(1)_SOURCES) \
 	  $$($(1)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LEFS),$$($(1)_BUILD)/synth.v,env $$($(1)_SYNTH_ENV) $$(SYNTH_RUN), \
 	  $$($(1)_SYNTH_ENV))
 
@@ -96,27 +103,76 @@ scan-$(1): pdn-$(1)
 place-$(1): scan-$(1)
 	$$(call run_stage,$$($(1)_BUILD)/place,$$($(1)_SETTINGS) flow/place.tcl $$(LAYOUT_HOOKS) $$($(1)_BUILD)/scan.key, \
 	  $$($(1)_BUILD)/place.odb,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/place.tcl)
+
+tree-$(1): place-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/tree,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/tree.tcl $$(LAYOUT_HOOKS) \
+	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/place.key,$$($(1)_BUILD)/tree.odb, \
+	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/tree.tcl)
+
+cts-$(1): tree-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/cts,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/cts.tcl $$(LAYOUT_HOOKS) \
+	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/tree.key,$$($(1)_BUILD)/cts.odb, \
+	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/cts.tcl)
+
+groute-$(1): cts-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/groute,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/groute.tcl $$(LAYOUT_HOOKS) \
+	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/cts.key,$$($(1)_BUILD)/groute.odb, \
+	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/groute.tcl)
+
+droute-$(1): groute-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/droute,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/droute.tcl $$(LAYOUT_HOOKS) \
+	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/groute.key,$$($(1)_BUILD)/route.odb, \
+	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/droute.tcl)
+
+eco-$(1): droute-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/eco,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/eco.tcl $$(LAYOUT_HOOKS) \
+	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/droute.key,$$($(1)_BUILD)/eco.odb, \
+	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/eco.tcl)
+
+finish-$(1): eco-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/finish,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/finish.tcl $$(LAYOUT_HOOKS) \
+	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/eco.key,$$($(1)_BUILD)/final.odb \
+	  $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.v,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/finish.tcl)
+
+gds-$(1): finish-$(1)
+	$$(call run_stage,$$($(1)_BUILD)/gds,flow/gds.py $$(GDS_LAYOUTS) $$($(1)_GDS_LAYOUTS) $$($(1)_BUILD)/finish.key, \
+	  $$($(1)_BUILD)/final.gds,$$(GDS_PYTHON) flow/gds.py $$(GDS_TECHNOLOGY) $$($(1)_BUILD)/final.def \
+	  $$($(1)_BUILD)/final.gds --top $$($(1)_TOP) --lef $$(abspath $$($(1)_LEFS) $$($(1)_VIEW_LEFS)) \
+	  --layout $$(abspath $$(GDS_LAYOUTS) $$($(1)_GDS_LAYOUTS)))
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # VIEWS
-# A level's abstract and one timing model a corner, each corner in a session of its own. They come from
-# the placed level until it is routed.
+# A level's abstract, one timing model a corner, each corner in a session of its own, and its layout. They
+# come from the finished level; VIEW_SOURCE=cts lets the level above start from the tree.
 VIEW_CORNERS := SS TT FF
-VIEW_SOURCE := place
+VIEW_SOURCE ?= final
+VIEW_STAGE = $(if $(filter final,$(VIEW_SOURCE)),finish,$(VIEW_SOURCE))
 
 define level_view
 .PHONY: abstract-$(1) abstract-$(1)-$(2)
 abstract-$(1): abstract-$(1)-$(2)
-abstract-$(1)-$(2): $(VIEW_SOURCE)-$(1)
+abstract-$(1)-$(2): $(VIEW_STAGE)-$(1)
 	$$(call run_stage,$$($(1)_BUILD)/abstract_$(2),$$($(1)_SETTINGS) flow/abstract.tcl \
-	  $$($(1)_BUILD)/$(VIEW_SOURCE).key,$$($(1)_BUILD)/views/$$($(1)_TOP)_$(2).lib \
+	  $$($(1)_BUILD)/$(VIEW_STAGE).key,$$($(1)_BUILD)/views/$$($(1)_TOP)_$(2).lib \
 	  $$($(1)_BUILD)/views/$$($(1)_TOP).lef,env $$($(1)_LAYOUT_ENV) FLOW_CORNER=$(2) \
 	  FLOW_VIEW_CORNERS='$(VIEW_CORNERS)' FLOW_VIEW_SOURCE=$(VIEW_SOURCE) $$(LAYOUT_RUN) flow/abstract.tcl)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call level_view,$(level),$(corner)))))
+
+# The layout view is the finished level's GDS, until then an empty stand-in is not made: the level above
+# stops at its GDS stage without it.
+define level_layout_view
+.PHONY: layout-view-$(1)
+abstract-$(1): layout-view-$(1)
+layout-view-$(1): $(if $(filter final,$(VIEW_SOURCE)),gds-$(1))
+	@mkdir -p $$($(1)_BUILD)/views
+	@if [ -f $$($(1)_BUILD)/final.gds ]; then cp $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/views/$(1).gds; \
+	  echo "layout-view-$(1): views/$(1).gds from final.gds"; fi
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_layout_view,$(level))))
 
 # A level that places partitions, its black boxes in synthesis, reads their abstracts and slow models with
 # its cells and macros, and its layout stages run again when these change. The lists are given again at
@@ -125,15 +181,21 @@ define partition_user
 $(1)_VIEW_FILES := $$(foreach block,$$($(1)_BLACKBOXES),$$($$(block)_BUILD)/views/$$(block).lef \
   $$($$(block)_BUILD)/views/$$(block)_SS.lib)
 $(1)_SETTINGS += $$($(1)_VIEW_FILES)
+$(1)_VIEW_LEFS := $$(filter %.lef,$$($(1)_VIEW_FILES))
+$(1)_GDS_LAYOUTS := $$(foreach block,$$($(1)_BLACKBOXES),$$($$(block)_BUILD)/views/$$(block).gds)
 $(1)_LAYOUT_ENV += FLOW_LEFS='$$($(1)_LEFS) $$(filter %.lef,$$($(1)_VIEW_FILES))' \
   FLOW_LIBS_SLOW='$$($(1)_LIBS_SLOW) $$(filter %.lib,$$($(1)_VIEW_FILES))'
-floorplan-$(1): $$(addprefix abstract-,$$($(1)_BLACKBOXES))
+floorplan-$(1): $$(if $$(VIEWS_AS_THEY_ARE),,$$(addprefix abstract-,$$($(1)_BLACKBOXES)))
 endef
+
+# VIEWS_AS_THEY_ARE=1 takes the views of the levels below as they stand, without building them: for a
+# level above that is tried while a level below is being rebuilt. A change of the views still runs the
+# level's stages again.
 
 $(foreach level,$(FLOW_LEVELS),$(if $($(level)_BLACKBOXES),$(eval $(call partition_user,$(level)))))
 
-# A level's own stage scripts count with its settings.
-$(foreach level,$(FLOW_LEVELS),$(eval $(level)_SETTINGS += $(filter-out %/settings.tcl,$(wildcard flow/$(level)/*.tcl))))
+# A level's own stage scripts count with its settings; its late settings count from the clock tree on.
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)_SETTINGS += $(filter-out %/settings.tcl %/late.tcl,$(wildcard flow/$(level)/*.tcl))))
 
 # LAST STAGE
 # The stage that the flow reaches today. The report, the gate, the equivalence check and the picture read

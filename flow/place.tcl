@@ -148,13 +148,65 @@ while {[llength $dead_nets] > 0} {
 }
 
 # SCAN PORTS
-# Each chain's ports move to the south edge below its first and last flop.
+# Each chain's ports move to the south edge, to the free track of the vertical pin layer nearest below its
+# first and last flop. A track is free where no other pin lies within two pitches.
+set pin_layer [[ord::get_db_tech] findLayer $IO_PLACER_V]
+set pin_tracks [lsort -integer [[$block findTrackGrid $pin_layer] getGridX]]
+set pin_pitch [expr {[lindex $pin_tracks 1] - [lindex $pin_tracks 0]}]
+set scan_ports [concat $scan_inputs $scan_outputs]
+set taken_x {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $scan_ports} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] == [[$block getDieArea] yMin]} {
+        lappend taken_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+
+proc track_clear {track} {
+  global taken_x pin_pitch
+  foreach other $taken_x {
+    if {abs($other - $track) < 2 * $pin_pitch} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Searches outward from the track nearest x.
+proc free_track {x} {
+  global pin_tracks taken_x
+  set count [llength $pin_tracks]
+  set nearest 0
+  for {set index 0} {$index < $count} {incr index} {
+    if {abs([lindex $pin_tracks $index] - $x) < abs([lindex $pin_tracks $nearest] - $x)} {
+      set nearest $index
+    }
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    foreach index [list [expr {$nearest - $step}] [expr {$nearest + $step}]] {
+      if {$index >= 0 && $index < $count && [track_clear [lindex $pin_tracks $index]]} {
+        set track [lindex $pin_tracks $index]
+        lappend taken_x $track
+        return $track
+      }
+    }
+  }
+  error "no free track on the south edge for a scan port"
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [lindex $chain_flops $chain 0]
   set last [lindex $chain_flops $chain end]
   foreach port [list [lindex $scan_inputs $chain] [lindex $scan_outputs $chain]] inst [list $first $last] {
-    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
-    place_pin -pin_name $port -layer $IO_PLACER_V -location [list $x 0] -force_to_die_boundary
+    set x [free_track [lindex [$inst getLocation] 0]]
+    place_pin -pin_name $port -layer $IO_PLACER_V -location [list [expr {$x / double($dbu)}] 0] \
+      -force_to_die_boundary
   }
 }
 

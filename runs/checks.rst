@@ -263,3 +263,42 @@ clocks check and is not repeated here. The bad inputs are copies in build/checks
      - ``partition channels channels 11.96, 11.96, 14.12 um, 1 wrong ... FAIL``
    * - No final database
      - ``cannot read the design: no file build/voq_group/final.odb``, exit 1
+
+IR drop at 1.25 times the workload
+----------------------------------
+
+``make ir-LEVEL`` (``scripts/ir.mk``, ``scripts/ir/``) takes the workload run's activity from the bench (a SAIF
+file over the run's measured window and each macro's access count), matches every register of the level to
+its RTL name, sets each instance's power times 1.25 (the macros at the specification's figures by their
+measured access rate), and analyses the VDD and VSS grids from the bumps (the top) or from the feet of the
+top's stacks on the partition's straps (the partition). The shift model toggles every flop once a shift
+cycle and takes each group's charge over its own 1 ns. Limits: 2.0% of the supply at the top and 1.0% in a
+partition, at SS (0.63 V). It fails if fewer than 99% of the registers are matched, if the analysed total
+differs from the power set by over 0.5%, or if a source misses a strap of its net.
+
+It was first run on the partition's clock-tree database and the top's placed database (no tree), which are
+not results; the figures on the routed levels are in the run records. The bad inputs are copies under
+build/ir/bad; each exited non-zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Line printed
+   * - Partition with the VSS stacks from M2 to M5 removed over 60 x 60 um of macro rows
+     - ``func VSS: the analysis stopped (PSM-0069) ... Cut off from the main part of net VSS ...``
+   * - Partition with the VSS stacks removed over 60 x 50 um of the south strip
+     - ``uplink_port func VSS drop 72.70 mV 11.54% limit 1.00% (6.3 mV) FAIL`` (0.96% PASS before)
+   * - Partition at three times the 1.25 times load
+     - ``uplink_port func VSS drop 18.20 mV 2.89% limit 1.00% (6.3 mV) FAIL``
+   * - Top with every second VDD M8 strap removed
+     - ``func VDD: the analysis stopped (PSM-0069) ... Cut off from the main part of net VDD ...``
+   * - Top with the partition powers tripled
+     - ``voq_group shift:u_port1 VDD drop 22.00 mV 3.49% limit 2.00% (12.6 mV) FAIL`` (1.16% PASS before)
+   * - A bench scope that is not in the dump
+     - ``activity: macros under voq_group_tb/missing/u_port0 count no window cycles``
+   * - A SAIF file cut after 200,000 lines
+     - ``voq_group_tb/dut/u_port1: only 3 of 22018 registers found in the workload's activity``
+   * - The bump list moved 3 um east
+     - ``102 of 102 VDD sources in build/ir/bad/bumps_shifted.txt miss the straps of VDD``

@@ -186,3 +186,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts "west end: $members cells of [join $WEST_UNITS {, }]"
+
+source flow/voq_group/buses.tcl

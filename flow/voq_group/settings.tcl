@@ -51,6 +51,10 @@ set RING_STAGES {u_ring_stage1 0 u_ring_stage2 2}
 set RING_BUFFER_CELL BUFx12f_ASAP7_75t_R
 set RING_INVERTER_CELL INVx13_ASAP7_75t_R
 
+# The crossbar's outputs to the outer partitions, held to the layers over the partitions
+set BUS_PARTITIONS {u_port0 u_port3}
+set BUS_LAYERS M6-M7
+
 # Units held at the west end of the band, and the width of that region
 set WEST_UNITS {u_axi_registers u_slot_calendar u_test_controller}
 set WEST_END_WIDTH 80.0
@@ -100,3 +104,4 @@ set MAX_ROUTING_LAYER M7
 set PLACE_DENSITY 0.60
 set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+

@@ -1,0 +1,22 @@
+# Settings of the stages from the clock tree on, apart so that a change here leaves placement as it is.
+# CLOCK TREE
+set MIN_CLOCK_ROUTING_LAYER M4
+set CLOCK_WIRE_LAYER M5                 ;# the tree's long wires run on M4 and M5
+set CLOCK_ROOT_BUFFER BUFx12f_ASAP7_75t_SL
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set CLOCK_MAX_SKEW 20                   ;# ps, inside the 30 ps that port registers may lie from the mean
+set CLOCK_CLUSTER_SIZE 24
+set CLOCK_CLUSTER_DIAMETER 40
+
+# REPAIR
+set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (runs/partition_cts_1.rst)
+set HOLD_MARGIN 10                      ;# ps, for the routed wires and the fast corner's spread
+
+# ROUTING
+set GLOBAL_ROUTE_ADJUSTMENTS {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
+set DETAILED_ROUTE_ITERATIONS 64
+
+# FINISH
+set FILL_CELLS {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+  DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set PHYSICAL_ONLY_CELLS {FILLER* DECAP* TAPCELL*}

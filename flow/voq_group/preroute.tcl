@@ -1,0 +1,1 @@
+source flow/voq_group/buses.tcl
