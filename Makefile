@@ -24,9 +24,9 @@ CI_SIGNOFF_CORES := 4
   $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix handoff-,$(SIGNOFF_LEVELS))
 
 # CONTINUOUS INTEGRATION
-# The sign-off command on the sources at each level, beside the flow at full size as far as it goes, the
-# flow gate, equivalence of the last netlists, the early constraint check on each placed level, and the
-# floorplan and reset checks. The three parts run side by side.
+# The sign-off command on the sources at each level, beside the flow at full size through detailed routing
+# and fill at both levels, the flow gate, equivalence of the routed netlists, the early constraint check on
+# each placed level, and the floorplan and reset checks. The three parts run side by side.
 ci:
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) flow-ci
 	@echo "ci: $(words $(SIGNOFF_LEVELS) flow) passed, 0 failed"
@@ -35,7 +35,7 @@ $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)): signoff-ci-%:
 	signoff run signoff/$*.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-$*
 
 flow-ci:
-	@$(MAKE) --no-print-directory -j 1 place-uplink_port place-voq_group gate-ci equiv-ci early-ci checks-ci
+	@$(MAKE) --no-print-directory -j 1 finish-uplink_port finish-voq_group gate-ci equiv-ci early-ci checks-ci
 
 early-ci:
 	@for level in $(SIGNOFF_LEVELS); do \

@@ -22,7 +22,9 @@ if {$::clock_tree_built} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$source in {route eco final}} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  # Where the route left violations the extraction keeps its result despite them, and the model is an
+  # estimate to that extent (reports/droute_summary.txt gives the count).
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 } else {
   estimate_parasitics -placement
 }

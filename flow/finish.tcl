@@ -10,8 +10,18 @@ read_modes 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # FILL
-# Every gap in the rows gets a filler, which the kit's rules ask for.
-filler_placement $FILL_CELLS
+# Every gap in the rows gets a filler, which the kit's rules ask for. Rows of each threshold voltage take
+# that flavour's cells, so every name in the settings comes in each flavour that the design uses.
+set fill_masters {}
+foreach name $FILL_CELLS {
+  foreach flavour {R L SL} {
+    set master [regsub {_(R|L|SL)$} $name _$flavour]
+    if {[[ord::get_db] findMaster $master] ne "NULL" && $master ni $fill_masters} {
+      lappend fill_masters $master
+    }
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 

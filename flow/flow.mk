@@ -198,9 +198,10 @@ $(foreach level,$(FLOW_LEVELS),$(if $($(level)_BLACKBOXES),$(eval $(call partiti
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)_SETTINGS += $(filter-out %/settings.tcl %/late.tcl,$(wildcard flow/$(level)/*.tcl))))
 
 # LAST STAGE
-# The stage that the flow reaches today. The report, the gate, the equivalence check and the picture read
-# its results.
-FLOW_LAST_STAGE := place
+# The stage that the flow reaches, and the database that it writes. The report, the gate, the equivalence
+# check and the picture read that database.
+FLOW_LAST_STAGE := finish
+FLOW_LAST_DB := final
 
 # REPORT AND GATE
 # The report writes one line per item into reports/gate.txt. The gate fails on every failing item that
@@ -211,7 +212,7 @@ define level_report
 report-$(1): $(FLOW_LAST_STAGE)-$(1)
 	$$(call run_stage,$$($(1)_BUILD)/report,$$($(1)_SETTINGS) flow/report.tcl $$(wildcard constraints/$(1)/*.sdc) \
 	  $$($(1)_BUILD)/$(FLOW_LAST_STAGE).key,$$($(1)_BUILD)/reports/gate.txt, \
-	  env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$(FLOW_LAST_STAGE) $$(LAYOUT_CHECK_RUN) flow/report.tcl,stage $(FLOW_LAST_STAGE))
+	  env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$(FLOW_LAST_DB) $$(LAYOUT_CHECK_RUN) flow/report.tcl,stage $(FLOW_LAST_DB))
 
 gate-$(1): report-$(1)
 	@tclsh scripts/flow_gate.tcl $(1) $$($(1)_BUILD)/reports/gate.txt signoff/pending
@@ -219,9 +220,9 @@ gate-$(1): report-$(1)
 # PICTURE
 picture-$(1): $(FLOW_LAST_STAGE)-$(1)
 	@mkdir -p doc/images
-	@env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$(FLOW_LAST_STAGE) FLOW_PICTURE=doc/images/$(1).png $$(PICTURE_RUN) \
+	@env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$(FLOW_LAST_DB) FLOW_PICTURE=doc/images/$(1).png $$(PICTURE_RUN) \
 	  flow/picture.tcl > $$($(1)_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $$($(1)_BUILD)/logs/picture.log; exit 1; }
-	@echo "picture-$(1): doc/images/$(1).png from $$($(1)_BUILD)/$(FLOW_LAST_STAGE).def"
+	@echo "picture-$(1): doc/images/$(1).png from $$($(1)_BUILD)/$(FLOW_LAST_DB).def"
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_report,$(level))))

@@ -37,7 +37,11 @@ report_scenes $reports/groute_before_scenes.txt
 # REPAIR ON THE ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN
+# A level may bound the setup repair here (ROUTE_SETUP_REPAIR).
+if {![info exists ROUTE_SETUP_REPAIR]} {
+  set ROUTE_SETUP_REPAIR {}
+}
+repair_timing -setup -setup_margin $SETUP_MARGIN {*}$ROUTE_SETUP_REPAIR
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose

@@ -45,10 +45,11 @@ foreach mode $modes {
 }
 
 # Parasitics come from the placement until the level is routed.
-set routed [expr {$stage ni {floorplan pdn scan place cts}}]
+set routed [expr {$stage ni {floorplan pdn scan place tree cts groute}}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  # Where the route left violations the extraction keeps its result despite them; router_drc fails then.
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 } else {
   estimate_parasitics -placement
 }
@@ -159,7 +160,7 @@ foreach net [$block getNets] {
 }
 
 # ROUTING
-# The route stage writes the router's violations to reports/route_drc.rpt.
+# The detailed route stage writes the router's violations to reports/droute_drc.rpt.
 if {$routed} {
   set unrouted 0
   foreach net [$block getNets] {
@@ -172,7 +173,7 @@ if {$routed} {
   }
   item unrouted_nets [expr {$unrouted == 0 ? "pass" : "fail"}] "$unrouted nets with pins and no wire"
 
-  set drc_report $reports/route_drc.rpt
+  set drc_report $reports/droute_drc.rpt
   if {[catch {open $drc_report} channel]} {
     item router_drc fail "no report $drc_report"
   } else {

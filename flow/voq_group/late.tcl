@@ -10,6 +10,7 @@ set CLOCK_CLUSTER_DIAMETER 40
 
 # REPAIR
 set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (runs/partition_cts_1.rst)
+set ROUTE_SETUP_REPAIR {-max_passes 3 -least_gain 1} ;# on the global routes: three rounds: the first try on the global routes ran over half an hour without an end
 set HOLD_MARGIN 10                      ;# ps, for the routed wires and the fast corner's spread
 
 # ROUTING
