@@ -920,3 +920,34 @@ Cells
 
 RVT is the default, with LVT and SLVT on the paths that need them, within the specification's 28% SLVT
 share. Hold buffers stay under 7% of cell area in every mode.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. It holds the changes that the first full pass to
+GDS called for: ``ul_ready`` as the last select of the uplink flag registers (``ready_select``), the input and
+uplink data registers loaded without clock gates, and the bank read data merged row by row
+(``row_merge``). After the freeze an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+The die outline that the freeze fixes follows from the partitions' 62% utilization, the channels and the
+top's own area, as derived under Floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Figure
+     - Derivation
+   * - Partition 196.452 x 498.690 um
+     - Core 194.292 um wide (four macro pairs and their pin channels) and (cells + macros) / 0.62 high, with
+       a 1.08 um margin
+   * - Die width 832.572 um
+     - 5.424 + 3 x 208.416 (a partition and an 11.964 um channel) + 196.452 + 5.4, on the site grid
+   * - Die height 604.260 um
+     - The 100.170 um south band, a partition's 498.690 um and the 5.4 um north margin
+   * - Die area 503,090 um2
+     - 832.572 x 604.260 um, a ratio of 1.38:1
+
+The top's own cells (70,436 synthesized against the specification's estimate of 33,000) fit the band at
+these figures; the band's height is set by its wiring, not by its cell area.

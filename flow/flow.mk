@@ -105,32 +105,32 @@ place-$(1): scan-$(1)
 	  $$($(1)_BUILD)/place.odb,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/place.tcl)
 
 tree-$(1): place-$(1)
-	$$(call run_stage,$$($(1)_BUILD)/tree,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/tree.tcl $$(LAYOUT_HOOKS) \
+	$$(call run_stage,$$($(1)_BUILD)/tree,$$($(1)_SETTINGS) $$($(1)_LATE) flow/timing.tcl flow/tree.tcl $$(LAYOUT_HOOKS) \
 	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/place.key,$$($(1)_BUILD)/tree.odb, \
 	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/tree.tcl)
 
 cts-$(1): tree-$(1)
-	$$(call run_stage,$$($(1)_BUILD)/cts,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/cts.tcl $$(LAYOUT_HOOKS) \
+	$$(call run_stage,$$($(1)_BUILD)/cts,$$($(1)_SETTINGS) $$($(1)_LATE) flow/timing.tcl flow/cts.tcl $$(LAYOUT_HOOKS) \
 	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/tree.key,$$($(1)_BUILD)/cts.odb, \
 	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/cts.tcl)
 
 groute-$(1): cts-$(1)
-	$$(call run_stage,$$($(1)_BUILD)/groute,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/groute.tcl $$(LAYOUT_HOOKS) \
+	$$(call run_stage,$$($(1)_BUILD)/groute,$$($(1)_SETTINGS) $$($(1)_LATE) flow/timing.tcl flow/groute.tcl $$(LAYOUT_HOOKS) \
 	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/cts.key,$$($(1)_BUILD)/groute.odb, \
 	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/groute.tcl)
 
 droute-$(1): groute-$(1)
-	$$(call run_stage,$$($(1)_BUILD)/droute,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/droute.tcl $$(LAYOUT_HOOKS) \
+	$$(call run_stage,$$($(1)_BUILD)/droute,$$($(1)_SETTINGS) $$($(1)_LATE) flow/timing.tcl flow/droute.tcl $$(LAYOUT_HOOKS) \
 	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/groute.key,$$($(1)_BUILD)/route.odb, \
 	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/droute.tcl)
 
 eco-$(1): droute-$(1)
-	$$(call run_stage,$$($(1)_BUILD)/eco,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/eco.tcl $$(LAYOUT_HOOKS) \
+	$$(call run_stage,$$($(1)_BUILD)/eco,$$($(1)_SETTINGS) $$($(1)_LATE) flow/timing.tcl flow/eco.tcl $$(LAYOUT_HOOKS) \
 	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/droute.key,$$($(1)_BUILD)/eco.odb, \
 	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/eco.tcl)
 
 finish-$(1): eco-$(1)
-	$$(call run_stage,$$($(1)_BUILD)/finish,$$($(1)_SETTINGS) flow/$(1)/late.tcl flow/timing.tcl flow/finish.tcl $$(LAYOUT_HOOKS) \
+	$$(call run_stage,$$($(1)_BUILD)/finish,$$($(1)_SETTINGS) $$($(1)_LATE) flow/timing.tcl flow/finish.tcl $$(LAYOUT_HOOKS) \
 	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/eco.key,$$($(1)_BUILD)/final.odb \
 	  $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.v,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/finish.tcl)
 
@@ -194,8 +194,12 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(if $($(level)_BLACKBOXES),$(eval $(call partition_user,$(level)))))
 
-# A level's own stage scripts count with its settings; its late settings count from the clock tree on.
-$(foreach level,$(FLOW_LEVELS),$(eval $(level)_SETTINGS += $(filter-out %/settings.tcl %/late.tcl,$(wildcard flow/$(level)/*.tcl))))
+# A level's own stage scripts count with its settings; its late settings and the scripts of the stages from
+# the clock tree on count from the tree on.
+LATE_LEVEL_SCRIPTS := late.tcl pretree.tcl posttree.tcl preroute.tcl
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)_SETTINGS += $(filter-out %/settings.tcl \
+  $(addprefix %/,$(LATE_LEVEL_SCRIPTS)),$(wildcard flow/$(level)/*.tcl))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)_LATE := $(wildcard $(addprefix flow/$(level)/,$(LATE_LEVEL_SCRIPTS)))))
 
 # LAST STAGE
 # The stage that the flow reaches, and the database that it writes. The report, the gate, the equivalence

@@ -35,18 +35,22 @@ estimate_parasitics -global_routing
 report_scenes $reports/groute_before_scenes.txt
 
 # REPAIR ON THE ROUTES
-global_route -start_incremental
-repair_design
-# A level may bound the setup repair here (ROUTE_SETUP_REPAIR).
-if {![info exists ROUTE_SETUP_REPAIR]} {
-  set ROUTE_SETUP_REPAIR {}
+# A level may leave it out (ROUTE_REPAIR 0); the report then gives the routes' timing as they are.
+if {![info exists ROUTE_REPAIR]} {
+  set ROUTE_REPAIR 1
 }
-repair_timing -setup -setup_margin $SETUP_MARGIN {*}$ROUTE_SETUP_REPAIR
-repair_timing -hold -hold_margin $HOLD_MARGIN
-detailed_placement
-check_placement -verbose
-file delete -force $reports/groute_congestion_final.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_final.rpt
+if {$ROUTE_REPAIR} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $SETUP_MARGIN
+  repair_timing -hold -hold_margin $HOLD_MARGIN
+  detailed_placement
+  check_placement -verbose
+  file delete -force $reports/groute_congestion_final.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_final.rpt
+} else {
+  file copy -force $reports/groute_congestion.rpt $reports/groute_congestion_final.rpt
+}
 
 # RESULTS
 estimate_parasitics -global_routing

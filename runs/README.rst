@@ -71,3 +71,48 @@ files named in the last column.
      - not run
      - 161,441 instances
      - top_place_1.rst
+   * - uplink_port
+     - placement, flags held in a north strip beside ul_ready (commit 2e9f858)
+     - +2.80
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 61.6%, 102,078 cells
+     - partition_cts_1.rst
+   * - uplink_port
+     - clock tree, eight tree variants in scratch sessions
+     - 
+     - 
+     - 
+     - 
+     - 
+     - insertion 433.8 to 573.2 ps
+     - partition_cts_1.rst
+   * - uplink_port
+     - global route (slices of a bank side by side)
+     - -301.8
+     - 
+     - 18,973 hold buffers
+     - 56% of the die, peak 922%
+     - not run
+     - 
+     - partition_route_1.rst
+   * - uplink_port
+     - placement and global route in a scratch session, slices paired across channels
+     - +3.93
+     - 0
+     - not timed
+     - 7% of the die, peak 145%, 104 edges short
+     - not run
+     - 61%
+     - partition_route_1.rst
+   * - uplink_port
+     - GDS, first pass (route with violations)
+     - -18.5 (flow extraction)
+     - 24 ends
+     - -24.5 at FF; hold cells 10.46% of area
+     - 10% of the die, peak 156%, 245 edges short
+     - 11,075
+     - 63.96%, 112,066 cells
+     - partition_route_2.rst

@@ -10,7 +10,9 @@ set CLOCK_CLUSTER_DIAMETER 40
 
 # REPAIR
 set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (runs/partition_cts_1.rst)
-set ROUTE_SETUP_REPAIR {-max_passes 3 -least_gain 1} ;# on the global routes: three rounds: the first try on the global routes ran over half an hour without an end
+# The first two tries of repair on the top's global routes ran over half an hour without an end, so this
+# pass routes without it and the routed top's misses are listed (runs/top_route_1.rst).
+set ROUTE_REPAIR 0
 set HOLD_MARGIN 10                      ;# ps, for the routed wires and the fast corner's spread
 
 # ROUTING
@@ -21,3 +23,4 @@ set DETAILED_ROUTE_ITERATIONS 64
 set FILL_CELLS {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R
   DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 set PHYSICAL_ONLY_CELLS {FILLER* DECAP* TAPCELL*}
+
