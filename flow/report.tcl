@@ -24,6 +24,8 @@ proc item {key verdict figure} {
 # a warning while the file is read, so the warnings are kept and counted.
 set modes {func shift capture}
 set modes_read {}
+# After the tree the port budgets count from the mean arrival and every clock is propagated.
+set ::clock_tree_built [expr {$stage ni {floorplan pdn scan place}}]
 set unmatched_pattern {not found|does nothing|no valid objects|matches nothing}
 foreach mode $modes {
   set sdc [file join [file dirname $SDC_FILE] $mode.sdc]
@@ -33,6 +35,9 @@ foreach mode $modes {
   }
   sta::with_output_to_variable warnings {
     read_sdc -mode $mode $sdc
+  }
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
   }
   set channel [open $reports/gate_${mode}_sdc.log w]
   puts -nonewline $channel $warnings

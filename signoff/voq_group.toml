@@ -72,3 +72,10 @@ scheme = "other"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["shift", "capture"]
 reason = "with test_mode high reset_sync passes each reset port straight to its domain, so the tester controls reset between patterns"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word and the AXI4-Lite front end decodes word addresses, so the two byte-offset bits of each address are not read (interface, register map)"
