@@ -4,13 +4,13 @@ Flatworm-VOQ design review
 The plan was reviewed before any design work by reviewers who had no part in it. They worked concrete cases
 through it and reported only faults that they could show. R1 to R15 come from that review. S1 to S4 come
 from a second review of the changed architecture. Later changes of the architecture got the same review,
-and C1 to C6 come from it. M1 to M5 are findings of the protocol models that changed the design, and L1 is
-a finding of the top's first placement.
+and C1 to C6 come from it. M1 to M5 are findings of the protocol models that changed the design, L1 is a
+finding of the top's first placement, and L2 to L4 are findings of the first pass of both levels to GDS.
 
 Testbench runs go by the names that select them (``+test=NAME``). A row whose covering run needs a routed
-design says so in its last column. Neither level is routed yet, so those rows are not covered yet. R9 is
-not met in the top's first placement (L1), C3 is open, and the models document is not yet brought up to
-date (C6). Every other fix is in the plan and the interface.
+design says so in its last column. Both levels are routed once, with routing violations left, so those rows
+are covered only as far as runs/signoff_1.rst says. R9 is not met (L1), L2 to L4 are open, C3 is open, and
+the models document is not yet brought up to date (C6). Every other fix is in the plan and the interface.
 
 First reviews
 -------------
@@ -309,6 +309,32 @@ Layout
        worst near downlink buffer 1's pin channels at the south edge. Most of the crossbar buses to
        partitions 0 and 3 run in the band instead of on M6 over the partitions, so R9 is not yet met.
      - serious
-     - Open, to be fixed in the layout.
+     - Partly fixed: the crossbar's buses to partitions 0 and 3 are held on M6 and M7, which cleared the
+       band's middle. Open around downlink buffer 1 and the crossbar (12,997 routing violations on the first
+       routed top, runs/top_route_1.rst).
      - A global route of the top without overflow, and its congestion map in the run record. Needs a routed
        design for the final check.
+   * - L2
+     - The partition's first global route: 56% of the die over capacity. The macros block M1 to M4, the
+       partition routes only to M5, and a bank's slices stood side by side, so a slice's data had to cross
+       macro rows that no horizontal layer crosses, and eight banks' read data ran north.
+     - serious
+     - Slices of a row's two banks paired across one pin channel, wider row gaps, the bank read data merged
+       row by row (``row_merge``). 7% of the die over capacity after the fix; the route still leaves 11,075
+       violations in pin channels 1 and 2 (runs/partition_route_1.rst, runs/partition_route_2.rst). Open.
+     - A clean detailed route of the partition.
+   * - L3
+     - The partition's clock tree is 19 to 21 levels deep (401 to 434 ps against the plan's 300 ps), so the
+       derate on unshared branches costs hold on most short paths: hold repair took 10.46% of cell area
+       against the 7% limit.
+     - serious
+     - Open: a shallower tree, or hold repair that allows for the shared trunk.
+     - ``check-layout-uplink_port`` hold-buffer share under 7% on a routed partition.
+   * - L4
+     - The top's clk_axi tree is about 300 ps early against clk_core's, which the plan balances; in func the
+       top's chains, which mix the two domains, and the real crossings miss hold by up to 291 ps. In shift
+       and capture the ports that feed a partition directly have no top register on their test clock, so
+       their budget counts from the clock's edge and they miss hold by up to 938 ps at global route.
+     - serious
+     - Open: balance clk_axi at its mux, and give those ports a reference or the hold delay they need.
+     - Hold met in every mode in the top's sign-off run and in flat timing.

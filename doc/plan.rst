@@ -601,11 +601,11 @@ crossbar's four output buses have no room in the band. They run on M6 over the p
 7,700 tracks lie over each partition, and drop on M7 into the band just south of each partition's ``in_*``
 pins.
 
-The top's first placement does not meet this yet. Its global route ends with 1,509 tracks of overflow in the
-south band, worst near the pin channels of downlink buffer 1, at the south edge, where demand reaches 185%
-of what detailed routing can fill. Most of the crossbar buses to partitions 0 and 3 run in the band instead
-of on M6 over the partitions. Design review R9 is therefore not met, and the fix in the layout is open
-(design review L1).
+The flow holds the crossbar's buses to partitions 0 and 3 on M6 and M7 (2,056 nets), which cleared the
+band's middle in the first routed pass. The band still overflows around downlink buffer 1 and the
+crossbar, where its M6 carries the downlink buffers' outputs and the buses to partitions 1 and 2: the first
+pass left 12,997 routing violations there (runs/top_route_1.rst). Design review R9 is therefore not met,
+and the fix in the layout is open (design review L1).
 
 The top can place no cell over a partition. No top wire runs unbuffered over a partition for more than a
 partition's width (about 200 um, about 80 ps on M6), and repeaters for longer runs stand in the channels.
