@@ -116,3 +116,22 @@ files named in the last column.
      - 11,075
      - 63.96%, 112,066 cells
      - partition_route_2.rst
+   * - voq_group
+     - global route on the partition's clock-tree views, crossbar buses held on M6 and M7 (repair stopped
+       after half an hour)
+     - -328.1 (before repair)
+     - 
+     - -396.0 func (before repair)
+     - no congestion warning
+     - not run
+     - 
+     - top_route_1.rst
+   * - voq_group
+     - GDS, first pass on the routed partition's views, no repair on the routes
+     - -18.4 (flow extraction); flat -274.1
+     - 14 ends
+     - -232.6 func, -466.1 shift at SS
+     - 4% of the die, peak 196%, 1,890 edges short
+     - 12,997
+     - SLVT 23.09%, hold cells 0.08%
+     - top_route_1.rst
