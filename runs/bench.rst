@@ -1,9 +1,11 @@
 Bench on the RTL
 ================
 
-The self-checking bench ran its twelve runs in Verilator (``--binary --timing -O3``) on the RTL of commit
-6b7b589 with the bench of commit 11180b2, at the core period of 677.9 ps. Every run ends with BENCH PASS.
-The same twelve runs passed in the sign-off command's bench check (16 of 16 items, 783 s with its build).
+The self-checking bench ran its twelve runs in Verilator on the RTL of commit 0028af0, with the read data
+merged row by row, at the core period of 677.9 ps. Every run ends with BENCH PASS. The twelve runs take
+134,000 cycles and about 13 s together, and the bench builds in about 3 minutes with four jobs. The sign-off
+command's bench check passed at both levels: 16 of 16 items at the top (230 s with its build) and 15 of 15
+at the partition, tested in all four instances (518 s).
 
 .. list-table::
    :header-rows: 1
@@ -18,82 +20,148 @@ The same twelve runs passed in the sign-off command's bench check (16 of 16 item
      - 4,083
      - rotation_accept_pct 100.00, short_frame_line_rate_pct 100.00, handover 100.00 and 100.00
    * - ready_random, seeds 1 and 2
-     - 5,833 and 4,389
-     - 
+     - 6,071 and 4,615
+     -
    * - incast
      - 17,501
      - worst wait of the swept frame 294 cycles; light load 84 and 73 cycles (bound 3,000)
    * - slot_close
-     - 2,105
-     - 
+     - 2,875
+     -
    * - truncation
-     - 4,205
-     - 
+     - 14,069
+     -
    * - admission
-     - 14,007
+     - 21,343
      - store_fill_accept_pct 100.00
    * - reset_core, reset_axi
-     - 3,649 and 3,169
-     - 
+     - 12,003 and 7,214
+     - reset release to ready in test mode: core 1 cycle (3 in func), AXI 2 (6 in func)
    * - registers
-     - 7,177
-     - 
+     - 24,113
+     -
    * - bist
-     - 10,645
-     - 
+     - 14,433
+     - partitions done 5,182 to 5,210 cycles after the start, downlink buffers 1,450 to 1,882, calendar 5,459
 
-The twelve runs take 14 s of run time together. Before this, the bench had failed on four faults of the
-RTL, all fixed: the crossing of a waiting frame was not bounded (incast), ``dl_ready`` fell with room left
-(incast, registers), a downlink BIST started under full-rate contention deadlocked (bist), and the
-design's own assertions fired before reset in four-state simulation. Two further failures were the bench's
-and followed changes of the interface: the discard time at a too-long frame (slot_close) and the freeing of
-an emptied queue's last page after a flit in bank 7 (truncation, admission).
+Coverage and mutants
+--------------------
 
-Known weaknesses of the bench: eligibility and exact deferral counts are checked only in runs without
-crossbar contention; ``DROPS``, ``FREE_PAGES`` and ``FLITS`` are checked as ranges where the ports cannot
-pin them down (an emptied queue may keep or free its last page, since the ports do not show the bank of its
-last flit); the room check for ``dl_ready`` uses an upper bound on the flits held; the crossing bound is
-measured at the uplink; overlapping discards in one partition have no directed test. Not run here:
-coverage, gate-level simulation, the four-state simulator on all twelve runs.
+The earlier mutant run (23 of 30 over all modules, 13 of 20 in control logic) left survivors in units that
+no directed case reached, because each case ran on one partition or downlink buffer. The runs now reach
+every instance. No run added here found a fault of the RTL. What each run gained:
 
-Mutants
--------
+- slot_close: a truncation with ``ul_ready`` low at the close, followed at once by a slot of the same queue,
+  which must send the frame behind it on every uplink.
+- truncation: four passes, each after a core reset, move the stomp, filler, abort and deferral roles over all
+  four partitions. The deferral role now also drops a frame too long for the window that reaches the head
+  while the frame ahead of it leaves.
+- admission: the store filled to its last page (``FREE_PAGES`` 0, the next frame dropped), one queue drained
+  and refilled while the highest pages stay stored, then all data checked. Then page openings in successive
+  cycles: frames of one queue that end in bank 0, each followed at once by a frame whose header opens the
+  next page, forty pairs over 120 pages.
+- reset_core: every counter of every queue of every partition counts one event (frame, bytes, drop,
+  deferral, truncation), with ``MALFORMED`` and ``DL_FRAMING_DROPS``, and reads zero after the first core
+  reset.
+- registers: the same round, then a clear of each counter of queue 0 must leave the same counter of the 14
+  other queues and the next counter of queue 0, and a clear in queue 1 must leave queue 0 counted again.
+  Last, a write clears every counter of every queue.
+- bist: all nine BIST units run, six of them under traffic from every downlink to every uplink. No unit may
+  read done sooner than its run's accesses take (5,120 cycles for a partition, 1,280 for a downlink buffer,
+  5,376 for the calendar), busy or not, nor later than twice that plus 2,000. Downlink buffer 1 runs a
+  second time while it holds a frame waiting for a busy uplink and while a long frame still arrives.
+- reset_axi: a phase in capture mode, ``test_mode`` high with scan enables low, every test clock in phase at
+  the core period and the functional clocks stopped. Register accesses, traffic and both resets behave as
+  in func, and each reset's release reaches ready sooner than through the synchronizer.
+- every run: no output changes between a quarter and three quarters of the period, since every output is
+  synchronous to a rising edge. This catches a clock mux that passes an inverted test clock.
 
-The sign-off command's mutant check ran on both levels before CI took it up, on the RTL and bench above.
-At the partition, whose mutants are drawn from the partition's RTL and tested in all four copies where they
-stand, it passed both bars (1,361 s); its survivors are four in the queue counters and the page tables and
-three in control logic. At the top (2,477 s) it caught 23 of 30 mutants over all modules (the bar is 26) and
-13 of 20 in control logic (the bar is 14), the same in the CI run of runs/ci.rst. The top's survivors, with
-the test that each calls for:
+Four failures on the way were the bench's own. The calendar check of the bist run sent its frame to
+partition 2, whose BIST now ran, so partition 2 starts after that slot. The test-mode phase read
+``FREE_PAGES`` after a core reset while the sources still sent, so it pauses them across the reset. The
+reference model lost the older calendar entry when the same value was written twice in the slot that reads
+the entry, and now keeps the older value through a rewrite of the same one. The slot_close phase at first
+left downlink 2 at one flit every three cycles, so the frame behind the truncated one arrived too late for
+the next window.
+
+The bench itself was made smaller to compile. Verilator expanded the AXI master's tasks and the downlink
+sources' frame builder at every call, which put about 17 MB of C++ into one function once the new cases
+were in. All plain AXI accesses now go through one process, and a source builds a frame's flits only when
+the flits before it have left. The largest function is now about 8 MB (11 MB before this work), and the
+build takes about 3 minutes instead of 13.
+
+Mutants on the current RTL (``signoff run signoff/voq_group.toml --only mutants``, 1,885 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - All modules
+     - 23 of 30
+     - 28 of 30
+     - 26
+   * - Control logic
+     - 13 of 20
+     - 17 of 20
+     - 14
+
+The survivors, with our reading of why no run catches them:
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - What it changes
-     - Better test
-   * - ``port_ingress.sv:94``, bit 2 of the 9,216-byte limit
-     - the partition would take lengths up to 9,220
-     - none at the top's ports: the downlink buffer drops those headers first; a partition-level bench
-   * - ``mbist_engine.sv:149`` (downlink 0), ``:57`` (partition 3), ``:49`` (partition 2)
-     - compare, end of address range and read elements of engines that no run starts
-     - start BIST on every downlink buffer and every partition, and check its duration
-   * - ``queue_counters.sv:176`` and ``:173`` (partition 1)
-     - a clear of one queue clears the others; a core reset leaves a counter
-     - clear one queue's counter and read its neighbours; read every counter after a core reset
-   * - ``reset_sync.sv:19``, ``clock_mux.sv:9``
-     - the reset bypass and the AXI clock in test mode
-     - a run with ``test_mode`` high and the test clocks as functional clocks
-   * - ``downlink_buffer.sv:516`` (downlink 1), ``test_controller.sv:185`` (downlink 1)
-     - stale queue flags after a BIST; BIST done too early
-     - BIST of downlink buffer 1 under traffic, with status read while it runs
-   * - ``buffer_manager.sv:639`` (partition 0)
-     - the free-page finder near page 254
-     - fill partition 0's store to its last pages
-   * - ``drain_engine.sv:541``, ``:489``, ``:1183`` (partitions 0, 3, 2)
-     - reset of a header tag, a link forwarding case, the restart after a discard
-     - the truncation and reset cases on every partition, not one
+     - Why it survives
+   * - ``port_ingress.sv:87`` (partition 1)
+     - the partition would take lengths up to 9,220 bytes
+     - the downlink buffer drops those headers as malformed first, so no top port reaches it
+   * - ``downlink_buffer.sv:516`` (downlink 1)
+     - the queue-not-empty flag is not cleared by a reset or a BIST
+     - the crossbar serves a queue only once its header count, which is cleared, shows a frame, and the flag
+       is set by then anyway; the bist run restarts this buffer's BIST with frames of two queues held
+   * - ``drain_engine.sv:543`` (partition 0)
+     - header read tags survive a flush of the read pipeline
+     - a stale tag loads the header register once more, and the restart reads the head frame's header
+       again before the register is used
+   * - ``drain_engine.sv:491`` (partition 3)
+     - the flag of a page link forwarded to the drain is inverted
+     - it moves a page crossing of the drain by a cycle, which the read-ahead absorbs in every run
+   * - ``drain_engine.sv:1190`` (partition 2)
+     - the restart flag after a discard is inverted
+     - the drop of a too-long frame and the slot after a truncation, both tested, restart the drain without
+       it
 
-Most survivors sit in a partition or downlink buffer that a run does not reach, because each directed case
-runs on one instance. The mutants stay listed in ``signoff/pending`` with these figures until the bench
-runs its cases on every instance.
+Coverage (``--only coverage``), all runs together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Bar
+   * - voq_group
+     - 99.02% (2,025 of 2,045)
+     - 98.55% (818 of 830)
+     - 90%
+   * - uplink_port
+     - 99.27% (1,080 of 1,088)
+     - 99.35% (455 of 458)
+     - 90%
+
+Before this work the top stood at 99.02% and 98.31%. The test-mode phase covers the clock muxes' and reset
+synchronizers' test-mode arms. The branches still missed at the top include an AXI write or read that is
+held in part when a core reset starts, a BIST start that meets a grant offer in the crossbar, and a
+partition's drop counter taking a held drop while the drain reports one.
+
+Known weaknesses of the bench: eligibility and exact deferral counts are checked only in runs without
+crossbar contention; ``DROPS``, ``FREE_PAGES`` and ``FLITS`` are checked as ranges where the ports cannot
+pin them down; the room check for ``dl_ready`` uses an upper bound on the flits held; the crossing bound is
+measured at the uplink; overlapping discards in one partition have no directed test; the reference keeps two
+versions of a calendar entry or drain rate near a slot boundary, not every value written in that time; a
+BIST's duration is bounded only from below by its access count and loosely from above. Not run here:
+gate-level simulation, the four-state simulator on all twelve runs.

@@ -10,8 +10,17 @@ module downlink_source #(
   timeunit 1ns;
   timeprecision 1ps;
 
-  logic [511:0] pending_data [$];
+  // Frames and raw flits in order. A frame is built into flits only when the flits before it have left, so
+  // that a push stays small where it is called.
+  int           item_uplink [$];       // -1 for a raw flit
+  int           item_queue [$];
+  int           item_length [$];
+  int           item_number [$];
+  logic [511:0] raw_data [$];
+  bit           raw_head [$];
+  logic [511:0] pending_data [$];      // flits of the item being sent
   bit           pending_head [$];
+  int           pending_flits;         // flits of every item not yet taken
   int           sequence_number;
   int           budget;                // flits still allowed, -1 without limit
   int           pace;                  // a new flit at most every pace cycles
@@ -34,24 +43,61 @@ module downlink_source #(
     return flit;
   endfunction
 
-  // The first word of every data flit carries a tag: marker, downlink, sequence and flit index.
+  function automatic int frame_flits(int length);
+    return (length < 64) ? 1 : (length + 63) / 64;
+  endfunction
+
   function automatic int push_frame(int uplink, int queue, int length);
-    logic [511:0] flit;
-    int flits;
-    int tail;
     int number;
     number = sequence_number;
     sequence_number++;
+    item_uplink.push_back(uplink);
+    item_queue.push_back(queue);
+    item_length.push_back(length);
+    item_number.push_back(number);
+    pending_flits += frame_flits(length) + 1;
+    return number;
+  endfunction
+
+  function automatic void push_raw(logic [511:0] flit, bit flit_head);
+    item_uplink.push_back(-1);
+    item_queue.push_back(0);
+    item_length.push_back(0);
+    item_number.push_back(0);
+    raw_data.push_back(flit);
+    raw_head.push_back(flit_head);
+    pending_flits++;
+  endfunction
+
+  function automatic int queued();
+    return pending_flits;
+  endfunction
+
+  // The first word of every data flit carries a tag: marker, downlink, sequence and flit index.
+  function automatic void build_next();
+    logic [511:0] flit;
+    int uplink;
+    int queue;
+    int length;
+    int number;
+    int flits;
+    int tail;
+    uplink = item_uplink.pop_front();
+    queue = item_queue.pop_front();
+    length = item_length.pop_front();
+    number = item_number.pop_front();
+    if (uplink < 0) begin
+      pending_data.push_back(raw_data.pop_front());
+      pending_head.push_back(raw_head.pop_front());
+      return;
+    end
     flit = random_flit();
     flit[1:0] = uplink[1:0];
     flit[7:2] = queue[5:0];
     flit[21:8] = length[13:0];
     pending_data.push_back(flit);
     pending_head.push_back(1'b1);
-    flits = (length + 63) / 64;
-    if (flits < 1) begin
-      flits = 1;
-    end
+    flits = frame_flits(length);
     tail = length % 64;
     for (int i = 0; i < flits; i++) begin
       flit = random_flit();
@@ -64,28 +110,13 @@ module downlink_source #(
       pending_data.push_back(flit);
       pending_head.push_back(head_noise && ($urandom % 8 == 0));
     end
-    return number;
-  endfunction
-
-  function automatic void push_raw(logic [511:0] flit, bit flit_head);
-    pending_data.push_back(flit);
-    pending_head.push_back(flit_head);
-  endfunction
-
-  function automatic int queued();
-    return pending_data.size();
-  endfunction
-
-  function automatic void clear();
-    pending_data.delete();
-    pending_head.delete();
-    endless = 0;
   endfunction
 
   initial begin
     valid = 0;
     data = '0;
     head = 0;
+    pending_flits = 0;
     sequence_number = 0;
     budget = -1;
     pace = 1;
@@ -113,6 +144,7 @@ module downlink_source #(
     if (taken) begin
       void'(pending_data.pop_front());
       void'(pending_head.pop_front());
+      pending_flits--;
       taken = 0;
       valid = 0;
     end
@@ -120,8 +152,11 @@ module downlink_source #(
       pace_count--;
     end
     if (!valid) begin
-      if (pending_data.size() == 0 && endless) begin
+      if (pending_flits == 0 && endless) begin
         void'(push_frame(endless_uplink, endless_queue, endless_length));
+      end
+      if (pending_data.size() == 0 && item_uplink.size() > 0) begin
+        build_next();
       end
       if (pending_data.size() > 0 && budget != 0 && pace_count == 0) begin
         valid = 1;

@@ -52,8 +52,10 @@ module voq_group_tb;
 
   // CLOCKS AND RESETS
   real    period_ns;
-  logic   clk_core;
+  logic   clk_core;                    // bench timing
   logic   clk_axi;
+  logic   port_clk_core;               // clock ports
+  logic   port_clk_axi;
   logic   rst_core_n;
   logic   rst_axi_n;
 
@@ -109,11 +111,13 @@ module voq_group_tb;
   int     traffic_length;
   int     traffic_queues;
   bit     finished;
+  int     core_release_cycles [2];     // rst_core_n release to dl0_ready, by test_mode
+  int     axi_release_cycles [2];      // rst_axi_n release to an AXI ready, by test_mode
 
   // DESIGN
   voq_group dut (
-    .clk_core       (clk_core),
-    .clk_axi        (clk_axi),
+    .clk_core       (port_clk_core),
+    .clk_axi        (port_clk_axi),
     .rst_core_n     (rst_core_n),
     .rst_axi_n      (rst_axi_n),
     .dl0_valid      (dl_valid[0]),
@@ -293,26 +297,39 @@ module voq_group_tb;
   );
 
   // CLOCKS
-  // clk_axi toggles in the same step as each rising clk_core edge, so it rises with every other one.
+  // clk_axi toggles in the same step as each rising clk_core edge, so it rises with every other one. With
+  // test_mode high the functional clock ports stop and every test clock runs in phase with clk_core, as in
+  // capture. The AXI domain then runs on test_clk4, so the bench's clk_axi rises with every clk_core edge.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.6779;
     end
     clk_core = 0;
     clk_axi = 0;
+    port_clk_core = 0;
+    port_clk_axi = 0;
+    test_clk = '0;
     forever begin
       #(period_ns / 2.0);
       clk_core = 1;
-      clk_axi = ~clk_axi;
+      clk_axi = test_mode ? 1'b1 : ~clk_axi;
+      port_clk_core = !test_mode;
+      port_clk_axi = !test_mode && clk_axi;
+      test_clk = {5{test_mode}};
       #(period_ns / 2.0);
       clk_core = 0;
+      if (test_mode) begin
+        clk_axi = 0;
+      end
+      port_clk_core = 0;
+      port_clk_axi = !test_mode && clk_axi;
+      test_clk = '0;
     end
   end
 
   // STATIC TEST INPUTS
   initial begin
     test_mode = 0;
-    test_clk = '0;
     scan_en = '0;
     scan_in = '0;
     rst_core_n = 0;
@@ -379,6 +396,36 @@ module voq_group_tb;
     end
   end
 
+  // OUTPUTS BETWEEN EDGES
+  // Every output is synchronous to a rising edge, so it holds from a quarter to three quarters of the period,
+  // across the falling edge at which the bench drives its inputs.
+  function automatic logic [2793:0] output_image();
+    return {dl_ready, ul_valid, ul_sop, ul_eop, ul_stomp, ul_empty[0], ul_empty[1], ul_empty[2], ul_empty[3],
+            ul_data[0], ul_data[1], ul_data[2], ul_data[3], ring_out_valid, ring_out_data, axi_awready,
+            axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp, scan_out};
+  endfunction
+
+  function automatic int highest_bit(logic [2793:0] bits);
+    for (int i = 2793; i >= 0; i--) begin
+      if (bits[i] !== 1'b0) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  always begin
+    logic [2793:0] early;
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    early = output_image();
+    #(period_ns / 2.0);
+    if (u_reference.t0_known && output_image() !== early) begin
+      fail($sformatf("%0d output bits changed between rising edges (test_mode %0d), the highest at image bit %0d",
+                     $countones(output_image() ^ early), test_mode, highest_bit(output_image() ^ early)));
+    end
+  end
+
   // WATCHDOG
   initial begin
     finished = 0;
@@ -425,10 +472,51 @@ module voq_group_tb;
     return entry;
   endfunction
 
+  // AXI ACCESSES
+  // One process makes every plain access, so that the simulator expands the master's tasks once and not at
+  // every call.
+  bit          job_request;
+  bit          job_write;
+  logic [15:0] job_address;
+  logic [31:0] job_value;
+  logic [3:0]  job_strobes;
+  logic [31:0] job_read_value;
+  logic [1:0]  job_response;
+  bit          job_done;
+
+  initial begin
+    job_request = 0;
+    forever begin
+      wait (job_request);
+      if (job_write) begin
+        u_axi.write(job_address, job_value, job_strobes, job_response, job_done);
+      end else begin
+        u_axi.read(job_address, job_read_value, job_response, job_done);
+      end
+      job_request = 0;
+    end
+  end
+
+  task automatic axi_access(input bit write, input logic [15:0] address, input logic [31:0] value,
+                            input logic [3:0] strobes, output logic [31:0] read_value, output logic [1:0] response,
+                            output bit done);
+    wait (!job_request);
+    job_write = write;
+    job_address = address;
+    job_value = value;
+    job_strobes = strobes;
+    job_request = 1;
+    wait (!job_request);
+    read_value = job_read_value;
+    response = job_response;
+    done = job_done;
+  endtask
+
   task automatic axi_write(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] read_value;
     logic [1:0] response;
     bit done;
-    u_axi.write(address, value, 4'hF, response, done);
+    axi_access(1, address, value, 4'hF, read_value, response, done);
     if (!done) begin
       fail($sformatf("bench: write to %h did not complete", address));
     end
@@ -436,8 +524,9 @@ module voq_group_tb;
 
   task automatic axi_write_strobes(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobes,
                                    output logic [1:0] response);
+    logic [31:0] read_value;
     bit done;
-    u_axi.write(address, value, strobes, response, done);
+    axi_access(1, address, value, strobes, read_value, response, done);
     if (!done) begin
       fail($sformatf("bench: write to %h did not complete", address));
     end
@@ -446,7 +535,7 @@ module voq_group_tb;
   task automatic axi_read(input logic [15:0] address, output logic [31:0] value);
     logic [1:0] response;
     bit done;
-    u_axi.read(address, value, response, done);
+    axi_access(0, address, 32'h0, 4'hF, value, response, done);
     if (!done) begin
       fail($sformatf("bench: read of %h did not complete", address));
     end
@@ -465,11 +554,7 @@ module voq_group_tb;
     logic [1:0] response;
     logic [31:0] value;
     bit done;
-    if (write) begin
-      u_axi.write(address, 32'hA5A5_0001, strobes, response, done);
-    end else begin
-      u_axi.read(address, value, response, done);
-    end
+    axi_access(write, address, 32'hA5A5_0001, strobes, value, response, done);
     if (!done || response !== expected) begin
       fail($sformatf("%s of %h answered %0d, the test expects %0d", write ? "write" : "read", address, response,
                      expected));
@@ -589,6 +674,18 @@ module voq_group_tb;
     rst_core_n = 1;
   endtask
 
+  // Releases the AXI reset at a falling edge and counts rising edges until the target is ready
+  task automatic release_axi_reset();
+    int edges;
+    rst_axi_n = 1;
+    edges = 0;
+    do begin
+      @(posedge clk_core);
+      edges++;
+    end while (!(axi_arready || axi_awready) && edges < 200);
+    axi_release_cycles[test_mode] = edges;
+  endtask
+
   task automatic wait_t0();
     while (!u_reference.t0_known) begin
       cycles(1);
@@ -609,6 +706,7 @@ module voq_group_tb;
     rst_axi_n = 1;
     rst_core_n = 1;
     wait_t0();
+    core_release_cycles[test_mode] = int'(u_reference.t0 - u_reference.core_rise);
     wait_slot_start();
     expect_read(A_ID, 32'h564F5147);
     axi_read(A_CONFIG, value);
@@ -628,6 +726,20 @@ module voq_group_tb;
       axi_write(A_SLOT_CYCLES, slot);
     end
     axi_write(A_CAL_CONTROL, run);
+  endtask
+
+  // Runs the calendar for this many slots from the next, then stops it
+  task automatic run_slots(int slots);
+    int running;
+    running = 0;
+    while (running < slots) begin
+      wait_slot_start();
+      if (u_reference.slot_run) begin
+        running++;
+      end
+    end
+    axi_write(A_CAL_CONTROL, 32'h0);
+    wait_slot_start();
   endtask
 
   task automatic set_rates(int rate0, int rate1, int rate2, int rate3);
@@ -1306,36 +1418,132 @@ module voq_group_tb;
     expect_read(queue_address(3, 1, Q_DROPS), 32'd1);
     queue_list = '{1};
     finish_traffic(3000, queue_list);
+    truncation_then_same_queue();
+  endtask
+
+  // Every slot names queue 2 on every uplink. A frame of 60 data flits is truncated at a close with ul_ready
+  // low, and the next slot, of the same queue, must send the frame behind it once the remainder is discarded.
+  task automatic truncation_then_same_queue();
+    int first [4];
+    int second [4];
+    int f;
+    int g;
+    longint closed;
+    axi_write(A_CAL_ENTRY, entry_of(2, 2, 2, 2));
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    wait_slot_start();
+    axi_write(A_CAL_LENGTH, 1);
+    wait_slot_start();
+    wait_slot_start();
+    u_reference.strict_timing = 1;
+    u_reference.enforce_line_rate = 4'hF;
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_WINDOW;
+      ready_low_from[u] = 1;
+      ready_low_to[u] = 30;
+    end
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+      set_pace(k, 1);
+      first[k] = push(k, k, 2, 3840);
+      second[k] = push(k, k, 2, 64);
+    end
+    hold_sources(0);
+    repeat (4) begin
+      wait_slot_start();
+    end
+    u_reference.enforce_line_rate = 4'h0;
+    u_reference.strict_timing = 0;
+    for (int k = 0; k < 4; k++) begin
+      f = arrived_frame(k, first[k]);
+      g = arrived_frame(k, second[k]);
+      closed = -1;
+      for (int i = 0; i < u_reference.delivered[k].size(); i++) begin
+        if (u_reference.delivered[k][i] == f) begin
+          closed = u_reference.delivered_time[k][i];
+        end
+      end
+      if (f < 0 || g < 0 || u_reference.frame_state[f] != u_reference.F_TRUNCATED || closed < 0) begin
+        fail($sformatf("ul%0d: the frame of 60 data flits was not truncated", k));
+      end else begin
+        // Next slot's window: guard 16, slot 96
+        expect_sent_in(k, second[k], closed + 1 + 16, closed + 96,
+                       $sformatf("ul%0d frame in the window after the truncation", k));
+      end
+      expect_read(queue_address(k, 2, Q_TRUNCATIONS), 32'd1);
+      expect_read(queue_address(k, 2, Q_FRAMES), 32'd1);
+    end
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_HIGH;
+    end
+    u_reference.resolve_all();
   endtask
 
   // TEST: TRUNCATION AT CLOSE, FRAME TOO LONG WHILE ARRIVING, DEFERRAL AFTER A SHORT FRAME, PAGE END
-  // Downlink k feeds uplink k, queue 2. Entry 0 opens every uplink on queue 2 (uplinks 0 and 2 with the unused
-  // bit 6 set), entry 1 closes uplinks 0 and 2 while naming queue 2 and opens uplinks 1 and 3 on queue 4.
-  // Each round uses the window of entry 0 (window A) and the next one (window B).
-  // Uplinks 0, 1 and 2 truncate a frame of 63 data flits, which fills eight pages with its header, by a
-  // stored closing flit with stomp, by a filler, and by an abort. Round r leaves its remainder stored,
-  // partly stored and still arriving, and the queue's next frame must leave whole in window B. In round 0
-  // uplink 1's discard ends at a page end, and a frame of queue 4 arrives before the queue's next frame.
-  // Uplink 3: a queue drained exactly to a page end, another queue taking a page, then a new frame for the
-  // first queue (round 0); a head frame too long for the window dropped while it still arrives, and the
-  // next frame sent in the same window (round 1); a short frame followed by a deferred one (round 2).
+  // Downlink k feeds uplink k, queue 2, and each uplink takes one of four roles. Entry 0 opens every uplink
+  // on queue 2 (the stomp and abort roles with the unused bit 6 set), entry 1 closes the stomp and abort
+  // roles while naming queue 2 and opens the other two on queue 4. Each round uses the window of entry 0
+  // (window A) and the next one (window B).
+  // The stomp, filler and abort roles truncate a frame of 63 data flits, which fills eight pages with its
+  // header, by a stored closing flit with stomp, by a filler, and by an abort. Round r leaves its remainder
+  // stored, partly stored and still arriving, and the queue's next frame must leave whole in window B. In
+  // round 0 the filler role's discard ends at a page end, and a frame of queue 4 arrives before the queue's
+  // next frame.
+  // The special role, at the drain rate 0x1F: a queue drained exactly to a page end, another queue taking a
+  // page, then a new frame for the first queue (round 0); a frame too long for the window that reaches the
+  // head while the frame ahead of it leaves, dropped while it still arrives, and the next frame sent in the
+  // same window (round 1); a short frame followed by a deferred one (round 2).
+  // Four passes, each after a core reset, move every role over every partition.
   localparam int TRUNCATE_STOMP = 0;
   localparam int TRUNCATE_FILLER = 1;
   localparam int TRUNCATE_ABORT = 2;
+  localparam int TRUNCATE_SPECIAL = 3;
   localparam int SLOT_TRUNCATION = 136;
   localparam int GUARD_TRUNCATION = 16;
 
   task automatic test_truncation();
-    logic [31:0] value;
-    longint window_a;
     int queue_list [];
     begin_test();
     u_reference.strict_timing = 1;
     u_reference.enforce_line_rate = 4'hF;
     set_noise(1, 1);
-    axi_write(A_CAL_ENTRY, 32'h82C2_82C2);
-    axi_write(A_CAL_ENTRY + 4, 32'h8402_8402);
-    set_rates(16'h10, 16'h10, 16'h10, 16'h1F);
+    for (int pass = 0; pass < 4; pass++) begin
+      if (pass > 0) begin
+        reset_core(8);
+        wait_t0();
+        wait_slot_start();
+      end
+      truncation_pass(pass);
+    end
+    queue_list = '{2, 4};
+    finish_traffic(3000, queue_list);
+  endtask
+
+  // Role r runs on uplink (r + shift) mod 4
+  task automatic truncation_pass(int shift);
+    logic [31:0] value;
+    logic [31:0] entry_a;
+    logic [31:0] entry_b;
+    int lane [4];
+    int rates [4];
+    longint window_a;
+    for (int role = 0; role < 4; role++) begin
+      lane[role] = (role + shift) % 4;
+    end
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_HIGH;
+      entry_a[8 * u +: 8] = 8'h82;
+      entry_b[8 * u +: 8] = 8'h84;
+      rates[u] = 16'h10;
+    end
+    for (int role = TRUNCATE_STOMP; role <= TRUNCATE_ABORT; role += 2) begin
+      entry_a[8 * lane[role] +: 8] = 8'hC2;
+      entry_b[8 * lane[role] +: 8] = 8'h02;
+    end
+    rates[lane[TRUNCATE_SPECIAL]] = 16'h1F;
+    axi_write(A_CAL_ENTRY, entry_a);
+    axi_write(A_CAL_ENTRY + 4, entry_b);
+    set_rates(rates[0], rates[1], rates[2], rates[3]);
     hold_sources(1);
     configure_calendar(SLOT_TRUNCATION, GUARD_TRUNCATION, 2, 1);
     for (int round = 0; round < 3; round++) begin
@@ -1344,33 +1552,33 @@ module voq_group_tb;
       end while (!(u_reference.slot_run && u_reference.slot_index == 1));
       window_a = u_reference.next_boundary + GUARD_TRUNCATION;
       fork
-        truncation_case(0, TRUNCATE_STOMP, round, window_a);
-        truncation_case(1, TRUNCATE_FILLER, round, window_a);
-        truncation_case(2, TRUNCATE_ABORT, round, window_a);
-        uplink3_case(round, window_a);
+        truncation_case(lane[TRUNCATE_STOMP], TRUNCATE_STOMP, round, window_a);
+        truncation_case(lane[TRUNCATE_FILLER], TRUNCATE_FILLER, round, window_a);
+        truncation_case(lane[TRUNCATE_ABORT], TRUNCATE_ABORT, round, window_a);
+        special_case(lane[TRUNCATE_SPECIAL], round, window_a);
       join
       wait_cycle(window_a + 3 * SLOT_TRUNCATION + 48);
       for (int p = 0; p < 4; p++) begin
         axi_read(port_address(p, P_FREE_PAGES), value);
       end
     end
-    for (int p = 0; p < 3; p++) begin
-      expect_read(queue_address(p, 2, Q_TRUNCATIONS), 32'd3);
-      expect_read(queue_address(p, 2, Q_FRAMES), 32'd3);
-      expect_read(queue_address(p, 2, Q_DROPS), 32'd0);
+    for (int role = TRUNCATE_STOMP; role <= TRUNCATE_ABORT; role++) begin
+      expect_read(queue_address(lane[role], 2, Q_TRUNCATIONS), 32'd3);
+      expect_read(queue_address(lane[role], 2, Q_FRAMES), 32'd3);
+      expect_read(queue_address(lane[role], 2, Q_DROPS), 32'd0);
     end
-    expect_read(queue_address(3, 2, Q_FRAMES), 32'd6);
-    expect_read(queue_address(3, 2, Q_DROPS), 32'd1);
-    expect_read(queue_address(3, 2, Q_DEFERRALS), 32'd1);
-    expect_read(queue_address(3, 2, Q_TRUNCATIONS), 32'd0);
-    expect_read(queue_address(3, 4, Q_FRAMES), 32'd1);
-    expect_read(queue_address(1, 4, Q_FRAMES), 32'd1);
+    expect_read(queue_address(lane[TRUNCATE_SPECIAL], 2, Q_FRAMES), 32'd7);
+    expect_read(queue_address(lane[TRUNCATE_SPECIAL], 2, Q_DROPS), 32'd1);
+    expect_read(queue_address(lane[TRUNCATE_SPECIAL], 2, Q_DEFERRALS), 32'd1);
+    expect_read(queue_address(lane[TRUNCATE_SPECIAL], 2, Q_TRUNCATIONS), 32'd0);
+    expect_read(queue_address(lane[TRUNCATE_SPECIAL], 4, Q_FRAMES), 32'd1);
+    expect_read(queue_address(lane[TRUNCATE_FILLER], 4, Q_FRAMES), 32'd1);
     for (int u = 0; u < 4; u++) begin
       ready_mode[u] = READY_HIGH;
     end
     hold_sources(0);
-    queue_list = '{2, 4};
-    finish_traffic(3000, queue_list);
+    wait_sources_empty(2000);
+    wait_drained(3000);
   endtask
 
   task automatic wait_cycle(longint cycle);
@@ -1511,7 +1719,7 @@ module voq_group_tb;
     end
   endfunction
 
-  task automatic uplink3_case(int round, longint window_a);
+  task automatic special_case(int k, int round, longint window_a);
     int first;
     int second;
     int other;
@@ -1521,48 +1729,51 @@ module voq_group_tb;
     case (round)
       0: begin
         // Eight flits fill the queue's first page, and both frames leave in window A
-        first = push(3, 3, 2, 64);
-        second = push(3, 3, 2, 320);
+        first = push(k, k, 2, 64);
+        second = push(k, k, 2, 320);
         wait_cycle(window_a - 100);
-        release_source(3, -1, 1);
+        release_source(k, -1, 1);
         wait_cycle(window_a + 70);
-        axi_read(port_address(3, P_FREE_PAGES), value);
+        axi_read(port_address(k, P_FREE_PAGES), value);
         if (value != 32'd256) begin
-          fail($sformatf("FREE_PAGES of partition 3 reads %0d after its only queue emptied at a page end", value));
+          fail($sformatf("FREE_PAGES of partition %0d reads %0d after its only queue emptied at a page end", k, value));
         end
         wait_cycle(window_a + 100);
-        release_source(3, 0, 1);
-        other = push(3, 3, 4, 256);
-        first = push(3, 3, 2, 640);
-        release_source(3, -1, 1);
+        release_source(k, 0, 1);
+        other = push(k, k, 4, 256);
+        first = push(k, k, 2, 640);
+        release_source(k, -1, 1);
         wait_cycle(window_b + SLOT_TRUNCATION - GUARD_TRUNCATION + 4);
-        expect_sent_in(3, first, window_b, window_b + SLOT_TRUNCATION - GUARD_TRUNCATION - 1,
-                       "ul3 frame after the queue emptied at a page end");
-        expect_sent_in(3, other, window_a + SLOT_TRUNCATION, window_b,
-                       "ul3 frame of the queue that took a page");
+        expect_sent_in(k, first, window_b, window_b + SLOT_TRUNCATION - GUARD_TRUNCATION - 1,
+                       $sformatf("ul%0d frame after the queue emptied at a page end", k));
+        expect_sent_in(k, other, window_a + SLOT_TRUNCATION, window_b,
+                       $sformatf("ul%0d frame of the queue that took a page", k));
       end
       1: begin
-        // 80 data flits need 156 cycles at the rate of 0x1F, and the window has 120
-        first = push(3, 3, 2, 5120);
-        second = push(3, 3, 2, 64);
+        // 80 data flits need 156 cycles at the rate of 0x1F, and the window has 120. The frame reaches the
+        // head while the frame before it leaves.
+        other = push(k, k, 2, 640);
+        first = push(k, k, 2, 5120);
+        second = push(k, k, 2, 64);
         wait_cycle(window_a - 71);
-        release_source(3, -1, 1);
+        release_source(k, -1, 1);
         wait_cycle(window_a + SLOT_TRUNCATION - GUARD_TRUNCATION + 4);
-        expect_sent_in(3, second, window_a, window_a + SLOT_TRUNCATION - GUARD_TRUNCATION - 1,
-                       "ul3 frame behind the frame too long for the window");
+        expect_sent_in(k, other, window_a, window_a, $sformatf("ul%0d frame ahead of the frame too long", k));
+        expect_sent_in(k, second, window_a, window_a + SLOT_TRUNCATION - GUARD_TRUNCATION - 1,
+                       $sformatf("ul%0d frame behind the frame too long for the window", k));
       end
       default: begin
         // After the 64-byte frame, 61 data flits need all 120 cycles of a window
-        first = push(3, 3, 2, 64);
-        second = push(3, 3, 2, 3904);
+        first = push(k, k, 2, 64);
+        second = push(k, k, 2, 3904);
         wait_cycle(window_a - 100);
-        release_source(3, -1, 1);
+        release_source(k, -1, 1);
         wait_cycle(window_b + SLOT_TRUNCATION - GUARD_TRUNCATION + 4);
-        expect_sent_in(3, first, window_a, window_a, "ul3 short frame");
-        expect_sent_in(3, second, window_b, window_b, "ul3 deferred frame in the next window");
+        expect_sent_in(k, first, window_a, window_a, $sformatf("ul%0d short frame", k));
+        expect_sent_in(k, second, window_b, window_b, $sformatf("ul%0d deferred frame in the next window", k));
       end
     endcase
-    release_source(3, 0, 1);
+    release_source(k, 0, 1);
   endtask
 
   // TEST: ADMISSION, MALFORMED HEADERS, LONGEST FRAME
@@ -1644,6 +1855,8 @@ module voq_group_tb;
     end
     u_reference.resolve_all();
     store_fill();
+    store_full();
+    successive_pages();
   endtask
 
   // The store filled until frames drop at their header. Downlink k feeds partition k alone at one flit a
@@ -1735,7 +1948,175 @@ module voq_group_tb;
     u_reference.resolve_all();
   endtask
 
+  // The store filled to its last page. Downlink k sends partition k 256 frames of seven data flits, one page
+  // each with the header: 16 to queue 0, 224 to queue 2 and the last 16, in the highest pages, to queue 1. A
+  // further frame finds no free page and drops. Queue 0 is drained, which frees its pages (its last flit
+  // lay in bank 7), and takes 16 new frames while the store is full again. Queues 1 and 0 are then drained
+  // and checked, and a core reset discards queue 2.
+  localparam int FULL_BYTES = 448;
+  localparam int FULL_SLOT = 160;
+
+  function automatic void push_full(int k, int queue, int frames);
+    int number;
+    for (int i = 0; i < frames; i++) begin
+      number = push(k, k, queue, FULL_BYTES);
+      u_reference.expect_outcome(k, number, EXPECT_DELIVER);
+    end
+  endfunction
+
+  task automatic store_full();
+    int number;
+    reset_core(8);
+    wait_t0();
+    wait_slot_start();
+    u_reference.strict_timing = 1;
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+      push_full(k, 0, 16);
+      push_full(k, 2, 224);
+      push_full(k, 1, 16);
+      number = push(k, k, 3, FULL_BYTES);
+      u_reference.expect_outcome(k, number, EXPECT_DROP);
+    end
+    hold_sources(0);
+    wait_sources_empty(3000);
+    cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd0);
+      expect_read(queue_address(p, 3, Q_DROPS), 32'd1);
+      expect_read(queue_address(p, 2, Q_FLITS), 32'd224 * 8);
+    end
+
+    // Queue 0 drains and refills while queues 1 and 2 hold the rest of the store
+    axi_write(A_CAL_ENTRY, entry_of(0, 0, 0, 0));
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    configure_calendar(FULL_SLOT, 16, 1, 1);
+    run_slots(1);
+    cycles(50);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd16);
+      expect_read(queue_address(p, 0, Q_FRAMES), 32'd16);
+    end
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+      push_full(k, 0, 16);
+    end
+    hold_sources(0);
+    wait_sources_empty(400);
+    cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd0);
+    end
+
+    // Queues 1 and 0 drain whole, then a core reset empties queue 2
+    axi_write(A_CAL_ENTRY, entry_of(1, 1, 1, 1));
+    axi_write(A_CAL_ENTRY + 4, entry_of(0, 0, 0, 0));
+    configure_calendar(FULL_SLOT, 16, 2, 1);
+    run_slots(2);
+    cycles(50);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd32);
+      expect_read(queue_address(p, 1, Q_FRAMES), 32'd16);
+      expect_read(queue_address(p, 0, Q_FRAMES), 32'd32);
+    end
+    u_reference.strict_timing = 0;
+    reset_core(8);
+    wait_t0();
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd256);
+    end
+  endtask
+
+  // Page openings in successive cycles, on a store emptied by a core reset. Downlink k sends partition k
+  // frames of queue 0 that end with a flit in bank 0, which opens a page, each followed at once by a frame of
+  // queue 1, whose queue ends every frame in bank 7, so that its header opens the next page: 512 bytes
+  // first, then 960 bytes (a header in bank 1 and 15 data flits) for queue 0, and 448 bytes for queue 1.
+  // Forty pairs take 120 pages, and both queues are then drained and checked. Queue 0 keeps the page of its
+  // last flit.
+  localparam int PAIRS = 40;
+  localparam int PAIRS_SLOT = 620;
+
+  task automatic successive_pages();
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < PAIRS; i++) begin
+        void'(push(k, k, 0, (i == 0) ? 512 : 960));
+        void'(push(k, k, 1, 448));
+      end
+    end
+    hold_sources(0);
+    wait_sources_empty(2000);
+    cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd256 - 32'd120);
+    end
+    axi_write(A_CAL_ENTRY, entry_of(0, 0, 0, 0));
+    axi_write(A_CAL_ENTRY + 4, entry_of(1, 1, 1, 1));
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    configure_calendar(PAIRS_SLOT, 16, 2, 1);
+    run_slots(2);
+    cycles(50);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd255);
+      expect_read(queue_address(p, 0, Q_FRAMES), PAIRS);
+      expect_read(queue_address(p, 1, Q_FRAMES), PAIRS);
+    end
+    u_reference.resolve_all();
+  endtask
+
+  // COUNTERS OF EVERY QUEUE
+  // Downlink k feeds partition k, and each queue of a round holds three frames: 4, 20 and 24 data flits.
+  // Slots name the queues in turn, each three times, with windows of 24 cycles at one cycle per flit and
+  // ul_ready low in the last ten. In its first window a queue sends the first frame and defers the second,
+  // which needs 21 cycles with 20 left. In its second it starts the second frame, which the close truncates.
+  // In its third it drops the third, too long for any window. So every queue counts one frame of 256 bytes,
+  // one drop, one deferral and one truncation. The guard is long enough for a register write to complete
+  // well before the next boundary.
+  localparam int COUNTER_SLOT = 56;
+  localparam int COUNTER_GUARD = 32;
+
+  function automatic logic [31:0] counter_value(int kind);
+    return (kind == Q_BYTES) ? 32'd256 : 32'd1;
+  endfunction
+
+  task automatic counter_round(int first_queue, int queues);
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+      for (int q = first_queue; q < first_queue + queues; q++) begin
+        void'(push(k, k, q, 256));
+        void'(push(k, k, q, 1280));
+        void'(push(k, k, q, 1536));
+      end
+    end
+    for (int e = 0; e < queues; e++) begin
+      axi_write(A_CAL_ENTRY + 16'(4 * e), entry_of(first_queue + e, first_queue + e, first_queue + e, first_queue + e));
+    end
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    hold_sources(0);
+    wait_sources_empty(2000);
+    cycles(50);
+    u_reference.strict_timing = 1;
+    u_reference.enforce_line_rate = 4'hF;
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_WINDOW;
+      ready_low_from[u] = 1;
+      ready_low_to[u] = 10;
+    end
+    configure_calendar(COUNTER_SLOT, COUNTER_GUARD, queues, 1);
+    run_slots(3 * queues);
+    axi_write(A_SLOT_CYCLES, 512);
+    wait_slot_start();
+    cycles(40);
+    u_reference.enforce_line_rate = 4'h0;
+    u_reference.strict_timing = 0;
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_HIGH;
+    end
+  endtask
+
   // TEST: CORE RESET
+  // Every counter of every queue, the malformed and the framing counters are nonzero before the first core
+  // reset, and zero after it.
   task automatic test_reset_core();
     logic [31:0] value;
     logic [1:0] response;
@@ -1743,6 +2124,19 @@ module voq_group_tb;
     longint accepted;
     int queue_list [];
     begin_test();
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+      push_raw(k, {16{$urandom}}, 0);
+      void'(push(k, k, 40, 100));
+    end
+    counter_round(0, u_reference.num_queues);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_MALFORMED), 32'd1);
+      expect_read(A_DL_FRAMING + 16'(4 * p), 32'd1);
+      for (int kind = Q_FRAMES; kind <= Q_TRUNCATIONS; kind++) begin
+        expect_read(queue_address(p, (4 * p + kind) % u_reference.num_queues, kind), counter_value(kind));
+      end
+    end
     axi_write(A_CAL_ENTRY, entry_of(2, 2, 2, 2));
     axi_write(A_CAL_ENTRY + 4 * 200, 32'h0000_0000);
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
@@ -1766,7 +2160,7 @@ module voq_group_tb;
         logic [31:0] cut_value;
         logic [1:0] cut_response;
         bit cut_done;
-        u_axi.read(queue_address(1, 2, Q_FRAMES), cut_value, cut_response, cut_done);
+        axi_access(0, queue_address(1, 2, Q_FRAMES), 32'h0, 4'hF, cut_value, cut_response, cut_done);
         if (!cut_done) begin
           fail("read in flight at the core reset never completed");
         end
@@ -1788,7 +2182,7 @@ module voq_group_tb;
     // An access offered during the reset is taken in the first cycle it can be
     fork
       begin
-        u_axi.read(port_address(2, P_PORT_INFO), value, response, done);
+        axi_access(0, port_address(2, P_PORT_INFO), 32'h0, 4'hF, value, response, done);
       end
     join_none
     cycles(10);
@@ -1808,6 +2202,14 @@ module voq_group_tb;
     expect_read(port_address(0, P_FREE_PAGES), 32'd256);
     expect_read(A_CAL_CONTROL, 32'd0);
     expect_read(A_SLOT_CYCLES, 32'd512);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_MALFORMED), 32'd0);
+      for (int q = 0; q < u_reference.num_queues; q++) begin
+        for (int kind = Q_FRAMES; kind <= Q_TRUNCATIONS; kind++) begin
+          expect_read(queue_address(p, q, kind), 32'd0);
+        end
+      end
+    end
 
     // A core reset aborts a partition BIST
     axi_write(port_address(3, P_BIST_CONTROL), 32'h1);
@@ -1821,7 +2223,7 @@ module voq_group_tb;
     accepted = u_axi.accepted_edge;
     fork
       begin
-        u_axi.write(A_CAL_ENTRY + 4 * 200, 32'h1234_5678, 4'hF, response, done);
+        axi_access(1, A_CAL_ENTRY + 4 * 200, 32'h1234_5678, 4'hF, value, response, done);
       end
     join_none
     while (u_axi.accepted_edge == accepted) begin
@@ -1879,7 +2281,7 @@ module voq_group_tb;
     accepted = u_axi.accepted_edge;
     fork
       begin
-        u_axi.read(queue_address(3, 1, Q_FRAMES), cut_value, cut_response, cut_done);
+        axi_access(0, queue_address(3, 1, Q_FRAMES), 32'h0, 4'hF, cut_value, cut_response, cut_done);
       end
     join_none
     while (u_axi.accepted_edge == accepted) begin
@@ -1892,11 +2294,11 @@ module voq_group_tb;
     end
     fork
       begin
-        u_axi.read(A_ID, value, response, done);
+        axi_access(0, A_ID, 32'h0, 4'hF, value, response, done);
       end
     join_none
     cycles(10);
-    rst_axi_n = 1;
+    release_axi_reset();
     cycles(2);
     while (u_axi.busy) begin
       cycles(1);
@@ -1910,7 +2312,7 @@ module voq_group_tb;
     accepted = u_axi.accepted_edge;
     fork
       begin
-        u_axi.write(A_CAL_ENTRY + 4 * 250, 32'h1234_5678, 4'hF, response, done);
+        axi_access(1, A_CAL_ENTRY + 4 * 250, 32'h1234_5678, 4'hF, value, response, done);
       end
     join_none
     while (u_axi.accepted_edge == accepted) begin
@@ -1928,7 +2330,89 @@ module voq_group_tb;
     cycles(600);
     queue_list = '{1, 2};
     finish_traffic(8000, queue_list);
+    test_mode_phase();
   endtask
+
+  // TEST MODE
+  // Capture mode with the test clocks at the core period: test_mode high, scan enables low, every scan group
+  // and the AXI domain on their test clocks in phase, the functional clocks stopped. Each reset port then
+  // reaches its domain without the synchronizer, so a release acts sooner than in func, and traffic,
+  // registers and both resets otherwise behave as in func.
+  task automatic test_mode_phase();
+    logic [31:0] value;
+    int queue_list [];
+    cycles(1);
+    rst_core_n = 0;
+    rst_axi_n = 0;
+    cycles(8);
+    test_mode = 1;
+    cycles(8);
+    begin_test();
+    check_release_cycles();
+
+    // Registers and traffic on the test clocks
+    axi_write(A_CAL_ENTRY, entry_of(1, 2, 1, 2));
+    axi_write(A_CAL_ENTRY + 4, entry_of(2, 1, 2, 1));
+    set_rates(16'h10, 16'h14, 16'h18, 16'h1F);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_PORT_INFO), {7'h0, 9'd256, 8'h0, 8'(u_reference.num_queues)});
+    end
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_RANDOM;
+      ready_percent[u] = 85;
+    end
+    start_random(1, 2, 1);
+    configure_calendar(160, 16, 2, 1);
+    wait_slot_start();
+    cycles(400);
+
+    // AXI reset alone in mid-traffic, then a read in the first cycle the target takes one
+    wait_slot_start();
+    cycles(20);
+    rst_axi_n = 0;
+    while (u_axi.busy) begin
+      cycles(1);
+    end
+    cycles(6);
+    release_axi_reset();
+    axi_read(A_CAL_STATUS, value);
+    axi_read(queue_address(2, 1, Q_FRAMES), value);
+    check_release_cycles();
+    cycles(300);
+
+    // Core reset alone in mid-traffic, with the sources paused in mid-frame across it
+    hold_sources(1);
+    cycles(4);
+    reset_core(6);
+    wait_t0();
+    core_release_cycles[1] = int'(u_reference.t0 - u_reference.core_rise);
+    check_release_cycles();
+    expect_read(A_CAL_CONTROL, 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd256);
+    end
+    hold_sources(0);
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    configure_calendar(160, 16, 2, 1);
+    wait_slot_start();
+    cycles(400);
+    queue_list = '{1, 2};
+    finish_traffic(8000, queue_list);
+  endtask
+
+  // The reset ports bypass the synchronizers in test mode
+  function automatic void check_release_cycles();
+    $display("NOTE reset release to ready: core %0d cycles in func, %0d in test mode; AXI %0d and %0d",
+             core_release_cycles[0], core_release_cycles[1], axi_release_cycles[0], axi_release_cycles[1]);
+    if (core_release_cycles[1] >= core_release_cycles[0]) begin
+      fail($sformatf("core reset release took %0d cycles in test mode, %0d in func", core_release_cycles[1],
+                     core_release_cycles[0]));
+    end
+    if (axi_release_cycles[1] > 0 && axi_release_cycles[1] >= axi_release_cycles[0]) begin
+      fail($sformatf("AXI reset release took %0d cycles in test mode, %0d in func", axi_release_cycles[1],
+                     axi_release_cycles[0]));
+    end
+  endfunction
 
   // TEST: REGISTERS
   task automatic test_registers();
@@ -1967,6 +2451,40 @@ module voq_group_tb;
       expect_read(queue_address(p, 31, Q_FLITS), 32'h0);
       expect_read(queue_address(p, 0, 6), 32'h0);
       expect_read(queue_address(p, 40, Q_FRAMES), 32'h0);
+    end
+
+    // Counters of every queue. Clearing a counter of queue 0 leaves the same counter of every other queue
+    // and the next counter of queue 0, and clearing one of queue 1 leaves queue 0's, counted again. Then
+    // every counter is cleared.
+    counter_round(0, u_reference.num_queues);
+    for (int kind = Q_FRAMES; kind <= Q_TRUNCATIONS; kind++) begin
+      for (int p = 0; p < 4; p++) begin
+        axi_write(queue_address(p, 0, kind), 32'h0);
+        for (int q = 0; q < u_reference.num_queues; q++) begin
+          expect_read(queue_address(p, q, kind), (q == 0) ? 32'h0 : counter_value(kind));
+        end
+        if (kind < Q_TRUNCATIONS) begin
+          expect_read(queue_address(p, 0, kind + 1), counter_value(kind + 1));
+        end
+      end
+    end
+    counter_round(0, 1);
+    for (int kind = Q_FRAMES; kind <= Q_TRUNCATIONS; kind++) begin
+      for (int p = 0; p < 4; p++) begin
+        axi_write(queue_address(p, 1, kind), 32'h0);
+        expect_read(queue_address(p, 1, kind), 32'h0);
+        expect_read(queue_address(p, 0, kind), counter_value(kind));
+      end
+    end
+
+    // Every counter clears
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < u_reference.num_queues; q++) begin
+        for (int kind = Q_FRAMES; kind <= Q_TRUNCATIONS; kind++) begin
+          axi_write(queue_address(p, q, kind), 32'h0);
+          expect_read(queue_address(p, q, kind), 32'h0);
+        end
+      end
     end
 
     // Stored values and limits, written just after a slot boundary
@@ -2117,17 +2635,143 @@ module voq_group_tb;
   endtask
 
   // TEST: MEMORY BIST IN MID-TRAFFIC
-  // Partitions 0 and 1 and downlink buffer 2 start their BIST in mid-traffic. Queue 7 of partition 0,
-  // which no slot serves, holds frames stored long before, which must be discarded without a count.
+  // Every unit runs its BIST. Partitions 0, 1 and 3 and downlink buffers 0, 2 and 3 start while all four
+  // downlinks send to all four uplinks, so that the downlink buffers hold frames, and downlink buffer 1
+  // runs under that traffic with its status read while it runs. Partition 2 starts after the calendar's
+  // slot below. Queue 7 of partition 0, which no slot serves, holds frames stored long before, which must
+  // be discarded without a count. A run makes 20 accesses to every row, so no unit may report done sooner
+  // than that many cycles after its start was written.
+  localparam int BIST_UNITS = 9;
+  localparam int BIST_CALENDAR = 8;
+
+  longint bist_start [BIST_UNITS];
+  longint bist_seen [BIST_UNITS];
+
+  function automatic string bist_unit_name(int unit);
+    if (unit < 4) begin
+      return $sformatf("partition %0d", unit);
+    end
+    if (unit < 8) begin
+      return $sformatf("downlink buffer %0d", unit - 4);
+    end
+    return "the calendar memory";
+  endfunction
+
+  function automatic longint bist_cycles(int unit);
+    if (unit < 4) begin
+      return 20 * 256;
+    end
+    if (unit < 8) begin
+      return 20 * 64;
+    end
+    return 20 * 256 + 256;
+  endfunction
+
+  task automatic start_bist(int unit);
+    bist_start[unit] = u_reference.now;
+    bist_seen[unit] = -1;
+    if (unit < 4) begin
+      axi_write(port_address(unit, P_BIST_CONTROL), 32'h1);
+    end else if (unit < 8) begin
+      axi_write(A_BIST_CONTROL, 32'(1 << (unit - 4)));
+    end else begin
+      axi_write(A_BIST_CONTROL, 32'h10);
+    end
+  endtask
+
+  // Reads every status and returns 1 while any unit runs. A unit is noted when it first reads done and not
+  // busy. Done before a run's accesses could have been made fails, busy or not, because it reports the run
+  // started last.
+  task automatic poll_bist(output bit running);
+    logic [31:0] global_value;
+    logic [31:0] port_value;
+    longint global_time;
+    longint read_time;
+    bit busy;
+    bit done;
+    running = 0;
+    axi_read(A_BIST_STATUS, global_value);
+    global_time = u_reference.now;
+    for (int unit = 0; unit < BIST_UNITS; unit++) begin
+      if (unit < 4) begin
+        axi_read(port_address(unit, P_BIST_STATUS), port_value);
+        read_time = u_reference.now;
+        busy = port_value[0];
+        done = port_value[1];
+      end else begin
+        read_time = global_time;
+        busy = global_value[unit - 4];
+        done = global_value[8 + unit - 4];
+      end
+      running |= busy;
+      if (bist_start[unit] < 0 || bist_seen[unit] >= 0 || !done) begin
+        continue;
+      end
+      if (read_time - bist_start[unit] < bist_cycles(unit)) begin
+        fail($sformatf("BIST of %s reads done (busy %0d) %0d cycles after its start, the run needs %0d",
+                       bist_unit_name(unit), busy, read_time - bist_start[unit], bist_cycles(unit)));
+        bist_seen[unit] = read_time;
+      end else if (!busy) begin
+        bist_seen[unit] = read_time;
+        $display("NOTE BIST of %s read done %0d cycles after its start", bist_unit_name(unit),
+                 bist_seen[unit] - bist_start[unit]);
+        if (bist_seen[unit] - bist_start[unit] > 2 * bist_cycles(unit) + 2000) begin
+          fail($sformatf("BIST of %s took %0d cycles", bist_unit_name(unit), bist_seen[unit] - bist_start[unit]));
+        end
+      end
+    end
+  endtask
+
+  // Downlink buffer 1 again. Downlinks 0 and 3 keep uplink 2 busy, so a frame of downlink 1 for uplink 2
+  // waits in the buffer, and the start is written while a long frame for uplink 3 still arrives, so the run
+  // waits for that frame's end. The status must not show the earlier run's done, and neither frame may
+  // leave the buffer afterwards.
+  task automatic held_frame_bist();
+    int waited;
+    bit running;
+    set_endless(0, 1, 2, 1, 1024);
+    set_endless(3, 1, 2, 1, 1024);
+    cycles(100);
+    void'(push(1, 2, 1, 640));
+    void'(push(1, 3, 1, 9216));
+    waited = 0;
+    while (!(u_reference.dl_frame[1] >= 0 && u_reference.frame_flits[u_reference.dl_frame[1]] == 144 &&
+             u_reference.frame_got[u_reference.dl_frame[1]] >= 8) && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail("bench: the long frame of downlink 1 never arrived");
+    end
+    start_bist(5);
+    poll_bist(running);
+    waited = 0;
+    while (bist_seen[5] < 0 && waited < 4000) begin
+      cycles(100);
+      waited += 100;
+      poll_bist(running);
+    end
+    if (bist_seen[5] < 0) begin
+      fail("BIST of downlink buffer 1 never read done after its restart");
+    end
+    set_endless(0, 0, 0, 0, 64);
+    set_endless(3, 0, 0, 0, 64);
+    wait_sources_empty(2000);
+    wait_drained(4000);
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
-    logic [31:0] port_value [2];
     int number;
     longint slot_begin;
     int waited;
     int queue_list [];
-    bit seen [7];
+    bit running;
     begin_test();
+    for (int unit = 0; unit < BIST_UNITS; unit++) begin
+      bist_start[unit] = -1;
+      bist_seen[unit] = -1;
+    end
     axi_write(A_CAL_ENTRY, entry_of(1, 1, 1, 1));
     axi_write(A_CAL_ENTRY + 4, 32'h0);
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
@@ -2136,19 +2780,20 @@ module voq_group_tb;
     end
     configure_calendar(128, 16, 2, 1);
     wait_sources_empty(400);
-    start_random(1, 1, 0);
+    start_random(1, 1, 1);
     wait_slot_start();
     cycles(300);
 
-    // Partitions 0 and 1 start while a frame is open at uplink 1, and downlink buffer 2 while its input is
-    // in the middle of a frame; a second start is ignored
+    // Partitions 0 and 1 start while a frame is open at uplink 1, partition 3 next, downlink buffer 2 while
+    // its input is in the middle of a frame, then downlink buffers 0 and 3; a second start is ignored
     waited = 0;
     while (u_reference.open_frame[1] < 0 && waited < 2000) begin
       cycles(1);
       waited++;
     end
-    axi_write(port_address(1, P_BIST_CONTROL), 32'h1);
-    axi_write(port_address(0, P_BIST_CONTROL), 32'h1);
+    start_bist(1);
+    start_bist(0);
+    start_bist(3);
     waited = 0;
     while (!(u_reference.dl_frame[2] >= 0 && u_reference.frame_got[u_reference.dl_frame[2]] >= 5 &&
              u_reference.frame_flits[u_reference.dl_frame[2]] -
@@ -2161,10 +2806,19 @@ module voq_group_tb;
     end
     $display("NOTE downlink buffer 2 BIST requested %0d flits into a frame of %0d",
              u_reference.frame_got[u_reference.dl_frame[2]], u_reference.frame_flits[u_reference.dl_frame[2]]);
-    axi_write(A_BIST_CONTROL, 32'h4);
+    start_bist(6);
     cycles(100);
     axi_write(port_address(1, P_BIST_CONTROL), 32'h1);
+    start_bist(4);
+    start_bist(7);
     cycles(100);
+
+    // Downlink buffer 1 under traffic, its status read while it runs
+    start_bist(5);
+    for (int i = 0; i < 12; i++) begin
+      cycles(100);
+      poll_bist(running);
+    end
     traffic_on = 0;
     wait_sources_empty(2000);
 
@@ -2178,51 +2832,40 @@ module voq_group_tb;
     end
     number = push(3, 2, 1, 640);
     wait_slot_start();
-    axi_write(A_BIST_CONTROL, 32'h10);
+    start_bist(BIST_CALENDAR);
     slot_begin = u_reference.slot_start;
     wait_cycle(slot_begin + 128 + 40);
     expect_sent_in(3, number, slot_begin + 16, slot_begin + 127, "frame in the slot that started the calendar BIST");
+    start_bist(2);
     axi_read(A_CAL_ENTRY + 16'd4, value);
     axi_write(A_CAL_ENTRY + 16'd8, 32'h8181_8181);
     axi_read(A_CAL_ENTRY + 16'd8, value);
-    for (int i = 0; i < 7; i++) begin
-      seen[i] = 0;
-    end
     waited = 0;
     do begin
       cycles(64);
       waited += 64;
-      axi_read(A_BIST_STATUS, value);
-      axi_read(port_address(0, P_BIST_STATUS), port_value[0]);
-      axi_read(port_address(1, P_BIST_STATUS), port_value[1]);
-      for (int i = 0; i < 5; i++) begin
-        if (!seen[i] && !value[i] && value[8 + i]) begin
-          $display("NOTE BIST unit %0d of BIST_STATUS done within %0d cycles", i, waited);
-          seen[i] = 1;
-        end
+      poll_bist(running);
+    end while (running && waited < 8000);
+    for (int unit = 0; unit < BIST_UNITS; unit++) begin
+      if (bist_seen[unit] < 0) begin
+        fail($sformatf("BIST of %s never read done", bist_unit_name(unit)));
       end
-      for (int p = 0; p < 2; p++) begin
-        if (!seen[5 + p] && port_value[p][1:0] == 2'b10) begin
-          $display("NOTE BIST of partition %0d done within %0d cycles", p, waited);
-          seen[5 + p] = 1;
-        end
-      end
-    end while ((value[4:0] != 5'h0 || port_value[0][0] || port_value[1][0]) && waited < 6000);
-    if (value[12:8] != 5'b10100 || port_value[0][1:0] != 2'b10 || port_value[1][1:0] != 2'b10) begin
-      fail($sformatf("BIST status %h, partition 0 %h, partition 1 %h after %0d cycles", value, port_value[0],
-                     port_value[1], waited));
+    end
+    expect_read(A_BIST_STATUS, 32'h0000_1F00);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_BIST_STATUS), 32'h2);
+      expect_read(port_address(p, P_BIST_FAIL_MAP), 32'h0);
     end
     expect_read(A_BIST_FAIL_MAP, 32'h0);
-    expect_read(port_address(0, P_BIST_FAIL_MAP), 32'h0);
-    expect_read(port_address(1, P_BIST_FAIL_MAP), 32'h0);
     expect_read(A_CAL_CONTROL, 32'h0);
     expect_read(A_CAL_ENTRY, 32'h0);
     expect_read(A_CAL_ENTRY + 16'd8, 32'h0);
     expect_read(A_CAL_ENTRY + 4 * 255, 32'h0);
     expect_read(A_CAL_STATUS, 32'h0);
     cycles(200);
-    expect_read(port_address(0, P_FREE_PAGES), 32'd256);
-    expect_read(port_address(1, P_FREE_PAGES), 32'd256);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd256);
+    end
     expect_read(queue_address(0, 7, Q_FLITS), 32'd0);
     expect_read(queue_address(0, 7, Q_DROPS), 32'd0);
 
@@ -2232,9 +2875,10 @@ module voq_group_tb;
     for (int k = 0; k < 4; k++) begin
       set_pace(k, 1);
     end
-    start_random(1, 1, 1);
     configure_calendar(128, 16, 2, 1);
     wait_slot_start();
+    held_frame_bist();
+    start_random(1, 1, 1);
     cycles(400);
     queue_list = '{1, 7};
     finish_traffic(6000, queue_list);

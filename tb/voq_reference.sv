@@ -1658,7 +1658,11 @@ module voq_reference (
     end
     if (a < 16'h1400) begin
       value = int'(a[9:2]);
-      entry_before[value] = reg_entry[value];
+
+      // Writing the value again keeps the one before, which the sequencer may still have read
+      if (data != reg_entry[value]) begin
+        entry_before[value] = reg_entry[value];
+      end
       reg_entry[value] = data;
       entry_write_done[value] = to;
       entry_known[value] = 1;
