@@ -16,8 +16,8 @@ MACRO_MODELS := $(wildcard rtl/macros/*.v)
 SIGNOFF_LEVELS := uplink_port voq_group
 
 # SIGN-OFF GROUPS USED BY CI
-# Mutants run since the first landing whose bench passed; coverage joins at RTL freeze.
-CI_SIGNOFF_ONLY := lock,design,bench,mutants
+# Mutants run since the first landing whose bench passed; coverage joined at RTL freeze.
+CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES := 4
 
 .PHONY: ci flow-ci early-ci checks-ci $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) signoff own-checks handoff \

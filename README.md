@@ -46,7 +46,10 @@ estimates.
 
 Closed: the specification and interface, the review table, the protocol models, the RTL of both levels
 (frozen; see below), the self-checking testbench with its reference model, constraints for func, shift and
-capture, and the flow from synthesis to GDS at both levels with every stage scripted and saved. The routed
+capture, and the flow from synthesis to GDS at both levels with every stage scripted and saved. The bench's
+mutant check passes both bars at both levels (top 28 of 30 and 17 of 20) and coverage reaches 99.02% of
+lines and 98.55% of branches at the top, 99.27% and 99.35% at the partition (runs/bench.rst); both are in
+CI. The routed
 partition netlist is proved equal to the RTL. The project's own checks (floorplan, layout metrics, flat
 timing, scan shift, BIST on the netlist, IR at 1.25 times, reset) are written and each was seen to fail on
 bad inputs (runs/checks.rst).
@@ -74,8 +77,6 @@ Open, each listed with its figure in `signoff/pending`:
 - Sign-off: the partition's whole run was stopped by the machine's memory limit (out of memory while the top
   was routed beside it) after lock, design, size, structure, equiv, antenna, crossings, lvs and placement;
   the top's whole run is in runs/signoff_1.rst. Both are listed check by check in `signoff/pending`.
-- Mutants at the top: the last recorded run caught 23 of 30 (bar 26) and 13 of 20 in control logic (bar 14);
-  coverage is not yet in CI (runs/bench.rst).
 - The partition pipeline model predates the page-freeing rule (design review C3).
 - The locked limits plan 138,000 and 66,000 cells, twice the specification's estimates of 69,000 and 33,000
   (own rows in `signoff/pending`).
@@ -86,7 +87,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command (`signoff run --only lock,design,bench,mutants`) at both levels, the flow of
+It runs the sign-off command (`signoff run --only lock,design,bench,coverage,mutants`) at both levels, the flow of
 both levels at full size through detailed routing and fill, a gate on each level's flow report against
 `signoff/pending`, equivalence of the routed netlists with the RTL, `signoff run --early` on each placed
 level, and the project's floorplan and reset checks. `make signoff` rebuilds every level to GDS and runs the
