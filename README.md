@@ -77,6 +77,8 @@ Open, each listed with its figure in `signoff/pending`:
 - Sign-off: the partition's whole run was stopped by the machine's memory limit (out of memory while the top
   was routed beside it) after lock, design, size, structure, equiv, antenna, crossings, lvs and placement;
   the top's whole run is in runs/signoff_1.rst. Both are listed check by check in `signoff/pending`.
+- CI with the flow through fill at both levels (`make ci`) has not yet run in a fresh clone; the last CI run
+  in a fresh clone (runs/ci.rst) stopped after placement.
 - The partition pipeline model predates the page-freeing rule (design review C3).
 - The locked limits plan 138,000 and 66,000 cells, twice the specification's estimates of 69,000 and 33,000
   (own rows in `signoff/pending`).
