@@ -89,3 +89,45 @@ written. The run was not repeated in this session. What it printed before it sto
 So equivalence, antenna, crossings and placement pass on the routed partition (their pending rows were
 stale and are removed), the 24 unread upper bits of the configuration data are now allowed with their
 reason, and LVS finds the route's shorts (361, one of them VDD to VSS) and one open.
+
+The top's whole run
+-------------------
+
+``signoff run signoff/voq_group.toml -j 3`` on the first routed top, with the routed partition's views,
+started at 17:39. At the time of this record it had printed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 69 s
+   OPEN  structure    5 of 6 items passed, 83 s
+           fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": axi_araddr[0],
+           axi_araddr[1], axi_awaddr[0], axi_awaddr[1]
+   FAIL  equiv        6 of 7 items passed, 475 s
+           fail pending/*: nothing fails under the pending row voq_group:equiv: remove the row
+   FAIL  antenna      0 of 1 items passed, 943 s
+           fail pending/*: nothing fails under the pending row voq_group:antenna: remove the row
+   FAIL  placement    4 of 5 items passed, 1774 s
+           fail pending/*: nothing fails under the pending row voq_group:placement: remove the row
+   FAIL  rtl          6 of 7 items passed, 2153 s
+           fail pending/*: nothing fails under the pending row voq_group:rtl: remove the row
+   FAIL  grid         7 of 8 items passed, 2762 s
+           fail pending/*: nothing fails under the pending row voq_group:grid: remove the row
+   PASS  bench        16 of 16 items passed, 2765 s
+   PASS  coverage     3 of 3 items passed, 2954 s
+   FAIL  power        4 of 5 items passed, 3138 s
+           fail pending/*: nothing fails under the pending row voq_group:power: remove the row
+           note: the power of fakeram7_64x256, uplink_port, fakeram7_256x32 is only what Liberty and
+           power.macro_mw state, if anything, so power and IR drop are estimates
+
+So equivalence, the RTL match, antenna, placement, the grid, the bench, coverage and power pass on the
+routed top (their stale pending rows are removed), and the two byte-offset bits of each AXI4-Lite address
+are now allowed.
+
+The run had not reached its verdict when this record was committed (18:40): gatesim, mutants, crossings,
+macros, routing, drc, lvs, ir and the timing group were still to come, and no report.json was written. A
+run of the partition's timing group alone (``--only timing``, its own --out) was started at 18:08 beside it
+and had not finished either. The pending rows for the checks not yet read keep the reasons that the flow's
+own reports give (routing violations, the extraction's refusal, the figures of the flow's extraction); the
+next whole run of each level replaces them with the command's own figures. Neither level is signed off.
