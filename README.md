@@ -40,7 +40,7 @@ estimates.
 | Routing | clean | partition 11,075 violations, top 12,997 | open |
 | IR drop at 1.25 times the load | top 2.0%, partition 1.0% | not measurable on the routed levels (their extraction is refused for route faults); earlier: clock-tree partition 1.09% (func VDD), placed top 5.46% | open |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 401 to 434 ps, top registers up to 614 ps (tree estimates) | missed |
-| Sign-off | SIGNOFF PASS | partition: the whole run was stopped by the machine's memory limit after 9 checks; top: its first whole run is recorded in runs/signoff_1.rst | open |
+| Sign-off | SIGNOFF PASS | partition: the whole run was stopped by the machine's memory limit after 9 checks; top: 15 checks read before the record (equiv, rtl, antenna, placement, grid, bench, coverage and power pass), verdict not yet reached (runs/signoff_1.rst) | open |
 
 ## What is closed and what is open
 
