@@ -125,7 +125,21 @@ So equivalence, the RTL match, antenna, placement, the grid, the bench, coverage
 routed top (their stale pending rows are removed), and the two byte-offset bits of each AXI4-Lite address
 are now allowed.
 
-The run had not reached its verdict when this record was committed (18:40): gatesim, mutants, crossings,
+It then printed, at 3,671 s:
+
+.. code-block:: text
+
+   OPEN  crossings    7 of 8 items passed, 3671 s
+           fail reset/rst_core_n: rst_axi_n to u_axi_registers.u_axi_frontend.axi_arready: stage 1 of 2
+           (u_axi_registers.u_axi_frontend.axi_arready) must feed one flip-flop of its own clock and nothing
+           else, and feeds axi_arready, ... and 21 more, ... rst_axi_n to
+           u_axi_registers.u_axi_frontend.axi_bresp[0]: ... and 110 more
+
+This is a finding of the routed netlist that no earlier run showed: the check takes registers of the AXI
+front end as first stages of rst_axi_n's synchronizer. The test-mode bypass of ``reset_sync`` is the likely
+path; it is not yet read, and the row stays open with this text.
+
+The run had not reached its verdict when this record was committed (18:48): gatesim, mutants,
 macros, routing, drc, lvs, ir and the timing group were still to come, and no report.json was written. A
 run of the partition's timing group alone (``--only timing``, its own --out) was started at 18:08 beside it
 and had not finished either. The pending rows for the checks not yet read keep the reasons that the flow's
