@@ -5,7 +5,7 @@ The self-checking bench ran its twelve runs in Verilator on the RTL of commit 00
 merged row by row, at the core period of 677.9 ps. Every run ends with BENCH PASS. The twelve runs take
 134,000 cycles and about 13 s together, and the bench builds in about 3 minutes with four jobs. The sign-off
 command's bench check passed at both levels: 16 of 16 items at the top (230 s with its build) and 15 of 15
-at the partition, tested in all four instances (518 s).
+at the partition, tested in all four instances (436 s).
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,11 @@ Mutants on the current RTL (``signoff run signoff/voq_group.toml --only mutants`
      - 17 of 20
      - 14
 
-The survivors, with our reading of why no run catches them:
+At the partition, whose mutants are tested in all four instances, the same bench catches 27 of 30 over all
+modules and 19 of 20 in control logic (26 and 17 before; 898 s). Its survivors lie in the page and
+frame-end tables and in a counter's clear against an event of the same cycle.
+
+The top's survivors, with our reading of why no run catches them:
 
 .. list-table::
    :header-rows: 1
