@@ -35,15 +35,22 @@ estimate_parasitics -global_routing
 report_scenes $reports/groute_before_scenes.txt
 
 # REPAIR ON THE ROUTES
-# A level may leave it out (ROUTE_REPAIR 0); the report then gives the routes' timing as they are.
+# ROUTE_REPAIR names what a level repairs here: design rules, setup and hold, or a part of them. An empty
+# list leaves the routes as they are, and the report then gives their timing.
 if {![info exists ROUTE_REPAIR]} {
-  set ROUTE_REPAIR 1
+  set ROUTE_REPAIR {design setup hold}
 }
-if {$ROUTE_REPAIR} {
+if {[llength $ROUTE_REPAIR]} {
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $SETUP_MARGIN
-  repair_timing -hold -hold_margin $HOLD_MARGIN
+  if {"design" in $ROUTE_REPAIR} {
+    repair_design
+  }
+  if {"setup" in $ROUTE_REPAIR} {
+    repair_timing -setup -setup_margin $SETUP_MARGIN
+  }
+  if {"hold" in $ROUTE_REPAIR} {
+    repair_timing -hold -hold_margin $HOLD_MARGIN
+  }
   detailed_placement
   check_placement -verbose
   file delete -force $reports/groute_congestion_final.rpt

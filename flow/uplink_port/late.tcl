@@ -12,7 +12,7 @@ set CLOCK_CLUSTER_DIAMETER 60
 
 # REPAIR
 set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (runs/partition_cts_1.rst)
-set HOLD_MARGIN 10                      ;# ps, for the routed wires and the fast corner's spread
+set HOLD_MARGIN 6                       ;# ps; 10 inserted 20,162 hold buffers, 10.5% of cell area (runs/partition_route_2.rst)
 
 # ROUTING
 set GLOBAL_ROUTE_ADJUSTMENTS {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
