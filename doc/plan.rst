@@ -951,3 +951,20 @@ top's own area, as derived under Floorplan:
 
 The top's own cells (70,436 synthesized against the specification's estimate of 33,000) fit the band at
 these figures; the band's height is set by its wiring, not by its cell area.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - ``reset_sync``'s test-mode bypass built from two library cells in the kit's variant of the module
+       (an inverter and an AND-OR); the common model keeps the plain multiplexer
+     - The sign-off command's crossing check on the first routed top: with ``test_mode`` low, ``rst_axi_n``
+       still reached 115 registers of the AXI front end without the synchronizer. Synthesis had mapped the
+       bypass multiplexer to an OR-AND whose consensus term kept the reset input in the logic cone, so the
+       check, which follows the case analysis structurally, saw an unsynchronized reset (runs/signoff_1.rst).
+       Both variants compute the same function; the routed netlist is compared against the kit's variant.
