@@ -25,16 +25,26 @@ proc read_corner_libraries {} {
   }
 }
 
-# After the tree, the constraints take the port budgets from the mean clock arrival at the registers.
+# After the tree, the constraints take the port budgets from the mean clock arrival at the registers. That
+# mean is measured in the mode's own scenes, which exist only once the mode's constraints have been read: so
+# every mode is read first with ideal clocks and given its scenes, and then read again with the tree built.
+# Read once, every mode after the first took its budgets from the clock's edge at the port, and the repair
+# met test-mode hold misses that the sign-off does not see (runs/top_route_2.rst).
 proc read_modes {tree_built} {
-  set ::clock_tree_built $tree_built
+  set ::clock_tree_built 0
   foreach mode $::FLOW_MODES {
     read_sdc -mode $mode [file join [file dirname $::SDC_FILE] $mode.sdc]
-    if {$tree_built} {
-      set_propagated_clock [all_clocks]
-    }
     foreach corner $::FLOW_CORNERS {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+  if {$tree_built} {
+    set ::clock_tree_built 1
+    foreach mode $::FLOW_MODES {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+      read_sdc -mode $mode [file join [file dirname $::SDC_FILE] $mode.sdc]
+      set_propagated_clock [all_clocks]
     }
   }
   set_mode func
