@@ -7,12 +7,13 @@ set CLOCK_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set CLOCK_MAX_SKEW 20                   ;# ps, inside the 30 ps that port registers may lie from the mean
 set CLOCK_CLUSTER_SIZE 24
 set CLOCK_CLUSTER_DIAMETER 40
+set AXI_DELAY_BUFFER BUFx4_ASAP7_75t_SL  ;# the chain that balances the AXI tree to clk_core's (posttree.tcl)
 
 # REPAIR
 set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (runs/partition_cts_1.rst)
-# The first two tries of repair on the top's global routes ran over half an hour without an end, so this
-# pass routes without it and the routed top's misses are listed (runs/top_route_1.rst).
-set ROUTE_REPAIR 0
+# The first two tries of full repair on the top's global routes ran over half an hour without an end; a route
+# with no repair there left every hold path unrepaired (runs/top_route_1.rst). The top repairs hold only.
+set ROUTE_REPAIR {hold}
 set HOLD_MARGIN 10                      ;# ps, for the routed wires and the fast corner's spread
 
 # ROUTING
