@@ -23,12 +23,16 @@ name = "capture"
 sdc = ["constraints/voq_group/capture.sdc"]
 
 # PORTS IN TEST MODES
-# The tester drives and strobes the functional ports 2 ns after their group's edge, as it does the scan ports.
+# The tester drives and strobes the functional ports 2 ns after their group's edge. A functional input then
+# changes only 2 ns after the edge, so its earliest arrival is 2 ns too; the scan ports keep the
+# specification's 0 to 2 ns. A group's test clock reaches no register of the top for groups 0 to 3, so with
+# 0 ns ul<k>_ready, which runs from its port straight into partition k, missed hold by the partition's whole
+# clock insertion (603 ps at SS), more than its functional budget leaves room to delay it.
 
 [[timing.port]]
 name = ["dl*", "ul*", "ring_*", "axi_*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 2.0]
+input_ns = [2.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # MACROS
