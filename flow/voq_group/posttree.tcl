@@ -13,32 +13,41 @@ set_mode func
 # AXI DOMAIN
 # clk_axi reaches about a hundred registers, so its own tree is shallow, while clk_core's tree delays the top's
 # registers to meet the partitions' internal insertion. The two clocks are related, and the AXI front end
-# talks to the register file in the core domain, so a chain of buffers below the AXI domain's mux delays the
-# whole AXI tree, in every mode, until its registers' mean arrival at the fast corner meets that of the top's
-# clk_core registers within half a buffer. The chain stands beside the mux at the clock root.
+# talks to the register file in the core domain, so the AXI registers must be clocked with the top's core
+# registers in every mode. Two chains of buffers do it, both beside the AXI domain's mux at the clock root:
+# - below the mux, for every mode, until the AXI registers' mean arrival in capture mode (where test_clk4
+#   feeds both muxes) meets that of the top's core registers within half a buffer at the fast corner;
+# - then between the clk_axi port's repeaters and the mux, for func mode alone, until the same holds for
+#   clk_axi against clk_core.
 
-# Mean over the rising-edge registers of a clock (macros left out) of the middle of the early and late
-# arrival at the clock pin, in ps, at one scene.
-proc register_clock_mean {clock scene} {
+# Mean over the given register clock pins of the middle of the early and late arrival of a clock, in ps, at
+# one scene of the current mode.
+proc pins_clock_mean {pin_names clock scene} {
   set sum 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} {
-      continue
-    }
+  foreach name $pin_names {
     sta::with_output_to_variable text {
-      report_arrival -scene $scene -digits 3 $pin
+      report_arrival -scene $scene -digits 3 [get_pins $name]
     }
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      error "register_clock_mean: no arrival of $clock at [get_full_name $pin]"
+      error "pins_clock_mean: no arrival of $clock at $name in $scene"
     }
     set sum [expr {$sum + ($early + $late) / 2.0}]
-    incr count
   }
-  if {$count == 0} {
-    error "register_clock_mean: $clock reaches no register"
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+# The clock pins of a clock's rising-edge registers, macros left out, in the current mode.
+proc register_clock_pins {clock} {
+  set names {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      lappend names [get_full_name $pin]
+    }
   }
-  return [expr {$sum / $count}]
+  if {[llength $names] == 0} {
+    error "register_clock_pins: $clock reaches no register"
+  }
+  return $names
 }
 
 # The one cell after the port and its repeaters on a clock's way in: the clock's mux. Synthesis may give the
@@ -67,13 +76,42 @@ proc clock_mux_of {port_name} {
   return [lindex $found 0]
 }
 
-proc output_net {inst} {
+proc output_net_name {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
+      return [[$iterm getNet] getName]
     }
   }
-  error "output_net: [$inst getName] has no output"
+  error "output_net_name: [$inst getName] has no output"
+}
+
+# Inserts buffers one at a time on the net that name_script returns, until the AXI registers' mean arrival
+# comes within half a buffer of the core registers'; returns the number inserted.
+proc balance_axi {label mode scene axi_clock core_clock axi_pins core_pins name_script place} {
+  set_mode $mode
+  set core_mean [pins_clock_mean $core_pins $core_clock $scene]
+  set axi_mean [pins_clock_mean $axi_pins $axi_clock $scene]
+  puts [format "AXI balance, %s: core registers %.1f ps, AXI registers %.1f ps in %s" $label $core_mean \
+    $axi_mean $scene]
+  set count 0
+  set step 0.0
+  while {$core_mean - $axi_mean > $step / 2.0} {
+    if {$count == 40} {
+      error "AXI balance, $label: 40 buffers leave the AXI registers [format %.1f [expr {$core_mean - $axi_mean}]] ps early"
+    }
+    insert_buffer -net [get_full_name [get_nets [uplevel #0 $name_script]]] -buffer_cell $::AXI_DELAY_BUFFER \
+      -location $place -buffer_name axi_clock_delay -net_name axi_clock_delay
+    incr count
+    estimate_parasitics -placement
+    set before $axi_mean
+    set axi_mean [pins_clock_mean $axi_pins $axi_clock $scene]
+    set step [expr {$axi_mean - $before}]
+    if {$step <= 0} {
+      error "AXI balance, $label: a buffer did not delay the AXI registers"
+    }
+  }
+  puts [format "AXI balance, %s: %d buffers, AXI registers %.1f ps" $label $count $axi_mean]
+  return $count
 }
 
 set axi_mux [clock_mux_of clk_axi]
@@ -84,26 +122,14 @@ foreach mode $FLOW_MODES {
   set_propagated_clock [all_clocks]
 }
 set_mode func
+set axi_register_pins [register_clock_pins clk_axi]
+set core_register_pins [register_clock_pins clk_core]
 estimate_parasitics -placement
-set core_mean [register_clock_mean clk_core func_FF]
-set axi_mean [register_clock_mean clk_axi func_FF]
-puts [format "AXI balance: clk_core registers %.1f ps, clk_axi registers %.1f ps at FF" $core_mean $axi_mean]
-set axi_delay_cells 0
-set step 0.0
-while {$core_mean - $axi_mean > $step / 2.0} {
-  if {$axi_delay_cells == 40} {
-    error "AXI balance: 40 buffers leave clk_axi [format %.1f [expr {$core_mean - $axi_mean}]] ps early"
-  }
-  insert_buffer -net [get_full_name [get_nets [[output_net $axi_mux] getName]]] -buffer_cell $AXI_DELAY_BUFFER \
-    -location $axi_mux_place -buffer_name axi_clock_delay -net_name axi_clock_delay
-  incr axi_delay_cells
-  estimate_parasitics -placement
-  set before $axi_mean
-  set axi_mean [register_clock_mean clk_axi func_FF]
-  set step [expr {$axi_mean - $before}]
-  if {$step <= 0} {
-    error "AXI balance: a buffer below the mux did not delay clk_axi"
-  }
+balance_axi "below the mux" capture capture_FF test_clk4 test_clk4 $axi_register_pins $core_register_pins \
+  [list output_net_name $axi_mux] $axi_mux_place
+proc port_net_name {port_name} {
+  return [[[[ord::get_db_block] findBTerm $port_name] getNet] getName]
 }
-puts [format "AXI balance: %d buffers, clk_axi registers %.1f ps at FF" $axi_delay_cells $axi_mean]
+balance_axi "clk_axi alone" func func_FF clk_axi clk_core $axi_register_pins $core_register_pins \
+  [list port_net_name clk_axi] $axi_mux_place
 set_mode func
