@@ -14,7 +14,7 @@ set SETUP_MARGIN 0                      ;# ps; repair with margin churned and wa
 # The first two tries of full repair on the top's global routes ran over half an hour without an end; a route
 # with no repair there left every hold path unrepaired (runs/top_route_1.rst). The top repairs hold only.
 set ROUTE_REPAIR {hold}
-set HOLD_MARGIN 10                      ;# ps, for the routed wires and the fast corner's spread
+set HOLD_MARGIN 6                       ;# ps, as in the partition (its late settings)
 
 # ROUTING
 set GLOBAL_ROUTE_ADJUSTMENTS {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
