@@ -19,6 +19,8 @@ SIGNOFF_LEVELS := uplink_port voq_group
 # Mutants run since the first landing whose bench passed; coverage joined at RTL freeze.
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES := 4
+# SIGNOFF_FLAGS=--record writes a whole run's figures to runs/signoff.csv, for the record check.
+SIGNOFF_FLAGS :=
 
 .PHONY: ci flow-ci early-ci checks-ci $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) signoff own-checks handoff \
   $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix handoff-,$(SIGNOFF_LEVELS))
@@ -54,10 +56,10 @@ signoff:
 	@$(MAKE) --no-print-directory -j 1 signoff-uplink_port signoff-voq_group own-checks
 
 signoff-uplink_port: gds-uplink_port
-	signoff run signoff/uplink_port.toml -j $(SIGNOFF_CORES) --out build/signoff/uplink_port
+	signoff run signoff/uplink_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/uplink_port
 
 signoff-voq_group: gds-voq_group abstract-uplink_port
-	signoff run signoff/voq_group.toml -j $(SIGNOFF_CORES) --out build/signoff/voq_group
+	signoff run signoff/voq_group.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/voq_group
 
 own-checks: check-floorplan-uplink_port check-floorplan-voq_group check-layout-uplink_port check-layout-voq_group \
   flat-timing scan-shift bist-netlist reset-check ir-uplink_port ir-voq_group

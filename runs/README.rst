@@ -135,3 +135,30 @@ files named in the last column.
      - 12,997
      - SLVT 23.09%, hold cells 0.08%
      - top_route_1.rst
+   * - uplink_port
+     - GDS, hold margin 6 ps and test-mode budgets read after the tree (route with violations)
+     - -38.2 (flow extraction); sign-off -108.0
+     - 28 ends (flow)
+     - -57.9 at SS, -40.4 at FF (flow); hold cells 8.63% of area
+     - 10% of the die, peak 152%
+     - 13,014
+     - 64%, 106,558 cells
+     - partition_route_3.rst
+   * - voq_group
+     - scratch routes: buses to two or four partitions on M6 and M7, budgets read once or twice
+     - -394.9 to -413.8 (global route)
+     - 
+     - 32,001 to 32,349 hold buffers on the global routes
+     - 4 to 5% of the die, peak 194 to 278%
+     - not run
+     - 
+     - top_route_2.rst
+   * - voq_group
+     - GDS, AXI tree balanced, hold repaired on the global routes
+     - -234.2 (flow extraction); flat -386.5
+     - 1,000+ ends (flow)
+     - -134.3 func at SS (flow); 34,073 hold buffers
+     - 5% of the die, peak 263%, 28,474 edges short after repair
+     - 33,671
+     - 
+     - top_route_2.rst
