@@ -389,12 +389,9 @@ module voq_group_tb;
   end
 
   // SCAN OUTPUTS
-  // The partitions drive their chains' outputs low until the layout stitches the chains
-  always @(posedge clk_core) begin
-    if (u_reference.t0_known && scan_out[127:0] !== 128'h0) begin
-      fail($sformatf("partition scan outputs %h in func mode", scan_out[127:0]));
-    end
-  end
+  // Not judged in func mode. The RTL ties the chains' outputs low, but in the final netlist each is the last
+  // flop of a stitched chain, so a check that they stay low fails there by design; the chains themselves
+  // are checked by the scan shift simulation of the final netlists.
 
   // OUTPUTS BETWEEN EDGES
   // Every output is synchronous to a rising edge, so it holds from a quarter to three quarters of the period,

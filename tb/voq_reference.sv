@@ -243,6 +243,7 @@ module voq_reference (
   bit          awaiting_t0;
   bit          axi_in_reset;
   bit          axi_reset_applied;
+  bit          axi_reset_acted;     // an AXI reset has acted since time 0
   longint      axi_fall;
   longint      axi_rise;
 
@@ -1483,6 +1484,7 @@ module voq_reference (
     if (axi_in_reset && !axi_reset_applied && now >= axi_fall + AXI_RESET_EFFECT) begin
       cancel_access();
       axi_reset_applied = 1;
+      axi_reset_acted = 1;
     end
     if (rst_axi_n && axi_in_reset) begin
       axi_in_reset = 0;
@@ -1490,6 +1492,7 @@ module voq_reference (
       if (!axi_reset_applied) begin
         cancel_access();
       end
+      axi_reset_acted = 1;
     end
   endfunction
 
@@ -2061,6 +2064,12 @@ module voq_reference (
     ar = axi_arvalid && axi_arready;
     b = axi_bvalid && axi_bready;
     r = axi_rvalid && axi_rready;
+    // Until the first AXI reset has acted the front end's registers hold whatever they powered up with, so
+    // nothing is judged: gate-level runs start from random and all-ones states.
+    if (!axi_reset_acted) begin
+      axi_idle_edges = 0;
+      return;
+    end
     if (axi_in_reset && now >= axi_fall + AXI_RESET_EFFECT) begin
       if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || axi_bresp != 2'd0 ||
           axi_rresp != 2'd0 || axi_rdata != 32'h0) begin
@@ -2176,6 +2185,7 @@ module voq_reference (
     core_rise = 0;
     axi_in_reset = 0;
     axi_reset_applied = 1;
+    axi_reset_acted = 0;
     axi_fall = 0;
     axi_rise = 0;
     awaiting_t0 = 0;
