@@ -311,7 +311,10 @@ Layout
      - serious
      - Partly fixed: the crossbar's buses to partitions 0 and 3 are held on M6 and M7, which cleared the
        band's middle. Open around downlink buffer 1 and the crossbar (12,997 routing violations on the first
-       routed top, runs/top_route_1.rst).
+       routed top, runs/top_route_1.rst; 33,671 once hold was repaired on the global routes,
+       runs/top_route_2.rst). The buses to all four partitions on M6 and M7 moved no overflow: its peak
+       lies in the band's south strip, where each downlink's 515 pins enter below macros that stand on the
+       south edge.
      - A global route of the top without overflow, and its congestion map in the run record. Needs a routed
        design for the final check.
    * - L2
@@ -321,14 +324,17 @@ Layout
      - serious
      - Slices of a row's two banks paired across one pin channel, wider row gaps, the bank read data merged
        row by row (``row_merge``). 7% of the die over capacity after the fix; the route still leaves 11,075
-       violations in pin channels 1 and 2 (runs/partition_route_1.rst, runs/partition_route_2.rst). Open.
+       violations in pin channels 1 and 2 (runs/partition_route_1.rst, runs/partition_route_2.rst), 13,014 on
+       route 3 (runs/partition_route_3.rst). Open.
      - A clean detailed route of the partition.
    * - L3
      - The partition's clock tree is 19 to 21 levels deep (401 to 434 ps against the plan's 300 ps), so the
        derate on unshared branches costs hold on most short paths: hold repair took 10.46% of cell area
        against the 7% limit.
      - serious
-     - Open: a shallower tree, or hold repair that allows for the shared trunk.
+     - Partly fixed: a hold margin of 6 ps and test-mode budgets that follow the tree took the share to
+       8.63% (17,034 hold cells, runs/partition_route_3.rst). Open: a common trunk ahead of a shallower
+       tree, so that the derate falls on shared stages.
      - ``check-layout-uplink_port`` hold-buffer share under 7% on a routed partition.
    * - L4
      - The top's clk_axi tree is about 300 ps early against clk_core's, which the plan balances; in func the
@@ -336,5 +342,10 @@ Layout
        and capture the ports that feed a partition directly have no top register on their test clock, so
        their budget counts from the clock's edge and they miss hold by up to 938 ps at global route.
      - serious
-     - Open: balance clk_axi at its mux, and give those ports a reference or the hold delay they need.
+     - Partly fixed (runs/top_route_2.rst): chains at the AXI mux balance clk_axi's registers with the top's
+       clk_core registers in func and capture mode; the flow reads every mode's constraints again once the
+       tree is built, so test-mode budgets count from the mean arrival; functional inputs in test modes
+       arrive 2 ns after their group's edge, as the tester drives them. Hold is repaired on the top's global
+       routes, which took 34,073 buffers and cost the band its route. Open: the depth of the trees, on which
+       the 5% derate costs hold on most short paths and on every input port.
      - Hold met in every mode in the top's sign-off run and in flat timing.
