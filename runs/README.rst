@@ -1,7 +1,9 @@
 Runs
 ====
 
-One line per run that reached a stage. Slack is the worst setup slack at SS with 5% derate and 20 ps
+One line per run that reached a stage. ``signoff.csv`` is written by the sign-off command
+(``make signoff-LEVEL SIGNOFF_FLAGS=--record``) with the figures of a level's last recorded whole run; its
+record check compares later runs against it. Slack is the worst setup slack at SS with 5% derate and 20 ps
 uncertainty; before a clock tree the clocks are ideal. Records of the runs that decided something are in the
 files named in the last column.
 
@@ -162,3 +164,21 @@ files named in the last column.
      - 33,671
      - 
      - top_route_2.rst
+   * - uplink_port
+     - whole sign-off run on route 3
+     - -108.0 (sign-off)
+     - 737 ends
+     - -32.6 at SS, -30.2 at FF (sign-off)
+     - 
+     - 13,014 (route), 362 shorts (LVS)
+     - 177.7 mW
+     - signoff_2.rst
+   * - voq_group
+     - whole sign-off run on route 2, killed for lack of memory after 23 checks
+     - -223.2 (sign-off)
+     - 2,697 ends
+     - -14.9 (sign-off)
+     - 
+     - 33,671 (route)
+     - 
+     - signoff_2.rst

@@ -1,0 +1,26 @@
+name,figure,value
+uplink_port,bench_cycles,5951
+uplink_port,bench_downlink_accept_pct,100
+uplink_port,bench_handover_accept_pct,100
+uplink_port,bench_handover_line_rate_pct,100
+uplink_port,bench_incast_sweep_worst_wait,294
+uplink_port,bench_light_load_gap5_worst_wait,84
+uplink_port,bench_light_load_gap7_worst_wait,73
+uplink_port,bench_rotation_accept_pct,100
+uplink_port,bench_short_frame_line_rate_pct,100
+uplink_port,bench_store_fill_accept_pct,100
+uplink_port,bench_uplink_line_rate_pct,100
+uplink_port,bench_workload_end_ns,1587.9
+uplink_port,bench_workload_start_ns,546.5
+uplink_port,cell_area_um2,16099.3
+uplink_port,core_area_um2,96734.1
+uplink_port,die_area_um2,98233.9
+uplink_port,excepted_endpoints,64
+uplink_port,exceptions,6
+uplink_port,hold_slack_ns,-0.032612
+uplink_port,period_ns,0.6779
+uplink_port,power_mw,177.701
+uplink_port,setup_slack_ns,-0.10796
+uplink_port,synth_cells,72770
+uplink_port,timed_endpoints,168846
+uplink_port,wire_length_um,1.31275e+06

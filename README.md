@@ -10,75 +10,82 @@ AXI4-Lite.
 
 ![uplink_port routed](doc/images/uplink_port.png)
 
-The partition `uplink_port` after its first pass to GDS: four rows of eight macros, slice m of a row's two
-banks facing each other across pin channel m, routing in M1 to M5 (runs/partition_route_2.rst). The top's
-picture is `doc/images/voq_group.png`.
+The partition `uplink_port` after its second pass to GDS: four rows of eight macros, slice m of a row's two
+banks facing each other across pin channel m, routing in M1 to M5 (runs/partition_route_3.rst). The top's
+picture is `doc/images/voq_group.png` (runs/top_route_2.rst).
 
 ## Targets and results
 
-Figures come from commit b709464 and the runs it names: the partition's first pass to GDS
-(runs/partition_route_2.rst), the top's first pass (runs/top_route_1.rst), each level's first whole sign-off
-run (runs/signoff_1.rst), and the bench on the RTL. Nothing is signed off. Figures after routing rest on
-extraction of layouts that still have routing violations, and on the macros' typical-only models: they are
-estimates.
+Figures come from the layouts that commit d992261 builds and the runs that name them: the partition's second
+pass to GDS (runs/partition_route_3.rst), the top's second pass (runs/top_route_2.rst), the sign-off runs
+and own checks on them (runs/signoff_2.rst), and the bench on the RTL. Nothing is signed off. Both layouts
+still have routing violations, so every figure that rests on extraction is an estimate, as are figures
+that rest on the macros' typical-only models.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition -18.5 ps (24 ends, flow extraction); top -18.4 ps (14 ends, flow extraction); flat across the hierarchy -274.1 ps | open |
-| Hold at FF | slack at least 0 | partition -24.5 ps; top -232.6 ps at SS (no repair after the tree); flat -199.6 ps at FF | open |
+| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | sign-off: partition -108.0 ps (737 ends), top -223.2 ps (2,697 ends); flat across the hierarchy -386.5 ps | open |
+| Hold | slack at least 0 in every mode and corner | sign-off: partition -32.6 ps at SS, -30.2 ps at FF; top -14.9 ps; flat -78.2 ps (SS func) | open |
 | Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL) | met on RTL |
 | Downlink acceptance in the workload | 100% | 100.00 (bench `workload`, RTL) | met on RTL |
-| Cells per partition | about 69,000 | 72,802 synthesized at NUM_QUEUES = 15 | 5.5% over the estimate |
+| Cells per partition | about 69,000 | 72,770 synthesized at NUM_QUEUES = 15 | 5.5% over the estimate |
 | Cells in the top | about 33,000 | 70,436 synthesized | off its estimate |
-| Partition utilization | 62% | 63.96% routed, fill left out (61.6% placed) | met within the check's 60-64% |
+| Partition utilization | 62% | 61.03% placed, 64% routed with hold buffers | met within the check's 60-64% when placed |
 | Channels between partitions | at most 12 um | 11.964 um | met |
 | Outline | about 1.4:1 | 832.572 x 604.260 um, 503,090 um2 (1.38:1) | met |
 | Scan chains | at most 1,200 flops, balanced | partition 32 x 688-689, top 20 x 1,024-1,025; all 148 shift on the final netlists | met |
-| SLVT share | at most 28% of cells | partition 25.40%, top 23.09% (routed) | met |
-| Hold buffers | under 7% of cell area in every mode | partition 10.46% (all modes together); top 0.08%, but its hold is not repaired | missed |
+| SLVT share | at most 28% of cells | partition 25.17%, top 18.97% (routed) | met |
+| Hold buffers | under 7% of cell area in every mode | partition 8.63%, top 12.24% (all modes together) | missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | partition 11,075 violations, top 12,997 | open |
-| IR drop at 1.25 times the load | top 2.0%, partition 1.0% | not measurable on the routed levels (their extraction is refused for route faults); earlier: clock-tree partition 1.09% (func VDD), placed top 5.46% | open |
-| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 401 to 434 ps, top registers up to 614 ps (tree estimates) | missed |
-| Sign-off | SIGNOFF PASS | partition: the whole run was stopped by the machine's memory limit after 9 checks; top: 15 checks read before the record (equiv, rtl, antenna, placement, grid, bench, coverage and power pass), verdict not yet reached (runs/signoff_1.rst) | open |
+| Routing | clean | partition 13,014 violations, top 33,671 | open |
+| Power at the workload | | partition 177.7 mW (sign-off, route with faults) | estimate |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; own check 2.0% and 1.0% at 1.25 times | sign-off passes the partition's IR; the top's not yet read; the own check is not measurable (the flow's extraction refuses the faulty layouts) | open |
+| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 401 to 434 ps; top clk_core registers about 560 ps at SS | missed |
+| Sign-off | SIGNOFF PASS | partition: whole run SIGNOFF FAIL, 15 checks pass, 6 fail only on stale pending rows (now removed), 7 open; top: first run of this pass killed before its verdict (23 checks read), second run under way at the last commit (runs/signoff_2.rst) | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the protocol models, the RTL of both levels
 (frozen; see below), the self-checking testbench with its reference model, constraints for func, shift and
 capture, and the flow from synthesis to GDS at both levels with every stage scripted and saved. The bench's
-mutant check passes both bars at both levels (top 28 of 30 and 17 of 20) and coverage reaches 99.02% of
-lines and 98.55% of branches at the top, 99.27% and 99.35% at the partition (runs/bench.rst); both are in
-CI. The routed
-partition netlist is proved equal to the RTL. The project's own checks (floorplan, layout metrics, flat
-timing, scan shift, BIST on the netlist, IR at 1.25 times, reset) are written and each was seen to fail on
-bad inputs (runs/checks.rst).
+mutant check passes both bars at both levels and coverage exceeds 98.5% of lines and of branches at both
+levels (runs/bench.rst; the sign-off runs of runs/signoff_2.rst pass both again); both are in CI. The routed
+netlists are proved equal to the RTL, by our equivalence run and by the sign-off command. The reset crossing
+of both resets is clean since the bypass of `reset_sync` is built from its own cells. Scan shift through
+all 148 chains, BIST through AXI4-Lite and the four-state reset check pass on the final netlists. The
+project's own checks (floorplan, layout metrics, flat timing, scan shift, BIST on the netlist, IR at 1.25
+times, reset) are written and each was seen to fail on bad inputs (runs/checks.rst). The last CI run, on the
+landed commit 589b9eb, passed in 5,187 s.
 
-RTL freeze: the RTL is frozen from commit b709464 (doc/plan.rst, RTL freeze). After it an RTL change
-needs a reason from a report, a review or a failing test. The derived die is 832.572 x 604.260 um
-(503,090 um2).
+RTL freeze: the RTL is frozen from commit b709464 (doc/plan.rst, RTL freeze). After it an RTL change needs a
+reason from a report, a review or a failing test; the one made since is listed there. The derived die is
+832.572 x 604.260 um (503,090 um2).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Routing is not clean at either level. The partition leaves 11,075 violations in pin channels 1 and 2 at
-  macro row 2 (runs/partition_route_2.rst); the top leaves 12,997 in the band around downlink buffer 1 and
-  the crossbar, mostly on M6 (runs/top_route_1.rst, design review R9 and L1). With shorts in the metal, the
-  extraction behind sign-off's timing, power and IR is refused, so those checks cannot pass yet.
-- Timing: the partition misses setup by 18.5 ps and hold by 24.5 ps at FF (flow extraction); the top is
-  routed without repair after its tree and misses hold by 232.6 ps in func and 466.1 ps in shift; flat
-  timing across the hierarchy gives -274.1 ps setup at SS. clk_axi's tree is not balanced with clk_core's
-  (about 300 ps early), and ports that feed a partition directly miss hold in shift and capture because no
-  top register gives their test clock a mean arrival.
-- The partition's hold repair took 10.46% of cell area (limit 7%): its clock tree is 19 to 21 levels deep
-  (insertion 401 to 434 ps against the plan's 300 ps), so the derate on the branches that two registers do
-  not share costs hold on most short paths.
-- IR at 1.25 times the workload could not be measured on the routed levels (extraction refused); before
-  routing the placed top read 5.46% against its 2.0%, in the downlink buffers' pin channels.
-- Sign-off: the partition's whole run was stopped by the machine's memory limit (out of memory while the top
-  was routed beside it) after lock, design, size, structure, equiv, antenna, crossings, lvs and placement;
-  the top's whole run is in runs/signoff_1.rst. Both are listed check by check in `signoff/pending`.
-- CI with the flow through fill at both levels (`make ci`) has not yet run in a fresh clone; the last CI run
-  in a fresh clone (runs/ci.rst) stopped after placement.
+- Routing is not clean at either level. The partition leaves 13,014 violations in pin channels 1 and 2 at
+  macro row 2 (runs/partition_route_3.rst); the top leaves 33,671 in the band, mostly on M6 around downlink
+  buffers 1 and 2, where each downlink's 515 pins enter below the macros on the south edge, and where the
+  top's 34,073 hold buffers stand (runs/top_route_2.rst, design review L1). LVS finds the route's shorts
+  (362 in the partition, one of them VDD to VSS).
+- Timing misses at both levels. Both clock trees are about 20 levels deep, so the 5% derate falls on most of
+  their latency: hold repair took 8.63% of the partition's cell area and 12.24% of the top's (limit 7%), and
+  every input whose earliest arrival is the mean clock arrival needs buffers. The next change is a common
+  trunk ahead of a shallower tree at each level (design review L3, L4). Setup misses by 108 ps in the
+  partition and by 223 ps on the crossbar's outputs into partition 0; flat timing shows -386.5 ps from the
+  partitions' inner clock against the top's mean.
+- Gate-level simulation: with random and all-ones starts the RTL's assertions fire at time 0, before the
+  registered resets have acted (their `disable iff (rst_n !== 1'b1)` sees the power-up value). The bench's
+  own AXI check had the same fault and is fixed (commit b4dd3ba); the assertions are an RTL fix for the next
+  pass. Seed 3 passes at the partition.
+- The top's whole sign-off run: the first of this pass was killed for lack of memory when the partition's
+  run was started beside it; the second was under way at the last commit. Its timing audits (sdc,
+  constrained, exceptions) take hours at the top's 5,300 ports, so it may not finish within a session.
+- IR at 1.25 times the workload (own check) could not be measured: it reads the flow's extraction, which
+  refuses the faulty layouts. The sign-off command's IR at the workload's power passes at the partition.
+- The test-mode timing of functional inputs assumes that the tester drives them 2 ns after their group's edge
+  (constraints/voq_group/test_ports.sdc); a neighbour that drove them from its own flop at the edge would
+  need that statement revisited.
 - The partition pipeline model predates the page-freeing rule (design review C3).
 - The locked limits plan 138,000 and 66,000 cells, twice the specification's estimates of 69,000 and 33,000
   (own rows in `signoff/pending`).
@@ -107,7 +114,7 @@ their versions and which tool runs each step.
 | Path | Contents |
 |---|---|
 | `doc/` | the plan (specification with floorplan and clocking), the interface, the design review, the models, integration notes |
-| `rtl/` | RTL: `common/` (package and wrappers), `port/` (partition), `top/`, `macros/` (our macro models), `asap7/` (the kit's clock gate for synthesis) |
+| `rtl/` | RTL: `common/` (package and wrappers), `port/` (partition), `top/`, `macros/` (our macro models), `asap7/` (the kit's clock gate and reset bypass for synthesis) |
 | `tb/` | testbench and reference model |
 | `model/` | Murphi models of the crossbar and the partition pipeline |
 | `constraints/` | SDC by level and mode |
