@@ -867,7 +867,8 @@ and 70 ps for the register's place in the skew window and the derate on the unsh
 the ``ul_*`` ports is the top port's 270 ps and 50 ps for the port buffer in the north margin and its wire. In
 shift the crossing ports are timed between edges 1 ns apart, and the top keeps its 450 ps of that nanosecond.
 The tester drives and strobes functional and scan ports 2 ns after their group's edge, and the top's route
-from its ports adds up to 400 ps. ``rst_n`` fans out to every flop of the partition, so it is registered at
+from its ports adds up to 400 ps. A functional input therefore changes no earlier than 2 ns after the edge
+in shift and capture; the scan ports keep the specification's 0 to 2 ns. ``rst_n`` fans out to every flop of the partition, so it is registered at
 the pin and distributed in the following cycle.
 
 Macro paths
@@ -891,7 +892,10 @@ Clock tree
 
 Every register of the design, the partitions' included, is balanced to one insertion from the root. The
 top's tree reaches each partition's ``clk`` pin earlier by the partition's internal insertion, taken from
-its timing model.
+its timing model. The AXI domain's own tree is shallow, so two chains of buffers beside its mux bring its
+registers to the top's clk_core registers: one below the mux, for every mode, sized in capture mode, where
+``test_clk4`` feeds both muxes; one on ``clk_axi``'s way in, for func mode alone. The tree stage sizes both
+from the registers' mean arrival at FF.
 
 .. list-table::
    :header-rows: 1
