@@ -54,7 +54,12 @@ Findings:
   common trunk ahead of a shallower tree, so that the derate falls on shared stages.
 - The route is no cleaner: 13,014 violations, 94% of them between x = 50 and 150 um and y = 250 and 400 um,
   where pin channels 1 and 2 meet macro row 2; global routing already puts its peak (152%) there. Shorts
-  (4,278) and end-of-line rules (6,132) dominate. The ECO stage does not run its repair on a route with
+  (4,278) and end-of-line rules (6,132) dominate. The macro rows stand at y = 66.96, 164.16, 261.36 and
+  358.56 um, each 84 um tall, so the gaps between them are 13.2 um; the global route's overflow markers
+  cluster in the gaps at y = 151 to 164 and 248 to 261 um in the west half. The macros block M1 to M4 and
+  the partition routes no horizontal layer above M4, so every horizontal wire between pin channels crosses
+  in those gaps on M2 and M4. Wider gaps between rows 1 and 2 and rows 2 and 3, or less horizontal traffic
+  there, is the next routing change (not yet tried). The ECO stage does not run its repair on a route with
   violations, so the routed hold misses above stay.
 - This layout is the one that the partition's whole sign-off run of this session reads
   (runs/signoff_2.rst).
