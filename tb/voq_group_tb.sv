@@ -327,6 +327,17 @@ module voq_group_tb;
     end
   end
 
+  // ASSERTIONS
+  // The design's assertions are disabled while their reset is low, but in gate-level runs the partitions'
+  // registered resets start from random or all-ones values, so the assertions would judge a state that no
+  // reset has touched. They are held off for the first ten core cycles, while both resets are applied and
+  // reach every register.
+  initial begin
+    $assertoff;
+    repeat (10) @(posedge clk_core);
+    $asserton;
+  end
+
   // STATIC TEST INPUTS
   initial begin
     test_mode = 0;
