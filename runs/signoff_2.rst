@@ -84,7 +84,8 @@ What it showed:
   at time 0 on the partition RTL's assertions (``no_write_stall`` in the buffer manager, ``no_lost_drop`` in
   the queue counters), whose ``disable iff (rst_n !== 1'b1)`` does not hold them while the partition's
   registered reset still carries its power-up value. That is an RTL fix (assertions only), left for the
-  next pass after the freeze; the gate-level check stays open on it.
+  next pass after the freeze; the gate-level check stays open on it. (Superseded below: the bench now holds
+  the assertions off for the first ten core cycles.)
 - The slew misses (61 pins, up to 1.49 ns) and the one net without parasitics point at nets that the route
   left open or shorted; they are not read further here.
 
@@ -177,3 +178,34 @@ partitions' inner clock arrives later than the top's mean, from which the output
 top's views hide that. Its worst shift setup runs from scan_en3 at the west edge across the die to
 partition 3 (15 repeaters at the top) and down the partition's scan-enable tree; flat timing counts the
 port's 2 ns from the mean arrival of all registers, the partitions' inner ones included.
+
+The bench after these runs
+--------------------------
+
+Two bench changes followed the gate-level failures above; neither touches the design.
+
+- Commit b4dd3ba: the AXI checker waits for the first AXI reset to act, and the check that the partitions'
+  scan outputs stay low in func mode is dropped (it holds only for the RTL, which ties them low).
+- Commit e8f3733: the design's assertions are held off (``$assertoff``) for the first ten core cycles, while
+  both resets are applied and reach every register. Their ``disable iff (rst_n !== 1'b1)`` does not cover a
+  registered reset that still holds its power-up value.
+
+A gate-level bench of the synthesized top, built with signoff's own command line into a scratch folder after
+e8f3733, was run by hand from the four starts that the sign-off command uses (seeds 1, 2 and 3, and all
+ones):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tests
+     - Result
+   * - workload, line_rate, ready_random, ready_random seed 2, incast, slot_close, truncation, admission,
+       reset_core, reset_axi, registers
+     - pass from every start
+   * - bist
+     - passes from seeds 1 and 3; from seed 2 and all ones: ``BENCH FAIL cycle 14402: counter at 6128 reads 4,
+       expected 2 to 3``. Not yet read; a state that no reset clears is the first suspect.
+
+The RTL bench passes 16 of 16 with both changes (``signoff run --only bench``, 00:55). The final netlists and
+the partition's gate-level runs were not repeated by hand. The top's second whole run (00:20) compiled its
+benches before e8f3733 and reports the assertion stops.
