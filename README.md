@@ -74,10 +74,11 @@ Open, each listed with its figure in `signoff/pending`:
   trunk ahead of a shallower tree at each level (design review L3, L4). Setup misses by 108 ps in the
   partition and by 223 ps on the crossbar's outputs into partition 0; flat timing shows -386.5 ps from the
   partitions' inner clock against the top's mean.
-- Gate-level simulation: with random and all-ones starts the RTL's assertions fire at time 0, before the
-  registered resets have acted (their `disable iff (rst_n !== 1'b1)` sees the power-up value). The bench's
-  own AXI check had the same fault and is fixed (commit b4dd3ba); the assertions are an RTL fix for the next
-  pass. Seed 3 passes at the partition.
+- Gate-level simulation: the sign-off runs of this pass stopped at the first edges, on the bench's AXI check
+  and on the RTL's assertions, which judged state that no reset had reached yet in runs from random and
+  all-ones starts. Both are bench fixes (commits b4dd3ba and e8f3733). Run by hand on the synthesized top,
+  every test then passes from every start but bist from seed 2 and all ones (a counter at 0x6128 reads 4,
+  expected 2 to 3), which is not yet read; the sign-off runs have not been repeated since.
 - The top's whole sign-off run: the first of this pass was killed for lack of memory when the partition's
   run was started beside it; the second was under way at the last commit. Its timing audits (sdc,
   constrained, exceptions) take hours at the top's 5,300 ports, so it may not finish within a session.
