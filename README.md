@@ -38,9 +38,9 @@ that rest on the macros' typical-only models.
 | Hold buffers | under 7% of cell area in every mode | partition 8.63%, top 12.24% (all modes together) | missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
 | Routing | clean | partition 13,014 violations, top 33,671 | open |
-| Power at the workload | | partition 177.7 mW (sign-off, route with faults) | estimate |
+| Power at the workload | no own limit (IR rests on it) | partition 177.7 mW (sign-off's power check passes; route with faults) | estimate |
 | IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; own check 2.0% and 1.0% at 1.25 times | sign-off passes the partition's IR; the top's not yet read; the own check is not measurable (the flow's extraction refuses the faulty layouts) | open |
-| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 401 to 434 ps; top clk_core registers about 560 ps at SS | missed |
+| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 401 to 434 ps at SS; the top's clk_core registers' mean 358.3 ps at FF in this pass, not measured at SS | missed |
 | Sign-off | SIGNOFF PASS | partition: whole run SIGNOFF FAIL, 15 checks pass, 6 fail only on stale pending rows (now removed), 7 open; top: first run of this pass killed before its verdict (23 checks read), second run under way at the last commit (runs/signoff_2.rst) | open |
 
 ## What is closed and what is open
