@@ -206,6 +206,10 @@ ones):
      - passes from seeds 1 and 3; from seed 2 and all ones: ``BENCH FAIL cycle 14402: counter at 6128 reads 4,
        expected 2 to 3``. Not yet read; a state that no reset clears is the first suspect.
 
-The RTL bench passes 16 of 16 with both changes (``signoff run --only bench``, 00:55). The final netlists and
-the partition's gate-level runs were not repeated by hand. The top's second whole run (00:20) compiled its
+The RTL bench passes 16 of 16 with both changes (``signoff run --only bench``, 00:55). The partition's
+gate-level check was then run alone (``signoff run signoff/uplink_port.toml --only gatesim``, own --out,
+01:00 to 01:23): 22 of 24 items pass; only bist fails, from seed 2 and all ones, on both the synthesized and
+the final partition netlist, with the same counter at 0x6128 reading 4 against 2 to 3. As the same miss
+shows with the top as netlist and the partitions as RTL, it follows the start state rather than either
+netlist; it is not yet read. The top's second whole run (00:20) compiled its
 benches before e8f3733 and reports the assertion stops.
