@@ -211,5 +211,9 @@ gate-level check was then run alone (``signoff run signoff/uplink_port.toml --on
 01:00 to 01:23): 22 of 24 items pass; only bist fails, from seed 2 and all ones, on both the synthesized and
 the final partition netlist, with the same counter at 0x6128 reading 4 against 2 to 3. As the same miss
 shows with the top as netlist and the partitions as RTL, it follows the start state rather than either
-netlist; it is not yet read. The top's second whole run (00:20) compiled its
+netlist. It reproduces on the RTL: the bench built with the sign-off command's own command line into a
+scratch folder fails bist from seed 2 and all ones and passes from seeds 1 and 3. The counter is partition 2's
+drop counter of queue 1; with ``+trace`` the model expects two sure drops and one that may or may not count,
+and the design counted one more. A register on the drop path that no reset clears is the first suspect;
+not yet read further. The top's second whole run (00:20) compiled its
 benches before e8f3733 and reports the assertion stops.
