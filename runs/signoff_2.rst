@@ -18,13 +18,13 @@ The runs, in order
      - End
    * - ``make signoff-uplink_port`` (``-j 4``)
      - about 21:35
-     - Stopped by us at 22:14, after 17 checks, while its DRC had read 20 of 204 windows: at that rate the
+     - Stopped at 22:14, after 17 checks, while its DRC had read 20 of 204 windows: at that rate the
        DRC alone needed about two more hours and left no time for the top. Its printed results are below.
    * - ``make signoff-voq_group SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record``
      - 22:25
      - Killed by the kernel for lack of memory at 23:47, when the partition's run below was started beside
        its last timing audits (two sessions of about 3.7 GB; the killed process held 13.8 GB). That start
-       broke our own rule of one whole run at a time, and cost this run. 23 checks had printed; the
+       broke the project's rule of one whole run at a time, and cost this run. 23 checks had printed; the
        timing audits (sdc, constrained, exceptions), routing, lvs, clocks, ir, levels, goals, faults and
        record had not, and no report.json was written.
    * - ``signoff run signoff/voq_group.toml --only bench`` (own --out), after the bench fix b4dd3ba

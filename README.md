@@ -50,7 +50,7 @@ Closed: the specification and interface, the review table, the protocol models, 
 capture, and the flow from synthesis to GDS at both levels with every stage scripted and saved. The bench's
 mutant check passes both bars at both levels and coverage exceeds 98.5% of lines and of branches at both
 levels (runs/bench.rst; the sign-off runs of runs/signoff_2.rst pass both again); both are in CI. The routed
-netlists are proved equal to the RTL, by our equivalence run and by the sign-off command. The reset crossing
+netlists are proved equal to the RTL, by the project's equivalence run and by the sign-off command. The reset crossing
 of both resets is clean since the bypass of `reset_sync` is built from its own cells. Scan shift through
 all 148 chains, BIST through AXI4-Lite and the four-state reset check pass on the final netlists. The
 project's own checks (floorplan, layout metrics, flat timing, scan shift, BIST on the netlist, IR at 1.25
