@@ -214,6 +214,9 @@ shows with the top as netlist and the partitions as RTL, it follows the start st
 netlist. It reproduces on the RTL: the bench built with the sign-off command's own command line into a
 scratch folder fails bist from seed 2 and all ones and passes from seeds 1 and 3. The counter is partition 2's
 drop counter of queue 1; with ``+trace`` the model expects two sure drops and one that may or may not count,
-and the design counted one more. A register on the drop path that no reset clears is the first suspect;
-not yet read further. The top's second whole run (00:20) compiled its
+and the design counted one more. A scratch copy of the RTL with a print on the counters' drop events shows
+four drops of that queue, all from the drain (at cycles 2,800, 3,596, 13,247 and 13,469); the one at cycle
+3,596 has no event in the model. The sign-off's starts reseed the bench's random traffic as well as the
+state, so this may be a drain-drop case that the bench's default seeds never reach rather than state that no
+reset clears. Not yet read further. The top's second whole run (00:20) compiled its
 benches before e8f3733 and reports the assertion stops.

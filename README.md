@@ -80,8 +80,8 @@ Open, each listed with its figure in `signoff/pending`:
   every test then passes from every start but bist from seed 2 and all ones (a counter at 0x6128 reads 4,
   expected 2 to 3); the partition's gate-level check, run alone after the fixes, shows the same and passes
   22 of 24. The bist miss follows the start state and reproduces on the RTL from the same starts (partition
-  2's drop counter of queue 1 counts one drop more than the model); a register on the drop path that no
-  reset clears is the first suspect.
+  2's drop counter of queue 1 counts one drain drop that the model does not expect). The starts reseed the
+  bench's traffic too, so it may be a drain-drop case that the default seeds never reach; not yet read.
 - The top's whole sign-off run: the first of this pass was killed for lack of memory when the partition's
   run was started beside it; the second was under way at the last commit. Its timing audits (sdc,
   constrained, exceptions) take hours at the top's 5,300 ports, so it may not finish within a session.
