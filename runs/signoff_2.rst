@@ -36,8 +36,12 @@ The runs, in order
        figures to runs/signoff.csv.
    * - ``make signoff-voq_group SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record``
      - 00:20
-     - running at the time of this record; the top's audits took 55 minutes for half of their first pass in
-       the killed run, so this run may not finish within the session
+     - running at the time of this record (02:50). It printed the same results as the killed run for every
+       check that both reached, with the bench's AXI fix in (gate-level runs then stop on the assertions
+       from seeds 2 and 3 and all ones, and seed 1 passes), and power 4 of 4 with each partition at the 177.7
+       mW of its own recorded run. Its func-mode timing audit took 00:55 to about 02:45 and its shift-mode
+       audit was in its last ports at 02:50; the capture-mode audit started after them and at its rate of
+       about 65 ports a minute, over two passes of 5,300 ports, would end after the session
 
 The top's run (killed before its verdict)
 -----------------------------------------

@@ -83,8 +83,10 @@ Open, each listed with its figure in `signoff/pending`:
   2's drop counter of queue 1 counts one drain drop that the model does not expect). The starts reseed the
   bench's traffic too, so it may be a drain-drop case that the default seeds never reach; not yet read.
 - The top's whole sign-off run: the first of this pass was killed for lack of memory when the partition's
-  run was started beside it; the second was under way at the last commit. Its timing audits (sdc,
-  constrained, exceptions) take hours at the top's 5,300 ports, so it may not finish within a session.
+  run was started beside it; the second had printed 24 checks by 02:50 and was in its timing audits (sdc,
+  constrained, exceptions), which take about two hours a mode at the top's 5,300 ports, run one mode after
+  another beyond two at a time, and so outlast a session. The top needs a whole run started at the head of
+  a session, with nothing beside it.
 - IR at 1.25 times the workload (own check) could not be measured: it reads the flow's extraction, which
   refuses the faulty layouts. The sign-off command's IR at the workload's power passes at the partition.
 - The test-mode timing of functional inputs assumes that the tester drives them 2 ns after their group's edge
