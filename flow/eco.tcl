@@ -26,6 +26,7 @@ set summary [open $reports/eco_summary.txt w]
 if {$violations == 0} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   report_scenes $reports/eco_before_scenes.txt
+  allow_hold_cells
   routed_repair $::env(PLATFORM_DIR)/rcx_patterns.rules $SETUP_MARGIN $HOLD_MARGIN
   puts $summary "ECO run on a clean route"
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -49,6 +49,7 @@ if {[llength $ROUTE_REPAIR]} {
     repair_timing -setup -setup_margin $SETUP_MARGIN
   }
   if {"hold" in $ROUTE_REPAIR} {
+    allow_hold_cells
     repair_timing -hold -hold_margin $HOLD_MARGIN
   }
   detailed_placement

@@ -77,3 +77,10 @@ proc report_scenes {file} {
   close $channel
   puts [read [open $file]]
 }
+
+# HOLD CELLS
+# The kit's delay cells, barred with the other weak cells, serve hold repair alone: one gives the delay of
+# two or three buffers in less area (runs/partition_route_4.rst).
+proc allow_hold_cells {} {
+  unset_dont_use [get_lib_cells $::HOLD_CELLS]
+}

@@ -182,3 +182,30 @@ files named in the last column.
      - 33,671 (route)
      - 
      - signoff_2.rst
+   * - uplink_port
+     - scratch: global route with delay cells for hold, and with gaps of 17.28 to 21.6 um between macro rows
+     - -159.7 to -503.8 (global route)
+     - 
+     - hold cells 5.27% to 7.44% of cell area (5.64% with delay cells alone)
+     - gaps cleared; overflow moved into macro row 1's pin channels
+     - not run
+     - 
+     - partition_route_4.rst
+   * - uplink_port
+     - scratch: delay cells for hold, to fill (eight threads)
+     - -37.7 (flow extraction)
+     - 24 ends
+     - -57.9 at SS (flow); hold cells 5.64%
+     - 10% of the die, peak 162%
+     - 11,970
+     - 
+     - partition_route_4.rst
+   * - voq_group
+     - scratch: global route with delay cells for hold; survey of hold ends before repair
+     - -327.9 (global route)
+     - 
+     - hold cells 10.92%, buffer limit reached
+     - 4% of the die, peak 196%, 2,682 edges short
+     - not run
+     - 
+     - top_hold_1.rst

@@ -12,6 +12,7 @@ set CLOCK_CLUSTER_DIAMETER 60
 
 # REPAIR
 set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (runs/partition_cts_1.rst)
+set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}  ;# hold repair only
 set HOLD_MARGIN 6                       ;# ps; 10 inserted 20,162 hold buffers, 10.5% of cell area (runs/partition_route_2.rst)
 
 # ROUTING

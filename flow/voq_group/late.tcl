@@ -14,6 +14,7 @@ set SETUP_MARGIN 0                      ;# ps; repair with margin churned and wa
 # The first two tries of full repair on the top's global routes ran over half an hour without an end; a route
 # with no repair there left every hold path unrepaired (runs/top_route_1.rst). The top repairs hold only.
 set ROUTE_REPAIR {hold}
+set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}  ;# hold repair only
 set HOLD_MARGIN 6                       ;# ps, as in the partition (its late settings)
 
 # ROUTING
