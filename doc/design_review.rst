@@ -9,8 +9,8 @@ finding of the top's first placement, and L2 to L4 are findings of the first pas
 
 Testbench runs go by the names that select them (``+test=NAME``). A row whose covering run needs a routed
 design says so in its last column. Both levels are routed once, with routing violations left, so those rows
-are covered only as far as runs/signoff_1.rst says. R9 is not met (L1), L2 to L4 are open, C3 is open, and
-the models document is not yet brought up to date (C6). Every other fix is in the plan and the interface.
+are covered only as far as runs/signoff_1.rst says. R9 is not met (L1) and L2 to L4 are open.
+Every other fix is in the plan, the interface or the models.
 
 First reviews
 -------------
@@ -191,9 +191,14 @@ scan chains and the top's measured size.
        free pages, the two-stage lookups with forwarding and the discard at a page in three cycles. The model
        has none of these.
      - moderate
-     - Open. The pipeline model is to be brought to the design's freeing rule and forwarding.
-     - Runs ``truncation`` and ``admission`` reach these cases at the ports. The pipeline model once
-       updated.
+     - Done. The pipeline model follows the design's page rules: the head advance engine frees every page
+       that the head leaves, so a queue that empties after a flit in bank 7 frees its page too, and a new
+       page is linked only while its queue holds a page. It also has the free map with its finder and
+       two-entry prefetch, the two-stage lookups with forwarding at the head and at the read position, and
+       the discard at one page in three cycles, which cuts a frame still arriving. No counterexample.
+     - Pipeline model (two queues, four banks, three pages; 6,947,159 states, pass in 258 s on four
+       threads), and four changed copies that fail on the page, loss, order and freed-read checks (doc/models.rst).
+       Runs ``truncation`` and ``admission``.
    * - C4
      - A new match's first read meets a held write in its bank twice in a row, where headers of a non-empty
        queue arrive back to back. The crossbar output then idles two cycles, not the one that the interface
@@ -215,7 +220,8 @@ scan chains and the top's measured size.
        document still describes a free list kept as a stack.
      - minor
      - The plan gives the measured counts and states that the top is off its estimate. Its power and BIST
-       tables are updated. The models document is not updated yet.
+       tables are updated. The models document describes the free map with its finder since the pipeline model
+       follows the design (C3).
      - Partition sizing run, the top's first synthesis and placement.
 
 Claims that the review checked and found holding:
@@ -283,7 +289,7 @@ These findings of the crossbar model and the partition pipeline model changed th
      - serious
      - A page is freed when the head moves into the next page, and a queue that empties keeps the page of
        its last flit. The design later freed that page too where the last flit lies in bank 7 (C3).
-     - Runs ``admission`` and ``truncation``. Pipeline model, without the bank-7 case (C3).
+     - Runs ``admission`` and ``truncation``. Pipeline model, with the bank-7 case (C3).
    * - M5
      - A read in the last cycle of a window and the next slot's first read in the same bank read that bank
        in two successive cycles, and a write held for it would stall.

@@ -28,11 +28,12 @@ Run                              States     Rules fired  Time       Result
                                                                     expected
 ``crossbar_light_load_no_aging`` 18,610     47,990       below 1 s  counterexample,
                                                                     expected
-``port_pipeline``                5,140,216  45,649,452   150 s      pass
+``port_pipeline``                6,947,159  38,516,236   340 s      pass
 ================================ ========== ============ ========== ===================
 
-The whole of ``make model``, with translation and compilation, takes about
-four minutes. The counterexample runs stop at their first error, so their
+The pipeline run was timed with three threads and took 340 s. ``make model``
+runs it with four and has not been run as a whole with this model, so its
+margin to the five-minute limit is not measured. The counterexample runs stop at their first error, so their
 counts vary a little from run to run with four threads.
 
 The four other crossbar runs are copies of ``crossbar.m`` with some constants
@@ -316,192 +317,237 @@ Contents
 
 The model holds one partition at the smallest size at which its hazards
 appear: two queues, four banks, three pages (a page is one row in each bank),
-frames of two to four flits, a read-ahead FIFO of two data flits, a guard time
-of three cycles and a send window of three or four cycles, the last of which
-is the closing cycle. It contains:
+a read-ahead FIFO of two data flits, a guard time of three cycles and a send
+window of three or four cycles, the last of which is the closing cycle. Queue
+0 takes frames of three or four flits, in the long or the short window, and
+queue 1 frames of two flits, in the short window. It follows the page rules of
+the Flatworm-VOQ plan, section "Pages and lookups", and contains:
 
-- The page store, with next-page pointers, the free list (a stack linked
-  through the next-page pointers), and each queue's head, tail and count.
-- One holding register per bank. A read always wins its bank, a held write is
-  written the next cycle, and a holding register may be written and emptied
-  in the same cycle.
-- Admission of a whole frame at its header, or its drop, against the free rows
-  of the queue's tail page and the free pages.
+- The page store, with next-page pointers, one end bit per stored flit, each
+  queue's head, tail and count, and a head valid bit, since a queue may hold
+  no page.
+- The free-page map, the finder that takes a free page into a register in one
+  cycle, and the two-entry prefetch that it fills in the next. A flit in the
+  first bank opens its page from the prefetch and pops it in its write cycle,
+  and a lookup behind such a flit takes the second entry. A freed page
+  reaches the map a cycle after the head leaves it.
+- Admission of a whole frame at its header against the free pages less those
+  popped this cycle or freed in the two cycles before, without the room left
+  in the queue's tail page, as the Flatworm-VOQ interface, section "Partition
+  admission", states.
+- The head advance engine. It holds one queue at a time and takes requests
+  through a request register and an inbox. It moves the head over flits that
+  have left or are discarded, up to the end of the page in a cycle, and frees
+  every page that the head leaves. A queue that empties after a flit in the
+  last bank therefore frees its page as well, and its next flit opens a new
+  page that is not linked from the freed one. A new page is linked only while
+  the queue holds a page.
+- The two-stage lookups of the next-page table at the head and at the read
+  position. A lookup answers a cycle after its page is presented, with the
+  table after that edge, and the link written in the current cycle is
+  forwarded. The head leaves a page no sooner than two cycles after entering
+  it, so a discard moves one page in three cycles, and a read that leaves a
+  page with flits behind it waits three cycles after its page changes and a
+  cycle after a forwarded link.
+- Discards after a truncation and of a head frame longer than the window, by
+  the same engine. A frame still arriving is cut: the engine compares what it
+  must pass with what is stored, passes that, and ingress drops the rest of
+  the frame from the next cycle.
 - The drain, with reads of one or two banks a cycle (a frame's header is read
-  in the same cycle as the previous frame's last data flit), the deferral rule
-  on each start of frame, the drop of a head frame longer than the window, the
-  uplink with ``ul_ready`` free in every cycle, the closing flit or the abort
-  (``ul_stomp`` with ``ul_valid`` low), and the skip of a truncated or dropped
-  frame.
-- Slots for either queue, with either window length, back to back or with
-  idle time between them.
-- A source that sends any frame to either queue, and may stop inside a frame
-  for any time.
+  in the same cycle as the previous frame's last data flit), the deferral rule,
+  the uplink with ``ul_ready`` free in every cycle, the closing flit or the
+  abort (``ul_stomp`` with ``ul_valid`` low). A read that empties the queue at
+  a page end leaves its position open and takes the next written flit's
+  position. A slot takes up its queue from the head once the head has stopped
+  moving.
+- A source that sends any of these frames and may stop inside a frame for any
+  time, and slots back to back or with idle time between them.
 
-The specification's eight pipeline edges map onto five model stages. We merged
-the input register into the lookup and the two read data registers into the
-FIFO write. That shortens the latency, but keeps the order of write, count,
-read request and macro read on which the hazards depend.
+The specification's eight pipeline edges map onto five model stages, as
+before. We merged the input register into the lookup and the two read data
+registers into the FIFO write, and flits that leave at the uplink reach the
+request register in the same cycle, one cycle sooner than in the design.
 
 ============================================== ================================
 Edge                                           Model stage
 ============================================== ================================
-0, 1: input register, lookup                   lookup, admission, page allocation
-2 (3 if held): write, count visible            write or holding register
+0, 1: input register, lookup                   lookup, admission, page from the
+                                               prefetch
+2 (3 if held): write, count visible            write or holding register,
+                                               prefetch pop, next-page and end
+                                               bits written
 3: read request registered                     read request register
-4: macro read                                  macro read, bank check
+4: macro read                                  macro read, bank and page checks
 5, 6, 7: read data, bank multiplexer, uplink   FIFO, uplink
 ============================================== ================================
 
 Checks
 ~~~~~~
 
-- No write stalls: a write never finds its bank read and its holding register
-  full, so ``in_ready`` never has to drop.
-- No bank is read twice in a cycle or in two successive cycles.
-- A read never finds its row unwritten (a flit still in a holding register),
-  and no write lands on a live flit or in a free page.
-- Flits carry their queue, frame number, index and length. The uplink checks
-  queue, frame order, index order, ``sop`` and ``eop``, and that a frame ends
-  either whole or with ``ul_stomp``. No frame is open after the closing cycle.
-- No start of frame leaves without passing the deferral rule, and a queue is
-  never read while its skip is pending.
-- Pages never leak or double-free: each page is on the free list or in exactly
-  one queue's chain, a page is freed only with no live flit in it, and each
-  queue's count equals the rows between its head and tail.
+- No page is both free and in a queue. The free side is the map (with the
+  page found for the prefetch) and the prefetch, less the page that the write
+  register takes. The queue side is each queue's chain from its head page to
+  its tail page, with the link being written.
+- No page is lost: every page is free, in flight from the head to the map, or
+  in exactly one queue, and every queue's chain reaches its tail page.
+- A queue's flits come out in order. Flits carry their queue, frame number,
+  index and length. The uplink checks queue, frame order, index order, ``sop``
+  and ``eop``, and that a frame ends either whole or with ``ul_stomp``. No
+  frame is open after the closing cycle.
+- No read of a page after it is freed: every macro read finds its page off
+  the free side and not in flight, and its row written.
+- The head never passes a flit not yet written, every lookup that is used
+  equals the table, each queue's count equals the rows between its head and
+  tail, no write lands on a live flit or in a free page, no page is freed
+  twice, and an admitted frame always finds a page in the prefetch.
+- No write stalls, and no bank is read twice in a cycle or in two successive
+  cycles.
+- No start of frame leaves without passing the deferral rule, a cut concerns
+  the frame that ingress is receiving, and a head advance request never
+  merges the counts of two queues.
 - No deadlock (the checker's own detection).
 
-Nineteen cover points make sure the run reaches every case the checks are
-meant for:
-
-- a write waiting for a read, and a holding register written and emptied in
-  one cycle
-- a frame dropped at its header, and one admitted into a new page
-- a header read with the last data flit, also across a page
-- a deferral, also with read-ahead flits dropped
-- a head frame longer than the window, dropped by the skip
-- a closing flit from the store with stomp, a closing flit that is the frame's
-  own last flit, a filler, and an abort with ``ul_valid`` low
-- a truncated remainder that is stored, partly stored, or still to arrive
-- a page freed, a page freed by the skip, and a skip waiting for flits still
-  to arrive
+Thirty-one cover points make sure the run reaches every case the checks are
+meant for. Those on the page rules are a page freed as the head leaves it, a
+queue emptied after its last bank that frees its page, the same with a flit
+written in that cycle, a new page of an empty queue that is not linked, a
+link written from a page on its way to the map, both prefetch entries filled
+and the second taken, a frame dropped while a freed page is not yet usable, a
+discard that crosses a page, a discard that cuts a frame still arriving, both
+lookups answered by forwarding, a read waiting for the next page's lookup, a
+read emptying the queue at a page end, a read restarting at a written flit,
+and a slot waiting for its queue's head. The others are those of the previous
+model: a write waiting for a read, a holding register written and emptied in
+one cycle, drops, deferrals, the double read also across a page, every kind
+of closing flit and abort, and a truncated remainder that is stored, partly
+stored or still to arrive.
 
 Sizes
 ~~~~~
 
 Four banks is the smallest count at which two reads a cycle never repeat a
-bank in successive cycles. With three banks the run fails at once, because
-the reads of banks 0 and 1 are followed by banks 2 and 0. Three pages leave one
-free page beyond the page that each queue always holds. Frames reach four flits
-because a stored closing flit that needs a stomp, and a remainder that is only
-partly stored, both need three data flits. Windows of three and four cycles
-let a four-flit frame be longer than a whole window in the short one. Frame
-numbers are kept modulo two, which keeps the run well inside five minutes.
+bank in successive cycles. Three pages let one queue hold two pages while the
+other holds one, and let every page stand in the prefetch at once. A queue
+that empties after its last bank can now hold no page, so three pages also
+reach a page freed under one queue and taken by the other. Frames reach four
+flits, because a stored closing flit that needs a stomp and a remainder that
+is only partly stored both need three data flits, and windows of three and
+four cycles let a four-flit frame be longer than a whole window in the short
+one. A guard of three cycles is the shortest in which the read-ahead holds a
+four-flit frame's first data flit in the first window cycle. With a guard of
+two, the stomped closing flit from the store and the partly stored remainder
+are never reached. Frame numbers are kept modulo two.
+
+The run with frames of two to four flits for both queues and both windows for
+both did not end in 15 minutes (over 24 million states). We therefore gave
+queue 1 only two-flit frames and the short window, and queue 0 only three- and
+four-flit frames. Queue 1 still brings page contention and back-to-back short
+frames. The pages are not a scalarset, because the finder takes the lowest
+free page as the design does. A symmetric model whose finder takes any free
+page was about two and a half times slower per state.
 
 Left out
 ~~~~~~~~
 
-- Counters (drops, deferrals, truncations) and the configuration registers.
-  The drain rate is fixed at one flit a cycle.
+- Counters (drops, deferrals, truncations), the configuration registers, and
+  the drain rate, which is fixed at one flit a cycle.
 - The latency figure. The merged stages make the model's latency shorter than
-  the design's.
-- Two pages freed in one cycle. It needs two queues that each hold two pages,
-  so three pages cannot reach it.
+  the design's, and the head advances a cycle sooner after a flit leaves.
+- The drain's own read-ahead across slots. The model reads again from the
+  head at the start of each slot and drops what it read ahead at the close.
+  The design keeps the FIFO for the same queue, so the model does not check
+  the design's flush and restart of the read-ahead, nor its rule that keeps
+  the banks of its last two read cycles.
+- The frame-end table's own lookups. The model reads the end bits directly at
+  read issue and has the design's wait of three cycles after a page change
+  instead.
+- The engine's hand-over of heads and counts to the per-queue registers. The
+  model keeps every queue's head in one place, and the engine only selects
+  which queue it moves.
 - The loss of two successive frames of one queue is not caught by the frame
   number alone, because the number is kept modulo two. The count and page
   checks still catch lost flits.
 - Whether a frame that passes the deferral rule, with all its flits stored
-  and ``ul_ready`` high, always finishes before the closing cycle. The model
-  only checks that whatever does not finish is stomped.
+  and ``ul_ready`` high, always finishes before the closing cycle.
 - Resets, BIST and the calendar memory.
 
 Decisions
 ~~~~~~~~~
 
 - The drain knows at read issue that a data flit ends its frame from one end
-  bit per stored flit, held in flops and written by ingress, which has the
-  frame's length from the header. The header's own length is registered beside
-  its bank two cycles after its read request, which is too late for a frame of
-  one data flit and leaves no margin for a frame of two. Without this bit the
-  header cannot be read with the previous frame's last data flit in exactly
-  the case that needs it (back-to-back 64-byte frames). The cost is one bit
-  per row of each bank, 2,048 flops per partition.
+  bit per stored flit, written by ingress, which has the frame's length from
+  the header. Without this bit the header cannot be read with the previous
+  frame's last data flit in exactly the case that needs it (back-to-back
+  64-byte frames).
 - Deferral follows the specification's rule at a drain rate of one flit a
   cycle. A start of frame is presented only in a window cycle with at least as
-  many cycles left as the frame has flits (its data flits and the closing
-  cycle), and once presented it stays until it is taken or the window ends. A
-  frame that fails the rule is deferred. The read-ahead FIFO and the reads in
-  flight are dropped, the queue is not read again in that slot, and its next
-  slot reads again from the head. The header's length is known by then,
-  because the header returns at least a cycle before its first data flit.
+  many cycles left as the frame has flits, and only while no head advance
+  request of another queue waits. A frame that fails the rule is deferred, and
+  its queue is read again from the head in its next slot.
 - The head advances, and frees pages, as flits leave at the uplink or are
-  skipped, not as they are read. Read-ahead flits of a frame that has not
-  started at close are dropped and read again in the queue's next slot.
-- A page is freed when the head moves into the next page, not when its last
-  row is consumed, because the tail may still point into it. Each queue
-  therefore always holds one page. With 32 queues, up to 32 of the 256 pages
-  are not available to other queues.
-- The free list takes up to two freed pages a cycle (the drain and another
-  queue's skip) and gives one.
+  discarded, never as they are read. A page is freed when the head leaves it,
+  which happens when the head passes the last bank. A queue that empties
+  elsewhere keeps the page of its last flit, because its tail still points
+  into that page.
+- A queue without a page has no valid head, and the drain then takes the
+  position of the queue's next written flit. The new page of such a queue is
+  not linked from the old tail page, because that page may already belong to
+  the other queue. Where the head leaves its page in the same cycle as the
+  lookup of the queue's next flit, the lookup still sees the page and the
+  link is written into a page on its way to the map. That link is never
+  followed, and the page's pointer is written again when it is next used.
+- The engine frees at most one page a cycle, so the free map takes one freed
+  page and the prefetch gives one page a cycle.
 - The queue count becomes visible to the drain at the end of the write cycle,
   also when the write waits in a holding register. The read request register
   adds a cycle, so a held write always lands before its flit is read.
 - No read is issued in the closing cycle, and the next slot's first read is
-  issued in its first guard cycle and reaches the macro a cycle later. This is
-  the idle read cycle between slots. With it, the specification's rule that a
-  slot's first read waits if it would repeat the last bank never has to act.
-  The model checks instead that no bank is read in two successive cycles.
+  issued in its guard. This is the idle read cycle between slots.
 - The closing cycle is the last cycle of the window. The closing flit is the
   open frame's next flit only if that flit is already in the read-ahead FIFO,
   and a filler otherwise. When it is the frame's own last flit it goes out with
-  ``ul_eop`` and without ``ul_stomp``, and the frame is whole. A start of frame
-  still waiting in the closing cycle is withdrawn.
-- The model aborts in the closing cycle when ``ul_ready`` is low there. The
-  specification drives the abort in the first cycle after the window, and no
-  check depends on which.
+  ``ul_eop`` and without ``ul_stomp``. A start of frame still waiting in the
+  closing cycle is withdrawn. The model aborts in the closing cycle when
+  ``ul_ready`` is low there, where the specification drives the abort in the
+  first cycle after the window. No check depends on which.
 - A frame is dropped as longer than the whole window only at the first
-  decision of a slot, when it is the head frame. A frame behind others is
-  deferred first.
-- The skip advances one row a cycle, over rows already written (their count
-  visible), and runs while other queues drain. A slot of the skipping queue
-  waits until the skip is done. The specification's discard is faster (three
-  cycles a page), and no check depends on the speed.
-- Admission counts the free rows of the queue's tail page as well as the pages
-  free at the start of the cycle. The specification does not count those
-  rows, so it admits fewer frames, and each of its runs is one of the model's
-  with the dropped frames' cycles idle at the input.
+  decision of a slot, when it is the head frame.
 
 Findings
 ~~~~~~~~
 
-With these decisions the run finds no counterexample. Two alternatives that
-we considered fail, and each failure is a case the testbench should hold.
+The run finds no counterexample to the design's page rules, its prefetch, its
+lookups with forwarding or its discard. Each of the four main checks was seen
+to fail on a copy of the model with one rule changed, each within a few
+seconds. The state counts at the first error vary a little from run to run.
 
-**A read issued from the count in its write cycle finds its flit still in a
-holding register.** We let the drain see the count in the write cycle itself,
-one cycle earlier than specified. The run fails within a second:
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-===== ==========================================================================
-Cycle Event
-===== ==========================================================================
-11    queue b's data flit for bank 1 waits in bank 1's holding register, because
-      the drain reads bank 1
-12    the held flit is written, and queue a's next header, also for bank 1,
-      takes the holding register in the same cycle, while the drain already
-      sees queue a's count and requests queue a's last data flit (bank 0) with
-      that header (bank 1)
-13    the macro reads bank 1 while the header is still in the holding register
-===== ==========================================================================
+   * - Change
+     - Result
+   * - The page is freed when the head reaches its last bank, a cycle before it
+       leaves
+     - ``invariant "no page is both free and in a queue" failed``, 10,125 states
+   * - A queue that empties after its last bank drops its page without freeing
+       it
+     - ``invariant "no page is lost: free, in flight and queued pages are all
+       pages" failed``, 7,239 states
+   * - A truncation discards one flit too few
+     - ``Assertion failed: ... data flit out of order``, 82,924 states
+   * - A slot takes up its queue while the head is still moving over a discard
+     - ``Assertion failed: ... read of a freed page``, 25,387 states
 
-With the count seen a cycle later, as specified, the request is registered in
-cycle 13, the header is written in cycle 13, and the read in cycle 14 finds it.
+In the last copy a read of a row that the head has already passed first fails
+as a read of an unwritten row, and a dropped frame is then found not to be the
+head frame. The copy therefore also returns no data for such a row and drops
+the head-frame check, so that the read reaches a page that has been freed.
 
-**A page freed when its last row is consumed is still the queue's tail
-page.** The run fails within a second. Two two-flit frames for queue a fill
-page 2 exactly, and both leave in one window. When the flit in the page's last
-row leaves, page 2 goes onto the free list while queue a's tail still points
-at its end, so queue a's next frame would link a new page from a free page.
-The skip of a frame that ends at a page end fails the same way.
+The earlier findings still hold. A read issued from the count in its write
+cycle finds its flit still in a holding register, and a page freed when its
+last row is consumed, while the queue's tail still points at its end, lets the
+queue's next frame link a new page from a free page (design review M4).
 
 Tests for the testbench
 -----------------------
@@ -533,8 +579,12 @@ phase, and sweep the arrival of the watched frame over one frame period.
     read with the previous data flit, and the line rate figure is 100.
 7   A write that meets a read, then a holding register written and emptied in one
     cycle, then the drain reading that flit as early as it can.
-8   A queue drained or skipped exactly to a page end, another queue allocating the
-    page after, then a new frame for the first queue.
+8   A queue drained or discarded exactly to the end of a page's last bank, so that
+    its page is freed, the other queue taking that page, then a new frame for the
+    first queue, which opens a new page not linked from the freed one. Also with
+    the new frame's first flit arriving in the cycle in which the head leaves the
+    page, and with a queue drained to the end of another bank, which keeps its
+    page.
 9   Truncation at close with a stored next flit (stomp), with a source that ran dry
     (filler), and with ``ul_ready`` low in the closing cycle (abort), each with the
     remainder stored, partly stored and still arriving, followed by the same
@@ -543,10 +593,19 @@ phase, and sweep the arrival of the watched frame over one frame period.
     the queue's next frame sent in the same slot once the skip is done.
 11  A short frame followed by one that is deferred: the flits read ahead are
     dropped and the deferred frame is sent whole in the queue's next slot.
-12  A skip of one queue freeing a page in the same cycle as the drain of another.
+12  A discard of one queue while flits of the other queue leave: the other queue's
+    head waits for the discard, and its next slot starts only once its head has
+    stopped moving.
 13  The store filled until frames are dropped at their header: only whole frames
     are dropped, ``in_ready`` stays high, and every page returns to the free list
     when the queues drain.
+14  Pages opened in two successive cycles (one queue's frame entering a new page,
+    then another queue's header needing one), so that the second takes the
+    prefetch's second entry, and a header that arrives while the only free page
+    was freed in the two cycles before.
+15  A truncation whose remainder is still arriving, with the stored part ending at
+    a page end: the discard passes the stored part, ingress drops the rest, and
+    the queue's next frame follows in the same page or a new one.
 === ================================================================================
 
 For the specification
@@ -562,8 +621,9 @@ For the specification
 - Whether a downlink may leave gaps inside a frame, and how long.
 - The end bit per stored flit, and how the drain uses it to read a header with
   the last data flit.
-- When a page is freed, that each queue always holds one page, and that the
-  free list takes two freed pages a cycle.
+- That a link may be written into a page on its way to the free map, when the
+  head leaves that page in the cycle of the lookup of the queue's next flit,
+  and is never followed.
 - When the queue count becomes visible to the drain relative to a held write.
 - The closing cycle, the closing flit when it is the frame's own last flit, and
   the filler when the next flit is not yet in the read-ahead FIFO.

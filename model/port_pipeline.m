@@ -8,14 +8,20 @@ const
   GUARD: 3;                -- cycles
   SHORT_WINDOW: 3;         -- send window lengths, closing cycle included
   LONG_WINDOW: 4;
-  HEADERS: QUEUES * (LONGEST - 1);
+  HEADERS: 3;              -- queue 0 three or four flits, queue 1 two
+  PREFETCH: 2;
+  HEAD_SETTLE: 2;          -- cycles in a page before the head may leave it
+  READ_SETTLE: 3;          -- cycles after a page change before a read may leave the page
+  STORE: PAGES * BANKS;
+  PENDING: STORE + LONGEST;
 
 type
   Queue: 0..QUEUES-1;
   Bank: 0..BANKS-1;
-  Offset: 0..BANKS;        -- BANKS when every row of the page is used
-  Page: scalarset(PAGES);
-  Count: 0..PAGES*BANKS;
+  Page: 0..PAGES-1;
+  Count: 0..STORE;
+  Pending: 0..PENDING;
+  Step: 0..BANKS;
   Sequence: 0..SEQUENCES-1;
   Length: 2..LONGEST;
   Index: 0..LONGEST-1;     -- 0 is the header
@@ -31,7 +37,7 @@ type
 
   Position: record
     page: Page;
-    offset: Offset;
+    bank: Bank;
   end;
 
   WriteRequest: record
@@ -41,6 +47,9 @@ type
     bank: Bank;
     last: boolean;
     flit: Flit;
+    new_page: boolean;     -- pops the prefetch in the write cycle
+    linked: boolean;       -- writes the next-page pointer of link_from
+    link_from: Page;
   end;
 
   HoldingRegister: record
@@ -55,11 +64,13 @@ type
     bank: Bank;
   end;
 
+  -- The tail is the next position to write. Bank 0 opens a new page, and its
+  -- page is then the last page written, the one a new page is linked from.
   QueueState: record
     head: Position;
+    head_valid: boolean;   -- the queue holds a page
     tail: Position;
-    count: Count;          -- written flits not yet consumed
-    skip: 0..LONGEST;      -- flits still to skip
+    count: Count;          -- written flits the head has not passed
     next_sequence: Sequence;
   end;
 
@@ -70,6 +81,34 @@ type
     sequence: Sequence;
     length: Length;
     index: Index;
+  end;
+
+  Prefetch: record
+    count: 0..PREFETCH;
+    page: array [0..PREFETCH-1] of Page;
+  end;
+
+  -- The head advance engine holds one queue at a time
+  Engine: record
+    active: boolean;
+    queue: Queue;
+    pending: Pending;      -- flits the head must still pass
+    settle: 0..HEAD_SETTLE;
+    stage: Page;           -- first lookup stage, next page of the head page
+    link: Page;            -- next page of the head page
+  end;
+
+  AdvanceRequest: record
+    valid: boolean;
+    queue: Queue;
+    count: Pending;
+    cut: boolean;          -- a discard, which may cut a frame still arriving
+  end;
+
+  Inbox: record
+    valid: boolean;
+    count: Pending;
+    cut: boolean;
   end;
 
   Phase: enum { IDLE, GUARD_TIME, SEND };
@@ -86,8 +125,13 @@ type
   Drain: record
     state: DrainState;
     read: Position;        -- next position to read
+    resolved: boolean;     -- read holds the next flit's position
     header_next: boolean;  -- the next position holds a header
-    ahead: Count;          -- positions read beyond the head
+    available: Count;      -- written flits from the read position on
+    settle: 0..READ_SETTLE;
+    stage: Page;           -- first lookup stage, next page of the read page
+    link: Page;            -- next page of the read page
+    link_fresh: boolean;   -- link was forwarded from a write at the last edge
     first: boolean;        -- next header returned is the slot's head frame
     presented: boolean;    -- the FIFO head is a start of frame let through
     request: array [0..1] of ReadRequest;
@@ -112,98 +156,59 @@ var
   cell: array [Page] of array [Bank] of Flit;
   last: array [Page] of array [Bank] of boolean;
   next: array [Page] of Page;
-  used: array [Page] of boolean;
-  free_top: Page;
-  free_count: 0..PAGES;
+  free_map: array [Page] of boolean;
+  found_valid: boolean;
+  found_page: Page;
+  prefetch: Prefetch;
+  free_valid: boolean;     -- a page freed last cycle, on its way to the map
+  free_page: Page;
+  recent_free: array [0..1] of boolean;
   queues: array [Queue] of QueueState;
   hold: array [Bank] of HoldingRegister;
   write_request: WriteRequest;
   ingress: Ingress;
+  cut_frame: boolean;
+  engine: Engine;
+  advance: AdvanceRequest;
+  inbox: Inbox;
+  cut_check: boolean;
   slot: Slot;
   drain: Drain;
   mac: Mac;
 
 -- PAGES
 
-function allocate(): Page;
-var
-  page: Page;
+function page_free(page: Page): boolean;
 begin
-  assert free_count > 0 "no free page for an admitted frame";
-  page := free_top;
-  free_count := free_count - 1;
-  if free_count > 0 then
-    free_top := next[page];
-  else
-    undefine free_top;
+  if free_map[page] | free_valid & free_page = page then
+    return true;
   end;
-  undefine next[page];
-  used[page] := true;
-  return page;
+  for k := 0 to PREFETCH - 1 do
+    if k < prefetch.count then
+      if prefetch.page[k] = page then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
-procedure release(page: Page);
-begin
-  assert used[page] "page freed twice";
-  for b: Bank do
-    assert isundefined(cell[page][b].queue) "page freed with a live flit";
-  end;
-  if free_count > 0 then
-    next[page] := free_top;
-  else
-    undefine next[page];
-  end;
-  free_top := page;
-  free_count := free_count + 1;
-  used[page] := false;
-end;
-
--- advance the head over one written position
-procedure consume(q: Queue);
+function free_pages(): 0..PAGES;
 var
-  old: Page;
+  total: 0..PAGES;
 begin
-  assert queues[q].count > 0 "head passes the written flits";
-  if queues[q].head.offset = BANKS then
-    old := queues[q].head.page;
-    cover "page freed" true;
-    queues[q].head.page := next[old];
-    queues[q].head.offset := 0;
-    release(old);
+  total := prefetch.count;
+  for p: Page do
+    if free_map[p] then
+      total := total + 1;
+    end;
   end;
-  assert !isundefined(cell[queues[q].head.page][queues[q].head.offset].queue)
-    "head passes a flit still in a holding register";
-  undefine cell[queues[q].head.page][queues[q].head.offset];
-  undefine last[queues[q].head.page][queues[q].head.offset];
-  queues[q].head.offset := queues[q].head.offset + 1;
-  queues[q].count := queues[q].count - 1;
-end;
-
--- resolve a position at the end of its page to the next page
-function resolve(position: Position): Position;
-var
-  result: Position;
-begin
-  if position.offset = BANKS then
-    result.page := next[position.page];
-    result.offset := 0;
-    return result;
-  end;
-  return position;
-end;
-
-function step(position: Position): Position;
-var
-  result: Position;
-begin
-  result := resolve(position);
-  result.offset := result.offset + 1;
-  return result;
+  return total;
 end;
 
 procedure write_cell(page: Page; bank: Bank; flit: Flit);
 begin
-  assert used[page] "write into a free page";
+  assert !page_free(page) "write into a free page";
   assert isundefined(cell[page][bank].queue) "write over a live flit";
   cell[page][bank] := flit;
 end;
@@ -248,6 +253,41 @@ begin
   mac_finish(mac.queue);
 end;
 
+-- LOOKUP REGISTERS
+
+procedure clear_read();
+begin
+  undefine drain.read;
+  undefine drain.resolved;
+  undefine drain.header_next;
+  undefine drain.available;
+  undefine drain.settle;
+  undefine drain.stage;
+  undefine drain.link;
+  undefine drain.link_fresh;
+end;
+
+-- FREE PAGE FINDER
+
+function finder_moves(): boolean;
+begin
+  return found_valid
+         & prefetch.count - (write_request.valid & write_request.new_page ? 1 : 0) < PREFETCH;
+end;
+
+function finder_candidate(page: Page): boolean;
+begin
+  return free_map[page] & !(finder_moves() & found_page = page);
+end;
+
+function finder_searches(): boolean;
+begin
+  if found_valid & !finder_moves() then
+    return false;
+  end;
+  return exists p: Page do finder_candidate(p) end;
+end;
+
 -- CYCLE
 
 function source_allowed(source: 0..HEADERS+1): boolean;
@@ -266,7 +306,8 @@ end;
 -- One rule firing is one clock cycle. Source 0 is an idle input, 1 the next
 -- flit of the open frame, 2 and up a header (queue, length). Start 0 opens no
 -- slot, 1 and up open one (queue, window) after the idle or closing cycle.
-ruleset source: 0..HEADERS+1; ready: boolean; start: 0..QUEUES*2 do
+-- Queue 1 gets the short window only, since its frames fit any window.
+ruleset source: 0..HEADERS+1; ready: boolean; start: 0..3 do
 rule "cycle"
   source_allowed(source)
   & (ready -> slot.phase = SEND & (drain.fifo_count > 0 | drain.open & slot.left = 1))
@@ -274,25 +315,76 @@ rule "cycle"
 ==>
 var
   q: Queue;
+  e: Queue;
   b: Bank;
-  position: Position;
   result: array [0..1] of Flit;
   result_valid: array [0..1] of boolean;
   read_now: array [Bank] of boolean;
+  written: WriteRequest;
+  prefetch_start: Prefetch;
+  advance_start: AdvanceRequest;
+  cut_start: boolean;
   written_now: array [Queue] of boolean;
+  head_valid_start: array [Queue] of boolean;
+  count_start: array [Queue] of Count;
   write_here: boolean;
   was_held: boolean;
   discard: boolean;
   flit: Flit;
-  room: 0..BANKS;
   need: 0..PAGES;
+  usable: 0..PAGES;
+  unusable: 0..3;
+  peek: 0..1;
+  available_pages: 0..PAGES;
+  storing: boolean;
+  stored_total: Pending;
+  accept: boolean;
+  load: boolean;
+  busy: boolean;
+  cut_request: boolean;
+  step: Step;
+  room: Step;
+  crossing: boolean;
+  left: Count;
+  engine_page: Page;
+  engine_valid: boolean;
+  freed_valid: boolean;
+  freed_page: Page;
+  found_moves: boolean;
+  kept: boolean;
+  new_count: Pending;
+  new_cut: boolean;
+  settled: boolean;
   readable: Count;
   credit: 0..FIFO_DEPTH;
+  cross_ready: boolean;
+  issued: Step;
+  second: boolean;
+  read_page_start: Page;
+  forward: boolean;
+  settle_set: boolean;
+  searching: boolean;
+  finder_candidate_start: array [Page] of boolean;
+  remainder: Count;
+  stored: 0..LONGEST;
 begin
   if slot.phase != IDLE then
     q := slot.queue;
   end;
   discard := false;
+  written := write_request;
+  prefetch_start := prefetch;
+  advance_start := advance;
+  cut_start := cut_frame;
+  searching := finder_searches();
+  for p: Page do
+    finder_candidate_start[p] := finder_candidate(p);
+  end;
+  for k: Queue do
+    written_now[k] := false;
+    head_valid_start[k] := queues[k].head_valid;
+    count_start[k] := queues[k].count;
+  end;
 
   -- MACRO READ, requested last cycle
   for k: Bank do
@@ -305,6 +397,7 @@ begin
       b := drain.request[k].bank;
       assert !read_now[b] "bank read twice in one cycle";
       read_now[b] := true;
+      assert !page_free(drain.request[k].page) "read of a freed page";
       if isundefined(cell[drain.request[k].page][b].queue) then
         error "read of a position not yet written";
       end;
@@ -312,20 +405,49 @@ begin
     end;
   end;
 
+  -- ADMISSION against the pages free at the start of the cycle
+  -- A page freed in the last two cycles may not be in the prefetch yet.
+  peek := 0;
+  unusable := 0;
+  if written.valid & written.new_page then
+    peek := 1;
+    unusable := 1;
+  end;
+  for k := 0 to 1 do
+    if recent_free[k] then
+      unusable := unusable + 1;
+    end;
+  end;
+  available_pages := free_pages();
+  if available_pages > unusable & prefetch.count > peek then
+    usable := available_pages - unusable;
+  else
+    usable := 0;
+  end;
+
   -- WRITE, looked up last cycle
-  for k: Queue do
-    written_now[k] := false;
+  if written.valid & written.new_page then
+    assert prefetch.count > 0 & prefetch.page[0] = written.page "allocated page is not the prefetch head";
+    for k := 0 to PREFETCH - 2 do
+      if k + 1 < prefetch.count then
+        prefetch.page[k] := prefetch.page[k + 1];
+      else
+        undefine prefetch.page[k];
+      end;
+    end;
+    undefine prefetch.page[PREFETCH - 1];
+    prefetch.count := prefetch.count - 1;
   end;
   for k: Bank do
-    write_here := write_request.valid & write_request.bank = k;
+    write_here := written.valid & written.bank = k;
     if read_now[k] then
       if write_here then
         if hold[k].valid then
           error "write stalls: bank read and its holding register full";
         end;
         hold[k].valid := true;
-        hold[k].page := write_request.page;
-        hold[k].flit := write_request.flit;
+        hold[k].page := written.page;
+        hold[k].flit := written.flit;
         cover "write meets a read and waits" true;
       end;
     else
@@ -340,18 +462,204 @@ begin
         if was_held then
           cover "holding register written and emptied in one cycle" true;
           hold[k].valid := true;
-          hold[k].page := write_request.page;
-          hold[k].flit := write_request.flit;
+          hold[k].page := written.page;
+          hold[k].flit := written.flit;
         else
-          write_cell(write_request.page, k, write_request.flit);
+          write_cell(written.page, k, written.flit);
         end;
       end;
     end;
   end;
-  if write_request.valid then
-    last[write_request.page][write_request.bank] := write_request.last;
-    queues[write_request.queue].count := queues[write_request.queue].count + 1;
-    written_now[write_request.queue] := true;
+  if written.valid then
+    last[written.page][written.bank] := written.last;
+    if written.linked then
+      -- The page linked from may already be on its way to the map, when the
+      -- head left it in the lookup cycle; it is then never followed.
+      cover "link written from a page being freed" free_valid & free_page = written.link_from;
+      next[written.link_from] := written.page;
+    end;
+    queues[written.queue].count := queues[written.queue].count + 1;
+    if !queues[written.queue].head_valid then
+      queues[written.queue].head.page := written.page;
+      queues[written.queue].head.bank := written.bank;
+      queues[written.queue].head_valid := true;
+    end;
+    written_now[written.queue] := true;
+    if drain.state = READING & written.queue = q then
+      drain.available := drain.available + 1;
+    end;
+  end;
+
+  -- HEAD ADVANCE ENGINE
+  if engine.active then
+    e := engine.queue;
+  end;
+  accept := advance.valid & engine.active & advance.queue = e;
+  load := advance.valid & (!engine.active | engine.pending = 0 & !inbox.valid & advance.queue != e);
+  busy := engine.active & (engine.pending != 0 | inbox.valid);
+  step := 0;
+  crossing := false;
+  freed_valid := false;
+  undefine freed_page;
+  engine_valid := engine.active & head_valid_start[e];
+  if engine_valid then
+    engine_page := queues[e].head.page;
+  else
+    undefine engine_page;
+  end;
+  if engine_valid then
+    -- the next page is not looked up yet, so stop at the page's last bank
+    if engine.settle != 0 then
+      room := BANKS - 1 - queues[e].head.bank;
+    else
+      room := BANKS - queues[e].head.bank;
+    end;
+    step := room;
+    if engine.pending < step then
+      step := engine.pending;
+    end;
+    if count_start[e] < step then
+      step := count_start[e];
+    end;
+    for k: Bank do
+      if k >= queues[e].head.bank & k < queues[e].head.bank + step then
+        assert !isundefined(cell[engine_page][k].queue)
+          "head passes a flit not yet written";
+        undefine cell[engine_page][k];
+        undefine last[engine_page][k];
+      end;
+    end;
+    crossing := queues[e].head.bank + step = BANKS;
+    left := count_start[e] - step;
+    queues[e].count := queues[e].count - step;
+    if crossing then
+      freed_valid := true;
+      freed_page := engine_page;
+      cover "page freed as the head leaves it" left != 0;
+      if left != 0 then
+        assert !isundefined(engine.link) "next page used before its lookup";
+        assert !isundefined(next[engine_page]) & engine.link = next[engine_page]
+          "stale next page at the head";
+        queues[e].head.page := engine.link;
+        queues[e].head.bank := 0;
+      elsif written_now[e] then
+        cover "queue emptied at the last bank and refilled in the same cycle" true;
+        queues[e].head.page := written.page;
+        queues[e].head.bank := written.bank;
+      else
+        cover "queue emptied at the last bank frees its page" true;
+        queues[e].head_valid := false;
+        undefine queues[e].head;
+      end;
+    else
+      queues[e].head.bank := queues[e].head.bank + step;
+    end;
+  end;
+
+  -- Discard of a frame still arriving: skip what is stored, ingress drops the rest
+  storing := source = 1 & ingress.admitted & !cut_start;
+  cut_request := false;
+  if engine.active & cut_check then
+    stored_total := count_start[e] + (written_now[e] ? 1 : 0)
+                    + (storing & ingress.queue = e ? 1 : 0);
+    cut_request := stored_total < engine.pending;
+  end;
+  if load then
+    engine.active := true;
+    engine.queue := advance.queue;
+    engine.pending := 0;
+    engine.settle := HEAD_SETTLE;
+  else
+    if cut_request then
+      engine.pending := stored_total - step;
+      cover "discard cuts a frame still arriving" true;
+    else
+      engine.pending := engine.pending + (inbox.valid ? inbox.count : 0) - step;
+    end;
+    if engine.active & (queues[e].head_valid != head_valid_start[e]
+        | queues[e].head_valid & engine_valid & queues[e].head.page != engine_page) then
+      engine.settle := HEAD_SETTLE;
+    elsif engine.active & engine.settle != 0 then
+      engine.settle := engine.settle - 1;
+    end;
+  end;
+  cover "discard crosses a page" crossing & inbox.valid = false & cut_check = false & engine.pending != 0;
+
+  -- Lookups answer a cycle after their page is presented, with the table as
+  -- it stands after that edge, and the link written in this cycle is forwarded.
+  forward := written.valid & written.linked & engine_valid & written.link_from = engine_page;
+  cover "next page at the head forwarded from the write" forward & engine.settle = 0;
+  if forward then
+    engine.link := written.page;
+  elsif isundefined(engine.stage) then
+    undefine engine.link;
+  else
+    engine.link := engine.stage;
+  end;
+  if engine_valid & !isundefined(next[engine_page]) then
+    engine.stage := next[engine_page];
+  else
+    undefine engine.stage;
+  end;
+  if !engine.active | !queues[engine.queue].head_valid | engine.settle = HEAD_SETTLE then
+    undefine engine.stage;
+    undefine engine.link;
+  elsif engine.settle = HEAD_SETTLE - 1 then
+    undefine engine.link;
+  end;
+
+  -- the taken request waits a cycle in the inbox
+  cut_frame := cut_request;
+  cut_check := inbox.cut;
+  inbox.valid := accept;
+  inbox.cut := accept & advance.cut;
+  if accept then
+    inbox.count := advance.count;
+  else
+    undefine inbox.count;
+  end;
+  kept := advance.valid & !accept;
+  new_count := 0;
+  new_cut := false;
+
+  -- FREE PAGES
+  -- A freed page reaches the map a cycle later. The lowest free page is found
+  -- in one cycle and moves to the prefetch in the next, kept out of the search
+  -- in between.
+  found_moves := found_valid & prefetch.count < PREFETCH;
+  if free_valid then
+    assert !free_map[free_page] "page freed twice";
+  end;
+  if found_moves then
+    prefetch.page[prefetch.count] := found_page;
+    prefetch.count := prefetch.count + 1;
+    free_map[found_page] := false;
+    undefine next[found_page];
+    cover "second prefetch entry filled" prefetch.count = PREFETCH;
+  end;
+  if !found_valid | found_moves then
+    found_valid := false;
+    undefine found_page;
+    if searching then
+      for p: Page do
+        if !found_valid & finder_candidate_start[p] then
+          found_valid := true;
+          found_page := p;
+        end;
+      end;
+    end;
+  end;
+  if free_valid then
+    free_map[free_page] := true;
+    undefine next[free_page];
+  end;
+  recent_free[1] := recent_free[0];
+  recent_free[0] := free_valid;
+  free_valid := freed_valid;
+  if freed_valid then
+    free_page := freed_page;
+  else
+    undefine free_page;
   end;
 
   -- INGRESS LOOKUP
@@ -361,20 +669,28 @@ begin
   undefine write_request.bank;
   undefine write_request.last;
   undefine write_request.flit;
+  undefine write_request.new_page;
+  undefine write_request.linked;
+  undefine write_request.link_from;
+  if cut_start & ingress.open then
+    assert ingress.queue = e "cut of another queue's frame";
+    ingress.admitted := false;
+  end;
   if source >= 2 then
     ingress.open := true;
-    ingress.queue := (source - 2) / (LONGEST - 1);
-    ingress.length := 2 + (source - 2) % (LONGEST - 1);
-    ingress.index := 0;
-    room := BANKS - queues[ingress.queue].tail.offset;
-    if ingress.length > room then
-      need := (ingress.length - room + BANKS - 1) / BANKS;
+    if source < 4 then
+      ingress.queue := 0;
+      ingress.length := source + 1;
     else
-      need := 0;
+      ingress.queue := 1;
+      ingress.length := 2;
     end;
-    ingress.admitted := need <= free_count;
+    ingress.index := 0;
+    -- room left in the tail page is not counted
+    need := (ingress.length + BANKS - 1) / BANKS;
+    ingress.admitted := need <= usable;
     cover "frame dropped at its header" !ingress.admitted;
-    cover "frame admitted into a new page" ingress.admitted & need > 0;
+    cover "frame dropped while a freed page is not yet usable" !ingress.admitted & need <= available_pages;
     if ingress.admitted then
       ingress.sequence := queues[ingress.queue].next_sequence;
       queues[ingress.queue].next_sequence := (ingress.sequence + 1) % SEQUENCES;
@@ -384,22 +700,32 @@ begin
   end;
   if source >= 1 then
     if ingress.admitted then
-      if queues[ingress.queue].tail.offset = BANKS then
-        position.page := allocate();
-        next[queues[ingress.queue].tail.page] := position.page;
-        queues[ingress.queue].tail.page := position.page;
-        queues[ingress.queue].tail.offset := 0;
-      end;
       write_request.valid := true;
       write_request.queue := ingress.queue;
-      write_request.page := queues[ingress.queue].tail.page;
-      write_request.bank := queues[ingress.queue].tail.offset;
+      write_request.bank := queues[ingress.queue].tail.bank;
+      write_request.new_page := queues[ingress.queue].tail.bank = 0;
+      write_request.linked := false;
+      if write_request.new_page then
+        assert prefetch_start.count > peek "no prefetched page for an admitted frame";
+        write_request.page := prefetch_start.page[peek];
+        cover "page taken from the second prefetch entry" peek = 1;
+        -- Linked only while the queue holds a page, because a page freed
+        -- under an empty queue may already belong to another queue.
+        write_request.linked := head_valid_start[ingress.queue];
+        cover "new page of an empty queue, not linked" !head_valid_start[ingress.queue];
+        if write_request.linked then
+          write_request.link_from := queues[ingress.queue].tail.page;
+        end;
+      else
+        write_request.page := queues[ingress.queue].tail.page;
+      end;
       write_request.last := ingress.index = ingress.length - 1;
       write_request.flit.queue := ingress.queue;
       write_request.flit.sequence := ingress.sequence;
       write_request.flit.index := ingress.index;
       write_request.flit.length := ingress.length;
-      queues[ingress.queue].tail.offset := queues[ingress.queue].tail.offset + 1;
+      queues[ingress.queue].tail.page := write_request.page;
+      queues[ingress.queue].tail.bank := (write_request.bank + 1) % BANKS;
     end;
     if ingress.index = ingress.length - 1 then
       ingress.open := false;
@@ -418,9 +744,11 @@ begin
     if drain.first & drain.header.length > slot.window then
       assert drain.header.sequence = mac.expect[q] "dropped frame is not the head frame";
       mac.expect[q] := (mac.expect[q] + 1) % SEQUENCES;
-      queues[q].skip := drain.header.length;
+      new_count := new_count + drain.header.length;
+      new_cut := true;
       cover "head frame dropped" true;
       drain.state := WAITING;
+      clear_read();
       discard := true;
     end;
     drain.first := false;
@@ -430,8 +758,10 @@ begin
 
   -- DEFERRAL
   -- A start of frame is presented only while the window has a cycle left for
-  -- each of its data flits and one for the closing flit.
-  if slot.phase = SEND & drain.fifo_count > 0 & !drain.presented then
+  -- each of its data flits and one for the closing flit, and while no head
+  -- advance request of another queue waits.
+  if slot.phase = SEND & drain.fifo_count > 0 & !drain.presented
+     & !(advance.valid & advance.queue != q) then
     if drain.fifo[0].index = 1 then
       if slot.left >= drain.fifo[0].length then
         drain.presented := true;
@@ -439,6 +769,7 @@ begin
         cover "frame deferred" true;
         cover "frame deferred with read-ahead flits dropped" drain.fifo_count > 1 | result_valid[0];
         drain.state := STOPPED;
+        clear_read();
         drain.fifo_count := 0;
         for k := 0 to FIFO_DEPTH - 1 do
           undefine drain.fifo[k];
@@ -449,6 +780,8 @@ begin
   end;
 
   -- UPLINK
+  -- Flits that leave are passed to the head advance engine; the header leaves
+  -- with the first data flit.
   if slot.phase = SEND & slot.left > 1 then
     if ready & drain.fifo_count > 0 then
       flit := drain.fifo[0];
@@ -461,14 +794,12 @@ begin
       drain.presented := false;
       mac_flit(flit, flit.index = flit.length - 1, false);
       if flit.index = 1 then
-        consume(q);
-        drain.ahead := drain.ahead - 1;
+        new_count := new_count + 1;
         drain.open := true;
         drain.sent := 0;
         drain.length := flit.length;
       end;
-      consume(q);
-      drain.ahead := drain.ahead - 1;
+      new_count := new_count + 1;
       drain.sent := drain.sent + 1;
       if flit.index = flit.length - 1 then
         drain.open := false;
@@ -486,8 +817,7 @@ begin
         mac_flit(flit, true, flit.index != flit.length - 1);
         cover "closing flit from the store with stomp" flit.index != flit.length - 1;
         cover "closing flit is the frame's own last flit" flit.index = flit.length - 1;
-        consume(q);
-        drain.ahead := drain.ahead - 1;
+        new_count := new_count + 1;
         drain.sent := drain.sent + 1;
       else
         mac_end_without_flit();
@@ -498,30 +828,40 @@ begin
       mac_end_without_flit();
       cover "abort with ul_valid low" true;
     end;
-    queues[q].skip := drain.length - 1 - drain.sent;
-    readable := queues[q].count;
-    if written_now[q] then
-      readable := readable - 1;
+    remainder := drain.length - 1 - drain.sent;
+    if remainder > 0 then
+      new_count := new_count + remainder;
+      new_cut := true;
+      stored := drain.length;
+      if ingress.open & ingress.queue = q & ingress.length = drain.length then
+        if ingress.admitted & ingress.sequence = (mac.expect[q] + SEQUENCES - 1) % SEQUENCES then
+          stored := ingress.index;
+        end;
+      end;
+      cover "truncated remainder stored" stored = drain.length;
+      cover "truncated remainder partly stored" stored > drain.length - remainder & stored < drain.length;
+      cover "truncated remainder still to arrive" stored = drain.length - remainder;
     end;
-    cover "truncated remainder stored" queues[q].skip > 0 & readable >= queues[q].skip;
-    cover "truncated remainder partly stored" readable > 0 & readable < queues[q].skip;
-    cover "truncated remainder still to arrive" queues[q].skip > 0 & readable = 0;
     drain.open := false;
     undefine drain.sent;
     undefine drain.length;
   end;
 
-  -- SKIP, one position a cycle
-  for k: Queue do
-    if queues[k].skip > 0 then
-      if queues[k].count > 0 & !written_now[k] | queues[k].count > 1 then
-        cover "skip frees a page" queues[k].head.offset = BANKS;
-        consume(k);
-        queues[k].skip := queues[k].skip - 1;
-      else
-        cover "skip waits for flits still to arrive" true;
-      end;
-    end;
+  -- HEAD ADVANCE REQUEST
+  if kept then
+    assert new_count = 0 & !new_cut | advance.queue = q "head advance request merged across queues";
+    advance.count := advance.count + new_count;
+    advance.cut := advance.cut | new_cut;
+  elsif new_count != 0 | new_cut then
+    advance.valid := true;
+    advance.queue := q;
+    advance.count := new_count;
+    advance.cut := new_cut;
+  else
+    advance.valid := false;
+    undefine advance.queue;
+    undefine advance.count;
+    undefine advance.cut;
   end;
 
   -- READ RESULTS
@@ -543,45 +883,120 @@ begin
     undefine drain.request[k].page;
     undefine drain.request[k].bank;
   end;
-  if slot.phase != IDLE & drain.state = WAITING & queues[q].skip = 0 then
-    drain.state := READING;
-    drain.read := queues[q].head;
-    drain.header_next := true;
-    drain.ahead := 0;
-    drain.first := true;
-    drain.presented := false;
-  end;
-  if slot.phase != IDLE & !closing() & drain.state = READING & !discard then
-    assert queues[q].skip = 0 "queue reads while its skip is pending";
-    readable := queues[q].count - drain.ahead;
-    if written_now[q] then
-      readable := readable - 1;
+  settle_set := false;
+  issued := 0;
+  undefine read_page_start;
+  if drain.state = READING then
+    if drain.resolved then
+      read_page_start := drain.read.page;
     end;
-    credit := FIFO_DEPTH - drain.fifo_count;
-    if readable >= 1 & (drain.header_next | credit >= 1) then
-      position := resolve(drain.read);
-      drain.request[0].valid := true;
-      drain.request[0].page := position.page;
-      drain.request[0].bank := position.offset;
-      drain.read := step(drain.read);
-      drain.ahead := drain.ahead + 1;
-      if drain.header_next then
-        drain.header_next := false;
-      elsif last[position.page][position.offset] then
-        -- the next frame's header goes with its last data flit
-        drain.header_next := true;
-        if readable >= 2 then
-          position := resolve(drain.read);
-          drain.request[1].valid := true;
-          drain.request[1].page := position.page;
-          drain.request[1].bank := position.offset;
-          drain.read := step(drain.read);
-          drain.ahead := drain.ahead + 1;
-          drain.header_next := false;
-          cover "header read with the last data flit" true;
-          cover "double read across a page" position.offset = 0;
+  end;
+
+  -- A queue is taken up from its head once the head has stopped moving
+  if slot.phase != IDLE & drain.state = WAITING then
+    settled := !(busy & e = q) & !(advance_start.valid & advance_start.queue = q)
+               & !(advance.valid & advance.queue = q)
+               & !(engine.active & engine.queue = q & (engine.pending != 0 | inbox.valid | cut_check));
+    cover "slot waits for its queue's head" !settled;
+    if settled then
+      drain.state := READING;
+      drain.resolved := queues[q].head_valid;
+      if queues[q].head_valid then
+        drain.read := queues[q].head;
+      else
+        undefine drain.read;
+      end;
+      drain.header_next := true;
+      drain.available := queues[q].count;
+      drain.settle := READ_SETTLE - 1;
+      settle_set := true;
+      drain.link_fresh := false;
+      undefine drain.link;
+      undefine drain.stage;
+      if queues[q].head_valid then
+        if !isundefined(next[queues[q].head.page]) then
+          drain.stage := next[queues[q].head.page];
         end;
       end;
+      drain.first := true;
+      drain.presented := false;
+    end;
+  end;
+  if slot.phase != IDLE & !closing() & drain.state = READING & !discard then
+    if drain.resolved then
+      readable := drain.available - (written_now[q] ? 1 : 0);
+      credit := FIFO_DEPTH - drain.fifo_count;
+      cross_ready := drain.settle = 0 & !drain.link_fresh;
+      if readable >= 1 & (drain.header_next | credit >= 1) then
+        -- a read that leaves the page with flits behind it needs the next page
+        if drain.read.bank = BANKS - 1 & readable >= 2 & !cross_ready then
+          cover "read waits for the next page's lookup" true;
+        else
+          drain.request[0].valid := true;
+          drain.request[0].page := drain.read.page;
+          drain.request[0].bank := drain.read.bank;
+          issued := 1;
+          if drain.header_next then
+            drain.header_next := false;
+          elsif isundefined(last[drain.read.page][drain.read.bank]) then
+            -- a passed or unwritten row, which the macro read reports
+          elsif last[drain.read.page][drain.read.bank] then
+            -- the next frame's header goes with its last data flit
+            drain.header_next := true;
+            second := readable >= 2;
+            if drain.read.bank = BANKS - 1 | drain.read.bank = BANKS - 2 & readable >= 3 then
+              second := second & cross_ready;
+            end;
+            if second then
+              drain.request[1].valid := true;
+              if drain.read.bank = BANKS - 1 then
+                assert !isundefined(drain.link) & !isundefined(next[drain.read.page])
+                  & drain.link = next[drain.read.page]
+                  "stale next page at the read";
+                drain.request[1].page := drain.link;
+              else
+                drain.request[1].page := drain.read.page;
+              end;
+              drain.request[1].bank := (drain.read.bank + 1) % BANKS;
+              issued := 2;
+              drain.header_next := false;
+              cover "header read with the last data flit" true;
+              cover "double read across a page" drain.read.bank = BANKS - 1;
+            end;
+          end;
+        end;
+      end;
+      if issued > 0 then
+        drain.available := drain.available - issued;
+        if drain.read.bank + issued >= BANKS then
+          drain.settle := READ_SETTLE;
+          settle_set := true;
+          if readable = issued then
+            -- the next flit's position comes with its write
+            cover "read empties the queue at a page end" true;
+            drain.resolved := false;
+            undefine drain.read;
+          else
+            assert !isundefined(drain.link) & !isundefined(next[drain.read.page])
+                  & drain.link = next[drain.read.page]
+              "stale next page at the read";
+            drain.read.page := drain.link;
+            drain.read.bank := drain.read.bank + issued - BANKS;
+          end;
+        else
+          drain.read.bank := drain.read.bank + issued;
+        end;
+      end;
+    end;
+    if !drain.resolved & written_now[q] then
+      assert drain.available = 1 "restart with flits behind the written one";
+      cover "read restarts at a written flit" true;
+      drain.resolved := true;
+      drain.read.page := written.page;
+      drain.read.bank := written.bank;
+      drain.header_next := written.flit.index = 0;
+      drain.settle := READ_SETTLE;
+      settle_set := true;
     end;
   end;
   for k := 0 to 1 do
@@ -590,10 +1005,52 @@ begin
     end;
   end;
 
+  -- read lookups, as at the head
+  if drain.state = READING then
+    if !isundefined(read_page_start) then
+      forward := written.valid & written.queue = q & written.linked
+                 & written.link_from = read_page_start;
+      cover "next page at the read forwarded from the write" forward & drain.settle = 0;
+      drain.link_fresh := forward;
+      if forward then
+        drain.link := written.page;
+      elsif isundefined(drain.stage) then
+        undefine drain.link;
+      else
+        drain.link := drain.stage;
+      end;
+      if isundefined(next[read_page_start]) then
+        undefine drain.stage;
+      else
+        drain.stage := next[read_page_start];
+      end;
+    elsif !settle_set then
+      drain.link_fresh := false;
+    end;
+    if !settle_set & drain.settle != 0 then
+      drain.settle := drain.settle - 1;
+    end;
+    if !drain.resolved | drain.settle = READ_SETTLE then
+      undefine drain.stage;
+      undefine drain.link;
+      drain.link_fresh := false;
+    elsif drain.settle = READ_SETTLE - 1 then
+      undefine drain.link;
+    end;
+  end;
+
+  -- The tail page of a queue without a page is never used again
+  for k: Queue do
+    if !queues[k].head_valid & !(write_request.valid & write_request.queue = k) then
+      undefine queues[k].tail.page;
+    end;
+  end;
+
   -- SLOT
   if closing() then
     assert !mac.open "frame left open at close";
     drain.state := OFF;
+    clear_read();
     drain.fifo_count := 0;
     for k := 0 to FIFO_DEPTH - 1 do
       undefine drain.fifo[k];
@@ -605,9 +1062,6 @@ begin
       undefine drain.request[k].page;
       undefine drain.request[k].bank;
     end;
-    undefine drain.read;
-    undefine drain.header_next;
-    undefine drain.ahead;
     undefine drain.first;
     drain.presented := false;
     slot.phase := IDLE;
@@ -642,21 +1096,25 @@ begin
       undefine last[p][b];
     end;
     undefine next[p];
-    used[p] := false;
+    free_map[p] := true;
   end;
-  free_count := 0;
-  undefine free_top;
-  for p: Page do
-    used[p] := true;
-    release(p);
+  found_valid := false;
+  undefine found_page;
+  prefetch.count := 0;
+  for k := 0 to PREFETCH - 1 do
+    undefine prefetch.page[k];
+  end;
+  free_valid := false;
+  undefine free_page;
+  for k := 0 to 1 do
+    recent_free[k] := false;
   end;
   for k: Queue do
-    queues[k].head.page := allocate();
-    queues[k].head.offset := 0;
-    queues[k].tail.page := queues[k].head.page;
-    queues[k].tail.offset := 0;
+    undefine queues[k].head;
+    queues[k].head_valid := false;
+    undefine queues[k].tail.page;
+    queues[k].tail.bank := 0;
     queues[k].count := 0;
-    queues[k].skip := 0;
     queues[k].next_sequence := 0;
     mac.expect[k] := 0;
   end;
@@ -671,20 +1129,36 @@ begin
   undefine write_request.bank;
   undefine write_request.last;
   undefine write_request.flit;
+  undefine write_request.new_page;
+  undefine write_request.linked;
+  undefine write_request.link_from;
   ingress.open := false;
   undefine ingress.admitted;
   undefine ingress.queue;
   undefine ingress.sequence;
   undefine ingress.length;
   undefine ingress.index;
+  cut_frame := false;
+  engine.active := false;
+  undefine engine.queue;
+  engine.pending := 0;
+  engine.settle := 0;
+  undefine engine.stage;
+  undefine engine.link;
+  advance.valid := false;
+  undefine advance.queue;
+  undefine advance.count;
+  undefine advance.cut;
+  inbox.valid := false;
+  undefine inbox.count;
+  inbox.cut := false;
+  cut_check := false;
   slot.phase := IDLE;
   undefine slot.left;
   undefine slot.queue;
   undefine slot.window;
   drain.state := OFF;
-  undefine drain.read;
-  undefine drain.header_next;
-  undefine drain.ahead;
+  clear_read();
   undefine drain.first;
   drain.presented := false;
   for k := 0 to 1 do
@@ -709,76 +1183,140 @@ end;
 
 -- PROPERTIES
 
--- every page is on the free list or in exactly one queue's chain
-function pages_accounted(): boolean;
-var
-  owners: array [Page] of 0..2*PAGES+4;
-  page: Page;
-  walk: 0..PAGES+1;
+-- the page a queue's chain moves to from this one, a link being written included
+function following(k: Queue; page: Page): Page;
 begin
-  for p: Page do
-    owners[p] := 0;
+  if write_request.valid & write_request.queue = k & write_request.linked
+     & write_request.link_from = page then
+    return write_request.page;
   end;
-  if free_count > 0 then
-    page := free_top;
-    for k := 1 to free_count do
-      if owners[page] > PAGES then
-        return false;
-      end;
-      owners[page] := owners[page] + 1;
-      if used[page] then
-        return false;
-      end;
-      if k < free_count then
-        page := next[page];
-      end;
-    end;
-  end;
-  for k: Queue do
-    page := queues[k].head.page;
-    walk := 0;
-    while page != queues[k].tail.page & walk <= PAGES do
-      owners[page] := owners[page] + 1;
-      page := next[page];
-      walk := walk + 1;
-    end;
-    if walk > PAGES then
-      return false;
-    end;
-    owners[page] := owners[page] + 1;
-  end;
-  for p: Page do
-    if owners[p] != 1 then
-      return false;
-    end;
-  end;
-  return true;
+  return next[page];
 end;
 
-invariant "pages never leak or double-free"
-  pages_accounted();
+function link_known(k: Queue; page: Page): boolean;
+begin
+  if write_request.valid & write_request.queue = k & write_request.linked
+     & write_request.link_from = page then
+    return true;
+  end;
+  return !isundefined(next[page]);
+end;
+
+-- The free side is the map (the page found for the prefetch included) and the
+-- prefetch, less the page that the write register takes. The queue side is
+-- each queue's chain from its head to its tail page, and the page taken for a
+-- queue without one. The page freed last cycle is in flight.
+function chain_closed(k: Queue): boolean;
+var
+  walk: Page;
+begin
+  if !queues[k].head_valid then
+    return queues[k].tail.bank = 0 & queues[k].count = 0
+           | write_request.valid & write_request.queue = k & write_request.new_page;
+  end;
+  walk := queues[k].head.page;
+  for step := 0 to PAGES do
+    if walk = queues[k].tail.page then
+      return true;
+    end;
+    if !link_known(k, walk) then
+      return false;
+    end;
+    walk := following(k, walk);
+  end;
+  return false;
+end;
+
+invariant "every queue's chain reaches its tail"
+  forall k: Queue do chain_closed(k) end;
+
+-- side 0 counts the free side and the page in flight, side 1 the queues
+function holders(page: Page; side: 0..1): 0..PREFETCH+QUEUES+2;
+var
+  total: 0..PREFETCH+QUEUES+2;
+  walk: Page;
+  done: boolean;
+begin
+  total := 0;
+  if side = 0 then
+    if free_map[page] | free_valid & free_page = page then
+      total := total + 1;
+    end;
+    for k := 0 to PREFETCH - 1 do
+      if k < prefetch.count then
+        if prefetch.page[k] = page
+           & !(k = 0 & write_request.valid & write_request.new_page) then
+          total := total + 1;
+        end;
+      end;
+    end;
+    return total;
+  end;
+  for k: Queue do
+    if !queues[k].head_valid then
+      if write_request.valid & write_request.queue = k & write_request.new_page
+         & write_request.page = page then
+        total := total + 1;
+      end;
+    else
+      walk := queues[k].head.page;
+      done := false;
+      for step := 0 to PAGES do
+        if !done then
+          if walk = page then
+            total := total + 1;
+            done := true;
+          elsif walk = queues[k].tail.page then
+            done := true;
+          else
+            walk := following(k, walk);
+          end;
+        end;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+invariant "no page is both free and in a queue"
+  forall k: Queue do chain_closed(k) end
+  -> forall p: Page do holders(p, 0) = 0 | holders(p, 1) = 0 end;
+
+invariant "no page is lost: free, in flight and queued pages are all pages"
+  forall k: Queue do chain_closed(k) end
+  -> forall p: Page do holders(p, 0) + holders(p, 1) = 1 end;
 
 -- positions from head to tail, a page at a time
-function distance(k: Queue): 0..PAGES*BANKS+BANKS;
+function distance(k: Queue): 0..STORE+BANKS;
 var
-  page: Page;
-  total: 0..PAGES*BANKS+BANKS;
-  walk: 0..PAGES+1;
+  walk: Page;
+  total: 0..STORE+BANKS;
 begin
-  page := queues[k].head.page;
-  total := BANKS - queues[k].head.offset;
-  walk := 0;
-  while page != queues[k].tail.page & walk <= PAGES do
-    page := next[page];
-    total := total + BANKS;
-    walk := walk + 1;
+  if !queues[k].head_valid then
+    if write_request.valid & write_request.queue = k then
+      return 1;
+    end;
+    return 0;
   end;
-  return total - (BANKS - queues[k].tail.offset);
+  walk := queues[k].head.page;
+  total := 0;
+  for step := 0 to PAGES do
+    if walk != queues[k].tail.page then
+      total := total + BANKS;
+      walk := following(k, walk);
+    end;
+  end;
+  if queues[k].tail.bank = 0 then
+    total := total + BANKS;
+  else
+    total := total + queues[k].tail.bank;
+  end;
+  return total - queues[k].head.bank;
 end;
 
 invariant "queue count matches its head and tail"
   forall k: Queue do
-    distance(k) = queues[k].count
-                  + (write_request.valid & write_request.queue = k ? 1 : 0)
+    !chain_closed(k)
+    | distance(k) = queues[k].count
+                    + (write_request.valid & write_request.queue = k ? 1 : 0)
   end;
-
