@@ -169,3 +169,45 @@ measured at the uplink; overlapping discards in one partition have no directed t
 versions of a calendar entry or drain rate near a slot boundary, not every value written in that time; a
 BIST's duration is bounded only from below by its access count and loosely from above. Not run here:
 gate-level simulation, the four-state simulator on all twelve runs.
+
+Random starts and the bist miss
+-------------------------------
+
+The gate-level check's bist miss from seed 2 and all ones (a counter at 0x6128 reads 4, expected 2 to 3;
+runs/signoff_2.rst) was the reference model's, not the design's. Built in Verilator from copies of the RTL
+and the bench with prints (2026-12-22), partition 2's drain dropped frame 352, 9,216 bytes of downlink 1
+for queue 1, at cycle 3,594 as it reached the head of the queue in a window of 112 cycles: at the drain
+rate of 16 it needs 145 cycles, so it never fits, and the drop is counted ("Flatworm-VOQ interface", Drain
+and deferral; "Flatworm-VOQ plan", Drain). The model was sure of that frame's drop only in the next
+window, turns a drop into a count event only when a later frame of the same downlink is taken, and at the
+end of the partition's BIST (started at cycle 4,430) took the frame as stored before the start and
+discarded without a count ("Flatworm-VOQ interface", Memory BIST). The model now keeps such a frame out of
+that rule, and the counter's range becomes 2 to 4.
+
+Two more faults of the bench showed on the way:
+
+- The bench gave ``clk_core`` its first value at time 0 in a procedure, so a random start of 1 made a
+  falling edge at time 0; the bench's falling-edge blocks then drew extra random values and the whole
+  traffic moved. Starts picked the traffic (two patterns over all starts tried), not only the design's
+  state. The clock now has its value in its declaration: the traffic of a given ``+seed`` is the same from
+  starts of 0, 1 and random (hashes of the accepted frames and of the whole trace after reset compared over
+  six starts each for bist and ready_random with seeds 1, 3 and 7, and for incast and truncation).
+- bist with ``+seed=7`` from a start of 0 failed with ``dl1_ready low with at most 72 flits held``. At the
+  first read of a downlink BIST's done status, the model counted every flit that the buffer had taken since
+  its release as gone; 124 of 128 rows were taken, and the design's ready fell as the interface says
+  ("Flatworm-VOQ interface", Downlinks). The model now counts as gone only the frames begun before the
+  start was answered, which the BIST's 1,280 cycles outlast. Its bound then never falls below the real
+  occupancy (minimum 0 on every downlink over bist seeds 1 to 8, workload, ready_random and admission; the
+  old bound fell 43 to 54 flits below it in every bist seed).
+
+With the three fixes, every run passes from ``+seed=1`` to ``8`` with random starts (120 runs), and bist and
+workload also from starts of 0 and 1; before them, 119 of the 120 passed. Bad inputs: a design copy whose
+drain never reports its drops fails with ``counter at 6128 reads 0, expected 2 to 4`` (seeds 1 and 2); one
+whose downlink buffer drops ready with 12 rows free in a bank after a BIST fails with ``dl0_ready low with
+at most 108 flits held`` (seed 7) and ``dl2_ready low with at most 105 flits held`` (seed 1).
+
+Weaknesses found on the way, not yet mended: the room check for ``dl_ready`` counts a frame as gone only once
+it leaves an uplink, so its bound runs 200 to 3,000 flits above the real occupancy in bist, workload and
+admission, and an early drop of ready is caught only while few frames are outstanding; the runs incast,
+line_rate, slot_close, truncation, reset_core and workload draw the same traffic for every seed; the bench
+ends with exit status 0 after ``BENCH FAIL``, and is judged by that line.

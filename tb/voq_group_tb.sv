@@ -52,7 +52,7 @@ module voq_group_tb;
 
   // CLOCKS AND RESETS
   real    period_ns;
-  logic   clk_core;                    // bench timing
+  logic   clk_core = 1'b0;             // bench timing
   logic   clk_axi;
   logic   port_clk_core;               // clock ports
   logic   port_clk_axi;
@@ -304,7 +304,6 @@ module voq_group_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.6779;
     end
-    clk_core = 0;
     clk_axi = 0;
     port_clk_core = 0;
     port_clk_axi = 0;

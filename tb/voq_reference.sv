@@ -231,6 +231,7 @@ module voq_reference (
   longint      bist_port_write [4];
   bit [3:0]    bist_dl_active;
   bit [3:0]    bist_dl_started;
+  int          bist_dl_frames [4];      // frames begun when the start was answered
   bit          bist_cal_active;
   bit          bist_cal_started;
   longint      bist_cal_stop;
@@ -1565,7 +1566,9 @@ module voq_reference (
       for (int i = 0; i < waiting[list_index(p, q)].size(); i++) begin
         f = waiting[list_index(p, q)][i];
         last = frame_base[f] + frame_flits[f] - 1;
+        // a frame dropped at the head before the start has counted
         if (!frame_forced[f] && frame_got[f] == frame_flits[f] &&
+            (frame_drop_start[f] < 0 || frame_drop_start[f] >= bist_port_write[p]) &&
             flit_time[last] + (strict_timing ? ARRIVE_MAX : STORED_MARGIN) < bist_port_write[p]) begin
           frame_must[f] = 1;
           frame_count_min[f] = 0;
@@ -1581,6 +1584,7 @@ module voq_reference (
     end
     bist_dl_active[k] = 1;
     bist_dl_started[k] = 1;
+    bist_dl_frames[k] = frame_count;
     for (int f = 0; f < frame_count; f++) begin
       if (frame_downlink[f] == k && (frame_state[f] == F_PENDING)) begin
         mark_may(f, 0, 0);
@@ -1589,11 +1593,16 @@ module voq_reference (
   endfunction
 
   function automatic void finish_dl_bist(int k);
+    int frame;
     bist_dl_active[k] = 0;
+
+    // only frames begun before the start are sure to be gone when the status is read
     for (int u = 0; u < 4; u++) begin
-      route[k * 4 + u].delete();
+      while (route[k * 4 + u].size() > 0 && route[k * 4 + u][0] < bist_dl_frames[k]) begin
+        frame = route[k * 4 + u].pop_front();
+        dl_out[k] += frame_flits[frame] + 1;
+      end
     end
-    dl_out[k] = dl_in[k];
   endfunction
 
   function automatic void finish_cal_bist();
