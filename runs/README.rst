@@ -209,3 +209,13 @@ files named in the last column.
      - not run
      - 
      - top_hold_1.rst
+   * - voq_group
+     - whole sign-off run on route 2 that finished (record written); the checks printed after 08:24 were
+       lost with the machine
+     - -223.2 (sign-off)
+     - 2,697 ends
+     - -14.9 (sign-off)
+     - 
+     - 33,671 (route); IR 11.04% against 1.6%
+     - 894.5 mW
+     - signoff_3.rst

@@ -24,3 +24,25 @@ uplink_port,setup_slack_ns,-0.10796
 uplink_port,synth_cells,72770
 uplink_port,timed_endpoints,168846
 uplink_port,wire_length_um,1.31275e+06
+voq_group,bench_cycles,5951
+voq_group,bench_downlink_accept_pct,100
+voq_group,bench_handover_accept_pct,100
+voq_group,bench_handover_line_rate_pct,100
+voq_group,bench_incast_sweep_worst_wait,294
+voq_group,bench_light_load_gap5_worst_wait,84
+voq_group,bench_light_load_gap7_worst_wait,73
+voq_group,bench_rotation_accept_pct,100
+voq_group,bench_short_frame_line_rate_pct,100
+voq_group,bench_store_fill_accept_pct,100
+voq_group,bench_uplink_line_rate_pct,100
+voq_group,bench_workload_end_ns,1587.9
+voq_group,bench_workload_start_ns,546.5
+voq_group,cell_area_um2,22607.2
+voq_group,core_area_um2,501112
+voq_group,die_area_um2,504214
+voq_group,hold_slack_ns,-0.0149
+voq_group,period_ns,0.6779
+voq_group,power_mw,894.523
+voq_group,setup_slack_ns,-0.223147
+voq_group,synth_cells,70281
+voq_group,wire_length_um,3.74926e+06
