@@ -219,3 +219,12 @@ files named in the last column.
      - 33,671 (route); IR 11.04% against 1.6%
      - 894.5 mW
      - signoff_3.rst
+   * - uplink_port
+     - clean rebuild (delay cells for hold) and whole sign-off run: SIGNOFF OPEN
+     - -105.6 (sign-off)
+     - 753 ends
+     - -30.6 at SS, -25.0 at FF (sign-off)
+     - 
+     - 11,970 (route), 13,966 (sign-off's router check), 386 shorts (LVS)
+     - 177.5 mW
+     - signoff_4.rst
