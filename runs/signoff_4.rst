@@ -48,3 +48,35 @@ What it showed
   partition's late arriving clock leaves short; they are the same ends as before.
 - The faults of the route stay where they were, in pin channels 1 and 2 at macro rows 1 and 2: they are the
   remaining routing problem of the partition (runs/partition_route_4.rst).
+
+The rebuilt top: checks run alone
+---------------------------------
+
+The top rebuilt in the same make call (its stages: place 193 s, tree 160 s, cts 1,117 s, groute 612 s,
+droute 2,579 s, eco 94 s, finish 118 s, GDS 65 s) reaches GDS with 13,977 violations left by detailed
+routing, against 33,671 in runs/top_route_2.rst: delay cells now serve hold repair at the top too (commit
+d98ed6b), and the partition's views are the new ones. A whole top run takes about five hours and did not fit
+in this session beside the partition's, so ``signoff run signoff/voq_group.toml --only
+routing,lvs,clocks,ir,levels,slack,electrical -j 14`` (own --out) was started at 14:20. By 16:36 it had
+printed:
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 19: slew/func/SS 67 pins over, worst _085405_/B1 2.387 ns (at most 0.32);
+                      port_buffers: scan_in[0] to scan_in[3] meet logic with no buffer
+   OPEN  slack        46 of 54: setup/func/SS -0.29628 ns, dl2_valid to downlink buffer 2's
+                      arrival_legal, 2,636 of 47,482 ends; output_setup/func/SS -0.007597 ns (2 ends);
+                      hold/func/SS -0.008131 ns (ring_in_data[46] into the first ring stage, 53 ends),
+                      hold/func/FF -0.010806 ns (dl1_data[488] into downlink buffer 1, 89 ends),
+                      hold/shift/FF and capture/FF -0.002873 ns (4 ends, a downlink buffer's scan input);
+                      setup/func/TT -0.083947 ns (18 ends)
+   OPEN  lvs          874 shorts, among them dl0_data inputs to other nets (the route's faults)
+
+Routing, clocks, ir and levels had not printed when the session had to land; their verdicts on this top
+are not read. The top's sdc, constrained and exceptions checks have not yet printed in any run whose
+output was kept.
+
+What it showed: hold at the top is now within 11 ps in every mode (it was -14.9 ps), and the hold cells
+fell to 10.57% of cell area by the project's layout check (33,213 cells; 12.24% before), still over 7%.
+Setup got worse at SS (-296.3 against -223.2 ps), now led by the downlink valid inputs into the downlink
+buffers' arrival logic.
