@@ -228,3 +228,12 @@ files named in the last column.
      - 11,970 (route), 13,966 (sign-off's router check), 386 shorts (LVS)
      - 177.5 mW
      - signoff_4.rst
+   * - voq_group
+     - own IR check on the placed top of a clean rebuild of 4bb11f4, and its func map solved as a SPICE deck
+     - 
+     - 
+     - 
+     - 
+     - IR 6.44% (func, 1.25 times) against 2.0%, in the band's pin channels; the M8 to M5 stack is the largest step
+     - 652.9 mW (1.25 times)
+     - top_ir_1.rst

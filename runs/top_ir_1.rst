@@ -1,0 +1,75 @@
+Top IR 1: where the top's static drop comes from
+================================================
+
+On 2026-12-22 from 20:50, beside the clean rebuild of commit 4bb11f4 (``make -j2 gds-voq_group
+abstract-uplink_port``), two threads.
+
+What was run
+------------
+
+1. The project's own IR check on the rebuilt top's placed database, with the partition's power from its
+   clock-tree database (its routed database is refused by the extraction for its route faults):
+   ``make ir-voq_group IR_DB_voq_group=build/voq_group/place.odb IR_DB_uplink_port=build/uplink_port/cts.odb``.
+2. A scratch session that loads the same func map (1.25 times the workload's power) and writes the VDD
+   network as a SPICE deck (``write_pg_spice`` after ``analyze_power_grid -enable_em``); the deck solved in
+   ngspice (``op``, KLU) in under a minute, and its node voltages were read along the path from the worst
+   cell pin to its bump. The deck has 2,012,632 resistors, 565,325 current sinks and 306 source points.
+
+The own check, on the placed top
+--------------------------------
+
+.. code-block:: text
+
+   voq_group  func           VDD  drop  40.60 mV  6.44%  limit 2.00% (12.6 mV)  FAIL  652.9 mW, worst pin rebuffer41143 at 582.9 3.0 um
+   voq_group  func           VSS  drop  34.30 mV  5.44%  limit 2.00% (12.6 mV)  FAIL  652.9 mW, worst pin rebuffer41685 at 582.8 4.9 um
+   voq_group  shift:u_port0  VDD  drop   7.08 mV  1.12%  limit 2.00% (12.6 mV)  PASS  168.8 mW, worst pin u_port0 at 103.6 350.2 um
+   voq_group  shift:top      VDD  drop  33.00 mV  5.24%  limit 2.00% (12.6 mV)  FAIL  240.1 mW, worst pin rebuffer41143 at 582.9 3.0 um
+   voq_group  shift:top      VSS  drop  28.70 mV  4.56%  limit 2.00% (12.6 mV)  FAIL  240.1 mW, worst pin _085406_ at 412.5 3.2 um
+
+(The shift maps of partitions 1 to 3 read 0.92% to 0.98%.) The supply is the slow library's 0.63 V.
+
+Where the worst drop lies
+-------------------------
+
+The worst pins stand in the south band's bottom rows, in the pin channel between the two macros of downlink
+buffer 2's bank 1 (x = 581.1 to 596.2 um), where the macros' pipeline registers crowd. Along the path of
+the worst VDD pin, in mV below 0.63 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Drop (mV)
+     - Step
+   * - M9 at the nearest strap, M8 at the stack (586.87, 4.77 um)
+     - 9.8
+     - bump and mesh: 9.8
+   * - M7, M6, M5 of that stack
+     - 14.1, 18.5, 24.4
+     - the stack's three cut levels: 14.5 (V7 3.0 ohm, V6 3.2 ohm, V5 4.2 ohm; 1.40 mA)
+   * - M5 at the bottom row (y = 1.35 um)
+     - 30.7
+     - 3.4 um of M5 strap below the lowest M8 strap: 6.4
+   * - M2 at the strap, M2 at the cell (582.62 um)
+     - 33.8, 40.5
+     - the M5 to M2 stack, 3.1; 4.2 um of M2 rail, 6.8
+
+Findings:
+
+- The top's stacks from M8 to M5 are the largest single step: three cut rows on a 0.12 um strap give about
+  10.4 ohm a stack, and in the band's pin channels a stack carries up to 1.4 mA. The band draws several
+  times the die's mean power density, and the grid there is the same as over the partitions.
+- The bottom rows lie 3.4 um below the lowest M8 strap (3.77 to 5.77 um), and are fed along the strap and
+  then the M2 rail.
+- Bumps are modelled as a square of one M9 strap's width (2 um); the mesh and the bump's spreading give
+  9.8 mV on their own, most of the 12.6 mV budget.
+- The partitions' power is spread by the analysis over their supply pins: the deck holds 74,664 sinks on
+  the M5 nodes of partition 0's straps, 0.24 um apart. In the func map the lowest M5 node over the partitions is 8.5 mV (1.35%) below the supply, at
+  (3.67, 582.93) um in partition 0, and the shift maps of the partitions read 0.92% to 1.12%.
+- The sign-off command's ir check read 11.04% at (103.6, 350.19) um in the run of runs/signoff_3.rst, which
+  is the point at which the own check lists partition 0 (its centre); whether the command spreads a
+  partition's power over its straps as this analysis does was not read, since that run's report was lost.
+
+Not done: no change to the grid was tried in this session. The fixes that these figures point to are more
+cuts in the band's stacks (wider straps or more cut rows, which take M6 and M7 tracks from the band's
+buses), an M8 strap nearer the south edge, and bumps modelled at their pad size.
