@@ -60,7 +60,7 @@ and passed 24 of 24 at the top in a run of that check alone (runs/signoff_3.rst)
 model includes the page rules (design review C3). The
 project's own checks (floorplan, layout metrics, flat timing, scan shift, BIST on the netlist, IR at 1.25
 times, reset) are written and each was seen to fail on bad inputs (runs/checks.rst). The last CI run, on the
-landed commit 589b9eb, passed in 5,187 s.
+landed commit 4bb11f4, passed in 10,024 s.
 
 RTL freeze: the RTL is frozen from commit b709464 (doc/plan.rst, RTL freeze). After it an RTL change needs a
 reason from a report, a review or a failing test; the one made since is listed there. The derived die is
@@ -81,14 +81,18 @@ Open, each listed with its figure in `signoff/pending`:
   The next change is a common trunk ahead of a shallower tree at each level (design review L3, L4).
 - The top's static IR drop is 11.04% against 1.6%, worst at mid-height in partitions 0 and 2, in its whole
   run on the earlier layouts (runs/signoff_3.rst). The top's grid joins each partition's 37 M5 straps of
-  each net by M5 to M8 stacks under its mesh; why the drop peaks there has not been read yet.
+  each net by M5 to M8 stacks under its mesh; why the command's drop peaks there has not been read yet.
+  The own check on the rebuilt top's placement reads 6.44% (func, 1.25 times, limit 2.0%) in the band's
+  pin channels, where the M8 to M5 stacks (about 10.4 ohm each) are the largest step, and at most 1.35%
+  over the partitions (runs/top_ir_1.rst).
 - The top's whole run (runs/signoff_3.rst) finished and recorded its figures, but its report was lost with
   the machine before the routing, lvs, clocks, sdc, constrained, exceptions and levels verdicts were read.
   On the rebuilt top, routing, clocks, ir and levels were started alone and had not printed when this was
   written; sdc, constrained and exceptions at the top have no kept result. A whole top run takes about five
   hours: it needs the head of a session, with nothing beside it.
-- IR at 1.25 times the workload (own check) could not be measured: it reads the flow's extraction, which
-  refuses the faulty layouts. The sign-off command's IR at the workload's power passes at the partition.
+- IR at 1.25 times the workload (own check) could not be measured on the routed layouts: it reads the
+  flow's extraction, which refuses the faulty layouts; on the placed top it reads 6.44% (above). The sign-off
+  command's IR at the workload's power passes at the partition.
 - The bench has known weaknesses (runs/bench.rst, Random starts and the bist miss): the dl_ready bound is
   loose, several tests ignore +seed, and the bench exits 0 after BENCH FAIL, so only its printed verdict
   counts.
