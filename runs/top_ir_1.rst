@@ -1,7 +1,7 @@
 Top IR 1: where the top's static drop comes from
 ================================================
 
-On 2026-12-22 from 20:50, beside the clean rebuild of commit 4bb11f4 (``make -j2 gds-voq_group
+On 2026-12-22 from 20:50 to 22:20, beside the clean rebuild of commit 4bb11f4 (``make -j2 gds-voq_group
 abstract-uplink_port``), two threads.
 
 What was run
@@ -70,6 +70,71 @@ Findings:
   is the point at which the own check lists partition 0 (its centre); whether the command spreads a
   partition's power over its straps as this analysis does was not read, since that run's report was lost.
 
-Not done: no change to the grid was tried in this session. The fixes that these figures point to are more
+Grid variants on the same placement
+-----------------------------------
+
+The placed top's grid was ripped up and laid again in a scratch session (``pdngen -ripup``, then the level's
+grid script with the settings below overridden), and the own check run on each (22:00 to 22:20, two
+threads, beside the top's whole sign-off run). Figures are the own check's at 1.25 times the workload;
+the limit is 2.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Band and channel straps (M5)
+     - Stack cut rows
+     - func VDD
+     - func VSS
+     - shift, top's window, VDD / VSS
+   * - committed
+     - 0.12 um, a pair every 5.4 um
+     - 3
+     - 6.44%
+     - 5.44%
+     - 5.24% / 4.56%
+   * - w312
+     - 0.312 um, every 5.4 um
+     - 3
+     - 4.17%
+     - 3.51%
+     - 3.76% / 3.90%
+   * - r8
+     - 0.12 um, every 5.4 um
+     - 8
+     - 5.05%
+     - 4.43%
+     - 4.17% / 4.41%
+   * - c1
+     - 0.312 um, every 5.4 um
+     - 8
+     - 3.81%
+     - 3.29%
+     - 3.68% / 3.84%
+   * - c2
+     - 0.312 um, every 2.7 um
+     - 8
+     - 2.14%
+     - 1.87%
+     - 2.68% / 3.16%
+   * - c3
+     - 0.312 um, every 2.7 um
+     - 3
+     - 2.37%
+     - 2.00%
+     - 2.73% / 3.21%
+
+(0.36 um was refused: M5 takes 0.024, 0.12, 0.216, 0.312 um and so on.) The partitions' maps did not move
+(0.92% to 1.12% in shift). In shift, the top's worst pin in every variant is one cell of the AXI group's
+clock mux at the clock root (_085406_, 412.5, 3.5 um), which carries that group's whole tree.
+
+Findings: wider and denser straps in the band and channels take the func drop from 6.44% to about 2.1% to
+2.4%; more cut rows add little once the straps are wide. None of the variants meets 2.0% in shift. The
+cost falls on the band's routing: 0.312 um straps every 2.7 um take about 23% of the M5 tracks and, at
+the stacks, of the M7 tracks in the band and channels (4.4% now), and eight cut rows take about a quarter
+of the band's M6 tracks (a tenth now), where horizontal M6 is the scarce resource. No variant was taken
+into the flow in this session; each needs the top's placement and routing run again.
+
+Not done in this session: any change to the committed grid. The fixes that these figures point to are more
 cuts in the band's stacks (wider straps or more cut rows, which take M6 and M7 tracks from the band's
 buses), an M8 strap nearer the south edge, and bumps modelled at their pad size.
