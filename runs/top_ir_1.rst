@@ -135,6 +135,6 @@ the stacks, of the M7 tracks in the band and channels (4.4% now), and eight cut 
 of the band's M6 tracks (a tenth now), where horizontal M6 is the scarce resource. No variant was taken
 into the flow in this session; each needs the top's placement and routing run again.
 
-Not done in this session: any change to the committed grid. The fixes that these figures point to are more
-cuts in the band's stacks (wider straps or more cut rows, which take M6 and M7 tracks from the band's
-buses), an M8 strap nearer the south edge, and bumps modelled at their pad size.
+Not done in this session: any change to the committed grid. Besides wider and denser band straps, the
+figures point to an M8 strap nearer the south edge and a wider strap or a local grid over the clock root's
+muxes. Bumps stay modelled as a 2 um square until the chip gives their pads.
