@@ -237,3 +237,12 @@ files named in the last column.
      - IR 6.44% (func, 1.25 times) against 2.0%, in the band's pin channels; the M8 to M5 stack is the largest step
      - 652.9 mW (1.25 times)
      - top_ir_1.rst
+   * - uplink_port
+     - reading of the rebuilt partition's route violations and the placement under them (nothing rerun)
+     - 
+     - 
+     - 
+     - 
+     - 11,940 boxes, nearly all at the mouths of row 3's pin channels 1 and 2, where two rows' merges sit
+     - 
+     - partition_congestion_1.rst
