@@ -238,7 +238,7 @@ files named in the last column.
      - 652.9 mW (1.25 times)
      - top_ir_1.rst
    * - uplink_port
-     - reading of the rebuilt partition's route violations and the placement under them (nothing rerun)
+     - reading of the rebuilt partition's route violations and the placement under them; a trial of merge regions to global route (not taken)
      - 
      - 
      - 

@@ -1,10 +1,10 @@
 Partition congestion 1: where the route violations stand, and what sits there
 =============================================================================
 
-Read on 2026-12-22 from 22:20 on the partition of the clean rebuild of commit 4bb11f4 (the layout of
+Read on 2026-12-22 from 22:20, with one trial from 22:24 to 22:44, on the partition of the clean rebuild of commit 4bb11f4 (the layout of
 runs/partition_route_4.rst, whose detailed route leaves 11,970 violations), in single-thread sessions
 beside the top's whole sign-off run. Inputs: the detailed router's report (build/uplink_port/reports/
-droute_drc.rpt) and the global-route database (groute.odb). Nothing was changed or rerun.
+droute_drc.rpt) and the global-route database (groute.odb).
 
 Macro rows (y, um): row 1 66.96 to 150.96, row 2 164.16 to 248.16, row 3 261.36 to 345.36, row 4 358.56 to
 442.56. Pin channels (x, um, between the macros' edges): 0 at 17.80 to 32.92, 1 at 66.36 to 81.48, 2 at
@@ -64,6 +64,32 @@ Findings
 - The partition's route faults come from local crowding at row 3's channel mouths, not from a lack of
   vertical tracks across the macro rows; this replaces the reading of runs/partition_route_4.rst that the
   vertical capacity across row 1 was the question.
-- The plan's statement that placement puts each row's merge beside its row does not hold for row 4. The
-  next change to try is a placement region for each row's merge beside its row (the flow, not the RTL), and
-  a check at global route that the mouths of channels 1 and 2 in row 3 clear.
+- The plan's statement that placement puts each row's merge beside its row does not hold for row 4. A
+  region for each row's merge was tried (below) and did not clear the mouths.
+
+Trial: a region for each row's merge
+------------------------------------
+
+A scratch copy of the flow held each row's merge cells to its macro row's height (an INCLUSIVE region per
+row over the core's width, in the partition's preplacement, as the uplink strip is held) and ran from
+placement to global route with three threads (22:24 to 22:44). The placer then put each merge against the
+north edge of its region, at the north mouth of its row's pin channels (merge of row 3: 913 of 974 cells
+at y = 340 to 345 um; row 4: all at y = 420 to 442 um), and the global route's overflow markers moved with
+them:
+
+.. code-block:: text
+
+   overflow markers by height (25 um bins)    committed           with merge regions
+   y = 150                                      2,203               2,959
+   y = 225 to 250                               5,836               7,047
+   y = 275                                      2,172                 184
+   y = 325 to 350                               7,005               4,641
+   y = 425                                         73               2,430
+   all (the map stops at 20,000)               19,815              20,000
+   setup at SS on the global routes           -134.0 ps           -194.4 ps
+
+The regions do not clear the mouths; they move the crowding from mouth to mouth, and setup got worse. The
+trial was not taken into the flow. The markers are horizontal congestion at the mouths (capacity 14, use
+28 on a gcell edge): the row's merge and read registers meet the wires that run along the gap between
+macro rows there. That joins the finding of runs/partition_route_4.rst that wider gaps move the overflow
+rather than clear it.
