@@ -135,6 +135,30 @@ the stacks, of the M7 tracks in the band and channels (4.4% now), and eight cut 
 of the band's M6 tracks (a tenth now), where horizontal M6 is the scarce resource. No variant was taken
 into the flow in this session; each needs the top's placement and routing run again.
 
+Variant c3 through detailed routing
+-----------------------------------
+
+Variant c3 (0.312 um straps every 2.7 um, three cut rows) was set in a scratch copy of the top's settings
+and the top run from its floorplan through detailed routing with eight threads (23:00 to 23:58, beside the
+sign-off run's last audits), on the same partition views.
+
+.. code-block:: text
+
+                                            committed         c3
+   clock tree stage                          (this build)     367 s
+   hold ends left at global route, SS func   0                1,068 (worst -77.8 ps); hold repair found
+                                                              6,842 ends and stopped on packed rows
+   detailed routing violations               13,977           65,428
+     of them on M6 / M5 / M7                 6,388 / 2,466 / 726   22,014 / 11,472 / 5,759
+     below y = 50 um (the band's south half) 13,773           56,599
+   flow's setup / hold at SS, routed         -429.4 / -153.0  -199.1 / -147.5 ps
+
+Wider and denser straps in the band cost far more in routing than they give in drop: detailed routing
+left almost five times the violations, most of them in the band's south half, and hold repair on the
+global routes no longer converged. c3 is rejected as it stands; the band's drop needs a grid change that
+keeps the band's M5 to M7 tracks (for example, wider straps only over the macros' pin channels, or a
+local grid under the clock root's muxes), judged at global route before routing.
+
 Not done in this session: any change to the committed grid. Besides wider and denser band straps, the
 figures point to an M8 strap nearer the south edge and a wider strap or a local grid over the clock root's
 muxes. Bumps stay modelled as a 2 um square until the chip gives their pads.
