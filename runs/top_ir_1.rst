@@ -145,7 +145,7 @@ sign-off run's last audits), on the same partition views.
 .. code-block:: text
 
                                             committed         c3
-   clock tree stage                          (this build)     367 s
+   clock tree stage                          504 s            367 s
    hold ends left at global route, SS func   0                1,068 (worst -77.8 ps); hold repair found
                                                               6,842 ends and stopped on packed rows
    detailed routing violations               13,977           65,428
