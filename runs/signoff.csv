@@ -37,12 +37,16 @@ voq_group,bench_store_fill_accept_pct,100
 voq_group,bench_uplink_line_rate_pct,100
 voq_group,bench_workload_end_ns,1587.9
 voq_group,bench_workload_start_ns,546.5
-voq_group,cell_area_um2,22607.2
+voq_group,cell_area_um2,22090.6
 voq_group,core_area_um2,501112
 voq_group,die_area_um2,504214
-voq_group,hold_slack_ns,-0.0149
+voq_group,excepted_endpoints,12232
+voq_group,exceptions,17
+voq_group,hold_slack_ns,-0.010806
+voq_group,max_delays_ns,5.0137
 voq_group,period_ns,0.6779
-voq_group,power_mw,894.523
-voq_group,setup_slack_ns,-0.223147
+voq_group,power_mw,176.716
+voq_group,setup_slack_ns,-0.296277
 voq_group,synth_cells,70281
-voq_group,wire_length_um,3.74926e+06
+voq_group,timed_endpoints,171057
+voq_group,wire_length_um,3.62926e+06

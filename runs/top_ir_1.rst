@@ -125,8 +125,8 @@ the limit is 2.0%.
      - 2.73% / 3.21%
 
 (0.36 um was refused: M5 takes 0.024, 0.12, 0.216, 0.312 um and so on.) The partitions' maps did not move
-(0.92% to 1.12% in shift). In shift, the top's worst pin in every variant is one cell of the AXI group's
-clock mux at the clock root (_085406_, 412.5, 3.5 um), which carries that group's whole tree.
+(0.92% to 1.12% in shift). In shift, the top's worst pin in every variant is one cell of the clock
+muxes at the clock root (_085406_, an OA222 with test_clk4 and clk_core among its inputs, at 412.5, 3.5 um).
 
 Findings: wider and denser straps in the band and channels take the func drop from 6.44% to about 2.1% to
 2.4%; more cut rows add little once the straps are wide. None of the variants meets 2.0% in shift. The
