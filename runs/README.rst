@@ -246,3 +246,12 @@ files named in the last column.
      - 11,940 boxes, nearly all at the mouths of row 3's pin channels 1 and 2, where two rows' merges sit
      - 
      - partition_congestion_1.rst
+   * - voq_group
+     - whole sign-off run on the clean rebuild of 4bb11f4 (same layouts as signoff_4.rst): SIGNOFF FAIL on six stale pending rows, since brought to its figures
+     - -296.3 (sign-off)
+     - 2,636 ends
+     - -10.8 at FF, -8.1 at SS (sign-off)
+     - 
+     - 13,977 (route), 16,183 (sign-off's router check), 874 shorts (LVS)
+     - 176.7 mW (the top's own; partitions taken as zero)
+     - signoff_5.rst

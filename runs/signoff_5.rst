@@ -80,3 +80,29 @@ What it showed
 - The top's IR passes without the partitions' power. With it, the run of runs/signoff_3.rst read 11.04%,
   worst at each partition's centre. The project's own check on the placed top reads 6.44% at 1.25 times
   the load with the partitions (runs/top_ir_1.rst), worst in the band.
+
+Flat timing after the run
+-------------------------
+
+``make flat-timing FLAT_THREADS=4`` (00:31 to 00:34): the top's routed netlist with the four partitions' routed
+netlists, 579,192 cells, each level with the flow's own extraction (build/voq_group/final.spef and
+build/uplink_port/final.spef for each partition), propagated clocks, every mode at SS, TT and FF. Every
+cell is timed and every loaded net annotated; the target fails, as it should, on the misses:
+
+.. code-block:: text
+
+   SS  func     setup -427.1 ps (9,409 of 241,576 ends; u_port2/in_ready into the crossbar's
+                partition_ready[2]), hold -94.9 ps (603 ends; ring stage 2 to ring_out_data[37])
+   SS  shift    setup -268.5 ps (413 ends; scan_en3 into partition 3), hold -17.7 ps (6 ends)
+   SS  capture  setup +1,983.0 ps, hold -34.8 ps (37 ends)
+   TT  func     setup -176.5 ps (1,874 ends), hold -85.3 ps (875 ends)
+   TT  shift    setup +294.8 ps, hold -25.3 ps (227 ends)
+   TT  capture  setup +2,248.2 ps, hold -51.4 ps (274 ends)
+   FF  func     setup -71.4 ps (362 ends), hold -85.4 ps (1,931 ends; worst inside partition 0, into
+                u_drain.slot_left_in[11])
+   FF  shift    setup +415.8 ps, hold -34.0 ps (1,208 ends)
+   FF  capture  setup +2,366.1 ps, hold -62.8 ps (1,260 ends)
+
+Flat timing reads worse than the sign-off command's top run (setup -296.3 ps, hold -10.8 ps), which times
+the partitions by their Liberty views and by its own extraction; the flow's extraction here keeps the
+route faults of both levels.
