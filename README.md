@@ -16,18 +16,18 @@ eight macros, slice m of a row's two banks facing each other across pin channel 
 
 ## Targets and results
 
-Figures come from the layouts that commit 979959a builds (a clean rebuild on 2026-12-22) and the runs that
-name them: the partition's whole sign-off run and the top's checks run alone (runs/signoff_4.rst), the
-project's layout checks on that build, and the bench on the RTL. The top's IR figure and its recorded
-figures come from its whole run on the earlier layouts of commit d992261 (runs/signoff_3.rst); flat timing
-and the project's IR check were last run on those earlier layouts (runs/signoff_2.rst). Nothing is signed off. Both layouts
-still have routing violations, so every figure that rests on extraction is an estimate, as are figures
-that rest on the macros' typical-only models.
+Figures come from the layouts that commit 4bb11f4 builds (a clean rebuild on 2026-12-22, the same layouts
+as the rebuild of commit 979959a, since the flow repeats exactly) and the runs that name them: the
+partition's whole sign-off run (runs/signoff_4.rst), the top's whole sign-off run and flat timing
+(runs/signoff_5.rst), the project's IR check on the top's placement (runs/top_ir_1.rst), the project's layout
+checks on that build, and the bench on the RTL. Nothing is signed off. Both layouts still have routing
+violations, so every figure that rests on extraction is an estimate, as are figures that rest on the
+macros' typical-only models.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | sign-off: partition -105.6 ps (753 ends), top -296.3 ps (2,636 ends); flat across the hierarchy -386.5 ps (earlier layouts) | open |
-| Hold | slack at least 0 in every mode and corner | sign-off: partition -30.6 ps at SS, -25.0 ps at FF; top -8.1 ps at SS, -10.8 ps at FF; flat -78.2 ps (SS func, earlier layouts) | open |
+| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | sign-off: partition -105.6 ps (753 ends), top -296.3 ps (2,636 ends); flat across the hierarchy -427.1 ps (9,409 ends) | open |
+| Hold | slack at least 0 in every mode and corner | sign-off: partition -30.6 ps at SS, -25.0 ps at FF; top -8.1 ps at SS, -10.8 ps at FF; flat -94.9 ps (SS func), -85.4 ps (FF func) | open |
 | Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL) | met on RTL |
 | Downlink acceptance in the workload | 100% | 100.00 (bench `workload`, RTL) | met on RTL |
 | Cells per partition | about 69,000 | 72,770 synthesized at NUM_QUEUES = 15 | 5.5% over the estimate |
@@ -39,11 +39,11 @@ that rest on the macros' typical-only models.
 | SLVT share | at most 28% of cells | partition 26.25%, top 17.01% (routed) | met |
 | Hold buffers | under 7% of cell area in every mode | partition 5.69%, top 10.57% (all modes together) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | partition 11,970 violations, top 13,977 | open |
-| Power at the workload | no own limit (IR rests on it) | partition 177.5 mW, top 894.5 mW with the partitions (sign-off's power check passes; routes with faults) | estimate |
-| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; own check 2.0% and 1.0% at 1.25 times | sign-off passes the partition's IR; the top's reads 11.04% (runs/signoff_3.rst); the own check is not measurable (the flow's extraction refuses the faulty layouts) | open |
-| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 401 to 434 ps at SS; the top's clk_core registers' mean 358.3 ps at FF in this pass, not measured at SS | missed |
-| Sign-off | SIGNOFF PASS | partition: whole run SIGNOFF OPEN, 21 checks pass, 6 open (routing, drc, lvs, slack, clocks, electrical; runs/signoff_4.rst); top: a whole run finished on the earlier layouts, but the machine was replaced before the checks printed after 08:24 were read (runs/signoff_3.rst); on the rebuilt top, slack, electrical and lvs run alone are open (runs/signoff_4.rst) | open |
+| Routing | clean | partition 11,970 violations, top 13,977 (the sign-off router check: 16,183 markers, 5,593 shorts) | open |
+| Power at the workload | no own limit (IR rests on it) | partition 177.5 mW (runs/signoff_4.rst); top 894.5 mW with the partitions in the run of runs/signoff_3.rst (earlier layouts), 176.7 mW for its own cells and macros in runs/signoff_5.rst, where the partition's own run was missing from the build | estimate |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; own check 2.0% and 1.0% at 1.25 times | sign-off passes the partition's IR; the top's passes at 1.59% without the partitions' power (runs/signoff_5.rst) and read 11.04% with it on the earlier layouts (runs/signoff_3.rst); own check on the top's placement 6.44% (runs/top_ir_1.rst) | open |
+| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 401 to 434 ps at SS; the top's own registers 702.8 ps, skew 98.9 ps, port skew 69.7 ps against 33.9 ps (sign-off figures, runs/signoff_5.rst) | missed |
+| Sign-off | SIGNOFF PASS | partition: whole run SIGNOFF OPEN, 21 checks pass, 6 open (routing, drc, lvs, slack, clocks, electrical; runs/signoff_4.rst); top: whole run SIGNOFF FAIL, 17 checks pass, 7 open (routing, drc, lvs, slack, clocks, electrical, levels) and 6 failed only on pending rows that the run showed stale, since brought to its figures (runs/signoff_5.rst) | open |
 
 ## What is closed and what is open
 
@@ -56,8 +56,9 @@ netlists are proved equal to the RTL, by the project's equivalence run and by th
 of both resets is clean since the bypass of `reset_sync` is built from its own cells. Scan shift through
 all 148 chains, BIST through AXI4-Lite and the four-state reset check pass on the final netlists. Gate-level simulation by
 the sign-off command passes 24 of 24 on the partition's synthesized and final netlists (runs/signoff_4.rst)
-and passed 24 of 24 at the top in a run of that check alone (runs/signoff_3.rst). The partition pipeline
-model includes the page rules (design review C3). The
+and 24 of 24 at the top in its whole run (runs/signoff_5.rst). The sign-off command's sdc, constrained,
+exceptions, crossings, equiv, rtl, bench, coverage, mutants, macros, grid, power and corners checks pass at
+both levels. The partition pipeline model includes the page rules (design review C3). The
 project's own checks (floorplan, layout metrics, flat timing, scan shift, BIST on the netlist, IR at 1.25
 times, reset) are written and each was seen to fail on bad inputs (runs/checks.rst). The last CI run, on the
 landed commit 4bb11f4, passed in 10,024 s.
@@ -68,31 +69,32 @@ reason from a report, a review or a failing test; the one made since is listed t
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Routing is not clean at either level. The partition leaves 11,970 violations in pin channels 1 and 2 at
-  macro rows 1 and 2 (runs/partition_route_4.rst); wider gaps between macro rows moved the overflow into
-  macro row 1's pin channels rather than clearing it. The rebuilt top leaves 13,977 (33,671 before delay
-  cells served its hold repair). LVS finds the route's shorts (386 in the partition, one of them VDD to
-  VSS; 874 at the top).
+- Routing is not clean at either level. The partition leaves 11,970 violations, nearly all at the mouths of
+  macro row 3's pin channels 1 and 2, where two rows' read merges, row 3's read registers and their repair
+  buffers crowd; vertical tracks across the rows are not short (runs/partition_congestion_1.rst). Wider gaps
+  between macro rows (runs/partition_route_4.rst) and a placement region for each row's merge both moved
+  the crowding rather than clearing it. The rebuilt top leaves 13,977, almost all in the band's south half.
+  LVS finds the route's shorts (386 in the partition, one of them VDD to VSS; 874 at the top).
 - Timing misses at both levels. Both clock trees are about 20 levels deep (401 to 434 ps at SS in the
   partition), so the 5% derate falls on most of their latency. Hold repair with the kit's delay cells takes
   5.69% of the partition's cell area (met) and 10.57% of the top's (limit 7%). Setup misses by 105.6 ps in
   the partition and by 296.3 ps at the top, on the downlink valid inputs into the downlink buffers; flat
-  timing on the earlier layouts showed -386.5 ps from the partitions' inner clock against the top's mean.
-  The next change is a common trunk ahead of a shallower tree at each level (design review L3, L4).
-- The top's static IR drop is 11.04% against 1.6%, worst at mid-height in partitions 0 and 2, in its whole
-  run on the earlier layouts (runs/signoff_3.rst). The top's grid joins each partition's 37 M5 straps of
-  each net by M5 to M8 stacks under its mesh; why the command's drop peaks there has not been read yet.
-  The own check on the rebuilt top's placement reads 6.44% (func, 1.25 times, limit 2.0%) in the band's
-  pin channels, where the M8 to M5 stacks (about 10.4 ohm each) are the largest step, and at most 1.35%
-  over the partitions (runs/top_ir_1.rst).
-- The top's whole run (runs/signoff_3.rst) finished and recorded its figures, but its report was lost with
-  the machine before the routing, lvs, clocks, sdc, constrained, exceptions and levels verdicts were read.
-  On the rebuilt top, routing, clocks, ir and levels were started alone and had not printed when this was
-  written; sdc, constrained and exceptions at the top have no kept result. A whole top run takes about five
-  hours: it needs the head of a session, with nothing beside it.
-- IR at 1.25 times the workload (own check) could not be measured on the routed layouts: it reads the
-  flow's extraction, which refuses the faulty layouts; on the placed top it reads 6.44% (above). The sign-off
-  command's IR at the workload's power passes at the partition.
+  timing on the same layouts reads -427.1 ps (a partition's in_ready into the crossbar) and hold -94.9 ps.
+  The top's port skew is 69.7 ps against 33.9 ps: ring stage 1's registers are clocked 70 ps early. The
+  next change is a common trunk ahead of a shallower tree at each level (design review L3, L4).
+- The top's static IR drop: the sign-off command's ir check read 11.04% against 1.6% with the partitions'
+  power on the earlier layouts (runs/signoff_3.rst), worst at each partition's centre, and 1.59% without it in the whole run of
+  runs/signoff_5.rst, whose build lacked the partition's own run, so its pass does not cover the partitions.
+  The own check on the rebuilt top's placement, with the partitions' power spread over their straps,
+  reads 6.44% (func, 1.25 times, limit 2.0%) in the band's pin channels, where the M8 to M5 stacks (about
+  10.4 ohm each) are the largest step, and at most 1.35% over the partitions. Wider, denser straps in the
+  band bring it to about 2.1% but left 65,428 route violations, so the band needs another grid change
+  (runs/top_ir_1.rst). On the routed layouts the own check cannot run, as the flow's extraction refuses
+  their route faults.
+- The top's recorded whole run ended SIGNOFF FAIL only on pending rows that it showed stale (sdc,
+  constrained, exceptions, parasitics, ir, record), which are now brought to its figures; its levels check
+  stays open until the partition's own whole run stands in the same build. The next whole runs go in that
+  order: the partition, then the top (`make signoff`).
 - The bench has known weaknesses (runs/bench.rst, Random starts and the bist miss): the dl_ready bound is
   loose, several tests ignore +seed, and the bench exits 0 after BENCH FAIL, so only its printed verdict
   counts.
@@ -114,7 +116,10 @@ both levels at full size through detailed routing and fill, a gate on each level
 level, and the project's floorplan and reset checks. `make signoff` rebuilds every level to GDS and runs the
 sign-off command in full at each level and the project's own checks; `make handoff` collects the hand-off
 views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC). `make model` runs the protocol models outside
-CI. Stages rerun only when the content of their inputs changes; results go to `build/`.
+CI. Stages rerun only when the content of their inputs changes; results go to `build/`. The top's whole sign-off
+run with 14 jobs peaked above the 47 GB of the machine it ran on (two 13 GB syntheses of the mutants check
+beside the timing runs) and finished once 24 GB of swap were added; it took about three hours
+(runs/signoff_5.rst).
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS signs a level off), the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and rumur. The team's own
