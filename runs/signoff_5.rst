@@ -84,7 +84,7 @@ What it showed
 Flat timing after the run
 -------------------------
 
-``make flat-timing FLAT_THREADS=4`` (00:31 to 00:34): the top's routed netlist with the four partitions' routed
+``make flat-timing FLAT_THREADS=4`` (00:24 to 00:27 on 2026-12-23): the top's routed netlist with the four partitions' routed
 netlists, 579,192 cells, each level with the flow's own extraction (build/voq_group/final.spef and
 build/uplink_port/final.spef for each partition), propagated clocks, every mode at SS, TT and FF. Every
 cell is timed and every loaded net annotated; the target fails, as it should, on the misses:
