@@ -106,3 +106,12 @@ cell is timed and every loaded net annotated; the target fails, as it should, on
 Flat timing reads worse than the sign-off command's top run (setup -296.3 ps, hold -10.8 ps), which times
 the partitions by their Liberty views and by its own extraction; the flow's extraction here keeps the
 route faults of both levels.
+
+The partition's whole run again
+-------------------------------
+
+``make signoff-uplink_port SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`` on the same build (00:30 to 01:07,
+2,201 s, alone on the machine): SIGNOFF OPEN, with the checks, items and figures of runs/signoff_4.rst (21
+passed; open: routing, drc, lvs, slack, clocks, electrical). Its record step wrote the partition's 25
+figures to runs/signoff.csv unchanged. With this run in the build, the top's power, ir and levels checks
+were run again alone (below).
