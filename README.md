@@ -40,8 +40,8 @@ macros' typical-only models.
 | Hold buffers | under 7% of cell area in every mode | partition 5.69%, top 10.57% (all modes together) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
 | Routing | clean | partition 11,970 violations, top 13,977 (the sign-off router check: 16,183 markers, 5,593 shorts) | open |
-| Power at the workload | no own limit (IR rests on it) | partition 177.5 mW (runs/signoff_4.rst); top 894.5 mW with the partitions in the run of runs/signoff_3.rst (earlier layouts), 176.7 mW for its own cells and macros in runs/signoff_5.rst, where the partition's own run was missing from the build | estimate |
-| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; own check 2.0% and 1.0% at 1.25 times | sign-off passes the partition's IR; the top's passes at 1.59% without the partitions' power (runs/signoff_5.rst) and read 11.04% with it on the earlier layouts (runs/signoff_3.rst); own check on the top's placement 6.44% (runs/top_ir_1.rst) | open |
+| Power at the workload | no own limit (IR rests on it) | partition 177.5 mW (runs/signoff_4.rst); top 886.7 mW with the partitions at 177.5 mW each (runs/signoff_5.rst) | estimate |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; own check 2.0% and 1.0% at 1.25 times | sign-off passes the partition's IR; the top's reads 11.03% with the partitions' power drawn at the middle of each strap (a tool row; runs/signoff_5.rst); own check, standing in, 6.44% on the top's placement (runs/top_ir_1.rst) | open |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 401 to 434 ps at SS; the top's own registers 702.8 ps, skew 98.9 ps, port skew 69.7 ps against 33.9 ps (sign-off figures, runs/signoff_5.rst) | missed |
 | Sign-off | SIGNOFF PASS | partition: whole run SIGNOFF OPEN, 21 checks pass, 6 open (routing, drc, lvs, slack, clocks, electrical; runs/signoff_4.rst); top: whole run SIGNOFF FAIL, 17 checks pass, 7 open (routing, drc, lvs, slack, clocks, electrical, levels) and 6 failed only on pending rows that the run showed stale, since brought to its figures (runs/signoff_5.rst) | open |
 
@@ -82,19 +82,23 @@ Open, each listed with its figure in `signoff/pending`:
   timing on the same layouts reads -427.1 ps (a partition's in_ready into the crossbar) and hold -94.9 ps.
   The top's port skew is 69.7 ps against 33.9 ps: ring stage 1's registers are clocked 70 ps early. The
   next change is a common trunk ahead of a shallower tree at each level (design review L3, L4).
-- The top's static IR drop: the sign-off command's ir check read 11.04% against 1.6% with the partitions'
-  power on the earlier layouts (runs/signoff_3.rst), worst at each partition's centre, and 1.59% without it in the whole run of
-  runs/signoff_5.rst, whose build lacked the partition's own run, so its pass does not cover the partitions.
-  The own check on the rebuilt top's placement, with the partitions' power spread over their straps,
-  reads 6.44% (func, 1.25 times, limit 2.0%) in the band's pin channels, where the M8 to M5 stacks (about
-  10.4 ohm each) are the largest step, and at most 1.35% over the partitions. Wider, denser straps in the
-  band bring it to about 2.1% but left 65,428 route violations, so the band needs another grid change
-  (runs/top_ir_1.rst). On the routed layouts the own check cannot run, as the flow's extraction refuses
-  their route faults.
+- The top's static IR drop. The sign-off command's ir check reads 11.03% (VDD) and 10.70% (VSS) against
+  1.6% with the partitions' power (runs/signoff_5.rst), but it draws each hardened partition's power at
+  one point on each of its supply straps, the strap's middle, where the partition draws it along the whole
+  strap; its figure is that of 7.8 mA through one stack. This row stands open as a tool row
+  (`voq_group:ir`, reason starting "tool:"), and the project's own IR check (`make ir-voq_group`), which
+  spreads the partitions' power over their straps, stands in for it. The own check also misses: on the
+  rebuilt top's placement it reads 6.44% (func, 1.25 times, limit 2.0%) in the band's pin channels, where
+  the M8 to M5 stacks (about 10.4 ohm each) are the largest step, and at most 1.35% over the partitions.
+  Wider, denser straps in the band bring it to about 2.1% but left 65,428 route violations, so the band
+  needs another grid change (runs/top_ir_1.rst). On the routed layouts the own check cannot run, as the
+  flow's extraction refuses their route faults.
 - The top's recorded whole run ended SIGNOFF FAIL only on pending rows that it showed stale (sdc,
-  constrained, exceptions, parasitics, ir, record), which are now brought to its figures; its levels check
-  stays open until the partition's own whole run stands in the same build. The next whole runs go in that
-  order: the partition, then the top (`make signoff`).
+  constrained, exceptions, parasitics, ir, record), which are now brought to its figures. Its build lacked
+  the partition's own run, so it took the partitions' power as zero; the partition's run was repeated
+  after it (SIGNOFF OPEN, same figures) and the top's power, ir and levels checks were run again alone
+  (runs/signoff_5.rst). A whole run of the top on the present rows, after the partition's, has not been
+  made; the next whole runs go in that order (`make signoff`).
 - The bench has known weaknesses (runs/bench.rst, Random starts and the bist miss): the dl_ready bound is
   loose, several tests ignore +seed, and the bench exits 0 after BENCH FAIL, so only its printed verdict
   counts.
