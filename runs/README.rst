@@ -255,3 +255,21 @@ files named in the last column.
      - 13,977 (route), 16,183 (sign-off's router check), 874 shorts (LVS)
      - 176.7 mW (the top's own; partitions taken as zero)
      - signoff_5.rst
+   * - uplink_port
+     - whole sign-off run repeated on the same build: SIGNOFF OPEN, same figures
+     - -105.6 (sign-off)
+     - 753 ends
+     - -30.6 at SS (sign-off)
+     - 
+     - 13,966 (sign-off's router check)
+     - 177.5 mW
+     - signoff_5.rst
+   * - voq_group
+     - power, ir and levels run alone after the partition's run: ir 11.03% with the partitions' power drawn at the middle of each strap (tool row)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 886.7 mW
+     - signoff_5.rst
