@@ -82,3 +82,11 @@ min = 100.0
 [[goal]]
 figure = "bench_downlink_accept_pct"
 min = 100.0
+
+# OUTLINE
+# 832.6 x 604.3 um from the partitions at 62% utilization, the 12 um channels and the south band; the
+# bounding box as measured reads 504,214 um2 on that outline.
+
+[[goal]]
+figure = "die_area_um2"
+max = 505000.0
