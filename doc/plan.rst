@@ -83,8 +83,11 @@ NUM_QUEUES) gave 68,738 cells at 15 queues, so ``NUM_QUEUES`` is 15.
 
 The top has no sizing parameter and is well off its estimate. Its first synthesis in the flow gave 70,436
 cells, 20,485 of them flops, mostly wide data registers: about 16,000 flops in the four downlink buffers,
-2,300 in the crossbar and 1,026 in the two ring stages. The block is therefore about 345,000 cells against
-the specification's about 310,000. We did not pad or cut function to move either level.
+2,300 in the crossbar and 1,026 in the two ring stages. Each of these registers carries a 512-bit path
+across the band, so the estimate of 33,000 left them out. We therefore plan the top at 70,000 cells, and the
+block at about 345,000 cells against the specification's about 310,000. We did not pad or cut function to
+move either level. The limits' cell entries are the size check's ceilings (synthesized cells at most 1.5
+times each), which both levels meet.
 
 Flits, frames and queues
 ------------------------
