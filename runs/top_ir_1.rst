@@ -162,3 +162,21 @@ local grid under the clock root's muxes), judged at global route before routing.
 Not done in this session: any change to the committed grid. Besides wider and denser band straps, the
 figures point to an M8 strap nearer the south edge and a wider strap or a local grid over the clock root's
 muxes. Bumps stay modelled as a 2 um square until the chip gives their pads.
+
+The sign-off command's ir row, repeated
+---------------------------------------
+
+We ran the command's power, ir and levels checks again on the same layout, with the partition's whole run
+in the build (``signoff run signoff/voq_group.toml --only power,ir,levels -j 4``, 43 minutes, command
+version 1.6d). It reads the same as before, so the ir row stays a 'tool:' row:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 754 s
+           note: each uplink_port counts with the 177.5 mW of its own run
+   OPEN  ir           0 of 2 items passed, 2599 s
+           fail drop/VDD: 11.031 % (at most 1.6), 69.5 mV at u_port0 (103.596, 350.19)
+           fail drop/VSS: 10.704 % (at most 1.6), 67.4 mV at u_port2 (520.236, 350.19)
+
+Its current map (ir/VDD.current.csv) again puts each partition's current into one node a strap, at
+y = 350.19 um.
