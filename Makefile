@@ -23,7 +23,7 @@ CI_SIGNOFF_CORES := 4
 SIGNOFF_FLAGS :=
 
 .PHONY: ci flow-ci early-ci checks-ci $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) signoff own-checks handoff \
-  $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix handoff-,$(SIGNOFF_LEVELS))
+  $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix handoff-,$(FLOW_LEVELS))
 
 # CONTINUOUS INTEGRATION
 # The sign-off command on the sources at each level, beside the flow at full size through detailed routing
@@ -64,19 +64,70 @@ signoff-voq_group: gds-voq_group abstract-uplink_port
 own-checks: check-floorplan-uplink_port check-floorplan-voq_group check-layout-uplink_port check-layout-voq_group \
   flat-timing scan-shift bist-netlist reset-check ir-uplink_port ir-voq_group
 
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of every mode, for chip integration.
-define handoff_level
-handoff-$(1): gds-$(1) abstract-$(1)
-	@rm -rf build/handoff/$(1)
-	@mkdir -p build/handoff/$(1)
-	cp $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/final.v $$($(1)_BUILD)/final.spef build/handoff/$(1)/
-	cp $$($(1)_BUILD)/views/$(1).lef $$($(1)_BUILD)/views/$(1)_*.lib build/handoff/$(1)/
-	cp constraints/$(1)/*.sdc build/handoff/$(1)/
-endef
-$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+# HAND-OFF
+# Each level's views for chip integration, in build/handoff/LEVEL: GDS, LEF, netlist, SPEF and Liberty at
+# every view corner, and the constraints of every mode, as committed and written flat on the final layout.
+# A partition hands over the abstract and timing models that the level above was laid out with. A level
+# that no other level places gets its models here, one corner a session, from its constraints without the
+# port drivers. The sessions are the layout tool's, on the level's final database.
+HANDOFF := build/handoff
+HANDOFF_THREADS := 2
+HANDOFF_MODES := func shift capture
+HANDOFF_PARTITIONS := $(sort $(foreach level,$(FLOW_LEVELS),$($(level)_BLACKBOXES)))
 
-handoff: $(addprefix handoff-,$(SIGNOFF_LEVELS))
+# $(1) level, $(2) log name, $(3) settings
+handoff_session = env $($(1)_LAYOUT_ENV) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  HANDOFF_CORNERS='$(VIEW_CORNERS)' $(3) $(LAYOUT_CHECK_RUN) flow/handoff_views.tcl \
+  > $(HANDOFF)/$(1)/logs/$(2).log 2>&1 || { tail -n 20 $(HANDOFF)/$(1)/logs/$(2).log; exit 1; }
+
+define handoff_level
+handoff-$(1): gds-$(1) $(if $(filter $(1),$(HANDOFF_PARTITIONS)),abstract-$(1))
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)/logs $(HANDOFF)/$(1)/constraints
+	cp $$($(1)_BUILD)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $$($(1)_BUILD)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp constraints/$(1)/*.sdc $(HANDOFF)/$(1)/constraints/
+$(if $(filter $(1),$(HANDOFF_PARTITIONS)),	cp $$($(1)_BUILD)/views/$(1).lef $$(foreach corner,$(VIEW_CORNERS),$$($(1)_BUILD)/views/$(1)_$$(corner).lib) $(HANDOFF)/$(1)/)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "handoff-$(1): $$$$corner"; \
+	  $$(call handoff_session,$(1),$$$$corner,FLOW_CORNER=$$$$corner HANDOFF_MODEL=$(if $(filter $(1),$(HANDOFF_PARTITIONS)),0,1)); \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  $$(call handoff_session,$(1),$$$$mode,HANDOFF_MODE=$$$$mode); \
+	done
+	@echo "handoff-$(1): views in $(HANDOFF)/$(1)"; ls $(HANDOFF)/$(1)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# PIN ORDERS
+# Positions of the pins that face each neighbour, from the top's final layout, and the check that the
+# ring's two edges abut bit for bit. doc-pin-order writes the copy kept in doc/.
+PIN_ORDER_DIR := $(HANDOFF)/pins
+PIN_ORDER_TABLE := $(PIN_ORDER_DIR)/pin_order.txt
+
+.PHONY: handoff-pins doc-pin-order
+handoff-pins: gds-voq_group
+	@rm -rf $(PIN_ORDER_DIR)
+	@mkdir -p $(PIN_ORDER_DIR)
+	@env $(voq_group_LAYOUT_ENV) PIN_ORDER_DB=$(voq_group_BUILD)/final.odb PIN_ORDER_OUT=$(PIN_ORDER_DIR) \
+	  $(LAYOUT_CHECK_RUN) scripts/pin_order.tcl > $(PIN_ORDER_DIR)/pin_order.log 2>&1 || \
+	  { tail -n 20 $(PIN_ORDER_DIR)/pin_order.log; exit 1; }
+	@tclsh scripts/pin_order_check.tcl $(PIN_ORDER_TABLE)
+
+doc-pin-order: handoff-pins
+	cp $(PIN_ORDER_TABLE) doc/pin_order_voq_group.txt
+
+# IR PICTURES
+# The IR check draws each level's maps in func and shift (scripts/ir.mk); these copies are kept in doc/images.
+.PHONY: ir-pictures
+ir-pictures:
+	@for level in $(FLOW_LEVELS); do for mode in func shift; do \
+	  map=$(IR_BUILD)/$$level/map_$$mode.png; \
+	  test -f $$map || { echo "ir-pictures: no $$map, run make ir-$$level"; exit 1; }; \
+	  cp $$map doc/images/ir_$${level}_$$mode.png; echo "ir-pictures: doc/images/ir_$${level}_$$mode.png"; \
+	done; done
+
+handoff: $(addprefix handoff-,$(FLOW_LEVELS)) handoff-pins
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module voq_group $(RTL_SOURCES) $(MACRO_MODELS)
