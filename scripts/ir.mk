@@ -95,8 +95,8 @@ ir_environment = IR_MODE=$(2) IR_OUT=$(3) IR_DB=$(IR_DB_$(1)) IR_LIMIT_PCT=$(IR_
   IR_SHIFT_WINDOW_NS=$(IR_SHIFT_WINDOW_NS) IR_PARTITION_POWERS='$(IR_PARTITION_POWERS_$(1))'
 
 # LEVELS
-# Each mode runs in a session of its own and prints one line per map and rail. The target fails on a miss
-# and on a session that could not finish.
+# Each mode runs in a session of its own and prints one line per map and rail, and its rails are drawn in
+# one picture (map_MODE.png). The target fails on a miss and on a session that could not finish.
 define ir_level
 .PHONY: ir-$(1)
 ir-$(1): THREADS = $(IR_THREADS)
@@ -107,6 +107,8 @@ ir-$(1): $$(IR_DB_$(1)) $(IR_SAIF) $$(IR_SOURCES_$(1)) $$(IR_PARTITION_FILES_$(1
 	    $$(LAYOUT_CHECK_RUN) scripts/ir/ir_drop.tcl > $(IR_BUILD)/$(1)/$$$$mode.log 2>&1; code=$$$$?; \
 	  grep -E '^$(1) |^Error' $(IR_BUILD)/$(1)/$$$$mode.log; \
 	  if [ $$$$code -ne 0 ]; then status=1; echo "ir-$(1): $$$$mode exit $$$$code, log in $(IR_BUILD)/$(1)/$$$$mode.log"; fi; \
+	  python3 scripts/ir/ir_map.py --folder $(IR_BUILD)/$(1) --mode $$$$mode --level $(1) \
+	    --limit-pct $(IR_LIMIT_PCT_$(1)) --load-scale $(IR_LOAD_SCALE) --out $(IR_BUILD)/$(1)/map_$$$$mode.png || status=1; \
 	done; exit $$$$status
 endef
 

@@ -50,8 +50,19 @@ foreach net [$block getNets] {
     break
   }
 }
+# Where the route left violations the extraction keeps its result despite them, as the flow's own does, and
+# the cells' power is an estimate to that extent.
 if {$routed} {
-  extract_parasitics -ext_model_file $rules_file
+  set faults {}
+  set summary $::env(FLOW_RESULTS)/reports/droute_summary.txt
+  if {[file exists $summary]} {
+    set channel [open $summary]
+    if {[regexp {violations: ([1-9]\d*)} [read $channel]]} {
+      set faults -allow_connection_faults
+    }
+    close $channel
+  }
+  extract_parasitics -ext_model_file $rules_file {*}$faults
 } else {
   estimate_parasitics -placement
 }
@@ -74,6 +85,22 @@ foreach inst [$block getInsts] {
   }
   lappend macros [get_cells [$inst getName]]
 }
+
+# Outlines of the macros, for the maps
+set channel [open $out/${mode}_blocks.txt w]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+puts $channel [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / $microns}] [expr {[$die yMin] / $microns}] \
+  [expr {[$die xMax] / $microns}] [expr {[$die yMax] / $microns}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $channel [format "%s %.3f %.3f %.3f %.3f" [$inst getName] [expr {[$box xMin] / $microns}] \
+      [expr {[$box yMin] / $microns}] [expr {[$box xMax] / $microns}] [expr {[$box yMax] / $microns}]]
+  }
+}
+close $channel
+
 set registers {}
 foreach cell [all_registers -cells] {
   if {$cell ni $macros} {
