@@ -51,6 +51,10 @@ if {!$::env(HANDOFF_MODEL)} {
   exit
 }
 
+# The timer sees the extracted wires only once they are read back, so the model is timed on the very file
+# that is handed over.
+read_spef $out/${DESIGN_NAME}_$corner.spef
+
 # TIMING MODEL
 # The port drivers would count into every arc of the model, so it is written from a copy of the level's
 # constraints without their set_driving_cell lines, and the copy is checked for any that is left.
