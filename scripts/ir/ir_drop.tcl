@@ -50,8 +50,9 @@ foreach net [$block getNets] {
     break
   }
 }
-# Where the route left violations the extraction keeps its result despite them, as the flow's own does, and
-# the cells' power is an estimate to that extent.
+# The extraction hands its wires to the timer at once, which otherwise sees none until a SPEF file is read
+# back. Where the route left violations it keeps its result despite them, as the flow's own does, and the
+# cells' power is an estimate to that extent.
 if {$routed} {
   set faults {}
   set summary $::env(FLOW_RESULTS)/reports/droute_summary.txt
@@ -62,7 +63,7 @@ if {$routed} {
     }
     close $channel
   }
-  extract_parasitics -ext_model_file $rules_file {*}$faults
+  extract_parasitics -ext_model_file $rules_file -for_timing {*}$faults
 } else {
   estimate_parasitics -placement
 }

@@ -27,19 +27,22 @@ BACKGROUND = (32, 32, 32)
 EMPTY = (64, 64, 64)
 INK = (235, 235, 235)
 
-# Drop over the limit: blue at none, green at half, yellow at three quarters, red at the limit, and magenta
-# above it.
+# Drop over the limit: blue at none, green at half, yellow at three quarters and red at the limit. Above
+# it the colour runs through magenta to white at the end of the scale, the worst drop or 1.25 times the
+# limit, whichever is more.
 SCALE_POINTS = [(0.0, (30, 60, 170)), (0.5, (40, 170, 90)), (0.75, (235, 210, 40)), (1.0, (220, 40, 30))]
-OVER = (255, 110, 255)
+OVER_POINTS = [(220, 40, 30), (255, 90, 255), (255, 255, 255)]
 
 
-def colour(fraction):
+def colour(fraction, span):
     fraction = np.clip(fraction, 0.0, None)
     out = np.zeros(fraction.shape + (3,))
     stops = [point for point, _ in SCALE_POINTS]
+    over_stops = [1.0, (1.0 + span) / 2.0, span]
     for channel in range(3):
-        out[..., channel] = np.interp(np.minimum(fraction, 1.0), stops, [rgb[channel] for _, rgb in SCALE_POINTS])
-    out[fraction > 1.0] = OVER
+        below = np.interp(np.minimum(fraction, 1.0), stops, [rgb[channel] for _, rgb in SCALE_POINTS])
+        above = np.interp(fraction, over_stops, [rgb[channel] for rgb in OVER_POINTS])
+        out[..., channel] = np.where(fraction > 1.0, above, below)
     return out.astype(np.uint8)
 
 
@@ -116,7 +119,7 @@ def read_blocks(path):
 # MAP
 # Each pixel shows the worst drop of the instances in it; a macro or partition fills its outline with its
 # own drop. Pixels without an instance stay grey.
-def draw_net(drops, die, blocks, scale, limit_volts):
+def draw_net(drops, die, blocks, scale, limit_volts, span):
     x0, y0, x1, y1 = die
     width = int(round((x1 - x0) * scale))
     height = int(round((y1 - y0) * scale))
@@ -133,9 +136,9 @@ def draw_net(drops, die, blocks, scale, limit_volts):
         columns = np.clip(((values[:, 0] - x0) * scale).astype(int), 0, width - 1)
         rows = np.clip(height - 1 - ((values[:, 1] - y0) * scale).astype(int), 0, height - 1)
         np.maximum.at(worst, (rows, columns), values[:, 2])
-    image = colour(worst / limit_volts)
+    image = colour(worst / limit_volts, span)
     image[worst < 0] = EMPTY
-    return image, max(drop for _, _, drop in drops.values())
+    return image
 
 
 def main():
@@ -152,7 +155,7 @@ def main():
     supply, items = read_analysis(arguments.folder, arguments.mode)
     windows = len({item for item, _ in items})
     if arguments.mode == "func":
-        title = f"{arguments.level} func at {arguments.load_scale}x the workload"
+        title = f"{arguments.level} func at {arguments.load_scale}x workload"
     elif windows > 1:
         title = f"{arguments.level} {arguments.mode}: worst of {windows} windows"
     else:
@@ -161,7 +164,7 @@ def main():
     scale = arguments.size / max(die[2] - die[0], die[3] - die[1])
     limit_volts = supply * arguments.limit_pct / 100.0
 
-    panels = []
+    rails = []
     for net in ("VDD", "VSS"):
         drops = {}
         for item, item_net in items:
@@ -173,8 +176,9 @@ def main():
                     drops[name] = (x, y, drop)
         if not drops:
             sys.exit(f"ir map: no {net} table for {arguments.mode} in {arguments.folder}")
-        image, worst = draw_net(drops, die, blocks, scale, limit_volts)
-        panels.append((net, image, worst))
+        rails.append((net, drops, max(drop for _, _, drop in drops.values())))
+    span = max(1.25, max(worst for _, _, worst in rails) / limit_volts)
+    panels = [(net, draw_net(drops, die, blocks, scale, limit_volts, span), worst) for net, drops, worst in rails]
 
     # PICTURE
     # Title, the two rails side by side with their worst drop, and the scale below them.
@@ -194,18 +198,20 @@ def main():
         picture[top + line:top + line + map_height, left:left + map_width] = image
     bar_top = top + line + map_height + margin
     bar_width = width - 2 * margin
-    fractions = np.linspace(0.0, 1.25, bar_width)
-    picture[bar_top:bar_top + bar_height, margin:margin + bar_width] = colour(fractions)[None, :, :]
+    fractions = np.linspace(0.0, span, bar_width)
+    picture[bar_top:bar_top + bar_height, margin:margin + bar_width] = colour(fractions, span)[None, :, :]
     label_top = bar_top + bar_height + 4
-    limit_x = margin + int((bar_width - 1) / 1.25)
+    limit_x = margin + int((bar_width - 1) / span)
+    end_x = margin + bar_width - 1
     limit_label = f"{arguments.limit_pct:.1f}% LIMIT"
-    for x in (margin, limit_x):
+    end_label = f"{arguments.limit_pct * span:.2f}%"
+    for x in (margin, limit_x, end_x):
         picture[bar_top - 3:bar_top + bar_height + 2, x] = INK
     draw_text(picture, margin, label_top, "0")
-    limit_left = min(limit_x, width - margin - text_width(limit_label))
-    draw_text(picture, limit_left, label_top, limit_label)
-    if limit_left + text_width(limit_label) + text_width(" OVER") <= width - margin:
-        draw_text(picture, width - margin - text_width("OVER"), label_top, "OVER")
+    end_left = width - margin - text_width(end_label)
+    limit_left = min(limit_x - text_width(limit_label) // 2, end_left - text_width(limit_label + " "))
+    draw_text(picture, max(limit_left, margin + text_width("0 ")), label_top, limit_label)
+    draw_text(picture, end_left, label_top, end_label)
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     write_png(arguments.out, picture)
     print(f"ir map: {arguments.out}, " + ", ".join(f"{net} {100.0 * worst / supply:.2f}%" for net, _, worst in panels))
