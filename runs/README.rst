@@ -273,3 +273,12 @@ files named in the last column.
      - 
      - 886.7 mW
      - signoff_5.rst
+   * - both levels
+     - hand-off views, pin tables and the IR check on the final layouts of the rebuild of 4bb11f4
+     - 
+     - 
+     - 
+     - 
+     - IR 8.90% (top, func, 1.25 times) against 2.0%, partition 1.12% against 1.0%; ring pins abut bit for bit
+     - 787.9 mW (1.25 times)
+     - handoff_1.rst
