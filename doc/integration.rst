@@ -16,6 +16,8 @@ Figures that rest on the macros' typical-only timing and power models are estima
 Outline
 -------
 
+Read from the final layout (runs/handoff_1.rst):
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -36,6 +38,8 @@ Outline
 
 Pin sides and orders
 --------------------
+
+From the pin table of the final layout (runs/handoff_1.rst):
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +123,8 @@ Clocks
 ------
 
 ``clk_core`` and ``clk_axi`` enter at the south edge at the clock root, x = 413.052 and 415.212 um. The six
-clock muxes of the root stand beside them (x = 410.1 to 420.4 um, y = 3.24 um). ``test_clk0`` to
+clock muxes of the root stand beside them (x = 410.1 to 420.4 um, y = 3.24 um on the final layout,
+runs/handoff_1.rst). ``test_clk0`` to
 ``test_clk4`` enter at the west edge at y = 3.18 to 3.56 um and run to the root as one bundle. In func the
 muxes pass ``clk_core`` to every group and ``clk_axi`` to the AXI front end; in shift and capture they pass
 ``test_clk<k>`` to group k and ``test_clk4`` to the AXI front end.

@@ -115,10 +115,12 @@ IR on the final layouts
 -----------------------
 
 The IR check had only run on placed and clock-tree databases, because the extraction refused the routed
-ones for their route faults. It now keeps the result despite them, as the flow's own extraction does. ``make ir-uplink_port`` and ``make ir-voq_group`` ran first at 03:47 to 03:52. Like the
-views, that run's power counted no wires; with the extraction handed to the timer they ran again at 03:53
-to 03:59. Each run takes under three minutes a level. At 1.25 times the workload and in
-the shift model, against 1.0% (partition) and 2.0% (top):
+ones for their route faults. It now keeps the result despite them, as the flow's own extraction does.
+``make ir-uplink_port`` and ``make ir-voq_group`` ran first at 03:47 to 03:52. Like the views, that run's
+power counted no wires; with the extraction handed to the timer they ran again at 03:53 to 03:59, and a
+third time at 04:06 to 04:11 with the same figures and the same pictures, byte for byte. Each run takes
+under three minutes a level. At 1.25 times the workload and in the shift model, against 1.0%
+(partition) and 2.0% (top):
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +172,13 @@ drop at the partitions' pins is at most 1.40% (VDD) and 1.37% (VSS) in func, so 
 see up to 8.90%. The maps are ``doc/images/ir_*.png``, drawn by ``scripts/ir/ir_map.py`` from the check's
 tables.
 
-Figures read from existing reports
-----------------------------------
+Figures read from the final layout and existing reports
+-------------------------------------------------------
+
+From the top's final database in a scratch session: die 832.572 x 605.610 um; partitions at x = 5.424,
+213.840, 422.256 and 630.672 um, each 196.452 x 500.040 um from y = 100.170 um; the six clock-root muxes
+(the OA222 cells on ``test_mode``) at x = 410.130 to 420.390 um, y = 3.240 um. Pin spans are those of the
+pin table.
 
 For the integration notes, from the sign-off reports of the runs of runs/signoff_5.rst (the partition's
 repeated whole run and the top's whole run): partition clock latency 417.1 ps, skew 83.2 ps, port skew
