@@ -41,7 +41,7 @@ macros' typical-only models.
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
 | Routing | clean | partition 11,970 violations, top 13,977 (the sign-off router check: 16,183 markers, 5,593 shorts) | open |
 | Power at the workload | no own limit (IR rests on it) | partition 177.5 mW (runs/signoff_4.rst); top 886.7 mW with the partitions at 177.5 mW each (runs/signoff_5.rst) | estimate |
-| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; own check 2.0% and 1.0% at 1.25 times | sign-off passes the partition's IR; the top's reads 11.03% with the partitions' power drawn at the middle of each strap (a tool row; runs/signoff_5.rst); own check, standing in, 6.44% on the top's placement (runs/top_ir_1.rst) | open |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; own check 2.0% and 1.0% at 1.25 times | sign-off passes the partition's IR; the top's reads 11.03% with the partitions' power drawn at the middle of each strap (a tool row; runs/signoff_5.rst); own check, standing in, on the final layouts: top 8.90%, partition 1.12% (runs/handoff_1.rst) | open |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 401 to 434 ps at SS; the top's own registers 702.8 ps, skew 98.9 ps, port skew 69.7 ps against 33.9 ps (sign-off figures, runs/signoff_5.rst) | missed |
 | Sign-off | SIGNOFF PASS | partition: whole run SIGNOFF OPEN, 21 checks pass, 6 open (routing, drc, lvs, slack, clocks, electrical; runs/signoff_4.rst); top: whole run SIGNOFF FAIL, 17 checks pass, 7 open (routing, drc, lvs, slack, clocks, electrical, levels) and 6 failed only on pending rows that the run showed stale, since brought to its figures (runs/signoff_5.rst) | open |
 
@@ -91,8 +91,12 @@ Open, each listed with its figure in `signoff/pending`:
   rebuilt top's placement it reads 6.44% (func, 1.25 times, limit 2.0%) in the band's pin channels, where
   the M8 to M5 stacks (about 10.4 ohm each) are the largest step, and at most 1.35% over the partitions.
   Wider, denser straps in the band bring it to about 2.1% but left 65,428 route violations, so the band
-  needs another grid change (runs/top_ir_1.rst). On the routed layouts the own check cannot run, as the
-  flow's extraction refuses their route faults.
+  needs another grid change (runs/top_ir_1.rst). On the final layouts, with the extracted wires counted,
+  it reads 8.90% at the top and 1.12% in the partition against 1.0% (runs/handoff_1.rst).
+- The flow's stages after extraction (detailed route, ECO, finish, the partition's timing views) time
+  without the extracted wires, which the timer sees only once they are read back. The partition's views
+  that the top was laid out with are optimistic by about 180 ps (runs/handoff_1.rst); sign-off and flat
+  timing read SPEF files and are not affected.
 - The top's recorded whole run ended SIGNOFF FAIL only on pending rows that it showed stale (sdc,
   constrained, exceptions, parasitics, ir, record), which are now brought to its figures. Its build lacked
   the partition's own run, so it took the partitions' power as zero; the partition's run was repeated
@@ -118,8 +122,9 @@ It runs the sign-off command (`signoff run --only lock,design,bench,coverage,mut
 both levels at full size through detailed routing and fill, a gate on each level's flow report against
 `signoff/pending`, equivalence of the routed netlists with the RTL, `signoff run --early` on each placed
 level, and the project's floorplan and reset checks. `make signoff` rebuilds every level to GDS and runs the
-sign-off command in full at each level and the project's own checks; `make handoff` collects the hand-off
-views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC). `make model` runs the protocol models outside
+sign-off command in full at each level and the project's own checks; `make handoff` writes the hand-off
+views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) and the pin tables, as
+doc/integration.rst describes. `make model` runs the protocol models outside
 CI. Stages rerun only when the content of their inputs changes; results go to `build/`. The top's whole sign-off
 run with 14 jobs peaked above the 47 GB of the machine it ran on (two 13 GB syntheses of the mutants check
 beside the timing runs) and finished once 24 GB of swap were added; it took about three hours
