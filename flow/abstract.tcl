@@ -24,7 +24,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$source in {route eco final}} {
   # Where the route left violations the extraction keeps its result despite them, and the model is an
   # estimate to that extent (reports/droute_summary.txt gives the count).
+  # The timer takes the extracted wires only from SPEF, so they are written and read back.
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+  write_spef $results/abstract_$corner.spef
+  read_spef $results/abstract_$corner.spef
 } else {
   estimate_parasitics -placement
 }

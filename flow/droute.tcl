@@ -36,4 +36,8 @@ if {$violations > 0} {
 } else {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
+
+# The timer takes the extracted wires only from SPEF, so they are written and read back.
+write_spef $results/droute.spef
+read_spef $results/droute.spef
 report_scenes $reports/droute_scenes.txt

@@ -23,8 +23,11 @@ set channel [open $reports/droute_summary.txt]
 regexp {violations: (\d+)} [read $channel] -> violations
 close $channel
 set summary [open $reports/eco_summary.txt w]
+# The timer takes the extracted wires only from SPEF, so they are written and read back.
 if {$violations == 0} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/eco_before.spef
+  read_spef $results/eco_before.spef
   report_scenes $reports/eco_before_scenes.txt
   allow_hold_cells
   routed_repair $::env(PLATFORM_DIR)/rcx_patterns.rules $SETUP_MARGIN $HOLD_MARGIN
@@ -35,6 +38,8 @@ if {$violations == 0} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 }
 close $summary
+write_spef $results/eco.spef
+read_spef $results/eco.spef
 
 # RESULTS
 report_scenes $reports/eco_scenes.txt

@@ -35,7 +35,9 @@ if {$violations > 0} {
 } else {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
+# The timer takes the extracted wires only from SPEF, so they are read back.
 write_spef $results/final.spef
+read_spef $results/final.spef
 report_scenes $reports/final_scenes.txt
 foreach mode $FLOW_MODES {
   set_mode $mode

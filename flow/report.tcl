@@ -55,6 +55,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
   # Where the route left violations the extraction keeps its result despite them; router_drc fails then.
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+  write_spef $::env(FLOW_RESULTS)/report.spef
+  read_spef $::env(FLOW_RESULTS)/report.spef
 } else {
   estimate_parasitics -placement
 }

@@ -248,6 +248,8 @@ measure "clocks $corner" "functional mode, propagated" {
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {$routed} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $results/check_layout_$corner.spef
+    read_spef $results/check_layout_$corner.spef
   } else {
     if {[info exists CLOCK_WIRE_LAYER]} {
       set_wire_rc -clock -layer $CLOCK_WIRE_LAYER

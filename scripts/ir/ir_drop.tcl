@@ -50,9 +50,9 @@ foreach net [$block getNets] {
     break
   }
 }
-# The extraction hands its wires to the timer at once, which otherwise sees none until a SPEF file is read
-# back. Where the route left violations it keeps its result despite them, as the flow's own does, and the
-# cells' power is an estimate to that extent.
+# The timer takes the extracted wires only from SPEF, so they are written and read back. Where the route
+# left violations the extraction keeps its result despite them, as the flow's own does, and the cells' power
+# is an estimate to that extent.
 if {$routed} {
   set faults {}
   set summary $::env(FLOW_RESULTS)/reports/droute_summary.txt
@@ -63,7 +63,9 @@ if {$routed} {
     }
     close $channel
   }
-  extract_parasitics -ext_model_file $rules_file -for_timing {*}$faults
+  extract_parasitics -ext_model_file $rules_file {*}$faults
+  write_spef $out/routed.spef
+  read_spef $out/routed.spef
 } else {
   estimate_parasitics -placement
 }
