@@ -45,6 +45,32 @@ module downlink_buffer
 
   assign clear = !rst_n || bist_granted;
 
+  // PORT REGISTER
+  // The port is registered before anything is decoded, because the downlink's 305 ps input budget
+  // leaves no room for a decode in the same cycle. The data register loads every cycle, since a clock
+  // gate's enable from the port would meet a clock pin early in the tree.
+  logic port_take;
+  logic port_head;
+  logic [FLIT_BITS-1:0] port_data;
+  logic port_legal;
+  logic [LENGTH_BITS-1:0] port_length;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      port_take <= 1'b0;
+    end else begin
+      port_take <= dl_valid && dl_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_head <= dl_head;
+    port_data <= dl_data;
+  end
+
+  assign port_length = port_data[HEADER_LENGTH_LSB +: LENGTH_BITS];
+  assign port_legal = port_length >= LENGTH_BITS'(MIN_FRAME_BYTES) && port_length <= LENGTH_BITS'(MAX_FRAME_BYTES);
+
   // ARRIVAL REGISTER
   // The uplink of the arriving flit and the range check of its length field are decoded on the
   // way in, because the bank decision and the store hang on them. The uplink comes from the header
@@ -56,12 +82,10 @@ module downlink_buffer
   logic [FLIT_BITS-1:0] arrival_data;
   logic [1:0] arrival_uplink;
   logic arrival_legal;
-  logic [LENGTH_BITS-1:0] offered_length;
   logic next_expect_header;
   logic [1:0] next_frame_uplink;
 
-  assign arrival_take = dl_valid && dl_ready;
-  assign offered_length = dl_data[HEADER_LENGTH_LSB +: LENGTH_BITS];
+  assign arrival_take = port_take;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -71,10 +95,10 @@ module downlink_buffer
       arrival_legal <= 1'b0;
     end else begin
       arrival_valid <= arrival_take;
-      arrival_head <= dl_head;
+      arrival_head <= port_head;
       if (arrival_take) begin
-        arrival_uplink <= next_expect_header ? dl_data[HEADER_UPLINK_LSB +: 2] : next_frame_uplink;
-        arrival_legal <= offered_length >= LENGTH_BITS'(MIN_FRAME_BYTES) && offered_length <= LENGTH_BITS'(MAX_FRAME_BYTES);
+        arrival_uplink <= next_expect_header ? port_data[HEADER_UPLINK_LSB +: 2] : next_frame_uplink;
+        arrival_legal <= port_legal;
       end
     end
   end
@@ -87,7 +111,7 @@ module downlink_buffer
   );
 
   always_ff @(posedge arrival_clock) begin
-    arrival_data <= dl_data;
+    arrival_data <= port_data;
   end
 
   // FRAMING
@@ -808,11 +832,12 @@ module downlink_buffer
 
   // INPUT READY
   // dl_valid and dl_head are used only in the last gates before the ready register. The bank of a
-  // flit is known only after its header is decoded, so the flit in the arrival register and one
-  // taken at this edge are each counted against both banks. A row freed at this edge counts from
-  // the next, so the room comes from registers alone. Each queue alternates banks, so the banks
-  // differ by at most four rows, and ready falls for room only with at least 120 of the 128 places
-  // taken or promised.
+  // flit is known only after its header is decoded, so the flit in the port register, the arrival
+  // flit that is stored at this edge and one taken at this edge are each counted against both banks.
+  // A row freed at this edge counts from the next, so the room comes from registers alone. Each queue
+  // alternates banks, so the banks differ by at most four rows, and ready falls for room only with at
+  // least 120 of the 128 places taken or promised.
+  logic taken_now;
   logic [1:0][FREE_BITS-1:0] free_after;
   logic room_idle;
   logic room_busy;
@@ -822,29 +847,54 @@ module downlink_buffer
   logic stop_busy;
   logic ready_blocked;
 
+  assign taken_now = dl_valid && dl_ready;
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      free_after[bank] = free_count[bank] - FREE_BITS'(arrival_valid);
+      free_after[bank] = free_count[bank] - FREE_BITS'(store) - FREE_BITS'(port_take);
     end
   end
 
   assign room_idle = free_after[0] >= FREE_BITS'(1) && free_after[1] >= FREE_BITS'(1);
   assign room_busy = free_after[0] >= FREE_BITS'(2) && free_after[1] >= FREE_BITS'(2);
-  assign boundary_idle = next_expect_header;
 
-  // The flit taken at this edge ends its frame: a header of one data flit (64 bytes, the shortest)
-  // has just started it, or it is the frame's last flit
+  // FRAME BOUNDARY AT THE PORT
+  // Framing after the arrival flit, then after the port flit, from registers: whether a header is
+  // expected next, and whether one or two data flits of the open frame are still to come.
+  logic arrival_after_one;
+  logic arrival_after_two;
+  logic port_after_header;
+  logic port_after_one;
+
   always_comb begin
-    if (next_expect_header) begin
-      boundary_busy = !dl_head;
-    end else if (frame_start) begin
-      boundary_busy = header_length <= LENGTH_BITS'(FLIT_BYTES);
+    if (frame_start) begin
+      arrival_after_one = header_length <= LENGTH_BITS'(FLIT_BYTES);
+      arrival_after_two = header_length > LENGTH_BITS'(FLIT_BYTES) && header_length <= LENGTH_BITS'(2 * FLIT_BYTES);
     end else if (frame_continue) begin
-      boundary_busy = frame_remaining == 8'd2;
+      arrival_after_one = frame_remaining == 8'd2;
+      arrival_after_two = frame_remaining == 8'd3;
     end else begin
-      boundary_busy = frame_remaining == 8'd1;
+      arrival_after_one = frame_remaining == 8'd1;
+      arrival_after_two = frame_remaining == 8'd2;
     end
   end
+
+  always_comb begin
+    if (!port_take) begin
+      port_after_header = next_expect_header;
+      port_after_one = arrival_after_one;
+    end else if (next_expect_header) begin
+      port_after_header = !(port_head && port_legal);
+      port_after_one = port_length <= LENGTH_BITS'(FLIT_BYTES);
+    end else begin
+      port_after_header = arrival_after_one;
+      port_after_one = arrival_after_two;
+    end
+  end
+
+  // The flit taken at this edge ends its frame, or arrives where a header is expected and is no header
+  assign boundary_idle = port_after_header;
+  assign boundary_busy = port_after_header ? !dl_head : port_after_one;
 
   assign stop_idle = input_stopped || (bist_request && !bist_granted && boundary_idle);
   assign stop_busy = input_stopped || (bist_request && !bist_granted && boundary_busy);
@@ -856,7 +906,7 @@ module downlink_buffer
     if (ready_blocked) begin
       dl_ready <= 1'b0;
       input_stopped <= 1'b0;
-    end else if (arrival_take) begin
+    end else if (taken_now) begin
       dl_ready <= room_busy && !stop_busy;
       input_stopped <= stop_busy;
     end else begin
@@ -867,10 +917,12 @@ module downlink_buffer
 
   // BIST HANDOVER
   // The macros go to the test once the input is stopped, no frame is being read, the last read has
-  // left the macros and no grant can still arrive: two cycles after frame_waiting falls, with no
-  // grant held by the crossbar. The engine starts on the edge after the handover and the buffer
-  // takes its macros back, empty, on the edge after the engine finishes.
+  // left the macros and no grant can still arrive: three cycles after frame_waiting falls, with no
+  // grant held by the crossbar, which lets the last flit taken pass the port register as well. The
+  // engine starts on the edge after the handover and the buffer takes its macros back, empty, on the
+  // edge after the engine finishes.
   logic stop_seen;
+  logic stop_passed;
   logic stop_settled;
   logic quiet;
   logic handover;
@@ -878,10 +930,12 @@ module downlink_buffer
   always_ff @(posedge clk) begin
     if (clear) begin
       stop_seen <= 1'b0;
+      stop_passed <= 1'b0;
       stop_settled <= 1'b0;
     end else begin
       stop_seen <= input_stopped;
-      stop_settled <= stop_seen && input_stopped;
+      stop_passed <= stop_seen && input_stopped;
+      stop_settled <= stop_passed && input_stopped;
     end
   end
 
@@ -941,7 +995,7 @@ module downlink_buffer
   read_after_hold: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(hold_valid && read_hit[hold_bank] && hold_row == read_row));
   read_after_write: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(write_valid && read_hit[write_bank] && write_row == read_row));
   row_available: assert property (@(posedge clk) disable iff (clear !== 1'b0) !store || spare_valid[store_bank]);
-  room_rule: assert property (@(posedge clk) disable iff (clear !== 1'b0) bist_request || (arrival_take ? room_busy : room_idle) || 8'(2 * ROWS) - 8'(free_count[0]) - 8'(free_count[1]) + 8'(store) - 8'(read_go) + 8'(arrival_take) >= 8'd120);
+  room_rule: assert property (@(posedge clk) disable iff (clear !== 1'b0) bist_request || (taken_now ? room_busy : room_idle) || 8'(2 * ROWS) - 8'(free_count[0]) - 8'(free_count[1]) + 8'(store) - 8'(read_go) + 8'(port_take) + 8'(taken_now) >= 8'd120);
   one_grant_kept: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(grant_valid && pending_valid));
 
 endmodule
