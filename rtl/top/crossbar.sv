@@ -307,9 +307,7 @@ module crossbar
       output_matched <= '0;
       output_input <= '0;
       output_pointer <= '0;
-      partition_ready <= '0;
     end else begin
-      partition_ready <= out_ready;
       for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
         if (output_grant[uplink]) begin
           output_matched[uplink] <= 1'b1;
@@ -324,6 +322,24 @@ module crossbar
       end
     end
   end
+
+  // PARTITION READY
+  // A partition's in_ready is low only in its reset, which follows the top's core reset through the
+  // partition's reset register and its own, and is high from three edges after the core reset ends.
+  // The crossbar counts those edges itself and never samples in_ready, whose path from the partition's
+  // register crosses the band. It lets an uplink be granted from the fourth edge, as the registered
+  // in_ready did, and the model_behind_partition check holds it to in_ready.
+  logic [3:0] reset_age;                        // bit k: out of reset for more than k edges
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_age <= '0;
+    end else begin
+      reset_age <= {reset_age[2:0], 1'b1};
+    end
+  end
+
+  assign partition_ready = {NUM_UPLINKS{reset_age[3]}};
 
   // DATA PATH
   // Each flit carries its uplink, so the select travels with the data. These registers drive the
@@ -377,6 +393,7 @@ module crossbar
   // CHECKS
   for (genvar uplink = 0; uplink < NUM_UPLINKS; uplink++) begin : g_check
     one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (select[uplink] & (select[uplink] - 4'd1)) == '0);
+    model_behind_partition: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !partition_ready[uplink] || out_ready[uplink]);
     sent_while_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !out_valid[uplink] || out_ready[uplink]);
     output_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !output_matched[uplink] || (input_matched[output_input[uplink]] && input_uplink[output_input[uplink]] == 2'(uplink)));
   end
