@@ -86,6 +86,8 @@ module drain_engine
   localparam int FIFO_DEPTH = 6;
   localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 1);
   localparam logic [FIFO_DEPTH-1:0] FIRST_ENTRY = FIFO_DEPTH'(1);
+  localparam int DATA_SLICES = 8;               // selects of the FIFO's data multiplexer
+  localparam int SLICE_BITS = FLIT_BITS / DATA_SLICES;
 
   // SLOT INPUT REGISTERS
   // A value at the slot pins reaches the uplink pins three cycles later: input register, slot
@@ -227,16 +229,20 @@ module drain_engine
     end
   end
 
+  logic first_saturated_next;
+  logic [7:0] first_quotient_next;
+
+  assign first_saturated_next = window_start ? fit_saturated_next : first_saturated;
+  assign first_quotient_next = window_start ? fit_quotient_next : first_quotient;
+
   always_ff @(posedge clk) begin
     fit_saturated <= fit_saturated_next;
     fit_quotient <= fit_quotient_next;
     fit_remainder <= fit_remainder_next;
     division_divisor <= division_divisor_next;
     slot_rate <= slot_rate_next;
-    if (window_start) begin
-      first_saturated <= fit_saturated_next;
-      first_quotient <= fit_quotient_next;
-    end
+    first_saturated <= first_saturated_next;
+    first_quotient <= first_quotient_next;
   end
 
   // READ SIDE STATE
@@ -291,6 +297,7 @@ module drain_engine
   logic [FIFO_DEPTH-1:0] fifo_too_long;    // the entry's frame never fits a window
   logic [FIFO_DEPTH-1:0] write_pointer;
   logic [FIFO_DEPTH-1:0] display_pointer;
+  logic [DATA_SLICES-1:0][FIFO_DEPTH-1:0] display_slice;
   logic [FIFO_DEPTH-1:0] release_pointer;
   logic [COUNT_BITS-1:0] used_count;       // written and not yet sent
   logic [COUNT_BITS-1:0] shown_count;      // written and not yet loaded for the uplink
@@ -348,7 +355,27 @@ module drain_engine
   logic read_running;
 
   assign in_flight = 3'(tag_data_valid[0]) + 3'(tag_data_valid[1]) + 3'(tag_data_valid[2]);
-  assign credit = 4'(used_count) + 4'(in_flight) < 4'(FIFO_DEPTH);
+
+  // The credit, used_count + in_flight < FIFO_DEPTH, is formed a cycle ahead for both outcomes of the
+  // output register and picked by issue_loaded, so that the issue does not wait for the FIFO count
+  logic credit_loaded;
+  logic credit_held;
+  logic [3:0] used_load_flight;
+  logic [3:0] used_hold_flight;
+
+  assign credit = issue_loaded ? credit_loaded : credit_held;
+  assign used_load_flight = 4'(used_after_load) + 4'(tag_data_valid[0]) + 4'(tag_data_valid[1]);
+  assign used_hold_flight = 4'(used_kept) + 4'(tag_data_valid[0]) + 4'(tag_data_valid[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      credit_loaded <= 1'b1;
+      credit_held <= 1'b1;
+    end else begin
+      credit_loaded <= data_issue ? used_load_flight < 4'(FIFO_DEPTH - 1) : used_load_flight < 4'(FIFO_DEPTH);
+      credit_held <= data_issue ? used_hold_flight < 4'(FIFO_DEPTH - 1) : used_hold_flight < 4'(FIFO_DEPTH);
+    end
+  end
 
   // While the page's frame ends are looked up only a header can be read
   assign read_running = read_state == READ_RUN || ((read_state == READ_LOOKUP || read_state == READ_ENDS) && read_at_header && available_correction == '0);
@@ -620,9 +647,22 @@ module drain_engine
     assign fifo_flits[entry] = stored_flits;
     assign fifo_length[entry] = stored_length;
 
-    // Compared for every entry in parallel, ahead of the head selection
-    assign fifo_fits[entry] = fit_saturated || stored_flits <= fit_quotient;
-    assign fifo_too_long[entry] = !first_saturated && stored_flits > first_quotient;
+    // The entry's fit is compared a cycle ahead, against the quotients in force at the coming edge,
+    // so that the output decision starts at these flags and not at a comparator behind the entry's
+    // gated clock
+    logic [7:0] flits_next;
+    logic fits_stored;
+    logic too_long_stored;
+
+    assign flits_next = entry_write ? frame_flits : stored_flits;
+
+    always_ff @(posedge clk) begin
+      fits_stored <= fit_saturated_next || flits_next <= fit_quotient_next;
+      too_long_stored <= !first_saturated_next && flits_next > first_quotient_next;
+    end
+
+    assign fifo_fits[entry] = fits_stored;
+    assign fifo_too_long[entry] = too_long_stored;
   end
 
   // OUTPUT DECISION
@@ -649,12 +689,21 @@ module drain_engine
 
   always_comb begin
     entry_data = '0;
+    for (int slice = 0; slice < DATA_SLICES; slice++) begin
+      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+        if (display_slice[slice][entry]) begin
+          entry_data[slice*SLICE_BITS +: SLICE_BITS] = entry_data[slice*SLICE_BITS +: SLICE_BITS] | fifo_data[entry][slice*SLICE_BITS +: SLICE_BITS];
+        end
+      end
+    end
+  end
+
+  always_comb begin
     entry_empty = '0;
     entry_flits = '0;
     entry_length = '0;
     for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
       if (display_pointer[entry]) begin
-        entry_data = entry_data | fifo_data[entry];
         entry_empty = entry_empty | fifo_empty[entry];
         entry_flits = entry_flits | fifo_flits[entry];
         entry_length = entry_length | fifo_length[entry];
@@ -751,6 +800,8 @@ module drain_engine
   logic ready_taken;                       // ul_ready at the last edge
   logic shown_valid;                       // a flit was shown in the last cycle
   logic output_loaded;                     // the output register loaded at the last edge
+  logic decision_loaded;                   // the same, for the output decision
+  logic issue_loaded;                      // the same, for the read credit
   logic uplink_rst_n;
   logic [FLIT_BITS-1:0] load_data;
 
@@ -830,12 +881,23 @@ module drain_engine
     out_filler <= flags_next[0];
   end
 
+  // ul_ready is recorded in several registers of one value, each serving one group of selects, so
+  // that no single register fans out to the data multiplexer, the output decision and the issue
+  logic [DATA_SLICES-1:0] ready_for_data;
+  logic ready_for_decision;
+  logic ready_for_issue;
+
   always_ff @(posedge clk) begin
     ready_taken <= ul_ready;
+    ready_for_data <= {DATA_SLICES{ul_ready}};
+    ready_for_decision <= ul_ready;
+    ready_for_issue <= ul_ready;
   end
 
   // Without a flit held, the register loads whatever ul_ready does
   assign output_loaded = ready_taken || !shown_valid;
+  assign decision_loaded = ready_for_decision || !shown_valid;
+  assign issue_loaded = ready_for_issue || !shown_valid;
 
   // Flags are cleared with ul_valid, so the ports are driven straight from registers
   assign ul_valid = out_valid;
@@ -857,10 +919,20 @@ module drain_engine
   logic [COUNT_BITS-1:0] shown_loaded;
   logic [COUNT_BITS-1:0] shown_held;
 
-  assign display_pointer = output_loaded ? display_loaded : display_held;
+  assign display_pointer = decision_loaded ? display_loaded : display_held;
   assign release_pointer = output_loaded ? release_loaded : release_held;
   assign used_count = output_loaded ? used_loaded : used_held;
-  assign shown_count = output_loaded ? shown_loaded : shown_held;
+  assign shown_count = decision_loaded ? shown_loaded : shown_held;
+
+  // The data multiplexer takes its select from one ready copy a slice and from display_stalled, the
+  // pointer in force after a cycle with ul_ready low
+  logic [FIFO_DEPTH-1:0] display_stalled;
+
+  always_comb begin
+    for (int slice = 0; slice < DATA_SLICES; slice++) begin
+      display_slice[slice] = ready_for_data[slice] ? display_loaded : display_stalled;
+    end
+  end
 
   // A load sends the flit shown now, unless it is a filler
   logic release_candidate;
@@ -908,6 +980,7 @@ module drain_engine
       write_pointer <= FIRST_ENTRY;
       display_loaded <= FIRST_ENTRY;
       display_held <= FIRST_ENTRY;
+      display_stalled <= FIRST_ENTRY;
       release_loaded <= FIRST_ENTRY;
       release_held <= FIRST_ENTRY;
       used_loaded <= '0;
@@ -920,6 +993,7 @@ module drain_engine
       end
       display_loaded <= display_after_load;
       display_held <= display_after_hold;
+      display_stalled <= out_valid ? display_after_hold : display_after_load;
       release_loaded <= release_after_load;
       release_held <= release_pointer;
       used_loaded <= used_after_load;
@@ -940,10 +1014,10 @@ module drain_engine
   logic [LENGTH_BITS-1:0] length_loaded;
   logic [LENGTH_BITS-1:0] length_held;
 
-  assign frame_open = output_loaded ? open_loaded : open_held;
+  assign frame_open = decision_loaded ? open_loaded : open_held;
   assign out_flits = output_loaded ? flits_loaded : flits_held;
   assign out_length = output_loaded ? length_loaded : length_held;
-  assign deferred_slot = output_loaded ? deferred_loaded : deferred_held;
+  assign deferred_slot = decision_loaded ? deferred_loaded : deferred_held;
   assign deferral_clear = !next_window || ingress_bist;
 
   always_ff @(posedge clk) begin
@@ -1204,5 +1278,19 @@ module drain_engine
       endcase
     end
   end
+
+  // CHECKS
+  // The registered copies and precomputed flags equal what they stand for
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fit_check
+    fits_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fifo_fits[entry] === (fit_saturated || fifo_flits[entry] <= fit_quotient));
+    too_long_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fifo_too_long[entry] === (!first_saturated && fifo_flits[entry] > first_quotient));
+  end
+
+  for (genvar slice = 0; slice < DATA_SLICES; slice++) begin : g_select_check
+    select_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) display_slice[slice] == display_pointer && ready_for_data[slice] == ready_taken);
+  end
+
+  credit_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit == (4'(used_count) + 4'(in_flight) < 4'(FIFO_DEPTH)));
+  copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decision_loaded == output_loaded && issue_loaded == output_loaded);
 
 endmodule
