@@ -842,7 +842,6 @@ module downlink_buffer
   logic room_idle;
   logic room_busy;
   logic boundary_idle;
-  logic boundary_busy;
   logic stop_idle;
   logic stop_busy;
   logic ready_blocked;
@@ -892,12 +891,22 @@ module downlink_buffer
     end
   end
 
-  // The flit taken at this edge ends its frame, or arrives where a header is expected and is no header
+  // The flit taken at this edge ends its frame, or arrives where a header is expected and is no header.
+  // Both outcomes of its head marker come from registers, so that dl_head and dl_valid are only the
+  // last selects before the ready register.
+  logic boundary_with_head;
+  logic boundary_without_head;
+  logic stop_with_head;
+  logic stop_without_head;
+
   assign boundary_idle = port_after_header;
-  assign boundary_busy = port_after_header ? !dl_head : port_after_one;
+  assign boundary_with_head = !port_after_header && port_after_one;
+  assign boundary_without_head = port_after_header || port_after_one;
 
   assign stop_idle = input_stopped || (bist_request && !bist_granted && boundary_idle);
-  assign stop_busy = input_stopped || (bist_request && !bist_granted && boundary_busy);
+  assign stop_with_head = input_stopped || (bist_request && !bist_granted && boundary_with_head);
+  assign stop_without_head = input_stopped || (bist_request && !bist_granted && boundary_without_head);
+  assign stop_busy = dl_head ? stop_with_head : stop_without_head;
 
   // The buffer is already empty when the release arrives, so ready may rise at that edge
   assign ready_blocked = !rst_n || (bist_granted && !bist_release);
@@ -907,7 +916,7 @@ module downlink_buffer
       dl_ready <= 1'b0;
       input_stopped <= 1'b0;
     end else if (taken_now) begin
-      dl_ready <= room_busy && !stop_busy;
+      dl_ready <= dl_head ? room_busy && !stop_with_head : room_busy && !stop_without_head;
       input_stopped <= stop_busy;
     end else begin
       dl_ready <= room_idle && !stop_idle;
