@@ -304,6 +304,7 @@ module drain_engine
 
   // OUTPUT STATE
   logic out_valid;
+  logic shown_now;                         // out_valid for the engine, so that the port's register drives the port alone
   logic out_sop;
   logic out_end;
   logic out_stomp;
@@ -716,7 +717,7 @@ module drain_engine
   assign entry_fits = |(fifo_fits & display_pointer);
   assign entry_too_long = |(fifo_too_long & display_pointer);
   assign entry_ready = shown_count != '0;
-  assign open_if_free = out_valid ? !out_end : frame_open;
+  assign open_if_free = shown_now ? !out_end : frame_open;
   assign request_conflict = request_valid && request_queue != read_queue;
   assign stop_new = deferred_slot || bist_pending || ingress_bist || request_conflict || read_state == READ_IDLE || read_state == READ_STOP || read_state == READ_WAIT;
   assign fit_allows = fit_ready && entry_fits;
@@ -774,7 +775,7 @@ module drain_engine
   logic [5:0] hold_empty;
 
   always_comb begin
-    hold_valid = out_valid;
+    hold_valid = shown_now;
     hold_sop = out_sop;
     hold_end = out_end;
     hold_stomp = out_stomp;
@@ -805,7 +806,7 @@ module drain_engine
   logic uplink_rst_n;
   logic [FLIT_BITS-1:0] load_data;
 
-  assign output_free = ul_ready || !out_valid;
+  assign output_free = ul_ready || !shown_now;
   assign load_data = free_filler ? '0 : entry_data;
 
   // Content for a cycle with ul_ready low: the held flit as the window changes it, or the new
@@ -818,7 +819,7 @@ module drain_engine
   logic stalled_filler;
 
   always_comb begin
-    if (out_valid) begin
+    if (shown_now) begin
       stalled_valid = hold_valid;
       stalled_sop = hold_sop;
       stalled_end = hold_end;
@@ -874,6 +875,7 @@ module drain_engine
 
   always_ff @(posedge clk) begin
     out_valid <= flags_next[10];
+    shown_now <= flags_next[10];
     out_sop <= flags_next[9];
     out_end <= flags_next[8];
     out_stomp <= flags_next[7];
@@ -947,7 +949,7 @@ module drain_engine
   logic [COUNT_BITS-1:0] shown_after_load;
   logic [COUNT_BITS-1:0] shown_after_hold;
 
-  assign release_candidate = out_valid && !out_filler;
+  assign release_candidate = shown_now && !out_filler;
   assign release_following = {release_pointer[FIFO_DEPTH-2:0], release_pointer[FIFO_DEPTH-1]};
   assign release_after_load = release_candidate ? release_following : release_pointer;
   assign used_kept = used_count + COUNT_BITS'(fifo_write);
@@ -993,7 +995,7 @@ module drain_engine
       end
       display_loaded <= display_after_load;
       display_held <= display_after_hold;
-      display_stalled <= out_valid ? display_after_hold : display_after_load;
+      display_stalled <= shown_now ? display_after_hold : display_after_load;
       release_loaded <= release_after_load;
       release_held <= release_pointer;
       used_loaded <= used_after_load;
@@ -1042,7 +1044,7 @@ module drain_engine
     length_held <= out_length;
   end
 
-  assign drain_quiet = !frame_open && !out_valid;
+  assign drain_quiet = !frame_open && !shown_now;
 
   // SENT FLITS
   // This cycle's outcomes are registered for both cases, and output_loaded confirms them
@@ -1070,7 +1072,7 @@ module drain_engine
       drop_pending <= 1'b0;
       deferral_pending <= 1'b0;
     end else begin
-      shown_valid <= out_valid;
+      shown_valid <= shown_now;
       abort_loaded <= next_after && open_if_free;
       abort_held <= next_after && frame_open;
       drop_pending <= drop_now;
@@ -1224,7 +1226,7 @@ module drain_engine
   assign local_restart = drop_stop || stored_local_restart;
 
   assign discard = truncated && sent_queue == read_queue;
-  assign flush_allowed = next_after || (!out_valid && !frame_open && (local_restart || !next_window));
+  assign flush_allowed = next_after || (!shown_now && !frame_open && (local_restart || !next_window));
   // A queue is settled while its head does not move
   assign target_settled = !(engine_busy && engine_queue == target_queue) && !(request_valid && request_queue == target_queue) && !((truncated || dropped) && sent_queue == target_queue) && !(discard_valid && discard_queue == target_queue);
   assign lookup_settled = !(engine_busy && engine_queue == queue_lookup) && !(request_valid && request_queue == queue_lookup) && !((truncated || dropped) && sent_queue == queue_lookup) && !(discard_valid && discard_queue == queue_lookup);
@@ -1291,6 +1293,6 @@ module drain_engine
   end
 
   credit_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit == (4'(used_count) + 4'(in_flight) < 4'(FIFO_DEPTH)));
-  copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decision_loaded == output_loaded && issue_loaded == output_loaded);
+  copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decision_loaded == output_loaded && issue_loaded == output_loaded && shown_now == out_valid);
 
 endmodule
