@@ -301,6 +301,11 @@ module drain_engine
   logic [FIFO_DEPTH-1:0] release_pointer;
   logic [COUNT_BITS-1:0] used_count;       // written and not yet sent
   logic [COUNT_BITS-1:0] shown_count;      // written and not yet loaded for the uplink
+  logic [COUNT_BITS-1:0] used_kept;
+  logic [COUNT_BITS-1:0] used_after_load;
+  logic decision_loaded;                   // the output register loaded at the last edge, for the output decision
+  logic issue_loaded;                      // the same, for the read credit
+  logic flush;                             // the read-ahead and the FIFO start again
 
   // OUTPUT STATE
   logic out_valid;
@@ -565,8 +570,6 @@ module drain_engine
   end
 
   // READ PIPELINE
-  logic flush;
-
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       tag_data_valid <= '0;
@@ -801,8 +804,6 @@ module drain_engine
   logic ready_taken;                       // ul_ready at the last edge
   logic shown_valid;                       // a flit was shown in the last cycle
   logic output_loaded;                     // the output register loaded at the last edge
-  logic decision_loaded;                   // the same, for the output decision
-  logic issue_loaded;                      // the same, for the read credit
   logic uplink_rst_n;
   logic [FLIT_BITS-1:0] load_data;
 
@@ -943,8 +944,6 @@ module drain_engine
   logic [FIFO_DEPTH-1:0] display_following;
   logic [FIFO_DEPTH-1:0] display_after_load;
   logic [FIFO_DEPTH-1:0] display_after_hold;
-  logic [COUNT_BITS-1:0] used_kept;
-  logic [COUNT_BITS-1:0] used_after_load;
   logic [COUNT_BITS-1:0] shown_kept;
   logic [COUNT_BITS-1:0] shown_after_load;
   logic [COUNT_BITS-1:0] shown_after_hold;
