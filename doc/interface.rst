@@ -166,7 +166,9 @@ Partition ports
      - Flits from the crossbar, from a top register. A frame arrives whole, header first.
    * - ``in_ready``
      - out
-     - High outside reset. Frames are admitted or dropped, never stalled.
+     - High outside reset. Frames are admitted or dropped, never stalled. It falls at the first edge after
+       ``rst_n`` falls and rises at the second edge after ``rst_n`` rises. The top does not read it (see
+       "Crossbar").
    * - ``ul_*``
      - 
      - As the top's ``ul<u>_*``. ``ul_ready`` comes straight from the top port.
@@ -263,7 +265,10 @@ header of a frame. Each output grants one requesting input by round robin.
 - When several inputs request one output at once, the output's round-robin pointer decides. The grant order
   is otherwise free.
 
-The crossbar sends to a partition only while that partition's ``in_ready`` is high.
+The crossbar sends to a partition only while that partition's ``in_ready`` is high. It does not sample
+``in_ready`` but keeps to the partition's reset timing: it sends nothing to a partition before the third
+edge after that partition's ``rst_n`` rises, one edge after ``in_ready`` rises, and a core reset stops it
+one edge before ``in_ready`` falls.
 
 Uplinks
 -------

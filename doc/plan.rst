@@ -55,10 +55,12 @@ There are two levels. The partition ``uplink_port`` is hardened once and placed 
      - March C- engine, one in the buffer manager for the 32 macros
    * - voq_group
      - ``downlink_buffer`` x4
-     - Four queues, one per uplink, in four macros, forwarded cut-through, with a BIST engine of its own
+     - Port register, four queues, one per uplink, in four macros, forwarded cut-through, with a BIST
+       engine of its own
    * -
      - ``crossbar``
-     - Request and grant in one cycle, 4:1 data multiplexers, output registers
+     - Request and grant in one cycle, 4:1 data multiplexers, output registers, the count of the
+       partitions' reset
    * -
      - ``slot_calendar``
      - Slot timer, guard timer and sequencer, one calendar macro
@@ -103,6 +105,11 @@ of two ``sram_64x256`` macros (512 bits, 64 rows each), and each queue is a link
 keeps one free row taken in advance, so a write needs no search. The buffer forwards cut-through, so a flit
 can leave in the cycle after it is written.
 
+The downlink's valid, head marker and flit go straight into a port register, and nothing is decoded
+before it, because the 305 ps input budget leaves too little of the cycle for the length check and the
+bank decision. The arrival register behind it decodes the uplink and the length check, so a flit reaches
+the store one cycle later than the port.
+
 Consecutive flits of a queue alternate between the banks, so a read never takes one bank twice in a row
 inside a match. A header that enters an empty queue picks its bank. It takes the bank without a waiting
 write, or else the bank that the last write did not take, so that writes keep alternating.
@@ -123,11 +130,15 @@ read never meets a write still pending for its row. The access decisions of each
 ahead and registered, so the macro pins and the conflict check start at flops.
 
 ``dl<k>_ready`` falls only in a core reset, during a BIST of the buffer and for lack of room. The room check
-works from registers alone. It counts the flit in the arrival register and the one taken at this edge
-against both banks, because their bank is known only once the header is decoded, and counts a freed row
-from the next cycle. Each queue alternates banks, so the banks differ by at most four rows, and ready falls
-only with at least 120 of the 128 places taken or promised. A buffer that drains one flit a cycle
-therefore takes one a cycle.
+works from registers alone. It counts the flit in the port register, the arrival flit that is stored at
+this edge and the one taken at this edge against both banks, because their bank is known only once the
+header is decoded, and counts a freed row from the next cycle. Each queue alternates banks, so the banks
+differ by at most four rows, and ready falls only with at least 120 of the 128 places taken or promised.
+In the tightest case one bank has three free rows with two flits in flight and one taken, the other bank
+at most seven, so at least 118 rows are taken and three flits promised, less one row freed at this edge.
+A buffer that drains one flit a cycle therefore takes one a cycle. For a BIST the input stops at a frame
+boundary, which the buffer finds from the framing after the port flit, and the handover waits three cycles
+after the stop, one more than before the port register, so that the last flit taken has left it.
 
 After a core reset the buffer drops flits until it sees a header, because the source is not in our reset
 and may resume in mid-frame.
@@ -174,6 +185,18 @@ write, so a new match's grant is held as an offer until the previous input's las
 multiplexer select travels with the data, so frames from different inputs follow back to back at an
 output, apart from the one or two idle cycles where the first read of a new match waits. Each output has a
 register that feeds its partition's input register directly.
+
+The crossbar does not sample a partition's ``in_ready``. That signal is low only while the partition is in
+reset, and the partition's reset is the core reset delayed by the top's partition reset register and the
+partition's own, so ``in_ready`` rises three edges after the crossbar leaves reset. The crossbar counts four
+edges from the end of its own reset before it grants any uplink, as it did when it registered ``in_ready``.
+A check in the crossbar holds the count to ``in_ready`` in simulation, and the check that no flit is sent
+while ``in_ready`` is low stays. The path from the partition's ``in_ready`` register across the band
+therefore ends at no top register. In the first layouts it carried 714 ps of hold cells and failed setup
+by -427.1 ps in flat timing (runs/signoff_5.rst). A registered ``in_ready`` that fell outside reset could
+let one flit through after it fell, but ``in_ready`` falls only with the core reset, which clears the
+crossbar's output registers at the same edge as the top's partition reset register falls, one edge
+before ``in_ready`` does.
 
 Partition store
 ~~~~~~~~~~~~~~~
@@ -272,10 +295,22 @@ The drain engine serves the queue that the calendar names for its uplink.
   block its queue. The interface gives the shortest window that passes the longest frame.
 
 ``ul_ready`` arrives late from the north edge. It drives only the uplink output registers, where it is the
-last select between new content and the flit held there, and one register that records it for the rest of
-the engine. The content for both cases is prepared from registers. Each FIFO pointer and count that a load
-moves is kept twice, as it stands after a load and after a hold, and the recorded ``ul_ready`` picks one a
-cycle later. The output registers take a copy of the reset registered beside them. In the partition's first
+last select between new content and the flit held there, and eleven registers of one value that record it
+for the rest of the engine. The content for both cases is prepared from registers. Each FIFO pointer and
+count that a load moves is kept twice, as it stands after a load and after a hold, and a recorded
+``ul_ready`` picks one a cycle later. The copies split the selects into groups, so that no register fans
+out to all of them. Eight each select one 64-bit slice of the FIFO's data multiplexer, one serves the
+output decision, one the read credit, and the first keeps the bookkeeping. The data multiplexer chooses
+between the pointer after a load and ``display_stalled``, the pointer in force after a cycle with
+``ul_ready`` low, and the read credit is formed a cycle ahead for both cases. Each FIFO entry's fit and
+too-long flags for the deferral rule are compared a cycle ahead against the quotients in force at the next
+edge and held in ungated registers, so that the output decision starts at flags and not at a comparator
+behind the entry's gated clock. The partition's sign-off run failed setup by -105.6 ps on that comparison
+and by up to -98.6 ps from the single ``ul_ready`` record (runs/signoff_4.rst). Checks in the engine hold
+every copy to what it stands for. The valid flag is held in two registers of one value as well, one that
+drives ``ul_valid`` alone and one that the engine reads, because the engine's selects had pulled the
+port's register away from the north edge in placement. None of this adds an edge to the cut-through
+path. The output registers take a copy of the reset registered beside them. In the partition's first
 placement ``ul_ready`` still passed about eleven logic levels into the FIFO state and missed timing by
 -142.9 ps (Partition placement 1), and this output stage replaces that one.
 
@@ -825,8 +860,10 @@ and chip integration balances its side to that arrival. Insertion delay is there
      - 5,000 - 2,000 - 20
 
 ``ul_ready`` is the one functional input that reaches logic unregistered. It decides whether the uplink
-output registers (522 flops) load, as a valid/ready source must, and reaches only those and the one flop
-that records it (see "Drain"), through a buffer tree of its own. The scan signals and ``test_mode`` run
+output registers (522 flops) load, as a valid/ready source must, and reaches only those and the eleven
+flops that record it (see "Drain"), through a buffer tree of its own. The downlink inputs go straight into
+the downlink buffer's port register. Only the take (valid and the ready register) and the ready register's
+own decision, whose other inputs come from registers, stand in front of a flop. The scan signals and ``test_mode`` run
 from port to pin with no top register, because a top register is on group 4's clock and would make a chain
 cross groups.
 
@@ -835,7 +872,8 @@ Crossing between top and partition
 
 Every functional partition input but ``ul_ready`` is registered inside the partition, and every functional top
 signal into a partition leaves a top register. The partition's outputs to the top (``in_ready``, ``cfg_ack``,
-``cfg_rdata`` and ``cfg_reset_done``) leave a partition register too. Each crossing therefore gets a whole
+``cfg_rdata`` and ``cfg_reset_done``) leave a partition register too. The top reads ``in_ready`` nowhere (see
+"Crossbar"), so only the configuration outputs reach top registers. Each crossing therefore gets a whole
 cycle less the clock's cost. The 5% derate applies to the parts of the tree that the two registers do not
 share, which below the clock muxes is nearly all of it. With about 400 ps unshared on each side that costs
 about 40 ps.
@@ -975,3 +1013,17 @@ Changes after the freeze
        bypass multiplexer to an OR-AND whose consensus term kept the reset input in the logic cone, so the
        check, which follows the case analysis structurally, saw an unsynchronized reset (runs/signoff_1.rst).
        Both variants compute the same function; the routed netlist is compared against the kit's variant.
+   * - A port register in each downlink buffer before any decode, one cycle more from a downlink to the
+       crossbar
+     - The top's sign-off setup at SS failed by -296.3 ps on 2,636 ends, led by ``dl2_valid`` into downlink
+       buffer 2's length check, which shared the cycle after the 305 ps input budget with the take, the
+       clock gate enable and the uplink decode (runs/signoff_5.rst, runs/rtl_timing_1.rst)
+   * - The crossbar's partition ready from its own count of four edges after its reset, ``in_ready`` no
+       longer read by the top
+     - Flat timing failed by -427.1 ps at SS on ``u_port2/in_ready`` into the crossbar's register of it, a
+       route across the band that hold repair had filled with 714 ps of delay cells (runs/signoff_5.rst)
+   * - The drain engine's fit flags registered per FIFO entry, ``ul_ready`` recorded in eleven registers,
+       the read credit formed a cycle ahead
+     - The partition's sign-off setup at SS failed by -105.6 ps on 753 ends, from an entry's frame length
+       through the fit comparison into ``out_empty``, and from the one ``ul_ready`` record into the data
+       multiplexer, the output decision and the read credit (runs/signoff_4.rst, runs/rtl_timing_1.rst)
