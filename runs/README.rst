@@ -273,3 +273,21 @@ files named in the last column.
      - 
      - 886.7 mW
      - signoff_5.rst
+   * - voq_group
+     - global route of the top with the downlink port registers and the crossbar's reset count (the main build's partition views)
+     - -330.6 (flow); downlink inputs -63.7 (99 ends, was -330.0 on 2,069)
+     - 1,000+ ends (flow)
+     - -18.5 at FF (flow); hold repair at its buffer limit
+     - 20,000 markers (capped)
+     - not run
+     - 74,586 cells synthesized, 22,545 registers
+     - rtl_timing_1.rst
+   * - uplink_port
+     - global route with the drain's registered fit flags and ready copies
+     - -344.9 (flow), led by the row merge into the FIFO; the drain's classes -25 to -135 (were -138 to -211)
+     - 1,000+ ends (flow)
+     - met (flow)
+     - 18,120 markers
+     - not run
+     - 72,603 cells synthesized, 63% after repair
+     - rtl_timing_1.rst
