@@ -81,6 +81,30 @@ handoff: $(addprefix handoff-,$(SIGNOFF_LEVELS))
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module voq_group $(RTL_SOURCES) $(MACRO_MODELS)
 
+# BENCH ON THE RTL
+# Every test of the bench in the four-state simulator at each seed. A run passes only with exit status 0 and
+# BENCH PASS as its verdict. The sign-off command runs the same bench in Verilator.
+BENCH := build/bench
+BENCH_TESTS := workload line_rate ready_random incast slot_close truncation admission reset_core reset_axi \
+  registers bist
+BENCH_SEEDS := 1 2
+BENCH_THREADS := 2
+
+.PHONY: bench-rtl
+bench-rtl: THREADS = $(BENCH_THREADS)
+bench-rtl:
+	@mkdir -p $(BENCH)
+	@printf '%s\n' $(RTL_SOURCES) $(MACRO_MODELS) $(wildcard tb/*.sv) > $(BENCH)/rtl.f
+	@runs=0; failed=0; for seed in $(BENCH_SEEDS); do for test in $(BENCH_TESTS); do \
+	  log=$(BENCH)/$$test.$$seed.log; runs=$$((runs + 1)); \
+	  $(call SIM_FOUR_STATE,$(BENCH)/rtl.f,voq_group_tb,$$seed) +test=$$test +seed=$$seed > $$log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  echo "bench-rtl: $$test seed $$seed exit $$status, $${verdict:-no verdict}"; \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	done; done; \
+	echo "bench-rtl: $$failed of $$runs runs failed, logs in $(BENCH)"; \
+	[ $$failed -eq 0 ]
+
 # OWN CHECKS
 define floorplan_check
 .PHONY: check-floorplan-$(1)

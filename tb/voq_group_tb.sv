@@ -106,6 +106,11 @@ module voq_group_tb;
   int     ready_low_to [4];
   int     ready_percent [4];
   int     ready_phase [4];
+  int     rotation_phase;              // first uplink of each downlink's rotation
+  int     rotation_length [16];        // frame lengths of the rotation's steps where no length is given
+  int     truncation_queue;            // queues A and B of the truncation test
+  int     truncation_other;
+  int     incast_queue;                // queue of uplink 0 in the incast test, the next three for uplinks 1 to 3
   bit     ring_toggle;
   bit     traffic_on;
   int     traffic_length;
@@ -394,6 +399,7 @@ module voq_group_tb;
       ready_low_to[u] = -1;
       ready_percent[u] = 100;
       ready_phase[u] = 1888 * u;
+      rotation_phase = 0;
       ul_ready[u] = 1;
     end
   end
@@ -442,7 +448,7 @@ module voq_group_tb;
     if (!finished) begin
       u_reference.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
       $display("BENCH FAIL watchdog");
-      $finish;
+      $fatal(1, "test %s stopped by the watchdog", test_name);
     end
   end
 
@@ -805,6 +811,13 @@ module voq_group_tb;
     end
   endtask
 
+  // The 400 Gb/s pattern of each uplink starts at a random point of its period
+  function automatic void random_ready_phases();
+    for (int u = 0; u < 4; u++) begin
+      ready_phase[u] = $urandom % 7552;
+    end
+  endfunction
+
   function automatic int random_length();
     int pick;
     pick = $urandom % 100;
@@ -829,7 +842,8 @@ module voq_group_tb;
     i = 0;
     while (traffic_on) begin
       while (queued(k) < 64 && traffic_on) begin
-        void'(push(k, (i + k) % 4, queue_low + (i / 4) % queues, length));
+        void'(push(k, (i + k + rotation_phase) % 4, queue_low + (i / 4) % queues,
+                   (length > 0) ? length : rotation_length[i % 16]));
         i++;
       end
       @(posedge clk_core);
@@ -909,25 +923,36 @@ module voq_group_tb;
   endfunction
 
   // TEST: WORKLOAD
-  // Every partition takes a flit each cycle from a rotating permutation of 1,024-byte frames, and every
-  // uplink drains at 400 Gb/s in its slots while the ring toggles each cycle.
+  // Every partition takes a flit each cycle from a rotating permutation of frames of 896 to 1,152 bytes, all
+  // four of one length at each step, and every uplink drains at 400 Gb/s in its slots while the ring toggles
+  // each cycle. The seed picks the lengths, the queues, the rotation's start and the phase of each ul_ready
+  // pattern.
   task automatic test_workload();
     real line_rate;
     real accept;
     real start_ns;
     real end_ns;
+    int queue_low;
     int queue_list [];
     ring_toggle = 1;
     begin_test();
     u_reference.strict_timing = 1;
+    queue_low = $urandom % (u_reference.num_queues - 3);
+    rotation_phase = $urandom % 4;
+    for (int i = 0; i < 16; i++) begin
+      rotation_length[i] = 1024 + 64 * ($urandom % 5) - 128;
+    end
+    random_ready_phases();
+    queue_list = new[4];
     for (int e = 0; e < 4; e++) begin
-      axi_write(A_CAL_ENTRY + 16'(4 * e), entry_of(e, e, e, e));
+      axi_write(A_CAL_ENTRY + 16'(4 * e), entry_of(queue_low + e, queue_low + e, queue_low + e, queue_low + e));
+      queue_list[e] = queue_low + e;
     end
     for (int u = 0; u < 4; u++) begin
       ready_mode[u] = READY_LINE;
     end
     hold_sources(1);
-    start_rotation(1024, 0, 4);
+    start_rotation(0, queue_low, 4);
     cycles(2);
     hold_sources(0);
     clear_rate_counts();
@@ -965,34 +990,37 @@ module voq_group_tb;
     u_reference.enforce_line_rate = 4'h0;
     ring_toggle = 0;
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
-    queue_list = '{0, 1, 2, 3};
     finish_traffic(12000, queue_list);
   endtask
 
   // TEST: LINE RATE OF SHORT FRAMES AND SLOT START
-  // Queue 1 of every partition holds 64-byte frames and queue 2 65-byte frames, loaded by a rotating
+  // One queue of every partition holds 64-byte frames and the next queue 65-byte frames, loaded by a rotating
   // permutation at one flit a cycle per downlink. Uplinks 0 and 1 drain with ul_ready always high,
   // uplinks 2 and 3 at the 400 Gb/s pattern, and every window must start in its first cycle.
   task automatic test_line_rate();
     real accept;
     real line_rate;
+    int queue_short;
     int queue_list [];
     begin_test();
     u_reference.strict_timing = 1;
-    axi_write(A_CAL_ENTRY, entry_of(1, 1, 1, 1));
-    axi_write(A_CAL_ENTRY + 4, entry_of(2, 2, 2, 2));
+    queue_short = $urandom % (u_reference.num_queues - 1);
+    rotation_phase = $urandom % 4;
+    random_ready_phases();
+    axi_write(A_CAL_ENTRY, entry_of(queue_short, queue_short, queue_short, queue_short));
+    axi_write(A_CAL_ENTRY + 4, entry_of(queue_short + 1, queue_short + 1, queue_short + 1, queue_short + 1));
     set_rates(16'h10, 16'h10, 16'h1F, 16'h1F);
     ready_mode[2] = READY_LINE;
     ready_mode[3] = READY_LINE;
     hold_sources(1);
     for (int i = 0; i < 128; i++) begin
       for (int k = 0; k < 4; k++) begin
-        void'(push(k, (i + k) % 4, 1, 64));
+        void'(push(k, (i + k + rotation_phase) % 4, queue_short, 64));
       end
     end
     for (int i = 0; i < 64; i++) begin
       for (int k = 0; k < 4; k++) begin
-        void'(push(k, (i + k) % 4, 2, 65));
+        void'(push(k, (i + k + rotation_phase) % 4, queue_short + 1, 65));
       end
     end
     clear_rate_counts();
@@ -1029,7 +1057,7 @@ module voq_group_tb;
     // every uplink, and one lost cycle a handover would fill the downlink buffers
     wait_drained(2000);
     clear_rate_counts();
-    start_rotation(64, 1, 2);
+    start_rotation(64, queue_short, 2);
     cycles(1600);
     accept = lowest_accept();
     line_rate = lowest_line_rate();
@@ -1043,7 +1071,7 @@ module voq_group_tb;
       fail($sformatf("line rate during the endless rotation %0.2f%%", line_rate));
     end
     u_reference.enforce_line_rate = 4'h0;
-    queue_list = '{1, 2};
+    queue_list = '{queue_short, queue_short + 1};
     finish_traffic(4000, queue_list);
   endtask
 
@@ -1081,6 +1109,8 @@ module voq_group_tb;
   // back to back to uplink 1, with F's header swept over one frame period of downlink 1.
   // Phase 3: downlink 0 sends a 64-byte frame to uplink 0 every few cycles while downlink 1 alternates
   // between uplinks 0 and 1.
+  // Phase 4: every downlink sends to one uplink, so that every downlink buffer fills.
+  // The seed picks the queues and the length of the long frames.
   task automatic test_incast();
     int queue_list [];
     int sequence_f;
@@ -1093,8 +1123,11 @@ module voq_group_tb;
     longint stop_time;
     longint bound;
     bit seen_dl1;
+    int length;
     begin_test();
-    axi_write(A_CAL_ENTRY, entry_of(5, 6, 7, 8));
+    incast_queue = $urandom % (u_reference.num_queues - 3);
+    length = 1024 + $urandom % 1024;
+    axi_write(A_CAL_ENTRY, entry_of(incast_queue, incast_queue + 1, incast_queue + 2, incast_queue + 3));
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
     configure_calendar(60000, 8, 1, 1);
     wait_slot_start();
@@ -1103,8 +1136,8 @@ module voq_group_tb;
     u_reference.cross_bound = bound;
 
     // PHASE 1
-    set_endless(0, 1, 0, 5, 1500);
-    set_endless(3, 1, 3, 8, 1500);
+    set_endless(0, 1, 0, incast_queue, length);
+    set_endless(3, 1, 3, incast_queue + 3, length);
     traffic_on = 1;
     fork
       begin
@@ -1112,7 +1145,7 @@ module voq_group_tb;
         i = 0;
         while (traffic_on) begin
           while (queued(1) < 64 && traffic_on) begin
-            void'(push(1, i % 2, 5 + i % 2, 1500));
+            void'(push(1, i % 2, incast_queue + i % 2, length));
             i++;
           end
           @(posedge clk_core);
@@ -1120,8 +1153,8 @@ module voq_group_tb;
       end
     join_none
     cycles(400);
-    sequence_f = push(2, 0, 5, 1500);
-    set_endless(2, 1, 2, 7, 1500);
+    sequence_f = push(2, 0, incast_queue, length);
+    set_endless(2, 1, 2, incast_queue + 2, length);
     cycles(CROSSING_CYCLES + 200);
     traffic_on = 0;
     stop_time = u_reference.now;
@@ -1192,7 +1225,10 @@ module voq_group_tb;
     light_load(5, bound);
     light_load(7, bound);
     u_reference.cross_bound = 0;
-    queue_list = '{5, 6, 7, 8};
+
+    // PHASE 4
+    room_fill($urandom % 4, length);
+    queue_list = '{incast_queue, incast_queue + 1, incast_queue + 2, incast_queue + 3};
     finish_traffic(8000, queue_list);
   endtask
 
@@ -1212,10 +1248,10 @@ module voq_group_tb;
     end
     for (int offset = 0; offset < 11; offset++) begin
       first_dl1 = u_reference.frame_count;
-      set_endless(1, 1, 0, 5, 640);
+      set_endless(1, 1, 0, incast_queue, 640);
       cycles(300 + offset);
-      number = push(0, 0, 5, 640);
-      set_endless(0, 1, 1, 6, 640);
+      number = push(0, 0, incast_queue, 640);
+      set_endless(0, 1, 1, incast_queue + 1, 640);
       f = -1;
       waited = 0;
       while (waited < bound + 100) begin
@@ -1267,7 +1303,7 @@ module voq_group_tb;
     fork
       begin
         while (u_reference.now < stop_at) begin
-          void'(push(0, 0, 5, 64));
+          void'(push(0, 0, incast_queue, 64));
           cycles(gap);
         end
       end
@@ -1276,7 +1312,7 @@ module voq_group_tb;
         i = 0;
         while (u_reference.now < stop_at) begin
           while (queued(1) < 16) begin
-            void'(push(1, i % 2, 5 + i % 2, 64));
+            void'(push(1, i % 2, incast_queue + i % 2, 64));
             i++;
           end
           @(posedge clk_core);
@@ -1294,6 +1330,37 @@ module voq_group_tb;
       end
     end
     $display("FIGURE light_load_gap%0d_worst_wait %0d", gap, worst);
+    cycles(40);
+  endtask
+
+  // Every downlink sends to one uplink, whose window stays open with ul_ready high. The buffers that wait
+  // fill from the moment their last match ends, and their earlier flits have all been seen at the uplink
+  // by then, so the bench knows each one's occupancy when its dl_ready falls.
+  task automatic room_fill(int uplink, int length);
+    longint lowest [4];
+    longint earlier [4];
+    for (int k = 0; k < 4; k++) begin
+      earlier[k] = u_reference.room_bound_low[k];
+      u_reference.room_bound_low[k] = 1000000;
+      set_endless(k, 1, uplink, incast_queue + uplink, length);
+    end
+    cycles(1200);
+    for (int k = 0; k < 4; k++) begin
+      set_endless(k, 0, 0, 0, 64);
+      lowest[k] = u_reference.room_bound_low[k];
+      if (earlier[k] < lowest[k]) begin
+        u_reference.room_bound_low[k] = earlier[k];
+      end
+    end
+    wait_sources_empty(6000);
+    wait_drained(6000);
+    $display("NOTE all downlinks to ul%0d: lowest bound on the flits held with dl_ready low %0d, %0d, %0d and %0d",
+             uplink, lowest[0], lowest[1], lowest[2], lowest[3]);
+    for (int k = 0; k < 4; k++) begin
+      if (lowest[k] > 128) begin
+        fail($sformatf("bench: dl%0d_ready never fell for room while all downlinks sent to ul%0d", k, uplink));
+      end
+    end
     cycles(40);
   endtask
 
@@ -1322,41 +1389,54 @@ module voq_group_tb;
   endfunction
 
   // TEST: SLOT CLOSE, TRUNCATION, DEFERRAL, FRAME TOO LONG
-  // Uplink 0: remainder stored, then ul_ready low through the close (abort).
-  // Uplink 1: source stopped mid-frame (filler), twice.
-  // Uplink 2: source slower than the drain, remainder partly stored.
-  // Uplink 3: frame too long for a window, a deferral and a withdrawn ul_sop.
+  // Downlink k feeds uplink k, and each uplink takes one of four roles, turned over the uplinks by the seed,
+  // which also picks the queue.
+  // Role 0: remainder stored, then ul_ready low through the close (abort).
+  // Role 1: source stopped mid-frame (filler), twice.
+  // Role 2: source slower than the drain, remainder partly stored.
+  // Role 3: frame too long for a window, a deferral and a withdrawn ul_sop.
   task automatic test_slot_close();
     int queue_list [];
     int window;
+    int queue;
+    int lane [4];
+    int rates [4];
     begin_test();
+    queue = $urandom % u_reference.num_queues;
+    lane[0] = $urandom % 4;
+    for (int role = 1; role < 4; role++) begin
+      lane[role] = (lane[0] + role) % 4;
+    end
     u_reference.strict_timing = 1;
-    u_reference.enforce_line_rate = 4'h8;
+    u_reference.enforce_line_rate = 4'(1 << lane[3]);
     set_noise(1, 1);
-    axi_write(A_CAL_ENTRY, entry_of(1, 1, 1, 1));
+    axi_write(A_CAL_ENTRY, entry_of(queue, queue, queue, queue));
     axi_write(A_CAL_ENTRY + 4, 32'h0);
-    set_rates(16'h10, 16'h10, 16'h10, 16'h1F);
+    for (int role = 0; role < 4; role++) begin
+      rates[lane[role]] = (role == 3) ? 16'h1F : 16'h10;
+    end
+    set_rates(rates[0], rates[1], rates[2], rates[3]);
     hold_sources(1);
     configure_calendar(96, 16, 2, 1);
-    void'(push(0, 0, 1, 3840));
-    void'(push(0, 0, 1, 250));
-    void'(push(0, 0, 1, 3840));
-    void'(push(0, 0, 1, 100));
-    void'(push(1, 1, 1, 2560));
-    void'(push(3, 3, 1, 2624));
-    void'(push(3, 3, 1, 1920));
-    void'(push(3, 3, 1, 1900));
-    void'(push(2, 2, 1, 3200));
-    void'(push(2, 2, 1, 128));
-    set_pace(2, 3);
+    void'(push(lane[0], lane[0], queue, 3840));
+    void'(push(lane[0], lane[0], queue, 250));
+    void'(push(lane[0], lane[0], queue, 3840));
+    void'(push(lane[0], lane[0], queue, 100));
+    void'(push(lane[1], lane[1], queue, 2560));
+    void'(push(lane[3], lane[3], queue, 2624));
+    void'(push(lane[3], lane[3], queue, 1920));
+    void'(push(lane[3], lane[3], queue, 1900));
+    void'(push(lane[2], lane[2], queue, 3200));
+    void'(push(lane[2], lane[2], queue, 128));
+    set_pace(lane[2], 3);
     @(posedge clk_core);
-    set_budget(0, -1);
-    set_budget(1, 11);
-    set_budget(3, -1);
+    set_budget(lane[0], -1);
+    set_budget(lane[1], 11);
+    set_budget(lane[3], -1);
     while (u_reference.next_boundary - u_reference.now > 48) begin
       cycles(1);
     end
-    set_budget(2, -1);
+    set_budget(lane[2], -1);
     window = 0;
     while (window < 4) begin
       wait_slot_start();
@@ -1366,14 +1446,14 @@ module voq_group_tb;
       if (u_reference.slot_index != 0) begin
         case (window)
           1: begin
-            set_budget(1, 40);
-            void'(push(1, 1, 1, 180));
-            void'(push(1, 1, 1, 1280));
-            void'(push(1, 1, 1, 128));
+            set_budget(lane[1], 40);
+            void'(push(lane[1], lane[1], queue, 180));
+            void'(push(lane[1], lane[1], queue, 1280));
+            void'(push(lane[1], lane[1], queue, 128));
           end
           2: begin
-            set_budget(1, -1);
-            void'(push(3, 3, 1, 300));
+            set_budget(lane[1], -1);
+            void'(push(lane[3], lane[3], queue, 300));
           end
           default: begin
           end
@@ -1387,20 +1467,20 @@ module voq_group_tb;
       end
       case (window)
         0: begin
-          ready_low_from[0] = 2;
-          ready_low_to[0] = 60;
-          ready_low_from[2] = 2;
-          ready_low_to[2] = 16;
+          ready_low_from[lane[0]] = 2;
+          ready_low_to[lane[0]] = 60;
+          ready_low_from[lane[2]] = 2;
+          ready_low_to[lane[2]] = 16;
         end
         1: begin
-          ready_low_from[0] = 1;
-          ready_low_to[0] = 60;
-          ready_low_from[1] = 1;
-          ready_low_to[1] = 1;
+          ready_low_from[lane[0]] = 1;
+          ready_low_to[lane[0]] = 60;
+          ready_low_from[lane[1]] = 1;
+          ready_low_to[lane[1]] = 1;
         end
         2: begin
-          ready_low_from[3] = 1;
-          ready_low_to[3] = 80;
+          ready_low_from[lane[3]] = 1;
+          ready_low_to[lane[3]] = 80;
         end
         default: begin
         end
@@ -1414,29 +1494,30 @@ module voq_group_tb;
 
     // Outcomes the scenario was built for
     cycles(50);
-    expect_read(queue_address(0, 1, Q_TRUNCATIONS), 32'd2);
-    expect_read(queue_address(0, 1, Q_FRAMES), 32'd2);
-    expect_read(queue_address(1, 1, Q_TRUNCATIONS), 32'd2);
-    expect_read(queue_address(1, 1, Q_FRAMES), 32'd2);
-    expect_read(queue_address(2, 1, Q_TRUNCATIONS), 32'd1);
-    expect_read(queue_address(2, 1, Q_FRAMES), 32'd1);
-    expect_read(queue_address(3, 1, Q_TRUNCATIONS), 32'd0);
-    expect_read(queue_address(3, 1, Q_FRAMES), 32'd3);
-    expect_read(queue_address(3, 1, Q_DROPS), 32'd1);
-    queue_list = '{1};
+    expect_read(queue_address(lane[0], queue, Q_TRUNCATIONS), 32'd2);
+    expect_read(queue_address(lane[0], queue, Q_FRAMES), 32'd2);
+    expect_read(queue_address(lane[1], queue, Q_TRUNCATIONS), 32'd2);
+    expect_read(queue_address(lane[1], queue, Q_FRAMES), 32'd2);
+    expect_read(queue_address(lane[2], queue, Q_TRUNCATIONS), 32'd1);
+    expect_read(queue_address(lane[2], queue, Q_FRAMES), 32'd1);
+    expect_read(queue_address(lane[3], queue, Q_TRUNCATIONS), 32'd0);
+    expect_read(queue_address(lane[3], queue, Q_FRAMES), 32'd3);
+    expect_read(queue_address(lane[3], queue, Q_DROPS), 32'd1);
+    queue_list = '{queue};
     finish_traffic(3000, queue_list);
-    truncation_then_same_queue();
+    truncation_then_same_queue((queue + 1 + $urandom % (u_reference.num_queues - 1)) % u_reference.num_queues);
   endtask
 
-  // Every slot names queue 2 on every uplink. A frame of 60 data flits is truncated at a close with ul_ready
-  // low, and the next slot, of the same queue, must send the frame behind it once the remainder is discarded.
-  task automatic truncation_then_same_queue();
+  // Every slot names the same queue on every uplink. A frame of 60 data flits is truncated at a close with
+  // ul_ready low, and the next slot, of the same queue, must send the frame behind it once the remainder is
+  // discarded.
+  task automatic truncation_then_same_queue(int queue);
     int first [4];
     int second [4];
     int f;
     int g;
     longint closed;
-    axi_write(A_CAL_ENTRY, entry_of(2, 2, 2, 2));
+    axi_write(A_CAL_ENTRY, entry_of(queue, queue, queue, queue));
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
     wait_slot_start();
     axi_write(A_CAL_LENGTH, 1);
@@ -1452,8 +1533,8 @@ module voq_group_tb;
     hold_sources(1);
     for (int k = 0; k < 4; k++) begin
       set_pace(k, 1);
-      first[k] = push(k, k, 2, 3840);
-      second[k] = push(k, k, 2, 64);
+      first[k] = push(k, k, queue, 3840);
+      second[k] = push(k, k, queue, 64);
     end
     hold_sources(0);
     repeat (4) begin
@@ -1477,8 +1558,8 @@ module voq_group_tb;
         expect_sent_in(k, second[k], closed + 1 + 16, closed + 96,
                        $sformatf("ul%0d frame in the window after the truncation", k));
       end
-      expect_read(queue_address(k, 2, Q_TRUNCATIONS), 32'd1);
-      expect_read(queue_address(k, 2, Q_FRAMES), 32'd1);
+      expect_read(queue_address(k, queue, Q_TRUNCATIONS), 32'd1);
+      expect_read(queue_address(k, queue, Q_FRAMES), 32'd1);
     end
     for (int u = 0; u < 4; u++) begin
       ready_mode[u] = READY_HIGH;
@@ -1487,14 +1568,14 @@ module voq_group_tb;
   endtask
 
   // TEST: TRUNCATION AT CLOSE, FRAME TOO LONG WHILE ARRIVING, DEFERRAL AFTER A SHORT FRAME, PAGE END
-  // Downlink k feeds uplink k, queue 2, and each uplink takes one of four roles. Entry 0 opens every uplink
-  // on queue 2 (the stomp and abort roles with the unused bit 6 set), entry 1 closes the stomp and abort
-  // roles while naming queue 2 and opens the other two on queue 4. Each round uses the window of entry 0
-  // (window A) and the next one (window B).
+  // Downlink k feeds uplink k, queue A, and each uplink takes one of four roles. Entry 0 opens every uplink
+  // on queue A (the stomp and abort roles with the unused bit 6 set), entry 1 closes the stomp and abort
+  // roles while naming queue A and opens the other two on queue B. Each round uses the window of entry 0
+  // (window A) and the next one (window B). The seed picks queues A and B and the order of the passes.
   // The stomp, filler and abort roles truncate a frame of 63 data flits, which fills eight pages with its
   // header, by a stored closing flit with stomp, by a filler, and by an abort. Round r leaves its remainder
   // stored, partly stored and still arriving, and the queue's next frame must leave whole in window B. In
-  // round 0 the filler role's discard ends at a page end, and a frame of queue 4 arrives before the queue's
+  // round 0 the filler role's discard ends at a page end, and a frame of queue B arrives before the queue's
   // next frame.
   // The special role, at the drain rate 0x1F: a queue drained exactly to a page end, another queue taking a
   // page, then a new frame for the first queue (round 0); a frame too long for the window that reaches the
@@ -1510,19 +1591,23 @@ module voq_group_tb;
 
   task automatic test_truncation();
     int queue_list [];
+    int first_shift;
     begin_test();
     u_reference.strict_timing = 1;
     u_reference.enforce_line_rate = 4'hF;
     set_noise(1, 1);
+    truncation_queue = $urandom % u_reference.num_queues;
+    truncation_other = (truncation_queue + 1 + $urandom % (u_reference.num_queues - 1)) % u_reference.num_queues;
+    first_shift = $urandom % 4;
     for (int pass = 0; pass < 4; pass++) begin
       if (pass > 0) begin
         reset_core(8);
         wait_t0();
         wait_slot_start();
       end
-      truncation_pass(pass);
+      truncation_pass((first_shift + pass) % 4);
     end
-    queue_list = '{2, 4};
+    queue_list = '{truncation_queue, truncation_other};
     finish_traffic(3000, queue_list);
   endtask
 
@@ -1539,13 +1624,13 @@ module voq_group_tb;
     end
     for (int u = 0; u < 4; u++) begin
       ready_mode[u] = READY_HIGH;
-      entry_a[8 * u +: 8] = 8'h82;
-      entry_b[8 * u +: 8] = 8'h84;
+      entry_a[8 * u +: 8] = {2'b10, 6'(truncation_queue)};
+      entry_b[8 * u +: 8] = {2'b10, 6'(truncation_other)};
       rates[u] = 16'h10;
     end
     for (int role = TRUNCATE_STOMP; role <= TRUNCATE_ABORT; role += 2) begin
-      entry_a[8 * lane[role] +: 8] = 8'hC2;
-      entry_b[8 * lane[role] +: 8] = 8'h02;
+      entry_a[8 * lane[role] +: 8] = {2'b11, 6'(truncation_queue)};
+      entry_b[8 * lane[role] +: 8] = {2'b00, 6'(truncation_queue)};
     end
     rates[lane[TRUNCATE_SPECIAL]] = 16'h1F;
     axi_write(A_CAL_ENTRY, entry_a);
@@ -1570,16 +1655,16 @@ module voq_group_tb;
       end
     end
     for (int role = TRUNCATE_STOMP; role <= TRUNCATE_ABORT; role++) begin
-      expect_read(queue_address(lane[role], 2, Q_TRUNCATIONS), 32'd3);
-      expect_read(queue_address(lane[role], 2, Q_FRAMES), 32'd3);
-      expect_read(queue_address(lane[role], 2, Q_DROPS), 32'd0);
+      expect_read(queue_address(lane[role], truncation_queue, Q_TRUNCATIONS), 32'd3);
+      expect_read(queue_address(lane[role], truncation_queue, Q_FRAMES), 32'd3);
+      expect_read(queue_address(lane[role], truncation_queue, Q_DROPS), 32'd0);
     end
-    expect_read(queue_address(lane[TRUNCATE_SPECIAL], 2, Q_FRAMES), 32'd7);
-    expect_read(queue_address(lane[TRUNCATE_SPECIAL], 2, Q_DROPS), 32'd1);
-    expect_read(queue_address(lane[TRUNCATE_SPECIAL], 2, Q_DEFERRALS), 32'd1);
-    expect_read(queue_address(lane[TRUNCATE_SPECIAL], 2, Q_TRUNCATIONS), 32'd0);
-    expect_read(queue_address(lane[TRUNCATE_SPECIAL], 4, Q_FRAMES), 32'd1);
-    expect_read(queue_address(lane[TRUNCATE_FILLER], 4, Q_FRAMES), 32'd1);
+    expect_read(queue_address(lane[TRUNCATE_SPECIAL], truncation_queue, Q_FRAMES), 32'd7);
+    expect_read(queue_address(lane[TRUNCATE_SPECIAL], truncation_queue, Q_DROPS), 32'd1);
+    expect_read(queue_address(lane[TRUNCATE_SPECIAL], truncation_queue, Q_DEFERRALS), 32'd1);
+    expect_read(queue_address(lane[TRUNCATE_SPECIAL], truncation_queue, Q_TRUNCATIONS), 32'd0);
+    expect_read(queue_address(lane[TRUNCATE_SPECIAL], truncation_other, Q_FRAMES), 32'd1);
+    expect_read(queue_address(lane[TRUNCATE_FILLER], truncation_other, Q_FRAMES), 32'd1);
     for (int u = 0; u < 4; u++) begin
       ready_mode[u] = READY_HIGH;
     end
@@ -1628,10 +1713,10 @@ module voq_group_tb;
     longint last;
     window_b = window_a + 2 * SLOT_TRUNCATION;
     last = window_a + SLOT_TRUNCATION - GUARD_TRUNCATION - 1;
-    frame = push(k, k, 2, 4032);
+    frame = push(k, k, truncation_queue, 4032);
     page_end = kind == TRUNCATE_FILLER && round == 0;
     if (!page_end) begin
-      next = push(k, k, 2, 64);
+      next = push(k, k, truncation_queue, 64);
     end
     ready_mode[k] = READY_WINDOW;
     ready_low_from[k] = (kind == TRUNCATE_ABORT) ? 1 : 2;
@@ -1663,8 +1748,8 @@ module voq_group_tb;
         // The discard ends exactly at a page end with the queue empty, another queue takes a page, and
         // then the queue's next frame arrives
         wait_cycle(window_a + 250);
-        void'(push(k, k, 4, 256));
-        next = push(k, k, 2, 64);
+        void'(push(k, k, truncation_other, 256));
+        next = push(k, k, truncation_queue, 64);
       end else if (round == 1) begin
         wait_cycle(window_a + 125);
         release_source(k, -1, 3);
@@ -1736,8 +1821,8 @@ module voq_group_tb;
     case (round)
       0: begin
         // Eight flits fill the queue's first page, and both frames leave in window A
-        first = push(k, k, 2, 64);
-        second = push(k, k, 2, 320);
+        first = push(k, k, truncation_queue, 64);
+        second = push(k, k, truncation_queue, 320);
         wait_cycle(window_a - 100);
         release_source(k, -1, 1);
         wait_cycle(window_a + 70);
@@ -1747,8 +1832,8 @@ module voq_group_tb;
         end
         wait_cycle(window_a + 100);
         release_source(k, 0, 1);
-        other = push(k, k, 4, 256);
-        first = push(k, k, 2, 640);
+        other = push(k, k, truncation_other, 256);
+        first = push(k, k, truncation_queue, 640);
         release_source(k, -1, 1);
         wait_cycle(window_b + SLOT_TRUNCATION - GUARD_TRUNCATION + 4);
         expect_sent_in(k, first, window_b, window_b + SLOT_TRUNCATION - GUARD_TRUNCATION - 1,
@@ -1759,9 +1844,9 @@ module voq_group_tb;
       1: begin
         // 80 data flits need 156 cycles at the rate of 0x1F, and the window has 120. The frame reaches the
         // head while the frame before it leaves.
-        other = push(k, k, 2, 640);
-        first = push(k, k, 2, 5120);
-        second = push(k, k, 2, 64);
+        other = push(k, k, truncation_queue, 640);
+        first = push(k, k, truncation_queue, 5120);
+        second = push(k, k, truncation_queue, 64);
         wait_cycle(window_a - 71);
         release_source(k, -1, 1);
         wait_cycle(window_a + SLOT_TRUNCATION - GUARD_TRUNCATION + 4);
@@ -1771,8 +1856,8 @@ module voq_group_tb;
       end
       default: begin
         // After the 64-byte frame, 61 data flits need all 120 cycles of a window
-        first = push(k, k, 2, 64);
-        second = push(k, k, 2, 3904);
+        first = push(k, k, truncation_queue, 64);
+        second = push(k, k, truncation_queue, 3904);
         wait_cycle(window_a - 100);
         release_source(k, -1, 1);
         wait_cycle(window_b + SLOT_TRUNCATION - GUARD_TRUNCATION + 4);
@@ -2129,8 +2214,10 @@ module voq_group_tb;
     logic [1:0] response;
     bit done;
     longint accepted;
+    int queue;
     int queue_list [];
     begin_test();
+    queue = $urandom % u_reference.num_queues;
     hold_sources(1);
     for (int k = 0; k < 4; k++) begin
       push_raw(k, {16{$urandom}}, 0);
@@ -2144,19 +2231,25 @@ module voq_group_tb;
         expect_read(queue_address(p, (4 * p + kind) % u_reference.num_queues, kind), counter_value(kind));
       end
     end
-    axi_write(A_CAL_ENTRY, entry_of(2, 2, 2, 2));
+    axi_write(A_CAL_ENTRY, entry_of(queue, queue, queue, queue));
     axi_write(A_CAL_ENTRY + 4 * 200, 32'h0000_0000);
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
     for (int k = 0; k < 4; k++) begin
-      set_endless(k, 1, k, 2, 2000);
+      set_endless(k, 1, k, queue, 1500 + $urandom % 1000);
     end
     configure_calendar(200, 16, 1, 1);
     wait_slot_start();
-    cycles(60);
+    cycles(40 + $urandom % 40);
 
     // Downlink 1 waits between frames with a header offered through the reset
     set_endless(1, 0, 0, 0, 64);
     while (queued(1) > 0 || dl_valid[1]) begin
+      cycles(1);
+    end
+
+    // Downlink 0 is inside a frame, with flits to spare, when the reset falls
+    while (u_reference.dl_frame[0] < 0 ||
+           u_reference.frame_flits[u_reference.dl_frame[0]] - u_reference.frame_got[u_reference.dl_frame[0]] < 24) begin
       cycles(1);
     end
 
@@ -2167,7 +2260,7 @@ module voq_group_tb;
         logic [31:0] cut_value;
         logic [1:0] cut_response;
         bit cut_done;
-        axi_access(0, queue_address(1, 2, Q_FRAMES), 32'h0, 4'hF, cut_value, cut_response, cut_done);
+        axi_access(0, queue_address(1, queue, Q_FRAMES), 32'h0, 4'hF, cut_value, cut_response, cut_done);
         if (!cut_done) begin
           fail("read in flight at the core reset never completed");
         end
@@ -2178,7 +2271,7 @@ module voq_group_tb;
     end
     cycles(1);
     rst_core_n = 0;
-    void'(push(1, 1, 2, 640));
+    void'(push(1, 1, queue, 64 + $urandom % 1000));
     set_endless(0, 0, 0, 0, 64);
     set_endless(2, 0, 0, 0, 64);
     set_endless(3, 0, 0, 0, 64);
@@ -2220,8 +2313,8 @@ module voq_group_tb;
 
     // A core reset aborts a partition BIST
     axi_write(port_address(3, P_BIST_CONTROL), 32'h1);
-    cycles(200);
-    reset_core(8);
+    cycles(100 + $urandom % 200);
+    reset_core(4 + $urandom % 8);
     wait_t0();
     expect_read(port_address(3, P_BIST_STATUS), 32'h0);
     expect_read(port_address(3, P_FREE_PAGES), 32'd256);
@@ -2248,13 +2341,93 @@ module voq_group_tb;
     // Traffic resumes
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
     for (int k = 0; k < 4; k++) begin
-      set_endless(k, 1, k, 2, 700);
+      set_endless(k, 1, k, queue, 400 + $urandom % 600);
     end
     configure_calendar(200, 16, 1, 1);
     wait_slot_start();
     cycles(400);
-    queue_list = '{2};
+    queue_list = '{queue};
     finish_traffic(4000, queue_list);
+    traffic_through_reset(4 + $urandom % 12);
+  endtask
+
+  // TRAFFIC THROUGH A CORE RESET
+  // The partitions leave reset after the top, so the crossbar meets each of them at its own release. Frames
+  // and partition register writes are offered through the reset. No flit may be taken while the reset
+  // holds, and every frame taken from the first cycle of dl_ready on must leave whole.
+  task automatic traffic_through_reset(int reset_cycles);
+    logic [31:0] value;
+    int rates [4];
+    int queue_low;
+    int queue_list [];
+    longint taken [4];
+    longint first_taken [4];
+    bit writes_done;
+    queue_low = 1 + $urandom % (u_reference.num_queues - 4);
+    for (int p = 0; p < 4; p++) begin
+      rates[p] = 16'h10 + $urandom % 32;
+    end
+    hold_sources(1);
+    @(negedge clk_core);
+    rst_core_n = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 24; i++) begin
+        void'(push(k, $urandom % 4, queue_low + $urandom % 4, 64 + $urandom % 200));
+      end
+    end
+
+    // Offered only once the reset has acted, since flits taken before it are lost with the buffers
+    cycles(8);
+    hold_sources(0);
+    writes_done = 0;
+    fork
+      begin
+        for (int p = 0; p < 4; p++) begin
+          axi_write(port_address(p, P_DRAIN_RATE), rates[p]);
+        end
+        writes_done = 1;
+      end
+    join_none
+    cycles(reset_cycles);
+    for (int k = 0; k < 4; k++) begin
+      taken[k] = u_reference.dl_accepted[k];
+      first_taken[k] = -1;
+    end
+    rst_core_n = 1;
+    wait_t0();
+    while (first_taken[0] < 0 || first_taken[1] < 0 || first_taken[2] < 0 || first_taken[3] < 0) begin
+      for (int k = 0; k < 4; k++) begin
+        if (first_taken[k] < 0 && u_reference.dl_accepted[k] != taken[k]) begin
+          first_taken[k] = u_reference.last_dl_transfer_of[k] - u_reference.t0;
+        end
+      end
+      if (u_reference.now > u_reference.t0 + 200) begin
+        fail("a downlink took no flit in the 200 cycles after the core reset");
+        break;
+      end
+      cycles(1);
+    end
+    $display("NOTE first flit taken after the core reset (test_mode %0d): cycle %0d, %0d, %0d and %0d from t0",
+             test_mode, first_taken[0], first_taken[1], first_taken[2], first_taken[3]);
+    if (first_taken[0] != 0) begin
+      fail($sformatf("dl0 offered a flit at t0 but took its first %0d cycles later", first_taken[0]));
+    end
+    while (!writes_done && u_reference.now < u_reference.t0 + 2000) begin
+      cycles(1);
+    end
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_DRAIN_RATE), rates[p]);
+    end
+    expect_read(A_PORT_READY, 32'hF);
+
+    // Every frame taken leaves whole
+    queue_list = new[4];
+    for (int e = 0; e < 4; e++) begin
+      axi_write(A_CAL_ENTRY + 16'(4 * e), entry_of(queue_low + e, queue_low + e, queue_low + e, queue_low + e));
+      queue_list[e] = queue_low + e;
+    end
+    configure_calendar(200, 16, 4, 1);
+    finish_traffic(6000, queue_list);
   endtask
 
   // TEST: AXI RESET
@@ -2405,6 +2578,7 @@ module voq_group_tb;
     cycles(400);
     queue_list = '{1, 2};
     finish_traffic(8000, queue_list);
+    traffic_through_reset(4 + $urandom % 12);
   endtask
 
   // The reset ports bypass the synchronizers in test mode
@@ -2891,6 +3065,10 @@ module voq_group_tb;
     finish_traffic(6000, queue_list);
   endtask
 
+  function automatic string room_text(int k);
+    return (u_reference.room_bound_low[k] >= 1000000) ? "never low" : $sformatf("%0d", u_reference.room_bound_low[k]);
+  endfunction
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2921,15 +3099,20 @@ module voq_group_tb;
     $display("FIGURE cycles %0d", u_reference.now);
     $display("NOTE %0d frames, %0d AXI reads, %0d AXI writes, %0d reads unchecked while busy",
              u_reference.frame_count, u_reference.axi_reads, u_reference.axi_writes, u_reference.unchecked_reads);
+    $display("NOTE lowest bound on the flits held with dl_ready low for room: %s, %s, %s and %s",
+             room_text(0), room_text(1), room_text(2), room_text(3));
+    $display("NOTE frame hash %h payload hash %h", u_reference.frame_hash, u_reference.payload_hash);
     for (int u = 0; u < 4; u++) begin
       $display("NOTE ul%0d delivered %0d frames", u, u_reference.delivered[u].size());
     end
+    // A failed run ends with a non-zero exit status in every simulator, not only with its verdict line
     if (u_reference.errors == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL %0d errors", u_reference.errors);
+      $fatal(1, "test %s seed %0d failed with %0d errors", test_name, seed, u_reference.errors);
     end
-    $finish;
   end
 
 endmodule

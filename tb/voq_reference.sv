@@ -112,6 +112,7 @@ module voq_reference (
   int     frame_got [MAX_FRAMES];
   int     frame_state [MAX_FRAMES];
   int     frame_sent [MAX_FRAMES];
+  int     frame_gone [MAX_FRAMES];     // flits, header included, known to have left the downlink buffer
   longint frame_head_time [MAX_FRAMES];
   longint frame_sop_time [MAX_FRAMES];
   bit     frame_may [MAX_FRAMES];
@@ -139,9 +140,13 @@ module voq_reference (
   longint dl_out [4];
   longint last_dl_transfer;
   longint last_dl_transfer_port [4];
+  longint last_dl_transfer_of [4];
   longint cross_bound;                 // crossing bound with its drain margin, 0 while not checked
+  longint room_bound_low [4];          // lowest bound on the flits held while dl_ready was low for room
   longint dl_offered [4];
   longint dl_accepted [4];
+  logic [63:0] frame_hash;             // headers accepted and their cycles, to compare seeds
+  logic [63:0] payload_hash;           // every accepted flit
   bit     trace_ready [4];
 
   // PARTITION OCCUPANCY
@@ -548,7 +553,17 @@ module voq_reference (
     r = frame_downlink[f] * 4 + frame_uplink[f];
     while (route[r].size() > 0 && (route[r][0] < f || (inclusive && route[r][0] == f))) begin
       g = route[r].pop_front();
-      dl_out[frame_downlink[g]] += frame_flits[g] + 1;
+      count_gone(g, frame_flits[g] + 1);
+    end
+  endfunction
+
+  // ROOM IN A DOWNLINK BUFFER
+  // A flit has left its downlink buffer once it or a later flit of its route is seen at the uplink. Frames
+  // cross whole and in order, so a frame taken at the uplink has left with its header and first flit.
+  function automatic void count_gone(int f, int flits);
+    if (flits > frame_gone[f]) begin
+      dl_out[frame_downlink[f]] += flits - frame_gone[f];
+      frame_gone[f] = flits;
     end
   endfunction
 
@@ -706,6 +721,7 @@ module voq_reference (
     flit_count += flits;
     frame_got[f] = 0;
     frame_sent[f] = 0;
+    frame_gone[f] = 0;
     frame_state[f] = F_PENDING;
     frame_head_time[f] = now;
     frame_may[f] = 0;
@@ -746,6 +762,15 @@ module voq_reference (
     end
   endfunction
 
+  function automatic logic [63:0] fold_flit(logic [511:0] data);
+    logic [63:0] folded;
+    folded = '0;
+    for (int w = 0; w < 8; w++) begin
+      folded = {folded[56:0], folded[63:57]} ^ data[64 * w +: 64];
+    end
+    return folded;
+  endfunction
+
   function automatic void observe_downlinks();
     int f;
     int length;
@@ -762,6 +787,11 @@ module voq_reference (
         continue;
       end
       dl_accepted[k]++;
+      last_dl_transfer_of[k] = now;
+      payload_hash = (payload_hash ^ fold_flit(dl_data[k]) ^ {61'h0, dl_head[k], 2'(k)}) * 64'h0000_0100_0000_01B3;
+      if (dl_frame[k] < 0 && dl_head[k]) begin
+        frame_hash = (frame_hash ^ {24'(now), 14'h0, 2'(k), dl_data[k][21:0]}) * 64'h0000_0100_0000_01B3;
+      end
       last_dl_transfer = now;
       f = dl_frame[k];
       if (f >= 0) begin
@@ -807,6 +837,9 @@ module voq_reference (
       return;
     end
     for (int k = 0; k < 4; k++) begin
+      if (!dl_ready[k] && !bist_dl_active[k] && dl_in[k] - dl_out[k] < room_bound_low[k]) begin
+        room_bound_low[k] = dl_in[k] - dl_out[k];
+      end
       if (!dl_ready[k] && !bist_dl_active[k] && dl_in[k] - dl_out[k] < DL_ROOM_LOW) begin
         fail($sformatf("dl%0d_ready low with at most %0d flits held in its buffer", k, dl_in[k] - dl_out[k]));
       end
@@ -1236,6 +1269,9 @@ module voq_reference (
       frame_sent_at_close[f] = i;
       if (transfer) begin
         frame_sent[f] = i + 1;
+        if (real_next) begin
+          count_gone(f, i + 2);
+        end
         frame_close_kind[f] = own_last ? CLOSE_OWN_LAST : (real_next ? CLOSE_STORED : CLOSE_FILLER);
         if (stomp || !eop) begin
           truncate_frame(u, f);
@@ -1288,6 +1324,9 @@ module voq_reference (
         end
         open_next[u] = i + 1;
         frame_sent[f] = i + 1;
+        if (i < frame_got[f]) begin
+          count_gone(f, i + 2);
+        end
         if (eop) begin
           finish_whole(u, f);
         end
@@ -1600,7 +1639,7 @@ module voq_reference (
     for (int u = 0; u < 4; u++) begin
       while (route[k * 4 + u].size() > 0 && route[k * 4 + u][0] < bist_dl_frames[k]) begin
         frame = route[k * 4 + u].pop_front();
-        dl_out[k] += frame_flits[frame] + 1;
+        count_gone(frame, frame_flits[frame] + 1);
       end
     end
   endfunction
@@ -2181,6 +2220,11 @@ module voq_reference (
     enforce_line_rate = 4'h0;
     stomp_note = 0;
     frame_count = 0;
+    frame_hash = 64'h0;
+    for (int k = 0; k < 4; k++) begin
+      room_bound_low[k] = 1000000;
+    end
+    payload_hash = 64'h0;
     flit_count = 0;
     last_dl_transfer = 0;
     cross_bound = 0;
