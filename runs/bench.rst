@@ -164,11 +164,12 @@ partition's drop counter taking a held drop while the drain reports one.
 
 Known weaknesses of the bench: eligibility and exact deferral counts are checked only in runs without
 crossbar contention; ``DROPS``, ``FREE_PAGES`` and ``FLITS`` are checked as ranges where the ports cannot
-pin them down; the room check for ``dl_ready`` uses an upper bound on the flits held; the crossing bound is
+pin them down; the room check for ``dl_ready`` uses an upper bound on the flits held, which is exact only in
+the incast run (see Exit status, seeds, room and resets); the crossing bound is
 measured at the uplink; overlapping discards in one partition have no directed test; the reference keeps two
 versions of a calendar entry or drain rate near a slot boundary, not every value written in that time; a
 BIST's duration is bounded only from below by its access count and loosely from above. Not run here:
-gate-level simulation, the four-state simulator on all twelve runs.
+gate-level simulation, and the four-state simulator on all twelve runs, which ran later (below).
 
 Random starts and the bist miss
 -------------------------------
@@ -206,8 +207,266 @@ drain never reports its drops fails with ``counter at 6128 reads 0, expected 2 t
 whose downlink buffer drops ready with 12 rows free in a bank after a BIST fails with ``dl0_ready low with
 at most 108 flits held`` (seed 7) and ``dl2_ready low with at most 105 flits held`` (seed 1).
 
-Weaknesses found on the way, not yet mended: the room check for ``dl_ready`` counts a frame as gone only once
-it leaves an uplink, so its bound runs 200 to 3,000 flits above the real occupancy in bist, workload and
-admission, and an early drop of ready is caught only while few frames are outstanding; the runs incast,
-line_rate, slot_close, truncation, reset_core and workload draw the same traffic for every seed; the bench
-ends with exit status 0 after ``BENCH FAIL``, and is judged by that line.
+Weaknesses found on the way: the room check for ``dl_ready`` counted a frame as gone only once it left an
+uplink, so its bound ran 200 to 3,000 flits above the real occupancy in bist, workload and admission, and an
+early drop of ready was caught only while few frames were outstanding; the runs incast, line_rate,
+slot_close, truncation, reset_core and workload drew the same traffic for every seed; the bench ended with
+exit status 0 after ``BENCH FAIL``. The next section mends the last two and narrows the first.
+
+Exit status, seeds, room and resets
+-----------------------------------
+
+This work changed only the bench and added ``make bench-rtl``. The RTL is that of the landed commit
+79e258e. Short runs were built in Verilator 5.046 without optimization and run with ``+test`` and ``+seed``.
+The four-state simulator ran every test through ``make bench-rtl``. The sign-off command's bench check
+passed at both levels on the final bench:
+
+.. code-block:: text
+
+   voq_group    PASS  bench        16 of 16 items passed, 324 s
+   uplink_port  PASS  bench        15 of 15 items passed, 325 s
+
+Its twelve runs take 141,747 cycles and 12.6 s of simulation together (``rtl_simulation_s``), against the
+command's 40 s. The workload's figures stand at 100.00 and 100.00 in the same window of 546.5 to 1,587.9 ns.
+
+Failing runs
+~~~~~~~~~~~~
+
+A failing run printed ``BENCH FAIL`` and then ended with ``$finish``, so it exited 0 in both simulators and
+only its verdict line told. The verdict of a failing run and the watchdog now end with ``$fatal``, after the
+``BENCH FAIL`` line, and a passing run still ends with ``$finish``. ``make bench-rtl`` runs every test in the
+four-state simulator at seeds 1 and 2 (``BENCH_SEEDS``) and counts a run as passed only with exit status 0
+and ``BENCH PASS`` as its verdict.
+
+We seeded two faults in copies of RTL files in the build folder, never in ``rtl/``:
+
+- a downlink buffer whose room check asks for six free rows in each bank instead of two, so ``dl_ready``
+  falls about eight flits early;
+- a partition whose ingress stays in reset for 12 cycles after ``in_ready`` rises, so the partition takes
+  flits while the logic behind its port is still in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault, run
+     - Simulator
+     - Bench before
+     - Bench after
+   * - early ``dl_ready``, incast seed 1
+     - Verilator, RTL assertions off as in the mutant check
+     - ``BENCH FAIL 1769 errors``, exit 0
+     - ``BENCH FAIL 5564 errors``, exit 1
+   * - ingress in reset, reset_core seed 1
+     - Verilator
+     - ``BENCH PASS``, exit 0
+     - ``BENCH FAIL 37 errors``, exit 1
+   * - ingress in reset, reset_core seed 1
+     - four-state simulator
+     - not run
+     - ``BENCH FAIL 38 errors``, exit 1
+
+The first failing lines after the change:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 896 (607827): dl1_ready low with at most 119 flits held in its buffer
+   [12949000] %Fatal: voq_group_tb.sv:3114: Assertion failed in voq_group_tb: test incast seed 1 failed with 5564 errors
+
+   BENCH FAIL cycle 12760 (8651619): ul1: presented frame matches no frame waiting in the slot's queue (word0 b7009600)
+   [13589000] %Fatal: voq_group_tb.sv:3114: Assertion failed in voq_group_tb: test reset_core seed 1 failed with 37 errors
+
+With the RTL's own assertions on, the early ``dl_ready`` copy stops first at the buffer's ``room_rule``
+assertion, also with exit status 1.
+
+Seeds
+~~~~~
+
+Six tests drew the same frames at the same cycles for every seed, and only their payload bytes followed
+``+seed``. Each now takes its choices from the seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What the seed picks
+   * - workload
+     - a frame length for each of 16 rotation steps, 896 to 1,152 bytes and the same on all four downlinks
+       at a step, so every step stays a permutation; the four queues; the rotation's first uplink; the phase
+       of each uplink's 400 Gb/s ``ul_ready`` pattern
+   * - line_rate
+     - the two queues, the rotation's first uplink, the phase of the ``ul_ready`` patterns
+   * - incast
+     - the four queues, the length of the long frames (1,024 to 2,047 bytes), the uplink of the new phase 4
+   * - slot_close
+     - the queue, which uplink takes each of the four roles, and the queue of the closing part
+   * - truncation
+     - queues A and B, and the order in which the four passes move the roles
+   * - reset_core
+     - the queue, the lengths of the endless frames, when and for how long the resets in traffic fall, and
+       the frames of the new traffic through a reset
+
+The bench prints ``NOTE frame hash H payload hash P``, over every accepted header with its cycle and over
+every accepted flit. Before the change, seeds 1 and 2 gave equal frame hashes and equal cycle counts in
+workload, line_rate, incast, slot_close and truncation, and equal cycle counts in reset_core. After it, every
+test gives a different frame hash for each of seeds 1 to 8 in Verilator, and for seeds 1 and 2 in the
+four-state simulator. A reset_core run now waits until downlink 0 is inside a frame with 24 or more flits to
+come before its reset falls, because a random length could otherwise end that frame just before the reset,
+and the run's check that downlink 0 resumes in mid-frame would fail on the bench's own timing.
+
+Downlink room
+~~~~~~~~~~~~~
+
+``dl<k>_ready`` may be low for room only while at least 120 of the buffer's 128 places are taken or
+promised, and never for another reason, such as a write that meets a busy bank ("Flatworm-VOQ interface",
+Downlinks). The bench cannot see the buffer, so it holds the flits accepted less the flits known to have
+left as an upper bound on the occupancy, and fails a cycle with ``dl_ready`` low outside reset and BIST in
+which that bound is below 120. A flit used to count as gone only once its whole frame had left an uplink. It now counts as gone once it, or a later flit of its downlink and
+uplink, has been seen at the uplink, since frames cross whole and in order. Where a frame waits in a
+partition for its slot, the ports cannot show that it has left the buffer, and the bound stays high.
+
+Phase 4 of incast makes the check exact on every downlink. All four downlinks send long frames to one
+uplink, whose window stays open with ``ul_ready`` high and its queue draining at one flit a cycle. A buffer
+fills while another holds the match, and all its earlier flits have been seen at the uplink by then, so the
+bound equals its occupancy when its ready falls. Before, downlink 3 never met the check in incast.
+
+Lowest bound seen in a cycle with ``dl_ready`` low for room, over the four downlinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (seeds 1 and 2)
+     - After (seeds 1 to 8)
+   * - incast
+     - 125 (downlinks 0 to 2, downlink 3 never low)
+     - 125 on every downlink in every seed
+   * - registers
+     - 127 to 443
+     - 127 to 428
+   * - bist
+     - 125 to 751
+     - 125 to 751
+   * - ready_random
+     - 181 to 261
+     - 173 to 509
+   * - reset_axi
+     - 209 to 236
+     - 127 to 236
+   * - workload, line_rate, slot_close, truncation, admission, reset_core
+     - never low
+     - never low
+
+The design's ready falls at a bound of 125 in phase 4. A buffer copy whose ready falls two rows early in
+each bank reads 121 there and passes, as the interface allows. The copy that falls about eight flits early
+fails with ``dl1_ready low with at most 119 flits held`` (above).
+
+Resets at the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions receive the core reset one register after the top ("Flatworm-VOQ interface", Clocks and
+resets), so the crossbar and a partition leave reset in different cycles. A new step ends reset_core in
+func and the test-mode phase of reset_axi. It is written from the interface's reset rules alone:
+
+- Each downlink holds 24 frames of 64 to 263 bytes for all four uplinks and four queues. Flits are offered
+  only once the reset has acted, since flits taken before it go with the flushed buffers, and they stay
+  offered through the reset (4 to 15 cycles more), in which no flit may be taken.
+- A write of ``DRAIN_RATE`` to every partition is offered through the reset. Each must read back, and
+  ``PORT_READY`` must read 0xF.
+- Downlink 0 must take a flit in the first cycle of ``dl0_ready`` after the release ("The first cycle in
+  which a port can accept a transfer after a reset is an ordinary cycle"). All four downlinks took their
+  first flit at t0 in func and in test mode.
+- Every frame taken after the release must leave whole once the calendar runs, and the counters must agree.
+
+The step does not rest on the RTL's present timing, and so it cannot see a short gap. In this RTL the
+first flit taken at t0 reaches the partitions' inputs 10 cycles after their ``rst_n`` pins rise (a probe in
+a copy of the RTL). A copy whose crossbar ignores ``in_ready`` passes, as do copies whose ingress stays in
+reset 1 to 4 cycles after ``in_ready`` rises. The copy that keeps it in reset 12 cycles fails (table above).
+A copy that gives the partitions their reset one or more registers later fails earlier, on the rule that
+``ul_stomp`` is high from 6 cycles after ``rst_core_n`` falls. So from the ports, a partition that takes
+flits while its logic is in reset is caught only when the gap outlasts the path from the downlink port to
+the partition, about 9 cycles here.
+
+Per-test results
+~~~~~~~~~~~~~~~~
+
+Every run passes, each line below with exit status 0 and ``BENCH PASS``. The cycle counts of the two
+simulators differ at one seed because their random generators differ; both follow ``+seed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Verilator, seed 1
+     - Verilator, seed 2
+     - Four-state simulator, seed 1
+     - Four-state simulator, seed 2
+   * - workload
+     - pass, 5,939 cycles
+     - pass, 5,935 cycles
+     - pass, 5,761 cycles
+     - pass, 5,929 cycles
+   * - line_rate
+     - pass, 4,083 cycles
+     - pass, 4,083 cycles
+     - pass, 4,083 cycles
+     - pass, 4,083 cycles
+   * - ready_random
+     - pass, 6,071 cycles
+     - pass, 4,615 cycles
+     - pass, 6,013 cycles
+     - pass, 5,267 cycles
+   * - incast
+     - pass, 19,331 cycles
+     - pass, 19,153 cycles
+     - pass, 19,241 cycles
+     - pass, 19,241 cycles
+   * - slot_close
+     - pass, 2,875 cycles
+     - pass, 2,875 cycles
+     - pass, 2,875 cycles
+     - pass, 2,875 cycles
+   * - truncation
+     - pass, 14,069 cycles
+     - pass, 14,069 cycles
+     - pass, 14,069 cycles
+     - pass, 14,069 cycles
+   * - admission
+     - pass, 21,343 cycles
+     - pass, 21,343 cycles
+     - pass, 25,007 cycles
+     - pass, 21,327 cycles
+   * - reset_core
+     - pass, 14,891 cycles
+     - pass, 14,883 cycles
+     - pass, 14,975 cycles
+     - pass, 14,887 cycles
+   * - reset_axi
+     - pass, 9,984 cycles
+     - pass, 9,944 cycles
+     - pass, 9,849 cycles
+     - pass, 10,114 cycles
+   * - registers
+     - pass, 24,113 cycles
+     - pass, 23,913 cycles
+     - pass, 23,313 cycles
+     - pass, 23,713 cycles
+   * - bist
+     - pass, 14,433 cycles
+     - pass, 14,431 cycles
+     - pass, 14,901 cycles
+     - pass, 14,457 cycles
+
+In Verilator every test also passes at seeds 3 to 8 (88 runs with seeds 1 and 2). ``make bench-rtl`` took
+50 s for its 22 runs. With the partition copy whose ingress stays in reset, it ends:
+
+.. code-block:: text
+
+   bench-rtl: reset_core seed 1 exit 1, BENCH FAIL 38 errors
+   bench-rtl: 1 of 1 runs failed, logs in build/bench/e12
+   make: *** [Makefile:98: bench-rtl] Error 1
+
+Not run here: the mutant and coverage checks on the new bench, gate-level simulation, and random starts.
+Still open: the room bound is exact only in incast and runs up to 751 flits above the occupancy where frames
+wait in a partition (bist, registers, ready_random, reset_axi), so an early fall of ``dl_ready`` is caught
+in those runs only while few frames wait; a partition that takes flits while its logic is in reset is
+caught from the ports only when the gap exceeds about 9 cycles.

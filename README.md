@@ -99,9 +99,10 @@ Open, each listed with its figure in `signoff/pending`:
   after it (SIGNOFF OPEN, same figures) and the top's power, ir and levels checks were run again alone
   (runs/signoff_5.rst). A whole run of the top on the present rows, after the partition's, has not been
   made; the next whole runs go in that order (`make signoff`).
-- The bench has known weaknesses (runs/bench.rst, Random starts and the bist miss): the dl_ready bound is
-  loose, several tests ignore +seed, and the bench exits 0 after BENCH FAIL, so only its printed verdict
-  counts.
+- The bench has known weaknesses (runs/bench.rst, Exit status, seeds, room and resets): its bound on a
+  downlink buffer's occupancy is exact only in the incast run and runs up to 751 flits high where frames wait
+  in a partition, and from the ports a partition that takes flits while its logic is in reset is caught only
+  when the gap exceeds about 9 cycles.
 - The test-mode timing of functional inputs assumes that the tester drives them 2 ns after their group's edge
   (constraints/voq_group/test_ports.sdc); a neighbour that drove them from its own flop at the edge would
   need that statement revisited.
