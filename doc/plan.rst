@@ -933,10 +933,10 @@ Clock tree
 
 Every register of the design, the partitions' included, is balanced to one insertion from the root. The
 top's tree reaches each partition's ``clk`` pin earlier by the partition's internal insertion, taken from
-its timing model. The AXI domain's own tree is shallow, so two chains of buffers beside its mux bring its
-registers to the top's clk_core registers: one below the mux, for every mode, sized in capture mode, where
-``test_clk4`` feeds both muxes; one on ``clk_axi``'s way in, for func mode alone. The tree stage sizes both
-from the registers' mean arrival at FF.
+its timing model, which is written from the routed partition's extracted wires. The AXI domain's own tree
+is shallow, so two chains of buffers beside its mux bring its registers to the top's clk_core registers: one
+below the mux, for every mode, sized in capture mode, where ``test_clk4`` feeds both muxes; one on
+``clk_axi``'s way in, for func mode alone. The tree stage sizes both from the registers' mean arrival at FF.
 
 .. list-table::
    :header-rows: 1
@@ -948,11 +948,15 @@ from the registers' mean arrival at FF.
    * - Partition insertion
      - at most 300 ps at SS
      - About six buffer levels of about 50 ps over 196 x 499 um, 22,000 flops and 32 macros. Not met: the
-       clk pin stands at the south edge and the farthest registers about 590 um from it, and the trees built
-       give 403 to 502 ps (runs/partition_cts_1.rst); a listed miss
+       clk pin stands at the south edge and the farthest registers about 590 um from it, which a repeated
+       wire alone reaches in about 240 ps. The builder branches two ways per cell, 16 to 18 cells deep, and
+       gives 421 to 455 ps at the tree stage; hand-built trees of 8 cells were not balanced
+       (runs/partition_cts_1.rst, runs/partition_cts_2.rst); a listed miss
    * - Whole insertion
      - at most 500 ps at SS
-     - The partition's and about 200 ps from the root to the farthest partition pin, about 360 um
+     - The partition's and about 200 ps from the root to the farthest partition pin, about 360 um. Not met:
+       the top's registers are at 676 ps at SS, 254 to 260 ps to the partitions' pins and their 410 ps
+       (runs/partition_cts_2.rst)
    * - Port registers
      - within 30 ps of the mean at every corner
      - Meets the sign-off bound for ASAP7 however it is read (5% of the period is 34 ps)

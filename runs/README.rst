@@ -300,3 +300,12 @@ files named in the last column.
      - not run
      - 72,603 cells synthesized, 63% after repair
      - rtl_timing_1.rst
+   * - uplink_port, voq_group
+     - clock trees read level by level; hand-built partition trees in scratch sessions (not taken); partition views with the extracted wires, top rebuilt to the tree
+     - -232.7 (top, tree stage, propagated)
+     - 
+     - -89.8 (top, tree stage)
+     - 
+     - 
+     - top registers 676 ps at SS, partitions' within 12 ps of them; top port window 21.7 ps at SS
+     - partition_cts_2.rst
