@@ -34,10 +34,14 @@ ci:
 	@echo "ci: $(words $(SIGNOFF_LEVELS) flow) passed, 0 failed"
 
 $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)): signoff-ci-%:
-	signoff run signoff/$*.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-$*
+	@start=$$(date +%s); \
+	signoff run signoff/$*.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-$* || exit 1; \
+	echo "$@: done in $$(( $$(date +%s) - start )) s"
 
 flow-ci:
-	@$(MAKE) --no-print-directory -j 1 finish-uplink_port finish-voq_group gate-ci equiv-ci early-ci checks-ci
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 1 finish-uplink_port finish-voq_group gate-ci equiv-ci early-ci checks-ci || exit 1; \
+	echo "$@: done in $$(( $$(date +%s) - start )) s"
 
 early-ci:
 	@for level in $(SIGNOFF_LEVELS); do \
