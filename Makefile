@@ -7,6 +7,7 @@ include scripts/layout_checks.mk
 include scripts/flat_timing.mk
 include scripts/gatesim.mk
 include scripts/ir.mk
+include scripts/routing_budget.mk
 
 .DEFAULT_GOAL := ci
 
