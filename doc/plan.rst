@@ -505,9 +505,16 @@ face each other across a pin channel. The backs of neighbouring pairs abut. The 
 holding and read registers of its two macros, about 250 um2, under a density limit that keeps tracks free
 for the 2 x 267 macro pins.
 
-The ingress and write logic lie in the strip along the south edge, next to the ``in_*`` pins. The bank
-multiplexer, drain engine and uplink register lie in the strip along the north edge, under the ``ul_*``
-pins. The multiplexer is distributed over the rows, so data narrow as they move north.
+The control lies in the strip along the south edge, next to the ``in_*``, ``slot_*`` and ``cfg_*`` pins:
+ingress, the buffer's control with its queue state and page tables, the drain's control, the counters, the
+registers and the memory test's control. The read-ahead FIFO's data and the uplink data register lie in the
+strip along the north edge, under the ``ul_*`` pins, with the uplink flags in a 5.4 um strip beside the pins.
+In each macro row the banks' read registers, the row's merge and the memory test's compares stand in the
+south 38.34 um of the pin channels, beside the macros' read data pins, and the holding registers and write
+data multiplexers in the rest, beside the write data pins. The multiplexer is distributed over the rows, so
+data narrow as they move north. The first placement holds each of these groups in a region of its own,
+with the logic that feeds only it. The regions go before the timing-driven placement and repair, whose
+buffers join no region (Partition routing budget).
 
 .. list-table::
    :header-rows: 1
@@ -527,8 +534,8 @@ pins. The multiplexer is distributed over the rows, so data narrow as they move 
      - A margin of 1.08 um around the core.
    * - Macro rows
      - Row pitch 97.2 um (84 um and a 12.96 um corridor of rows for the control and the clock tree, on the
-       macro grid), so the four rows take 375.6 um. Of the 120.93 um left, 55% goes to the south strip and
-       the rest to the north strip.
+       macro grid), so the four rows take 375.6 um. Of the 120.93 um left, 78% goes to the south strip,
+       which holds the control at about 37% density, and the rest to the north strip (93.96 and 28.32 um).
 
 The flop estimate came from the registers that the design fixes. The sizing run measured 21,990 flops at 15
 queues, about 7% above it.
@@ -561,6 +568,74 @@ queues, about 7% above it.
      - 800
    * - Total
      - about 20,600
+
+Partition routing budget
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The macros block M1 to M4, so only M5 crosses a macro. A wire that runs north or south crosses a macro row
+in a pin channel on M3 or M5, or over a macro on M5. A wire that runs east or west stays in the south or north
+strip or in a gap between macro rows, on M2 or M4. We count both against the tracks at two kinds of cut:
+
+- Gap cuts: a vertical line across the 13.2 um gap between two macro rows, at each side of a pin channel's
+  mouth. The gap has 342 M2 tracks (294 free of the supply rails) and 275 M4 tracks.
+- Mouth cuts: a horizontal line across a pin channel at a macro row's south or north edge. The 15.12 um
+  channel has 420 M3 tracks (396 free) and 315 M5 tracks (291 free of the supply straps), 687 free in all.
+
+The global router keeps back half of M2, 40% of M3, 30% of M4 and 25% of M5 for the detailed router, so it
+sees 456 tracks at a mouth. Each routed net counts once a cut and layer. Its kind is that of the register or
+macro pin that its signal starts from, traced back through buffers and logic, and a net driven by a repair or
+hold cell is counted under those as well. The table below is generated from the detailed route of the clean
+rebuild of commit 4bb11f4 (runs/partition_route_4.rst, runs/partition_congestion_1.rst), by a script of the
+flow (``make budget-uplink_port``), and the cuts in it are those of that floorplan.
+
+.. include:: uplink_port_routing_budget.rst
+
+Every channel must carry two buses north through every row it serves: a slice of the write data (128 nets
+to the banks above) and a slice of the row merge (128 nets from the rows below), 256 nets or 37% of the
+free tracks. The banks' own pins (2 x 267 a row and channel) need no track across a mouth when their
+registers stand beside their pins. At row 3's mouths and row 4's south mouths the count reaches 86% to
+104% of the free tracks, so about 1.5 times what the global router may use there. The rest of the load
+there is not the merge:
+
+- Read data (89 to 232 nets a mouth). Row 3's read registers stand in gap 2/3, and row 4's merge stands
+  partly at row 3's south mouth, so row 4's read data runs a whole row south and its merged data back.
+- The drain (69 to 162 nets) and the page tables (up to 101). Placement puts the read-ahead FIFO, the
+  uplink register and the next-page and frame-end tables (7,700 flops with their logic) in gap 2/3 and in the
+  channels of rows 2 to 4. Of the FIFO's 1,186 um2 of flops, 5 um2 stand in the north strip, and the north
+  strip holds 978 um2 of cells in about 10,900 um2.
+- Repair and hold nets (245 to 429 a mouth), which follow the long wires that the placement makes.
+
+The gaps reach 80% to 93% at channel 1, mostly the drain's, the page tables' and repair nets running along
+the gap to the cells placed there. The vertical capacity across a whole row is not short: at the middle of
+row 3, 2,356 nets use 27% of the free M3 and M5 tracks. The outline fixes the channel width, since the
+macros of neighbouring pairs abut and four pairs fill the core's width, so the channels cannot grow.
+
+The fix follows from the budget. Each channel should carry its two buses and its banks' own wires, and the
+control, the FIFO and the page tables none of its tracks. We therefore place by the plan:
+
+- The control goes to the south strip, which grows to 78% of the height beside the macros, and the FIFO's
+  data and the uplink data register to the north strip. The drain's control stays with the rest of the
+  control, because its lookups of queue state and page tables answer in the same cycle.
+- Each bank's read registers, its row's merge and the memory test's compares stand in the south part of the
+  row beside the read data pins, so that row 4's read data no longer runs a row south. The holding registers
+  stand beside the write data pins.
+
+Registering the merge at its row would not lower the count, since the merged slice crosses each mouth once
+either way, so the cut-through latency stays at seven edges. Such a stage would shorten the merge chain's
+cycle, whose setup misses on the global routes, but the drain engine would then write its FIFO a cycle
+later. A placement region admits no other cell, so
+each region also takes the logic that feeds only its cells or its row's macros. Otherwise that logic piles
+against the region's edge and a region moves the crowding, as the merge regions of
+runs/partition_congestion_1.rst did. The regions go before the timing-driven placement and repair. Kept
+through repair, they push the repair buffers into the nearest macro row (runs/partition_route_5.rst).
+
+With this placement the global route's overflow falls from 19,815 markers to 5,480, and most of those are one
+track over capacity. They stand in pin channel 1, where the drain's control reaches the FIFO and the uplink
+flags, and in the read side of each row (runs/partition_route_5.rst). Setup on the global routes misses by
+145 ps, on the write data's fan-out to row 4 and the merge chain into the FIFO; it missed by 191 ps before.
+Leaving the write data register free of the south strip lowers that miss to 92 ps but raises the overflow
+to 9,036 markers, so it was not taken. The remaining overflow and the setup miss are open, and detailed
+routing has not been run on this placement.
 
 Top
 ~~~

@@ -35,9 +35,10 @@ set MACRO_PIN_CHANNEL 15.12            ;# 12.96 um of rows between the halos for
 set MACRO_BACK_GAP 0
 set MACRO_ROW_GAP 12.96                ;# a corridor of rows between macro rows for horizontal wires
 set MACRO_SLICE_PAIRS 1                ;# slice m of a row's two banks across pair m's channel
-set MACRO_SOUTH_SHARE 0.55             ;# of the height beside the macros, for ingress and writes
+set MACRO_SOUTH_SHARE 0.78             ;# of the height beside the macros, for ingress and the control
 set MACRO_ORDER_REGEXP {g_bank\[(\d+)\]\.g_macro\[(\d+)\]}
 set MACRO_PLACE_HALO {1.08 1.08}
+set MACRO_READ_HEIGHT 38.34            ;# the macros' read data pins end 36.6 um above their south edge
 set MACRO_ROWS_HALO_X 1.08
 set MACRO_ROWS_HALO_Y 1.08
 
@@ -72,9 +73,19 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M5
 set PLACE_DENSITY 0.60
 # The uplink flag registers and their select by ul_ready, held beside the ul_* pins
-set UPLINK_STRIP_HEIGHT 21.6
+set UPLINK_STRIP_HEIGHT 5.4
 set UPLINK_STRIP_CELLS {u_drain.out_valid* u_drain.out_sop* u_drain.out_end* u_drain.out_stomp* u_drain.out_empty*
   u_drain.out_filler* u_drain.u_ready_select/*}
+# The read-ahead FIFO's data and the uplink data register, held between the top macro row and the uplink
+# strip
+set DRAIN_STRIP_CELLS {u_drain.g_entry*stored_data* u_drain.g_entry*u_entry_gate* u_drain.out_data*}
+# Everything else but the banks' own registers, the row merges and the memory test's compares, held below
+# the bottom macro row: ingress, the write data register, the buffer's control, queue state and page
+# tables, the drain's control, the counters, the registers and the memory test's control. Left free, the
+# write data register went to the gap above row 1 and doubled the write data wires through row 1
+# (runs/partition_route_5.rst).
+set SOUTH_STRIP_CELLS {u_drain.* u_ingress.* u_counters.* u_registers.* u_buffer.[a-fh-qs-vx-z]* u_buffer.recent_*
+  u_buffer.write_* u_buffer.u_write_gate* u_buffer.u_mbist.[a-fh-z]* cfg_* core_rst_n* in_ready*}
 set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
