@@ -273,3 +273,31 @@ files named in the last column.
      - 
      - 886.7 mW
      - signoff_5.rst
+   * - uplink_port
+     - routing budget of the rebuilt partition's route; eleven scratch placements with regions, each to a global
+       route of the placed database alone
+     - +15.05 to -1,764 (placement)
+     - 
+     - not timed
+     - 3,470 to 20,000 markers (committed placement 14,932)
+     - not run
+     - 
+     - partition_route_5.rst
+   * - uplink_port
+     - global route, control in the south strip, FIFO data north, banks' registers by row side (route 5)
+     - -145.2 (global route)
+     - 334 ends
+     - -16.7 at FF (201 ends); hold cells 6.46% of area
+     - 5,480 markers (from 19,815), no router warning
+     - not run
+     - 61.3%
+     - partition_route_5.rst
+   * - uplink_port
+     - global route, route 5 with the write data register and merge selects left free (route 6, not taken)
+     - -92.5 (global route)
+     - 464 ends
+     - -3.4 at FF (26 ends)
+     - 9,036 markers, row 1's channels 0 and 1
+     - not run
+     - 
+     - partition_route_5.rst
