@@ -274,7 +274,7 @@ files named in the last column.
      - 886.7 mW
      - signoff_5.rst
    * - uplink_port
-     - routing budget of the rebuilt partition's route; eleven scratch placements with regions, each to a global
+     - routing budget of the rebuilt partition's route; twelve scratch placements with regions, each to a global
        route of the placed database alone
      - +15.05 to -1,764 (placement)
      - 

@@ -106,6 +106,11 @@ after the tree and repair gives 19,815.
      - trial 9 with the regions kept through the timing-driven placement
      - -348.8
      - 20,000, 38%, peak 442%: the uplink flags' loop through the drain's control spans the height
+   * - 12
+     - trial 9 with the control's ports (``slot_*``, ``cfg_*``, the uplink flags' ports) in the middle 30 um of
+       their edges
+     - -21.10
+     - 5,160, below the router's warning, still most in pin channel 1
 
 Route 5: trial 9 through the flow
 ---------------------------------
@@ -180,6 +185,10 @@ What remains open
 
 Global route still overflows, by one or two tracks, in channel 1, where the drain's control in the south
 strip reaches the FIFO and the uplink flags beside the ``ul_*`` pins, and in the read side of each row.
+Moving the control's ports to the middle of their edges (trial 12) did not move that load to channel 2.
+At row 1's south mouth route 5 counts 163 to 322 nets a channel by their pins, well under the 456 tracks
+that the global router sees, so the rest of the overflow is local to the read sides, where the read data
+pins, the read registers and the merge meet the through-buses.
 Detailed routing was not run, since the global route does not reach zero overflow and setup misses by more
 than 20 ps. The routing budget was measured on the committed layout only; the new layout has no detailed
 route to count. The partition's pins move along their edges with the macros, so the top must be built again
