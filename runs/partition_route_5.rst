@@ -1,12 +1,12 @@
 Partition route 5: the partition's strips and macro rows held by the first placement
 =====================================================================================
 
-On 2026-12-23 from 03:10, on the flow of commit 0e1ffe5 with the changes below. The routing budget of the plan (Floorplan, Partition routing budget) counts the
-nets of the routed partition of the clean rebuild of commit 4bb11f4 against the tracks at every macro row
-gap and pin-channel mouth. At the mouths of macro rows 3 and 4 it finds 86% to 104% of the free M3 and M5
-tracks taken, so about 1.5 times what the global router may use there. Only 256 of the about 700 nets at a
-mouth are the channel's own through-buses (a write data slice and a merge slice). The rest come from where
-placement put the cells:
+On 2026-12-23 from 03:10, on the flow of commit 0e1ffe5 with the changes below. The routing budget of the plan
+(Floorplan, Partition routing budget) counts the nets of the routed partition of the clean rebuild of commit
+4bb11f4 against the tracks at every macro row gap and pin-channel mouth. At the mouths of macro rows 3 and 4
+it finds 86% to 104% of the free M3 and M5 tracks taken, so about 1.5 times what the global router may use
+there. Only 256 of the about 700 nets at a mouth are the channel's own through-buses (a write data slice and a
+merge slice). The rest come from where placement put the cells:
 
 .. code-block:: text
 
