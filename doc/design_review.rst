@@ -4,8 +4,11 @@ Flatworm-VOQ design review
 The plan was reviewed before any design work by reviewers who had no part in it. They worked concrete cases
 through it and reported only faults that they could show. R1 to R15 come from that review. S1 to S4 come
 from a second review of the changed architecture. Later changes of the architecture got the same review,
-and C1 to C6 come from it. M1 to M5 are findings of the protocol models that changed the design, L1 is a
-finding of the top's first placement, and L2 to L4 are findings of the first pass of both levels to GDS.
+and C1 to C6 come from it. C7 to C10 come from the review of the changes after the first full pass (a port
+register at each downlink, the crossbar's own reset count, the drain's registered flags). M1 to M5 are
+findings of the protocol models that changed the design, L1 is a finding of the top's first placement, L2
+to L4 are findings of the first pass of both levels to GDS, and L5 to L16 are the causes read from that
+pass's sign-off runs.
 
 Testbench runs go by the names that select them (``+test=NAME``). A row whose covering run needs a routed
 design says so in its last column. Both levels are routed once, with routing violations left, so those rows
@@ -240,6 +243,37 @@ Claims that the review checked and found holding:
 - The south band's worst cut carries about 1,400 wires against about 1,400 M6 tracks, which leaves only M4
   as margin.
 
+   * - C7
+     - A registered row merge taken as an eighth edge of the cut-through path. A flit transferred into the
+       partition at edge 0 leaves the uplink output register after edge 7 and is transferred at the uplink
+       in cycle 8, the interface's limit, so an eighth edge makes it cycle 9.
+     - moderate
+     - No stage is added. The row merge and the FIFO are kept together by the floorplan's regions (plan,
+       Cut-through latency and Partition routing budget).
+     - Run ``cut_through``. runs/partition_route_5.rst for the merge-to-FIFO path.
+   * - C8
+     - A core reset whose synchronized release falls after edge F. Through cycle F+1 ``dl<k>_ready`` is still
+       high, and the flit that is transferred at edge F+1 is lost, because the buffer's registers clear at
+       that edge. ``axi_awready`` and ``axi_arready`` follow the same pattern at the first AXI reset edge.
+       The fault predates the change; the bench's reference model allowed six cycles and missed it.
+     - moderate
+     - Every ready is low in each cycle in which the logic behind it is in reset, the first one included
+       (plan, Resets).
+     - The bench's check of transfers during reset in runs ``reset_core`` and ``reset_axi`` (runs/bench.rst).
+   * - C9
+     - The 2,060 port registers load every cycle without a clock gate, about 7.7 mW at 1.25 times the
+       workload, beside the south pins where the top's IR drop is worst, and the plan's load table still
+       counted 20,485 top flops.
+     - minor
+     - The power table counts them, and the band's grid is planned with them (L14).
+     - The project's IR check on the rebuilt top.
+   * - C10
+     - The plan's counts no longer matched the RTL: ``ul_ready`` loads, the top's cells, flops and chain
+       lengths.
+     - minor
+     - The plan's figures follow the rebuilt synthesis.
+     - runs/rtl_timing_1.rst.
+
 Protocol models
 ---------------
 
@@ -355,3 +389,81 @@ Layout
        routes, which took 34,073 buffers and cost the band its route. Open: the depth of the trees, on which
        the 5% derate costs hold on most short paths and on every input port.
      - Hold met in every mode in the top's sign-off run and in flat timing.
+   * - L5
+     - The partition's global route: 19,815 overflow markers, the map capped at 20,000, at the mouths of
+       macro row 3's pin channels 1 and 2. About 700 nets meet 687 free tracks there, and only 256 of them
+       are the channels' own buses; the drain side, the page tables and row 4's merge were placed across
+       the mouths.
+     - serious
+     - Each group of cells is held to its own region in the first placement (control south, FIFO data
+       north, each row's read registers and merge beside its read pins).
+     - Open: 5,480 markers after the fix (runs/partition_route_5.rst). Needs zero overflow and a clean
+       detailed route.
+   * - L6
+     - The top's band overflows at downlink buffer 1's pin channel (x 310 to 340 um), and 4,278 nets cross
+       the cut at x = 320 um.
+     - serious
+     - The top's routing budget by cut and layer (plan, Floorplan).
+     - Open: runs/top_route_3.rst. Needs zero overflow and a clean detailed route.
+   * - L7
+     - The partition's tree is 16 to 18 buffer levels, 401 to 455 ps at SS against the plan's 300 ps. The
+       builder branches two ways a level; the 23 clock gates and the macros are not the cause. The clock
+       pin is on the south edge, 590 um from the farthest register, which takes about 290 ps by wire and two
+       local levels alone.
+     - serious
+     - Open. A hand-built trunk halved the depth but was not balanced and was not taken.
+     - runs/partition_cts_2.rst.
+   * - L8
+     - The top's port skew, 69.7 ps against 33.9 ps at SS: ring stage 1 is clocked 70 ps early. Its branch
+       runs up a channel under a double-spacing rule that the placement estimate does not price.
+     - serious
+     - Open: the partitions' views now carry their wires, and the window at the tree stage fell from 38.2
+       to 21.7 ps. The routed tree is to be balanced on its extraction.
+     - runs/partition_cts_2.rst; the top's sign-off clocks check.
+   * - L9
+     - ``dl<k>_valid`` into the downlink buffers' ``arrival_legal``, -296.3 ps at SS on 2,636 ends: the valid
+       and the header's length decode share the first cycle after a 305 ps input budget.
+     - serious
+     - A port register before any decode (C7 to C10 reviewed it).
+     - runs/rtl_timing_1.rst (-63.7 ps on 99 ends at global route). Open until the top's sign-off.
+   * - L10
+     - Flat timing: a partition's ``in_ready`` into the crossbar's grant, -427.1 ps at SS.
+     - serious
+     - The crossbar counts its own reset instead of reading ``in_ready``; the partitions' views also carried
+       no wires, so the top balanced its tree to a partition insertion 160 ps short.
+     - runs/rtl_timing_1.rst (path gone), runs/partition_cts_2.rst. Flat timing on the rebuilt layouts.
+   * - L11
+     - The partition: ``u_drain`` into ``out_empty``, -105.6 ps on 753 ends, and output setup -61.5 ps.
+     - serious
+     - Fit flags compared a cycle ahead and ``ul_ready`` recorded in equal registers, no new edge.
+     - runs/rtl_timing_1.rst (-65.2 ps at global route). Open until the partition's sign-off.
+   * - L12
+     - Shift: ``scan_en3`` into partition 3, -268.5 ps flat, through repair chains.
+     - serious
+     - Balanced scan-enable trees.
+     - runs/scan_hold_1.rst.
+   * - L13
+     - The top's hold repair at its buffer limit, 33,213 cells, 10.57% of cell area: 1,432 scan-input ends
+       where consecutive chain flops sit on different tree branches, the 2,048 ``ul<k>_data`` outputs and the
+       downlink pipelines.
+     - serious
+     - Chains ordered by clock leaf after the tree.
+     - runs/scan_hold_1.rst; the hold-buffer share on the rebuilt top.
+   * - L14
+     - The top's own IR check, 6.44% on the placed top and 8.90% on the routed top with its wires, against
+       2.0%: each M8-to-M5 stack in the band's pin channels is about 10.4 ohm.
+     - serious
+     - Open: the band's grid planned with its routing budget.
+     - runs/top_ir_1.rst, runs/handoff_1.rst, runs/top_route_3.rst.
+   * - L15
+     - ``scan_in[0]`` to ``scan_in[3]`` and eight partition ``in_data`` ports meet logic without a port buffer.
+     - moderate
+     - Every port gets a buffer.
+     - runs/scan_hold_1.rst; the electrical check on the rebuilt levels.
+   * - L16
+     - The extraction's wires never reached the timer until read back as SPEF, so the partition's timing
+       views had no wire delay (clock to ``ul_valid`` 359.7 ps against 541.3 ps), and the flow's post-route
+       reports and repair ran without wires.
+     - serious
+     - Each extraction in the flow and the own checks is written as SPEF and read back.
+     - runs/handoff_1.rst, runs/partition_cts_2.rst.

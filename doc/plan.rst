@@ -347,6 +347,11 @@ The fan-out of write data to the eight banks and the bank multiplexer each get a
 needs no extra cycle, because its data flits follow it one cycle later and are read before the deferral
 decision returns.
 
+The path has no spare edge. A flit transferred into the partition at edge 0 is driven by the uplink output
+register after edge 7 and transferred at the uplink in cycle 8, which is the interface's limit. A registered
+row merge or any other stage on this path would break it, so the row merge and the FIFO are kept together
+by the floorplan instead (Partition routing budget).
+
 Memories and BIST
 -----------------
 
