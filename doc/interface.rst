@@ -46,13 +46,21 @@ A core reset alone:
   the core reset ends and the target of the access has finished its own reset;
 - leaves the ring running.
 
+``dl<k>_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall at the first edge after their
+domain's synchronized reset falls, and the logic behind them is cleared from the next edge. A transfer in
+the last cycle with ready high is therefore taken by logic that is not yet in reset, and the reset then
+discards it with everything else that logic holds. No port takes a transfer in a cycle in which the logic
+behind it is in reset.
+
 After a core reset each downlink buffer drops arriving flits until it sees a header (``dl<k>_head`` high),
 because the source is not in our reset and may resume in mid-frame. Dropped flits are counted in
 ``DL_FRAMING_DROPS``.
 
 An AXI reset alone returns the AXI front end to idle (all ``axi_*`` outputs low) and cancels the register
-file's access in flight one ``clk_core`` cycle later. The late reply of that access is dropped. A write
-cancelled this way may or may not have taken effect; the order is free. Traffic is not affected.
+file's access in flight one ``clk_core`` cycle later. The ready and response outputs fall at the first
+``clk_axi`` edge of the reset, and a channel taken in the cycle before that edge is dropped one edge later
+without a response. The late reply of the cancelled access is dropped. A write cancelled this way may or
+may not have taken effect; the order is free. Traffic is not affected.
 
 The ring stages have no reset. ``ring_out_valid`` follows ``ring_in_valid`` through every reset.
 

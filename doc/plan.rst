@@ -522,8 +522,16 @@ straight through, so the tester drives both resets directly.
      - Part of the core reset. The partition holds ``ul_stomp`` high with ``ul_valid`` low throughout, and
        raises ``cfg_reset_done`` when it leaves reset. The register file sends it nothing before then.
 
-No port accepts a transfer while the logic behind it is in reset. The ring stages have no reset, so the
-chip's ring runs through our resets.
+No port accepts a transfer while the logic behind it is in reset. Each ready register (``dl*_ready``, the
+AXI readies, the partition's ``in_ready``) takes its domain's reset directly, and the logic behind it is
+cleared from a copy of that reset one edge later. The ready is then low in every cycle in which that logic
+is in reset, the first included. A transfer in the last cycle before the ready falls is taken by logic that
+is still running and emptied by the reset one edge later. The ready rises at the last edge that clears the
+logic behind it, so a transfer offered in the first cycle with ready high is taken. We do not gate the ready
+ports with the reset itself, because that would put the core reset's whole tree on the 305 ps output budget
+of ``dl*_ready`` and, in shift and capture, where ``reset_sync`` passes the reset port through, join a reset
+input to an output port without a register. The ring stages have no reset, so the chip's ring runs through
+our resets.
 
 Floorplan
 ---------

@@ -32,6 +32,16 @@ module axi_frontend (
   input  logic [31:0] reply_rdata
 );
 
+  // STATE RESET
+  // The channel state takes the reset one edge after the ready and response registers, so a channel
+  // taken in the last cycle that ready is high is held before the clear, and none is taken while the
+  // state is cleared.
+  logic state_rst_n;                            // AXI reset, one edge later
+
+  always_ff @(posedge clk) begin
+    state_rst_n <= rst_n;
+  end
+
   // CHANNEL HANDSHAKES
   logic write_address_held;
   logic write_data_held;
@@ -78,7 +88,7 @@ module axi_frontend (
   logic read_cut;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!state_rst_n) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       read_address_held <= 1'b0;
@@ -115,7 +125,7 @@ module axi_frontend (
 
   // Request payload, held from the toggle until the reply
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!state_rst_n) begin
       request_write_address <= '0;
       request_read_address <= '0;
       request_wdata <= 32'd0;
@@ -184,7 +194,8 @@ module axi_frontend (
 
   // CHECKS
   // Off until the synchronized reset is known and released
-  reply_only_when_outstanding: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !reply_arrived || outstanding);
-  one_request_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue_write || issue_read) || !outstanding);
+  reply_only_when_outstanding: assert property (@(posedge clk) disable iff (state_rst_n !== 1'b1) !reply_arrived || outstanding);
+  one_request_at_a_time: assert property (@(posedge clk) disable iff (state_rst_n !== 1'b1) !(issue_write || issue_read) || !outstanding);
+  no_take_while_cleared: assert property (@(posedge clk) !(state_rst_n === 1'b0 && (write_address_taken === 1'b1 || write_data_taken === 1'b1 || read_address_taken === 1'b1)));
 
 endmodule

@@ -37,13 +37,20 @@ module downlink_buffer
   localparam int FREE_BITS = 7;                 // 0 to 64 rows
 
   // STATE CLEAR
-  // A core reset and a granted BIST both return the buffer to empty.
+  // A core reset and a granted BIST both return the buffer to empty. The state takes the core reset
+  // one edge after the ready register does, so a flit taken in the last cycle that ready is high
+  // reaches the port register before the clear, and no flit is taken while the state is cleared.
+  logic state_rst_n;                            // core reset, one edge later
   logic bist_request;                           // from the start until the test is over
   logic bist_granted;                           // the macros belong to the test
   logic bist_release;                           // the test is over at the coming edge
   logic clear;
 
-  assign clear = !rst_n || bist_granted;
+  always_ff @(posedge clk) begin
+    state_rst_n <= rst_n;
+  end
+
+  assign clear = !state_rst_n || bist_granted;
 
   // PORT REGISTER
   // The port is registered before anything is decoded, because the downlink's 305 ps input budget
@@ -953,7 +960,7 @@ module downlink_buffer
   assign bist_release = bist_granted && !engine_start && !engine_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!state_rst_n) begin
       bist_request <= 1'b0;
       bist_granted <= 1'b0;
       engine_start <= 1'b0;
@@ -984,7 +991,7 @@ module downlink_buffer
     .READ_LATENCY(2)
   ) u_mbist (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(state_rst_n),
     .start(engine_start),
     .busy(engine_busy),
     .done(bist_done),
@@ -1006,5 +1013,6 @@ module downlink_buffer
   row_available: assert property (@(posedge clk) disable iff (clear !== 1'b0) !store || spare_valid[store_bank]);
   room_rule: assert property (@(posedge clk) disable iff (clear !== 1'b0) bist_request || (taken_now ? room_busy : room_idle) || 8'(2 * ROWS) - 8'(free_count[0]) - 8'(free_count[1]) + 8'(store) - 8'(read_go) + 8'(port_take) + 8'(taken_now) >= 8'd120);
   one_grant_kept: assert property (@(posedge clk) disable iff (clear !== 1'b0) !(grant_valid && pending_valid));
+  no_take_while_cleared: assert property (@(posedge clk) !(clear === 1'b1 && dl_valid === 1'b1 && dl_ready === 1'b1));
 
 endmodule
