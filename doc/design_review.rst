@@ -257,9 +257,12 @@ Claims that the review checked and found holding:
        that edge. ``axi_awready`` and ``axi_arready`` follow the same pattern at the first AXI reset edge.
        The fault predates the change; the bench's reference model allowed six cycles and missed it.
      - moderate
-     - Every ready is low in each cycle in which the logic behind it is in reset, the first one included
-       (plan, Resets).
-     - The bench's check of transfers during reset in runs ``reset_core`` and ``reset_axi`` (runs/bench.rst).
+     - The state behind each downlink port and the AXI front end takes a copy of the synchronized reset one
+       edge later, while the readies fall with the reset itself, so no transfer is taken at an edge that
+       clears the logic behind it (plan, Resets). A transfer in the reset's first cycle is taken and then
+       discarded with the rest of the state, as the partition's ingress does.
+     - The assertions ``no_take_while_cleared`` in the buffer and the front end, seen failing on the old RTL
+       in run ``reset_core``, and the bench's check of transfers during reset (runs/bench.rst).
    * - C9
      - The 2,060 port registers load every cycle without a clock gate, about 7.7 mW at 1.25 times the
        workload, beside the south pins where the top's IR drop is worst, and the plan's load table still
