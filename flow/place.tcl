@@ -221,17 +221,174 @@ if {[file exists flow/$::env(FLOW_LEVEL)/scan_ports.tcl]} {
 global_placement -timing_driven -incremental -density $PLACE_DENSITY
 estimate_parasitics -placement
 
-# REPAIR
-# Every port that switches gets a buffer. buffer_ports passes over the scan enable and scan inputs, which
-# the functional constraints hold constant, so these get theirs here, and repair builds the enable's tree.
-buffer_ports
-foreach port [concat [get_ports $SCAN_ENABLE] [get_ports $SCAN_INPUTS]] {
-  set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _]
-  insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $PORT_BUFFER_CELL \
-    -buffer_name ${name}buffer -net_name ${name}buffered
+# PORT BUFFERS
+# Every port but a clock gets a buffer of its own. buffer_ports passes over the ports that the functional
+# constraints hold constant (scan enables, scan inputs, test_mode), so these get theirs here. Setup repair
+# takes some port buffers away again (53 of the partition's input buffers once, which left ports on logic
+# at sign-off), so ports are buffered again after it. Keeping the buffers from repair kept their size too,
+# which cost ul_ready 170 ps.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set clock 0
+    foreach pattern $::PORT_UNBUFFERED {
+      if {[string match $pattern $name]} {
+        set clock 1
+      }
+    }
+    set iterms [$net getITerms]
+    if {$clock || [llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [llength $iterms] != 1} {
+      error "output port $name shares its net with [expr {[llength $iterms] - 1}] loads"
+    }
+    set label [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -net [$net getName] -buffer_cell $::PORT_BUFFER_CELL -buffer_name ${label}buffer \
+      -net_name ${label}buffered
+    incr inserted
+  }
+  return $inserted
 }
+
+buffer_ports
+puts "port buffers inserted for ports that buffer_ports passes over: [buffer_bare_ports]"
+
+# REPAIR
 repair_design -case_ports
 repair_timing -setup
+puts "port buffers inserted again after repair: [buffer_bare_ports]"
+
+# SCAN ENABLE TREE
+# Timing-driven placement had already hung the enable's 22,000 loads on a tree of some 1,200 buffers and
+# inverters of uneven depth, which repair later drew out into a chain of about 25 cells and 2 ns inside a
+# partition and missed shift setup across the hierarchy. Those cells are taken out, and the loads are cut in
+# halves across the longer side until each part fits a leaf buffer, then the leaf buffers' inputs again for
+# each level above, so every load sees the same number of levels. Repair of the enable's constant nets would
+# rebuild the tree unevenly, so the tree comes after it.
+set enable_buffer [[lindex [[[$block findBTerm $SCAN_ENABLE] getNet] getITerms] 0] getInst]
+foreach iterm [$enable_buffer getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set enable_net [$iterm getNet]
+  }
+}
+set loads {}
+set inverted_loads {}
+set queue [list [list $enable_net 0]]
+while {[llength $queue] > 0} {
+  lassign [lindex $queue 0] net inverted
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set through [expr {[string match INV* $master] ? !$inverted : $inverted}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend queue [list [$output getNet] $through]
+        }
+      }
+      odb::dbInst_destroy $inst
+    } elseif {$inverted} {
+      lappend inverted_loads $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$net ne $enable_net} {
+    odb::dbNet_destroy $net
+  }
+}
+foreach iterm [concat $loads $inverted_loads] {
+  $iterm disconnect
+}
+foreach iterm $loads {
+  $iterm connect $enable_net
+}
+
+# Loads that took the enable inverted, as some gating logic does, keep one inverter of their own.
+set enable_cells {}
+if {[llength $inverted_loads] > 0} {
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $SCAN_ENABLE_INVERTER] scan_enable_inverter]
+  set inverted_net [odb::dbNet_create $block scan_enable_inverted]
+  foreach iterm [$inverter getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $inverted_net
+    } elseif {[$iterm isInputSignal]} {
+      $iterm connect $enable_net
+      lappend loads $iterm
+    }
+  }
+  lassign [[lindex $inverted_loads 0] getAvgXY] found x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  foreach iterm $inverted_loads {
+    $iterm connect $inverted_net
+  }
+  lappend enable_cells $inverter
+}
+global_connect
+
+proc enable_groups {entries size} {
+  if {[llength $entries] <= $size} {
+    return [list $entries]
+  }
+  set groups [expr {([llength $entries] + $size - 1) / $size}]
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set entries [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set cut [expr {[llength $entries] * ($groups / 2) / $groups}]
+  return [concat [enable_groups [lrange $entries 0 [expr {$cut - 1}]] $size] \
+    [enable_groups [lrange $entries $cut end] $size]]
+}
+
+set sinks {}
+foreach iterm $loads {
+  lassign [$iterm getAvgXY] found x y
+  lappend sinks [list $iterm $x $y]
+}
+set level_cell $SCAN_ENABLE_LEAF_CELL
+set level_fanout $SCAN_ENABLE_LEAF_FANOUT
+set levels 0
+while {[llength $sinks] > $SCAN_ENABLE_FANOUT} {
+  set next {}
+  foreach group [enable_groups $sinks $level_fanout] {
+    # At the load nearest the part's centre, which lies in a row; a centre can fall on a macro.
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group])}]
+    set nearest [lindex [lsort -real -index 0 [lmap entry $group {
+      list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] [lindex $entry 1] [lindex $entry 2]
+    }]] 0]
+    set x [expr {[lindex $nearest 1] / double($dbu)}]
+    set y [expr {[lindex $nearest 2] / double($dbu)}]
+    set pins [lmap entry $group {sta::db_to_sta_pin [lindex $entry 0]}]
+    set buffer [insert_buffer -load_pins $pins -buffer_cell $level_cell -location [list $x $y] \
+      -buffer_name scan_enable_tree -net_name scan_enable_tree]
+    lappend enable_cells [sta::sta_to_db_inst $buffer]
+    set input [[sta::sta_to_db_inst $buffer] findITerm A]
+    lassign [$input getAvgXY] found x y
+    lappend next [list $input $x $y]
+  }
+  set sinks $next
+  set level_cell $SCAN_ENABLE_BRANCH_CELL
+  set level_fanout $SCAN_ENABLE_FANOUT
+  incr levels
+}
+puts "scan enable tree: [llength $loads] loads, $levels levels, [llength $enable_cells] cells"
 
 # LEGALIZE
 detailed_placement

@@ -66,6 +66,12 @@ set SCAN_MAX_LENGTH 1200
 set SCAN_CELLS {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set SCAN_EXEMPT_CELLS {ICG*}              ;# clock gates
 set SCAN_FALLING_CELLS {SDFL*}
+set SCAN_NOT_LAST {}                ;# no synchronizer here
+set SCAN_ENABLE_LEAF_CELL BUFx4_ASAP7_75t_R
+set SCAN_ENABLE_LEAF_FANOUT 24
+set SCAN_ENABLE_BRANCH_CELL BUFx8_ASAP7_75t_R
+set SCAN_ENABLE_FANOUT 6
+set SCAN_ENABLE_INVERTER INVx4_ASAP7_75t_R
 
 # PLACEMENT
 set MIN_ROUTING_LAYER M2
@@ -76,5 +82,6 @@ set UPLINK_STRIP_HEIGHT 21.6
 set UPLINK_STRIP_CELLS {u_drain.out_valid* u_drain.out_sop* u_drain.out_end* u_drain.out_stomp* u_drain.out_empty*
   u_drain.out_filler* u_drain.u_ready_select/*}
 set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
+set PORT_UNBUFFERED {clk}                  ;# clock ports, whose trees start at the port
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
