@@ -443,9 +443,22 @@ Scan chains never cross groups, and capture is not staggered, so no chain or cap
 staggered edges. Functional paths between the top and a partition are still timed in shift, where the
 nearest edges of two groups lie 1 ns apart.
 A partition has 32 chains and the top 20 (148 in all), each at most 1,200 flops and balanced within the
-group. The partition's first placement has 32 chains of 686 to 687 flops (Partition placement 1), and the
-top's first placement 20 chains of 1,024 to 1,025 flops (20,485 in all). The top can take about 3,500 more
-flops before it needs more chains.
+group: 688 to 689 flops in a partition and 1,024 to 1,025 at the top (20,485 in all). The top can take
+about 3,500 more flops before it needs more chains.
+
+The chains are stitched twice. After the first placement they are stitched by location, so that placement
+sees them. Once the clock tree is built, each level's flops are stitched again in the order of a walk through
+the tree. The flops of one leaf buffer follow each other, and the walk moves on to the nearest branch below
+the same buffer before it climbs, so consecutive flops share their clock path up to a buffer at or near the
+leaf. The walk is cut into equal pieces, one a chain, and each piece takes the chain whose ports lie nearest
+its ends. Chains stitched by location alone linked flops whose clock paths part high in the tree, and those
+links missed hold on SI by the derate on the unshared part, in every mode, because the kit's scan flops
+check hold on SI whatever the enable (Scan hold 1). Falling-edge flops go last, so no chain needs a lockup
+latch, and no chain ends on a synchronizer's first stage.
+
+Each scan enable reaches its loads through a buffer tree of equal depth, built at placement after repair: a
+leaf buffer drives 24 loads and a branch buffer six, which gives a partition's 22,062 loads four levels
+below the port buffer. Every port but a clock has a buffer of its own.
 
 Six clock muxes stand together at the clock root, in the centre of the south band, selected by the static
 input ``test_mode``. Group k's mux selects ``clk_core`` or ``test_clk<k>``. The AXI domain's mux selects

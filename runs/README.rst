@@ -273,3 +273,23 @@ files named in the last column.
      - 
      - 886.7 mW
      - signoff_5.rst
+   * - uplink_port
+     - placement to global route with the scan chains stitched by clock tree, port buffers and an enable
+       tree (two cores)
+     - -299.9 (global route)
+     - 
+     - hold cells 5.39% (5.67% before), 41 of them on SI pins only (5,695 before)
+     - 19,895 markers (19,815 before, runs/partition_route_5.rst)
+     - not run
+     - 
+     - scan_hold_1.rst
+   * - voq_group
+     - scratch: global route with hold repair from the clock tree database, chains by clock tree, the
+       partition's old views
+     - -620.5 (global route, no ``cts`` repair)
+     - 
+     - hold cells 9.19%, buffer limit reached; 14,677 on SI pins only (18,775 before)
+     - 
+     - not run
+     - 
+     - scan_hold_1.rst
