@@ -67,6 +67,12 @@ set SCAN_MAX_LENGTH 1200
 set SCAN_CELLS {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set SCAN_EXEMPT_CELLS {ICG*}              ;# clock gates
 set SCAN_FALLING_CELLS {SDFL*}
+set SCAN_NOT_LAST {}                ;# no synchronizer here
+set SCAN_ENABLE_LEAF_CELL BUFx4_ASAP7_75t_R
+set SCAN_ENABLE_LEAF_FANOUT 24
+set SCAN_ENABLE_BRANCH_CELL BUFx8_ASAP7_75t_R
+set SCAN_ENABLE_FANOUT 6
+set SCAN_ENABLE_INVERTER INVx4_ASAP7_75t_R
 
 # PLACEMENT
 set MIN_ROUTING_LAYER M2
@@ -87,5 +93,6 @@ set DRAIN_STRIP_CELLS {u_drain.g_entry*stored_data* u_drain.g_entry*u_entry_gate
 set SOUTH_STRIP_CELLS {u_drain.* u_ingress.* u_counters.* u_registers.* u_buffer.[a-fh-qs-vx-z]* u_buffer.recent_*
   u_buffer.write_* u_buffer.u_write_gate* u_buffer.u_mbist.[a-fh-z]* cfg_* core_rst_n* in_ready*}
 set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
+set PORT_UNBUFFERED {clk}                  ;# clock ports, whose trees start at the port
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
