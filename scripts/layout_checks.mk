@@ -20,3 +20,17 @@ check-layout-$(1):
 	grep -v '^\[INFO' $$($(1)_BUILD)/reports/layout_check.txt; exit $$$$status
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call layout_check,$(level))))
+
+# BAND BUDGET
+# Nets against tracks across the cuts of the top's south band, by layer, from BUDGET_DB (the global route
+# by default, whose guides give the use of each layer; a placed database gives the nets by their pins).
+BUDGET_DB ?= $(voq_group_BUILD)/groute.odb
+BUDGET_REPORT ?= $(voq_group_BUILD)/reports/band_budget.txt
+
+.PHONY: band-budget
+band-budget:
+	@mkdir -p $(dir $(BUDGET_REPORT)) $(voq_group_BUILD)/logs
+	@env $(voq_group_LAYOUT_ENV) BUDGET_DB=$(BUDGET_DB) BUDGET_REPORT=$(BUDGET_REPORT) $(LAYOUT_CHECK_RUN) \
+	  scripts/band_budget.tcl > $(voq_group_BUILD)/logs/band_budget.log 2>&1 || \
+	  { tail -n 20 $(voq_group_BUILD)/logs/band_budget.log; exit 1; }
+	@echo "band-budget: $(BUDGET_REPORT) from $(BUDGET_DB)"
