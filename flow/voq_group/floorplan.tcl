@@ -91,8 +91,9 @@ foreach entry $partitions {
 
 # DOWNLINK BUFFERS
 # A buffer's banks are two facing pairs: half 0 mirrored on the left, half 1 on the right, so both turn their
-# pins to the channel between them, where the bank's registers stand. The macros sit on the south edge,
-# on the grid where rows and M4 tracks meet.
+# pins to the channel between them, where the bank's registers stand. The macros stand above a strip of
+# rows along the south edge, on the grid where rows and M4 tracks meet. The downlink pins enter that strip,
+# where the port registers stand, and each pin channel opens to it as well as to the north.
 set buffer_macros [instances_of $BUFFER_MASTER $BUFFER_MACRO_REGEXP]
 if {[llength $buffer_macros] != 16} {
   error "found [llength $buffer_macros] instances of $BUFFER_MASTER, expected 16"
@@ -102,16 +103,18 @@ set macro_width [$buffer_master getWidth]
 set pair_width [expr {2 * $macro_width + [to_dbu $MACRO_PIN_CHANNEL]}]
 set buffer_width [expr {2 * $pair_width}]
 set centre [expr {$die_width / 2}]
-set macro_y [snap_up $margin $macro_grid]
+set macro_y [snap_up [expr {$margin + [to_dbu $PORT_STRIP_HEIGHT]}] $macro_grid]
 
-set buffer_x {}
-foreach buffer {0 1 2 3} {
-  if {$buffer < 2} {
-    set x [expr {$centre - [to_dbu $CROSSBAR_WIDTH] / 2 - (2 - $buffer) * $buffer_width}]
-  } else {
-    set x [expr {$centre + [to_dbu $CROSSBAR_WIDTH] / 2 + ($buffer - 2) * $buffer_width}]
-  }
-  lappend buffer_x [expr {$margin + [snap_down [expr {$x - $margin}] $site_width]}]
+# Buffers 0 and 1 stand a pin channel east of the calendar macro, whose pins face them, and buffers 2 and 3
+# end a halo short of the core's east edge. The crossbar and the clock root take the gap between.
+set calendar_width [[$db findMaster $CALENDAR_MASTER] getWidth]
+set west [expr {$margin + [snap_up [expr {$calendar_width + [to_dbu $MACRO_PIN_CHANNEL]}] $site_width]}]
+set east [expr {$margin + [snap_down [expr {$core_width - [to_dbu $MACRO_ROWS_HALO_X] - 2 * $buffer_width}] \
+  $site_width]}]
+set buffer_x [list $west [expr {$west + $buffer_width}] $east [expr {$east + $buffer_width}]]
+set gap [expr {$east - $west - 2 * $buffer_width}]
+if {$gap < [to_dbu $CROSSBAR_WIDTH] || $centre < $west + 2 * $buffer_width || $centre > $east} {
+  error "the crossbar gap of [microns $gap] um is under $CROSSBAR_WIDTH um or misses the die's centre"
 }
 foreach entry $buffer_macros {
   lassign [lindex $entry 0] buffer bank half
@@ -130,7 +133,7 @@ foreach inst [$block getInsts] {
 if {[llength $calendar] != 1} {
   error "found [llength $calendar] instances of $CALENDAR_MASTER, expected 1"
 }
-place_fixed [lindex $calendar 0] $margin $macro_y MY
+place_fixed [lindex $calendar 0] $margin [snap_up $margin $macro_grid] MY
 
 # TAPS
 # Rows are cut around the partitions and macros with a halo, then get end caps and taps.
@@ -162,7 +165,9 @@ foreach inst [$block getInsts] {
     lappend taken [list [$box xMin] [$box xMax]]
   }
 }
-set mux_pitch [snap_up [to_dbu 2.0] $site_width]
+# In shift each mux switches its group's whole tree, so the muxes stand a supply strap pitch apart, each
+# fed by a strap pair of its own rather than all six from one.
+set mux_pitch [snap_up [to_dbu $PDN_STRAP_PITCH] $site_width]
 set x [expr {$margin + [snap_down [expr {$centre - 3 * $mux_pitch - $margin}] $site_width]}]
 foreach name [lsort -dictionary [lmap inst $muxes {$inst getName}]] {
   set inst [$block findInst $name]

@@ -164,6 +164,58 @@ foreach cell $fixed {
 }
 puts "ring: $bits bits in rows, [llength $kept] wires over the partitions kept from repair"
 
+# CROSSBAR BUSES TO THE OUTER PARTITIONS
+# Each bit leaves the crossbar's output inverter on M7 and M6 over the partitions, is repeated once in the
+# channel beside the partition it feeds, in rows filled from the partition's south edge up, and reaches its
+# pin from there. Repair would put its repeaters in the band's rows, the only rows on the way, and bring the
+# bus back into the band at each of them, so the wires, the inverter and the repeater are kept from repair.
+set repeated 0
+foreach {partition gap} $BUS_REPEATER_GAPS {
+  set inst [$block findInst $partition]
+  if {$inst eq "NULL"} {
+    error "no partition instance $partition"
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match in_* [[$iterm getMTerm] getName]] && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins [list [[$iterm getBBox] xMin] $iterm]
+    }
+  }
+  set row [expr {([[$inst getBBox] yMin] - [$core yMin]) / $row_height + $BUS_REPEATER_FIRST_ROW}]
+  foreach entry [lsort -integer -index 0 $pins] {
+    set iterm [lindex $entry 1]
+    set net [$iterm getNet]
+    set driver "NULL"
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads != 1 || ![string match INV* [[$driver getMaster] getName]]} {
+      error "[$iterm getName] is not driven by an inverter alone"
+    }
+    set tag [regsub -all {[^A-Za-z0-9]+} "${partition}_[[$iterm getMTerm] getName]" _]
+    set repeater [insert_after $net bus_repeater_$tag]
+    $driver swapMaster [$db findMaster $RING_INVERTER_CELL]
+    while {[catch {fix_in_gap $repeater [expr {[$core yMin] + $row * $row_height}] [lindex $gaps $gap]}]} {
+      incr row
+      if {[$core yMin] + $row * $row_height >= [[$inst getBBox] yMax]} {
+        error "no room for the repeaters of $partition in channel $gap"
+      }
+    }
+    foreach kept [list [output_net $driver] [output_net $repeater]] {
+      $kept setDoNotTouch 1
+    }
+    $driver setDoNotTouch 1
+    $repeater setDoNotTouch 1
+    incr repeated
+  }
+}
+puts "crossbar buses: $repeated bits repeated in the channels"
+
 # WEST END
 # The registers, the calendar and the test controller are held at the west end of the band, beside the
 # AXI4-Lite pins and the calendar macro. Other cells may share the region.

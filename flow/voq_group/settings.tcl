@@ -34,12 +34,13 @@ set EDGE_MARGIN 5.4                     ;# west, north and east, for the ring an
 set BAND_HEIGHT 100.0
 
 # Downlink buffers 0 and 1 west of the crossbar and 2 and 3 east of it, each two facing pairs of macros
-# along the south edge; the calendar macro at the west end, pins to the east.
+# above the port strip; the calendar macro at the west end, pins to the east.
 set BUFFER_MASTER fakeram7_64x256
 set BUFFER_MACRO_REGEXP {g_downlink\[(\d+)\].*g_bank\[(\d+)\]\.g_half\[(\d+)\]}
 set CALENDAR_MASTER fakeram7_256x32
-set CROSSBAR_WIDTH 100.0                ;# gap between buffers 1 and 2 for the crossbar and the clock root
-set MACRO_PIN_CHANNEL 15.12
+set CROSSBAR_WIDTH 90.0                 ;# least gap between buffers 1 and 2 for the crossbar and the clock root
+set MACRO_PIN_CHANNEL 21.6              ;# ten macro grid steps, for 1,046 macro pins and their registers
+set PORT_STRIP_HEIGHT 10.8              ;# rows under the buffer macros for the downlink port registers
 set MACRO_GRID 2.16                     ;# rows and M4 tracks meet every 2.16 um
 set MACRO_PLACE_HALO {1.08 1.08}
 set MACRO_ROWS_HALO_X 1.08
@@ -54,6 +55,10 @@ set RING_INVERTER_CELL INVx13_ASAP7_75t_R
 # The crossbar's outputs to the outer partitions, held to the layers over the partitions
 set BUS_PARTITIONS {u_port0 u_port3}
 set BUS_LAYERS M6-M7
+# Each such bus has one repeater a bit in the channel beside its partition (channels counted from the west
+# margin, 0), from this many rows above the partition's south edge.
+set BUS_REPEATER_GAPS {u_port0 1 u_port3 3}
+set BUS_REPEATER_FIRST_ROW 8
 
 # Units held at the west end of the band, and the width of that region
 set WEST_UNITS {u_axi_registers u_slot_calendar u_test_controller}
