@@ -569,10 +569,11 @@ Top
 ~~~
 
 The four partitions stand in a row along the north edge, ``u_port0`` at the west, so each uplink leaves its
-partition straight north. The south band holds the downlink buffers with their 16 macros along the south
-edge, the crossbar and clock root at the centre, and the calendar, registers and test controller at the
-west end, near the AXI and scan pins. Downlink buffers 0 to 3 stand from west to east, each as two facing
-pairs of macros oriented like a partition's. The calendar macro stands at the west end of the band.
+partition straight north. The south band holds the downlink buffers with their 16 macros, the crossbar and
+clock root at the centre, and the calendar, registers and test controller at the west end, near the AXI and
+scan pins. Downlink buffers 0 to 3 stand from west to east, each as two facing pairs of macros oriented like
+a partition's. The buffer macros stand on a strip of rows along the south edge, where the downlink pins
+meet the port registers. The calendar macro stands at the west end of the band.
 
 .. list-table::
    :header-rows: 1
@@ -590,25 +591,189 @@ pairs of macros oriented like a partition's. The calendar macro stands at the we
    * - Margins 5.4 um
      - West, north and east, 20 rows, for the port buffers of the ring and the uplinks.
    * - South band 100.170 um
-     - 100 um rounded up to whole rows. The worst cut beside the crossbar carries about 1,380 wires. M6 gives
-       1,562 tracks in 100 um, about 1,400 after the supply stacks. The logic strip above the macros (about
-       52 um) adds about 1,000 M4 tracks, which local wiring shares.
-   * - Die 832.572 x 604.260 um
-     - Width 5.424 + 3 x 208.416 + 196.452 + 5.4, rounded up to the site grid. Height 100.170 + 498.690 +
-       5.4. The ratio is 1.38:1.
+     - 100 um rounded up to whole rows. Its routing is planned from the measured budget below.
+   * - Port strip 10.8 um
+     - Five steps of the 2.16 um macro grid between the core's south edge and the buffer macros. It holds
+       the arrival registers, the input register stage planned at each downlink port (4 x 515 flops, about
+       740 um2 with scan) and their hold buffers, about a third of its 4 x 176 x 10.8 um.
+   * - Pin channel 21.6 um
+     - Ten macro grid steps between the two macros of a bank, for their 1,046 pins, the bank's read
+       register and write multiplexer. A buffer is then 176.2 um wide, and the four buffers take 705.0 um of
+       the 830.4 um core. With the calendar macro and its own 21.6 um channel at the west end, 94.6 um are
+       left between buffers 1 and 2 for the crossbar and the clock root.
+   * - Die 832.572 x 605.610 um
+     - Width 5.424 + 3 x 208.416 + 196.452 + 5.4, rounded up to the site grid. Height 100.170 + 500.040 +
+       5.4. The ratio is 1.37:1.
 
-The worst cut of the band lies just west of the crossbar. It carries the output buses of buffers 0 and 1
-(about 1,040 wires) and the slot, configuration and scan wires of partitions 2 and 3 (about 340). If the
-band runs short, the 130 scan wires of partitions 2 and 3 can move to M6 over the partitions. The
-crossbar's four output buses have no room in the band. They run on M6 over the partitions, where about
-7,700 tracks lie over each partition, and drop on M7 into the band just south of each partition's ``in_*``
-pins.
+Band routing budget
+^^^^^^^^^^^^^^^^^^^
 
-The flow holds the crossbar's buses to partitions 0 and 3 on M6 and M7 (2,056 nets), which cleared the
-band's middle in the first routed pass. The band still overflows around downlink buffer 1 and the
-crossbar, where its M6 carries the downlink buffers' outputs and the buses to partitions 1 and 2: the first
-pass left 12,997 routing violations there (runs/top_route_1.rst). Design review R9 is therefore not met,
-and the fix in the layout is open (design review L1).
+The band's wiring is planned from a budget measured on the layout (``make band-budget``, the script
+``scripts/band_budget.tcl``). Every cut of the band is a line across it:
+
+- a vertical cut through the middle of each pin channel and of each east macro of a bank,
+- three vertical cuts through the crossbar, at 10%, 50% and 90% of its cells, and one at x = 320 um,
+- a horizontal cut across each pin channel at the macros' top (north mouth) and bottom (south mouth).
+
+A track counts where no macro covers it at the cut and no supply shape lies within half a strap pitch,
+since a wire that passes the cut meets the next strap's stack. Capacity is the free tracks less the global
+router's adjustments (M2 0.5, M3 0.4, M4 0.3, M5 0.25, M6 and M7 0.2). Demand is counted twice: nets
+whose pins lie on both sides of the cut, and nets whose global route uses a layer in the gcell column of
+the cut. Nets of hold buffers and nets driven by repair buffers are counted with them and shown apart.
+
+The budget of the committed layout, on its global routes with the 32,572 hold buffers of that stage
+(runs/top_route_3.rst), is in runs/top_route_3_budget.txt. Its worst cuts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Cut (tracks after adjustment / routed nets)
+     - M2 or M3
+     - M4 or M5
+     - M6 or M7
+     - Nets by pins
+     - Of them on hold buffers
+   * - Buffer 1, bank 0 east macro
+     - 586 / 846
+     - 682 / 832
+     - 1,136 / 1,317
+     - 3,025
+     - 66
+   * - Buffer 1, bank 1 east macro
+     - 586 / 787
+     - 682 / 862
+     - 1,136 / 1,306
+     - 2,920
+     - 84
+   * - Buffer 2, bank 0 east macro
+     - 586 / 730
+     - 682 / 855
+     - 1,136 / 1,292
+     - 2,876
+     - 63
+   * - x = 320 um (buffer 1, bank 1 channel)
+     - 1,102 / 1,523
+     - 1,286 / 1,610
+     - 1,136 / 1,257
+     - 3,182
+     - 124
+   * - Crossbar middle
+     - 1,101 / 1,054
+     - 1,284 / 1,107
+     - 1,136 / 939
+     - 2,664
+     - 307
+   * - Buffer 1, bank 1 north mouth
+     - 245 / 448
+     - 225 / 314
+     - 186 / 252
+     - 913
+     - 202
+   * - Buffer 2, bank 0 north mouth
+     - 243 / 401
+     - 223 / 296
+     - 187 / 229
+     - 1,035
+     - 146
+
+Horizontal wiring runs short over the buffer macros, which block M1 to M4: a cut through a macro keeps
+2,405 tracks against 3,524 in a channel, and over buffers 1 and 2 it carried up to 2,802 routed nets. At
+buffer 1's bank 0 it carried buffer 0's read data to the crossbar (492 nets), the crossbar's output to
+partition 0 (388, held to M6 and M7 but repeated in the band's rows), buffer 1's holding and write data to
+its far bank (481), buffer 1's bank 0 read data (336), the wires of the macro pins (245) and the
+configuration wires (228). Each 15.12 um pin channel had one mouth of about 655 tracks for up to 918 nets,
+since the macros stood on the south edge: the channel took its two macros' 1,046 pins, the read register
+and write multiplexer of its bank, and the downlink port's wires, which entered under the macros and ran
+along the south edge to the arrival registers in the channels' bottom rows. That is the peak of the first
+global routes at (332.9, 2.3) um.
+
+We therefore changed the floorplan, with no change to the RTL:
+
+- The port strip gives the downlink pins their registers straight above them and gives each pin channel
+  a second mouth, so write data enter a channel from the south and read data leave it to the north.
+- Pin channels of 21.6 um give each mouth about 937 tracks.
+- The crossbar's buses to partitions 0 and 3 are repeated once a bit in the channel beside the partition
+  they feed, as the ring is, and their wires are kept from repair, so they leave the band at the crossbar.
+- Buffers 0 and 1 stand a pin channel east of the calendar macro, whose pins face them, and buffers 2 and
+  3 end at the core's east edge. The crossbar's gap is then 94.6 um wide and holds the clock root at the
+  die's centre, 14 um west of the gap's middle.
+- The six clock muxes at the root stand a supply strap pitch apart.
+
+The table gives each cut's tracks after adjustment and its routed nets, hold buffers included, on the
+committed layout, with the port strip and channels (A), with A, the buses repeated in the channels and the
+band's denser straps (B), and with A, the repeated buses and the buffers' new places (C, the flow now;
+its budget is in runs/top_route_3_budget_after.txt). All are from runs/top_route_3.rst:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Cut
+     - Committed
+     - A
+     - B
+     - C, the flow now
+   * - Buffer 1, bank 0 east macro
+     - 2,405 / 2,802
+     - 2,404 / 2,615
+     - 2,404 / 2,409
+     - 2,404 / 2,524
+   * - The same, strip below the macro
+     -
+     - 425 / 573
+     - 425 / 526
+     - 425 / 528
+   * - Buffer 2, bank 0 east macro
+     - 2,405 / 2,619
+     - 2,404 / 2,572
+     - 2,404 / 2,478
+     - 2,404 / 2,335
+   * - The same, strip below the macro
+     -
+     - 425 / 534
+     - 425 / 509
+     - 425 / 457
+   * - Buffer 1, bank 1 north mouth
+     - 656 / 918
+     - 934 / 1,019
+     - 910 / 870
+     - 932 / 988
+   * - Buffer 2, bank 0 north mouth
+     - 653 / 838
+     - 934 / 997
+     - 908 / 982
+     - 933 / 947
+   * - x = 320 um
+     - 3,524 / 3,446
+     - 3,524 / 3,035
+     - 3,524 / 2,864
+     - 2,404 / 2,660 (over a macro)
+   * - Crossbar middle
+     - 3,522 / 2,736
+     - 3,524 / 3,125
+     - 3,524 / 2,839
+     - 3,524 / 2,983
+
+With these changes the horizontal budget over buffers 1 and 2 is about spent: the whole cut is at 97 to
+105% and the strip below the macros at 107 to 135%, while the part above the macros has a few percent
+left, and the north mouths of the two channels beside the crossbar are at 96 to 108%.
+A taller strip would only move tracks from above the macros to below them. What is left to take out of
+the band is the configuration and slot wiring from the west end to partitions 1 to 3 (about 230 nets at
+buffer 1's macros), which can run over the partitions with repeaters in the channels as the crossbar's
+buses now do, and the hold buffers, whose nets take 50 to 150 of a cut's tracks.
+
+The input register stage planned at each downlink port is not yet in the netlist. Its 4 x 515 flops stand
+in the port strip between the pins and the arrival registers above them, so its 2 x 515 nets a port run
+north inside one buffer's width and cross no vertical cut; they add about 1,030 nets to each buffer's
+part of the strip, whose M5 tracks the pins alone use to about 15%. The registered copy of
+``in_ready`` adds four flops in the crossbar.
+
+The crossbar's output multiplexers and registers stay at the centre. Standing each under the partition it
+feeds would take the crossbar's outputs out of the band, but then every buffer's 514-bit read bus would
+have to reach all four multiplexers, so at buffer 1's macros all four read buses (2,056 nets) would cross
+against the one or two of the centred crossbar (514 to 1,028 nets). That option was counted from the bus
+structure and not built.
 
 The top can place no cell over a partition. No top wire runs unbuffered over a partition for more than a
 partition's width (about 200 um, about 80 ps on M6), and repeaters for longer runs stand in the channels.
@@ -701,6 +866,23 @@ layers' tracks to the buses.
 
 Stacks from M8 to M5 stand where an M5 strap crosses one M8 strap of its net, one of each net in every
 12.5 um. They use about 0.6 um of that strap's height, so that they block about 10% of the M6 tracks.
+
+The band's grid is planned with its routing budget. A stack of three cut rows on a 0.12 um strap is about
+10.4 ohm, the largest single step of the top's drop (runs/top_ir_1.rst). Taller stacks or more cut rows
+take horizontal M6 tracks wherever the stacks' rows lie, because a wire along such a track meets a stack at
+every strap, and M6 is the band's most used horizontal layer. Straps twice as dense instead put twice the
+stacks in parallel on the same M8 rows and halve the rails' run to a strap. They take no further M6
+track, but about 6% more of M5 and 4% more of M7 at the new straps' columns, and the vias from the rails to
+each new strap take M3 and M4 at every row. Measured with the own IR check (runs/top_route_3.rst), the
+denser straps bring the band from 3.71% to 2.21% in func on the placed top with the port strip, and from
+4.17% to 3.17% on its clock-tree database; wider straps (0.216 um) at the same pitch reach 2.65% there but
+take about 20% of M5, which the pin channels' mouths need. In the flow now the crossbar bus repeaters,
+which fill the channels' rows beside partitions 0 and 3, are the worst pins: 5.11% in func on the
+clock-tree database, and 3.46% with the denser straps, which also cover the channels. The denser straps
+were routed only together with the repeated crossbar buses, and that global route was more congested
+than the one without both, so the flow keeps a pair every 5.4 um until the grid's routing cost is
+measured alone. The top's IR drop is therefore still open. The clock muxes at the
+root stand a strap pitch apart, so that no two share a strap pair.
 
 IR drop
 ~~~~~~~

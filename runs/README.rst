@@ -273,3 +273,30 @@ files named in the last column.
      - 
      - 886.7 mW
      - signoff_5.rst
+   * - voq_group
+     - scratch: port strip and 21.6 um pin channels (A), global route with hold repair
+     - -337.8 (global route); -83.2 placed
+     - 1,000+ ends
+     - -72.3 at FF (flow); 32,836 hold buffers
+     - 8 gcell edges short before repair; 18,198 markers after
+     - not run
+     - 160,576 cells placed
+     - top_route_3.rst
+   * - voq_group
+     - scratch: A, outer crossbar buses repeated in the channels, M5 straps every 2.7 um (B), global route with hold repair
+     - -493.9 (global route); -50.1 placed
+     - 1,000+ ends
+     - -38.3 at FF (flow); 31,612 hold buffers
+     - 1 gcell edge short before repair; 19,220 markers after
+     - not run
+     - 154,710 cells placed
+     - top_route_3.rst
+   * - voq_group
+     - global route with hold repair, committed flow: port strip, 21.6 um pin channels, outer buses repeated in the channels (C)
+     - -353.1 (global route); -11.2 placed
+     - 1,000+ ends
+     - -57.7 at FF (flow); 31,883 hold buffers
+     - 4 gcell edges short before repair; 15,321 markers after
+     - not run
+     - 155,014 cells placed
+     - top_route_3.rst
