@@ -14,7 +14,8 @@ Budget of the committed band
 32,572 hold buffers of that stage, writes runs/top_route_3_budget.txt. A cut through a buffer macro keeps
 2,405 tracks after the router's adjustments (M2 and M4 run only above the macro), and over buffers 1 and 2
 such cuts carried 2,619 to 2,802 routed nets, with M2, M4 and M6 all over. Each 15.12 um pin channel had
-one usable mouth of about 655 tracks for up to 918 nets. The lines of the budget at buffer 1:
+one usable mouth of about 655 tracks for up to 918 nets, and the 1.08 um of rows below the macros of
+buffers 1 and 2 carried 80 to 86 routed nets against 40 tracks. The lines of the budget at buffer 1:
 
 .. code-block:: text
 

@@ -21,8 +21,9 @@ foreach inst [$block getInsts] {
 }
 
 # CUTS
-# A vertical cut through the middle of each downlink buffer's pin channels, three across the crossbar, and
-# x = 320 um. Each pin channel also has its mouth, the horizontal cut across the channel at the macros' top.
+# A vertical cut through the middle of each downlink buffer's pin channels and of each bank's east macro
+# (over the band, and over the strip below the macro alone), three across the crossbar, and x = 320 um.
+# Each pin channel also has its mouths, the horizontal cuts across the channel at the macros' top and bottom.
 set channels {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -74,6 +75,10 @@ set index 0
 foreach channel $channels {
   lassign $channel low high bottom top middle
   lappend cuts [list "buffer [expr {$index / 2}] bank [expr {$index % 2}] east macro" x $middle $band_low $band_high]
+  if {$bottom > $band_low + [$block getDbUnitsPerMicron]} {
+    lappend cuts [list "buffer [expr {$index / 2}] bank [expr {$index % 2}] east macro, strip below" x $middle \
+      $band_low $bottom]
+  }
   incr index
 }
 lappend cuts [list "crossbar west (10% of its cells)" x $crossbar_west $band_low $band_high]
