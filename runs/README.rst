@@ -300,3 +300,12 @@ files named in the last column.
      - not run
      - 155,014 cells placed
      - top_route_3.rst
+   * - voq_group
+     - scratch: C with the outer buses' inverters fixed in the crossbar's gap (D), global route with hold repair; not taken
+     - -434.4 (global route); -83.2 placed
+     - 1,000 ends
+     - -4.6 at FF (flow); 31,340 hold buffers
+     - 3 gcell edges short after repair; 17,908 markers after
+     - not run
+     - 152,554 cells placed
+     - top_route_3.rst

@@ -1,7 +1,7 @@
 Top route 3: the band's routing budget, a port strip, wider pin channels, outer buses repeated in channels
 ==========================================================================================================
 
-On 2026-12-23 from 03:10 to 05:05, the top ``voq_group`` taken from its floorplan through global route and
+On 2026-12-23 from 03:10 to 05:36, the top ``voq_group`` taken from its floorplan through global route and
 hold repair by ``make groute-voq_group`` at THREADS=8 (its processes held to four cores), on the
 partition's views of the main build. The layout before the change is the main build of commit 5533e25
 (runs/signoff_5.rst), whose databases were read, not rebuilt. Slack is the flow's own at SS and FF with
@@ -213,6 +213,20 @@ their rows from the partition's edge up; the denser straps, which also cover the
 pin channels' mouths cannot spare. B carries the denser straps and its global route had more congestion
 markers and a setup 156 ps worse than A's; its repeated buses should have helped, so the straps are the
 likely cost, but the two were not routed apart. C, the committed flow, keeps the 5.4 um pitch.
+
+D: the bus inverters fixed in the crossbar's gap
+------------------------------------------------
+
+A fourth run (D, 05:10 to 05:36) fixed the 1,028 kept inverters in the crossbar's gap, in rows filled from
+the band's top down, so that the flop's net to its inverter stays short. Its first global route had no gcell
+edge short of tracks and 3 after hold repair, 17,908 markers after hold repair (31,340 hold buffers), a summed excess of 49,164
+and hold at FF of -4.6 ps (5 ends), but setup at global route fell to -434.4 ps (a BIST fail map from
+buffer 3 to the test controller, then the buffers' read paths at -371.7 ps), 538 repeater inputs missed
+the slew limit against C's 178, since each inverter now drives the whole way from the crossbar to the
+channel beside its partition, and the inverters' block at the band's top became the worst IR pin (6.00%
+VSS in func on the clock-tree database, at (459.8, 98.3) um). D was not taken; its change is not in the
+committed flow. A single inverter cannot drive the 220 to 260 um from the crossbar to the channel within
+the slew limit, and no row lies on that way, so each bit needs a stronger driver or a wider wire there.
 
 What failed or went unchecked
 -----------------------------
