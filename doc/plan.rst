@@ -695,6 +695,8 @@ We therefore changed the floorplan, with no change to the RTL:
 - Pin channels of 21.6 um give each mouth about 937 tracks.
 - The crossbar's buses to partitions 0 and 3 are repeated once a bit in the channel beside the partition
   they feed, as the ring is, and their wires are kept from repair, so they leave the band at the crossbar.
+  One inverter cannot drive a bit's 220 to 260 um from the crossbar to the channel within the slew limit,
+  and 178 bits miss it on the global routes, so these bits still need a stronger driver or a wider wire.
 - Buffers 0 and 1 stand a pin channel east of the calendar macro, whose pins face them, and buffers 2 and
   3 end at the core's east edge. The crossbar's gap is then 94.6 um wide and holds the clock root at the
   die's centre, 14 um west of the gap's middle.

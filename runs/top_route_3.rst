@@ -219,27 +219,28 @@ D: the bus inverters fixed in the crossbar's gap
 
 A fourth run (D, 05:10 to 05:36) fixed the 1,028 kept inverters in the crossbar's gap, in rows filled from
 the band's top down, so that the flop's net to its inverter stays short. Its first global route had no gcell
-edge short of tracks and 3 after hold repair, 17,908 markers after hold repair (31,340 hold buffers), a summed excess of 49,164
-and hold at FF of -4.6 ps (5 ends), but setup at global route fell to -434.4 ps (a BIST fail map from
-buffer 3 to the test controller, then the buffers' read paths at -371.7 ps), 538 repeater inputs missed
-the slew limit against C's 178, since each inverter now drives the whole way from the crossbar to the
-channel beside its partition, and the inverters' block at the band's top became the worst IR pin (6.00%
-VSS in func on the clock-tree database, at (459.8, 98.3) um). D was not taken; its change is not in the
-committed flow. A single inverter cannot drive the 220 to 260 um from the crossbar to the channel within
+edge short of tracks and 3 after hold repair, 17,908 markers after hold repair (31,340 hold buffers), a
+summed excess of 49,164 and hold at FF of -4.6 ps (5 ends), but setup at global route fell to -434.4 ps (a
+BIST fail map from buffer 3 to the test controller, then the buffers' read paths at -371.7 ps), 538 repeater
+inputs missed the slew limit against C's 178, since each inverter now drives the whole way from the crossbar
+to the channel beside its partition, and the inverters' block at the band's top became the worst IR pin
+(6.00% VSS in func on the clock-tree database, at (459.8, 98.3) um). D was not taken; its change is not in
+the committed flow. A single inverter cannot drive the 220 to 260 um from the crossbar to the channel within
 the slew limit, and no row lies on that way, so each bit needs a stronger driver or a wider wire there.
 
 What failed or went unchecked
 -----------------------------
 
-- Overflow is not zero and setup at global route misses by far more than 20 ps, so detailed routing was
-  not run. In the committed flow and A, the worst paths run from a downlink buffer's read register or bank
-  select (``flit_bank``) through the read multiplexer and a wire of 250 to 330 ps on global-route
-  parasitics to a crossbar output register, whose clock arrives about 125 ps before the launching
-  register's.
+- Overflow is not zero and setup at global route misses by far more than 20 ps, so detailed routing was not
+  run. In the committed layout (main build) and A, the worst paths run from a downlink buffer's read
+  register or bank select (``flit_bank``) through the read multiplexer and a wire of 250 to 330 ps on
+  global-route parasitics to a crossbar output register, whose clock arrives about 125 ps before the
+  launching register's.
 - In C the worst path (-353.1 ps) is a repeated bus bit to partition 3. The placer put the kept inverter
   beside its repeater in the channel (32 ps between them), so the flop's net to it crossed the band and
-  repair strung ten buffers on it; 178 repeater inputs miss the 320 ps slew limit (up to 524 ps). The inverter has to
-  stand beside the crossbar's register, fixed there or kept with it by a region, which was not done here.
+  repair strung ten buffers on it; 178 repeater inputs miss the 320 ps slew limit (up to 524 ps). Fixing the
+  inverter beside the register (D) moved the misses onto the inverter's own wire, so each bit needs a
+  stronger driver or a wider wire over the partition it crosses.
 - Hold repair still inserts about 33,000 buffers, the buffer limit, with 1,000 or more ends left at FF.
   Their nets take up to 400 of a cut's tracks. The hold budget is not changed here.
 - The remaining congestion lies in the port strip under buffers 1 and 2 and at the north mouths of the
