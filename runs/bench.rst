@@ -486,3 +486,148 @@ Still open: the room bound is exact only in incast and runs up to 751 flits abov
 wait in a partition (bist, registers, ready_random, reset_axi), so an early fall of ``dl_ready`` is caught
 in those runs only while few frames wait; a partition that takes flits while its logic is in reset is
 caught from the ports only when the gap exceeds about 9 cycles.
+
+Transfers in reset
+------------------
+
+No port may take a transfer while the logic behind it is in reset (the plan, Resets). The bench did not
+check this. Its model skipped every downlink transfer while ``rst_core_n`` was low and judged ``dl_ready``
+only from 6 cycles after the fall, the interface's bound for the level of the ready, so a flit taken at the
+first edge of a core reset went unseen. No test offered an AXI access at the first edges of a reset.
+
+Rule
+~~~~
+
+We take a port's reset as the synchronized reset of its domain, as the interface defines it ("Flatworm-VOQ
+interface", Clocks and resets): it takes effect two to three cycles after the port changes and leaves reset
+the same way. In shift and capture ``reset_sync`` passes the port straight through (the plan, Resets). The
+bench moves both reset ports only at a falling core edge, away from every rising edge of either clock. A
+reset therefore holds its domain at exactly these edges of the domain's clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Edges in reset
+   * - func
+     - from the third edge after the port falls to the second edge after it rises
+   * - test mode
+     - every edge at which the port is low
+
+The model now fails every transfer (valid and ready both high at the edge) at such an edge. ``dl0`` to
+``dl3`` are judged against the core reset. ``axi_aw*``, ``axi_w*`` and ``axi_ar*`` are judged at the
+``clk_axi`` edges against the AXI reset and against the core reset, because the interface holds off every
+new AXI access while a core reset holds the register file. Each run prints, for each of the seven ports, the
+edges in reset with valid high, those that were a reset's first edge, and the transfers among them.
+
+Traffic at the first edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first reset of reset_core falls with all four downlinks in traffic, so their flits are offered at its
+first edge. We added accesses that are first offered at the first ``clk_axi`` edge at which a reset holds an
+idle target, and a test-mode core reset whose sources run at full rate across its first three edges. The
+master now offers through an AXI reset for these steps, as one outside our reset does. Each access must wait
+for the reset to end, complete with ``OKAY``, and read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test, mode
+     - Reset
+     - Offered at its first edge
+   * - reset_core, func
+     - core, 6 to 11 cycles, after the BIST abort
+     - a write of calendar entry 201
+   * - reset_axi, func
+     - AXI, 10 to 15 core cycles, after the cut calendar write
+     - a read of ``ID``
+   * - reset_axi, test mode
+     - AXI, 6 to 11 cycles, after the AXI reset in traffic
+     - a write of calendar entry 201
+   * - reset_axi, test mode
+     - core, 6 cycles, in traffic (it replaces the reset with the sources paused before it)
+     - a read of ``ID`` and a flit on every downlink
+
+Result on the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit 8977dac the check fails, as expected from the design's registered readies: each ready
+was computed at the edge before, when its logic was not yet in reset. ``make bench-rtl`` (four-state
+simulator, seeds 1 and 2) passes 18 of 22 runs and fails reset_core and reset_axi at both seeds:
+
+.. code-block:: text
+
+   bench-rtl: reset_core seed 1 exit 1, BENCH FAIL 9 errors
+   bench-rtl: reset_axi seed 1 exit 1, BENCH FAIL 15 errors
+   bench-rtl: reset_core seed 2 exit 1, BENCH FAIL 9 errors
+   bench-rtl: reset_axi seed 2 exit 1, BENCH FAIL 15 errors
+   bench-rtl: 4 of 22 runs failed, logs in build/bench/full2
+
+Every port is taken at the first edge of a reset, in both modes, and at no later edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Core reset, func
+     - Core reset, test mode
+     - AXI reset, func
+     - AXI reset, test mode
+   * - ``dl0`` to ``dl3``
+     - taken at edge 1
+     - taken at edge 1
+     - 
+     - 
+   * - ``axi_aw``, ``axi_w``
+     - taken at edge 1
+     - not offered
+     - not offered
+     - taken at edge 1
+   * - ``axi_ar``
+     - not offered
+     - taken at edge 1
+     - taken at edge 1
+     - not offered
+
+.. code-block:: text
+
+   BENCH FAIL cycle 5552 (3764595): dl0 transfer at edge 1 of the core reset (test_mode 0)
+   BENCH FAIL cycle 9546 (6472527): axi_aw transfer at edge 1 of the core reset (test_mode 0)
+   BENCH FAIL cycle 9546 (6472527): axi_w transfer at edge 1 of the core reset (test_mode 0)
+   BENCH FAIL cycle 1070 (725799): axi_ar transfer at edge 1 of the AXI reset (test_mode 0)
+   BENCH FAIL cycle 4404 (2986251): axi_aw transfer at edge 1 of the AXI reset (test_mode 1)
+   BENCH FAIL cycle 4531 (3072357): dl3 transfer at edge 1 of the core reset (test_mode 1)
+   BENCH FAIL cycle 4531 (3072357): axi_ar transfer at edge 1 of the core reset (test_mode 1)
+   NOTE edges in reset with valid high: dl0 24 (1 first, 1 taken), dl1 24 (1 first, 1 taken), dl2 24 (1 first, 1 taken), dl3 24 (1 first, 1 taken), axi_aw 4 (1 first, 1 taken), axi_w 4 (1 first, 1 taken), axi_ar 6 (0 first, 0 taken)
+
+The other failing lines follow from those transfers. An access taken at the first edge of a core reset is
+cut short with ``SLVERR`` and the calendar entry is not written, so its read-back fails (unknown in the
+four-state simulator, where the entry was never written before). One taken at the first edge of an AXI
+reset is lost with the front end, so the master never sees its reply. In reset_axi the flit that each source
+lost at the first edge of the test-mode core reset moves its frames by one flit, a header is taken at the
+release, and partition 1 or 3 then reads 255 free pages instead of 256.
+
+The bench built as the sign-off command builds it (Verilator 5.046, ``--x-initial unique``, ``-O1``, 4 min
+23 s with two jobs) fails the same way with seed 1: reset_core with 7 errors (``dl0`` and ``dl1`` taken at the
+first edge of the core reset, ``axi_aw`` and ``axi_w`` too, and their consequences) and reset_axi with 13
+(the same ports as in the four-state simulator). Exit status is 1 in both.
+
+A good input
+~~~~~~~~~~~~
+
+To see that the check does not fire on a design that obeys the rule, we ran a copy of ``voq_group`` and of
+``axi_frontend`` in the build folder, never in ``rtl/``, whose port readies are gated by the synchronized
+resets and whose AXI front end counts a transfer only outside both resets. With the same bench every port is
+offered at the first edge of a reset and none is taken (``dl0 24 (1 first, 0 taken)``). reset_core passes at
+seeds 1 and 2. reset_axi fails only in test mode, on the bench's rule that an output changes only after a
+rising edge (``3 output bits changed between rising edges (test_mode 1)``), because in test mode the gated
+readies follow the reset port itself.
+
+That shows a limit of the rule in test mode. There the reset reaches its domain without a register, so no
+ready driven from a register can be low at the first edge of a reset. Either the tester offers nothing at the
+edge at which it asserts a reset, or the readies are gated by the reset port in test mode. The interface
+states neither, and the test-mode rows above stay failing until it does.
+
+Not run here: the bench on the netlists, the coverage and mutant checks, and the sign-off command's bench
+check as a whole. The interface's bound of 6 cycles for ``dl_ready`` to fall is unchanged in the model. It
+judges the level of the ready and not transfers, and it is looser than the rule above.

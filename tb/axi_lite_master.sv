@@ -30,6 +30,7 @@ module axi_lite_master (
   logic [31:0] last_value;             // results of the last access, for callers in another process
   logic [1:0]  last_response;
   bit          last_done;
+  bit          offer_through_reset;    // offer while rst_axi_n is low, as a master outside our reset
   longint edges;
 
   initial begin
@@ -45,6 +46,7 @@ module axi_lite_master (
     busy = 0;
     edges = 0;
     last_done = 0;
+    offer_through_reset = 0;
   end
 
   always @(posedge clk_axi) begin
@@ -73,7 +75,7 @@ module axi_lite_master (
     busy = 1;
     done = 0;
     response = 2'bxx;
-    while (!rst_axi_n) begin
+    while (!rst_axi_n && !offer_through_reset) begin
       drive_point();
     end
     drive_point();
@@ -87,7 +89,7 @@ module axi_lite_master (
     waited = 0;
     while (!(address_taken && data_taken)) begin
       @(posedge clk_axi);
-      if (!rst_axi_n || waited > TIMEOUT_EDGES) begin
+      if ((!rst_axi_n && !offer_through_reset) || waited > TIMEOUT_EDGES) begin
         drive_point();
         stop_driving();
         return;
@@ -138,7 +140,7 @@ module axi_lite_master (
     done = 0;
     value = 'x;
     response = 2'bxx;
-    while (!rst_axi_n) begin
+    while (!rst_axi_n && !offer_through_reset) begin
       drive_point();
     end
     drive_point();
@@ -147,7 +149,7 @@ module axi_lite_master (
     waited = 0;
     forever begin
       @(posedge clk_axi);
-      if (!rst_axi_n || waited > TIMEOUT_EDGES) begin
+      if ((!rst_axi_n && !offer_through_reset) || waited > TIMEOUT_EDGES) begin
         drive_point();
         stop_driving();
         return;

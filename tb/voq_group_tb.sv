@@ -267,6 +267,7 @@ module voq_group_tb;
     .clk_axi        (clk_axi),
     .rst_core_n     (rst_core_n),
     .rst_axi_n      (rst_axi_n),
+    .test_mode      (test_mode),
     .dl_valid       (dl_valid),
     .dl_ready       (dl_ready),
     .dl_head        (dl_head),
@@ -697,6 +698,79 @@ module voq_group_tb;
       edges++;
     end while (!(axi_arready || axi_awready) && edges < 200);
     axi_release_cycles[test_mode] = edges;
+  endtask
+
+  // ACCESS AT THE FIRST EDGE OF A RESET
+  // With the target idle, the reset port falls at a falling core edge and an access is first offered at the
+  // first clk_axi edge at which that reset holds the target: the third clk_axi edge after the fall for the AXI
+  // reset and the first clk_axi edge from the third core edge for the core reset, or the first edge in test
+  // mode. The access must wait until the reset ends and then complete. The master offers through the AXI
+  // reset, as one outside our reset does.
+  task automatic reset_with_first_edge_access(bit axi_reset, bit write, logic [15:0] address, logic [31:0] value,
+                                              int length);
+    logic [31:0] read_value;
+    logic [1:0] response;
+    bit done;
+    bit access_ended;
+    int waited;
+    string kind;
+    string reset_name;
+    access_ended = 0;
+    u_axi.offer_through_reset = axi_reset;
+    if (test_mode) begin
+      fork
+        begin
+          axi_access(write, address, value, 4'hF, read_value, response, done);
+          access_ended = 1;
+        end
+      join_none
+      cycles(1);
+      if (axi_reset) begin
+        rst_axi_n = 0;
+      end else begin
+        rst_core_n = 0;
+      end
+    end else begin
+      cycles(1);
+      if (axi_reset) begin
+        rst_axi_n = 0;
+        repeat (2) @(posedge clk_axi);
+      end else begin
+        rst_core_n = 0;
+        cycles(1);
+      end
+      fork
+        begin
+          axi_access(write, address, value, 4'hF, read_value, response, done);
+          access_ended = 1;
+        end
+      join_none
+    end
+    cycles(length);
+    if (axi_reset) begin
+      rst_axi_n = 1;
+    end else begin
+      rst_core_n = 1;
+      wait_t0();
+    end
+    waited = 0;
+    while (!access_ended && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    u_axi.offer_through_reset = 0;
+    kind = write ? "write" : "read";
+    reset_name = axi_reset ? "AXI" : "core";
+    if (!access_ended || !done) begin
+      fail($sformatf("%s of %h offered at the first edge of the %s reset (test_mode %0d) did not complete", kind,
+                     address, reset_name, test_mode));
+    end else if (response !== 2'd0) begin
+      fail($sformatf("%s of %h offered at the first edge of the %s reset (test_mode %0d) answered %0d", kind,
+                     address, reset_name, test_mode, response));
+    end else if (!write && read_value !== value) begin
+      fail($sformatf("read of %h offered at the first edge of the %s reset returned %h, expected %h", address,
+                     reset_name, read_value, value));
+    end
   endtask
 
   task automatic wait_t0();
@@ -2211,6 +2285,7 @@ module voq_group_tb;
   // reset, and zero after it.
   task automatic test_reset_core();
     logic [31:0] value;
+    logic [31:0] entry_value;
     logic [1:0] response;
     bit done;
     longint accepted;
@@ -2318,6 +2393,11 @@ module voq_group_tb;
     wait_t0();
     expect_read(port_address(3, P_BIST_STATUS), 32'h0);
     expect_read(port_address(3, P_FREE_PAGES), 32'd256);
+
+    // A write first offered at the first clk_axi edge of a core reset
+    entry_value = $urandom;
+    reset_with_first_edge_access(0, 1, A_CAL_ENTRY + 4 * 201, entry_value, 6 + $urandom % 6);
+    expect_read(A_CAL_ENTRY + 4 * 201, entry_value);
 
     // A write in flight when the core reset starts
     accepted = u_axi.accepted_edge;
@@ -2507,6 +2587,9 @@ module voq_group_tb;
     end
     axi_read(A_CAL_ENTRY + 4 * 250, value);
     $display("NOTE calendar entry 250 after the cut write: %h", value);
+
+    // A read first offered at the first clk_axi edge in which an AXI reset holds the target
+    reset_with_first_edge_access(1, 0, A_ID, 32'h564F5147, 10 + $urandom % 6);
     cycles(600);
     queue_list = '{1, 2};
     finish_traffic(8000, queue_list);
@@ -2520,6 +2603,7 @@ module voq_group_tb;
   // registers and both resets otherwise behave as in func.
   task automatic test_mode_phase();
     logic [31:0] value;
+    logic [31:0] entry_value;
     int queue_list [];
     cycles(1);
     rst_core_n = 0;
@@ -2560,11 +2644,25 @@ module voq_group_tb;
     check_release_cycles();
     cycles(300);
 
-    // Core reset alone in mid-traffic, with the sources paused in mid-frame across it
-    hold_sources(1);
-    cycles(4);
-    reset_core(6);
-    wait_t0();
+    // A write first offered at the first edge of an AXI reset
+    entry_value = $urandom;
+    reset_with_first_edge_access(1, 1, A_CAL_ENTRY + 4 * 201, entry_value, 6 + $urandom % 6);
+    expect_read(A_CAL_ENTRY + 4 * 201, entry_value);
+    cycles(100);
+
+    // Core reset alone in mid-traffic with a read first offered at its first edge. The sources run at full rate
+    // across its first three edges and then pause in mid-frame.
+    for (int k = 0; k < 4; k++) begin
+      set_pace(k, 1);
+    end
+    cycles(8);
+    fork
+      begin
+        cycles(3);
+        hold_sources(1);
+      end
+    join_none
+    reset_with_first_edge_access(0, 0, A_ID, 32'h564F5147, 6);
     core_release_cycles[1] = int'(u_reference.t0 - u_reference.core_rise);
     check_release_cycles();
     expect_read(A_CAL_CONTROL, 32'h0);
@@ -2572,6 +2670,9 @@ module voq_group_tb;
       expect_read(port_address(p, P_FREE_PAGES), 32'd256);
     end
     hold_sources(0);
+    for (int k = 0; k < 4; k++) begin
+      set_pace(k, 2);
+    end
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
     configure_calendar(160, 16, 2, 1);
     wait_slot_start();
@@ -3102,6 +3203,7 @@ module voq_group_tb;
     $display("NOTE lowest bound on the flits held with dl_ready low for room: %s, %s, %s and %s",
              room_text(0), room_text(1), room_text(2), room_text(3));
     $display("NOTE frame hash %h payload hash %h", u_reference.frame_hash, u_reference.payload_hash);
+    $display("NOTE edges in reset with valid high: %s", u_reference.reset_offer_text());
     for (int u = 0; u < 4; u++) begin
       $display("NOTE ul%0d delivered %0d frames", u, u_reference.delivered[u].size());
     end

@@ -3,6 +3,7 @@ module voq_reference (
   input logic         clk_axi,
   input logic         rst_core_n,
   input logic         rst_axi_n,
+  input logic         test_mode,
   input logic [3:0]   dl_valid,
   input logic [3:0]   dl_ready,
   input logic [3:0]   dl_head,
@@ -252,6 +253,21 @@ module voq_reference (
   bit          axi_reset_acted;     // an AXI reset has acted since time 0
   longint      axi_fall;
   longint      axi_rise;
+
+  // TRANSFERS IN RESET
+  // Ports dl0 to dl3, then the AXI write address, write data and read address channels
+  localparam int ACCEPTING_PORTS = 7;
+  bit          core_port_low;
+  longint      core_low_edge;        // first core edge that saw rst_core_n low
+  longint      core_high_edge;
+  longint      axi_edges;            // clk_axi rising edges
+  bit          axi_port_low;
+  longint      axi_low_edge;         // first clk_axi edge that saw rst_axi_n low
+  longint      axi_high_edge;
+  longint      core_reset_axi_edges; // clk_axi edges in the present core reset
+  int          reset_offers [ACCEPTING_PORTS];        // edges in reset with the port's valid high
+  int          reset_first_offers [ACCEPTING_PORTS];  // of those, first edges of a reset
+  int          reset_transfers [ACCEPTING_PORTS];
 
   // AXI ACCESS
   bit          aw_taken;
@@ -1425,6 +1441,105 @@ module voq_reference (
     end
   endfunction
 
+  // TRANSFERS IN RESET
+  // No port takes a transfer while the logic behind it is in reset. A reset is synchronized into its own
+  // domain, so it holds the domain from two to three of that domain's cycles after the port falls until two
+  // to three cycles after it rises. The bench moves both reset ports only at a falling core edge, away from
+  // every rising edge of either clock, so in func a reset holds exactly the edges from the third after its
+  // port falls to the second after it rises. In shift and capture the port reaches its domain directly and
+  // holds every edge at which it is low. The AXI channels sit in front of the register file, which is in
+  // the core domain, so they are judged against both resets.
+  function automatic longint core_reset_index();
+    if (test_mode) begin
+      return rst_core_n ? -1 : now - core_low_edge;
+    end
+    if (now >= core_low_edge + 2 && (core_port_low || now < core_high_edge + 2)) begin
+      return now - core_low_edge - 2;
+    end
+    return -1;
+  endfunction
+
+  function automatic longint axi_reset_index();
+    if (test_mode) begin
+      return rst_axi_n ? -1 : axi_edges - axi_low_edge;
+    end
+    if (axi_edges >= axi_low_edge + 2 && (axi_port_low || axi_edges < axi_high_edge + 2)) begin
+      return axi_edges - axi_low_edge - 2;
+    end
+    return -1;
+  endfunction
+
+  function automatic void judge_reset_transfer(int port, bit valid, bit ready, longint index, string reset_name);
+    string names [ACCEPTING_PORTS];
+    names = '{"dl0", "dl1", "dl2", "dl3", "axi_aw", "axi_w", "axi_ar"};
+    if (index < 0 || !valid) begin
+      return;
+    end
+    reset_offers[port]++;
+    if (index == 0) begin
+      reset_first_offers[port]++;
+    end
+    if (ready) begin
+      reset_transfers[port]++;
+      fail($sformatf("%s transfer at edge %0d of the %s reset (test_mode %0d)", names[port], index + 1, reset_name,
+                     test_mode));
+    end
+  endfunction
+
+  function automatic void check_reset_transfers();
+    longint core_index;
+    longint axi_index;
+    if (!rst_core_n && !core_port_low) begin
+      core_port_low = 1;
+      core_low_edge = now;
+    end
+    if (rst_core_n && core_port_low) begin
+      core_port_low = 0;
+      core_high_edge = now;
+    end
+    core_index = core_reset_index();
+    for (int k = 0; k < 4; k++) begin
+      judge_reset_transfer(k, dl_valid[k] === 1'b1, dl_ready[k] === 1'b1, core_index, "core");
+    end
+    if (clk_axi) begin
+      axi_edges++;
+      if (!rst_axi_n && !axi_port_low) begin
+        axi_port_low = 1;
+        axi_low_edge = axi_edges;
+      end
+      if (rst_axi_n && axi_port_low) begin
+        axi_port_low = 0;
+        axi_high_edge = axi_edges;
+      end
+      axi_index = axi_reset_index();
+      core_reset_axi_edges = (core_index >= 0) ? core_reset_axi_edges + 1 : 0;
+      if (axi_index >= 0) begin
+        judge_reset_transfer(4, axi_awvalid === 1'b1, axi_awready === 1'b1, axi_index, "AXI");
+        judge_reset_transfer(5, axi_wvalid === 1'b1, axi_wready === 1'b1, axi_index, "AXI");
+        judge_reset_transfer(6, axi_arvalid === 1'b1, axi_arready === 1'b1, axi_index, "AXI");
+      end else if (core_index >= 0) begin
+        judge_reset_transfer(4, axi_awvalid === 1'b1, axi_awready === 1'b1, core_reset_axi_edges - 1, "core");
+        judge_reset_transfer(5, axi_wvalid === 1'b1, axi_wready === 1'b1, core_reset_axi_edges - 1, "core");
+        judge_reset_transfer(6, axi_arvalid === 1'b1, axi_arready === 1'b1, core_reset_axi_edges - 1, "core");
+      end
+    end
+  endfunction
+
+  function automatic string reset_offer_text();
+    string text;
+    string names [ACCEPTING_PORTS];
+    names = '{"dl0", "dl1", "dl2", "dl3", "axi_aw", "axi_w", "axi_ar"};
+    text = "";
+    for (int p = 0; p < ACCEPTING_PORTS; p++) begin
+      if (p > 0) begin
+        text = {text, ", "};
+      end
+      text = {text, $sformatf("%s %0d (%0d first, %0d taken)", names[p], reset_offers[p], reset_first_offers[p],
+                              reset_transfers[p])};
+    end
+    return text;
+  endfunction
+
   // RING
   function automatic void check_ring();
     if (ring_history >= 2) begin
@@ -2242,6 +2357,19 @@ module voq_reference (
     axi_fall = 0;
     axi_rise = 0;
     awaiting_t0 = 0;
+    core_port_low = 0;
+    core_low_edge = -100;
+    core_high_edge = -100;
+    axi_edges = 0;
+    axi_port_low = 0;
+    axi_low_edge = -100;
+    axi_high_edge = -100;
+    core_reset_axi_edges = 0;
+    for (int p = 0; p < ACCEPTING_PORTS; p++) begin
+      reset_offers[p] = 0;
+      reset_first_offers[p] = 0;
+      reset_transfers[p] = 0;
+    end
     aw_taken = 0;
     w_taken = 0;
     access_open = 0;
@@ -2276,6 +2404,7 @@ module voq_reference (
 
   // CYCLE
   always @(posedge clk_core) begin
+    check_reset_transfers();
     observe_resets();
     if (clk_axi) begin
       observe_axi();
