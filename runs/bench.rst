@@ -610,7 +610,16 @@ release, and partition 1 or 3 then reads 255 free pages instead of 256.
 The bench built as the sign-off command builds it (Verilator 5.046, ``--x-initial unique``, ``-O1``, 4 min
 23 s with two jobs) fails the same way with seed 1: reset_core with 7 errors (``dl0`` and ``dl1`` taken at the
 first edge of the core reset, ``axi_aw`` and ``axi_w`` too, and their consequences) and reset_axi with 13
-(the same ports as in the four-state simulator). Exit status is 1 in both.
+(the same ports as in the four-state simulator). Exit status is 1 in both. The sign-off command's bench check
+(``signoff run signoff/voq_group.toml --only bench -j 2``) then failed on the same two runs:
+
+.. code-block:: text
+
+   FAIL  bench        14 of 16 items passed, 256 s
+           fail run/test=reset_core: BENCH FAIL cycle 5504 (3732051): dl0 transfer at edge 1 of the core reset (test_mode 0)
+           fail run/test=reset_axi: BENCH FAIL cycle 1070 (725799): axi_ar transfer at edge 1 of the AXI reset (test_mode 0)
+
+Both items stand in ``signoff/pending`` until the readies obey the rule.
 
 A good input
 ~~~~~~~~~~~~
@@ -628,6 +637,6 @@ ready driven from a register can be low at the first edge of a reset. Either the
 edge at which it asserts a reset, or the readies are gated by the reset port in test mode. The interface
 states neither, and the test-mode rows above stay failing until it does.
 
-Not run here: the bench on the netlists, the coverage and mutant checks, and the sign-off command's bench
-check as a whole. The interface's bound of 6 cycles for ``dl_ready`` to fall is unchanged in the model. It
+Not run here: the bench on the netlists (gate-level simulation) and the coverage and mutant checks, which
+run the same bench and may fail with it. The interface's bound of 6 cycles for ``dl_ready`` to fall is unchanged in the model. It
 judges the level of the ready and not transfers, and it is looser than the rule above.
