@@ -619,7 +619,8 @@ first edge of the core reset, ``axi_aw`` and ``axi_w`` too, and their consequenc
            fail run/test=reset_core: BENCH FAIL cycle 5504 (3732051): dl0 transfer at edge 1 of the core reset (test_mode 0)
            fail run/test=reset_axi: BENCH FAIL cycle 1070 (725799): axi_ar transfer at edge 1 of the AXI reset (test_mode 0)
 
-Both items stand in ``signoff/pending`` until the readies obey the rule.
+Both items stand in ``signoff/pending`` until the readies obey the rule, and with them the same check reads
+``OPEN  bench        14 of 16 items passed, 276 s``.
 
 A good input
 ~~~~~~~~~~~~
