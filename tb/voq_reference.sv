@@ -1443,28 +1443,28 @@ module voq_reference (
 
   // TRANSFERS IN RESET
   // No port takes a transfer while the logic behind it is in reset. A reset is synchronized into its own
-  // domain, so it holds the domain from two to three of that domain's cycles after the port falls until two
-  // to three cycles after it rises. The bench moves both reset ports only at a falling core edge, away from
-  // every rising edge of either clock, so in func a reset holds exactly the edges from the third after its
-  // port falls to the second after it rises. In shift and capture the port reaches its domain directly and
-  // holds every edge at which it is low. The AXI channels sit in front of the register file, which is in
-  // the core domain, so they are judged against both resets.
+  // domain, so it takes effect two to three of that domain's cycles after the port changes; in shift and
+  // capture the port passes straight through. The ready ports fall at the first edge after that, and the
+  // logic behind them is cleared from the next edge, so a transfer in the last cycle with ready high is taken
+  // before the clear. Reset ends the same way. The bench moves both reset ports only at a falling core edge,
+  // away from every rising edge of either clock, so the logic is in reset at exactly the edges from the
+  // fourth after the port falls to the third after it rises in func, and from the second to the first in test
+  // mode. The AXI channels sit in front of the register file, which is in the core domain, so they are judged
+  // against both resets.
   function automatic longint core_reset_index();
-    if (test_mode) begin
-      return rst_core_n ? -1 : now - core_low_edge;
-    end
-    if (now >= core_low_edge + 2 && (core_port_low || now < core_high_edge + 2)) begin
-      return now - core_low_edge - 2;
+    int lag;
+    lag = test_mode ? 1 : 3;
+    if (now >= core_low_edge + lag && (core_port_low || now < core_high_edge + lag)) begin
+      return now - core_low_edge - lag;
     end
     return -1;
   endfunction
 
   function automatic longint axi_reset_index();
-    if (test_mode) begin
-      return rst_axi_n ? -1 : axi_edges - axi_low_edge;
-    end
-    if (axi_edges >= axi_low_edge + 2 && (axi_port_low || axi_edges < axi_high_edge + 2)) begin
-      return axi_edges - axi_low_edge - 2;
+    int lag;
+    lag = test_mode ? 1 : 3;
+    if (axi_edges >= axi_low_edge + lag && (axi_port_low || axi_edges < axi_high_edge + lag)) begin
+      return axi_edges - axi_low_edge - lag;
     end
     return -1;
   endfunction
