@@ -571,6 +571,13 @@ falls, every port is offered at the first edge of a reset and none is taken, and
    NOTE edges in reset with valid high: dl0 15 (1 first, 0 taken), dl1 15 (1 first, 0 taken), dl2 15 (1 first, 0 taken), dl3 15 (1 first, 0 taken), axi_aw 18 (1 first, 0 taken), axi_w 18 (1 first, 0 taken), axi_ar 18 (2 first, 0 taken)
    bench-rtl: 0 of 22 runs failed, logs in build/bench/final
 
+The sign-off command's bench check (``signoff run signoff/voq_group.toml --only bench -j 2``, Verilator)
+passes on the same bench and RTL:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 266 s
+
 Bad inputs, each a copy in the build folder, never in ``rtl/``:
 
 .. list-table::
@@ -616,7 +623,6 @@ a transfer there and lose it with the reset. Only the interface's statement of w
 tells them apart, and the bench follows it. The difference inside is held by the front end's
 ``no_take_while_cleared`` assertion.
 
-Not run here: the final bench in Verilator and in the sign-off command's bench check, the bench on the
-netlists, and the coverage and mutant checks. The interface's bound of 6 cycles for ``dl_ready`` to fall is
+Not run here: the bench on the netlists, the partition's bench, and the coverage and mutant checks. The interface's bound of 6 cycles for ``dl_ready`` to fall is
 unchanged in the model. It judges the level of the ready and not transfers, and it is looser than the rule
 above.
