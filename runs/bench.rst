@@ -486,3 +486,143 @@ Still open: the room bound is exact only in incast and runs up to 751 flits abov
 wait in a partition (bist, registers, ready_random, reset_axi), so an early fall of ``dl_ready`` is caught
 in those runs only while few frames wait; a partition that takes flits while its logic is in reset is
 caught from the ports only when the gap exceeds about 9 cycles.
+
+Transfers in reset
+------------------
+
+No port may take a transfer while the logic behind it is in reset (the plan, Resets). The bench did not
+check this. Its model skipped every downlink transfer while ``rst_core_n`` was low and judged ``dl_ready``
+only from 6 cycles after the fall, the interface's bound for the level of the ready, so a flit taken at the
+first edge of a core reset went unseen. No test offered an AXI access at the first edges of a reset.
+
+Rule
+~~~~
+
+We take the reset of a port's logic from the interface ("Flatworm-VOQ interface", Clocks and resets). Each
+reset is synchronized into its own domain and takes effect two to three cycles after the port changes; in
+shift and capture ``reset_sync`` passes the port straight through (the plan, Resets). The ready ports fall
+at the first edge after the synchronized reset falls, and the logic behind them is cleared from the next
+edge, so a transfer in the last cycle with ready high is taken by logic that is not yet in reset. Reset ends
+the same way. The bench moves both reset ports only at a falling core edge, away from every rising edge of
+either clock, so the logic behind a port is in reset at exactly these edges of its domain's clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Edges in reset
+   * - func
+     - from the fourth edge after the port falls to the third edge after it rises
+   * - test mode
+     - from the second edge after the port falls to the first edge after it rises
+
+The model fails every transfer (valid and ready both high at the edge) at such an edge. ``dl0`` to ``dl3``
+are judged against the core reset. ``axi_aw*``, ``axi_w*`` and ``axi_ar*`` are judged at the ``clk_axi``
+edges against the AXI reset and against the core reset, because the interface holds off every new AXI access
+while a core reset holds the register file. Each run prints, for each of the seven ports, the edges in reset
+with valid high, those that were a reset's first edge, and the transfers among them.
+
+The interface of commit 8977dac did not yet say when the logic behind a ready is cleared. The check's first
+version took the edge at which the synchronized reset is first seen as the first edge in reset, one edge
+earlier than above in both modes.
+
+Traffic at the first edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first reset of reset_core falls with all four downlinks in traffic, so their flits are offered at its
+first edges. We added accesses that are first offered at the first ``clk_axi`` edge at which a reset holds
+the logic behind an idle target, and a test-mode core reset whose sources run at full rate across its first
+three edges. The master now offers through an AXI reset for these steps, as one outside our reset does. Each
+access must wait for the reset to end, complete with ``OKAY``, and read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test, mode
+     - Reset
+     - Offered at its first edge
+   * - reset_core, func
+     - core, 6 to 11 cycles, after the BIST abort
+     - a write of calendar entry 201
+   * - reset_axi, func
+     - AXI, 10 to 15 core cycles, after the cut calendar write
+     - a read of ``ID``
+   * - reset_axi, test mode
+     - AXI, 6 to 11 cycles, after the AXI reset in traffic
+     - a write of calendar entry 201
+   * - reset_axi, test mode
+     - core, 6 cycles, in traffic (it replaces the reset with the sources paused before it)
+     - a read of ``ID`` and a flit on every downlink
+
+A source that pauses after the first edges can hold a header through the reset, which is then taken at the
+release and takes pages in a partition. The test-mode step then skips its check of 256 free pages and prints
+how many headers were taken (``NOTE free pages after the test-mode core reset not checked: 1 headers taken at
+the release``, reset_axi seed 1).
+
+Results
+~~~~~~~
+
+On the RTL of commit 5e986e3, whose buffers and AXI front end clear their state one edge after their ready
+falls, every port is offered at the first edge of a reset and none is taken, and ``make bench-rtl``
+(four-state simulator, seeds 1 and 2) passes every run:
+
+.. code-block:: text
+
+   NOTE edges in reset with valid high: dl0 15 (1 first, 0 taken), dl1 15 (1 first, 0 taken), dl2 15 (1 first, 0 taken), dl3 15 (1 first, 0 taken), axi_aw 18 (1 first, 0 taken), axi_w 18 (1 first, 0 taken), axi_ar 18 (2 first, 0 taken)
+   bench-rtl: 0 of 22 runs failed, logs in build/bench/final
+
+The sign-off command's bench check (``signoff run signoff/voq_group.toml --only bench -j 2``, Verilator)
+passes on the same bench and RTL:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 266 s
+
+Bad inputs, each a copy in the build folder, never in ``rtl/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Run
+     - Result
+   * - the RTL of commit 8977dac, against the check's first version
+     - reset_core, reset_axi, seeds 1 and 2
+     - fail, 9 and 15 errors at each seed; every port taken at the first edge of a reset in both modes
+   * - commit 5e986e3 with the AXI front end's ready registers reset one edge late (``state_rst_n``)
+     - reset_axi seed 1
+     - fail, ``axi_ar transfer at edge 1 of the AXI reset (test_mode 0)``, ``axi_aw`` and ``axi_w`` at edge 1
+       in test mode
+   * - commit 5e986e3 with the downlink buffers' ready also blocked one edge late
+     - reset_core, reset_axi, seeds 1 and 2
+     - fail, 3,347 to 7,760 errors; every downlink taken at the first edge of each core reset
+
+The first version of the check on the RTL of commit 8977dac, whose readies fell at the same edge as today
+but whose logic was cleared at that edge, failed at the first edge of every reset:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 5552 (3764595): dl0 transfer at edge 1 of the core reset (test_mode 0)
+   BENCH FAIL cycle 9546 (6472527): axi_aw transfer at edge 1 of the core reset (test_mode 0)
+   BENCH FAIL cycle 1070 (725799): axi_ar transfer at edge 1 of the AXI reset (test_mode 0)
+   BENCH FAIL cycle 4404 (2986251): axi_aw transfer at edge 1 of the AXI reset (test_mode 1)
+   BENCH FAIL cycle 4531 (3072357): axi_ar transfer at edge 1 of the core reset (test_mode 1)
+
+The bench built as the sign-off command builds it (Verilator 5.046, ``--x-initial unique``, ``-O1``, 4 min
+23 s with two jobs) failed the same way on that RTL with seed 1, reset_core with 7 errors and reset_axi with
+13, exit status 1, and the sign-off command's bench check on it read:
+
+.. code-block:: text
+
+   FAIL  bench        14 of 16 items passed, 256 s
+           fail run/test=reset_core: BENCH FAIL cycle 5504 (3732051): dl0 transfer at edge 1 of the core reset (test_mode 0)
+           fail run/test=reset_axi: BENCH FAIL cycle 1070 (725799): axi_ar transfer at edge 1 of the AXI reset (test_mode 0)
+
+Seen from the ports, commit 5e986e3 behaves as commit 8977dac did at the first edge of a reset. Both take
+a transfer there and lose it with the reset. Only the interface's statement of when the logic is cleared
+tells them apart, and the bench follows it. The difference inside is held by the front end's
+``no_take_while_cleared`` assertion.
+
+Not run here: the bench on the netlists, the partition's bench, and the coverage and mutant checks. The interface's bound of 6 cycles for ``dl_ready`` to fall is
+unchanged in the model. It judges the level of the ready and not transfers, and it is looser than the rule
+above.
