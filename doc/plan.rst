@@ -85,7 +85,8 @@ NUM_QUEUES) gave 68,738 cells at 15 queues, so ``NUM_QUEUES`` is 15.
 
 The top has no sizing parameter and is well off its estimate. Its first synthesis in the flow gave 70,436
 cells, 20,485 of them flops, mostly wide data registers: about 16,000 flops in the four downlink buffers,
-2,300 in the crossbar and 1,026 in the two ring stages. Each of these registers carries a 512-bit path
+2,300 in the crossbar and 1,026 in the two ring stages. With the downlink port registers (design review C7 to
+C10) it gives 74,382 cells and 22,550 flops. Each of these registers carries a 512-bit path
 across the band, so the estimate of 33,000 left them out. We therefore plan the top at 70,000 cells, and the
 block at about 345,000 cells against the specification's about 310,000. We did not pad or cut function to
 move either level. The limits' cell entries are the size check's ceilings (synthesized cells at most 1.5
@@ -483,12 +484,13 @@ Scan chains never cross groups, and capture is not staggered, so no chain or cap
 staggered edges. Functional paths between the top and a partition are still timed in shift, where the
 nearest edges of two groups lie 1 ns apart.
 A partition has 32 chains and the top 20 (148 in all), each at most 1,200 flops and balanced within the
-group: 688 to 689 flops in a partition and 1,024 to 1,025 at the top (20,485 in all). The top can take
-about 3,500 more flops before it needs more chains.
+group: 688 to 689 flops in a partition and 1,127 to 1,128 at the top (22,534 in all, with the downlink port
+registers). The top can take about 1,450 more flops before it needs more chains.
 
-The chains are stitched twice. After the first placement they are stitched by location, so that placement
-sees them. Once the clock tree is built, each level's flops are stitched again in the order of a walk through
-the tree. The flops of one leaf buffer follow each other, and the walk moves on to the nearest branch below
+The chains are stitched after the first placement by location, so that placement sees them. A second
+stitch, once the clock tree is built, orders each level's flops by a walk through the tree. It is not yet
+part of the flow, because the tree database that it wrote was not equivalent to the RTL (Scan hold 1). The
+walk works as follows. The flops of one leaf buffer follow each other, and the walk moves on to the nearest branch below
 the same buffer before it climbs, so consecutive flops share their clock path up to a buffer at or near the
 leaf. The walk is cut into equal pieces, one a chain, and each piece takes the chain whose ports lie nearest
 its ends. Chains stitched by location alone linked flops whose clock paths part high in the tree, and those
