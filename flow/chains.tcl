@@ -40,17 +40,38 @@ proc chain_output {inst} {
   return "NULL"
 }
 
-# The next SI pin or scan output that a net reaches through buffers and inverters, as {kind object first},
-# where first is the pin on the net itself that leads there.
+# Whether a buffer or inverter inverts
+array set chain_inverts {}
+proc chain_inverts {master} {
+  global chain_inverts
+  set name [$master getName]
+  if {![info exists chain_inverts($name)]} {
+    set cell [sta::find_liberty_cell $name]
+    if {$cell eq "NULL" || $cell eq ""} {
+      error "chains: no timing model of $name"
+    }
+    if {[$cell is_inverter]} {
+      set chain_inverts($name) 1
+    } elseif {[$cell is_buffer]} {
+      set chain_inverts($name) 0
+    } else {
+      error "chains: $name on a scan output's path is neither buffer nor inverter"
+    }
+  }
+  return $chain_inverts($name)
+}
+
+# The next SI pin or scan output that a net reaches through buffers and inverters, as {kind object path},
+# where path holds the input pins passed on the way, the first of them on the net itself.
 proc chain_next {net} {
   set found {}
-  set queue [list [list $net ""]]
+  set queue [list [list $net {}]]
   while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] net first
+    lassign [lindex $queue 0] net path
     set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
-        lappend found [list port $bterm [expr {$first eq "" ? $bterm : $first}]]
+        lappend found [list port $bterm $path]
       }
     }
     foreach iterm [$net getITerms] {
@@ -59,11 +80,11 @@ proc chain_next {net} {
       }
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst [expr {$first eq "" ? $iterm : $first}]]
+        lappend found [list flop $inst [concat $path [list $iterm]]]
       } elseif {[chain_passes [$inst getMaster]]} {
         set output [chain_output $inst]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] [expr {$first eq "" ? $iterm : $first}]]
+          lappend queue [list [$output getNet] [concat $path [list $iterm]]]
         }
       }
     }
@@ -74,9 +95,55 @@ proc chain_next {net} {
   return [lindex $found 0]
 }
 
+# Loads of a net, pins and ports
+proc chain_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# CHAIN TAILS
+# The path from a chain's last flop to its scan output may begin on cells of the function, since repair at
+# placement rebuffers the flop's output net and may feed the port from the inverter that turns QN into Q.
+# Only the part of the path that feeds the port alone moves to the new last flop, cut where the inversions
+# that move with it match those of the whole path, so that the chain keeps its polarity. The cells passed
+# over are left without loads and go with the old links' buffers.
+proc chain_tail {path bterm} {
+  set cells [lmap iterm $path {$iterm getInst}]
+  set count [llength $cells]
+  # Cells from scan_only on feed the port alone
+  set scan_only $count
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    set net [[chain_output [lindex $cells $index]] getNet]
+    if {[chain_loads $net] != 1} {
+      break
+    }
+    set scan_only $index
+  }
+  set inversions {}
+  foreach inst $cells {
+    lappend inversions [chain_inverts [$inst getMaster]]
+  }
+  set parity [expr {[tcl::mathop::+ 0 {*}$inversions] % 2}]
+  # First cut from there that keeps the parity, at a cell's input or else at the port
+  for {set cut $scan_only} {$cut <= $count} {incr cut} {
+    if {[tcl::mathop::+ 0 {*}[lrange $inversions $cut end]] % 2 == $parity} {
+      if {$cut == $count} {
+        return $bterm
+      }
+      return [lindex $path $cut]
+    }
+  }
+  error "chains: [$bterm getName] has no cut of its path that keeps the chain's polarity"
+}
+
 # TRACE
-# Each chain keeps its ports, the net that reaches its first SI pin from its scan input, and the pin that
-# leads from its last flop to its scan output.
+# Each chain keeps its ports, the net that reaches its first SI pin from its scan input, and the pin where
+# the path from its last flop to its scan output is cut.
 set chain_inputs {}
 foreach port [get_ports $SCAN_INPUTS] {
   lappend chain_inputs [get_full_name $port]
@@ -92,7 +159,7 @@ foreach input $chain_inputs {
   set net [$bterm getNet]
   set flops {}
   while 1 {
-    lassign [chain_next $net] kind object first
+    lassign [chain_next $net] kind object path
     if {$kind eq "port"} {
       break
     }
@@ -105,7 +172,7 @@ foreach input $chain_inputs {
   if {[llength $flops] == 0} {
     error "chains: $input reaches [$object getName] through no flop"
   }
-  lappend chain_tails $first
+  lappend chain_tails [chain_tail $path $object]
   lappend chain_ports [list $bterm $object]
   lappend old_chains $flops
 }
@@ -358,8 +425,66 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [list [lindex $flops $index]]]
 }
 
+# FUNCTION CHECK
+# The stitch may change SI pins and the cells that feed a scan output alone. Every other input pin and
+# output port keeps its driver, or the stage stops.
+array set chain_port_only {}
+proc chain_port_only {inst} {
+  global chain_port_only
+  set name [$inst getName]
+  if {![info exists chain_port_only($name)]} {
+    set chain_port_only($name) 0
+    if {[chain_passes [$inst getMaster]]} {
+      set net [[chain_output $inst] getNet]
+      if {$net ne "NULL" && [chain_loads $net] == 1} {
+        foreach bterm [$net getBTerms] {
+          set chain_port_only($name) [string match {scan_out*} [$bterm getName]]
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            set chain_port_only($name) [chain_port_only [$iterm getInst]]
+          }
+        }
+      }
+    }
+  }
+  return $chain_port_only($name)
+}
+
+proc chain_drivers {} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SI" && ![chain_port_only [$iterm getInst]]} {
+        lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $driver
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out*} [$bterm getName]]} {
+        lappend drivers [$bterm getName] $driver
+      }
+    }
+  }
+  return $drivers
+}
+
 # STITCH
 # Buffers that served the old links are removed once nothing reads them; repair buffers the new links.
+set function_drivers [chain_drivers]
 set dead_nets {}
 foreach flops $old_chains {
   foreach inst $flops {
@@ -417,6 +542,17 @@ while {[llength $dead_nets] > 0} {
   incr removed
 }
 
+array set function_after [chain_drivers]
+set function_changes {}
+foreach {pin driver} $function_drivers {
+  if {[info exists function_after($pin)] && $function_after($pin) ne $driver} {
+    lappend function_changes "$pin from $driver to $function_after($pin)"
+  }
+}
+if {[llength $function_changes] > 0} {
+  error "chains: the stitch moved [llength $function_changes] pins of the function, first [lrange $function_changes 0 4]"
+}
+
 # RESULTS
 set chain_lengths [lsort -integer [lmap chain [array names new_chains] {llength $new_chains($chain)}]]
 set new_list [lmap chain [lsort -integer [array names new_chains]] {set new_chains($chain)}]
@@ -428,5 +564,6 @@ puts $report "  by clock tree             [chain_links $new_list]"
 puts $report [format "wire from ports to chain ends: %.0f um as stitched, %.0f um now" [chain_port_wire $old_chains] \
   [chain_port_wire $new_list]]
 puts $report "buffers of old links removed $removed"
+puts $report "pins of the function moved 0 of [expr {[llength $function_drivers] / 2}]"
 close $report
 puts [read [open $results/reports/chains.txt]]

@@ -105,7 +105,7 @@ place-$(1): scan-$(1)
 	  $$($(1)_BUILD)/place.odb,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/place.tcl)
 
 tree-$(1): place-$(1)
-	$$(call run_stage,$$($(1)_BUILD)/tree,$$($(1)_SETTINGS) $$($(1)_LATE) flow/timing.tcl flow/tree.tcl $$(LAYOUT_HOOKS) \
+	$$(call run_stage,$$($(1)_BUILD)/tree,$$($(1)_SETTINGS) $$($(1)_LATE) flow/timing.tcl flow/tree.tcl flow/chains.tcl $$(LAYOUT_HOOKS) \
 	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/place.key,$$($(1)_BUILD)/tree.odb, \
 	  env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/tree.tcl)
 

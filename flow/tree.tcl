@@ -34,6 +34,7 @@ clock_tree_synthesis -root_buf $CLOCK_ROOT_BUFFER -buf_list $CLOCK_BUFFERS -max_
 if {[file exists flow/$::env(FLOW_LEVEL)/posttree.tcl]} {
   source flow/$::env(FLOW_LEVEL)/posttree.tcl
 }
+source flow/chains.tcl
 
 detailed_placement
 check_placement -verbose
