@@ -494,7 +494,10 @@ leaf. The walk is cut into equal pieces, one a chain, and each piece takes the c
 its ends. Chains stitched by location alone linked flops whose clock paths part high in the tree, and those
 links missed hold on SI by the derate on the unshared part, in every mode, because the kit's scan flops
 check hold on SI whatever the enable (Scan hold 1). Falling-edge flops go last, so no chain needs a lockup
-latch, and no chain ends on a synchronizer's first stage.
+latch, and no chain ends on a synchronizer's first stage. The stitch changes only SI pins and the cells
+that feed a scan output alone, keeps each chain's polarity, and stops the stage if any other pin would change
+its driver, because a chain's end may hang on a cell of the function (Scan hold 1, "Equivalence of the
+stitch").
 
 Each scan enable reaches its loads through a buffer tree of equal depth, built at placement after repair: a
 leaf buffer drives 24 loads and a branch buffer six, which gives a partition's 22,062 loads four levels

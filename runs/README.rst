@@ -393,3 +393,22 @@ files named in the last column.
      - not run
      - 152,554 cells placed
      - top_route_3.rst
+   * - uplink_port
+     - clock tree, chains stitched by clock tree with ends that feed the scan outputs alone; equivalent
+       at the tree stage (not with the old chain ends)
+     - -406.9 (after the tree)
+     - 754 ends
+     - 
+     - 
+     - not run
+     - 
+     - scan_hold_1.rst
+   * - voq_group
+     - the same, with the partition's views as they stand; equivalent at the tree stage
+     - -883.3 (after the tree)
+     - 1,042 ends
+     - 
+     - 
+     - not run
+     - 
+     - scan_hold_1.rst

@@ -191,10 +191,105 @@ Not run or still open
   therefore not measured again; the partition's own enable gained 432 ps, against the -268.5 ps miss.
 - The top's ``cts`` stage, and the top on the partition's new views. Its hold figures above come from a
   scratch session without the setup repair of ``cts``.
-- Equivalence of the new netlists.
+- Equivalence of the new netlists (checked and fixed below, in "Equivalence of the stitch").
 - The runs on the partition's new floorplan (runs/partition_route_5.rst), on which the flow now stands.
 - Hold cells by mode: the flow keeps no record of what each mode's repair inserted, so the share of all
   modes together stands for each mode, as the project's layout check counts it.
 - The top's other hold classes: the partitions' ``ul_*`` outputs against the top's own registers' mean
   arrival (2.19%), and the downlink and ring inputs (0.94%), which belong to the port budgets and the clock
   tree's balance between the levels.
+
+Equivalence of the stitch
+-------------------------
+
+Runs of 2026-12-23 on the flow of c87eadf with the stitch sourced by the clock tree stage again, in a build
+of its own from the main build's placement databases of both levels (the top with the partition's views as
+they stand, ``VIEWS_AS_THEY_ARE=1``). Stages and equivalence checks ran from ``make`` at eight threads, the
+scan shift from ``make`` at its own three. The pin surveys come from scratch sessions at three threads on
+the same placement, which wrote every input pin's driver before and after the stitch.
+
+Cause
+~~~~~
+
+``make equiv-uplink_port FLOW_LAST_STAGE=tree FLOW_LAST_DB=tree`` failed with the stitch (exit 1, not
+equivalent) and passed without it. The old links were not the cause, since the 464 cells that the stitch
+removed fed only SI pins, scan outputs or each other. The chain ends were. The trace from a chain's last flop to its scan output kept the first pin
+on the way, and the stitch moved that pin to the new last flop. Repair at placement had rebuffered the last
+flops' output nets, so on 20 of the partition's 32 chains that pin belonged to a cell that also drives the
+function. 14 of them are inverters that turn the flop's QN into Q, and 6 are repair buffers and inverters.
+One of those six, ``rebuffer16212``, drives a quarter of the buffer tree of ``core_rst_n``, and lies six
+cells before the data input of the ``cfg_reset_done`` register, the first output that the check found to
+differ. At the top 18 of 20 chain ends had the same fault, all on repair buffers.
+
+Fix
+~~~
+
+- ``flow/chains.tcl`` cuts a chain's end only where the path feeds the scan output alone. The cells in
+  front of the cut stay on their flop. The bench expects a chain to invert once a flop, so the cut must also
+  leave the path's inversions unchanged. In 12 of the partition's chains the first cell of the port alone
+  lies behind an odd number of inverters of the function, and there the cut falls after the next inverter,
+  which is removed with the other dead cells (476 removed instead of 464). A chain end with no such cut
+  stops the stage.
+- The stitch checks itself. Every input pin other than SI, except those of the cells that feed a scan output
+  alone, and every output port other than the scan outputs keep their drivers, or the stage stops. With the
+  old rule for chain ends that check stops it: ``chains: the stitch moved 20 pins of the function, first
+  {rebuffer1747/A from u_ingress.flit_data\[31\]$_DFF_P_/QN to u_buffer.end_table\[133\]\[3\]$_DFFE_PP_/QN}``.
+- ``flow/tree.tcl`` sources the stitch after the level's post-tree script again, and the tree stage counts
+  ``flow/chains.tcl`` among its inputs.
+
+.. code-block:: text
+
+   chains 32, 22054 flops, 1200 at most: 689 to 690
+     as stitched at placement  13996 2739 1269 4018 0 68689.836
+     by clock tree             21082 689 208 43 0 49534.659
+   buffers of old links removed 476
+   pins of the function moved 0 of 256930
+
+   chains 20, 22550 flops, 1200 at most: 1127 to 1128
+     as stitched at placement  9765 3737 5109 3723 196 123140.574
+     by clock tree             21369 980 169 11 1 54064.287
+   buffers of old links removed 994
+   pins of the function moved 0 of 292576
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Old chain ends
+     - Fixed
+   * - Partition, equivalence at the clock tree stage
+     - not equivalent, exit 1 (``cfg_reset_done``)
+     - equivalent, exit 0 (19 s)
+   * - Top, the same
+     - not equivalent, exit 1 (``wd_in[253]`` of downlink buffer 0's memory), on the scratch database
+     - equivalent, exit 0 (13 s)
+   * - Pins of the function moved by the stitch, partition / top
+     - 20 / 18
+     - 0 / 0
+   * - Links by where the clock paths part, partition (leaf, 1, 2 to 5, 6 or more, other root)
+     - 21,082 / 689 / 208 / 43 / 0
+     - the same
+   * - Scan shift on both levels' clock tree netlists
+     - not run
+     - passed, 148 chains, 110,766 flops (7 s)
+   * - Partition, setup at SS after the tree stage
+     - -407.5 ps on 574 ends without the stitch
+     - -406.9 ps on 754 ends
+
+The scan shift ran with ``make scan-shift`` on netlists written by ``make gatesim-netlists
+GATESIM_DATABASE_STAGE=tree``. A cut that kept the function and ignored the inversions failed it on the 12
+chains of each partition (``scan shift failed: 48 of 149 items``, ``flush output 0 where the length's parity
+gives 1``), so the bench sees a chain of the wrong polarity.
+
+Not run or still open
+~~~~~~~~~~~~~~~~~~~~~
+
+- The stages after the clock tree with the fixed stitch, and equivalence of their netlists.
+- The SI hold survey of the tree databases. The link figures are the same as the old stitch's, so the
+  figures above should hold, but they were not measured again.
+- The 180 more failing setup ends after the tree stage were not traced. The ports' wires to the chain
+  ends are longer (15.3 mm against 1.5 mm, as in the first section), and repair in ``cts`` comes after.
+- The top's tree stage without the stitch, for its own before figure.
