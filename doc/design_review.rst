@@ -400,14 +400,16 @@ Layout
      - serious
      - Each group of cells is held to its own region in the first placement (control south, FIFO data
        north, each row's read registers and merge beside its read pins).
-     - Open: 5,480 markers after the fix (runs/partition_route_5.rst). Needs zero overflow and a clean
-       detailed route.
+     - The partition's detailed route ends with 0 violations, and the command's routing, DRC and LVS checks
+       pass (runs/signoff_6.rst). Global route still reports 5,404 overflow markers (open).
    * - L6
      - The top's band overflows at downlink buffer 1's pin channel (x 310 to 340 um), and 4,278 nets cross
        the cut at x = 320 um.
      - serious
      - The top's routing budget by cut and layer (plan, Floorplan).
-     - Open: runs/top_route_3.rst. Needs zero overflow and a clean detailed route.
+     - The top's detailed route ends with 0 violations and LVS passes (runs/top_route_3.rst,
+       runs/signoff_6.rst). Global route still reports 15,129 overflow markers, and the top's DRC was not
+       run on that layout (open).
    * - L7
      - The partition's tree is 16 to 18 buffer levels, 401 to 455 ps at SS against the plan's 300 ps. The
        builder branches two ways a level; the 23 clock gates and the macros are not the cause. The clock

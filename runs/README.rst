@@ -412,3 +412,21 @@ files named in the last column.
      - not run
      - 
      - scan_hold_1.rst
+   * - uplink_port
+     - GDS and whole sign-off run, from 38c44bc
+     - +1.5 (sign-off)
+     - 
+     - -22.4 (sign-off, in_data)
+     - 5,404 markers
+     - 0 (router), DRC and LVS clean
+     - 62.3%
+     - signoff_6.rst
+   * - voq_group
+     - GDS and the sign-off checks other than DRC, from 38c44bc
+     - -199.3 (sign-off); flat -203.7
+     - 1,346 ends
+     - met (sign-off)
+     - 15,129 markers
+     - 0 (router), LVS clean
+     - 9.62% hold cells
+     - signoff_6.rst
