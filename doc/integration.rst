@@ -7,10 +7,12 @@ ring entering on the west edge and leaving on the east edge. Inside it four part
 ``u_port3``) are hardened once and placed four times. Ports, registers and protocols are specified in the
 Flatworm-VOQ interface, and the design behind them in the Flatworm-VOQ plan.
 
-The block is not signed off. Both levels still have routing violations (the partition 11,970, the top
-13,977), setup and hold misses and an IR miss at the top, each listed in the README and in
-``signoff/pending``. Every figure below that rests on the final layouts comes from these open layouts,
-built from commit 4bb11f4 (runs/signoff_4.rst, runs/signoff_5.rst), and is an estimate to that extent.
+The block is not signed off. Both levels now route without a violation (runs/signoff_6.rst), but setup
+at the top, hold in the partition, the clock insertion and the top's IR drop still miss, each listed in the
+README and in ``signoff/pending``. The pin table in ``doc/pin_order_voq_group.txt`` is written from the
+layouts of commit 38c44bc. The other figures below that rest on a layout still come from the earlier
+layouts of commit 4bb11f4 (runs/handoff_1.rst), which had routing violations, and have not yet been read
+again from the layouts of 38c44bc, whose figures are in runs/signoff_6.rst.
 Figures that rest on the macros' typical-only timing and power models are estimates too.
 
 Outline
