@@ -30,3 +30,14 @@ The lock check was not applicable in this clone (no lock folder beside it); CI h
 partition's configuration and design file name the top's macros and their models, and its bench passes
 (15 of 15 items, 863 s, every partition instance tested where it stands), and its mutants pass both bars
 (1,361 s). The top's mutant figures are listed in ``signoff/pending``.
+
+Later runs
+----------
+
+The CI run on commit 4bb11f4 took 10,024 s, close to the 10,800 s at which CI is cut off, and the one on
+commit 5533e25 took 3,868 s. Most of the time went to the detailed routes of the two congested levels (the
+top's alone took about 18 minutes). Both levels now route without a violation, and in this build the
+partition reached GDS in 9 minutes and the top in 55 minutes at eight threads a stage, with the partition's
+sign-off run beside it (runs/signoff_6.rst). ``make ci`` now prints the wall time of each of its three parts
+(the sign-off command at each level, and the flow with its gate, equivalence, early and floorplan checks),
+so that the next CI log gives the part times; they have not yet been read from a CI run.
