@@ -80,7 +80,8 @@ The top's checks
 On the top we ran the command's checks that do not need the whole run, with 8 jobs beside the partition's
 run: ``--only routing,lvs,slack,clocks,electrical,parasitics,goals,levels`` and, apart,
 ``--only power,ir``. The top's DRC, bench, coverage, mutants and gate-level checks were not run on these
-layouts. When this record was written, routing, clocks, goals and levels had not ended.
+layouts. The first run was stopped after 54 minutes, before its routing, clocks, goals and levels checks
+had ended, so the top has no figure from these four.
 
 .. code-block:: text
 

@@ -38,11 +38,11 @@ the macros' typical-only models are estimates.
 | SLVT share | at most 28% of cells | partition 16.71%, top 18.15% (routed) | met |
 | Hold buffers | under 7% of cell area in every mode | partition 4.69%, top 9.62% (all modes together) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | both detailed routes end with 0 violations; partition: the command's routing, DRC and LVS checks pass; top: the command's LVS passes, its routing check had not ended when this was written, its DRC was not run | partition met, top open until its checks end |
+| Routing | clean | both detailed routes end with 0 violations; partition: the command's routing, DRC and LVS checks pass; top: the command's LVS passes, its routing check was stopped before it ended, its DRC was not run | partition met, top open until its checks end |
 | Power at the workload | no own limit (IR rests on it) | partition 174.2 mW (sign-off) | estimate |
 | IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; own check 2.0% and 1.0% at 1.25 times, func and shift | partition: sign-off 0.40%, own check 0.90% func and 0.84% shift (met); top: own check 7.78% func and 6.90% in the top's shift window, 1.18% in a partition's window; the command's ir check is a tool row (11.01%, below) | partition met, top open |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 423.4 ps at most, 390.8 ps mean; top's registers 656.8 ps at most, 628.5 ps mean; partitions' registers up to 675.0 ps (own layout check) | missed |
-| Port skew | within 33.9 ps of the mean at every corner | partition 13.7 ps at SS (sign-off, met); top the own layout check reads the partitions' clock pins up to 56.1 ps after the mean at SS and 61.5 ps at FF (missed); the command's clocks check had not ended when this was written | partition met, top open |
+| Port skew | within 33.9 ps of the mean at every corner | partition 13.7 ps at SS (sign-off, met); top the own layout check reads the partitions' clock pins up to 56.1 ps after the mean at SS and 61.5 ps at FF (missed); the command's clocks check was stopped before it ended | partition met, top open |
 | Sign-off | SIGNOFF PASS | partition: whole run SIGNOFF FAIL, 23 checks pass, slack open (hold), electrical failed on 8 ports without a buffer, and two rows stale (clocks and DRC passed), since removed; top: no whole run on these layouts | open |
 
 ## What is closed and what is open
@@ -73,7 +73,7 @@ Open, each listed with its figure in `signoff/pending`:
   buffers (the electrical miss). The top's hold is met at every corner and mode by the command.
 - Clock insertion at both levels: the partition's tree is 16 to 18 levels, 423.4 ps at SS against 300 ps,
   because the tree builder branches two ways a level (runs/partition_cts_2.rst); the whole reaches 675 ps
-  against 500 ps. The top's port window: the own layout check puts the partitions' clock pins 35.5 to 61.5 ps after the mean of the top's clk_core port registers against 34.0 ps; the command's clocks check had not ended when this was written.
+  against 500 ps. The top's port window: the own layout check puts the partitions' clock pins 35.5 to 61.5 ps after the mean of the top's clk_core port registers against 34.0 ps; the command's clocks check was stopped before it ended.
 - The top's hold cells, 9.62% of cell area against 7% (33,240 cells, all modes together).
 - The top's static IR drop. The project's check reads 7.78% in func and 6.90% in the top's shift window
   against 2.0%, worst at the band's pin channels (x = 349 um, y = 16 to 20 um), where the M8 to M5 stacks
