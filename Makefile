@@ -54,11 +54,14 @@ checks-ci: check-floorplan-uplink_port check-floorplan-voq_group reset-check-rtl
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each in full, one at a time, then the
-# project's own checks. A level's run waits for the levels below it, whose views it reads.
+# project's own checks. A level's run waits for the levels below it, whose views it reads, and the top's run
+# reads the partition's own run. The top's layout is built beside the partition's run, which at 8 cores and
+# 8 threads a stage peaked at 43.6 GB together (runs/signoff_6.rst); the top's run then runs alone.
 SIGNOFF_CORES := 4
 
 signoff:
-	@$(MAKE) --no-print-directory -j 1 signoff-uplink_port signoff-voq_group own-checks
+	@$(MAKE) --no-print-directory -j 2 signoff-uplink_port gds-voq_group
+	@$(MAKE) --no-print-directory -j 1 signoff-voq_group own-checks
 
 signoff-uplink_port: gds-uplink_port
 	signoff run signoff/uplink_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/uplink_port

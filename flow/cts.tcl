@@ -24,6 +24,7 @@ report_scenes $results/reports/cts_before_scenes.txt
 # Setup only: hold is repaired once, on the global routes, where the wires are known better.
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
+puts "port buffers inserted again after repair: [buffer_bare_ports]"
 detailed_placement
 check_placement -verbose
 

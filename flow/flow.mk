@@ -101,7 +101,8 @@ scan-$(1): pdn-$(1)
 	  $$($(1)_BUILD)/scan.odb,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/scan.tcl)
 
 place-$(1): scan-$(1)
-	$$(call run_stage,$$($(1)_BUILD)/place,$$($(1)_SETTINGS) flow/place.tcl $$(LAYOUT_HOOKS) $$($(1)_BUILD)/scan.key, \
+	$$(call run_stage,$$($(1)_BUILD)/place,$$($(1)_SETTINGS) flow/timing.tcl flow/place.tcl $$(LAYOUT_HOOKS) \
+	  $$(wildcard constraints/$(1)/*.sdc) $$($(1)_BUILD)/scan.key, \
 	  $$($(1)_BUILD)/place.odb,env $$($(1)_LAYOUT_ENV) $$(LAYOUT_RUN) flow/place.tcl)
 
 tree-$(1): place-$(1)

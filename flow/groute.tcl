@@ -47,6 +47,7 @@ if {[llength $ROUTE_REPAIR]} {
   }
   if {"setup" in $ROUTE_REPAIR} {
     repair_timing -setup -setup_margin $SETUP_MARGIN
+    puts "port buffers inserted again after repair: [buffer_bare_ports]"
   }
   if {"hold" in $ROUTE_REPAIR} {
     allow_hold_cells

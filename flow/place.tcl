@@ -1,4 +1,5 @@
 source flow/$::env(FLOW_LEVEL)/settings.tcl
+source flow/timing.tcl
 set results $::env(FLOW_RESULTS)
 
 foreach liberty $::env(FLOW_LIBS_SLOW) {
@@ -222,44 +223,7 @@ global_placement -timing_driven -incremental -density $PLACE_DENSITY
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# Every port but a clock gets a buffer of its own. buffer_ports passes over the ports that the functional
-# constraints hold constant (scan enables, scan inputs, test_mode), so these get theirs here. Setup repair
-# takes some port buffers away again (53 of the partition's input buffers once, which left ports on logic
-# at sign-off), so ports are buffered again after it. Keeping the buffers from repair kept their size too,
-# which cost ul_ready 170 ps.
-proc buffer_bare_ports {} {
-  set block [ord::get_db_block]
-  set inserted 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set clock 0
-    foreach pattern $::PORT_UNBUFFERED {
-      if {[string match $pattern $name]} {
-        set clock 1
-      }
-    }
-    set iterms [$net getITerms]
-    if {$clock || [llength $iterms] == 0} {
-      continue
-    }
-    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-      continue
-    }
-    if {[$bterm getIoType] eq "OUTPUT" && [llength $iterms] != 1} {
-      error "output port $name shares its net with [expr {[llength $iterms] - 1}] loads"
-    }
-    set label [regsub -all {[^A-Za-z0-9]+} $name _]
-    insert_buffer -net [$net getName] -buffer_cell $::PORT_BUFFER_CELL -buffer_name ${label}buffer \
-      -net_name ${label}buffered
-    incr inserted
-  }
-  return $inserted
-}
-
+# Every port but a clock gets a buffer of its own (buffer_bare_ports in flow/timing.tcl).
 buffer_ports
 puts "port buffers inserted for ports that buffer_ports passes over: [buffer_bare_ports]"
 

@@ -84,3 +84,45 @@ proc report_scenes {file} {
 proc allow_hold_cells {} {
   unset_dont_use [get_lib_cells $::HOLD_CELLS]
 }
+
+# PORT BUFFERS
+# Every port but a clock gets a buffer of its own. buffer_ports passes over the ports that the functional
+# constraints hold constant (scan enables, scan inputs, test_mode), so these get theirs here. Setup repair
+# takes some port buffers away again (53 of the partition's input buffers once in placement, and 9 in_data
+# buffers in the repair on the global routes, which left those ports on logic at sign-off: runs/signoff_6.rst),
+# so ports are buffered again after each setup repair. Keeping the buffers from repair kept their size too,
+# which cost ul_ready 170 ps. A port whose one load is a hold cell has its buffer, and a net kept from
+# repair is left as its level built it.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    set clock 0
+    foreach pattern $::PORT_UNBUFFERED {
+      if {[string match $pattern $name]} {
+        set clock 1
+      }
+    }
+    set iterms [$net getITerms]
+    if {$clock || [llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [llength $iterms] != 1} {
+      error "output port $name shares its net with [expr {[llength $iterms] - 1}] loads"
+    }
+    set label [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -net [$net getName] -buffer_cell $::PORT_BUFFER_CELL -buffer_name ${label}buffer \
+      -net_name ${label}buffered
+    incr inserted
+  }
+  return $inserted
+}
+

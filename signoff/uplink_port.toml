@@ -26,11 +26,13 @@ sdc = ["constraints/uplink_port/capture.sdc"]
 # at once. The top keeps 450 ps of the cycle: clock-to-output 85 ps, up to 600 um of repeated route 290 ps,
 # and 70 ps for its register's place in the 30 ps skew window and the derate on the clock branches that
 # the two registers do not have in common.
+# The least input delay, 20 ps, is part of the top register's own clock-to-output (31 ps at FF for the
+# fastest, runs/signoff_6.rst); the top's hold check against this partition's timing view holds it.
 
 [[timing.port]]
 name = ["in_*", "slot_*", "cfg_*", "rst_n"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.450]
+input_ns = [0.020, 0.450]
 output_ns = [0.0, 0.450]
 
 # In shift 1 ns lies between the levels: the top shifts at 4 ns, partition 0 at 5 ns and partition 3 at 3 ns.
@@ -39,7 +41,7 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["in_*", "slot_*", "cfg_*", "rst_n"]
 modes = ["shift"]
-input_ns = [0.0, 4.450]
+input_ns = [0.020, 4.450]
 output_ns = [0.0, 4.450]
 
 # The uplink ports run straight to the top's ports: their 270 ps, and 50 ps for the port buffer in the north

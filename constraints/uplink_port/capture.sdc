@@ -22,7 +22,11 @@ set clock [at_mean_arrival clk]
 set top_inputs [get_ports {in_valid in_data* in_head slot_* cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n}]
 set top_outputs [get_ports {in_ready cfg_ack cfg_rdata* cfg_reset_done}]
 set_input_delay {*}$clock -max 450 $top_inputs
-set_input_delay {*}$clock -min 0 $top_inputs
+# Each of these inputs leaves a top register, so it changes no sooner than that register's clock-to-output
+# after the mean arrival: the fastest in the top's hold paths, an SLVT SDFHx4, took 31 ps at FF with the early
+# derate (runs/signoff_6.rst). The partition counts on 20 ps of it, and the top's hold check against this
+# partition's timing view holds the top to that.
+set_input_delay {*}$clock -min 20 $top_inputs
 set_output_delay {*}$clock -max 450 $top_outputs
 set_output_delay {*}$clock -min 0 $top_outputs
 
