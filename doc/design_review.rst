@@ -1,9 +1,9 @@
 Flatworm-VOQ design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had no part in it. They worked concrete cases
-through it and reported only faults that they could show. R1 to R15 come from that review. S1 to S4 come
-from a second review of the changed architecture. Later changes of the architecture got the same review,
+The plan was reviewed before any design work, apart from its writing, by working concrete cases through
+it. Only faults shown with a failing case are listed. R1 to R15 come from that review. S1 to S4 come from a
+second review of the changed architecture. Later changes of the architecture got the same review,
 and C1 to C6 come from it. C7 to C10 come from the review of the changes after the first full pass (a port
 register at each downlink, the crossbar's own reset count, the drain's registered flags). M1 to M5 are
 findings of the protocol models that changed the design, L1 is a finding of the top's first placement, L2
@@ -200,7 +200,7 @@ scan chains and the top's measured size.
        two-entry prefetch, the two-stage lookups with forwarding at the head and at the read position, and
        the discard at one page in three cycles, which cuts a frame still arriving. No counterexample.
      - Pipeline model (two queues, four banks, three pages; 6,947,159 states, pass in 258 s on four
-       threads), and four changed copies that fail on the page, loss, order and freed-read checks (doc/models.rst).
+       threads), and four changed copies that fail on the page, loss, order and freed-read checks (Protocol models).
        Runs ``truncation`` and ``admission``.
    * - C4
      - A new match's first read meets a held write in its bank twice in a row, where headers of a non-empty
@@ -455,7 +455,7 @@ Layout
      - Chains ordered by clock leaf after the tree.
      - runs/scan_hold_1.rst; the hold-buffer share on the rebuilt top.
    * - L14
-     - The top's own IR check, 6.44% on the placed top and 8.90% on the routed top with its wires, against
+     - The project's IR check on the top, 6.44% on the placed top and 8.90% on the routed top with its wires, against
        2.0%: each M8-to-M5 stack in the band's pin channels is about 10.4 ohm.
      - serious
      - Open: the band's grid planned with its routing budget.
@@ -470,5 +470,5 @@ Layout
        views had no wire delay (clock to ``ul_valid`` 359.7 ps against 541.3 ps), and the flow's post-route
        reports and repair ran without wires.
      - serious
-     - Each extraction in the flow and the own checks is written as SPEF and read back.
+     - Each extraction in the flow and the project's checks is written as SPEF and read back.
      - runs/handoff_1.rst, runs/partition_cts_2.rst.

@@ -234,8 +234,8 @@ Pages and lookups
   the page number, registered, then one by the low half. A lookup answers in the cycle after its page is
   presented, and the table write of that cycle's edge is forwarded, so the answer is the table as it stands
   after that edge. A read that enters the next page waits until that page's link and frame ends have been
-  looked up. The review of these changes found that the two stages keep the latency within the interface's
-  eight cycles.
+  looked up. The two stages keep the latency within the interface's eight cycles (see Cut-through
+  latency).
 - Free pages. A 256-bit map marks the free pages. The lowest free page is found in one cycle and moves into a
   two-entry prefetch in the next, so a flit in bank 0 opens its page from the prefetch without a search. A
   page freed in the two cycles before a header may not yet count toward that header's admission.
@@ -1016,7 +1016,7 @@ take horizontal M6 tracks wherever the stacks' rows lie, because a wire along su
 every strap, and M6 is the band's most used horizontal layer. Straps twice as dense instead put twice the
 stacks in parallel on the same M8 rows and halve the rails' run to a strap. They take no further M6
 track, but about 6% more of M5 and 4% more of M7 at the new straps' columns, and the vias from the rails to
-each new strap take M3 and M4 at every row. Measured with the own IR check (runs/top_route_3.rst), the
+each new strap take M3 and M4 at every row. Measured with the project's IR check (runs/top_route_3.rst), the
 denser straps bring the band from 3.71% to 2.21% in func on the placed top with the port strip, and from
 4.17% to 3.17% on its clock-tree database; wider straps (0.216 um) at the same pitch reach 2.65% there but
 take about 20% of M5, which the pin channels' mouths need. In the flow now the crossbar bus repeaters,
