@@ -229,7 +229,7 @@ files named in the last column.
      - 177.5 mW
      - signoff_4.rst
    * - voq_group
-     - own IR check on the placed top of a clean rebuild of 4bb11f4, and its func map solved as a SPICE deck
+     - project's IR check on the placed top of a clean rebuild of 4bb11f4, and its func map solved as a SPICE deck
      - 
      - 
      - 

@@ -1,8 +1,8 @@
-Sign-off 1: the first whole runs, and the own checks on the final netlists
-==========================================================================
+Sign-off 1: the first whole runs, and the project's checks on the final netlists
+================================================================================
 
 The first pass of both levels to GDS (runs/partition_route_2.rst, runs/top_route_1.rst) was taken through
-the project's own checks and one whole run of the sign-off command at each level. The layouts still have
+the project's checks and one whole run of the sign-off command at each level. The layouts still have
 routing violations, so every figure that rests on extraction is an estimate, and the checks that need clean
 metal fail on that alone.
 

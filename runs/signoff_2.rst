@@ -2,7 +2,7 @@ Sign-off 2: whole runs on the second routed pass
 ================================================
 
 The second pass of both levels (runs/partition_route_3.rst, runs/top_route_2.rst) taken through the
-sign-off command and the project's own checks. The layouts still have routing violations; the sign-off
+sign-off command and the project's checks. The layouts still have routing violations; the sign-off
 command's own extraction read them this time (the flow's refuses them), so its timing, power and IR
 figures exist but rest on faulty metal and are estimates.
 
@@ -135,7 +135,7 @@ What it showed:
   of the partition is the top's, with the partition's netlists inside it). Seed 3 passes.
 - The pending rows of checks that the first run never reached are removed; the rest carry this run's figures.
 
-The project's own checks on this pass
+The project's checks on this pass
 -------------------------------------
 
 .. list-table::

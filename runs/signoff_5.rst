@@ -78,7 +78,7 @@ What it showed
 - The top's port skew misses by 36 ps at SS: ring stage 1's registers, in the channel between partitions
   0 and 1, are clocked 70 ps before the mean of the top's port registers.
 - The top's IR passes without the partitions' power. With it, the run of runs/signoff_3.rst read 11.04%,
-  worst at each partition's centre. The project's own check on the placed top reads 6.44% at 1.25 times
+  worst at each partition's centre. The project's check on the placed top reads 6.44% at 1.25 times
   the load with the partitions (runs/top_ir_1.rst), worst in the band.
 
 Flat timing after the run
@@ -136,8 +136,8 @@ from the south and 2.79 mA from the north into the node of the strap at x = 106.
 partition's 177.5 mW at 0.63 V is 282 mA, or 7.6 mA for each of its 37 VDD straps. So the command draws
 each hardened partition's power at one point on each of its supply pins, the pin shape's middle, while the
 partition draws it along the whole strap through its rails every 0.54 um. The drop it reads is that of
-7.8 mA through one M8 to M5 stack and a few microns of 0.12 um strap. The project's own check, which
+7.8 mA through one M8 to M5 stack and a few microns of 0.12 um strap. The project's check, which
 spreads the partitions' power over their straps (74,664 sinks on partition 0's straps), reads at most
 1.35% over the partitions (runs/top_ir_1.rst). The ir row therefore stands as a tool row in
-signoff/pending (it was added after this run, which failed ir for want of it), and the own check (check/voq_group/ir_drop, 6.44% in the band on the placed top) stands
+signoff/pending (it was added after this run, which failed ir for want of it), and the project's check (check/voq_group/ir_drop, 6.44% in the band on the placed top) stands
 in for the top's IR.

@@ -69,10 +69,10 @@ puts on every port at placement were taken out again by repair on eight in_data 
 ingress registers are setup-critical (in_data[101] reaches the D pin of u_ingress.flit_data[101] with no
 cell between). The same ports carry the hold misses. The rows are now brought to these figures.
 
-The project's own checks on this partition: hold cells 4.69% of cell area in every mode (limit 7%), SLVT
+The project's checks on this partition: hold cells 4.69% of cell area in every mode (limit 7%), SLVT
 16.71% of cells (limit 28%), clock insertion 423.4 ps at most and 390.8 ps on average at SS against the
 plan's 300 ps (a miss, listed), and IR at 1.25 times the workload 0.90% (VDD) and 0.74% (VSS) in func and
-0.69% and 0.84% in the shift model against 1.0%, so the own IR target is met.
+0.69% and 0.84% in the shift model against 1.0%, so the project's IR target is met.
 
 The top's checks
 ----------------
@@ -95,7 +95,7 @@ had ended, so the top has no figure from these four.
    OPEN  ir           0 of 2: VDD 11.009% at u_port0 (103.596, 350.332), VSS 10.296% at u_port2
 
 Hold is met at every corner and mode. LVS is clean. The ir check still draws each partition's power at the
-middle of each of its straps, so its row stays a tool row, and the project's own check stands in. That check
+middle of each of its straps, so its row stays a tool row, and the project's check stands in. That check
 reads 7.52% (VDD) and 7.78% (VSS) in func and 6.70% and 6.90% in the top's shift window against 2.0%, with
 each partition's window at 0.98% to 1.18%, so the band's grid remains open.
 
@@ -103,7 +103,7 @@ Flat timing across the hierarchy (``make flat-timing``) reads setup -203.7 ps at
 -0.5 ps at TT (1 end), and hold -3.5 ps at FF in shift (2 ends); every other mode and corner is met, where
 the first full pass read hold -94.9 ps at SS and -85.4 ps at FF.
 
-The project's own checks on the top: SLVT 18.15% of cells, hold cells 9.62% of cell area (33,240 cells,
+The project's checks on the top: SLVT 18.15% of cells, hold cells 9.62% of cell area (33,240 cells,
 limit 7%), insertion of the top's registers 656.8 ps at most and 628.5 ps on average at SS, the partitions'
 registers up to 675.0 ps (plan 500 ps), and the partitions' clock pins 35.5 to 61.5 ps after the mean of the
 top's clk_core port registers (limit 34.0 ps). The scan shift through all 148 chains, BIST of every macro

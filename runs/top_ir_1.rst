@@ -7,7 +7,7 @@ abstract-uplink_port``), two threads.
 What was run
 ------------
 
-1. The project's own IR check on the rebuilt top's placed database, with the partition's power from its
+1. The project's IR check on the rebuilt top's placed database, with the partition's power from its
    clock-tree database (its routed database is refused by the extraction for its route faults):
    ``make ir-voq_group IR_DB_voq_group=build/voq_group/place.odb IR_DB_uplink_port=build/uplink_port/cts.odb``.
 2. A scratch session that loads the same func map (1.25 times the workload's power) and writes the VDD
@@ -15,8 +15,8 @@ What was run
    ngspice (``op``, KLU) in under a minute, and its node voltages were read along the path from the worst
    cell pin to its bump. The deck has 2,012,632 resistors, 565,325 current sinks and 306 source points.
 
-The own check, on the placed top
---------------------------------
+The project's check, on the placed top
+--------------------------------------
 
 .. code-block:: text
 
@@ -67,15 +67,15 @@ Findings:
   the M5 nodes of partition 0's straps, 0.24 um apart. In the func map the lowest M5 node over the partitions is 8.5 mV (1.35%) below the supply, at
   (3.67, 582.93) um in partition 0, and the shift maps of the partitions read 0.92% to 1.12%.
 - The sign-off command's ir check read 11.04% at (103.6, 350.19) um in the run of runs/signoff_3.rst, which
-  is the point at which the own check lists partition 0 (its centre); whether the command spreads a
+  is the point at which the project's check lists partition 0 (its centre); whether the command spreads a
   partition's power over its straps as this analysis does was not read, since that run's report was lost.
 
 Grid variants on the same placement
 -----------------------------------
 
 The placed top's grid was ripped up and laid again in a scratch session (``pdngen -ripup``, then the level's
-grid script with the settings below overridden), and the own check run on each (22:00 to 22:20, two
-threads, beside the top's whole sign-off run). Figures are the own check's at 1.25 times the workload;
+grid script with the settings below overridden), and the project's check run on each (22:00 to 22:20, two
+threads, beside the top's whole sign-off run). Figures are those of the project's check at 1.25 times the workload;
 the limit is 2.0%.
 
 .. list-table::

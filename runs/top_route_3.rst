@@ -146,7 +146,7 @@ crossbar 988 and 947 against about 933 (918 and 838 against about 655 before).
 Grid variants
 -------------
 
-The own IR check (``make ir-voq_group IR_DB_voq_group=... IR_DB_uplink_port=build/uplink_port/cts.odb``,
+The project's IR check (``make ir-voq_group IR_DB_voq_group=... IR_DB_uplink_port=build/uplink_port/cts.odb``,
 1.25 times the workload, limit 2.0%) on the variants' databases, the grid laid again in a scratch session
 (``pdngen -ripup``, then the level's grid script with the settings named) where it differs from the
 database's own:
@@ -245,7 +245,7 @@ What failed or went unchecked
   Their nets take up to 400 of a cut's tracks. The hold budget is not changed here.
 - The remaining congestion lies in the port strip under buffers 1 and 2 and at the north mouths of the
   two pin channels beside the crossbar (buffer 1's bank 1 and buffer 2's bank 0).
-- The own IR check stays above the top's 2.0% in every variant. On a placed database the shift map puts
+- The project's IR check stays above the top's 2.0% in every variant. On a placed database the shift map puts
   the whole switching of each clock tree on its mux, since the tree is not built yet, so the placed shift
   figures are led by a clock mux; the figures on the clock-tree database are given beside them.
 - The input register stage planned at each downlink port and the registered ``in_ready`` copy were not in
