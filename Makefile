@@ -1,5 +1,3 @@
-# Flatworm-VOQ build. The tools' commands are in tools/tools.mk.
-
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
@@ -27,9 +25,7 @@ SIGNOFF_FLAGS :=
   $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix handoff-,$(FLOW_LEVELS))
 
 # CONTINUOUS INTEGRATION
-# The sign-off command on the sources at each level, beside the flow at full size through detailed routing
-# and fill at both levels, the flow gate, equivalence of the routed netlists, the early constraint check on
-# each placed level, and the floorplan and reset checks. The three parts run side by side.
+# The two sign-off runs and the flow run side by side.
 ci:
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) flow-ci
 	@echo "ci: $(words $(SIGNOFF_LEVELS) flow) passed, 0 failed"
@@ -53,10 +49,8 @@ early-ci:
 checks-ci: check-floorplan-uplink_port check-floorplan-voq_group reset-check-rtl
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on each in full, one at a time, then the
-# project's own checks. A level's run waits for the levels below it, whose views it reads, and the top's run
-# reads the partition's own run. The top's layout is built beside the partition's run, which at 8 cores and
-# 8 threads a stage peaked at 43.6 GB together (runs/signoff_6.rst); the top's run then runs alone.
+# The top's layout is built beside the partition's sign-off run, and the top's sign-off run then runs alone.
+# Together the first two peaked at 43.6 GB at 8 cores and 8 threads a stage (runs/signoff_6.rst).
 SIGNOFF_CORES := 4
 
 signoff:
@@ -73,11 +67,8 @@ own-checks: check-floorplan-uplink_port check-floorplan-voq_group check-layout-u
   flat-timing scan-shift bist-netlist reset-check ir-uplink_port ir-voq_group
 
 # HAND-OFF
-# Each level's views for chip integration, in build/handoff/LEVEL: GDS, LEF, netlist, SPEF and Liberty at
-# every view corner, and the constraints of every mode, as committed and written flat on the final layout.
-# A partition hands over the abstract and timing models that the level above was laid out with. A level
-# that no other level places gets its models here, one corner a session, from its constraints without the
-# port drivers. The sessions are the layout tool's, on the level's final database.
+# A partition hands over the abstract and timing models that the level above was laid out with. The top's
+# models are written here from its constraints without the port drivers.
 HANDOFF := build/handoff
 HANDOFF_THREADS := 2
 HANDOFF_MODES := func shift capture
@@ -108,8 +99,6 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # PIN ORDERS
-# Positions of the pins that face each neighbour, from the top's final layout, and the check that the
-# ring's two edges abut bit for bit. doc-pin-order writes the copy kept in doc/.
 PIN_ORDER_DIR := $(HANDOFF)/pins
 PIN_ORDER_TABLE := $(PIN_ORDER_DIR)/pin_order.txt
 
@@ -126,7 +115,6 @@ doc-pin-order: handoff-pins
 	cp $(PIN_ORDER_TABLE) doc/pin_order_voq_group.txt
 
 # IR PICTURES
-# The IR check draws each level's maps in func and shift (scripts/ir.mk); these copies are kept in doc/images.
 .PHONY: ir-pictures
 ir-pictures:
 	@for level in $(FLOW_LEVELS); do for mode in func shift; do \
@@ -141,8 +129,7 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module voq_group $(RTL_SOURCES) $(MACRO_MODELS)
 
 # BENCH ON THE RTL
-# Every test of the bench in the four-state simulator at each seed. A run passes only with exit status 0 and
-# BENCH PASS as its verdict. The sign-off command runs the same bench in Verilator.
+# A run passes only with exit status 0 and BENCH PASS as its verdict.
 BENCH := build/bench
 BENCH_TESTS := workload line_rate ready_random incast slot_close truncation admission reset_core reset_axi \
   registers bist
@@ -164,7 +151,7 @@ bench-rtl:
 	echo "bench-rtl: $$failed of $$runs runs failed, logs in $(BENCH)"; \
 	[ $$failed -eq 0 ]
 
-# OWN CHECKS
+# PROJECT CHECKS
 define floorplan_check
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1):

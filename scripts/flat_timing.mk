@@ -9,9 +9,8 @@ FLAT_PARTITION_NETLIST := $(uplink_port_BUILD)/final.v
 FLAT_PARTITION_INSTANCES := u_port0 u_port1 u_port2 u_port3
 
 # PARASITICS
-# The flow's extraction of a level where it exists, the corner's own or else the one for every corner, which
-# ASAP7's single set of rules gives. Without it, the extraction of the level's last whole sign-off run. Each
-# is named by corner, as FLAT_TOP_SPEF_SS and FLAT_PARTITION_SPEF_SS.
+# ASAP7 has one set of extraction rules, so a level's single extraction serves every corner. Without the
+# flow's extraction, that of the level's last whole sign-off run is taken.
 FLAT_SIGNOFF_voq_group := build/signoff/voq_group
 FLAT_SIGNOFF_uplink_port := build/signoff/uplink_port
 flat_spef = $(firstword $(wildcard $($(1)_BUILD)/final_$(2).spef $($(1)_BUILD)/final.spef) \

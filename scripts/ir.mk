@@ -1,7 +1,5 @@
 # STATIC IR DROP
-# The specification's 3% per rail holds at 1.25 times the workload's power, in func and in the shift model.
-# The levels' drops add, so the top takes 2.0% and a partition 1.0%. The sign-off command's own ir check
-# measures the workload's power against its 1.6% and 0.8%; this is the other analysis.
+# The levels' drops add, so the specification's 3% per rail is shared out between them.
 IR_BUILD := build/ir
 IR_DB := final.odb
 IR_LOAD_SCALE := 1.25
@@ -12,9 +10,7 @@ IR_THREADS := 2
 IR_SCRIPTS := scripts/ir/ir_drop.tcl scripts/ir/activity.py
 
 # WORKLOAD ACTIVITY
-# The bench's workload run, built with two modules bound in: one dumps a SAIF file over the window that the
-# first run prints, the other counts each SRAM's accesses in it. The run is short, so the C++ is built
-# unoptimized, which takes a tenth of the time.
+# The run is short, so the C++ is built unoptimized, which takes a tenth of the time.
 IR_ACTIVITY := $(IR_BUILD)/activity
 IR_BENCH_TOP := voq_group_tb
 IR_BENCH_SCOPE := voq_group_tb/dut

@@ -1,8 +1,5 @@
 # LAYOUT CHECKS
-# SLVT share, hold buffers, clock insertion and, at a level with partitions, the port registers' clocks at
-# every corner, one session a corner. The database is the level's final one; CHECK_DB names another
-# database or DEF for every level, LAYOUT_CHECK_STAGE another stage's, and a missing one fails. Misses that
-# signoff/pending lists under check/LEVEL/NAME are printed and pass.
+# Misses that signoff/pending lists under check/LEVEL/NAME are printed and pass.
 LAYOUT_CHECK_STAGE ?= final
 LAYOUT_CHECK_PENDING := signoff/pending
 
@@ -22,8 +19,7 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call layout_check,$(level))))
 
 # BAND BUDGET
-# Nets against tracks across the cuts of the top's south band, by layer, from BUDGET_DB (the global route
-# by default, whose guides give the use of each layer; a placed database gives the nets by their pins).
+# A placed database gives the nets by their pins, and the global route's guides also give each layer's use.
 BUDGET_DB ?= $(voq_group_BUILD)/groute.odb
 BUDGET_REPORT ?= $(voq_group_BUILD)/reports/band_budget.txt
 

@@ -1,6 +1,4 @@
 # ROUTING BUDGET
-# Nets against tracks across the partition's macro row gaps and pin-channel mouths, counted on a routed
-# database (BUDGET_STAGE, the detailed route by default) into the table that the plan includes.
 BUDGET_STAGE ?= route
 
 .PHONY: budget-uplink_port
