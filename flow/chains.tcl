@@ -1,9 +1,6 @@
 # SCAN CHAINS BY CLOCK TREE
-# The chains were stitched by location before the tree was built. A link between two flops whose clock
-# branches part high in the tree misses hold by the derate on the branches that they do not share, and it
-# does so in every mode, because the kit's scan flops check hold on SI whatever the enable. Here a level's
-# flops are stitched again in the order of a walk through the built tree, so that consecutive flops share a
-# leaf buffer or a branch near it, and the walk is cut into as many chains as before, of equal length.
+# A link between flops whose clock branches part high in the tree misses hold by the derate on the unshared
+# branches, in every mode, because the kit's scan flops check hold on SI whatever the enable.
 set chain_block [ord::get_db_block]
 
 # Cells with one signal input and one output, which a chain may pass

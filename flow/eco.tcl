@@ -16,9 +16,8 @@ foreach hook $::env(FLOW_HOOKS) {
 }
 
 # ECO ON THE ROUTED DATABASE
-# Rounds of repair on extracted wires, each routed and extracted again, and undone where it loses. The
-# procedure stands with the tools' settings. It runs only on a clean route: each round routes again, and on
-# a route with violations left the rounds neither converge nor can be judged. The report says which.
+# The rounds of repair run only on a clean route. Each round routes again, and on a route with violations
+# left the rounds neither converge nor can be judged.
 set channel [open $reports/droute_summary.txt]
 regexp {violations: (\d+)} [read $channel] -> violations
 close $channel

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The macro columns and pin channels set the width; the height follows from the area at the target utilization.
+# The macro columns and pin channels set the width, and the area at the target utilization sets the height.
 set macro_master [$db findMaster [lindex $MACRO_MASTERS 0]]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]

@@ -5,9 +5,8 @@ set out $::env(HANDOFF_OUT)
 set_thread_count $::env(HANDOFF_THREADS)
 
 # CONSTRAINTS OF ONE MODE
-# The mode's own files as committed, read at the slow corner on the final layout with the tree built, and
-# written flat. The port budgets then name the register pin at the mean clock arrival that the constraints'
-# helper picked on this layout, so the file needs neither the helper nor the other files.
+# The port budgets of the flat file name the register pin at the mean clock arrival that the constraints'
+# procedure picked on this layout, so the file needs neither that procedure nor the other files.
 if {[info exists ::env(HANDOFF_MODE)]} {
   set mode $::env(HANDOFF_MODE)
   foreach liberty [corner_libraries SS] {

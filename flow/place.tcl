@@ -233,12 +233,9 @@ repair_timing -setup
 puts "port buffers inserted again after repair: [buffer_bare_ports]"
 
 # SCAN ENABLE TREE
-# Timing-driven placement had already hung the enable's 22,000 loads on a tree of some 1,200 buffers and
-# inverters of uneven depth, which repair later drew out into a chain of about 25 cells and 2 ns inside a
-# partition and missed shift setup across the hierarchy. Those cells are taken out, and the loads are cut in
-# halves across the longer side until each part fits a leaf buffer, then the leaf buffers' inputs again for
-# each level above, so every load sees the same number of levels. Repair of the enable's constant nets would
-# rebuild the tree unevenly, so the tree comes after it.
+# The tree that placement and repair built was uneven (about 25 cells and 2 ns deep inside a partition) and
+# missed shift setup across the hierarchy, so it is rebuilt with the same number of levels to every load.
+# Repair of the enable's constant nets would make it uneven again, so the tree comes after repair.
 set enable_buffer [[lindex [[[$block findBTerm $SCAN_ENABLE] getNet] getITerms] 0] getInst]
 foreach iterm [$enable_buffer getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -305,6 +302,7 @@ if {[llength $inverted_loads] > 0} {
 }
 global_connect
 
+# Halves across the longer side until each part fits a buffer
 proc enable_groups {entries size} {
   if {[llength $entries] <= $size} {
     return [list $entries]
@@ -320,6 +318,7 @@ proc enable_groups {entries size} {
     [enable_groups [lrange $entries $cut end] $size]]
 }
 
+# Levels from the leaves up
 set sinks {}
 foreach iterm $loads {
   lassign [$iterm getAvgXY] found x y

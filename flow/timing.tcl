@@ -1,7 +1,6 @@
 # MODES AND CORNERS
-# The stages after placement time every mode at the slow corner and the fast one, each pair a scene, so that
-# repair sees setup and hold of all of them at once. A file that names the slow corner has a twin for each
-# other corner; the macros' typical views serve every corner.
+# Each mode and corner is a scene, so that repair sees setup and hold of all of them at once. The macros'
+# typical views serve every corner.
 set FLOW_MODES {func shift capture}
 set FLOW_CORNERS {SS FF}
 
@@ -25,11 +24,10 @@ proc read_corner_libraries {} {
   }
 }
 
-# After the tree, the constraints take the port budgets from the mean clock arrival at the registers. That
-# mean is measured in the mode's own scenes, which exist only once the mode's constraints have been read: so
-# every mode is read first with ideal clocks and given its scenes, and then read again with the tree built.
-# Read once, every mode after the first took its budgets from the clock's edge at the port, and the repair
-# met test-mode hold misses that the sign-off does not see (runs/top_route_2.rst).
+# After the tree the port budgets count from the mean clock arrival, which is measured in the mode's scenes.
+# Each mode is therefore read first with ideal clocks to make its scenes, then again with the tree built.
+# Read once, every mode after the first took its budgets from the clock's edge at the port, and repair met
+# test-mode hold misses that the sign-off does not see (runs/top_route_2.rst).
 proc read_modes {tree_built} {
   set ::clock_tree_built 0
   foreach mode $::FLOW_MODES {
@@ -79,8 +77,8 @@ proc report_scenes {file} {
 }
 
 # HOLD CELLS
-# The kit's delay cells, barred with the other weak cells, serve hold repair alone: one gives the delay of
-# two or three buffers in less area (runs/partition_route_4.rst).
+# The kit's delay cells are barred with the other weak cells and allowed for hold repair alone, because one
+# gives the delay of two or three buffers in less area (runs/partition_route_4.rst).
 proc allow_hold_cells {} {
   unset_dont_use [get_lib_cells $::HOLD_CELLS]
 }
@@ -89,8 +87,8 @@ proc allow_hold_cells {} {
 # Every port but a clock gets a buffer of its own. buffer_ports passes over the ports that the functional
 # constraints hold constant (scan enables, scan inputs, test_mode), so these get theirs here. Setup repair
 # takes some port buffers away again (53 of the partition's input buffers once in placement, and 9 in_data
-# buffers in the repair on the global routes, which left those ports on logic at sign-off: runs/signoff_6.rst),
-# so ports are buffered again after each setup repair. Keeping the buffers from repair kept their size too,
+# buffers in the repair on the global routes, which left those ports on logic at sign-off in
+# runs/signoff_6.rst), so ports are buffered again after each setup repair. Keeping the buffers from repair kept their size too,
 # which cost ul_ready 170 ps. A port whose one load is a hold cell has its buffer, and a net kept from
 # repair is left as its level built it.
 proc buffer_bare_ports {} {

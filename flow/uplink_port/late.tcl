@@ -1,4 +1,3 @@
-# Settings of the stages from the clock tree on, apart so that a change here leaves placement as it is.
 # CLOCK TREE
 # The clk pin is at the south edge and the farthest registers about 590 um from it, so the trunk alone costs
 # some 300 ps. Large buffers and wide clusters gave the lowest insertion of the trees tried (runs/partition_cts_1.rst).

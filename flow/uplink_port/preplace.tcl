@@ -25,15 +25,10 @@ if {$strip_count == 0} {
 puts "uplink strip: $strip_count cells in the north [format %.1f $UPLINK_STRIP_HEIGHT] um"
 
 # STRIPS AND MACRO ROWS
-# The first placement puts each cell where the plan has it. The read-ahead FIFO's data and the uplink data
-# register stand in the north strip, between the top macro row and the uplink strip. Ingress, the write
-# data register, the buffer's control, queue state and page tables, the drain's control, the counters, the
-# registers and the memory test stand in the south strip. Each bank's read and holding registers, its row's
-# merge and its memory test compare stand in its macro row. Left free, placement spread the control over the
-# gaps and pin channels, and pulled the banks' read registers and the merges of the upper rows south towards
-# the control, whose wires then overflowed the pin channels' mouths (runs/partition_route_5.rst). A region
-# keeps every other cell out, so logic that feeds only its cells (or its row's macros) joins it, or it would
-# crowd the region's edge. The gaps between macro rows stay free for the rest.
+# Left free, placement spread the control over the gaps and pin channels and pulled the upper rows' read
+# registers and merges south, and their wires overflowed the pin channels' mouths (runs/partition_route_5.rst).
+# A region keeps every other cell out, so logic that feeds only its cells (or its row's macros) joins it, or
+# it would crowd the region's edge.
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }

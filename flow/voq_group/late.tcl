@@ -1,4 +1,3 @@
-# Settings of the stages from the clock tree on, apart so that a change here leaves placement as it is.
 # CLOCK TREE
 set MIN_CLOCK_ROUTING_LAYER M4
 set CLOCK_WIRE_LAYER M5                 ;# the tree's long wires run on M4 and M5

@@ -11,14 +11,11 @@ clock_tree_synthesis -clk_nets $test_clock_nets -root_buf $CLOCK_ROOT_BUFFER -bu
 set_mode func
 
 # AXI DOMAIN
-# clk_axi reaches about a hundred registers, so its own tree is shallow, while clk_core's tree delays the top's
-# registers to meet the partitions' internal insertion. The two clocks are related, and the AXI front end
-# talks to the register file in the core domain, so the AXI registers must be clocked with the top's core
-# registers in every mode. Two chains of buffers do it, both beside the AXI domain's mux at the clock root:
-# - below the mux, for every mode, until the AXI registers' mean arrival in capture mode (where test_clk4
-#   feeds both muxes) meets that of the top's core registers within half a buffer at the fast corner;
-# - then between the clk_axi port's repeaters and the mux, for func mode alone, until the same holds for
-#   clk_axi against clk_core.
+# The AXI tree is shallow, while clk_core's tree delays the top's registers to meet the partitions' insertion.
+# The clocks are related, so two chains of buffers beside the AXI mux bring the AXI registers to the core
+# registers' mean arrival at the fast corner, within half a buffer. The first, below the mux, serves every
+# mode and is sized in capture mode, where test_clk4 feeds both muxes. The second, between the clk_axi
+# port's repeaters and the mux, serves func mode alone.
 
 # Mean over the given register clock pins of the middle of the early and late arrival of a clock, in ps, at
 # one scene of the current mode.
