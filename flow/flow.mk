@@ -145,8 +145,7 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # VIEWS
-# A level's abstract, one timing model a corner, each corner in a session of its own, and its layout. They
-# come from the finished level; VIEW_SOURCE=cts lets the level above start from the tree.
+# One session a corner. VIEW_SOURCE=cts lets the level above start from the tree.
 VIEW_CORNERS := SS TT FF
 VIEW_SOURCE ?= final
 VIEW_STAGE = $(if $(filter final,$(VIEW_SOURCE)),finish,$(VIEW_SOURCE))
@@ -163,8 +162,8 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call level_view,$(level),$(corner)))))
 
-# The layout view is the finished level's GDS, until then an empty stand-in is not made: the level above
-# stops at its GDS stage without it.
+# No empty stand-in is made before the finished level's GDS exists, so the level above stops at its GDS stage
+# without it.
 define level_layout_view
 .PHONY: layout-view-$(1)
 abstract-$(1): layout-view-$(1)
@@ -175,9 +174,8 @@ layout-view-$(1): $(if $(filter final,$(VIEW_SOURCE)),gds-$(1))
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_layout_view,$(level))))
 
-# A level that places partitions, its black boxes in synthesis, reads their abstracts and slow models with
-# its cells and macros, and its layout stages run again when these change. The lists are given again at
-# the end of the environment, so that they win.
+# PARTITION VIEWS
+# The lists are given again at the end of the environment, so that they win.
 define partition_user
 $(1)_VIEW_FILES := $$(foreach block,$$($(1)_BLACKBOXES),$$($$(block)_BUILD)/views/$$(block).lef \
   $$($$(block)_BUILD)/views/$$(block)_SS.lib)
@@ -189,9 +187,8 @@ $(1)_LAYOUT_ENV += FLOW_LEFS='$$($(1)_LEFS) $$(filter %.lef,$$($(1)_VIEW_FILES))
 floorplan-$(1): $$(if $$(VIEWS_AS_THEY_ARE),,$$(addprefix abstract-,$$($(1)_BLACKBOXES)))
 endef
 
-# VIEWS_AS_THEY_ARE=1 takes the views of the levels below as they stand, without building them: for a
-# level above that is tried while a level below is being rebuilt. A change of the views still runs the
-# level's stages again.
+# VIEWS_AS_THEY_ARE=1 takes the views of the levels below as they stand, without building them, to try a
+# level above while a level below is being rebuilt. A change of the views still runs the level's stages.
 
 $(foreach level,$(FLOW_LEVELS),$(if $($(level)_BLACKBOXES),$(eval $(call partition_user,$(level)))))
 
@@ -203,14 +200,11 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(level)_SETTINGS += $(filter-out %/settin
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)_LATE := $(wildcard $(addprefix flow/$(level)/,$(LATE_LEVEL_SCRIPTS)))))
 
 # LAST STAGE
-# The stage that the flow reaches, and the database that it writes. The report, the gate, the equivalence
-# check and the picture read that database.
 FLOW_LAST_STAGE := finish
 FLOW_LAST_DB := final
 
 # REPORT AND GATE
-# The report writes one line per item into reports/gate.txt. The gate fails on every failing item that
-# signoff/pending does not list, and on a report that it can't read.
+# The gate fails on a failing item that signoff/pending does not list, and on a report that it can't read.
 define level_report
 .PHONY: report-$(1) gate-$(1) picture-$(1)
 
