@@ -372,8 +372,8 @@ Limits of the views:
   capacitance; the corner lies in the cells. Both routes have violations, and the extraction keeps its
   result despite the faults, so the parasitics and the models built on them are estimates.
 - The flat SDC names registers and pins of this layout (the reference pins of the port budgets), so it
-  belongs to this netlist alone. The committed constraints source a helper of the sign-off command that
-  picks those pins.
+  belongs to this netlist alone. The committed constraints source a procedure of the sign-off command
+  that picks those pins.
 
 The sign-off command checks the partition's views where the top reads them: its macros check compares the
 partition's LEF with the layout and its Liberty files and RTL with the LEF, and its corners check that the

@@ -45,8 +45,8 @@ Findings:
   earlier. In func mode the scan-input pins of top chains that run from an AXI-domain flop into a core flop
   then miss hold by up to 291 ps, as do the real crossings between the two domains. The chains are stitched
   by location and mix the two domains, which shift (one test clock) allows. A balancing chain at the AXI
-  mux's output, measured with the sign-off helper's mean arrival, was tried in the tree stage and taken out:
-  the helper gave no mean in that session, and the time left did not allow another way.
+  mux's output, measured with the mean arrival of the sign-off command's procedure, was tried in the tree stage and
+  taken out, because the procedure gave no mean in that session, and the time left did not allow another way.
 - In shift and capture the ports that feed a partition directly (its scan inputs and ``ul<k>_ready``) miss
   hold by up to 938 ps: a test clock of group 0 to 3 reaches no register of the top, so the port budget's
   reference is the clock's edge at the port, and the partition's model asks its inner insertion as hold.
