@@ -12,7 +12,7 @@ pass's sign-off runs.
 
 Testbench runs go by the names that select them (``+test=NAME``). A row whose covering run needs a routed
 design says so in its last column. Both levels are routed once, with routing violations left, so those rows
-are covered only as far as runs/signoff_1.rst says. R9 is not met (L1) and L2 to L4 are open.
+are covered only as far as Sign-off 1 says. R9 is not met (L1) and L2 to L4 are open.
 Every other fix is in the plan, the interface or the models.
 
 First reviews
@@ -250,7 +250,7 @@ Claims that the review checked and found holding:
      - moderate
      - No stage is added. The row merge and the FIFO are kept together by the floorplan's regions (plan,
        Cut-through latency and Partition routing budget).
-     - Run ``cut_through``. runs/partition_route_5.rst for the merge-to-FIFO path.
+     - Run ``cut_through``. Partition route 5 for the merge-to-FIFO path.
    * - C8
      - A core reset whose synchronized release falls after edge F. Through cycle F+1 ``dl<k>_ready`` is still
        high, and the flit that is transferred at edge F+1 is lost, because the buffer's registers clear at
@@ -262,7 +262,7 @@ Claims that the review checked and found holding:
        clears the logic behind it (plan, Resets). A transfer in the reset's first cycle is taken and then
        discarded with the rest of the state, as the partition's ingress does.
      - The assertions ``no_take_while_cleared`` in the buffer and the front end, seen failing on the old RTL
-       in run ``reset_core``, and the bench's check of transfers during reset (runs/bench.rst).
+       in run ``reset_core``, and the bench's check of transfers during reset (Bench on the RTL).
    * - C9
      - The 2,060 port registers load every cycle without a clock gate, about 7.7 mW at 1.25 times the
        workload, beside the south pins where the top's IR drop is worst, and the plan's load table still
@@ -275,7 +275,7 @@ Claims that the review checked and found holding:
        lengths.
      - minor
      - The plan's figures follow the rebuilt synthesis.
-     - runs/rtl_timing_1.rst.
+     - RTL timing 1.
 
 Protocol models
 ---------------
@@ -354,8 +354,8 @@ Layout
      - serious
      - Partly fixed: the crossbar's buses to partitions 0 and 3 are held on M6 and M7, which cleared the
        band's middle. Open around downlink buffer 1 and the crossbar (12,997 routing violations on the first
-       routed top, runs/top_route_1.rst; 33,671 once hold was repaired on the global routes,
-       runs/top_route_2.rst). The buses to all four partitions on M6 and M7 moved no overflow: its peak
+       routed top, Top route 1; 33,671 once hold was repaired on the global routes,
+       Top route 2). The buses to all four partitions on M6 and M7 moved no overflow: its peak
        lies in the band's south strip, where each downlink's 515 pins enter below macros that stand on the
        south edge.
      - A global route of the top without overflow, and its congestion map in the run record. Needs a routed
@@ -367,8 +367,8 @@ Layout
      - serious
      - Slices of a row's two banks paired across one pin channel, wider row gaps, the bank read data merged
        row by row (``row_merge``). 7% of the die over capacity after the fix; the route still leaves 11,075
-       violations in pin channels 1 and 2 (runs/partition_route_1.rst, runs/partition_route_2.rst), 13,014 on
-       route 3 (runs/partition_route_3.rst). Open.
+       violations in pin channels 1 and 2 (Partition global route 1, Partition route 2), 13,014 on
+       route 3 (Partition route 3). Open.
      - A clean detailed route of the partition.
    * - L3
      - The partition's clock tree is 19 to 21 levels deep (401 to 434 ps against the plan's 300 ps), so the
@@ -376,7 +376,7 @@ Layout
        against the 7% limit.
      - serious
      - Partly fixed: a hold margin of 6 ps and test-mode budgets that follow the tree took the share to
-       8.63% (17,034 hold cells, runs/partition_route_3.rst). Open: a common trunk ahead of a shallower
+       8.63% (17,034 hold cells, Partition route 3). Open: a common trunk ahead of a shallower
        tree, so that the derate falls on shared stages.
      - ``check-layout-uplink_port`` hold-buffer share under 7% on a routed partition.
    * - L4
@@ -385,7 +385,7 @@ Layout
        and capture the ports that feed a partition directly have no top register on their test clock, so
        their budget counts from the clock's edge and they miss hold by up to 938 ps at global route.
      - serious
-     - Partly fixed (runs/top_route_2.rst): chains at the AXI mux balance clk_axi's registers with the top's
+     - Partly fixed (Top route 2): chains at the AXI mux balance clk_axi's registers with the top's
        clk_core registers in func and capture mode; the flow reads every mode's constraints again once the
        tree is built, so test-mode budgets count from the mean arrival; functional inputs in test modes
        arrive 2 ns after their group's edge, as the tester drives them. Hold is repaired on the top's global
@@ -401,14 +401,14 @@ Layout
      - Each group of cells is held to its own region in the first placement (control south, FIFO data
        north, each row's read registers and merge beside its read pins).
      - The partition's detailed route ends with 0 violations, and the command's routing, DRC and LVS checks
-       pass (runs/signoff_6.rst). Global route still reports 5,404 overflow markers (open).
+       pass (Sign-off 6). Global route still reports 5,404 overflow markers (open).
    * - L6
      - The top's band overflows at downlink buffer 1's pin channel (x 310 to 340 um), and 4,278 nets cross
        the cut at x = 320 um.
      - serious
      - The top's routing budget by cut and layer (plan, Floorplan).
-     - The top's detailed route ends with 0 violations and LVS passes (runs/top_route_3.rst,
-       runs/signoff_6.rst). Global route still reports 15,129 overflow markers, and the top's DRC was not
+     - The top's detailed route ends with 0 violations and LVS passes (Top route 3,
+       Sign-off 6). Global route still reports 15,129 overflow markers, and the top's DRC was not
        run on that layout (open).
    * - L7
      - The partition's tree is 16 to 18 buffer levels, 401 to 455 ps at SS against the plan's 300 ps. The
@@ -417,58 +417,58 @@ Layout
        local levels alone.
      - serious
      - Open. A hand-built trunk halved the depth but was not balanced and was not taken.
-     - runs/partition_cts_2.rst.
+     - Clock trees 2.
    * - L8
      - The top's port skew, 69.7 ps against 33.9 ps at SS: ring stage 1 is clocked 70 ps early. Its branch
        runs up a channel under a double-spacing rule that the placement estimate does not price.
      - serious
      - Open: the partitions' views now carry their wires, and the window at the tree stage fell from 38.2
        to 21.7 ps. The routed tree is to be balanced on its extraction.
-     - runs/partition_cts_2.rst; the top's sign-off clocks check.
+     - Clock trees 2; the top's sign-off clocks check.
    * - L9
      - ``dl<k>_valid`` into the downlink buffers' ``arrival_legal``, -296.3 ps at SS on 2,636 ends: the valid
        and the header's length decode share the first cycle after a 305 ps input budget.
      - serious
      - A port register before any decode (C7 to C10 reviewed it).
-     - runs/rtl_timing_1.rst (-63.7 ps on 99 ends at global route). Open until the top's sign-off.
+     - RTL timing 1 (-63.7 ps on 99 ends at global route). Open until the top's sign-off.
    * - L10
      - Flat timing: a partition's ``in_ready`` into the crossbar's grant, -427.1 ps at SS.
      - serious
      - The crossbar counts its own reset instead of reading ``in_ready``; the partitions' views also carried
        no wires, so the top balanced its tree to a partition insertion 160 ps short.
-     - runs/rtl_timing_1.rst (path gone), runs/partition_cts_2.rst. Flat timing on the rebuilt layouts.
+     - RTL timing 1 (path gone), Clock trees 2. Flat timing on the rebuilt layouts.
    * - L11
      - The partition: ``u_drain`` into ``out_empty``, -105.6 ps on 753 ends, and output setup -61.5 ps.
      - serious
      - Fit flags compared a cycle ahead and ``ul_ready`` recorded in equal registers, no new edge.
-     - runs/rtl_timing_1.rst (-65.2 ps at global route). Open until the partition's sign-off.
+     - RTL timing 1 (-65.2 ps at global route). Open until the partition's sign-off.
    * - L12
      - Shift: ``scan_en3`` into partition 3, -268.5 ps flat, through repair chains.
      - serious
      - Balanced scan-enable trees.
-     - runs/scan_hold_1.rst.
+     - Scan hold 1.
    * - L13
      - The top's hold repair at its buffer limit, 33,213 cells, 10.57% of cell area: 1,432 scan-input ends
        where consecutive chain flops sit on different tree branches, the 2,048 ``ul<k>_data`` outputs and the
        downlink pipelines.
      - serious
      - Chains ordered by clock leaf after the tree.
-     - runs/scan_hold_1.rst; the hold-buffer share on the rebuilt top.
+     - Scan hold 1; the hold-buffer share on the rebuilt top.
    * - L14
      - The project's IR check on the top, 6.44% on the placed top and 8.90% on the routed top with its wires, against
        2.0%: each M8-to-M5 stack in the band's pin channels is about 10.4 ohm.
      - serious
      - Open: the band's grid planned with its routing budget.
-     - runs/top_ir_1.rst, runs/handoff_1.rst, runs/top_route_3.rst.
+     - Top IR 1, Hand-off 1, Top route 3.
    * - L15
      - ``scan_in[0]`` to ``scan_in[3]`` and eight partition ``in_data`` ports meet logic without a port buffer.
      - moderate
      - Every port gets a buffer.
-     - runs/scan_hold_1.rst; the electrical check on the rebuilt levels.
+     - Scan hold 1; the electrical check on the rebuilt levels.
    * - L16
      - The extraction's wires never reached the timer until read back as SPEF, so the partition's timing
        views had no wire delay (clock to ``ul_valid`` 359.7 ps against 541.3 ps), and the flow's post-route
        reports and repair ran without wires.
      - serious
      - Each extraction in the flow and the project's checks is written as SPEF and read back.
-     - runs/handoff_1.rst, runs/partition_cts_2.rst.
+     - Hand-off 1, Clock trees 2.

@@ -7,18 +7,18 @@ ring entering on the west edge and leaving on the east edge. Inside it four part
 ``u_port3``) are hardened once and placed four times. Ports, registers and protocols are specified in the
 Flatworm-VOQ interface, and the design behind them in the Flatworm-VOQ plan.
 
-The block is not signed off. Both levels now route without a violation (runs/signoff_6.rst), but setup
+The block is not signed off. Both levels now route without a violation (Sign-off 6), but setup
 at the top, hold in the partition, the clock insertion and the top's IR drop still miss, each listed in the
 README and in ``signoff/pending``. The pin table in ``doc/pin_order_voq_group.txt`` is written from the
 layouts of commit 38c44bc. The other figures below that rest on a layout still come from the earlier
-layouts of commit 4bb11f4 (runs/handoff_1.rst), which had routing violations, and have not yet been read
-again from the layouts of 38c44bc, whose figures are in runs/signoff_6.rst.
+layouts of commit 4bb11f4 (Hand-off 1), which had routing violations, and have not yet been read
+again from the layouts of 38c44bc, whose figures are in Sign-off 6.
 Figures that rest on the macros' typical-only timing and power models are estimates too.
 
 Outline
 -------
 
-Read from the final layout (runs/handoff_1.rst):
+Read from the final layout (Hand-off 1):
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ Read from the final layout (runs/handoff_1.rst):
 Pin sides and orders
 --------------------
 
-From the pin table of the final layout (runs/handoff_1.rst):
+From the pin table of the final layout (Hand-off 1):
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ the east neighbour's ``ring_in``, which is our own ``ring_in`` order. ``scripts/
 this on the table (the same height to 0.5 nm and the same layer for each of the 513 pairs), and that every
 neighbour's pins are on its edge. ``make handoff`` runs it; on the present layout it passes for all 513
 pairs and 5,603 pins, and it was seen to fail on a table with two ``ring_out`` bits exchanged
-(runs/handoff_1.rst).
+(Hand-off 1).
 
 Power
 -----
@@ -126,13 +126,13 @@ Clocks
 
 ``clk_core`` and ``clk_axi`` enter at the south edge at the clock root, x = 413.052 and 415.212 um. The six
 clock muxes of the root stand beside them (x = 410.1 to 420.4 um, y = 3.24 um on the final layout,
-runs/handoff_1.rst). ``test_clk0`` to
+Hand-off 1). ``test_clk0`` to
 ``test_clk4`` enter at the west edge at y = 3.18 to 3.56 um and run to the root as one bundle. In func the
 muxes pass ``clk_core`` to every group and ``clk_axi`` to the AXI front end; in shift and capture they pass
 ``test_clk<k>`` to group k and ``test_clk4`` to the AXI front end.
 
 Measured by the sign-off command on the final layouts (open, routed with violations), in the runs of
-runs/signoff_5.rst, from the clock port to the registers' clock pins:
+Sign-off 5, from the clock port to the registers' clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,7 @@ Limits of the views:
   models, written by the flow for the top's layout, were timed without any wires: the timer sees an
   extraction only once it is read back, which the flow's view stage does not do. They are therefore
   optimistic, for instance clock to ``ul_valid`` 359.7 ps at SS against 541.3 ps on the partition's own
-  extracted wires, and setup on ``in_valid`` 202.3 ps against 323.1 ps (runs/handoff_1.rst). The top's
+  extracted wires, and setup on ``in_valid`` 202.3 ps against 323.1 ps (Hand-off 1). The top's
   layout was built and timed on these models, so they are handed over as they are, but a timing of the
   top that uses them misses about 180 ps inside each partition; flat timing on both netlists with their
   SPEF files does not.
@@ -378,11 +378,11 @@ Limits of the views:
 The sign-off command checks the partition's views where the top reads them: its macros check compares the
 partition's LEF with the layout and its Liberty files and RTL with the LEF, and its corners check that the
 Liberty files of each corner suit that corner. Both pass on the present layouts (``signoff run
-signoff/voq_group.toml --only macros,corners``, runs/handoff_1.rst). The top's own views have no level above
+signoff/voq_group.toml --only macros,corners``, Hand-off 1). The top's own views have no level above
 them to check them. Each of its Liberty files was written in a session with that corner alone, and they
 differ as the corners should (clock to ``ul0_valid`` 782 ps at SS, 588 ps at TT and 483 ps at FF, at the
 smallest slew and load). A model written in the same way from the constraints with their drivers differs
-from the SS model by less than 0.5 ps in all but one of its 32,940 table entries (runs/handoff_1.rst).
+from the SS model by less than 0.5 ps in all but one of its 32,940 table entries (Hand-off 1).
 
 IR maps
 -------
@@ -400,7 +400,7 @@ rail at SS (0.63 V) from the final layouts, in two modes:
 The top is fed from the bump sites of section "Power", each a 2 um square on its M9 strap, and draws each
 partition's power spread over the partition's M5 straps where the top's stacks land. A partition is fed
 at those landing points. The specification's 3% per rail is shared out as 2.0% for the top and 1.0% for a
-partition, both at 1.25 times the load. Figures from runs/handoff_1.rst, on the open layouts of commit
+partition, both at 1.25 times the load. Figures from Hand-off 1, on the open layouts of commit
 4bb11f4:
 
 .. list-table::
@@ -456,7 +456,7 @@ func, 1.37% and 1.21% in shift) and the partition's own, 2.52% and 2.25% in func
 shift, within 3%, though the partition misses its own 1.0%. The top's own cells see only the top's grid,
 and their worst, 8.90% of VDD in func and 7.38% in the top's shift window, lies in the bottom rows of the
 south band, in the pin channel of downlink buffer 2 (x = 582.8 um), far over the 3% as well as the top's
-2.0%. The band's grid is the open cause (runs/top_ir_1.rst).
+2.0%. The band's grid is the open cause (Top IR 1).
 
 .. image:: images/ir_voq_group_func.png
 
@@ -478,11 +478,11 @@ mW with each partition at the 177.5 mW of its own run), feeds each rail over all
 rather than from bumps, and draws each hardened partition's power at one point on each of the partition's
 supply straps, the strap's middle. A partition draws it along the whole strap through its rails, so the
 command's 11.03% (VDD) and 10.70% (VSS) against its 1.6% measure about 7.8 mA through a single M8 to M5
-stack in each strap (runs/signoff_5.rst). Its ``voq_group:ir`` row in ``signoff/pending`` is therefore a
+stack in each strap (Sign-off 5). Its ``voq_group:ir`` row in ``signoff/pending`` is therefore a
 tool row, and the project's check above stands in for it, because it spreads each partition's power over
 the partition's straps and feeds the top from bump sites. On the partition, where no hardened block is
-involved, the command's check passes with 0.46% against 0.8% (runs/signoff_4.rst, figure read from its
-report in runs/handoff_1.rst).
+involved, the command's check passes with 0.46% against 0.8% (Sign-off 4, figure read from its
+report in Hand-off 1).
 
 Rebuilding
 ----------

@@ -194,7 +194,7 @@ edges from the end of its own reset before it grants any uplink, as it did when 
 A check in the crossbar holds the count to ``in_ready`` in simulation, and the check that no flit is sent
 while ``in_ready`` is low stays. The path from the partition's ``in_ready`` register across the band
 therefore ends at no top register. In the first layouts it carried 714 ps of hold cells and failed setup
-by -427.1 ps in flat timing (runs/signoff_5.rst). A registered ``in_ready`` that fell outside reset could
+by -427.1 ps in flat timing (Sign-off 5). A registered ``in_ready`` that fell outside reset could
 let one flit through after it fell, but ``in_ready`` falls only with the core reset, which clears the
 crossbar's output registers at the same edge as the top's partition reset register falls, one edge
 before ``in_ready`` does.
@@ -307,7 +307,7 @@ between the pointer after a load and ``display_stalled``, the pointer in force a
 too-long flags for the deferral rule are compared a cycle ahead against the quotients in force at the next
 edge and held in ungated registers, so that the output decision starts at flags and not at a comparator
 behind the entry's gated clock. The partition's sign-off run failed setup by -105.6 ps on that comparison
-and by up to -98.6 ps from the single ``ul_ready`` record (runs/signoff_4.rst). Checks in the engine hold
+and by up to -98.6 ps from the single ``ul_ready`` record (Sign-off 4). Checks in the engine hold
 every copy to what it stands for. The valid flag is held in two registers of one value as well, one that
 drives ``ul_valid`` alone and one that the engine reads, because the engine's selects had pulled the
 port's register away from the north edge in placement. None of this adds an edge to the cut-through
@@ -569,7 +569,7 @@ The 32 macros stand in four rows of eight. Each row holds two whole banks as fou
 slice m of both banks, so that a slice's write data (the same 128 bits for both macros) and its read data run
 up one column on the vertical layers. The macros block M1 to M4 and the partition routes only to M5, so no
 horizontal wire crosses a macro row; the first floorplan, with a bank's slices side by side, did not route
-(runs/partition_route_1.rst). The left macro of a pair is MY and the right one R0, so their pins
+(Partition global route 1). The left macro of a pair is MY and the right one R0, so their pins
 face each other across a pin channel. The backs of neighbouring pairs abut. The pin channel holds the
 holding and read registers of its two macros, about 250 um2, under a density limit that keeps tracks free
 for the 2 x 267 macro pins.
@@ -654,7 +654,7 @@ The global router keeps back half of M2, 40% of M3, 30% of M4 and 25% of M5 for 
 sees 456 tracks at a mouth. Each routed net counts once a cut and layer. Its kind is that of the register or
 macro pin that its signal starts from, traced back through buffers and logic, and a net driven by a repair or
 hold cell is counted under those as well. The table below is generated from the detailed route of the clean
-rebuild of commit 4bb11f4 (runs/partition_route_4.rst, runs/partition_congestion_1.rst), by a script of the
+rebuild of commit 4bb11f4 (Partition route 4, Partition congestion 1), by a script of the
 flow (``make budget-uplink_port``), and the cuts in it are those of that floorplan.
 
 .. include:: uplink_port_routing_budget.rst
@@ -695,12 +695,12 @@ cycle, whose setup misses on the global routes, but the drain engine would then 
 later. A placement region admits no other cell, so
 each region also takes the logic that feeds only its cells or its row's macros. Otherwise that logic piles
 against the region's edge and a region moves the crowding, as the merge regions of
-runs/partition_congestion_1.rst did. The regions go before the timing-driven placement and repair. Kept
-through repair, they push the repair buffers into the nearest macro row (runs/partition_route_5.rst).
+Partition congestion 1 did. The regions go before the timing-driven placement and repair. Kept
+through repair, they push the repair buffers into the nearest macro row (Partition route 5).
 
 With this placement the global route's overflow falls from 19,815 markers to 5,480, and most of those are one
 track over capacity. They stand in pin channel 1, where the drain's control reaches the FIFO and the uplink
-flags, and in the read side of each row (runs/partition_route_5.rst). Setup on the global routes misses by
+flags, and in the read side of each row (Partition route 5). Setup on the global routes misses by
 145 ps, on the write data's fan-out to row 4 and the merge chain into the FIFO; it missed by 191 ps before.
 Leaving the write data register free of the south strip lowers that miss to 92 ps but raises the overflow
 to 9,036 markers, so it was not taken. The remaining overflow and the setup miss are open, and detailed
@@ -763,7 +763,7 @@ whose pins lie on both sides of the cut, and nets whose global route uses a laye
 the cut. Nets of hold buffers and nets driven by repair buffers are counted with them and shown apart.
 
 The budget of the committed layout, on its global routes with the 32,572 hold buffers of that stage
-(runs/top_route_3.rst), is in runs/top_route_3_budget.txt. Its worst cuts:
+(Top route 3), is in runs/top_route_3_budget.txt. Its worst cuts:
 
 .. list-table::
    :header-rows: 1
@@ -846,7 +846,7 @@ We therefore changed the floorplan, with no change to the RTL:
 The table gives each cut's tracks after adjustment and its routed nets, hold buffers included, on the
 committed layout, with the port strip and channels (A), with A, the buses repeated in the channels and the
 band's denser straps (B), and with A, the repeated buses and the buffers' new places (C, the flow now;
-its budget is in runs/top_route_3_budget_after.txt). All are from runs/top_route_3.rst:
+its budget is in runs/top_route_3_budget_after.txt). All are from Top route 3:
 
 .. list-table::
    :header-rows: 1
@@ -1011,12 +1011,12 @@ Stacks from M8 to M5 stand where an M5 strap crosses one M8 strap of its net, on
 12.5 um. They use about 0.6 um of that strap's height, so that they block about 10% of the M6 tracks.
 
 The band's grid is planned with its routing budget. A stack of three cut rows on a 0.12 um strap is about
-10.4 ohm, the largest single step of the top's drop (runs/top_ir_1.rst). Taller stacks or more cut rows
+10.4 ohm, the largest single step of the top's drop (Top IR 1). Taller stacks or more cut rows
 take horizontal M6 tracks wherever the stacks' rows lie, because a wire along such a track meets a stack at
 every strap, and M6 is the band's most used horizontal layer. Straps twice as dense instead put twice the
 stacks in parallel on the same M8 rows and halve the rails' run to a strap. They take no further M6
 track, but about 6% more of M5 and 4% more of M7 at the new straps' columns, and the vias from the rails to
-each new strap take M3 and M4 at every row. Measured with the project's IR check (runs/top_route_3.rst), the
+each new strap take M3 and M4 at every row. Measured with the project's IR check (Top route 3), the
 denser straps bring the band from 3.71% to 2.21% in func on the placed top with the port strip, and from
 4.17% to 3.17% on its clock-tree database; wider straps (0.216 um) at the same pitch reach 2.65% there but
 take about 20% of M5, which the pin channels' mouths need. In the flow now the crossbar bus repeaters,
@@ -1241,12 +1241,12 @@ below the mux, for every mode, sized in capture mode, where ``test_clk4`` feeds 
        clk pin stands at the south edge and the farthest registers about 590 um from it, which a repeated
        wire alone reaches in about 240 ps. The builder branches two ways per cell, 16 to 18 cells deep, and
        gives 421 to 455 ps at the tree stage; hand-built trees of 8 cells were not balanced
-       (runs/partition_cts_1.rst, runs/partition_cts_2.rst); a listed miss
+       (Partition clock tree 1, Clock trees 2); a listed miss
    * - Whole insertion
      - at most 500 ps at SS
      - The partition's and about 200 ps from the root to the farthest partition pin, about 360 um. Not met:
        the top's registers are at 676 ps at SS, 254 to 260 ps to the partitions' pins and their 410 ps
-       (runs/partition_cts_2.rst)
+       (Clock trees 2)
    * - Port registers
      - within 30 ps of the mean at every corner
      - Meets the sign-off bound for ASAP7 however it is read (5% of the period is 34 ps)
@@ -1305,19 +1305,19 @@ Changes after the freeze
      - The sign-off command's crossing check on the first routed top: with ``test_mode`` low, ``rst_axi_n``
        still reached 115 registers of the AXI front end without the synchronizer. Synthesis had mapped the
        bypass multiplexer to an OR-AND whose consensus term kept the reset input in the logic cone, so the
-       check, which follows the case analysis structurally, saw an unsynchronized reset (runs/signoff_1.rst).
+       check, which follows the case analysis structurally, saw an unsynchronized reset (Sign-off 1).
        Both variants compute the same function; the routed netlist is compared against the kit's variant.
    * - A port register in each downlink buffer before any decode, one cycle more from a downlink to the
        crossbar
      - The top's sign-off setup at SS failed by -296.3 ps on 2,636 ends, led by ``dl2_valid`` into downlink
        buffer 2's length check, which shared the cycle after the 305 ps input budget with the take, the
-       clock gate enable and the uplink decode (runs/signoff_5.rst, runs/rtl_timing_1.rst)
+       clock gate enable and the uplink decode (Sign-off 5, RTL timing 1)
    * - The crossbar's partition ready from its own count of four edges after its reset, ``in_ready`` no
        longer read by the top
      - Flat timing failed by -427.1 ps at SS on ``u_port2/in_ready`` into the crossbar's register of it, a
-       route across the band that hold repair had filled with 714 ps of delay cells (runs/signoff_5.rst)
+       route across the band that hold repair had filled with 714 ps of delay cells (Sign-off 5)
    * - The drain engine's fit flags registered per FIFO entry, ``ul_ready`` recorded in eleven registers,
        the read credit formed a cycle ahead
      - The partition's sign-off setup at SS failed by -105.6 ps on 753 ends, from an entry's frame length
        through the fit comparison into ``out_empty``, and from the one ``ul_ready`` record into the data
-       multiplexer, the output decision and the read credit (runs/signoff_4.rst, runs/rtl_timing_1.rst)
+       multiplexer, the output decision and the read credit (Sign-off 4, RTL timing 1)

@@ -27,7 +27,7 @@ proc read_corner_libraries {} {
 # After the tree the port budgets count from the mean clock arrival, which is measured in the mode's scenes.
 # Each mode is therefore read first with ideal clocks to make its scenes, then again with the tree built.
 # Read once, every mode after the first took its budgets from the clock's edge at the port, and repair met
-# test-mode hold misses that the sign-off does not see (runs/top_route_2.rst).
+# test-mode hold misses that the sign-off does not see (Top route 2).
 proc read_modes {tree_built} {
   set ::clock_tree_built 0
   foreach mode $::FLOW_MODES {
@@ -78,19 +78,18 @@ proc report_scenes {file} {
 
 # HOLD CELLS
 # The kit's delay cells are barred with the other weak cells and allowed for hold repair alone, because one
-# gives the delay of two or three buffers in less area (runs/partition_route_4.rst).
+# gives the delay of two or three buffers in less area (Partition route 4).
 proc allow_hold_cells {} {
   unset_dont_use [get_lib_cells $::HOLD_CELLS]
 }
 
 # PORT BUFFERS
-# Every port but a clock gets a buffer of its own. buffer_ports passes over the ports that the functional
-# constraints hold constant (scan enables, scan inputs, test_mode), so these get theirs here. Setup repair
-# takes some port buffers away again (53 of the partition's input buffers once in placement, and 9 in_data
-# buffers in the repair on the global routes, which left those ports on logic at sign-off in
-# runs/signoff_6.rst), so ports are buffered again after each setup repair. Keeping the buffers from repair kept their size too,
-# which cost ul_ready 170 ps. A port whose one load is a hold cell has its buffer, and a net kept from
-# repair is left as its level built it.
+# buffer_ports passes over the ports that the functional constraints hold constant (scan enables, scan
+# inputs, test_mode), so these get their buffers here. Setup repair takes some port buffers away again (53
+# of the partition's input buffers once in placement, and 9 in_data buffers on the global routes, which
+# left those ports on logic in Sign-off 6), so ports are buffered again after each setup repair. Buffers
+# kept from repair would keep their size too, which cost ul_ready 170 ps. A port whose one load is a hold
+# cell counts as buffered, and a net kept from repair is left as its level built it.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
   set inserted 0

@@ -343,7 +343,7 @@ files named in the last column.
      - -299.9 (global route)
      - 
      - hold cells 5.39% (5.67% before), 41 of them on SI pins only (5,695 before)
-     - 19,895 markers (19,815 before, runs/partition_route_5.rst)
+     - 19,895 markers (19,815 before, Partition route 5)
      - not run
      - 
      - scan_hold_1.rst

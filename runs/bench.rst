@@ -175,7 +175,7 @@ Random starts and the bist miss
 -------------------------------
 
 The gate-level check's bist miss from seed 2 and all ones (a counter at 0x6128 reads 4, expected 2 to 3;
-runs/signoff_2.rst) was the reference model's, not the design's. Built in Verilator from copies of the RTL
+Sign-off 2) was the reference model's, not the design's. Built in Verilator from copies of the RTL
 and the bench with prints (2026-12-22), partition 2's drain dropped frame 352, 9,216 bytes of downlink 1
 for queue 1, at cycle 3,594 as it reached the head of the queue in a window of 112 cycles: at the drain
 rate of 16 it needs 145 cycles, so it never fits, and the drop is counted ("Flatworm-VOQ interface", Drain

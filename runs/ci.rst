@@ -38,6 +38,6 @@ The CI run on commit 4bb11f4 took 10,024 s, close to the 10,800 s at which CI is
 commit 5533e25 took 3,868 s. Most of the time went to the detailed routes of the two congested levels (the
 top's alone took about 18 minutes). Both levels now route without a violation, and in this build the
 partition reached GDS in 9 minutes and the top in 55 minutes at eight threads a stage, with the partition's
-sign-off run beside it (runs/signoff_6.rst). ``make ci`` now prints the wall time of each of its three parts
+sign-off run beside it (Sign-off 6). ``make ci`` now prints the wall time of each of its three parts
 (the sign-off command at each level, and the flow with its gate, equivalence, early and floorplan checks),
 so that the next CI log gives the part times; they have not yet been read from a CI run.

@@ -3,7 +3,7 @@ Hand-off 1: views, pin orders and IR maps of the final layouts
 
 On 2026-12-23 from 03:10 to 04:20, two threads, in a build folder of its own that started as a copy of the
 main build's ``uplink_port`` and ``voq_group``: the layouts of the clean rebuild of commit 4bb11f4
-(runs/signoff_5.rst). At commit 0e1ffe5 every stage key of both levels matched the copied ones but the
+(Sign-off 5). At commit 0e1ffe5 every stage key of both levels matched the copied ones but the
 top's GDS stage, whose key holds the absolute paths of its LEF and layout inputs, so it ran again in the new
 folder (32 s). Its GDS differs from the main build's in 4,848 bytes, which we take to be the structures'
 dates; the two were not compared further. The workload run's activity (``build/ir/activity``, 20:34 on
@@ -165,7 +165,7 @@ under three minutes a level. At 1.25 times the workload and in the shift model, 
 
 The wires count: at the workload the partition draws 102.1 mW in this model (85.3 mW without them), and
 the top 630.3 mW with its partitions (481.8 mW). The top's figures on the routed layout are therefore worse
-than those on its placement (6.44%, runs/top_ir_1.rst), where the placement's wire estimate did reach the
+than those on its placement (6.44%, Top IR 1), where the placement's wire estimate did reach the
 timer. The worst pins are again in the band's bottom rows, in the pin channel of downlink buffer 2. The top's
 drop at the partitions' pins is at most 1.40% (VDD) and 1.37% (VSS) in func, so with the partition's own
 1.12% and 0.88% a partition's cells see 2.52% and 2.25%, within the specification's 3%; the top's band cells
@@ -180,7 +180,7 @@ From the top's final database in a scratch session: die 832.572 x 605.610 um; pa
 (the OA222 cells on ``test_mode``) at x = 410.130 to 420.390 um, y = 3.240 um. Pin spans are those of the
 pin table.
 
-For the integration notes, from the sign-off reports of the runs of runs/signoff_5.rst (the partition's
+For the integration notes, from the sign-off reports of the runs of Sign-off 5 (the partition's
 repeated whole run and the top's whole run): partition clock latency 417.1 ps, skew 83.2 ps, port skew
 34.4 / 29.1 / 26.9 ps at SS / TT / FF, mean port-register arrival 417.1 / 335.2 / 293.3 ps, and its
 command IR 0.46% (2.93 mV); top clk_core mean port-register arrival 573.3 / 452.1 / 389.2 ps, clk_axi

@@ -2,7 +2,7 @@ Partition congestion 1: where the route violations stand, and what sits there
 =============================================================================
 
 Read on 2026-12-22 from 22:20, with one trial from 22:24 to 22:44, on the partition of the clean rebuild of commit 4bb11f4 (the layout of
-runs/partition_route_4.rst, whose detailed route leaves 11,970 violations), in single-thread sessions
+Partition route 4, whose detailed route leaves 11,970 violations), in single-thread sessions
 beside the top's whole sign-off run. Inputs: the detailed router's report (build/uplink_port/reports/
 droute_drc.rpt) and the global-route database (groute.odb).
 
@@ -62,7 +62,7 @@ Findings
 --------
 
 - The partition's route faults come from local crowding at row 3's channel mouths, not from a lack of
-  vertical tracks across the macro rows; this replaces the reading of runs/partition_route_4.rst that the
+  vertical tracks across the macro rows; this replaces the reading of Partition route 4 that the
   vertical capacity across row 1 was the question.
 - The plan's statement that placement puts each row's merge beside its row does not hold for row 4. A
   region for each row's merge was tried (below) and did not clear the mouths.
@@ -91,5 +91,5 @@ them:
 The regions do not clear the mouths; they move the crowding from mouth to mouth, and setup got worse. The
 trial was not taken into the flow. The markers are horizontal congestion at the mouths (capacity 14, use
 28 on a gcell edge): the row's merge and read registers meet the wires that run along the gap between
-macro rows there. That joins the finding of runs/partition_route_4.rst that wider gaps move the overflow
+macro rows there. That joins the finding of Partition route 4 that wider gaps move the overflow
 rather than clear it.

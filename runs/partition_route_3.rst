@@ -62,4 +62,4 @@ Findings:
   there, is the next routing change (not yet tried). The ECO stage does not run its repair on a route with
   violations, so the routed hold misses above stay.
 - This layout is the one that the partition's whole sign-off run of this session reads
-  (runs/signoff_2.rst).
+  (Sign-off 2).

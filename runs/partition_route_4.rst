@@ -2,7 +2,7 @@ Partition route 4: delay cells for hold repair, and wider gaps between macro row
 ===================================================================================
 
 Scratch copies of the committed flow, each run from a saved stage of the partition's third pass
-(runs/partition_route_3.rst), on 2026-12-22 between 04:32 and 06:04, beside the top's whole sign-off run.
+(Partition route 3), on 2026-12-22 between 04:32 and 06:04, beside the top's whole sign-off run.
 Figures are the flow's own: hold cells are the cells that hold repair inserted (instance names ``hold*``),
 as a share of standard-cell area without fillers, taps and macros; setup is at SS with 5% derate on the
 global routes. "Overflow" sums usage over capacity on the congestion map's gcell edges (the map stops at

@@ -10,14 +10,14 @@ No sign-off run, flat timing run or detailed route was made on the changed RTL.
 Causes
 ------
 
-- Top, ``dl<k>_valid`` into the downlink buffers (-296.3 ps on 2,636 ends, runs/signoff_5.rst). The valid,
+- Top, ``dl<k>_valid`` into the downlink buffers (-296.3 ps on 2,636 ends, Sign-off 5). The valid,
   the take, the arrival clock gate's enable and the header's length check shared the cycle after the 305 ps
   input budget. Before hold repair the clock-tree database already missed by -159.8 ps from ``dl0_data[9]``
   into ``arrival_legal``, and the global route by -330.0 ps.
 - Flat timing, ``u_port2/in_ready`` into the crossbar (-427.1 ps, and -282.1 ps in the top's own run). The
   crossbar already registered ``in_ready``, and the path met setup by 52.7 ps on the clock-tree database. It
   failed after hold repair had put 714 ps of delay cells on its route across the band.
-- Partition, ``u_drain`` into ``out_empty`` (-105.6 ps on 753 ends, runs/signoff_4.rst). The worst path
+- Partition, ``u_drain`` into ``out_empty`` (-105.6 ps on 753 ends, Sign-off 4). The worst path
   started at a FIFO entry's frame length, behind the entry's gated clock (launched 108 ps after the capture
   register's clock), and passed the fit comparison, the display selection and the start decision. Most
   other ends started at ``ready_taken``, the one register that recorded ``ul_ready`` and selected the FIFO

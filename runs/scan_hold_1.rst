@@ -2,7 +2,7 @@ Scan hold 1: chains stitched by clock tree, enable trees and port buffers
 ==========================================================================
 
 Runs of 2026-12-23 on commit 975e8f4's flow (the partition's floorplan before the one of
-runs/partition_route_5.rst), in a build of its own copied from the layouts of runs/signoff_5.rst: the
+Partition route 5), in a build of its own copied from the layouts of Sign-off 5: the
 partition with ``make groute-uplink_port`` (04:01 to 05:18, eight threads a stage, on two cores), and the
 top from the same placement and clock tree stages with the partition's old views (``VIEWS_AS_THEY_ARE=1``).
 The top's clock tree repair stage would not have ended in the time left on two cores, so its global route
@@ -18,7 +18,7 @@ The chains were stitched by location after the first placement, in vertical stri
 then moves the flops, and the tree builder clusters them afresh, so consecutive flops of a chain often sit
 on branches that part high in the tree. The derate falls on the whole unshared part, and the kit's scan
 flops check hold on SI whatever the enable, so such a link misses hold in every mode. On the clock tree
-databases of runs/signoff_5.rst, before any hold repair:
+databases of Sign-off 5, before any hold repair:
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ The other classes of hold cells on the routed layouts, by what each cell feeds:
 
 The scan enable had no tree of its own. Timing-driven placement hung the partition's 22,062 enable loads
 on 1,235 buffers and inverters of uneven depth, and flat timing found it 2.0 ns long inside partition 3
-(runs/signoff_5.rst, shift setup -268.5 ps). Ports: ``buffer_ports`` passes over ports under case
+(Sign-off 5, shift setup -268.5 ps). Ports: ``buffer_ports`` passes over ports under case
 analysis, which the top's partition scan ports are, and setup repair at placement took 53 of the
 partition's input buffers away again, which left 8 ``in_data`` ports and the top's ``scan_in[0]`` to
 ``scan_in[3]`` on logic at sign-off.
@@ -141,7 +141,7 @@ Results
      - -191.0 ps
      - -299.9 ps
    * - Partition, global route overflow markers after repair
-     - 19,815 (runs/partition_route_5.rst, the same floorplan)
+     - 19,815 (Partition route 5, the same floorplan)
      - 19,895 (the map stops at 20,000)
    * - Top, hold cells after ``groute``, all modes together
      - 33,213 (10.57%), buffer limit reached; 18,775 on SI pins only
@@ -161,7 +161,7 @@ their two hold cells, so about +18 ps without them, after a clock reconvergence 
 credit comes from the test clocks' repeaters, which reach each group's clock mux on two pins (launch through
 ``clkbuf_leaf_0_test_clk4``, capture through ``clkbuf_leaf_1_test_clk4``). Whether the hold repair on global
 routes takes that credit, or sees these links fail on the global routes, was not settled; the same class
-held 6,536 cells in the routed top of runs/signoff_5.rst.
+held 6,536 cells in the routed top of Sign-off 5.
 
 The partition's port wires are longer (17.4 to 17.7 mm against 1.3 mm), because a chain's piece of the walk
 may lie far from the south edge. Scratch global routes of clock tree databases, without repair, on one
@@ -192,7 +192,7 @@ Not run or still open
 - The top's ``cts`` stage, and the top on the partition's new views. Its hold figures above come from a
   scratch session without the setup repair of ``cts``.
 - Equivalence of the new netlists (checked and fixed below, in "Equivalence of the stitch").
-- The runs on the partition's new floorplan (runs/partition_route_5.rst), on which the flow now stands.
+- The runs on the partition's new floorplan (Partition route 5), on which the flow now stands.
 - Hold cells by mode: the flow keeps no record of what each mode's repair inserted, so the share of all
   modes together stands for each mode, as the project's layout check counts it.
 - The top's other hold classes: the partitions' ``ul_*`` outputs against the top's own registers' mean

@@ -1,7 +1,7 @@
 Sign-off 1: the first whole runs, and the project's checks on the final netlists
 ================================================================================
 
-The first pass of both levels to GDS (runs/partition_route_2.rst, runs/top_route_1.rst) was taken through
+The first pass of both levels to GDS (Partition route 2, Top route 1) was taken through
 the project's checks and one whole run of the sign-off command at each level. The layouts still have
 routing violations, so every figure that rests on extraction is an estimate, and the checks that need clean
 metal fail on that alone.

@@ -1,7 +1,7 @@
 Sign-off 2: whole runs on the second routed pass
 ================================================
 
-The second pass of both levels (runs/partition_route_3.rst, runs/top_route_2.rst) taken through the
+The second pass of both levels (Partition route 3, Top route 2) taken through the
 sign-off command and the project's checks. The layouts still have routing violations; the sign-off
 command's own extraction read them this time (the flow's refuses them), so its timing, power and IR
 figures exist but rest on faulty metal and are estimates.

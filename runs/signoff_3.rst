@@ -2,8 +2,8 @@ Sign-off 3: the top's first whole run that finished
 ===================================================
 
 The top's third whole run of the second pass, ``make signoff-voq_group SIGNOFF_CORES=14
-SIGNOFF_FLAGS=--record``, on commit b7a44f5: the top of runs/top_route_2.rst with the partition of
-runs/partition_route_3.rst, the same layouts as runs/signoff_2.rst. It started at 04:13 on 2026-12-22, with
+SIGNOFF_FLAGS=--record``, on commit b7a44f5: the top of Top route 2 with the partition of
+Partition route 3, the same layouts as Sign-off 2. It started at 04:13 on 2026-12-22, with
 nothing else heavy on the machine (a first start at 04:03 was killed by the kernel for lack of memory while
 a layout run went beside it).
 
@@ -30,7 +30,7 @@ line were never read, and are not given here.
    OPEN  slack        48 of 54: setup/func/SS -0.22315 ns, crossbar output to u_port0/in_data[210],
                       2,697 ends; output_setup/func/SS -0.024758 ns; hold/func/SS -0.0149 ns,
                       ring_in_data[139] into the first ring stage; setup/func/TT -0.027586 ns
-   OPEN  drc          3 of 13 (the route's violations of runs/signoff_2.rst)
+   OPEN  drc          3 of 13 (the route's violations of Sign-off 2)
    OPEN  ir           0 of 2: VDD 11.044% (69.6 mV) at (103.6, 350.19) um in u_port0, VSS 10.717% at
                       (520.2, 350.19) um in u_port2, against 1.6%; static, with the 399 M9 bump shapes
                       as ideal supplies
@@ -49,9 +49,9 @@ What it showed
   0 in the grid's DEF); why the drop peaks there was not read before the report was lost. The check stands
   open; its cause is the next grid question at the top.
 - Hold at the top stays within 15 ps, setup misses on the crossbar's outputs into partition 0, and every
-  figure that this run shares with runs/signoff_2.rst agrees with it.
-- The gate-level bist miss is the bench's reference model, not the design (commit 979959a, runs/bench.rst,
+  figure that this run shares with Sign-off 2 agrees with it.
+- The gate-level bist miss is the bench's reference model, not the design (commit 979959a, Bench on the RTL,
   Random starts and the bist miss); the check passes 24 of 24 at both levels in a run of that bench alone
   (``--only bench,gatesim``, own --out, on 2026-12-22), on the synthesized and final netlists of the
-  partition of runs/partition_route_4.rst (delay cells for hold) and of the top above; each failed only on
+  partition of Partition route 4 (delay cells for hold) and of the top above; each failed only on
   its stale pending row.

@@ -3,7 +3,7 @@ Sign-off 4: the partition with delay cells for hold, from a clean build
 
 The machine was replaced between sessions, so the build folder started empty. ``make -j2 gds-voq_group
 abstract-uplink_port`` rebuilt both levels from commit 979959a on 2026-12-22 (09:45 to 11:56, eight threads a
-stage). The partition's layout is the one of runs/partition_route_4.rst (delay cells for hold,
+stage). The partition's layout is the one of Partition route 4 (delay cells for hold,
 commit d98ed6b): detailed routing again left 11,970 violations, the same count as that run's, as the flow
 repeats exactly at a fixed thread count. Stage times of the partition: place 103 s, tree 46 s, cts 898 s,
 groute 569 s, droute 1,000 s, eco 85 s, finish 82 s, three timing views 26 to 27 s each, GDS 33 s.
@@ -42,19 +42,19 @@ What it showed
 
 - Gate-level simulation now passes 24 of 24 on the synthesized and final netlists (the bench of commit
   979959a), and the partition's row for it is removed.
-- Against the route-3 run of runs/signoff_2.rst, the delay cells changed little in timing: setup -105.6 ps
+- Against the route-3 run of Sign-off 2, the delay cells changed little in timing: setup -105.6 ps
   (was -108.0), hold -30.6 ps at SS (was -32.6) and -25.0 ps at FF (was -30.2); cell area fell from 16,099
   to 15,594 um2. The hold misses are on in_data inputs into the ingress registers, whose input budget the
   partition's late arriving clock leaves short; they are the same ends as before.
 - The faults of the route stay where they were, in pin channels 1 and 2 at macro rows 1 and 2: they are the
-  remaining routing problem of the partition (runs/partition_route_4.rst).
+  remaining routing problem of the partition (Partition route 4).
 
 The rebuilt top: checks run alone
 ---------------------------------
 
 The top rebuilt in the same make call (its stages: place 193 s, tree 160 s, cts 1,117 s, groute 612 s,
 droute 2,579 s, eco 94 s, finish 118 s, GDS 65 s) reaches GDS with 13,977 violations left by detailed
-routing, against 33,671 in runs/top_route_2.rst: delay cells now serve hold repair at the top too (commit
+routing, against 33,671 in Top route 2: delay cells now serve hold repair at the top too (commit
 d98ed6b), and the partition's views are the new ones. A whole top run takes about five hours and did not fit
 in this session beside the partition's, so ``signoff run signoff/voq_group.toml --only
 routing,lvs,clocks,ir,levels,slack,electrical -j 14`` (own --out) was started at 14:20. By 16:36 it had

@@ -3,7 +3,7 @@ Sign-off 5: the top's whole run on the rebuilt layouts
 
 The machine was replaced between sessions, so the build folder started empty. ``make -j2 gds-voq_group
 abstract-uplink_port`` rebuilt both levels from commit 4bb11f4 on 2026-12-22 (20:18 to 21:15, eight threads
-a stage); the layouts are those of runs/signoff_4.rst (the flow repeats exactly at a fixed thread count):
+a stage); the layouts are those of Sign-off 4 (the flow repeats exactly at a fixed thread count):
 the partition's detailed route again left 11,970 violations and the top's 13,977. Top stage times: cts
 504 s, groute 282 s, droute 1,078 s, eco 41 s, finish 43 s, GDS 28 s.
 
@@ -26,7 +26,7 @@ Verdicts as printed
          coverage 3 of 3, rtl 6 of 6, gatesim 24 of 24, crossings 8 of 8, mutants 2 of 2,
          macros 15 of 15, power 4 of 4, corners 14 of 14
    FAIL  parasitics   3 of 4: every loaded net has parasitics now, so the pending row
-                      voq_group:parasitics (net8435, runs/signoff_2.rst) is stale
+                      voq_group:parasitics (net8435, Sign-off 2) is stale
    OPEN  electrical   9 of 19: slew over on 67 pins at SS, worst _085405_/B1 and _085406_/B1 at
                       2.387 ns (at most 0.32); scan_in[0] to scan_in[3] meet logic with no buffer
    OPEN  slack        46 of 54: setup/func/SS -0.29628 ns, dl2_valid to downlink buffer 2's
@@ -39,7 +39,7 @@ Verdicts as printed
                       M7.S.2 134, M3.S.6 6, on 1,025 of the die's 5,124 windows
    FAIL  ir           2 of 3: VDD 1.59% (10.0 mV), VSS 1.20% (7.6 mV) against 1.6%, static, fed over
                       the 399 M9 pin shapes of each net; with the partitions at zero power (above), so
-                      the pending row voq_group:ir (11.04% with them, runs/signoff_3.rst) fails as stale
+                      the pending row voq_group:ir (11.04% with them, Sign-off 3) fails as stale
    FAIL  exceptions   3 of 4, constrained 26 of 27, sdc 30 of 31: each passes all its own items
                       and fails only on its pending row, which stood as "not yet read"
    OPEN  clocks       15 of 18: port_skew/func/clk_core 69.67 ps at SS, 56.59 at TT, 50.10 at FF
@@ -74,12 +74,12 @@ What it showed
   rows, after the partition's own, is what would turn the verdict to OPEN; it was not run in this session.
 
 - The top's sdc, constrained and exceptions checks pass; their pending rows, left from the lost report of
-  runs/signoff_3.rst, come out. So does the parasitics row.
+  Sign-off 3, come out. So does the parasitics row.
 - The top's port skew misses by 36 ps at SS: ring stage 1's registers, in the channel between partitions
   0 and 1, are clocked 70 ps before the mean of the top's port registers.
-- The top's IR passes without the partitions' power. With it, the run of runs/signoff_3.rst read 11.04%,
+- The top's IR passes without the partitions' power. With it, the run of Sign-off 3 read 11.04%,
   worst at each partition's centre. The project's check on the placed top reads 6.44% at 1.25 times
-  the load with the partitions (runs/top_ir_1.rst), worst in the band.
+  the load with the partitions (Top IR 1), worst in the band.
 
 Flat timing after the run
 -------------------------
@@ -111,7 +111,7 @@ The partition's whole run again
 -------------------------------
 
 ``make signoff-uplink_port SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`` on the same build (00:30 to 01:07,
-2,201 s, alone on the machine): SIGNOFF OPEN, with the checks, items and figures of runs/signoff_4.rst (21
+2,201 s, alone on the machine): SIGNOFF OPEN, with the checks, items and figures of Sign-off 4 (21
 passed; open: routing, drc, lvs, slack, clocks, electrical). Its record step wrote the partition's 25
 figures to runs/signoff.csv unchanged. With this run in the build, the top's power, ir and levels checks
 were run again alone (below).
@@ -138,6 +138,6 @@ each hardened partition's power at one point on each of its supply pins, the pin
 partition draws it along the whole strap through its rails every 0.54 um. The drop it reads is that of
 7.8 mA through one M8 to M5 stack and a few microns of 0.12 um strap. The project's check, which
 spreads the partitions' power over their straps (74,664 sinks on partition 0's straps), reads at most
-1.35% over the partitions (runs/top_ir_1.rst). The ir row therefore stands as a tool row in
+1.35% over the partitions (Top IR 1). The ir row therefore stands as a tool row in
 signoff/pending (it was added after this run, which failed ir for want of it), and the project's check (check/voq_group/ir_drop, 6.44% in the band on the placed top) stands
 in for the top's IR.

@@ -3,9 +3,9 @@ Sign-off 6: both levels routed clean
 
 Both levels were rebuilt from commit 38c44bc, which carries the changes that the first full pass asked for:
 the downlink port register, the crossbar's own reset count and the drain's registered flags
-(runs/rtl_timing_1.rst), the partition's placement regions (runs/partition_route_5.rst), the band's
-floorplan (runs/top_route_3.rst), the scan chains ordered by the clock tree with the even scan-enable tree
-and port buffers (runs/scan_hold_1.rst), the state behind each ready port cleared one edge after its reset
+(RTL timing 1), the partition's placement regions (Partition route 5), the band's
+floorplan (Top route 3), the scan chains ordered by the clock tree with the even scan-enable tree
+and port buffers (Scan hold 1), the state behind each ready port cleared one edge after its reset
 (design review C8), and every extraction read back as SPEF, so that the timer sees the wires (design review
 L16). Later commits of this record change only documents and ``signoff/pending``.
 
@@ -19,7 +19,7 @@ project's equivalence run, exit 0).
    :header-rows: 1
 
    * - Figure
-     - First full pass (runs/signoff_4.rst, runs/signoff_5.rst)
+     - First full pass (Sign-off 4, Sign-off 5)
      - This build
    * - Partition, global-route overflow markers
      - 19,815

@@ -1,7 +1,7 @@
 Top hold: delay cells on route 2, and where the hold ends lie
 =============================================================
 
-Two scratch runs from the top's second pass (runs/top_route_2.rst) on 2026-12-22, beside the top's whole
+Two scratch runs from the top's second pass (Top route 2) on 2026-12-22, beside the top's whole
 sign-off run: the global-route stage again from its clock-tree database with the delay cells allowed for
 hold repair (05:44 to 05:51, four threads), and a survey of the hold ends on the global routes before
 repair (06:20 to 06:45). Figures are the flow's own at SS and FF with 5% derate.

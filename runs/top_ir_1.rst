@@ -66,7 +66,7 @@ Findings:
 - The partitions' power is spread by the analysis over their supply pins: the deck holds 74,664 sinks on
   the M5 nodes of partition 0's straps, 0.24 um apart. In the func map the lowest M5 node over the partitions is 8.5 mV (1.35%) below the supply, at
   (3.67, 582.93) um in partition 0, and the shift maps of the partitions read 0.92% to 1.12%.
-- The sign-off command's ir check read 11.04% at (103.6, 350.19) um in the run of runs/signoff_3.rst, which
+- The sign-off command's ir check read 11.04% at (103.6, 350.19) um in the run of Sign-off 3, which
   is the point at which the project's check lists partition 0 (its centre); whether the command spreads a
   partition's power over its straps as this analysis does was not read, since that run's report was lost.
 

@@ -42,7 +42,7 @@ repair buffers away and gave -144 ps.
 
 The four remaining misses are ``ul<k>_ready`` into the partitions. The top side takes 21 ps after the
 270 ps input delay; the partition model asks for 399.8 ps of setup at ``ul_ready`` where 366 ps is left. The
-cause is inside the partition (runs/partition_place_1.rst), which is being fixed in its RTL.
+cause is inside the partition (Partition placement 1), which is being fixed in its RTL.
 
 Global routing of this placement does not meet design review R9. All 594 overflow markers lie in the band
 below the macro tops, most in the pin channels of downlink buffer 1 (x from 310 to 340 um). The band's worst

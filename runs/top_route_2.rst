@@ -2,7 +2,7 @@ Top route 2: AXI tree balanced, hold repaired on the global routes, test-mode bu
 =========================================================================================================
 
 The top ``voq_group`` taken through every stage to GDS by the committed flow (top build of 21:49 to 22:04,
-commits 55d628b to d992261) on the views of partition route 3 (runs/partition_route_3.rst). Slack
+commits 55d628b to d992261) on the views of partition route 3 (Partition route 3). Slack
 is at SS with 5% derate; after routing it comes from the flow's own extraction of a layout with routing
 violations, so those figures are estimates.
 

@@ -4,7 +4,7 @@ Top route 3: the band's routing budget, a port strip, wider pin channels, outer 
 On 2026-12-23 from 03:10 to 05:36, the top ``voq_group`` taken from its floorplan through global route and
 hold repair by ``make groute-voq_group`` at THREADS=8 (its processes held to four cores), on the
 partition's views of the main build. The layout before the change is the main build of commit 5533e25
-(runs/signoff_5.rst), whose databases were read, not rebuilt. Slack is the flow's own at SS and FF with
+(Sign-off 5), whose databases were read, not rebuilt. Slack is the flow's own at SS and FF with
 5% derate, on global-route parasitics.
 
 Budget of the committed band

@@ -1,6 +1,7 @@
 # CLOCK TREE
 # The clk pin is at the south edge and the farthest registers about 590 um from it, so the trunk alone costs
-# some 300 ps. Large buffers and wide clusters gave the lowest insertion of the trees tried (runs/partition_cts_1.rst).
+# some 300 ps. Large buffers and wide clusters gave the lowest insertion of the trees tried (Partition clock
+# tree 1).
 set MIN_CLOCK_ROUTING_LAYER M4
 set CLOCK_WIRE_LAYER M5                 ;# the tree's long wires run on M4 and M5
 set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
@@ -10,9 +11,9 @@ set CLOCK_CLUSTER_SIZE 30
 set CLOCK_CLUSTER_DIAMETER 60
 
 # REPAIR
-set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (runs/partition_cts_1.rst)
+set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (Partition clock tree 1)
 set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}  ;# hold repair only
-set HOLD_MARGIN 6                       ;# ps; 10 inserted 20,162 hold buffers, 10.5% of cell area (runs/partition_route_2.rst)
+set HOLD_MARGIN 6                       ;# ps; 10 inserted 20,162 hold buffers, 10.5% of cell area (Partition route 2)
 
 # ROUTING
 set GLOBAL_ROUTE_ADJUSTMENTS {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}

@@ -26,7 +26,7 @@ puts "uplink strip: $strip_count cells in the north [format %.1f $UPLINK_STRIP_H
 
 # STRIPS AND MACRO ROWS
 # Left free, placement spread the control over the gaps and pin channels and pulled the upper rows' read
-# registers and merges south, and their wires overflowed the pin channels' mouths (runs/partition_route_5.rst).
+# registers and merges south, and their wires overflowed the pin channels' mouths (Partition route 5).
 # A region keeps every other cell out, so logic that feeds only its cells (or its row's macros) joins it, or
 # it would crowd the region's edge.
 proc plain_name {inst} {

@@ -9,9 +9,9 @@ set CLOCK_CLUSTER_DIAMETER 40
 set AXI_DELAY_BUFFER BUFx4_ASAP7_75t_SL  ;# the chain that balances the AXI tree to clk_core's (posttree.tcl)
 
 # REPAIR
-set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (runs/partition_cts_1.rst)
+set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (Partition clock tree 1)
 # The first two tries of full repair on the top's global routes ran over half an hour without an end; a route
-# with no repair there left every hold path unrepaired (runs/top_route_1.rst). The top repairs hold only.
+# with no repair there left every hold path unrepaired (Top route 1). The top repairs hold only.
 set ROUTE_REPAIR {hold}
 set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}  ;# hold repair only
 set HOLD_MARGIN 6                       ;# ps, as in the partition (its late settings)

@@ -11,12 +11,12 @@ AXI4-Lite.
 ![voq_group routed](doc/images/voq_group.png)
 
 The top `voq_group` as routed from commit 38c44bc: the four partitions above the south band with the
-downlink buffers, the crossbar, the calendar and the registers (runs/signoff_6.rst). The partition's picture,
+downlink buffers, the crossbar, the calendar and the registers (Sign-off 6). The partition's picture,
 from the same build, is `doc/images/uplink_port.png`.
 
 ## Targets and results
 
-Figures come from the layouts that commit 38c44bc builds (runs/signoff_6.rst): the partition's whole
+Figures come from the layouts that commit 38c44bc builds (Sign-off 6): the partition's whole
 sign-off run, the top's sign-off checks run alone (routing, LVS, slack, clocks, electrical, parasitics,
 goals, levels, power and IR; the top's DRC, bench, mutants and gate-level checks were not run on these
 layouts), flat timing across the hierarchy, the project's layout and IR checks, and the bench on the
@@ -51,18 +51,18 @@ Closed: the specification and interface, the review table, the protocol models, 
 the self-checking testbench with its reference model, constraints for func, shift and capture, and the flow
 from synthesis to GDS at both levels with every stage scripted and saved. Both levels now route without a
 violation: the partition's cells are held to regions by function in the first placement
-(runs/partition_route_5.rst), and the band has a port-register strip, wider pin channels and repeated outer
-buses (runs/top_route_3.rst). The partition's sign-off run passes routing, DRC, LVS, clocks (port skew
+(Partition route 5), and the band has a port-register strip, wider pin channels and repeated outer
+buses (Top route 3). The partition's sign-off run passes routing, DRC, LVS, clocks (port skew
 13.7 ps), IR, power, equivalence, crossings, the bench, coverage, mutants and gate-level simulation, and its
-setup is met at every corner (runs/signoff_6.rst). The routed netlists of both levels are proved equal to the
+setup is met at every corner (Sign-off 6). The routed netlists of both levels are proved equal to the
 RTL. The bench ends a failing run with a non-zero exit, draws every test's traffic from `+seed`, holds
 `dl_ready` to the interface's 120 of 128 rule and checks that no port takes a transfer at an edge that
-clears the logic behind it (runs/bench.rst). The flow's extractions reach the timer, so the partition's
+clears the logic behind it (Bench on the RTL). The flow's extractions reach the timer, so the partition's
 timing views carry its wires (design review L16). The hand-off (`make handoff`), the pin tables with their
-ring check and the IR maps are written (runs/handoff_1.rst, integration notes).
+ring check and the IR maps are written (Hand-off 1, integration notes).
 
 Changes after the RTL freeze, each with its report: the downlink port register and the crossbar's own reset
-count (runs/rtl_timing_1.rst, design review C7 to C10, L9, L10), the drain's registered flags (L11), and the
+count (RTL timing 1, design review C7 to C10, L9, L10), the drain's registered flags (L11), and the
 state behind each ready port cleared one edge after its reset (C8).
 
 Open, each listed with its figure in `signoff/pending`:
@@ -74,21 +74,21 @@ Open, each listed with its figure in `signoff/pending`:
   registers, which the flow's timing reads as met, and on which repair took out eight of the port
   buffers (the electrical miss). The top's hold is met at every corner and mode by the command.
 - Clock insertion at both levels: the partition's tree is 16 to 18 levels, 423.4 ps at SS against 300 ps,
-  because the tree builder branches two ways a level (runs/partition_cts_2.rst); the whole reaches 675 ps
+  because the tree builder branches two ways a level (Clock trees 2); the whole reaches 675 ps
   against 500 ps. The top's port window: the project's layout check puts the partitions' clock pins 35.5 to
   61.5 ps after the mean of the top's clk_core port registers against 34.0 ps, and the command's clocks
   check was stopped before it ended.
 - The top's hold cells, 9.62% of cell area against 7% (33,240 cells, all modes together).
 - The top's static IR drop. The project's check reads 7.78% in func and 6.90% in the top's shift window
   against 2.0%, worst at the band's pin channels (x = 349 um, y = 16 to 20 um), where the M8 to M5 stacks
-  are the largest step (runs/top_ir_1.rst, runs/top_route_3.rst). The sign-off command's ir check is a tool
+  are the largest step (Top IR 1, Top route 3). The sign-off command's ir check is a tool
   row, because it draws each hardened partition's power at one point on each of its supply straps (the
-  strap's middle), where the partition draws it along the whole strap (runs/top_ir_1.rst). The project's
+  strap's middle), where the partition draws it along the whole strap (Top IR 1). The project's
   check stands in.
 - The top's sign-off: the command's DRC, bench, coverage, mutants and gate-level checks were not run on
   these layouts, and no whole run of the top has been made on them; its rows for DRC and for the checks
-  that were run stand at the figures of runs/signoff_6.rst.
-- The bench's remaining weaknesses (runs/bench.rst): its estimate of a downlink buffer's occupancy is exact
+  that were run stand at the figures of Sign-off 6.
+- The bench's remaining weaknesses (Bench on the RTL): its estimate of a downlink buffer's occupancy is exact
   only in the incast run, and from the ports a partition that takes flits while its logic is in reset is
   caught only when the gap exceeds about 9 cycles.
 - The test-mode timing of functional inputs assumes that the tester drives them 2 ns after their group's
@@ -110,10 +110,10 @@ views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) an
 the integration notes describe. `make model` runs the protocol models outside
 CI. Stages rerun only when the content of their inputs changes; results go to `build/`. `make bench-rtl` runs
 every bench test at two seeds in the simulator in about a minute. The top's whole sign-off run with 14 jobs
-peaked above the 47 GB of the machine it ran on and finished only with 24 GB of swap (runs/signoff_5.rst);
+peaked above the 47 GB of the machine it ran on and finished only with 24 GB of swap (Sign-off 5);
 `make signoff` therefore runs each level with 4 jobs (`SIGNOFF_CORES`). The partition's whole run with 8
 jobs, beside the top's layout build, peaked at 43.6 GB of used memory without swap and took 50 minutes
-(runs/signoff_6.rst).
+(Sign-off 6).
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS signs a level off), the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and rumur. The team's
