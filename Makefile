@@ -49,8 +49,8 @@ early-ci:
 checks-ci: check-floorplan-uplink_port check-floorplan-voq_group reset-check-rtl
 
 # SIGN-OFF
-# The top's layout is built beside the partition's sign-off run, and the top's sign-off run then runs alone.
-# Together the first two peaked at 43.6 GB at 8 cores and 8 threads a stage (Sign-off 6).
+# The top's layout is built beside the partition's sign-off run, and the top's sign-off run then runs alone,
+# to stay within the machine's memory (Sign-off 6).
 SIGNOFF_CORES := 4
 
 signoff:

@@ -1199,8 +1199,8 @@ the ``ul_*`` ports is the top port's 270 ps and 50 ps for the port buffer in the
 shift the crossing ports are timed between edges 1 ns apart, and the top keeps its 450 ps of that nanosecond.
 The tester drives and strobes functional and scan ports 2 ns after their group's edge, and the top's route
 from its ports adds up to 400 ps. A functional input therefore changes no earlier than 2 ns after the edge
-in shift and capture; the scan ports keep the specification's 0 to 2 ns. ``rst_n`` fans out to every flop of the partition, so it is registered at
-the pin and distributed in the following cycle.
+in shift and capture, and the scan ports keep the specification's 0 to 2 ns. ``rst_n`` fans out to every
+flop of the partition, so it is registered at the pin and distributed in the following cycle.
 
 Macro paths
 ~~~~~~~~~~~
@@ -1240,8 +1240,8 @@ below the mux, for every mode, sized in capture mode, where ``test_clk4`` feeds 
      - About six buffer levels of about 50 ps over 196 x 499 um, 22,000 flops and 32 macros. Not met: the
        clk pin stands at the south edge and the farthest registers about 590 um from it, which a repeated
        wire alone reaches in about 240 ps. The builder branches two ways per cell, 16 to 18 cells deep, and
-       gives 421 to 455 ps at the tree stage; hand-built trees of 8 cells were not balanced
-       (Partition clock tree 1, Clock trees 2); a listed miss
+       gives 421 to 455 ps at the tree stage. Hand-built trees of 8 cells were not balanced (Partition
+       clock tree 1, Clock trees 2). The miss is listed.
    * - Whole insertion
      - at most 500 ps at SS
      - The partition's and about 200 ps from the root to the farthest partition pin, about 360 um. Not met:
