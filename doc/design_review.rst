@@ -367,8 +367,8 @@ Layout
      - serious
      - Slices of a row's two banks paired across one pin channel, wider row gaps, the bank read data merged
        row by row (``row_merge``). 7% of the die over capacity after the fix; the route still leaves 11,075
-       violations in pin channels 1 and 2 (Partition global route 1, Partition route 2), 13,014 on
-       route 3 (Partition route 3). Open.
+       violations in pin channels 1 and 2 (Partition global route 1, Partition route 2), 13,014 in
+       Partition route 3. Open.
      - A clean detailed route of the partition.
    * - L3
      - The partition's clock tree is 19 to 21 levels deep (401 to 434 ps against the plan's 300 ps), so the

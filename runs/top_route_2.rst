@@ -1,8 +1,8 @@
 Top route 2: AXI tree balanced, hold repaired on the global routes, test-mode budgets that follow the tree
-=========================================================================================================
+==========================================================================================================
 
 The top ``voq_group`` taken through every stage to GDS by the committed flow (top build of 21:49 to 22:04,
-commits 55d628b to d992261) on the views of partition route 3 (Partition route 3). Slack
+commits 55d628b to d992261) on the views of Partition route 3. Slack
 is at SS with 5% derate; after routing it comes from the flow's own extraction of a layout with routing
 violations, so those figures are estimates.
 
