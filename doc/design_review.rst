@@ -7,12 +7,12 @@ second review of the changed architecture. Later changes of the architecture got
 and C1 to C6 come from it. C7 to C10 come from the review of the changes after the first full pass (a port
 register at each downlink, the crossbar's own reset count, the drain's registered flags). M1 to M5 are
 findings of the protocol models that changed the design, L1 is a finding of the top's first placement, L2
-to L4 are findings of the first pass of both levels to GDS, and L5 to L16 are the causes read from that
-pass's sign-off runs.
+to L4 are findings of the first pass of both levels to GDS, and L5 to L18 are the causes read from that
+pass's sign-off runs and the runs after it.
 
 Testbench runs go by the names that select them (``+test=NAME``). A row whose covering run needs a routed
-design says so in its last column. Both levels are routed once, with routing violations left, so those rows
-are covered only as far as Sign-off 1 says. R9 is not met (L1) and L2 to L4 are open.
+design says so in its last column. Both levels route with no violations left since Sign-off 6. R9 is not
+met (L1), and the rows marked open or partly fixed below are not closed.
 Every other fix is in the plan, the interface or the models.
 
 First reviews
@@ -463,8 +463,9 @@ Layout
    * - L15
      - ``scan_in[0]`` to ``scan_in[3]`` and eight partition ``in_data`` ports meet logic without a port buffer.
      - moderate
-     - Every port gets a buffer.
-     - Scan hold 1; the electrical check on the rebuilt levels.
+     - Every port gets a buffer, and ports are buffered again after each setup repair (the repair on the
+       global routes had taken nine ``in_data`` buffers away).
+     - Scan hold 1; the partition's electrical check passes in Sign-off 7.
    * - L16
      - The extraction's wires never reached the timer until read back as SPEF, so the partition's timing
        views had no wire delay (clock to ``ul_valid`` 359.7 ps against 541.3 ps), and the flow's post-route
@@ -472,3 +473,19 @@ Layout
      - serious
      - Each extraction in the flow and the project's checks is written as SPEF and read back.
      - Hand-off 1, Clock trees 2.
+   * - L17
+     - The partition's inputs from top registers had a least delay of 0 ps, so with about 400 ps of
+       unshared tree on each side the path from pin to register had to fit between about 50 ps at FF and
+       100 ps at SS. Hold missed by 22.4 ps (Sign-off 6).
+     - serious
+     - The inputs count on 20 ps of the top register's clock-to-output, which the top's hold check holds it
+       to. Hold is met, setup misses by 11.0 ps on 209 ends: open until the tree's insertion comes down.
+     - Sign-off 7.
+   * - L18
+     - The top's setup misses cross the band over about 350 um: the crossbar's registers to partitions 0
+       and 3 (-199 to -246 ps), the downlink buffers' read registers into the crossbar (-146 to -273 ps), the
+       partitions' ``cfg_rdata`` into the register file at the west end (-132 ps).
+     - serious
+     - Open. Fixing the crossbar's output inverters at its edges cured the first class and made the second
+       worse by 156 ps (Top route 4); the crossbar's place and its buses need one plan.
+     - Top route 4, Sign-off 7.

@@ -27,9 +27,9 @@ Read from the final layout (Hand-off 1):
    * - Item
      - Value
    * - Die
-     - 832.572 x 605.610 um (504,214 um2), lower left corner at the origin
+     - 832.572 x 605.880 um (504,439 um2), lower left corner at the origin
    * - Partitions
-     - Four of 196.452 x 500.040 um in a row under the north edge, from x = 5.424 um at a pitch of
+     - Four of 196.452 x 500.310 um in a row under the north edge, from x = 5.424 um at a pitch of
        208.416 um, y = 100.170 to 600.210 um
    * - South band
      - y = 0 to 100.170 um, downlink buffers, crossbar, clock root, calendar and registers
@@ -299,7 +299,7 @@ group k and the top is group 4.
      - Clock, enable and ports
    * - 0 to 3
      - Partition k
-     - ``scan_in[32k+31:32k]``, ``scan_out`` alike, 688 to 689 flops each
+     - ``scan_in[32k+31:32k]``, ``scan_out`` alike, 689 to 690 flops each
      - ``test_clk<k>``, ``scan_en<k>``, and the uplink ports ``ul<k>_*``
    * - 4
      - Top, AXI domain included

@@ -484,12 +484,13 @@ Scan chains never cross groups, and capture is not staggered, so no chain or cap
 staggered edges. Functional paths between the top and a partition are still timed in shift, where the
 nearest edges of two groups lie 1 ns apart.
 A partition has 32 chains and the top 20 (148 in all), each at most 1,200 flops and balanced within the
-group: 688 to 689 flops in a partition and 1,127 to 1,128 at the top (22,534 in all, with the downlink port
+group: 689 to 690 flops in a partition (22,054) and 1,127 to 1,128 at the top (22,550, with the downlink port
 registers). The top can take about 1,450 more flops before it needs more chains.
 
 The chains are stitched after the first placement by location, so that placement sees them. A second
-stitch, once the clock tree is built, orders each level's flops by a walk through the tree. It is not yet
-part of the flow, because the tree database that it wrote was not equivalent to the RTL (Scan hold 1). The
+stitch, once the clock tree is built, orders each level's flops by a walk through the tree. Its first
+version cut chain tails on cells of the function and was not equivalent to the RTL. The stitch now checks
+that no pin of the function moved, and both levels' final netlists are proven equivalent (Scan hold 1). The
 walk works as follows. The flops of one leaf buffer follow each other, and the walk moves on to the nearest branch below
 the same buffer before it climbs, so consecutive flops share their clock path up to a buffer at or near the
 leaf. The walk is cut into equal pieces, one a chain, and each piece takes the chain whose ports lie nearest
@@ -594,12 +595,12 @@ buffers join no region (Partition routing budget).
    * - Width 194.292 um
      - Four pairs of 16.72 um macros and a 15.12 um pin channel, 4 x (2 x 16.72 + 15.12) = 194.24 um,
        rounded up to the site grid. The pin channel is seven steps of the 2.16 um macro grid.
-   * - Cells 14,848 um2
-     - The synthesized cells (10,978 um2) and the growth of swapping in scan flops (1,605 um2), times 1.18 for
+   * - Cells 15,047 um2
+     - The synthesized cells (11,144 um2) and the growth of swapping in scan flops (1,608 um2), times 1.18 for
        taps, port buffers and repair, the growth seen in placement.
-   * - Core 194.292 x 496.530 um
-     - (14,848 + 44,943) / 0.62 = 96,438 um2, which is 496.36 um, rounded up to 1,839 rows.
-   * - Outline 196.452 x 498.690 um
+   * - Core 194.292 x 498.150 um
+     - (15,047 + 44,943) / 0.62 = 96,758 um2, which is 498.00 um, rounded up to 1,845 rows.
+   * - Outline 196.452 x 500.310 um
      - A margin of 1.08 um around the core.
    * - Macro rows
      - Row pitch 97.2 um (84 um and a 12.96 um corridor of rows for the control and the clock tree, on the
@@ -703,8 +704,8 @@ track over capacity. They stand in pin channel 1, where the drain's control reac
 flags, and in the read side of each row (Partition route 5). Setup on the global routes misses by
 145 ps, on the write data's fan-out to row 4 and the merge chain into the FIFO; it missed by 191 ps before.
 Leaving the write data register free of the south strip lowers that miss to 92 ps but raises the overflow
-to 9,036 markers, so it was not taken. The remaining overflow and the setup miss are open, and detailed
-routing has not been run on this placement.
+to 9,036 markers, so it was not taken. Detailed routing of this placement ends with no violations, and
+setup is met at sign-off from Sign-off 6 on.
 
 Top
 ~~~
@@ -742,8 +743,8 @@ meet the port registers. The calendar macro stands at the west end of the band.
        register and write multiplexer. A buffer is then 176.2 um wide, and the four buffers take 705.0 um of
        the 830.4 um core. With the calendar macro and its own 21.6 um channel at the west end, 94.6 um are
        left between buffers 1 and 2 for the crossbar and the clock root.
-   * - Die 832.572 x 605.610 um
-     - Width 5.424 + 3 x 208.416 + 196.452 + 5.4, rounded up to the site grid. Height 100.170 + 500.040 +
+   * - Die 832.572 x 605.880 um
+     - Width 5.424 + 3 x 208.416 + 196.452 + 5.4, rounded up to the site grid. Height 100.170 + 500.310 +
        5.4. The ratio is 1.37:1.
 
 Band routing budget
@@ -906,7 +907,7 @@ the band is the configuration and slot wiring from the west end to partitions 1 
 buffer 1's macros), which can run over the partitions with repeaters in the channels as the crossbar's
 buses now do, and the hold buffers, whose nets take 50 to 150 of a cut's tracks.
 
-The input register stage planned at each downlink port is not yet in the netlist. Its 4 x 515 flops stand
+The input register stage at each downlink port (review row C7) has 4 x 515 flops. They stand
 in the port strip between the pins and the arrival registers above them, so its 2 x 515 nets a port run
 north inside one buffer's width and cross no vertical cut; they add about 1,030 nets to each buffer's
 part of the strip, whose M5 tracks the pins alone use to about 15%. The registered copy of
@@ -1053,10 +1054,9 @@ levels add, so we share the limit out:
 
 The sign-off command measures at the workload's own power, so its limits are the last column. Our own IR
 script is to check 1.25 times the load in func, and the shift model, in which every flop toggles and each
-group's charge is taken over its own 1 ns. It is not written yet.
+group's charge is taken over its own 1 ns (``make ir-LEVEL``).
 
-The estimate of the heaviest load is below. No power or IR run has been made yet, so every row is an
-estimate. The SRAM rows use the specification's figures, scaled by each macro's access rate. A partition
+The estimate of the heaviest load, made before any power run, is below. The SRAM rows use the specification's figures, scaled by each macro's access rate. A partition
 writes one bank (four macros) a cycle and, as a bound, reads two banks (a header beside every data flit). A
 downlink buffer writes and reads a bank each cycle. The cell rows take the measured counts, the partition's
 from the sizing run at 15 queues and the top's from its first synthesis. At SS we estimate 3 uW a flop (its
@@ -1197,6 +1197,12 @@ The 450 ps outside holds the top register's clock-to-output (85 ps), up to 600 u
 and 70 ps for the register's place in the skew window and the derate on the unshared branches. The 320 ps of
 the ``ul_*`` ports is the top port's 270 ps and 50 ps for the port buffer in the north margin and its wire. In
 shift the crossing ports are timed between edges 1 ns apart, and the top keeps its 450 ps of that nanosecond.
+The inputs from top registers also take a least delay of 20 ps outside, a part of the top register's own
+clock-to-output (31 ps at FF for the fastest). The top's hold check against the partition's timing view holds
+the top to it. With 0 ps there, the input path inside had to be at least about 50 ps at FF and at most about
+100 ps at SS, and the repairs left it outside that window on 469 ends (Sign-off 6). With 20 ps the partition's
+hold is met, and setup misses by 11.0 ps on 209 ends (Sign-off 7), so the window is still too narrow while
+the tree's insertion stays near 400 ps.
 The tester drives and strobes functional and scan ports 2 ns after their group's edge, and the top's route
 from its ports adds up to 400 ps. A functional input therefore changes no earlier than 2 ns after the edge
 in shift and capture, and the scan ports keep the specification's 0 to 2 ns. ``rst_n`` fans out to every
@@ -1278,15 +1284,15 @@ top's own area, as derived under Floorplan:
 
    * - Figure
      - Derivation
-   * - Partition 196.452 x 498.690 um
+   * - Partition 196.452 x 500.310 um
      - Core 194.292 um wide (four macro pairs and their pin channels) and (cells + macros) / 0.62 high, with
        a 1.08 um margin
    * - Die width 832.572 um
      - 5.424 + 3 x 208.416 (a partition and an 11.964 um channel) + 196.452 + 5.4, on the site grid
-   * - Die height 604.260 um
-     - The 100.170 um south band, a partition's 498.690 um and the 5.4 um north margin
-   * - Die area 503,090 um2
-     - 832.572 x 604.260 um, a ratio of 1.38:1
+   * - Die height 605.880 um
+     - The 100.170 um south band, a partition's 500.310 um and the 5.4 um north margin
+   * - Die area 504,439 um2
+     - 832.572 x 605.880 um, a ratio of 1.37:1
 
 The top's own cells (70,436 synthesized against the specification's estimate of 33,000) fit the band at
 these figures; the band's height is set by its wiring, not by its cell area.

@@ -33,7 +33,7 @@ the macros' typical-only models are estimates.
 | Cells in the top | about 33,000 (planned 70,000, the plan, Levels and units) | 74,382 synthesized, with the downlink port registers | off the specification's estimate, 6% over the plan |
 | Partition utilization | 62% | 62.3% routed | met |
 | Channels between partitions | at most 12 um | 11.964 um | met |
-| Outline | about 1.4:1, die area at most 505,000 um2 | 832.572 x 604.260 um, 503,090 um2 (1.38:1) | met |
+| Outline | about 1.4:1, die area at most 505,000 um2 | 832.572 x 605.880 um, 504,439 um2 (1.37:1) | met |
 | Scan chains | at most 1,200 flops, balanced | partition 32 x 689-690, top 20 x 1,127-1,128, ordered by the clock tree; all 148 shift on the final netlists, and BIST and the four-state reset check pass on them | met |
 | SLVT share | at most 28% of cells | partition 16.71%, top 18.15% (routed) | met |
 | Hold buffers | under 7% of cell area in every mode | partition 4.69%, top 9.62% (all modes together) | partition met, top missed |
