@@ -41,3 +41,6 @@ partition reached GDS in 9 minutes and the top in 55 minutes at eight threads a 
 sign-off run beside it (Sign-off 6). ``make ci`` now prints the wall time of each of its three parts
 (the sign-off command at each level, and the flow with its gate, equivalence, early and floorplan checks),
 so that the next CI log gives the part times; they have not yet been read from a CI run.
+
+The CI run on commit d5e6014 passed in 4,057 s, under the 90 minutes that CI is held to. Its part times
+were not kept, because the CI log was read only for its verdict and total.
