@@ -789,6 +789,14 @@ module drain_engine
       hold_end = 1'b0;
       hold_empty = '0;
       hold_stomp = next_after && frame_open;
+    end else if (next_last && out_sop && !out_end) begin
+      // A first flit still held in the last window cycle is withdrawn there, as it would be after the
+      // window. Taken there, it would open a frame that can only close stomped.
+      hold_valid = 1'b0;
+      hold_sop = 1'b0;
+      hold_end = 1'b0;
+      hold_stomp = 1'b0;
+      hold_empty = '0;
     end else if (next_last) begin
       hold_end = 1'b1;
       hold_stomp = !out_end;
