@@ -1569,7 +1569,44 @@ module voq_group_tb;
     expect_read(queue_address(lane[3], queue, Q_DROPS), 32'd1);
     queue_list = '{queue};
     finish_traffic(3000, queue_list);
-    truncation_then_same_queue((queue + 1 + $urandom % (u_reference.num_queues - 1)) % u_reference.num_queues);
+    queue = (queue + 1 + $urandom % (u_reference.num_queues - 1)) % u_reference.num_queues;
+    truncation_then_same_queue(queue);
+    first_flit_held_to_close(queue);
+  endtask
+
+  // A frame of two data flits is first presented with ul_ready low, which stays low until the last window
+  // cycle and rises there. Its ul_sop flit is withdrawn by the end of the window and the frame must leave
+  // whole in a later slot.
+  task automatic first_flit_held_to_close(int queue);
+    logic [31:0] truncations [4];
+    logic [31:0] frames [4];
+    for (int k = 0; k < 4; k++) begin
+      axi_read(queue_address(k, queue, Q_TRUNCATIONS), truncations[k]);
+      axi_read(queue_address(k, queue, Q_FRAMES), frames[k]);
+    end
+    wait_slot_start();
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_WINDOW;
+      ready_low_from[u] = 2;
+      ready_low_to[u] = 60;
+    end
+    while (u_reference.window_left_at(u_reference.now, 0) != 50) begin
+      cycles(1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(push(k, k, queue, 128));
+    end
+    wait_slot_start();
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_HIGH;
+    end
+    wait_slot_start();
+    wait_slot_start();
+    for (int k = 0; k < 4; k++) begin
+      expect_read(queue_address(k, queue, Q_TRUNCATIONS), truncations[k]);
+      expect_read(queue_address(k, queue, Q_FRAMES), frames[k] + 32'd1);
+    end
+    u_reference.resolve_all();
   endtask
 
   // Every slot names the same queue on every uplink. A frame of 60 data flits is truncated at a close with
