@@ -430,3 +430,13 @@ files named in the last column.
      - 0 (router), LVS clean
      - 9.62% hold cells
      - signoff_6.rst
+   * - voq_group
+     - gate-level bench on the synthesized and final netlists of the main build, partitions as RTL, from
+       424f4cf
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gatesim_1.rst
