@@ -5,7 +5,8 @@ The plan was reviewed before any design work, apart from its writing, by working
 it. Only faults shown with a failing case are listed. R1 to R15 come from that review. S1 to S4 come from a
 second review of the changed architecture. Later changes of the architecture got the same review,
 and C1 to C6 come from it. C7 to C10 come from the review of the changes after the first full pass (a port
-register at each downlink, the crossbar's own reset count, the drain's registered flags). M1 to M5 are
+register at each downlink, the crossbar's own reset count, the drain's registered flags), and C11 to C13
+from the review of the drain engine's fix of Gatesim 1. M1 to M5 are
 findings of the protocol models that changed the design, L1 is a finding of the top's first placement, L2
 to L4 are findings of the first pass of both levels to GDS, and L5 to L18 are the causes read from that
 pass's sign-off runs and the runs after it.
@@ -276,6 +277,27 @@ Claims that the review checked and found holding:
      - minor
      - The plan's figures follow the rebuilt synthesis.
      - RTL timing 1.
+   * - C11
+     - The withdrawal of a first flit held into the last window cycle (Gatesim 1) covers frames of two data
+       flits only. A frame of three or more flits whose first flit is taken with fewer cycles left than it
+       has flits is truncated where it could wait for a later slot (192 bytes, ``ul_ready`` low to 3 cycles
+       left: TRUNCATIONS went up by one on each uplink).
+     - moderate
+     - Open: withdraw a held first flit in the first cycle with more flits than cycles left, from a count
+       formed a cycle ahead; the interface, plan and model notes to follow.
+     - Not yet covered.
+   * - C12
+     - No test holds a one-flit frame valid at one cycle left, and the reference skips that cycle, so a
+       change that withdrew such frames would pass.
+     - minor
+     - Open: a 64-byte variant of the ``slot_close`` case and a reference check of the cycle.
+     - Not yet covered.
+   * - C13
+     - The partition pipeline model never sends a first flit in the closing cycle, while the specification
+       now sends a held one-flit frame there, and the model's notes do not list the difference.
+     - minor
+     - Open: list it with the model's differences, or let the model send it.
+     - Not yet covered.
 
 Protocol models
 ---------------

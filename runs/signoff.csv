@@ -24,29 +24,29 @@ uplink_port,setup_slack_ns,0.001516
 uplink_port,synth_cells,72571
 uplink_port,timed_endpoints,169063
 uplink_port,wire_length_um,1.09022e+06
-voq_group,bench_cycles,5951
+voq_group,bench_cycles,5939
 voq_group,bench_downlink_accept_pct,100
 voq_group,bench_handover_accept_pct,100
 voq_group,bench_handover_line_rate_pct,100
-voq_group,bench_incast_sweep_worst_wait,294
-voq_group,bench_light_load_gap5_worst_wait,84
-voq_group,bench_light_load_gap7_worst_wait,73
+voq_group,bench_incast_sweep_worst_wait,295
+voq_group,bench_light_load_gap5_worst_wait,85
+voq_group,bench_light_load_gap7_worst_wait,74
 voq_group,bench_rotation_accept_pct,100
 voq_group,bench_short_frame_line_rate_pct,100
 voq_group,bench_store_fill_accept_pct,100
 voq_group,bench_uplink_line_rate_pct,100
 voq_group,bench_workload_end_ns,1587.9
 voq_group,bench_workload_start_ns,546.5
-voq_group,cell_area_um2,22090.6
-voq_group,core_area_um2,501112
-voq_group,die_area_um2,504214
-voq_group,excepted_endpoints,12232
+voq_group,cell_area_um2,23673.9
+voq_group,core_area_um2,501336
+voq_group,die_area_um2,504439
+voq_group,excepted_endpoints,4764
 voq_group,exceptions,17
-voq_group,hold_slack_ns,-0.010806
+voq_group,hold_slack_ns,-0.011582
 voq_group,max_delays_ns,5.0137
 voq_group,period_ns,0.6779
-voq_group,power_mw,176.716
-voq_group,setup_slack_ns,-0.296277
-voq_group,synth_cells,70281
-voq_group,timed_endpoints,171057
-voq_group,wire_length_um,3.62926e+06
+voq_group,power_mw,190.297
+voq_group,setup_slack_ns,-0.237816
+voq_group,synth_cells,74361
+voq_group,timed_endpoints,185512
+voq_group,wire_length_um,3.36695e+06
