@@ -10,84 +10,78 @@ AXI4-Lite.
 
 ![voq_group routed](doc/images/voq_group.png)
 
-The top `voq_group` as routed from commit 38c44bc: the four partitions above the south band with the
-downlink buffers, the crossbar, the calendar and the registers (Sign-off 6). The partition's picture,
-from the same build, is `doc/images/uplink_port.png`.
+The top `voq_group` as routed from commit 38c44bc (Sign-off 6): the four partitions above the south band
+with the downlink buffers, the crossbar, the calendar and the registers. The layouts of Sign-off 7 keep this
+floorplan. The partition's picture, from the same build, is `doc/images/uplink_port.png`.
 
 ## Targets and results
 
-Figures come from the layouts that commit 38c44bc builds (Sign-off 6): the partition's whole
-sign-off run, the top's sign-off checks run alone (routing, LVS, slack, clocks, electrical, parasitics,
-goals, levels, power and IR; the top's DRC, bench, mutants and gate-level checks were not run on these
-layouts), flat timing across the hierarchy, the project's layout and IR checks, and the bench on the
-RTL. Later commits change only documents and `signoff/pending`. Nothing is signed off. Figures that rest on
+Figures come from Sign-off 7 unless a row names another run. Its top layout (A) was built from commit
+142a95c. Its partition figures come from commit faff3be (B), which adds the drain engine's fix of Gatesim 1
+and was placed again from synthesis. The top has not yet been signed off on B's partition views. Later
+commits change only documents, records and `signoff/pending`. Nothing is signed off. Figures that rest on
 the macros' typical-only models are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition sign-off +1.5 ps (met at SS, TT and FF); top sign-off -199.3 ps at SS (1,346 ends, the crossbar's output registers into the partitions' in_data), -1.5 ps at TT; flat across the hierarchy -203.7 ps at SS (4,641 ends), -0.5 ps at TT (1 end), +71.3 ps at FF | partition met, top open |
-| Hold | slack at least 0 in every mode and corner | partition sign-off -22.4 ps at SS, -19.2 ps at TT, -21.2 ps at FF (in_data into the ingress registers); top sign-off met at every corner and mode; flat met at SS and TT in every mode and at FF in func and capture, -3.5 ps on 2 ends at FF in shift | open |
-| Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL and the command's gate-level runs of the partition) | met |
+| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition (B): met at SS, TT and FF in every mode; top (A): -237.8 ps at SS on 1,507 ends (the crossbar's output registers into partition 0's in_data), -33.0 ps at TT on 3 ends; flat across the hierarchy -203.7 ps at SS (Sign-off 6, not run on A) | partition met, top open |
+| Hold | slack at least 0 in every mode and corner | partition (B): met at SS, TT and FF in every mode; top (A): -11.6 ps at FF on 669 ends (dl0_data into the downlink port registers), -2.6 ps at TT on one end | partition met, top open |
+| Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL, and the command's gate-level runs) | met |
 | Downlink acceptance in the workload | 100% | 100.00 (bench `workload`) | met |
-| Cells per partition | about 69,000 | 72,571 synthesized at NUM_QUEUES = 15 | 5.2% over the estimate |
+| Cells per partition | about 69,000 | 72,824 synthesized at NUM_QUEUES = 15 (B) | 5.5% over the estimate |
 | Cells in the top | about 33,000 (planned 70,000, the plan, Levels and units) | 74,382 synthesized, with the downlink port registers | off the specification's estimate, 6% over the plan |
-| Partition utilization | 62% | 62.3% routed | met |
+| Partition utilization | 62% | 62% routed (B) | met |
 | Channels between partitions | at most 12 um | 11.964 um | met |
-| Outline | about 1.4:1, die area at most 505,000 um2 | 832.572 x 605.880 um, 504,439 um2 (1.37:1) | met |
-| Scan chains | at most 1,200 flops, balanced | partition 32 x 689-690, top 20 x 1,127-1,128, ordered by the clock tree; all 148 shift on the final netlists, and BIST and the four-state reset check pass on them | met |
-| SLVT share | at most 28% of cells | partition 16.71%, top 18.15% (routed) | met |
-| Hold buffers | under 7% of cell area in every mode | partition 4.69%, top 9.62% (all modes together) | partition met, top missed |
+| Outline | about 1.4:1, die area at most 505,000 um2 | 832.572 x 605.880 um, 504,439 um2 (1.37:1); the command's goals check passes | met |
+| Scan chains | at most 1,200 flops, balanced | partition 32 x 689-690, top 20 x 1,127-1,128, ordered by the clock tree; all 148 shift on the final netlists of Sign-off 6, and BIST and the four-state reset check pass on them (not run on A or B) | met on Sign-off 6 |
+| SLVT share | at most 28% of cells | partition 16.16% (B), top 14.67% (A) | met |
+| Hold buffers | under 7% of cell area in every mode | partition 4.24% (B), top 9.92% (A, all modes together) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | both detailed routes end with 0 violations; partition: the command's routing, DRC and LVS checks pass; top: the command's LVS passes, its routing check was stopped before it ended, its DRC was not run | partition met, top open until its checks end |
-| Power at the workload | none of its own (IR rests on it) | partition 174.2 mW (sign-off) | estimate |
-| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | partition: sign-off 0.40%, project's check 0.90% func and 0.84% shift (met); top: project's check 7.78% func and 6.90% in the top's shift window, 1.18% in a partition's window; the command's ir check is a tool row (11.01%, below) | partition met, top open |
-| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 423.4 ps at most, 390.8 ps mean; top's registers 656.8 ps at most, 628.5 ps mean; partitions' registers up to 675.0 ps (project's layout check) | missed |
-| Port skew | within 33.9 ps of the mean at every corner | partition 13.7 ps at SS (sign-off, met); top: the project's layout check reads the partitions' clock pins up to 56.1 ps after the mean at SS and 61.5 ps at FF (missed); the command's clocks check was stopped before it ended | partition met, top open |
-| Sign-off | SIGNOFF PASS | partition: whole run SIGNOFF FAIL, 23 checks pass, slack open (hold), electrical failed on 8 ports without a buffer, and two rows stale (clocks and DRC passed), since removed; top: no whole run on these layouts | open |
+| Routing | clean | both detailed routes end with 0 violations; top (A): the command's routing, DRC and LVS checks pass | top met; partition (B) in its whole run |
+| Power at the workload | none of its own (IR rests on it) | partition 174.2 mW (Sign-off 6) | estimate |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top (A): the command reads 1.82% from the top's own cells alone, at a clock buffer in channel 3; project's check 7.78% func and 6.90% in the top's shift window (Sign-off 6); partition: sign-off 0.40%, project's check 0.90% func and 0.84% shift (Sign-off 6) | partition met, top open |
+| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 454.8 ps at most, 415.1 ps mean (B); top's registers 722.2 ps at most, 688.6 ps mean; partitions' registers up to 727.7 ps (A) | missed |
+| Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes at both levels (partition on A, top on A); the project's layout check reads the partitions' clock pins up to 49.5 ps after the top's mean at SS (A) | command met, project's check open |
+| Sign-off | SIGNOFF PASS | top (A): SIGNOFF FAIL, 22 checks pass; failed: gatesim (the drain fault, fixed in B), drc and clocks (both passed, on stale rows since removed); open: slack, electrical, ir, levels; partition (B): whole run below | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the protocol models, the RTL of both levels,
 the self-checking testbench with its reference model, constraints for func, shift and capture, and the flow
-from synthesis to GDS at both levels with every stage scripted and saved. Both levels now route without a
-violation: the partition's cells are held to regions by function in the first placement
-(Partition route 5), and the band has a port-register strip, wider pin channels and repeated outer
-buses (Top route 3). The partition's sign-off run passes routing, DRC, LVS, clocks (port skew
-13.7 ps), IR, power, equivalence, crossings, the bench, coverage, mutants and gate-level simulation, and its
-setup is met at every corner (Sign-off 6). The routed netlists of both levels are proved equal to the
-RTL. The bench ends a failing run with a non-zero exit, draws every test's traffic from `+seed`, holds
-`dl_ready` to the interface's 120 of 128 rule and checks that no port takes a transfer at an edge that
-clears the logic behind it (Bench on the RTL). The flow's extractions reach the timer, so the partition's
-timing views carry its wires (design review L16). The hand-off (`make handoff`), the pin tables with their
-ring check and the IR maps are written (Hand-off 1, integration notes).
-
-Changes after the RTL freeze, each with its report: the downlink port register and the crossbar's own reset
-count (RTL timing 1, design review C7 to C10, L9, L10), the drain's registered flags (L11), and the
-state behind each ready port cleared one edge after its reset (C8).
+from synthesis to GDS at both levels with every stage scripted and saved. Both levels route without a
+violation, and the top's first whole run on a clean route passes routing, LVS and DRC, and the command's
+port skew at every corner (Sign-off 7). The partition's inputs from top registers count on 20 ps of the
+top register's clock-to-output, and ports are buffered again after each setup repair, so its hold and
+electrical checks pass; with the drain engine's fix its setup is met as well (Sign-off 7, review row L17).
+The gate-level failure of `reset_axi` was traced to the partition's drain engine, which let a first flit
+held into the last window cycle go out as a stomped one-flit frame; it is fixed and covered by
+`slot_close`, and 96 of 96 gate-level runs pass with the fix (Gatesim 1). The routed netlists are proved
+equal to the RTL. The hand-off (`make handoff`), the pin tables with their ring check and the IR maps are
+written (Hand-off 1, integration notes).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Setup at the top: the command reads -199.3 ps at SS on 1,346 ends, from the crossbar's output
-  registers into the partitions' in_data across the band, and -1.5 ps at TT on one end. Flat timing reads
-  -203.7 ps at SS on 4,641 ends.
-- Hold in the partition: -22.4 ps at SS and -21.2 ps at FF on the in_data ports into the ingress
-  registers, which the flow's timing reads as met, and on which repair took out eight of the port
-  buffers (the electrical miss). The top's hold is met at every corner and mode by the command.
-- Clock insertion at both levels: the partition's tree is 16 to 18 levels, 423.4 ps at SS against 300 ps,
-  because the tree builder branches two ways a level (Clock trees 2); the whole reaches 675 ps
-  against 500 ps. The top's port window: the project's layout check puts the partitions' clock pins 35.5 to
-  61.5 ps after the mean of the top's clk_core port registers against 34.0 ps, and the command's clocks
-  check was stopped before it ended.
-- The top's hold cells, 9.62% of cell area against 7% (33,240 cells, all modes together).
-- The top's static IR drop. The project's check reads 7.78% in func and 6.90% in the top's shift window
-  against 2.0%, worst at the band's pin channels (x = 349 um, y = 16 to 20 um), where the M8 to M5 stacks
-  are the largest step (Top IR 1, Top route 3). The sign-off command's ir check is a tool
-  row, because it draws each hardened partition's power at one point on each of its supply straps (the
-  strap's middle), where the partition draws it along the whole strap (Top IR 1). The project's
-  check stands in.
-- The top's sign-off: the command's DRC, bench, coverage, mutants and gate-level checks were not run on
-  these layouts, and no whole run of the top has been made on them; its rows for DRC and for the checks
-  that were run stand at the figures of Sign-off 6.
+- Setup at the top: -237.8 ps at SS on 1,507 ends. The misses cross the band over about 350 um: the
+  crossbar's registers into partitions 0 and 3, the downlink buffers' read registers into the crossbar, and
+  the partitions' `cfg_rdata` into the register file at the west end (review row L18). Fixing the crossbar's
+  output inverters at its edges cured the first class and made the second worse by 156 ps, so it was not
+  taken (Top route 4).
+- Hold at the top: -11.6 ps at FF on 669 downlink data inputs, which the flow's scenes read as met.
+- Electrical at the top: slew over 0.32 ns on 218 pins, up to 0.616 ns, among them the outer buses'
+  repeaters.
+- Clock insertion at both levels: 454.8 ps in the partition against 300 ps, because the tree builder
+  branches two ways a level (Clock trees 2), and up to 727.7 ps for the whole against 500 ps. The project's
+  check puts the partitions' clock pins up to 49.5 ps after the top's port registers' mean.
+- The top's hold cells, 9.92% of cell area against 7%.
+- The top's static IR drop: the command reads 1.82% from the top's own cells at a clock buffer in channel 3,
+  against 1.6%; the project's check read 7.78% with the partitions' power (Sign-off 6). With the partitions'
+  power the command draws each partition's power at one point a strap (Top IR 1).
+- The drain engine still truncates a frame of three or more data flits whose first flit is taken with fewer
+  cycles left than it has flits, where it could wait for a later slot (review row C11), and two test and
+  model gaps around the closing cycle (C12, C13).
+- The top has not been rebuilt and signed off on the fixed partition; flat timing, the project's IR check,
+  scan shift, BIST and the reset check were not run on the layouts of Sign-off 7.
+- Release 1.0: no release run has been made yet.
 - The bench's remaining weaknesses (Bench on the RTL): its estimate of a downlink buffer's occupancy is exact
   only in the incast run, and from the ports a partition that takes flits while its logic is in reset is
   caught only when the gap exceeds about 9 cycles.
@@ -110,10 +104,10 @@ views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) an
 the integration notes describe. `make model` runs the protocol models outside
 CI. Stages rerun only when the content of their inputs changes; results go to `build/`. `make bench-rtl` runs
 every bench test at two seeds in the simulator in about a minute. The top's whole sign-off run with 14 jobs
-peaked above the 47 GB of the machine it ran on and finished only with 24 GB of swap (Sign-off 5);
-`make signoff` therefore runs each level with 4 jobs (`SIGNOFF_CORES`). The partition's whole run with 8
-jobs, beside the top's layout build, peaked at 43.6 GB of used memory without swap and took 50 minutes
-(Sign-off 6).
+peaked above the 47 GB of its machine (Sign-off 5), and with 10 jobs it reached 48.2 GB in six minutes; with
+8 jobs it peaked at 46.9 GB of used memory and took 2 h 34 min (Sign-off 7). `make signoff` runs each level
+with 4 jobs (`SIGNOFF_CORES`) and builds the top's layout beside the partition's run, which with 8 jobs
+peaked at 43.6 GB together (Sign-off 6).
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS signs a level off), the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and rumur. The team's
