@@ -440,3 +440,40 @@ files named in the last column.
      - 
      - 
      - gatesim_1.rst
+   * - voq_group
+     - global route with the crossbar's output inverters fixed at its edges, from 142a95c (not taken)
+     - -429.5 (groute, against -273.4)
+     - 1,001 ends
+     - -47.2
+     - 14,967 markers
+     - not run
+     - 
+     - top_route_4.rst
+   * - uplink_port
+     - GDS, inputs counting on 20 ps outside, ports buffered after each repair; sign-off slack, electrical
+       and clocks, from 142a95c
+     - -11.0 (sign-off, in_data)
+     - 209 ends
+     - +6.1 (sign-off)
+     - 
+     - 0 (router)
+     - 
+     - signoff_7.rst
+   * - voq_group
+     - GDS and whole sign-off run, from 142a95c
+     - -237.8 (sign-off)
+     - 1,507 ends
+     - -11.6 (sign-off, FF)
+     - 15,570 markers
+     - 0 (router), DRC and LVS clean
+     - 9.92% hold cells
+     - signoff_7.rst
+   * - uplink_port
+     - GDS with the drain engine's fix; sign-off equivalence, slack and electrical, from faff3be
+     - met (sign-off)
+     - 
+     - met (sign-off)
+     - 
+     - 0 (router)
+     - 62%
+     - signoff_7.rst
