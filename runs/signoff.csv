@@ -12,18 +12,18 @@ uplink_port,bench_store_fill_accept_pct,100
 uplink_port,bench_uplink_line_rate_pct,100
 uplink_port,bench_workload_end_ns,1587.9
 uplink_port,bench_workload_start_ns,546.5
-uplink_port,cell_area_um2,15010
-uplink_port,core_area_um2,96786.6
-uplink_port,die_area_um2,98286.9
+uplink_port,cell_area_um2,14884.6
+uplink_port,core_area_um2,96839
+uplink_port,die_area_um2,98339.9
 uplink_port,excepted_endpoints,64
 uplink_port,exceptions,6
-uplink_port,hold_slack_ns,-0.022369
+uplink_port,hold_slack_ns,0.002231
 uplink_port,period_ns,0.6779
-uplink_port,power_mw,174.184
-uplink_port,setup_slack_ns,0.001516
-uplink_port,synth_cells,72571
+uplink_port,power_mw,173.136
+uplink_port,setup_slack_ns,0.012484
+uplink_port,synth_cells,72792
 uplink_port,timed_endpoints,169063
-uplink_port,wire_length_um,1.09022e+06
+uplink_port,wire_length_um,1.08294e+06
 voq_group,bench_cycles,5939
 voq_group,bench_downlink_accept_pct,100
 voq_group,bench_handover_accept_pct,100

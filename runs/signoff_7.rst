@@ -10,7 +10,13 @@ All on 2026-12-23, eight threads a stage. Three builds are named below.
   records, so those stages repeated exactly.
 - B: commit faff3be, the drain engine's fix (Gatesim 1). The partition rebuilt from synthesis from 14:40 to
   14:50.
-- C: the top rebuilt on B's partition views from 15:31. None of its figures are in this record.
+- C: the top rebuilt on B's partition views from 15:31 to 16:11 (cts 357 s, groute 195 s, droute 1,009 s).
+  Its global route had 15,396 overflow markers (15,570 on A), and its detailed route left 133 violations
+  (62 end-of-line keep-out, 31 end-of-line spacing, 18 minimum area, 12 metal spacing, 6 shorts), where A's
+  ended clean. The ECO then does not run, so the flow reads hold -44.7 ps at SS and -40.6 ps at FF, and
+  setup -237.9 ps at SS. C was not signed off. The router's result on a congested band moves with small
+  changes of the partition's views, so the band's overflow (review row L18) has to come down before the top
+  can be rebuilt with confidence.
 
 Partition inputs
 ----------------
@@ -96,4 +102,20 @@ data flits taken at fewer cycles left than flits are still truncated where they 
 The partition's whole run
 -------------------------
 
-Not yet finished when this record was written.
+``signoff run signoff/uplink_port.toml -j 6 --record`` on B, from 15:18 to 16:30 (1 h 12 min), beside the
+top's build C. Used memory peaked at 40.2 GB for both together, and swap held about 1.2 GB of pages left
+from the morning's stopped run.
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv 6 of 6, crossings 6 of 6, bench 15 of 15, lvs 7 of 7,
+         placement 4 of 4, electrical 19 of 19, parasitics 3 of 3, corners 14 of 14, slack 54 of 54,
+         rtl 6 of 6, grid 7 of 7, macros 7 of 7, power 3 of 3, coverage 3 of 3, gatesim 24 of 24, ir 2 of 2,
+         routing 6 of 6, drc 3 of 3, mutants 2 of 2, exceptions 3 of 3, clocks 15 of 15, constrained 26 of 26,
+         sdc 29 of 29
+   figures: synth_cells=72792 power_mw=173.14 setup_slack_ns=0.012484 hold_slack_ns=0.002231
+   SIGNOFF PASS uplink_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off on B. The project's own checks on B: SLVT 16.16%, hold cells 4.24% of cell area,
+both met; clock insertion 454.8 ps at most against the plan's 300 ps, listed. The project's IR check was not
+run on B. The top reads B's views only in build C, which was not signed off.

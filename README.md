@@ -19,13 +19,14 @@ floorplan. The partition's picture, from the same build, is `doc/images/uplink_p
 Figures come from Sign-off 7 unless a row names another run. Its top layout (A) was built from commit
 142a95c. Its partition figures come from commit faff3be (B), which adds the drain engine's fix of Gatesim 1
 and was placed again from synthesis. The top has not yet been signed off on B's partition views. Later
-commits change only documents, records and `signoff/pending`. Nothing is signed off. Figures that rest on
+commits change only documents, records and `signoff/pending`. The partition is signed off on B; the top is
+not. Figures that rest on
 the macros' typical-only models are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition (B): met at SS, TT and FF in every mode; top (A): -237.8 ps at SS on 1,507 ends (the crossbar's output registers into partition 0's in_data), -33.0 ps at TT on 3 ends; flat across the hierarchy -203.7 ps at SS (Sign-off 6, not run on A) | partition met, top open |
-| Hold | slack at least 0 in every mode and corner | partition (B): met at SS, TT and FF in every mode; top (A): -11.6 ps at FF on 669 ends (dl0_data into the downlink port registers), -2.6 ps at TT on one end | partition met, top open |
+| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition (B): +12.5 ps, met at SS, TT and FF in every mode; top (A): -237.8 ps at SS on 1,507 ends (the crossbar's output registers into partition 0's in_data), -33.0 ps at TT on 3 ends; flat across the hierarchy -203.7 ps at SS (Sign-off 6, not run on A) | partition met, top open |
+| Hold | slack at least 0 in every mode and corner | partition (B): +2.2 ps, met at SS, TT and FF in every mode; top (A): -11.6 ps at FF on 669 ends (dl0_data into the downlink port registers), -2.6 ps at TT on one end | partition met, top open |
 | Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL, and the command's gate-level runs) | met |
 | Downlink acceptance in the workload | 100% | 100.00 (bench `workload`) | met |
 | Cells per partition | about 69,000 | 72,824 synthesized at NUM_QUEUES = 15 (B) | 5.5% over the estimate |
@@ -37,12 +38,12 @@ the macros' typical-only models are estimates.
 | SLVT share | at most 28% of cells | partition 16.16% (B), top 14.67% (A) | met |
 | Hold buffers | under 7% of cell area in every mode | partition 4.24% (B), top 9.92% (A, all modes together) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | both detailed routes end with 0 violations; top (A): the command's routing, DRC and LVS checks pass | top met; partition (B) in its whole run |
-| Power at the workload | none of its own (IR rests on it) | partition 174.2 mW (Sign-off 6) | estimate |
-| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top (A): the command reads 1.82% from the top's own cells alone, at a clock buffer in channel 3; project's check 7.78% func and 6.90% in the top's shift window (Sign-off 6); partition: sign-off 0.40%, project's check 0.90% func and 0.84% shift (Sign-off 6) | partition met, top open |
+| Routing | clean | A's top and B's partition route with 0 violations, and the command's routing, DRC and LVS checks pass on both; the top rebuilt on B's views (C) left 133 violations | met on A and B |
+| Power at the workload | none of its own (IR rests on it) | partition 173.1 mW (sign-off, B) | estimate |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top (A): the command reads 1.82% from the top's own cells alone, at a clock buffer in channel 3; project's check 7.78% func and 6.90% in the top's shift window (Sign-off 6); partition: the command's ir check passes (B), project's check 0.90% func and 0.84% shift (Sign-off 6) | partition met, top open |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 454.8 ps at most, 415.1 ps mean (B); top's registers 722.2 ps at most, 688.6 ps mean; partitions' registers up to 727.7 ps (A) | missed |
 | Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes at both levels (partition on A, top on A); the project's layout check reads the partitions' clock pins up to 49.5 ps after the top's mean at SS (A) | command met, project's check open |
-| Sign-off | SIGNOFF PASS | top (A): SIGNOFF FAIL, 22 checks pass; failed: gatesim (the drain fault, fixed in B), drc and clocks (both passed, on stale rows since removed); open: slack, electrical, ir, levels; partition (B): whole run below | open |
+| Sign-off | SIGNOFF PASS | top (A): SIGNOFF FAIL, 22 checks pass; failed: gatesim (the drain fault, fixed in B), drc and clocks (both passed, on stale rows since removed); open: slack, electrical, ir, levels; partition (B): SIGNOFF PASS, 27 checks pass | partition signed off, top open |
 
 ## What is closed and what is open
 
@@ -50,7 +51,8 @@ Closed: the specification and interface, the review table, the protocol models, 
 the self-checking testbench with its reference model, constraints for func, shift and capture, and the flow
 from synthesis to GDS at both levels with every stage scripted and saved. Both levels route without a
 violation, and the top's first whole run on a clean route passes routing, LVS and DRC, and the command's
-port skew at every corner (Sign-off 7). The partition's inputs from top registers count on 20 ps of the
+port skew at every corner (Sign-off 7). The partition `uplink_port` is signed off: its whole run on B gives
+SIGNOFF PASS with 27 checks passing (Sign-off 7). Its inputs from top registers count on 20 ps of the
 top register's clock-to-output, and ports are buffered again after each setup repair, so its hold and
 electrical checks pass; with the drain engine's fix its setup is met as well (Sign-off 7, review row L17).
 The gate-level failure of `reset_axi` was traced to the partition's drain engine, which let a first flit
@@ -79,7 +81,8 @@ Open, each listed with its figure in `signoff/pending`:
 - The drain engine still truncates a frame of three or more data flits whose first flit is taken with fewer
   cycles left than it has flits, where it could wait for a later slot (review row C11), and two test and
   model gaps around the closing cycle (C12, C13).
-- The top has not been rebuilt and signed off on the fixed partition; flat timing, the project's IR check,
+- The top rebuilt on the fixed partition's views (C) left 133 detailed-route violations, so it was not
+  signed off; flat timing, the project's IR check,
   scan shift, BIST and the reset check were not run on the layouts of Sign-off 7.
 - Release 1.0: no release run has been made yet.
 - The bench's remaining weaknesses (Bench on the RTL): its estimate of a downlink buffer's occupancy is exact
