@@ -31,7 +31,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $PDN_CUT_PITCH_MESH
 
 # PARTITION GRID
 # The partitions' M5 straps are their supply pins. The mesh joins them by the same short stacks.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $PARTITION_MASTER -orient R0
+# The partitions' north pins stand on the M5 tracks of their own straps, and the straps of the north strip
+# continue those tracks. A strap that came down to the partition's edge left such a pin 0.1 um of M5, and
+# the router's way out of it over M6 and M7 left 120 line-end and area violations at the pins (Top route 5).
+# The halo keeps the core grid that far off the partitions' north edge; the first row of the strip lies
+# above it, so every rail still meets its straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $PARTITION_MASTER -orient R0 \
+  -halo [list 0 0 0 $PARTITION_NORTH_KEEPOUT]
 add_pdn_connect -grid partitions -layers [list $PDN_STRAP_LAYER M8] -max_rows $PDN_STACK_ROWS \
   -cut_pitch $PDN_CUT_PITCH_STACK
 

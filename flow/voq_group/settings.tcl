@@ -89,6 +89,7 @@ set PDN_STACK_ROWS 3
 set PDN_CUT_PITCH_STACK {0.078 0.1}
 set PDN_CUT_PITCH_MESH 0.114
 set PDN_BUMP_PITCH 50.0
+set PARTITION_NORTH_KEEPOUT 0.9         ;# um of the partitions' north pins that no strap takes (pdn.tcl)
 
 # SCAN
 set SCAN_ENABLE scan_en4
