@@ -8,7 +8,7 @@ and C1 to C6 come from it. C7 to C10 come from the review of the changes after t
 register at each downlink, the crossbar's own reset count, the drain's registered flags), and C11 to C13
 from the review of the drain engine's fix of Gatesim 1. M1 to M5 are
 findings of the protocol models that changed the design, L1 is a finding of the top's first placement, L2
-to L4 are findings of the first pass of both levels to GDS, and L5 to L18 are the causes read from that
+to L4 are findings of the first pass of both levels to GDS, and L5 to L19 are the causes read from that
 pass's sign-off runs and the runs after it.
 
 Testbench runs go by the names that select them (``+test=NAME``). A row whose covering run needs a routed
@@ -284,8 +284,10 @@ Claims that the review checked and found holding:
        left: TRUNCATIONS went up by one on each uplink).
      - moderate
      - Open: withdraw a held first flit in the first cycle with more flits than cycles left, from a count
-       formed a cycle ahead; the interface, plan and model notes to follow.
-     - Not yet covered.
+       formed a cycle ahead; the interface, plan and model notes to follow. Written with C12 and C13 on
+       branch ``drain-window`` (88 of 88 bench runs pass, the partition's flow gate passes); not merged, as
+       the top on that partition left 49 route violations in the band (Top route 5).
+     - Not yet covered on main.
    * - C12
      - No test holds a one-flit frame valid at one cycle left, and the reference skips that cycle, so a
        change that withdrew such frames would pass.
@@ -511,3 +513,11 @@ Layout
      - Open. Fixing the crossbar's output inverters at its edges cured the first class and made the second
        worse by 156 ps (Top route 4); the crossbar's place and its buses need one plan.
      - Top route 4, Sign-off 7.
+   * - L19
+     - The top's M5 straps in the north strip continue the partitions' own strap tracks and came down to
+       0.1 um above the partitions' north pins on those tracks; the router's way out over M6 and M7 left 120
+       of the 133 violations of the top rebuilt on the signed-off partition.
+     - serious
+     - The top's partition grid keeps its straps 0.9 um off the partitions' north edge; the detailed route
+       goes on in further calls while its violations fall.
+     - Top route 5 (0 violations, ECO run on a clean route).

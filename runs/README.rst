@@ -477,3 +477,30 @@ files named in the last column.
      - 0 (router)
      - 62%
      - signoff_7.rst
+   * - voq_group
+     - detailed route on B's views (build C), from 4a22990; ECO not run
+     - -237.9 (flow gate)
+     - 
+     - -44.7 (flow, SS)
+     - 15,396 markers
+     - 133 (router)
+     - 
+     - top_route_5.rst
+   * - voq_group
+     - GDS with the north strip's straps kept 0.9 um off the partitions' pins, from 2ea91b5
+     - -251.8 (flow)
+     - 1,000+ ends
+     - -0.8 (flow, FF)
+     - 15,414 markers
+     - 0 (router)
+     - 
+     - top_route_5.rst
+   * - voq_group
+     - whole sign-off run on the layout of Top route 5, from 2ea91b5; the project's checks on it
+     - -232.6 (sign-off)
+     - 1,871 ends
+     - met (sign-off)
+     - 15,414 markers
+     - 0 (router), DRC and LVS clean
+     - 10.60% hold cells
+     - signoff_8.rst

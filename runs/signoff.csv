@@ -37,16 +37,12 @@ voq_group,bench_store_fill_accept_pct,100
 voq_group,bench_uplink_line_rate_pct,100
 voq_group,bench_workload_end_ns,1587.9
 voq_group,bench_workload_start_ns,546.5
-voq_group,cell_area_um2,23673.9
-voq_group,core_area_um2,501336
-voq_group,die_area_um2,504439
-voq_group,excepted_endpoints,4764
-voq_group,exceptions,17
-voq_group,hold_slack_ns,-0.011582
-voq_group,max_delays_ns,5.0137
+voq_group,cell_area_um2,23676.7
+voq_group,core_area_um2,501561
+voq_group,die_area_um2,504664
+voq_group,hold_slack_ns,0.00253
 voq_group,period_ns,0.6779
-voq_group,power_mw,190.297
-voq_group,setup_slack_ns,-0.237816
+voq_group,power_mw,884.486
+voq_group,setup_slack_ns,-0.23258
 voq_group,synth_cells,74361
-voq_group,timed_endpoints,185512
-voq_group,wire_length_um,3.36695e+06
+voq_group,wire_length_um,3.41165e+06

@@ -10,23 +10,23 @@ AXI4-Lite.
 
 ![voq_group routed](doc/images/voq_group.png)
 
-The top `voq_group` as routed from commit 38c44bc (Sign-off 6): the four partitions above the south band
-with the downlink buffers, the crossbar, the calendar and the registers. The layouts of Sign-off 7 keep this
-floorplan. The partition's picture, from the same build, is `doc/images/uplink_port.png`.
+The top `voq_group` as routed from commit 2ea91b5 (Top route 5, Sign-off 8): the four partitions above the
+south band with the downlink buffers, the crossbar, the calendar and the registers. The partition's picture,
+`doc/images/uplink_port.png`, is of the build of Sign-off 6, whose floorplan B keeps.
 
 ## Targets and results
 
-Figures come from Sign-off 7 unless a row names another run. Its top layout (A) was built from commit
-142a95c. Its partition figures come from commit faff3be (B), which adds the drain engine's fix of Gatesim 1
-and was placed again from synthesis. The top has not yet been signed off on B's partition views. Later
-commits change only documents, records and `signoff/pending`. The partition is signed off on B; the top is
-not. Figures that rest on
-the macros' typical-only models are estimates.
+Top figures come from Sign-off 8, the top's whole run on the layout of commit 2ea91b5 with the partition's
+views of B, and the project's checks on that layout. Partition figures come from Sign-off 7 on commit faff3be
+(B). The RTL has not changed since; of the flow's later changes the partition meets only the further
+detailed-route calls, which act only where violations remain, and its route has none. Later commits change
+only documents, records and `signoff/pending`. The partition is signed off on B; the top is not. Figures that rest on the
+macros' typical-only models are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition (B): +12.5 ps, met at SS, TT and FF in every mode; top (A): -237.8 ps at SS on 1,507 ends (the crossbar's output registers into partition 0's in_data), -33.0 ps at TT on 3 ends; flat across the hierarchy -203.7 ps at SS (Sign-off 6, not run on A) | partition met, top open |
-| Hold | slack at least 0 in every mode and corner | partition (B): +2.2 ps, met at SS, TT and FF in every mode; top (A): -11.6 ps at FF on 669 ends (dl0_data into the downlink port registers), -2.6 ps at TT on one end | partition met, top open |
+| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition (B): +12.5 ps, met at SS, TT and FF in every mode; top: -232.6 ps at SS on 1,871 ends (the crossbar's output registers into partition 0's in_data), -31.6 ps at TT on 8 ends; flat across the hierarchy -251.9 ps at SS (3,927 ends) and -40.3 ps at TT, met in shift and capture | partition met, top open |
+| Hold | slack at least 0 in every mode and corner | partition (B): +2.2 ps, met at SS, TT and FF in every mode; top: met at SS, TT and FF in every mode, by sign-off and flat across the hierarchy (least +4.2 ps flat, FF func) | met |
 | Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL, and the command's gate-level runs) | met |
 | Downlink acceptance in the workload | 100% | 100.00 (bench `workload`) | met |
 | Cells per partition | about 69,000 | 72,824 synthesized at NUM_QUEUES = 15 (B) | 5.5% over the estimate |
@@ -34,24 +34,27 @@ the macros' typical-only models are estimates.
 | Partition utilization | 62% | 62% routed (B) | met |
 | Channels between partitions | at most 12 um | 11.964 um | met |
 | Outline | about 1.4:1, die area at most 505,000 um2 | 832.572 x 605.880 um, 504,439 um2 (1.37:1); the command's goals check passes | met |
-| Scan chains | at most 1,200 flops, balanced | partition 32 x 689-690, top 20 x 1,127-1,128, ordered by the clock tree; all 148 shift on the final netlists of Sign-off 6, and BIST and the four-state reset check pass on them (not run on A or B) | met on Sign-off 6 |
-| SLVT share | at most 28% of cells | partition 16.16% (B), top 14.67% (A) | met |
-| Hold buffers | under 7% of cell area in every mode | partition 4.24% (B), top 9.92% (A, all modes together) | partition met, top missed |
+| Scan chains | at most 1,200 flops, balanced | partition 32 x 689-690, top 20 x 1,127-1,128, ordered by the clock tree; all 148 shift with the staggered clocks on the final netlists, and BIST through AXI4-Lite and the four-state reset check pass on them (Sign-off 8) | met |
+| SLVT share | at most 28% of cells | partition 16.16% (B), top 18.75% | met |
+| Hold buffers | under 7% of cell area in every mode | partition 4.24% (B), top 10.60% (all modes together) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | A's top and B's partition route with 0 violations, and the command's routing, DRC and LVS checks pass on both; the top rebuilt on B's views (C) left 133 violations | met on A and B |
+| Routing | clean | both levels route with 0 violations at HEAD (Top route 5), and the command's routing, DRC and LVS checks pass on both | met |
 | Power at the workload | none of its own (IR rests on it) | partition 173.1 mW (sign-off, B) | estimate |
-| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top (A): the command reads 1.82% from the top's own cells alone, at a clock buffer in channel 3; project's check 7.78% func and 6.90% in the top's shift window (Sign-off 6); partition: the command's ir check passes (B), project's check 0.90% func and 0.84% shift (Sign-off 6) | partition met, top open |
-| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 454.8 ps at most, 415.1 ps mean (B); top's registers 722.2 ps at most, 688.6 ps mean; partitions' registers up to 727.7 ps (A) | missed |
-| Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes at both levels (partition on A, top on A); the project's layout check reads the partitions' clock pins up to 49.5 ps after the top's mean at SS (A) | command met, project's check open |
-| Sign-off | SIGNOFF PASS | top (A): SIGNOFF FAIL, 22 checks pass; failed: gatesim (the drain fault, fixed in B), drc and clocks (both passed, on stale rows since removed); open: slack, electrical, ir, levels; partition (B): SIGNOFF PASS, 27 checks pass | partition signed off, top open |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command reads 11.09%, drawing each partition's power at one point a strap (a 'tool:' row); project's check 7.16% func and 6.71% in the top's shift window, at the band's pin channel near x = 349 um; partition: the command's ir check passes (B), project's check 1.44% func (at the input port buffers on its south edge) and 0.98% shift on B | sign-off partition met; project's check open at both levels |
+| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 454.8 ps at most, 415.1 ps mean (B); top's registers 710.4 ps at most, 671.9 ps mean; partitions' registers up to 714.1 ps | missed |
+| Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes on the partition (B) and passed on the top's layout A (Sign-off 7); on this layout it did not finish (the audit's time-out); the project's layout check reads ring stage 1's port registers up to 51.2 ps before the top's mean at SS | partition met, top open |
+| Sign-off | SIGNOFF PASS | top: SIGNOFF FAIL, 21 checks pass, among them gatesim 24 of 24, DRC, LVS and routing; failed: sdc, exceptions, clocks and constrained (the timing audit of shift at SS did not finish in 120 minutes) and levels (a stale row, since removed); open: slack, electrical, ir (Sign-off 8); partition (B): SIGNOFF PASS, 27 checks pass (Sign-off 7) | partition signed off, top open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the protocol models, the RTL of both levels,
 the self-checking testbench with its reference model, constraints for func, shift and capture, and the flow
 from synthesis to GDS at both levels with every stage scripted and saved. Both levels route without a
-violation, and the top's first whole run on a clean route passes routing, LVS and DRC, and the command's
-port skew at every corner (Sign-off 7). The partition `uplink_port` is signed off: its whole run on B gives
+violation at HEAD: the top's straps in the north strip now keep 0.9 um off the partitions' pins, which
+had left 120 of 133 violations (Top route 5, review row L19). On that layout the top's whole run passes
+routing, DRC, LVS, gate-level simulation 24 of 24 and hold at every corner and mode, and the scan shift
+through all 148 chains, BIST through AXI4-Lite and the four-state reset check pass on the final netlists
+(Sign-off 8). The partition `uplink_port` is signed off: its whole run on B gives
 SIGNOFF PASS with 27 checks passing (Sign-off 7). Its inputs from top registers count on 20 ps of the
 top register's clock-to-output, and ports are buffered again after each setup repair, so its hold and
 electrical checks pass; with the drain engine's fix its setup is met as well (Sign-off 7, review row L17).
@@ -63,27 +66,31 @@ written (Hand-off 1, integration notes).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Setup at the top: -237.8 ps at SS on 1,507 ends. The misses cross the band over about 350 um: the
+- Setup at the top: -232.6 ps at SS on 1,871 ends (Sign-off 8). The misses cross the band over about 350 um: the
   crossbar's registers into partitions 0 and 3, the downlink buffers' read registers into the crossbar, and
   the partitions' `cfg_rdata` into the register file at the west end (review row L18). Fixing the crossbar's
   output inverters at its edges cured the first class and made the second worse by 156 ps, so it was not
   taken (Top route 4).
-- Hold at the top: -11.6 ps at FF on 669 downlink data inputs, which the flow's scenes read as met.
-- Electrical at the top: slew over 0.32 ns on 218 pins, up to 0.616 ns, among them the outer buses'
+- Electrical at the top: slew over 0.32 ns on 225 pins, up to 0.680 ns, among them the outer buses'
   repeaters.
+- The command's sdc, exceptions, clocks and constrained checks on the top: the timing audit of shift at SS
+  did not finish within 120 minutes, with the machine shared with another build for its last hour; they
+  passed on layout A (Sign-off 7) and were not rerun on this layout.
 - Clock insertion at both levels: 454.8 ps in the partition against 300 ps, because the tree builder
-  branches two ways a level (Clock trees 2), and up to 727.7 ps for the whole against 500 ps. The project's
-  check puts the partitions' clock pins up to 49.5 ps after the top's port registers' mean.
-- The top's hold cells, 9.92% of cell area against 7%.
-- The top's static IR drop: the command reads 1.82% from the top's own cells at a clock buffer in channel 3,
-  against 1.6%; the project's check read 7.78% with the partitions' power (Sign-off 6). With the partitions'
-  power the command draws each partition's power at one point a strap (Top IR 1).
+  branches two ways a level (Clock trees 2), and up to 714.1 ps for the whole against 500 ps. The project's
+  check puts ring stage 1's port registers up to 51.2 ps before the top's port registers' mean.
+- The top's hold cells, 10.60% of cell area against 7%.
+- Static IR drop. The project's check reads 7.16% at the top (func, at the band's pin channel near
+  x = 349 um) against 2.0%, and 1.44% in the partition (func, at its input port buffers on the south edge)
+  against 1.0%. The command's top ir check draws each partition's power at one point a strap and reads
+  11.09% at the partitions' mid-height, so that row is a 'tool:' row and the project's check stands in
+  (Top IR 1, Sign-off 8).
 - The drain engine still truncates a frame of three or more data flits whose first flit is taken with fewer
   cycles left than it has flits, where it could wait for a later slot (review row C11), and two test and
-  model gaps around the closing cycle (C12, C13).
-- The top rebuilt on the fixed partition's views (C) left 133 detailed-route violations, so it was not
-  signed off; flat timing, the project's IR check,
-  scan shift, BIST and the reset check were not run on the layouts of Sign-off 7.
+  model gaps around the closing cycle (C12, C13). The fix and its tests stand on branch `drain-window`
+  (the bench passes, and so does the partition's flow gate), not merged: the top on that partition's views
+  left 49 route violations in the band (Top route 5). The band's route has too little margin: about
+  15,400 global-route overflow markers, which move with every change of the partition's views.
 - Release 1.0: no release run has been made yet.
 - The bench's remaining weaknesses (Bench on the RTL): its estimate of a downlink buffer's occupancy is exact
   only in the incast run, and from the ports a partition that takes flits while its logic is in reset is
