@@ -315,6 +315,7 @@ module drain_engine
   logic out_stomp;
   logic [5:0] out_empty;
   logic out_filler;
+  logic out_overrun;                       // the flit's frame has more data flits than the next cycle has left
   logic [7:0] out_flits;
   logic [LENGTH_BITS-1:0] out_length;
   logic [FLIT_BITS-1:0] out_data;
@@ -789,9 +790,10 @@ module drain_engine
       hold_end = 1'b0;
       hold_empty = '0;
       hold_stomp = next_after && frame_open;
-    end else if (next_last && out_sop && !out_end) begin
-      // A first flit still held in the last window cycle is withdrawn there, as it would be after the
-      // window. Taken there, it would open a frame that can only close stomped.
+    end else if (out_sop && out_overrun) begin
+      // A first flit still held when its frame has more data flits than the window has cycles left is
+      // withdrawn, as it would be after the window. Taken there, it would open a frame that can only
+      // close stomped.
       hold_valid = 1'b0;
       hold_sop = 1'b0;
       hold_end = 1'b0;
@@ -817,6 +819,13 @@ module drain_engine
 
   assign output_free = ul_ready || !shown_now;
   assign load_data = free_filler ? '0 : entry_data;
+
+  // Compared a cycle ahead from ungated registers and loaded with the flags, so that the withdrawal of a
+  // held first flit starts at a register. New content never overruns, because the deferral rule starts a
+  // frame of F data flits only with more than F cycles left.
+  logic stalled_overrun;
+
+  assign stalled_overrun = shown_now && 16'(out_flits) > slot_left_in;
 
   // Content for a cycle with ul_ready low: the held flit as the window changes it, or the new
   // content when no flit is held
@@ -861,17 +870,18 @@ module drain_engine
 
   // Reset is taken into both candidates, so that the select by ul_ready stays the last gate before
   // the registers. Synthesis keeps ready_select whole.
-  localparam int FLAG_BITS = 11;
+  localparam int FLAG_BITS = 12;
   logic [FLAG_BITS-1:0] flags_reset;
   logic [FLAG_BITS-1:0] flags_free;
   logic [FLAG_BITS-1:0] flags_stalled;
   logic [FLAG_BITS-1:0] flags_next;
 
-  assign flags_reset = {1'b0, 1'b0, 1'b0, 1'b1, 6'd0, 1'b0};
+  assign flags_reset = {1'b0, 1'b0, 1'b0, 1'b1, 6'd0, 1'b0, 1'b0};
   assign flags_free = uplink_rst_n ?
-    {free_valid, free_sop, free_end, free_stomp, free_empty, free_filler} : flags_reset;
+    {free_valid, free_sop, free_end, free_stomp, free_empty, free_filler, 1'b0} : flags_reset;
   assign flags_stalled = uplink_rst_n ?
-    {stalled_valid, stalled_sop, stalled_end, stalled_stomp, stalled_empty, stalled_filler} : flags_reset;
+    {stalled_valid, stalled_sop, stalled_end, stalled_stomp, stalled_empty, stalled_filler, stalled_overrun} :
+    flags_reset;
 
   ready_select #(
     .WIDTH(FLAG_BITS)
@@ -883,13 +893,14 @@ module drain_engine
   );
 
   always_ff @(posedge clk) begin
-    out_valid <= flags_next[10];
-    shown_now <= flags_next[10];
-    out_sop <= flags_next[9];
-    out_end <= flags_next[8];
-    out_stomp <= flags_next[7];
-    out_empty <= flags_next[6:1];
-    out_filler <= flags_next[0];
+    out_valid <= flags_next[11];
+    shown_now <= flags_next[11];
+    out_sop <= flags_next[10];
+    out_end <= flags_next[9];
+    out_stomp <= flags_next[8];
+    out_empty <= flags_next[7:2];
+    out_filler <= flags_next[1];
+    out_overrun <= flags_next[0];
   end
 
   // ul_ready is recorded in several registers of one value, each serving one group of selects, so
@@ -1299,6 +1310,7 @@ module drain_engine
     select_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) display_slice[slice] == display_pointer && ready_for_data[slice] == ready_taken);
   end
 
+  overrun_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(out_valid && out_sop) || out_overrun == (16'(out_flits) > $past(slot_left_in)));
   credit_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit == (4'(used_count) + 4'(in_flight) < 4'(FIFO_DEPTH)));
   copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decision_loaded == output_loaded && issue_loaded == output_loaded && shown_now == out_valid);
 
