@@ -1572,6 +1572,7 @@ module voq_group_tb;
     queue = (queue + 1 + $urandom % (u_reference.num_queues - 1)) % u_reference.num_queues;
     truncation_then_same_queue(queue);
     first_flit_held_to_close(queue);
+    first_flit_against_window(queue);
   endtask
 
   // A frame of two data flits is first presented with ul_ready low, which stays low until the last window
@@ -1605,6 +1606,69 @@ module voq_group_tb;
     for (int k = 0; k < 4; k++) begin
       expect_read(queue_address(k, queue, Q_TRUNCATIONS), truncations[k]);
       expect_read(queue_address(k, queue, Q_FRAMES), frames[k] + 32'd1);
+    end
+    u_reference.resolve_all();
+  endtask
+
+  // Each uplink holds one frame's first flit with ul_ready low from L 60 and takes one of four roles, turned
+  // over the uplinks by the seed. The frame must never be truncated: it leaves whole in this window when its
+  // first flit is taken with at least as many cycles left as it has data flits, and in the next one when
+  // the first flit is withdrawn.
+  // Role 0: one data flit, ready high at L 1 only; the flit stays presented and leaves at L 1.
+  // Role 1: three data flits, ready high from L 2; withdrawn at L 2.
+  // Role 2: three data flits, ready high from L 3; taken at L 3, its last flit leaves at L 1.
+  // Role 3: ten data flits, ready high at L 1 only; withdrawn at L 9.
+  task automatic first_flit_against_window(int queue);
+    localparam int LENGTHS [4] = '{64, 192, 192, 640};
+    localparam int READY_FROM [4] = '{1, 2, 3, 1};
+    localparam int TAKEN_AT [4] = '{1, 0, 3, 0};
+    logic [31:0] truncations [4];
+    logic [31:0] frames [4];
+    logic [31:0] deferrals [4];
+    int number [4];
+    int role [4];
+    int shift;
+    longint window_end;
+    shift = $urandom % 4;
+    for (int k = 0; k < 4; k++) begin
+      role[k] = (k + shift) % 4;
+      axi_read(queue_address(k, queue, Q_TRUNCATIONS), truncations[k]);
+      axi_read(queue_address(k, queue, Q_FRAMES), frames[k]);
+      axi_read(queue_address(k, queue, Q_DEFERRALS), deferrals[k]);
+    end
+    wait_slot_start();
+    window_end = u_reference.slot_start + 96;
+    for (int k = 0; k < 4; k++) begin
+      ready_mode[k] = READY_WINDOW;
+      ready_low_from[k] = READY_FROM[role[k]] + 1;
+      ready_low_to[k] = 60;
+    end
+    while (u_reference.window_left_at(u_reference.now, 0) != 50) begin
+      cycles(1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      number[k] = push(k, k, queue, LENGTHS[role[k]]);
+    end
+    wait_slot_start();
+    for (int k = 0; k < 4; k++) begin
+      ready_mode[k] = READY_HIGH;
+    end
+    wait_slot_start();
+    for (int k = 0; k < 4; k++) begin
+      if (TAKEN_AT[role[k]] > 0) begin
+        expect_sent_in(k, number[k], window_end - TAKEN_AT[role[k]], window_end - TAKEN_AT[role[k]],
+                       $sformatf("ul%0d frame of %0d bytes taken at L %0d", k, LENGTHS[role[k]], TAKEN_AT[role[k]]));
+      end else begin
+        // Next slot's window: guard 16, slot 96
+        expect_sent_in(k, number[k], window_end + 16, window_end + 95,
+                       $sformatf("ul%0d frame of %0d bytes withdrawn, in the next window", k, LENGTHS[role[k]]));
+      end
+    end
+    wait_slot_start();
+    for (int k = 0; k < 4; k++) begin
+      expect_read(queue_address(k, queue, Q_TRUNCATIONS), truncations[k]);
+      expect_read(queue_address(k, queue, Q_FRAMES), frames[k] + 32'd1);
+      expect_read(queue_address(k, queue, Q_DEFERRALS), deferrals[k]);
     end
     u_reference.resolve_all();
   endtask

@@ -1187,8 +1187,22 @@ module voq_reference (
     end
 
     // HELD FLIT
+    // A held first flit stays while its frame has no more data flits than the window has cycles left, the
+    // last window cycle included, and is withdrawn in the first cycle in which it has more.
     stalled = previous_valid[u] && !previous_ready[u];
-    if (stalled && left != 1 && previous_left[u] != 1) begin
+    if (stalled && previous_sop[u] && left > 0 && open_frame[u] < 0 && present_frame[u] >= 0) begin
+      f = present_frame[u];
+      if (frame_flits[f] > left) begin
+        if (valid) begin
+          fail($sformatf("ul%0d: first flit of %s (%0d data flits) still presented at L %0d", u, frame_name(f),
+                         frame_flits[f], left));
+        end
+      end else if (!valid || data != previous_data[u] || !sop || eop != previous_eop[u] ||
+                   stomp != previous_stomp[u] || ul_empty[u] != previous_empty[u]) begin
+        fail($sformatf("ul%0d: first flit of %s (%0d data flits) changed or withdrawn while ul_ready was low (L %0d)",
+                       u, frame_name(f), frame_flits[f], left));
+      end
+    end else if (stalled && left != 1 && previous_left[u] != 1) begin
       if (!valid || data != previous_data[u] || sop != previous_sop[u] || eop != previous_eop[u] || stomp != previous_stomp[u] ||
           ul_empty[u] != previous_empty[u]) begin
         fail($sformatf("ul%0d: flit changed or withdrawn while ul_ready was low (L %0d)", u, left));
