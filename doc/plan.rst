@@ -285,10 +285,12 @@ The drain engine serves the queue that the calendar names for its uplink.
 - Closing flit. If a frame is still open in the last cycle of the send window, the flit presented in that
   cycle carries ``ul_eop`` and ``ul_stomp``. It is the frame's next stored flit, or a filler. The engine
   does not need to know whether the MAC will be ready in that cycle.
-- Waiting first flit. A ``ul_sop`` flit that has waited with ``ul_ready`` low into the last cycle of the
-  window is withdrawn in that cycle, unless its frame has one data flit. Taken there, it would open a frame
+- Waiting first flit. A ``ul_sop`` flit that waits with ``ul_ready`` low is withdrawn in the first cycle in
+  which its frame has more data flits than the window has cycles left. Taken there, it would open a frame
   that can only close stomped, and the frame would be lost to a truncation instead of waiting for a later
-  slot.
+  slot. A frame of one data flit therefore stays presented in the last cycle. The comparison is made a
+  cycle ahead, for the new and for the held content, and loaded with the uplink flags through the
+  ``ul_ready`` select, so the withdrawal starts at a register.
 - Abort. If the closing flit is not taken, the engine drives an abort in the first cycle after the window,
   ``ul_stomp`` high with ``ul_valid`` low, which needs no handshake. Either way the MAC ends the frame with a
   stomped FCS.
