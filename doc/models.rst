@@ -28,12 +28,12 @@ Run                              States     Rules fired  Time       Result
                                                                     expected
 ``crossbar_light_load_no_aging`` 18,610     47,990       below 1 s  counterexample,
                                                                     expected
-``port_pipeline``                6,947,159  38,516,236   340 s      pass
+``port_pipeline``                7,282,907  39,947,156   503 s      pass
 ================================ ========== ============ ========== ===================
 
-The pipeline run was timed with three threads and took 340 s. ``make model``
-runs it with four and has not been run as a whole with this model, so its
-margin to the five-minute limit is not measured. The counterexample runs stop at their first error, so their
+The pipeline run was made with two threads and took 503 s, in 590 MB.
+``make model`` runs it with four and has not been run as a whole with this
+model, so its margin to the five-minute limit is not measured. The counterexample runs stop at their first error, so their
 counts vary a little from run to run with four threads.
 
 The four other crossbar runs are copies of ``crossbar.m`` with some constants
@@ -355,8 +355,9 @@ the Flatworm-VOQ plan, section "Pages and lookups", and contains:
   the frame from the next cycle.
 - The drain, with reads of one or two banks a cycle (a frame's header is read
   in the same cycle as the previous frame's last data flit), the deferral rule,
-  the uplink with ``ul_ready`` free in every cycle, the closing flit or the
-  abort (``ul_stomp`` with ``ul_valid`` low). A read that empties the queue at
+  the uplink with ``ul_ready`` free in every cycle, the withdrawal of a
+  waiting start of frame, the closing flit or the abort (``ul_stomp`` with
+  ``ul_valid`` low). A read that empties the queue at
   a page end leaves its position open and takes the next written flit's
   position. A slot takes up its queue from the head once the head has stopped
   moving.
@@ -407,7 +408,7 @@ Checks
   merges the counts of two queues.
 - No deadlock (the checker's own detection).
 
-Thirty-one cover points make sure the run reaches every case the checks are
+Thirty-three cover points make sure the run reaches every case the checks are
 meant for. Those on the page rules are a page freed as the head leaves it, a
 queue emptied after its last bank that frees its page, the same with a flit
 written in that cycle, a new page of an empty queue that is not linked, a
@@ -420,7 +421,8 @@ and a slot waiting for its queue's head. The others are those of the previous
 model: a write waiting for a read, a holding register written and emptied in
 one cycle, drops, deferrals, the double read also across a page, every kind
 of closing flit and abort, and a truncated remainder that is stored, partly
-stored or still to arrive.
+stored or still to arrive. Two more cover a waiting start of frame withheld
+before the closing cycle, and a frame of one data flit that starts in it.
 
 Sizes
 ~~~~~
@@ -483,7 +485,9 @@ Decisions
   cycle. A start of frame is presented only in a window cycle with at least as
   many cycles left as the frame has flits, and only while no head advance
   request of another queue waits. A frame that fails the rule is deferred, and
-  its queue is read again from the head in its next slot.
+  its queue is read again from the head in its next slot. A start of frame
+  that waits for ``ul_ready`` is not sent in a cycle with fewer cycles left
+  than its frame has data flits, as the specification withdraws it there.
 - The head advances, and frees pages, as flits leave at the uplink or are
   discarded, never as they are read. A page is freed when the head leaves it,
   which happens when the head passes the last bank. A queue that empties
@@ -507,7 +511,8 @@ Decisions
   open frame's next flit only if that flit is already in the read-ahead FIFO,
   and a filler otherwise. When it is the frame's own last flit it goes out with
   ``ul_eop`` and without ``ul_stomp``. A start of frame still waiting in the
-  closing cycle is withdrawn. The model aborts in the closing cycle when
+  closing cycle is withdrawn, unless its frame has one data flit, which may
+  leave there whole. The model aborts in the closing cycle when
   ``ul_ready`` is low there, where the specification drives the abort in the
   first cycle after the window. No check depends on which.
 - A frame is dropped as longer than the whole window only at the first

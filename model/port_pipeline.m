@@ -328,6 +328,7 @@ var
   head_valid_start: array [Queue] of boolean;
   count_start: array [Queue] of Count;
   write_here: boolean;
+  fits_left: boolean;
   was_held: boolean;
   discard: boolean;
   flit: Flit;
@@ -781,9 +782,18 @@ begin
 
   -- UPLINK
   -- Flits that leave are passed to the head advance engine; the header leaves
-  -- with the first data flit.
-  if slot.phase = SEND & slot.left > 1 then
-    if ready & drain.fifo_count > 0 then
+  -- with the first data flit. A waiting start of frame is withdrawn in every
+  -- cycle with fewer cycles left than it has data flits, so only a frame of one
+  -- data flit can start in the closing cycle.
+  fits_left := true;
+  if slot.phase = SEND & drain.fifo_count > 0 then
+    if drain.fifo[0].index = 1 & slot.left < drain.fifo[0].length - 1 then
+      fits_left := false;
+      cover "waiting start of frame withdrawn before the closing cycle" ready & slot.left > 1;
+    end;
+  end;
+  if slot.phase = SEND & (slot.left > 1 | !drain.open) then
+    if ready & drain.fifo_count > 0 & fits_left then
       flit := drain.fifo[0];
       for k := 0 to FIFO_DEPTH - 2 do
         drain.fifo[k] := drain.fifo[k + 1];
@@ -794,6 +804,7 @@ begin
       drain.presented := false;
       mac_flit(flit, flit.index = flit.length - 1, false);
       if flit.index = 1 then
+        cover "frame of one data flit started in the closing cycle" slot.left = 1;
         new_count := new_count + 1;
         drain.open := true;
         drain.sent := 0;
