@@ -283,21 +283,28 @@ Claims that the review checked and found holding:
        has flits is truncated where it could wait for a later slot (192 bytes, ``ul_ready`` low to 3 cycles
        left: TRUNCATIONS went up by one on each uplink).
      - moderate
-     - Open: withdraw a held first flit in the first cycle with more flits than cycles left, from a count
-       formed a cycle ahead; the interface, plan and model notes to follow.
-     - Not yet covered.
+     - A held first flit is withdrawn in the first cycle in which its frame has more data flits than the
+       window has cycles left, from a comparison registered with the uplink flags a cycle ahead (plan,
+       Drain). The interface lets ``ul_valid`` fall there, and the withdrawn frame is not a deferral.
+     - Run ``slot_close``, its case of first flits held against the window's end, which fails on the
+       previous drain engine at seeds 1 to 4 (the 192-byte frame truncated, TRUNCATIONS one higher), and
+       the reference's check of every cycle of a held first flit.
    * - C12
      - No test holds a one-flit frame valid at one cycle left, and the reference skips that cycle, so a
        change that withdrew such frames would pass.
      - minor
-     - Open: a 64-byte variant of the ``slot_close`` case and a reference check of the cycle.
-     - Not yet covered.
+     - ``slot_close`` holds a one-flit frame valid into the last window cycle, where it must leave whole,
+       and the reference checks every cycle of a held first flit, the last window cycle included.
+     - Run ``slot_close``. A drain engine that withdraws one-flit frames there fails it at seeds 1 to 4,
+       and passed the earlier bench at seeds 1 to 3.
    * - C13
      - The partition pipeline model never sends a first flit in the closing cycle, while the specification
        now sends a held one-flit frame there, and the model's notes do not list the difference.
      - minor
-     - Open: list it with the model's differences, or let the model send it.
-     - Not yet covered.
+     - The model sends a waiting start of frame of one data flit in the closing cycle, and does not send a
+       waiting start of frame in a cycle with fewer cycles left than its frame has data flits, as the
+       specification withdraws it there (Protocol models).
+     - Pipeline model (7,282,907 states, pass in 503 s on two threads), with cover points for both cases.
 
 Protocol models
 ---------------
