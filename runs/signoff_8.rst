@@ -88,6 +88,15 @@ The project's checks on the same layouts
      - passes with its listed rows: setup -251.8 ps, shift hold -462.0 ps (the gate alone), 0 route
        violations
      - pass
+   * - Equivalence of the top's routed netlist with the RTL (``make equiv-voq_group``)
+     - EQUIVALENT, exit 0 after 18 s, with ``scan_en4`` at 0 and the 21 boxes compared at their pins
+     - pass
+   * - The command's early run on the top's placed DEF (``signoff run --early``)
+     - SIGNOFF PARTIAL, 5 checks pass, among them sdc 30 of 30 (412 s)
+     - pass
+   * - Floorplan checks (``make check-floorplan-voq_group check-floorplan-uplink_port``)
+     - all targets met at both levels
+     - pass
 
 The partition's IR in func had read 0.90% on the layout of Sign-off 6. Layout B buffers every input port
 after each repair, and its worst node is now among those port buffers at the south edge; this was not run
