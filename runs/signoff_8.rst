@@ -104,3 +104,12 @@ on B before today. The scan shift, BIST and reset check took 10, 7 and 9 s.
 
 Not run on this layout: the command's sdc, exceptions, clocks and constrained checks to their end; the
 hand-off views (``make handoff``).
+
+The four audit checks alone
+---------------------------
+
+``signoff run signoff/voq_group.toml --only sdc,exceptions,clocks,constrained -j 8`` on the same layout, with
+nothing else running, from 22:51 to 01:08 (8,225 s): sdc 30 of 30, exceptions 3 of 3 and constrained 26 of
+26 pass. Clocks fails on port skew, 15 of 18 items: ring stage 1's ``out_data[165]`` register is clocked
+54.3 ps from the clk_core port registers' mean at SS, 45.6 ps at TT and 41.1 ps at FF (at most 33.9 ps),
+108 of 3,090 port registers over at FF. The project's layout check reads the same class (51.2 ps at SS).

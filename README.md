@@ -42,7 +42,7 @@ macros' typical-only models are estimates.
 | Power at the workload | none of its own (IR rests on it) | partition 173.1 mW (sign-off, B) | estimate |
 | IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command reads 11.09%, drawing each partition's power at one point a strap (a 'tool:' row); project's check 7.16% func and 6.71% in the top's shift window, at the band's pin channel near x = 349 um; partition: the command's ir check passes (B), project's check 1.44% func (at the input port buffers on its south edge) and 0.98% shift on B | sign-off partition met; project's check open at both levels |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 454.8 ps at most, 415.1 ps mean (B); top's registers 710.4 ps at most, 671.9 ps mean; partitions' registers up to 714.1 ps | missed |
-| Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes on the partition (B) and passed on the top's layout A (Sign-off 7); on this layout it did not finish (the audit's time-out); the project's layout check reads ring stage 1's port registers up to 51.2 ps before the top's mean at SS | partition met, top open |
+| Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes on the partition (B) and passed on the top's layout A (Sign-off 7); on this layout it fails, ring stage 1 up to 54.3 ps from the mean at SS (Sign-off 8, audit checks alone); the project's layout check reads ring stage 1's port registers up to 51.2 ps before the top's mean at SS | partition met, top open |
 | Sign-off | SIGNOFF PASS | top: SIGNOFF FAIL, 21 checks pass, among them gatesim 24 of 24, DRC, LVS and routing; failed: sdc, exceptions, clocks and constrained (the timing audit of shift at SS did not finish in 120 minutes) and levels (a stale row, since removed); open: slack, electrical, ir (Sign-off 8); partition (B): SIGNOFF PASS, 27 checks pass (Sign-off 7) | partition signed off, top open |
 
 ## What is closed and what is open
@@ -73,9 +73,9 @@ Open, each listed with its figure in `signoff/pending`:
   taken (Top route 4).
 - Electrical at the top: slew over 0.32 ns on 225 pins, up to 0.680 ns, among them the outer buses'
   repeaters.
-- The command's sdc, exceptions, clocks and constrained checks on the top: the timing audit of shift at SS
-  did not finish within 120 minutes, with the machine shared with another build for its last hour; they
-  passed on layout A (Sign-off 7) and were not rerun on this layout.
+- The top's port skew: ring stage 1's registers are clocked up to 54.3 ps from the clk_core port
+  registers' mean at SS, against 33.9 ps. The command's sdc, exceptions and constrained checks pass when
+  run alone on this layout; in the whole run their audit timed out on a shared machine (Sign-off 8).
 - Clock insertion at both levels: 454.8 ps in the partition against 300 ps, because the tree builder
   branches two ways a level (Clock trees 2), and up to 714.1 ps for the whole against 500 ps. The project's
   check puts ring stage 1's port registers up to 51.2 ps before the top's port registers' mean.
