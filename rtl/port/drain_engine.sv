@@ -771,11 +771,15 @@ module drain_engine
     end
   end
 
+  logic held_fits;
   logic hold_valid;
   logic hold_sop;
   logic hold_end;
   logic hold_stomp;
   logic [5:0] hold_empty;
+
+  // A held flit is the oldest unsent entry
+  assign held_fits = fit_ready && |(fifo_fits & release_pointer);
 
   always_comb begin
     hold_valid = shown_now;
@@ -789,9 +793,9 @@ module drain_engine
       hold_end = 1'b0;
       hold_empty = '0;
       hold_stomp = next_after && frame_open;
-    end else if (next_last && out_sop && !out_end) begin
-      // A first flit still held in the last window cycle is withdrawn there, as it would be after the
-      // window. Taken there, it would open a frame that can only close stomped.
+    end else if (out_sop && !held_fits) begin
+      // A first flit still held once the deferral rule no longer lets its frame start is withdrawn.
+      // Taken later, it could open a frame that cannot end whole in the window.
       hold_valid = 1'b0;
       hold_sop = 1'b0;
       hold_end = 1'b0;
