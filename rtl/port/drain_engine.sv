@@ -273,6 +273,7 @@ module drain_engine
   logic [PAGE_BITS-1:0] link;              // page after read_page
   logic [1:0] cross_settle;                // cycles until the lookups for a page crossing hold
   logic link_fresh;                        // link was forwarded at the last edge
+  logic [BANKS-1:0] written_end_row;       // frame end of the last edge's write
   logic [BANKS-1:0] recent_reads;
   logic [BANKS-1:0] older_reads;
 
@@ -335,10 +336,11 @@ module drain_engine
   // Page lookups answer a cycle after their page is presented, and the frame ends of the page after
   // read_page are looked up from link. So after read_page or link moves, a read that enters the next
   // page waits until link and its frame ends have been looked up. A read that empties the queue does
-  // not need them, because the next flit's position comes with its write.
+  // not need them, because the next flit's position comes with its write. A page that the writer has just
+  // linked holds only the linking flit, so its frame ends are taken from that write instead.
   logic cross_ready;
 
-  assign cross_ready = cross_settle == '0 && !link_fresh;
+  assign cross_ready = cross_settle == '0;
 
   // ISSUE
   // One data flit a cycle, with the next frame's header beside it when the flit ends its frame.
@@ -494,7 +496,7 @@ module drain_engine
       // The frame-end table takes this cycle's written flit only at the edge, so it is forwarded
       if (crossing) begin
         read_page <= link;
-        end_row <= end_lookup_row;
+        end_row <= link_fresh ? written_end_row : end_lookup_row;
         if (written_hit && written_page == link) begin
           end_row[written_bank] <= written_last;
         end
@@ -522,6 +524,7 @@ module drain_engine
     end
     // Link otherwise changes only with read_page, which cross_settle covers
     link_fresh <= written_hit && written_linked && written_link_from == read_page;
+    written_end_row <= BANKS'(written_last) << written_bank;
     if (written_hit && written_linked && written_link_from == read_page) begin
       link <= written_page;
     end else begin
