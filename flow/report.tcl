@@ -4,9 +4,8 @@ set stage $::env(FLOW_STAGE)
 set reports $results/reports
 file mkdir $reports
 
-foreach liberty $::env(FLOW_LIBS_SLOW) {
-  read_liberty $liberty
-}
+source flow/timing.tcl
+read_corner_libraries
 read_db $results/$stage.odb
 
 set block [ord::get_db_block]
@@ -20,33 +19,36 @@ proc item {key verdict figure} {
 }
 
 # CONSTRAINTS
-# Each mode gets its own constraints and scene. A constraint that names an object the design lacks is only
-# a warning while the file is read, so the warnings are kept and counted.
-set modes {func shift capture}
-set modes_read {}
-# After the tree the port budgets count from the mean arrival and every clock is propagated.
-set ::clock_tree_built [expr {$stage ni {floorplan pdn scan place}}]
+# The modes and scenes are the flow's own (read_modes), so that the port budgets count from the same clock
+# arrivals. A constraint that names an object the design lacks is only a warning while the file is read, so
+# the warnings of each mode's last read are kept and counted.
+set tree_built [expr {$stage ni {floorplan pdn scan place}}]
 set unmatched_pattern {not found|does nothing|no valid objects|matches nothing}
-foreach mode $modes {
+set modes_read {}
+set missing {}
+foreach mode $FLOW_MODES {
   set sdc [file join [file dirname $SDC_FILE] $mode.sdc]
   if {![file exists $sdc]} {
+    lappend missing $mode
     item unmatched_constraints:$mode fail "no file $sdc"
-    continue
   }
-  sta::with_output_to_variable warnings {
-    read_sdc -mode $mode $sdc
+}
+if {[llength $missing] == 0} {
+  if {[catch {read_modes $tree_built} message]} {
+    foreach mode $FLOW_MODES {
+      item unmatched_constraints:$mode fail "constraints not read: $message"
+    }
+  } else {
+    set modes_read $FLOW_MODES
   }
-  if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-  }
+}
+foreach mode $modes_read {
   set channel [open $reports/gate_${mode}_sdc.log w]
-  puts -nonewline $channel $warnings
+  puts -nonewline $channel $::mode_messages($mode)
   close $channel
-  set unmatched [regexp -all -line "^.*(?:$unmatched_pattern).*\$" $warnings]
+  set unmatched [regexp -all -line "^.*(?:$unmatched_pattern).*\$" $::mode_messages($mode)]
   item unmatched_constraints:$mode [expr {$unmatched == 0 ? "pass" : "fail"}] \
     "$unmatched constraints that match nothing (reports/gate_${mode}_sdc.log)"
-  define_scene $mode -mode $mode -liberty $::env(FLOW_LIBS_SLOW)
-  lappend modes_read $mode
 }
 
 # Parasitics come from the placement until the level is routed.
@@ -62,7 +64,7 @@ if {$routed} {
 }
 
 # TIMING
-foreach mode $modes {
+foreach mode $FLOW_MODES {
   if {$mode ni $modes_read} {
     item unconstrained_endpoints:$mode fail "mode not read"
     item setup_slack:$mode fail "mode not read"
@@ -79,20 +81,24 @@ foreach mode $modes {
   item unconstrained_endpoints:$mode [expr {$unconstrained == 0 ? "pass" : "fail"}] \
     "$unconstrained unconstrained endpoints (reports/gate_${mode}_setup.txt)"
 
-  # The worst slack of the design spans every mode, so each mode's comes from its own scene.
+  # The worst slack of the design spans every mode, so each mode's comes from its own scenes.
   foreach {check delay} {setup max hold min} {
-    sta::with_output_to_variable text {
-      report_checks -scenes $mode -path_delay $delay -format slack_only -digits 1
+    set worst ""
+    foreach corner $FLOW_CORNERS {
+      sta::with_output_to_variable text {
+        report_checks -scenes ${mode}_$corner -path_delay $delay -format slack_only -digits 1
+      }
+      foreach {line slack} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text] {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set worst_corner $corner
+        }
+      }
     }
-    set slacks {}
-    foreach {line slack} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text] {
-      lappend slacks $slack
-    }
-    if {[llength $slacks] == 0} {
+    if {$worst eq ""} {
       item ${check}_slack:$mode fail "no timed path"
     } else {
-      set slack [tcl::mathfunc::min {*}$slacks]
-      item ${check}_slack:$mode [expr {$slack < 0 ? "fail" : "pass"}] "worst $slack"
+      item ${check}_slack:$mode [expr {$worst < 0 ? "fail" : "pass"}] "worst $worst at $worst_corner"
     }
   }
 }

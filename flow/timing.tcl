@@ -28,10 +28,19 @@ proc read_corner_libraries {} {
 # Each mode is therefore read first with ideal clocks to make its scenes, then again with the tree built.
 # Read once, every mode after the first took its budgets from the clock's edge at the port, and repair met
 # test-mode hold misses that the sign-off does not see (Top route 2).
+# The messages of each mode's last read are kept in ::mode_messages for the flow gate.
+proc read_mode_constraints {mode} {
+  sta::with_output_to_variable text {
+    read_sdc -mode $mode [file join [file dirname $::SDC_FILE] $mode.sdc]
+  }
+  puts -nonewline $text
+  set ::mode_messages($mode) $text
+}
+
 proc read_modes {tree_built} {
   set ::clock_tree_built 0
   foreach mode $::FLOW_MODES {
-    read_sdc -mode $mode [file join [file dirname $::SDC_FILE] $mode.sdc]
+    read_mode_constraints $mode
     foreach corner $::FLOW_CORNERS {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
     }
@@ -41,7 +50,7 @@ proc read_modes {tree_built} {
     foreach mode $::FLOW_MODES {
       set_mode $mode
       set_propagated_clock [all_clocks]
-      read_sdc -mode $mode [file join [file dirname $::SDC_FILE] $mode.sdc]
+      read_mode_constraints $mode
       set_propagated_clock [all_clocks]
     }
   }
