@@ -693,6 +693,8 @@ module drain_engine
   logic defer_now;
   logic start_now;
   logic request_conflict;
+  logic withdrawn_now;
+  logic withdrawn_slot;
 
   always_comb begin
     entry_data = '0;
@@ -725,7 +727,7 @@ module drain_engine
   assign entry_ready = shown_count != '0;
   assign open_if_free = shown_now ? !out_end : frame_open;
   assign request_conflict = request_valid && request_queue != read_queue;
-  assign stop_new = deferred_slot || bist_pending || ingress_bist || request_conflict || read_state == READ_IDLE || read_state == READ_STOP || read_state == READ_WAIT;
+  assign stop_new = withdrawn_slot || withdrawn_now || deferred_slot || bist_pending || ingress_bist || request_conflict || read_state == READ_IDLE || read_state == READ_STOP || read_state == READ_WAIT;
   assign fit_allows = fit_ready && entry_fits;
   assign too_long = !fit_ready || entry_too_long;
   assign sop_candidate = entry_ready && entry_sop && !open_if_free && next_window && !stop_new;
@@ -916,6 +918,22 @@ module drain_engine
   assign output_loaded = ready_taken || !shown_valid;
   assign decision_loaded = ready_for_decision || !shown_valid;
   assign issue_loaded = ready_for_issue || !shown_valid;
+
+  // After a withdrawal the window starts no other frame and counts no deferral, because the withdrawn frame
+  // stays at the head. The FIFO entry after a withdrawn frame of one data flit is the next frame's first flit.
+  logic withdraw_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      withdraw_pending <= 1'b0;
+      withdrawn_slot <= 1'b0;
+    end else begin
+      withdraw_pending <= shown_now && out_sop && !held_fits && next_window && !next_after;
+      withdrawn_slot <= next_window && !ingress_bist && (withdrawn_slot || withdrawn_now);
+    end
+  end
+
+  assign withdrawn_now = withdraw_pending && !ready_taken;
 
   // Flags are cleared with ul_valid, so the ports are driven straight from registers
   assign ul_valid = out_valid;
