@@ -218,7 +218,7 @@ module voq_reference (
   int          present_frame [4];
   bit          abort_due [4];
   bit          window_truncated [4];
-  bit          window_untaken [4];
+  bit          window_untaken [4];     // the last first flit presented in the window was withdrawn
   longint      window_begin [4];
   int          window_end_left [4];
   int          discard_frame [4][64];
@@ -1129,9 +1129,14 @@ module voq_reference (
     return f;
   endfunction
 
-  // DRAIN_RATE in force is the value at the start of the slot.
+  // DRAIN_RATE in force is the value at the start of the slot. Where a write close to the boundary leaves
+  // two values possible, the rule may pass on either, and is sure only where it passes on both.
   function automatic bit sop_rule_met(int u, int f, int left);
     return left >= need_cycles(frame_flits[f], slot_rate[u]) || left >= need_cycles(frame_flits[f], slot_rate_other[u]);
+  endfunction
+
+  function automatic bit sop_rule_sure(int u, int f, int left);
+    return left >= need_cycles(frame_flits[f], slot_rate[u]) && left >= need_cycles(frame_flits[f], slot_rate_other[u]);
   endfunction
 
   // UPLINK CHECKS
@@ -1187,8 +1192,28 @@ module voq_reference (
     end
 
     // HELD FLIT
+    // A held first flit stays unchanged while the deferral rule lets its frame start, and is withdrawn in the
+    // first window cycle in which the rule no longer does: ul_valid falls with no other flag shown.
     stalled = previous_valid[u] && !previous_ready[u];
-    if (stalled && left != 1 && previous_left[u] != 1) begin
+    f = present_frame[u];
+    if (stalled && previous_sop[u] && open_frame[u] < 0 && f >= 0 && left > 0) begin
+      if (sop_rule_sure(u, f, left)) begin
+        if (!valid || data != previous_data[u] || !sop || eop != previous_eop[u] || stomp != previous_stomp[u] ||
+            ul_empty[u] != previous_empty[u]) begin
+          fail($sformatf("ul%0d: first flit of %s changed or withdrawn at L %0d, where the deferral rule needs %0d",
+                         u, frame_name(f), left, need_cycles(frame_flits[f], slot_rate[u])));
+        end
+      end else if (!sop_rule_met(u, f, left)) begin
+        // Reported once, in the first cycle that fails
+        if ((valid || sop || eop || stomp) && sop_rule_met(u, f, previous_left[u])) begin
+          fail($sformatf("ul%0d: first flit of %s not withdrawn at L %0d, where the deferral rule needs %0d", u,
+                         frame_name(f), left, need_cycles(frame_flits[f], slot_rate[u])));
+        end
+      end else if (valid && (data != previous_data[u] || !sop || eop != previous_eop[u] || stomp != previous_stomp[u] ||
+                             ul_empty[u] != previous_empty[u])) begin
+        fail($sformatf("ul%0d: first flit of %s changed while ul_ready was low (L %0d)", u, frame_name(f), left));
+      end
+    end else if (stalled && left != 1 && previous_left[u] != 1) begin
       if (!valid || data != previous_data[u] || sop != previous_sop[u] || eop != previous_eop[u] || stomp != previous_stomp[u] ||
           ul_empty[u] != previous_empty[u]) begin
         fail($sformatf("ul%0d: flit changed or withdrawn while ul_ready was low (L %0d)", u, left));
@@ -1304,6 +1329,10 @@ module voq_reference (
       // FLIT TAKEN
       if (sop && open_frame[u] < 0) begin
         f = present_frame[u];
+        if (f >= 0 && !sop_rule_met(u, f, left)) begin
+          fail($sformatf("ul%0d: first flit of %s transferred at L %0d, where the deferral rule needs %0d", u,
+                         frame_name(f), left, need_cycles(frame_flits[f], slot_rate[u])));
+        end
         if (f >= 0) begin
           take_frame(f);
           open_frame[u] = f;
@@ -1358,7 +1387,7 @@ module voq_reference (
       truncate_frame(u, open_frame[u]);
     end
     if (left == 1 && slot_version >= 0) begin
-      account_deferral(u, slot_queue(slot_version, u), valid && sop && !transfer);
+      account_deferral(u, slot_queue(slot_version, u));
     end
 
     previous_valid[u] = valid;
@@ -1371,7 +1400,8 @@ module voq_reference (
     previous_left[u] = left;
   endfunction
 
-  function automatic void account_deferral(int u, int q, bit untaken_now);
+  // A window whose last presented first flit was withdrawn counts no deferral.
+  function automatic void account_deferral(int u, int q);
     bit any;
     bit clean;
     bit present;
@@ -1395,10 +1425,10 @@ module voq_reference (
         present = 1;
       end
     end
-    if (!any) begin
+    if (!any || window_untaken[u]) begin
       return;
     end
-    sure = strict_timing && clean && present && !window_truncated[u] && !window_untaken[u] && !untaken_now &&
+    sure = strict_timing && clean && present && !window_truncated[u] &&
            !bist_port_active[u] && queue_discard_end(u, q) < window_begin[u] && window_end_left[u] != 1;
     count_event(counter_index(u, q, C_DEFERRALS), window_begin[u], now + COUNT_LATENCY, 1, sure);
   endfunction
