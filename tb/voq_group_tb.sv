@@ -1969,6 +1969,162 @@ module voq_group_tb;
     release_source(k, 0, 1);
   endtask
 
+  // TEST: HELD FIRST FLIT AGAINST THE DEFERRAL RULE
+  // Every slot opens queue 0 for a 30-cycle window (SLOT_CYCLES 38, GUARD_CYCLES 8), and every frame is
+  // stored long before the calendar starts. In the first window ul_ready is low while L falls past the point
+  // where the deferral rule stops letting a held frame start. The frame's first flit must be withdrawn in
+  // that cycle and the frame must leave whole in the next window.
+  // Pass 1, uplink 0 alone at DRAIN_RATE 0x10: frame A of two data flits at L 30, then frame B of ten held
+  // from L 28 with ul_ready low to L 6. B needs L >= 11, so it is withdrawn at L 10.
+  // Pass 2, after a core reset: uplink 1 at 0x20 holds a frame of ten data flits the same way, which needs
+  // L >= 21, and in the next window a second frame of ten is deferred behind it. Uplink 2 holds a frame of
+  // one data flit to L 2 with ul_ready high at L 1, where it must not go. Uplink 3 holds the same frame to
+  // L 3, and it must go at L 2.
+  localparam int HELD_SLOT = 38;
+  localparam int HELD_GUARD = 8;
+
+  bit held_valid [4][64];              // ul_valid and ul_sop by L in the watched window
+  bit held_sop [4][64];
+
+  task automatic test_held_first();
+    int number [4][3];
+    longint window;
+    begin_test();
+    u_reference.strict_timing = 1;
+
+    // Pass 1
+    set_rates(16'h10, 16'h1F, 16'h1F, 16'h1F);
+    number[0][0] = push(0, 0, 0, 128);
+    number[0][1] = push(0, 0, 0, 640);
+    wait_sources_empty(200);
+    ready_mode[0] = READY_WINDOW;
+    ready_low_from[0] = 6;
+    ready_low_to[0] = 28;
+    start_held_calendar(entry_of(0, -1, -1, -1), window);
+    watch_window(window);
+    ready_mode[0] = READY_HIGH;
+    expect_withdrawn(0, 10, "ul0 frame of ten data flits at DRAIN_RATE 0x10");
+    wait_cycle(window + 2 * HELD_SLOT);
+    expect_sent_in(0, number[0][0], window, window, "ul0 frame A");
+    expect_sent_in(0, number[0][1], window + HELD_SLOT, window + HELD_SLOT, "ul0 frame B in the next window");
+    expect_read(queue_address(0, 0, Q_TRUNCATIONS), 32'd0);
+    expect_read(queue_address(0, 0, Q_DEFERRALS), 32'd0);
+    expect_read(queue_address(0, 0, Q_FRAMES), 32'd2);
+    u_reference.enforce_line_rate = 4'h0;
+    u_reference.resolve_all();
+
+    // Pass 2
+    reset_core(8);
+    wait_t0();
+    wait_slot_start();
+    set_rates(16'h10, 16'h20, 16'h10, 16'h10);
+    number[1][0] = push(1, 1, 0, 128);
+    number[1][1] = push(1, 1, 0, 640);
+    number[1][2] = push(1, 1, 0, 640);
+    number[2][0] = push(2, 2, 0, 64);
+    number[3][0] = push(3, 3, 0, 64);
+    wait_sources_empty(200);
+    for (int u = 1; u < 4; u++) begin
+      ready_mode[u] = READY_WINDOW;
+      ready_low_to[u] = 30;
+    end
+    ready_low_from[1] = 6;
+    ready_low_to[1] = 28;
+    ready_low_from[2] = 2;
+    ready_low_from[3] = 3;
+    start_held_calendar(entry_of(-1, 0, 0, 0), window);
+    watch_window(window);
+    for (int u = 1; u < 4; u++) begin
+      ready_mode[u] = READY_HIGH;
+    end
+    expect_withdrawn(1, 20, "ul1 frame of ten data flits at DRAIN_RATE 0x20");
+    expect_withdrawn(2, 1, "ul2 frame of one data flit");
+    wait_cycle(window + 3 * HELD_SLOT);
+    expect_sent_in(1, number[1][0], window, window, "ul1 first frame");
+    expect_sent_in(1, number[1][1], window + HELD_SLOT, window + HELD_SLOT, "ul1 held frame in the next window");
+    expect_sent_in(1, number[1][2], window + 2 * HELD_SLOT, window + 2 * HELD_SLOT,
+                   "ul1 frame deferred behind it, in the window after");
+    expect_sent_in(2, number[2][0], window + HELD_SLOT, window + HELD_SLOT, "ul2 held frame in the next window");
+    expect_sent_in(3, number[3][0], window + 28, window + 28, "ul3 frame taken at L 2");
+    for (int u = 1; u < 4; u++) begin
+      expect_read(queue_address(u, 0, Q_TRUNCATIONS), 32'd0);
+      expect_read(queue_address(u, 0, Q_DEFERRALS), (u == 1) ? 32'd1 : 32'd0);
+      expect_read(queue_address(u, 0, Q_FRAMES), (u == 1) ? 32'd3 : 32'd1);
+    end
+    u_reference.enforce_line_rate = 4'h0;
+    u_reference.resolve_all();
+  endtask
+
+  // The slot length, guard and run take effect at one boundary, all written within one slot of the reset
+  // length, because a configuration write must not complete near a boundary and a 38-cycle slot leaves no
+  // room for one.
+  task automatic start_held_calendar(input logic [31:0] entry, output longint window);
+    axi_write(A_CAL_ENTRY, entry);
+    wait_slot_start();
+    axi_write(A_SLOT_CYCLES, HELD_SLOT);
+    axi_write(A_GUARD_CYCLES, HELD_GUARD);
+    axi_write(A_CAL_LENGTH, 1);
+    axi_write(A_CAL_CONTROL, 1);
+    wait_slot_start();
+    if (!u_reference.slot_run || u_reference.slot_cycles != HELD_SLOT) begin
+      fail("bench: the calendar did not start with 38-cycle slots");
+    end
+    window = u_reference.slot_start + HELD_GUARD;
+    u_reference.enforce_line_rate = 4'hF;
+  endtask
+
+  task automatic watch_window(longint window);
+    int left;
+    for (int u = 0; u < 4; u++) begin
+      for (int i = 0; i < 64; i++) begin
+        held_valid[u][i] = 0;
+        held_sop[u][i] = 0;
+      end
+    end
+    wait_cycle(window);
+    for (int i = 0; i < HELD_SLOT - HELD_GUARD; i++) begin
+      for (int u = 0; u < 4; u++) begin
+        left = u_reference.window_left_at(u_reference.now, u);
+        if (left > 0 && left < 64) begin
+          held_valid[u][left] = ul_valid[u];
+          held_sop[u][left] = ul_sop[u];
+        end
+      end
+      cycles(1);
+    end
+  endtask
+
+  // The first flit shown at L = withdrawn + 1 must have been held there and must be withdrawn at L =
+  // withdrawn, with nothing shown for the rest of the window.
+  function automatic void expect_withdrawn(int u, int withdrawn, string what);
+    int from;
+    int to;
+    from = withdrawn + 1;
+    if (!(held_valid[u][from] && held_sop[u][from])) begin
+      fail($sformatf("%s: no first flit shown at L %0d", what, from));
+      return;
+    end
+    while (from < 63 && held_valid[u][from + 1] && held_sop[u][from + 1]) begin
+      from++;
+    end
+    to = withdrawn + 1;
+    while (to > 1 && held_valid[u][to - 1] && held_sop[u][to - 1]) begin
+      to--;
+    end
+    $display("NOTE %s: first flit shown from L %0d to L %0d", what, from, to);
+    if (to != withdrawn + 1) begin
+      fail($sformatf("%s: first flit still shown at L %0d, the deferral rule withdraws it at L %0d", what, to,
+                     withdrawn));
+    end
+    for (int left = to - 1; left >= 1; left--) begin
+      if (held_valid[u][left]) begin
+        fail($sformatf("%s: ul_valid high at L %0d, after the first flit should have been withdrawn at L %0d",
+                       what, left, withdrawn));
+        break;
+      end
+    end
+  endfunction
+
   // TEST: ADMISSION, MALFORMED HEADERS, LONGEST FRAME
   task automatic test_admission();
     logic [511:0] flit;
@@ -3229,6 +3385,7 @@ module voq_group_tb;
       "reset_axi": test_reset_axi();
       "registers": test_registers();
       "bist": test_bist();
+      "held_first": test_held_first();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
