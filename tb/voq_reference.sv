@@ -1077,6 +1077,28 @@ module voq_reference (
     return 2;
   endfunction
 
+  // The flit that an eligible uplink had to send, and how long ago it crossed its downlink
+  function automatic string due_text(int u, int q);
+    int f;
+    int i;
+    int head [4];
+    f = open_frame[u];
+    if (f >= 0) begin
+      i = open_next[u];
+      return $sformatf("flit %0d of open %s due, taken at its downlink %0d cycles before", i, frame_name(f),
+                       now - flit_time[frame_base[f] + i]);
+    end
+    heads(u, q, 1, head);
+    for (int k = 0; k < 4; k++) begin
+      if (head[k] >= 0) begin
+        f = head[k];
+        return $sformatf("first flit of %s due, taken at its downlink %0d cycles before", frame_name(f),
+                         now - flit_time[frame_base[f]]);
+      end
+    end
+    return "no flit known";
+  endfunction
+
   // FRAME MATCHING AT AN UPLINK
   // A frame may be sent once every earlier frame of its downlink for the queue may have been dropped.
   function automatic int find_frame(int u, int q, logic [511:0] data);
@@ -1185,7 +1207,8 @@ module voq_reference (
         end else begin
           rate_missed[u]++;
           if (enforce_line_rate[u]) begin
-            fail($sformatf("ul%0d: eligible cycle with ul_ready high and no transfer (L %0d)", u, left));
+            fail($sformatf("ul%0d: eligible cycle with ul_ready high and no transfer (L %0d): %s", u, left,
+                           due_text(u, slot_queue(slot_version, u))));
           end
         end
       end
