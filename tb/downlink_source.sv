@@ -12,7 +12,7 @@ module downlink_source #(
 
   // Frames and raw flits in order. A frame is built into flits only when the flits before it have left, so
   // that a push stays small where it is called.
-  int           item_uplink [$];       // -1 for a raw flit
+  int           item_uplink [$];       // -1 for a raw flit, -2 for idle cycles
   int           item_queue [$];
   int           item_length [$];
   int           item_number [$];
@@ -25,6 +25,7 @@ module downlink_source #(
   int           budget;                // flits still allowed, -1 without limit
   int           pace;                  // a new flit at most every pace cycles
   int           pace_count;
+  int           idle_count;            // idle cycles still to keep before the next item
   bit           head_noise;            // set dl_head on some data flits
   bit           garbage_tail;          // random bytes after the end of a frame
   bit           endless;
@@ -73,6 +74,14 @@ module downlink_source #(
     return pending_flits;
   endfunction
 
+  // Idle cycles before the next item
+  function automatic void push_idle(int idle_cycles);
+    item_uplink.push_back(-2);
+    item_queue.push_back(0);
+    item_length.push_back(idle_cycles);
+    item_number.push_back(0);
+  endfunction
+
   // The first word of every data flit carries a tag: marker, downlink, sequence and flit index.
   function automatic void build_next();
     logic [511:0] flit;
@@ -86,6 +95,10 @@ module downlink_source #(
     queue = item_queue.pop_front();
     length = item_length.pop_front();
     number = item_number.pop_front();
+    if (uplink == -2) begin
+      idle_count = length;
+      return;
+    end
     if (uplink < 0) begin
       pending_data.push_back(raw_data.pop_front());
       pending_head.push_back(raw_head.pop_front());
@@ -121,6 +134,7 @@ module downlink_source #(
     budget = -1;
     pace = 1;
     pace_count = 0;
+    idle_count = 0;
     head_noise = 0;
     garbage_tail = 0;
     endless = 0;
@@ -155,10 +169,14 @@ module downlink_source #(
       if (pending_flits == 0 && endless) begin
         void'(push_frame(endless_uplink, endless_queue, endless_length));
       end
-      if (pending_data.size() == 0 && item_uplink.size() > 0) begin
+      if (pending_data.size() == 0 && idle_count == 0 && item_uplink.size() > 0) begin
         build_next();
       end
-      if (pending_data.size() > 0 && budget != 0 && pace_count == 0) begin
+      if (idle_count > 0) begin
+        idle_count--;
+        data = random_flit();
+        head = $urandom % 2;
+      end else if (pending_data.size() > 0 && budget != 0 && pace_count == 0) begin
         valid = 1;
         data = pending_data[0];
         head = pending_head[0];

@@ -649,6 +649,15 @@ module voq_group_tb;
     endcase
   endfunction
 
+  function automatic void push_idle(int k, int idle_cycles);
+    case (k)
+      0: u_source0.push_idle(idle_cycles);
+      1: u_source1.push_idle(idle_cycles);
+      2: u_source2.push_idle(idle_cycles);
+      default: u_source3.push_idle(idle_cycles);
+    endcase
+  endfunction
+
   function automatic void set_noise(bit head_noise, bit garbage_tail);
     u_source0.head_noise = head_noise;
     u_source1.head_noise = head_noise;
@@ -2125,6 +2134,77 @@ module voq_group_tb;
     end
   endfunction
 
+  // TEST: LINE RATE WHILE THE DRAINED QUEUE IS WRITTEN
+  // Downlink k sends only to uplink k, frames of 64 to 200 bytes for queues 1, 2, 4, 5 and 13, each back to
+  // back or, for three frames in ten, after 1 to 20 idle cycles. Eight calendar entries name those queues in
+  // turn, with SLOT_CYCLES 150 to 400 above the guard, and every ul_ready is high. So each partition drains
+  // one queue at line rate while its other queues, and now and then the drained queue itself, are written,
+  // and every eligible cycle must transfer a flit. The bench seed picks one of two fixed traffic seeds, in
+  // each of which a writer links a new page from the read page as the read reaches bank 7 with a flit due.
+  // +line_seed=N runs traffic seed N instead.
+  localparam int LINE_QUEUES [5] = '{1, 2, 4, 5, 13};
+  localparam int LINE_SEEDS [2] = '{5, 11};
+  localparam longint LINE_CYCLES = 30000;
+
+  task automatic feed_line_queues(int k);
+    while (traffic_on) begin
+      while (queued(k) < 16 && traffic_on) begin
+        if ($urandom % 10 < 3) begin
+          push_idle(k, 1 + $urandom % 20);
+        end
+        void'(push(k, k, LINE_QUEUES[$urandom % 5], 64 + $urandom % 137));
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic test_line_rate_queues();
+    int traffic_seed;
+    int guard;
+    int slot;
+    real line_rate;
+    longint start;
+    int queue_list [];
+    begin_test();
+    if (!$value$plusargs("line_seed=%d", traffic_seed)) begin
+      traffic_seed = LINE_SEEDS[(seed + 1) % 2];
+    end
+    void'($urandom(traffic_seed));
+    if (u_reference.num_queues <= 13) begin
+      fail($sformatf("bench: queue 13 needs more than %0d queues", u_reference.num_queues));
+    end
+    u_reference.strict_timing = 1;
+    guard = 8 + $urandom % 17;
+    slot = guard + 150 + $urandom % 251;
+    $display("NOTE traffic seed %0d, SLOT_CYCLES %0d, GUARD_CYCLES %0d", traffic_seed, slot, guard);
+    for (int e = 0; e < 8; e++) begin
+      axi_write(A_CAL_ENTRY + 16'(4 * e), entry_of(LINE_QUEUES[e % 5], LINE_QUEUES[(e + 1) % 5],
+                                                   LINE_QUEUES[(e + 2) % 5], LINE_QUEUES[(e + 3) % 5]));
+    end
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    traffic_on = 1;
+    for (int k = 0; k < 4; k++) begin
+      automatic int source = k;
+      fork
+        feed_line_queues(source);
+      join_none
+    end
+    configure_calendar(slot, guard, 8, 1);
+    wait_slot_start();
+    clear_rate_counts();
+    u_reference.enforce_line_rate = 4'hF;
+    start = u_reference.now;
+    wait_cycle(start + LINE_CYCLES);
+    line_rate = lowest_line_rate();
+    for (int u = 0; u < 4; u++) begin
+      $display("NOTE ul%0d eligible %0d sent %0d", u, u_reference.rate_eligible[u], u_reference.rate_sent[u]);
+    end
+    $display("FIGURE queue_line_rate_pct %0.2f", line_rate);
+    u_reference.enforce_line_rate = 4'h0;
+    queue_list = LINE_QUEUES;
+    finish_traffic(8000, queue_list);
+  endtask
+
   // TEST: ADMISSION, MALFORMED HEADERS, LONGEST FRAME
   task automatic test_admission();
     logic [511:0] flit;
@@ -3386,6 +3466,7 @@ module voq_group_tb;
       "registers": test_registers();
       "bist": test_bist();
       "held_first": test_held_first();
+      "line_rate_queues": test_line_rate_queues();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);

@@ -41,7 +41,7 @@ module voq_reference (
   timeprecision 1ps;
 
   // LIMITS OF THE MODEL
-  localparam int MAX_FRAMES = 16384;
+  localparam int MAX_FRAMES = 32768;
   localparam int MAX_FLITS = 131072;
   localparam int LISTS = 4 * 64;
   localparam int COUNTERS = 4 * 64 * 5 + 8;
