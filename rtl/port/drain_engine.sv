@@ -273,6 +273,7 @@ module drain_engine
   logic [PAGE_BITS-1:0] link;              // page after read_page
   logic [1:0] cross_settle;                // cycles until the lookups for a page crossing hold
   logic link_fresh;                        // link was forwarded at the last edge
+  logic [BANKS-1:0] written_end_row;       // frame end of the last edge's write
   logic [BANKS-1:0] recent_reads;
   logic [BANKS-1:0] older_reads;
 
@@ -335,10 +336,11 @@ module drain_engine
   // Page lookups answer a cycle after their page is presented, and the frame ends of the page after
   // read_page are looked up from link. So after read_page or link moves, a read that enters the next
   // page waits until link and its frame ends have been looked up. A read that empties the queue does
-  // not need them, because the next flit's position comes with its write.
+  // not need them, because the next flit's position comes with its write. A page that the writer has just
+  // linked holds only the linking flit, so its frame ends are taken from that write instead.
   logic cross_ready;
 
-  assign cross_ready = cross_settle == '0 && !link_fresh;
+  assign cross_ready = cross_settle == '0;
 
   // ISSUE
   // One data flit a cycle, with the next frame's header beside it when the flit ends its frame.
@@ -494,7 +496,7 @@ module drain_engine
       // The frame-end table takes this cycle's written flit only at the edge, so it is forwarded
       if (crossing) begin
         read_page <= link;
-        end_row <= end_lookup_row;
+        end_row <= link_fresh ? written_end_row : end_lookup_row;
         if (written_hit && written_page == link) begin
           end_row[written_bank] <= written_last;
         end
@@ -522,6 +524,7 @@ module drain_engine
     end
     // Link otherwise changes only with read_page, which cross_settle covers
     link_fresh <= written_hit && written_linked && written_link_from == read_page;
+    written_end_row <= BANKS'(written_last) << written_bank;
     if (written_hit && written_linked && written_link_from == read_page) begin
       link <= written_page;
     end else begin
@@ -771,11 +774,15 @@ module drain_engine
     end
   end
 
+  logic held_fits;
   logic hold_valid;
   logic hold_sop;
   logic hold_end;
   logic hold_stomp;
   logic [5:0] hold_empty;
+
+  // A held flit is the oldest unsent entry
+  assign held_fits = fit_ready && |(fifo_fits & release_pointer);
 
   always_comb begin
     hold_valid = shown_now;
@@ -789,9 +796,9 @@ module drain_engine
       hold_end = 1'b0;
       hold_empty = '0;
       hold_stomp = next_after && frame_open;
-    end else if (next_last && out_sop && !out_end) begin
-      // A first flit still held in the last window cycle is withdrawn there, as it would be after the
-      // window. Taken there, it would open a frame that can only close stomped.
+    end else if (out_sop && !held_fits) begin
+      // A first flit still held once the deferral rule no longer lets its frame start is withdrawn.
+      // Taken later, it could open a frame that cannot end whole in the window.
       hold_valid = 1'b0;
       hold_sop = 1'b0;
       hold_end = 1'b0;
