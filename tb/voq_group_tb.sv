@@ -1988,7 +1988,9 @@ module voq_group_tb;
   // Pass 2, after a core reset: uplink 1 at 0x20 holds a frame of ten data flits the same way, which needs
   // L >= 21, and in the next window a second frame of ten is deferred behind it. Uplink 2 holds a frame of
   // one data flit to L 2 with ul_ready high at L 1, where it must not go. Uplink 3 holds the same frame to
-  // L 3, and it must go at L 2.
+  // L 3, and it must go at L 2. Uplink 0 at 0x1F sends frames of one data flit back to back with ul_ready
+  // low at L 3 only, so the frame shown at L 3 needs L >= 3 and is withdrawn at L 2 while the frames
+  // behind it are already read. No deferral may be counted for it.
   localparam int HELD_SLOT = 38;
   localparam int HELD_GUARD = 8;
 
@@ -1997,6 +1999,7 @@ module voq_group_tb;
 
   task automatic test_held_first();
     int number [4][3];
+    int short_frames [30];
     longint window;
     begin_test();
     u_reference.strict_timing = 1;
@@ -2026,26 +2029,32 @@ module voq_group_tb;
     reset_core(8);
     wait_t0();
     wait_slot_start();
-    set_rates(16'h10, 16'h20, 16'h10, 16'h10);
+    set_rates(16'h1F, 16'h20, 16'h10, 16'h10);
+    for (int i = 0; i < 30; i++) begin
+      short_frames[i] = push(0, 0, 0, 64);
+    end
     number[1][0] = push(1, 1, 0, 128);
     number[1][1] = push(1, 1, 0, 640);
     number[1][2] = push(1, 1, 0, 640);
     number[2][0] = push(2, 2, 0, 64);
     number[3][0] = push(3, 3, 0, 64);
     wait_sources_empty(200);
-    for (int u = 1; u < 4; u++) begin
+    for (int u = 0; u < 4; u++) begin
       ready_mode[u] = READY_WINDOW;
       ready_low_to[u] = 30;
     end
+    ready_low_from[0] = 3;
+    ready_low_to[0] = 3;
     ready_low_from[1] = 6;
     ready_low_to[1] = 28;
     ready_low_from[2] = 2;
     ready_low_from[3] = 3;
-    start_held_calendar(entry_of(-1, 0, 0, 0), window);
+    start_held_calendar(entry_of(0, 0, 0, 0), window);
     watch_window(window);
-    for (int u = 1; u < 4; u++) begin
+    for (int u = 0; u < 4; u++) begin
       ready_mode[u] = READY_HIGH;
     end
+    expect_withdrawn(0, 2, "ul0 frames of one data flit at DRAIN_RATE 0x1F");
     expect_withdrawn(1, 20, "ul1 frame of ten data flits at DRAIN_RATE 0x20");
     expect_withdrawn(2, 1, "ul2 frame of one data flit");
     wait_cycle(window + 3 * HELD_SLOT);
@@ -2055,6 +2064,12 @@ module voq_group_tb;
                    "ul1 frame deferred behind it, in the window after");
     expect_sent_in(2, number[2][0], window + HELD_SLOT, window + HELD_SLOT, "ul2 held frame in the next window");
     expect_sent_in(3, number[3][0], window + 28, window + 28, "ul3 frame taken at L 2");
+    expect_sent_in(0, short_frames[26], window + 26, window + 26, "ul0 last frame taken, at L 4");
+    expect_sent_in(0, short_frames[27], window + HELD_SLOT, window + HELD_SLOT,
+                   "ul0 frame withdrawn at L 2, in the next window");
+    expect_read(queue_address(0, 0, Q_TRUNCATIONS), 32'd0);
+    expect_read(queue_address(0, 0, Q_DEFERRALS), 32'd0);
+    expect_read(queue_address(0, 0, Q_FRAMES), 32'd30);
     for (int u = 1; u < 4; u++) begin
       expect_read(queue_address(u, 0, Q_TRUNCATIONS), 32'd0);
       expect_read(queue_address(u, 0, Q_DEFERRALS), (u == 1) ? 32'd1 : 32'd0);
