@@ -2156,18 +2156,32 @@ module voq_group_tb;
   // one queue at line rate while its other queues, and now and then the drained queue itself, are written,
   // and every eligible cycle must transfer a flit. The bench seed picks one of two fixed traffic seeds, in
   // each of which a writer links a new page from the read page as the read reaches bank 7 with a flit due.
-  // +line_seed=N runs traffic seed N instead.
+  // +line_seed=N runs traffic seed N instead. The traffic is drawn from the bench's own generator, one for
+  // the calendar and one for each downlink, so that every simulator sends the same frames.
   localparam int LINE_QUEUES [5] = '{1, 2, 4, 5, 13};
-  localparam int LINE_SEEDS [2] = '{5, 11};
+  localparam int LINE_SEEDS [2] = '{4, 9};
   localparam longint LINE_CYCLES = 30000;
+
+  int unsigned line_state [5];
+
+  // Xorshift, never zero from a nonzero start
+  function automatic int line_random(int stream, int range);
+    int unsigned x;
+    x = line_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    line_state[stream] = x;
+    return int'(x % range);
+  endfunction
 
   task automatic feed_line_queues(int k);
     while (traffic_on) begin
       while (queued(k) < 16 && traffic_on) begin
-        if ($urandom % 10 < 3) begin
-          push_idle(k, 1 + $urandom % 20);
+        if (line_random(k, 10) < 3) begin
+          push_idle(k, 1 + line_random(k, 20));
         end
-        void'(push(k, k, LINE_QUEUES[$urandom % 5], 64 + $urandom % 137));
+        void'(push(k, k, LINE_QUEUES[line_random(k, 5)], 64 + line_random(k, 137)));
       end
       @(posedge clk_core);
     end
@@ -2184,13 +2198,18 @@ module voq_group_tb;
     if (!$value$plusargs("line_seed=%d", traffic_seed)) begin
       traffic_seed = LINE_SEEDS[(seed + 1) % 2];
     end
-    void'($urandom(traffic_seed));
+    for (int stream = 0; stream < 5; stream++) begin
+      line_state[stream] = 32'h9E37_79B9 * unsigned'(traffic_seed) + unsigned'(stream) * 32'h85EB_CA6B + 32'd1;
+      if (line_state[stream] == 0) begin
+        line_state[stream] = 1;
+      end
+    end
     if (u_reference.num_queues <= 13) begin
       fail($sformatf("bench: queue 13 needs more than %0d queues", u_reference.num_queues));
     end
     u_reference.strict_timing = 1;
-    guard = 8 + $urandom % 17;
-    slot = guard + 150 + $urandom % 251;
+    guard = 8 + line_random(4, 17);
+    slot = guard + 150 + line_random(4, 251);
     $display("NOTE traffic seed %0d, SLOT_CYCLES %0d, GUARD_CYCLES %0d", traffic_seed, slot, guard);
     for (int e = 0; e < 8; e++) begin
       axi_write(A_CAL_ENTRY + 16'(4 * e), entry_of(LINE_QUEUES[e % 5], LINE_QUEUES[(e + 1) % 5],
