@@ -239,11 +239,12 @@ forwards them cut-through to the crossbar.
   the flit is data.
 - A header whose length is below 64 or above 9,216 is malformed. It and every following flit up to the
   next flit with ``dl<k>_head`` high are dropped and counted in ``DL_FRAMING_DROPS``. So are flits that
-  arrive without a header after a core reset.
+  arrive without a header where one is expected.
 - ``dl<k>_ready`` is low during a core reset, during a BIST of that buffer, and for lack of room, which it
   reports only while at least 120 of its 128 flit places are taken or promised to flits already accepted.
   It is never low for another reason, so a downlink that offers one flit a cycle is accepted at that rate
   while the buffer drains at the same rate.
+- A downlink may leave idle cycles inside a frame. Its crossbar match holds meanwhile.
 
 Crossbar
 --------
@@ -298,11 +299,12 @@ Slot calendar
 
 The slot timer runs from the end of a core reset whether or not the calendar runs. Every slot lasts
 ``SLOT_CYCLES`` cycles, of which the first ``GUARD_CYCLES`` are the guard and the rest the send window. New
-values of ``SLOT_CYCLES``, ``GUARD_CYCLES`` and ``CAL_CONTROL.run`` take effect at the next slot boundary.
-When ``run`` takes effect the calendar starts with entry 0 and steps one entry a slot, through entries 0 to
-``CAL_LENGTH`` - 1 and round again. Entry e enables uplink u for that slot when its bit ``8u+7`` is set, and
-then names the queue in bits ``[8u+5:8u]``. A slot that does not enable an uplink, and every slot while the
-calendar is stopped, is closed for that uplink.
+values of ``SLOT_CYCLES``, ``GUARD_CYCLES`` and ``CAL_CONTROL.run`` take effect at the first slot boundary at
+the uplink ports at least 5 cycles after they are in force, with the value then held. So ``run`` written 0 and
+then 1 before the same boundary leaves the calendar stepping. When ``run`` takes effect the calendar starts
+with entry 0 and steps one entry a slot, through entries 0 to ``CAL_LENGTH`` - 1 and round again. Entry e
+enables uplink u for that slot when its bit ``8u+7`` is set, and then names the queue in bits ``[8u+5:8u]``. A
+slot that does not enable an uplink, and every slot while the calendar is stopped, is closed for that uplink.
 
 Timing at the ports: take cycle 0 as the first cycle after a core reset in which ``dl0_ready`` is high. Slot
 boundaries at the uplink ports then fall at cycle ``SLOT_OFFSET`` = 24 and after every further slot length,
@@ -349,9 +351,11 @@ queue at or above ``NUM_QUEUES`` sends nothing.
   discarded. The queue sends nothing more until the discard is done.
 - A frame that ends normally in the last window cycle (its own ``ul_eop`` flit is transferred) is whole.
 - A discard, after a truncation or of a frame too long for a whole window, takes up to three cycles for each
-  page that the discarded frame occupies, plus six, after any discard already running in the same partition,
-  since a partition runs one discard at a time. The queue sends nothing during it or while it waits, and
-  those cycles are not eligible (below).
+  page that the discarded frame occupies, plus twelve, after any discard already running in the same
+  partition, since a partition runs one discard at a time. It counts from the closing cycle, or from the
+  cycle in which the frame reaches the head in a window, to the first cycle in which the queue's next frame
+  can be transferred. The queue sends nothing during it or while it waits, and those cycles are not
+  eligible (below).
 
 An uplink is eligible in a send-window cycle in which its queue holds, and has held for at least eight
 cycles, the next flit of the open frame, or the header and first data flit of a frame that the deferral rule
@@ -368,7 +372,8 @@ page freed in the two cycles before the header arrives may or may not be counted
 dropped as it arrives and counted in ``DROPS`` of its queue. A queue that empties keeps the page of its last
 flit, unless that flit lay in the page's last bank (bank 7), in which case the page is freed as well. A
 header whose queue is not below ``NUM_QUEUES``, or whose length is out of range, is dropped with its frame
-and counted in ``MALFORMED``. While BIST runs every frame is dropped and counted in ``DROPS``.
+and counted in ``MALFORMED``, also while BIST runs. While BIST runs every other frame is dropped and counted
+in ``DROPS``.
 ``in_ready`` stays high outside reset.
 
 Ring
@@ -390,8 +395,11 @@ The AXI4-Lite target has 16-bit addresses and 32-bit data. It handles one access
   effect, and for an access cut short by a core reset; ``DECERR`` (3) for an address outside the map, which
   wins over a bad strobe.
   ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` are ignored.
-- An access completes within 40 ``clk_axi`` cycles of its acceptance, unless a reset intervenes. An access to
-  a partition waits until that partition's ``cfg_reset_done`` is high.
+- An access completes within 40 ``clk_axi`` cycles of its acceptance, or, for a read taken beside a write, of
+  that write's response, unless a reset intervenes. An access to a partition waits until that partition's
+  ``cfg_reset_done`` is high.
+- A register write is in force before its response.
+- A write to an RO register has no effect, and a WO register reads zero.
 
 The partition's configuration bus takes one request at a time: ``cfg_valid`` for one cycle with
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, answered by ``cfg_ack`` for one cycle, with ``cfg_rdata`` for a
@@ -423,11 +431,13 @@ Global registers
    * - 0x0010
      - ``CAL_CONTROL``
      - RW
-     - ``[0]`` run. Reset 0. Takes effect at the next slot boundary.
+     - ``[0]`` run. Reset 0. Takes effect at a slot boundary (see "Slot calendar").
    * - 0x0014
      - ``CAL_LENGTH``
      - RW
-     - ``[8:0]`` entries used, 1 to 256; 0 and values above 256 are stored as 256. Reset 1.
+     - ``[8:0]`` entries used, 1 to 256; 0 and values above 256 are stored as 256. Reset 1. A new value is
+       first used for the step at the boundary after the first slot boundary at the uplink ports at least 4
+       cycles after it is in force. An entry at or past the new length is then followed by entry 0.
    * - 0x0018
      - ``SLOT_CYCLES``
      - RW
@@ -452,7 +462,8 @@ Global registers
    * - 0x0044
      - ``BIST_STATUS``
      - RO
-     - ``[4:0]`` busy, ``[12:8]`` done since the last start, ``[20:16]`` failed.
+     - ``[4:0]`` busy from the start's write until the run ends, ``[12:8]`` done since the last start,
+       ``[20:16]`` failed.
    * - 0x0048
      - ``BIST_FAIL_MAP``
      - RO
@@ -466,9 +477,9 @@ Global registers
      - 
      - 4 KB window of partition p, 0 to 3.
 
-RC registers are cleared by any write. When a count event and the clearing write fall in the same cycle, the
-clear acts first and the event is counted. Addresses outside these ranges, and holes between the global
-registers below 0x1000, answer ``DECERR``.
+RC registers are cleared by any write and not by a read. When a count event and the clearing write fall in the
+same cycle, the clear acts first and the event is counted. Addresses outside these ranges, and holes between
+the global registers below 0x1000, answer ``DECERR``.
 
 Partition registers
 -------------------
@@ -506,7 +517,8 @@ Every offset in a partition's window is mapped; unlisted ones read zero and igno
    * - 0x014
      - ``BIST_STATUS``
      - RO
-     - ``[0]`` busy, ``[1]`` done since the last start, ``[2]`` failed.
+     - ``[0]`` busy from the start's write until the run ends, ``[1]`` done since the last start, ``[2]``
+       failed.
    * - 0x018
      - ``BIST_FAIL_MAP``
      - RO
@@ -546,7 +558,8 @@ macro. It runs only on a quiesced unit:
   runs, ingress drops and counts every frame and the drain sends nothing. When it ends, every queue is empty
   and all pages are free. Frames stored before the start are discarded without being counted.
 - Downlink buffer: a start waits until the buffer's input and its crossbar output are both between frames.
-  ``dl<k>_ready`` is low while it runs. When it ends the buffer is empty. Stored frames are discarded.
+  ``dl<k>_ready`` falls at the input's first frame boundary after the start and stays low until the BIST
+  ends. When it ends the buffer is empty. Stored frames are discarded.
 - Calendar memory: ``run`` is cleared when the start is written, the current slot finishes from its stored
   entry and the sequencer stops at the next slot boundary. While the test runs, AXI accesses to the entries
   answer ``OKAY``, reads return zero and writes are ignored. Every entry reads zero afterwards.

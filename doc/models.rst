@@ -275,9 +275,9 @@ Each figure equals ``max(AGE, M) + M + 2(G - 1)``, and a gap of zero gives the
 same as a gap of one, because a gap of one cycle inside a frame never stalls a
 read.
 
-**For the design we derive 5,899 cycles, and 3,000 cannot be confirmed.** We
-derive the bound for four inputs and outputs and sources that send one flit a cycle, so no read waits
-for a flit:
+**For the design we derive 1,858 cycles, and 1,347 more for each urgent queue
+ahead.** We derive the bound for four inputs and outputs and sources that send
+one flit a cycle, so no read waits for a flit:
 
 - A contended match lasts at most ``M = 256 + 145 = 401`` cycles, because a
   boundary at exactly 256 flits does not end it and one more frame of up to
@@ -300,14 +300,15 @@ for a flit:
 
 With only two uplinks an input can wait for its other queue's grant only if it
 did so before this queue started waiting, so the model's chain starts with at
-most ``M - 1`` cycles and cannot show the four-port chain. With one other
-queue ahead the argument already allows 1,858 + 1,347 = 3,205 cycles, so the
-specification's 3,000 cycles is not supported under this rule. The figure of
-5,899 cycles is an upper bound from this argument. We have no trace that
-reaches it, and no model checks it. The cost of aging is that an urgent input
-serves none of its queues while it waits, up to 1,202 cycles for each urgent
-grant, so a downlink buffer of 128 flits fills and ``dl<k>_ready`` falls under
-sustained contention.
+most ``M - 1`` cycles and cannot show the four-port chain. The two terms lie
+within the crossing bound of the Flatworm-VOQ interface, section "Crossbar":
+1,858 cycles within its figure for at most one urgent queue in each buffer,
+and 1,347 within its figure for each further urgent queue. They are upper
+bounds from this argument. We have no trace that reaches them, and no model
+checks them. The cost of aging is that an urgent input serves none of its
+queues while it waits, up to 1,202 cycles for each urgent grant, so a downlink
+buffer of 128 flits fills and ``dl<k>_ready`` falls under sustained
+contention.
 
 Partition pipeline model
 ------------------------
@@ -611,8 +612,6 @@ phase, and sweep the arrival of the watched frame over one frame period.
 For the specification
 ---------------------
 
-- The wait bound of the section "Crossbar": 5,900 cycles (5,899 derived above)
-  instead of 3,000, unless the rule changes.
 - How a queue's wait is counted for aging (per queue, restarting when the
   queue is matched), that an input keeps its urgent target until it is granted,
   and that a refused urgent request does not move the input's pointer.
