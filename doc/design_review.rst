@@ -1,15 +1,15 @@
 Flatworm-VOQ design review
 ==========================
 
-The plan was reviewed before any design work, apart from its writing, by working concrete cases through
-it. Only faults shown with a failing case are listed. R1 to R15 come from that review. S1 to S4 come from a
-second review of the changed architecture. Later changes of the architecture got the same review,
-and C1 to C6 come from it. C7 to C10 come from the review of the changes after the first full pass (a port
-register at each downlink, the crossbar's own reset count, the drain's registered flags), and C11 to C13
-from the review of the drain engine's fix of Gatesim 1. M1 to M5 are
-findings of the protocol models that changed the design, L1 is a finding of the top's first placement, L2
-to L4 are findings of the first pass of both levels to GDS, and L5 to L19 are the causes read from that
-pass's sign-off runs and the runs after it.
+The plan was reviewed before any design work, apart from its writing, by working concrete cases through it.
+Only faults shown with a failing case are listed. R1 to R15 come from that review. S1 to S4 come from a second
+review of the changed architecture. Later changes of the architecture got the same review, and C1 to C6 come
+from it. C7 to C10 come from the review of the changes after the first full pass (a port register at each
+downlink, the crossbar's own reset count, the drain's registered flags), C11 to C13 from the review of the
+drain engine's fix of Gatesim 1, and C14 from randomized runs at line rate. M1 to M5 are findings of the
+protocol models that changed the design, L1 is a finding of the top's first placement, L2 to L4 are findings
+of the first pass of both levels to GDS, and L5 to L19 are the causes read from that pass's sign-off runs and
+the runs after it.
 
 Testbench runs go by the names that select them (``+test=NAME``). A row whose covering run needs a routed
 design says so in its last column. Both levels route with no violations left since Sign-off 6. R9 is not
@@ -283,23 +283,36 @@ Claims that the review checked and found holding:
        has flits is truncated where it could wait for a later slot (192 bytes, ``ul_ready`` low to 3 cycles
        left: TRUNCATIONS went up by one on each uplink).
      - moderate
-     - Open: withdraw a held first flit in the first cycle with more flits than cycles left, from a count
-       formed a cycle ahead; the interface, plan and model notes to follow. Written with C12 and C13 on
-       branch ``drain-window`` (88 of 88 bench runs pass, the partition's flow gate passes); not merged, as
-       the top on that partition left 49 route violations in the band (Top route 5).
-     - Not yet covered on main.
+     - A held first flit stays presented while the deferral rule holds and is withdrawn in the first window
+       cycle in which it no longer holds. The frame stays at the head, is not counted as a deferral and
+       goes whole in a later slot (interface, Drain and deferral).
+     - Runs ``held_first`` and ``line_rate_queues``.
    * - C12
      - No test holds a one-flit frame valid at one cycle left, and the reference skips that cycle, so a
        change that withdrew such frames would pass.
      - minor
-     - Open: a 64-byte variant of the ``slot_close`` case and a reference check of the cycle.
-     - Not yet covered.
+     - The deferral rule needs at least two cycles left for any frame, so a held one-flit frame is withdrawn
+       at the latest in the last window cycle, like every other, and no first flit is transferred there.
+     - Runs ``held_first`` and ``line_rate_queues``.
    * - C13
      - The partition pipeline model never sends a first flit in the closing cycle, while the specification
        now sends a held one-flit frame there, and the model's notes do not list the difference.
      - minor
-     - Open: list it with the model's differences, or let the model send it.
-     - Not yet covered.
+     - The specification transfers no first flit in the closing cycle either. The model withdraws a waiting
+       start of frame in the first cycle in which the deferral rule fails, as the specification does, and
+       checks that no start of frame leaves where the rule fails (Protocol models).
+     - Pipeline model. Runs ``held_first`` and ``line_rate_queues``.
+   * - C14
+     - Each downlink sends 64- to 200-byte frames to its own uplink, which drains one queue at line rate
+       with ``ul_ready`` high while that queue is also written. The read reaches bank 7 of a page in the
+       cycle after the writer linked a new page from it, and waits a cycle for the new page's frame-end
+       lookup. The read-ahead runs at its credit limit, so an uplink cycle five or six cycles later is idle
+       while an eligible frame waits. This happens once or twice in about a third of 30,000-cycle runs,
+       and the data stay intact.
+     - moderate
+     - The read takes a freshly linked page's frame-end row from a registered copy of the linking write and
+       no longer waits for its lookup (plan, Pages and lookups).
+     - Run ``line_rate_queues``.
 
 Protocol models
 ---------------

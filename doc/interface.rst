@@ -286,9 +286,10 @@ A flit is transferred in a cycle in which ``ul<u>_valid`` and ``ul<u>_ready`` ar
 leaves as its data flits, the first with ``ul_sop`` and the last with ``ul_eop`` and ``ul_empty``. A frame is
 open at the MAC from the transfer of its ``ul_sop`` flit to the transfer of its ``ul_eop`` flit.
 
-- While ``ul_valid`` is high and ``ul_ready`` low, the flit and its flags stay unchanged, except in the last
-  cycle of a send window (see below).
-- ``ul_valid`` falls without a transfer only in the last cycle of a send window or after it.
+- While ``ul_valid`` is high and ``ul_ready`` low, the flit and its flags stay unchanged, except where a
+  ``ul_sop`` flit is withdrawn and in the last cycle of a send window (see "Drain and deferral").
+- ``ul_valid`` falls without a transfer only where a ``ul_sop`` flit is withdrawn or after a send window.
+  The MAC must accept such a withdrawal, after which no frame is open.
 - An abort is a cycle with ``ul_stomp`` high and ``ul_valid`` low. It needs no handshake. The MAC ends an
   open frame at once with a stomped FCS, and ignores an abort while no frame is open.
 - A ``ul_sop`` flit transferred while a frame is open aborts the open frame in the same way. The partition
@@ -338,10 +339,11 @@ queue at or above ``NUM_QUEUES`` sends nothing.
 - A frame whose rule cannot be met even in the first cycle of a whole window, ceil(F x R / 16) + 1 > S - G,
   is dropped when it reaches the head of the queue in a window, and counted in ``DROPS``. For frames of
   9,216 bytes at the reset rate this needs a send window of at least 280 cycles.
-- A presented ``ul_sop`` flit that is not transferred by the end of the window is withdrawn, and the frame
-  is not open. It is presented again in a later slot. If the frame has more than one data flit and its
-  ``ul_sop`` flit is still waiting in the last window cycle, ``ul_valid`` falls in that cycle, because a
-  transfer there would open a frame that could only end stomped.
+- A presented ``ul_sop`` flit that is not transferred stays presented, unchanged, while the deferral rule
+  holds. It is withdrawn (``ul_valid`` falls) in the first window cycle in which the rule no longer holds,
+  because a transfer there could open a frame that cannot finish whole in the window. So a held first flit
+  is never transferred in the last window cycle. A withdrawn first flit does not count in ``DEFERRALS``. Its
+  frame is not open, stays at the head of the queue and is presented again in a later slot.
 - Closing: if a frame is open in the last window cycle (L = 1), the flit presented in that cycle carries
   ``ul_eop`` and ``ul_stomp``. It is the frame's next flit if that flit has been in the partition for at least
   eight cycles, a filler with data zero and ``ul_empty`` = 63 if the flit has not arrived, and either one

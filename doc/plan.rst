@@ -234,8 +234,10 @@ Pages and lookups
   the page number, registered, then one by the low half. A lookup answers in the cycle after its page is
   presented, and the table write of that cycle's edge is forwarded, so the answer is the table as it stands
   after that edge. A read that enters the next page waits until that page's link and frame ends have been
-  looked up. The two stages keep the latency within the interface's eight cycles (see Cut-through
-  latency).
+  looked up. A page linked at the last edge is the exception. It holds only the flit whose write linked it
+  and the write of this cycle, so the read takes its frame-end row from a registered copy of the linking
+  write and does not wait (design review C14). The two stages keep the latency within the interface's
+  eight cycles (see Cut-through latency).
 - Free pages. A 256-bit map marks the free pages. The lowest free page is found in one cycle and moves into a
   two-entry prefetch in the next, so a flit in bank 0 opens its page from the prefetch without a search. A
   page freed in the two cycles before a header may not yet count toward that header's admission.
@@ -285,10 +287,11 @@ The drain engine serves the queue that the calendar names for its uplink.
 - Closing flit. If a frame is still open in the last cycle of the send window, the flit presented in that
   cycle carries ``ul_eop`` and ``ul_stomp``. It is the frame's next stored flit, or a filler. The engine
   does not need to know whether the MAC will be ready in that cycle.
-- Waiting first flit. A ``ul_sop`` flit that has waited with ``ul_ready`` low into the last cycle of the
-  window is withdrawn in that cycle, unless its frame has one data flit. Taken there, it would open a frame
-  that can only close stomped, and the frame would be lost to a truncation instead of waiting for a later
-  slot.
+- Waiting first flit. A ``ul_sop`` flit that waits with ``ul_ready`` low stays presented while the deferral
+  rule holds, and is withdrawn in the first cycle in which the rule no longer lets its frame start. Taken
+  there, it could open a frame that cannot finish in the window, and the frame would be lost to a truncation
+  instead of waiting for a later slot. A held first flit therefore never leaves in the last window cycle.
+  The withdrawn frame stays at the head and is not counted as a deferral.
 - Abort. If the closing flit is not taken, the engine drives an abort in the first cycle after the window,
   ``ul_stomp`` high with ``ul_valid`` low, which needs no handshake. Either way the MAC ends the frame with a
   stomped FCS.
