@@ -200,7 +200,7 @@ scan chains and the top's measured size.
        page is linked only while its queue holds a page. It also has the free map with its finder and
        two-entry prefetch, the two-stage lookups with forwarding at the head and at the read position, and
        the discard at one page in three cycles, which cuts a frame still arriving. No counterexample.
-     - Pipeline model (two queues, four banks, three pages; 6,947,159 states, pass in 258 s on four
+     - Pipeline model (two queues, four banks, three pages; 5,953,903 states, pass in 570 s on two
        threads), and four changed copies that fail on the page, loss, order and freed-read checks (Protocol models).
        Runs ``truncation`` and ``admission``.
    * - C4

@@ -16,7 +16,7 @@ verifier with ``cc -O2 -mcx16 -pthread`` into ``build/model/``, and runs it.
 A run fails on a counterexample, on a cover point that no state reaches, and
 when it runs past five minutes. The logs stay in ``build/model/``.
 
-Final runs, with four threads:
+Final runs, the crossbar's with four threads and the pipeline's with two:
 
 ================================ ========== ============ ========== ===================
 Run                              States     Rules fired  Time       Result
@@ -28,13 +28,14 @@ Run                              States     Rules fired  Time       Result
                                                                     expected
 ``crossbar_light_load_no_aging`` 18,610     47,990       below 1 s  counterexample,
                                                                     expected
-``port_pipeline``                6,947,159  38,516,236   340 s      pass
+``port_pipeline``                5,953,903  30,256,240   570 s      pass
 ================================ ========== ============ ========== ===================
 
-The pipeline run was timed with three threads and took 340 s. ``make model``
-runs it with four and has not been run as a whole with this model, so its
-margin to the five-minute limit is not measured. The counterexample runs stop at their first error, so their
-counts vary a little from run to run with four threads.
+The pipeline run took 570 s with two threads, in 434 MB, so ``make model``
+with ``MODEL_THREADS=2`` fails it on the five-minute limit. The make rule's
+default of four threads has not been timed with this model.
+The counterexample runs stop at their first error, so their counts vary a
+little from run to run with four threads.
 
 The four other crossbar runs are copies of ``crossbar.m`` with some constants
 changed, made by the make rule. ``crossbar_incast`` and ``crossbar_light_load``
@@ -356,8 +357,8 @@ the Flatworm-VOQ plan, section "Pages and lookups", and contains:
   the frame from the next cycle.
 - The drain, with reads of one or two banks a cycle (a frame's header is read
   in the same cycle as the previous frame's last data flit), the deferral rule,
-  the uplink with ``ul_ready`` free in every cycle, the closing flit or the
-  abort (``ul_stomp`` with ``ul_valid`` low). A read that empties the queue at
+  the uplink with ``ul_ready`` free in every cycle, the withdrawal of a
+  waiting start of frame, the closing flit or the abort (``ul_stomp`` with ``ul_valid`` low). A read that empties the queue at
   a page end leaves its position open and takes the next written flit's
   position. A slot takes up its queue from the head once the head has stopped
   moving.
@@ -403,12 +404,13 @@ Checks
   twice, and an admitted frame always finds a page in the prefetch.
 - No write stalls, and no bank is read twice in a cycle or in two successive
   cycles.
-- No start of frame leaves without passing the deferral rule, a cut concerns
+- No start of frame leaves without passing the deferral rule or in a cycle in
+  which the rule fails, a cut concerns
   the frame that ingress is receiving, and a head advance request never
   merges the counts of two queues.
 - No deadlock (the checker's own detection).
 
-Thirty-one cover points make sure the run reaches every case the checks are
+Thirty-three cover points make sure the run reaches every case the checks are
 meant for. Those on the page rules are a page freed as the head leaves it, a
 queue emptied after its last bank that frees its page, the same with a flit
 written in that cycle, a new page of an empty queue that is not linked, a
@@ -421,7 +423,8 @@ and a slot waiting for its queue's head. The others are those of the previous
 model: a write waiting for a read, a holding register written and emptied in
 one cycle, drops, deferrals, the double read also across a page, every kind
 of closing flit and abort, and a truncated remainder that is stored, partly
-stored or still to arrive.
+stored or still to arrive. Two more cover a waiting start of frame withdrawn
+before the closing cycle and in it.
 
 Sizes
 ~~~~~
@@ -462,6 +465,9 @@ Left out
 - The frame-end table's own lookups. The model reads the end bits directly at
   read issue and has the design's wait of three cycles after a page change
   instead.
+- The registered copy of a linking write, from which the design's read takes
+  the frame ends of a page linked at the last edge (design review C14). The
+  model's read still waits a cycle after a forwarded link.
 - The engine's hand-over of heads and counts to the per-queue registers. The
   model keeps every queue's head in one place, and the engine only selects
   which queue it moves.
@@ -484,7 +490,10 @@ Decisions
   cycle. A start of frame is presented only in a window cycle with at least as
   many cycles left as the frame has flits, and only while no head advance
   request of another queue waits. A frame that fails the rule is deferred, and
-  its queue is read again from the head in its next slot.
+  its queue is read again from the head in its next slot. A start of frame
+  that waits for ``ul_ready`` is withdrawn in the first cycle with fewer
+  cycles left than its frame has flits, and its queue is then read again from
+  the head in its next slot, as after a deferral.
 - The head advances, and frees pages, as flits leave at the uplink or are
   discarded, never as they are read. A page is freed when the head leaves it,
   which happens when the head passes the last bank. A queue that empties
@@ -507,10 +516,10 @@ Decisions
 - The closing cycle is the last cycle of the window. The closing flit is the
   open frame's next flit only if that flit is already in the read-ahead FIFO,
   and a filler otherwise. When it is the frame's own last flit it goes out with
-  ``ul_eop`` and without ``ul_stomp``. A start of frame still waiting in the
-  closing cycle is withdrawn. The model aborts in the closing cycle when
-  ``ul_ready`` is low there, where the specification drives the abort in the
-  first cycle after the window. No check depends on which.
+  ``ul_eop`` and without ``ul_stomp``. No start of frame leaves in the closing
+  cycle, where the rule fails for every frame. The model aborts in the closing
+  cycle when ``ul_ready`` is low there, where the specification drives the
+  abort in the first cycle after the window. No check depends on which.
 - A frame is dropped as longer than the whole window only at the first
   decision of a slot, when it is the head frame.
 
@@ -518,9 +527,10 @@ Findings
 ~~~~~~~~
 
 The run finds no counterexample to the design's page rules, its prefetch, its
-lookups with forwarding or its discard. Each of the four main checks was seen
-to fail on a copy of the model with one rule changed, each within a few
-seconds. The state counts at the first error vary a little from run to run.
+lookups with forwarding or its discard, nor to the withdrawal of a waiting
+start of frame. Each of the four main checks, and the check of the deferral
+rule at the uplink, was seen to fail on a copy of the model with one rule
+changed, each within a few seconds. The state counts at the first error vary a little from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -539,11 +549,18 @@ seconds. The state counts at the first error vary a little from run to run.
      - ``Assertion failed: ... data flit out of order``, 82,924 states
    * - A slot takes up its queue while the head is still moving over a discard
      - ``Assertion failed: ... read of a freed page``, 25,387 states
+   * - A waiting start of frame is not withdrawn and may leave up to the
+       closing cycle
+     - ``Assertion failed: ... start of frame sent where the deferral rule
+       fails``, 4,890 states
 
 In the last copy a read of a row that the head has already passed first fails
 as a read of an unwritten row, and a dropped frame is then found not to be the
 head frame. The copy therefore also returns no data for such a row and drops
 the head-frame check, so that the read reaches a page that has been freed.
+In the copy without the withdrawal, a frame of two data flits is presented in
+the long window with three cycles left, ``ul_ready`` is low in that cycle, and
+the frame is taken with two cycles left, where it can only be truncated.
 
 The earlier findings still hold. A read issued from the count in its write
 cycle finds its flit still in a holding register, and a page freed when its
@@ -607,6 +624,11 @@ phase, and sweep the arrival of the watched frame over one frame period.
 15  A truncation whose remainder is still arriving, with the stored part ending at
     a page end: the discard passes the stored part, ingress drops the rest, and
     the queue's next frame follows in the same page or a new one.
+16  A first flit held with ``ul_ready`` low past the last cycle in which the
+    deferral rule lets its frame start, for frames of one and more data flits:
+    ``ul_valid`` falls in the first cycle in which the rule fails, no first flit
+    leaves in the last window cycle, and the frame goes whole in the queue's
+    next slot without a count in ``DEFERRALS``.
 === ================================================================================
 
 For the specification

@@ -780,6 +780,23 @@ begin
   end;
 
   -- UPLINK
+  -- A waiting start of frame is withdrawn in the first cycle in which the
+  -- deferral rule fails, because a transfer there could open a frame that
+  -- cannot finish in the window. Its frame stays at the head for the queue's
+  -- next slot, as a deferred one does.
+  if slot.phase = SEND & drain.presented & slot.left < drain.fifo[0].length then
+    cover "waiting start of frame withdrawn before the closing cycle" slot.left > 1;
+    cover "waiting start of frame withdrawn in the closing cycle" slot.left = 1;
+    drain.state := STOPPED;
+    clear_read();
+    drain.fifo_count := 0;
+    for k := 0 to FIFO_DEPTH - 1 do
+      undefine drain.fifo[k];
+    end;
+    drain.presented := false;
+    discard := true;
+  end;
+
   -- Flits that leave are passed to the head advance engine; the header leaves
   -- with the first data flit.
   if slot.phase = SEND & slot.left > 1 then
@@ -791,6 +808,7 @@ begin
       undefine drain.fifo[FIFO_DEPTH - 1];
       drain.fifo_count := drain.fifo_count - 1;
       assert flit.index > 1 | drain.presented "start of frame sent without the deferral check";
+      assert flit.index > 1 | slot.left >= flit.length "start of frame sent where the deferral rule fails";
       drain.presented := false;
       mac_flit(flit, flit.index = flit.length - 1, false);
       if flit.index = 1 then
