@@ -285,7 +285,8 @@ Claims that the review checked and found holding:
      - moderate
      - A held first flit stays presented while the deferral rule holds and is withdrawn in the first window
        cycle in which it no longer holds. The frame stays at the head, is not counted as a deferral and
-       goes whole in a later slot (interface, Drain and deferral).
+       goes whole in a later slot, and the window starts no other frame after it (interface, Drain and
+       deferral).
      - Runs ``held_first`` and ``line_rate_queues``.
    * - C12
      - No test holds a one-flit frame valid at one cycle left, and the reference skips that cycle, so a

@@ -343,7 +343,8 @@ queue at or above ``NUM_QUEUES`` sends nothing.
   holds. It is withdrawn (``ul_valid`` falls) in the first window cycle in which the rule no longer holds,
   because a transfer there could open a frame that cannot finish whole in the window. So a held first flit
   is never transferred in the last window cycle. A withdrawn first flit does not count in ``DEFERRALS``. Its
-  frame is not open, stays at the head of the queue and is presented again in a later slot.
+  frame is not open, stays at the head of the queue and is presented again in a later slot. The uplink
+  sends nothing more in that window.
 - Closing: if a frame is open in the last window cycle (L = 1), the flit presented in that cycle carries
   ``ul_eop`` and ``ul_stomp``. It is the frame's next flit if that flit has been in the partition for at least
   eight cycles, a filler with data zero and ``ul_empty`` = 63 if the flit has not arrived, and either one
