@@ -504,3 +504,30 @@ files named in the last column.
      - 0 (router), DRC and LVS clean
      - 10.60% hold cells
      - signoff_8.rst
+   * - uplink_port
+     - GDS with the drain engine's withdrawal and page-crossing fixes, from d85131c; flow gate
+     - +1.1 (flow gate)
+     - 
+     - +5.8 (flow gate, FF)
+     - 
+     - 0 (router)
+     - 62%, 72,611 cells
+     - drain_fix_1.rst
+   * - uplink_port
+     - whole sign-off run on that layout (checks reported by the time of landing)
+     - -4.0 (sign-off, in_data)
+     - 3 ends
+     - met (sign-off)
+     - 
+     - 0 (router), LVS clean
+     - 4.32% hold cells
+     - signoff_9.rst
+   * - voq_group
+     - detailed route and ECO's first round on those views, from d85131c; stopped in the ECO's second round
+     - -240.1 (flow, after route)
+     - 1,000+ ends
+     - -48.2 (flow, SS)
+     - 15,686 markers
+     - 0 (router)
+     - 
+     - drain_fix_1.rst

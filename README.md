@@ -12,36 +12,37 @@ AXI4-Lite.
 
 The top `voq_group` as routed from commit 2ea91b5 (Top route 5, Sign-off 8): the four partitions above the
 south band with the downlink buffers, the crossbar, the calendar and the registers. The partition's picture,
-`doc/images/uplink_port.png`, is of the build of Sign-off 6, whose floorplan B keeps.
+`doc/images/uplink_port.png`, is of its layout of Drain fix 1.
 
 ## Targets and results
 
-Top figures come from Sign-off 8, the top's whole run on the layout of commit 2ea91b5 with the partition's
-views of B, and the project's checks on that layout. Partition figures come from Sign-off 7 on commit faff3be
-(B). The RTL has not changed since; of the flow's later changes the partition meets only the further
-detailed-route calls, which act only where violations remain, and its route has none. Later commits change
-only documents, records and `signoff/pending`. The partition is signed off on B; the top is not. Figures that rest on the
-macros' typical-only models are estimates.
+The RTL of commit d85131c (the drain engine's withdrawal and page-crossing fixes) is laid out at both levels
+in Drain fix 1. Partition figures come from that layout and its whole sign-off run, Sign-off 9. The top's
+rebuild on the new partition routed clean, but its ECO had not ended when these figures were
+written and its sign-off has not run: top figures marked (Sign-off 8) are
+of the layout of commit 2ea91b5, whose partition views predate the drain engine's fixes, and those marked
+(Drain fix 1) are the flow's own. Neither level is signed off. Figures that rest on the macros' typical-only
+models are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition (B): +12.5 ps, met at SS, TT and FF in every mode; top: -232.6 ps at SS on 1,871 ends (the crossbar's output registers into partition 0's in_data), -31.6 ps at TT on 8 ends; flat across the hierarchy -251.9 ps at SS (3,927 ends) and -40.3 ps at TT, met in shift and capture | partition met, top open |
-| Hold | slack at least 0 in every mode and corner | partition (B): +2.2 ps, met at SS, TT and FF in every mode; top: met at SS, TT and FF in every mode, by sign-off and flat across the hierarchy (least +4.2 ps flat, FF func) | met |
+| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition: -4.0 ps at SS on 3 in_data ends (Sign-off 9; the flow's extraction reads +1.1 ps), met at TT and FF and in shift and capture; top: -232.6 ps at SS on 1,871 ends (the crossbar's output registers into partition 0's in_data), -31.6 ps at TT on 8 ends (Sign-off 8); -240.1 ps at SS by the flow after detailed route (Drain fix 1); flat across the hierarchy -251.9 ps at SS and -40.3 ps at TT, met in shift and capture (Sign-off 8) | open at both levels |
+| Hold | slack at least 0 in every mode and corner | partition: met at SS, TT and FF in every mode (Sign-off 9); top: met at SS, TT and FF in every mode, by sign-off and flat across the hierarchy (Sign-off 8); on the new layout the flow reads -48.1 ps after detailed route, before the ECO's hold repair, which had not ended at the time of these figures (Drain fix 1) | partition met, top not judged on the new layout |
 | Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL, and the command's gate-level runs) | met |
 | Downlink acceptance in the workload | 100% | 100.00 (bench `workload`) | met |
-| Cells per partition | about 69,000 | 72,824 synthesized at NUM_QUEUES = 15 (B) | 5.5% over the estimate |
+| Cells per partition | about 69,000 | 72,611 synthesized at NUM_QUEUES = 15 (Drain fix 1) | 5.2% over the estimate |
 | Cells in the top | about 33,000 (planned 70,000, the plan, Levels and units) | 74,382 synthesized, with the downlink port registers | off the specification's estimate, 6% over the plan |
-| Partition utilization | 62% | 62% routed (B) | met |
+| Partition utilization | 62% | 62% routed (Drain fix 1) | met |
 | Channels between partitions | at most 12 um | 11.964 um | met |
 | Outline | about 1.4:1, die area at most 505,000 um2 | 832.572 x 605.880 um, 504,439 um2 (1.37:1); the command's goals check passes | met |
 | Scan chains | at most 1,200 flops, balanced | partition 32 x 689-690, top 20 x 1,127-1,128, ordered by the clock tree; all 148 shift with the staggered clocks on the final netlists, and BIST through AXI4-Lite and the four-state reset check pass on them (Sign-off 8) | met |
-| SLVT share | at most 28% of cells | partition 16.16% (B), top 18.75% | met |
-| Hold buffers | under 7% of cell area in every mode | partition 4.24% (B), top 10.60% (all modes together) | partition met, top missed |
+| SLVT share | at most 28% of cells | partition 17.65% (Drain fix 1), top 18.75% | met |
+| Hold buffers | under 7% of cell area in every mode | partition 4.32% (Drain fix 1), top 10.60% (all modes together) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | both levels route with 0 violations at HEAD (Top route 5), and the command's routing, DRC and LVS checks pass on both | met |
+| Routing | clean | both levels route with 0 violations in the first call (Drain fix 1); the command's routing and LVS checks pass on the partition (Sign-off 9), and routing, DRC and LVS passed on the top's layout of Sign-off 8 | met |
 | Power at the workload | none of its own (IR rests on it) | partition 173.1 mW (sign-off, B) | estimate |
-| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command reads 11.09%, drawing each partition's power at one point a strap (a 'tool:' row); project's check 7.16% func and 6.71% in the top's shift window, at the band's pin channel near x = 349 um; partition: the command's ir check passes (B), project's check 1.44% func (at the input port buffers on its south edge) and 0.98% shift on B | sign-off partition met; project's check open at both levels |
-| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 454.8 ps at most, 415.1 ps mean (B); top's registers 710.4 ps at most, 671.9 ps mean; partitions' registers up to 714.1 ps | missed |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command reads 11.09%, drawing each partition's power at one point a strap (a 'tool:' row); project's check 7.16% func and 6.71% in the top's shift window, at the band's pin channel near x = 349 um; partition: the command's ir check passes (Sign-off 9), project's check 1.44% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 1) | sign-off partition met; project's check open at both levels |
+| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 459.5 ps at most, 428.6 ps mean (Drain fix 1); top's registers 710.4 ps at most, 671.9 ps mean; partitions' registers up to 714.1 ps | missed |
 | Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes on the partition (B) and passed on the top's layout A (Sign-off 7); on this layout it fails, ring stage 1 up to 54.3 ps from the mean at SS (Sign-off 8, audit checks alone); the project's layout check reads ring stage 1's port registers up to 51.2 ps before the top's mean at SS | partition met, top open |
 | Sign-off | SIGNOFF PASS | top: SIGNOFF FAIL, 21 checks pass, among them gatesim 24 of 24, DRC, LVS and routing; failed: sdc, exceptions, clocks and constrained (the timing audit of shift at SS did not finish in 120 minutes) and levels (a stale row, since removed); open: slack, electrical, ir (Sign-off 8); partition (B): SIGNOFF PASS, 27 checks pass (Sign-off 7) | partition signed off, top open |
 
@@ -49,24 +50,24 @@ macros' typical-only models are estimates.
 
 Closed: the specification and interface, the review table, the protocol models, the RTL of both levels,
 the self-checking testbench with its reference model, constraints for func, shift and capture, and the flow
-from synthesis to GDS at both levels with every stage scripted and saved. Both levels route without a
-violation at HEAD: the top's straps in the north strip now keep 0.9 um off the partitions' pins, which
-had left 120 of 133 violations (Top route 5, review row L19). On that layout the top's whole run passes
-routing, DRC, LVS, gate-level simulation 24 of 24 and hold at every corner and mode, and the scan shift
-through all 148 chains, BIST through AXI4-Lite and the four-state reset check pass on the final netlists
-(Sign-off 8). The partition `uplink_port` is signed off: its whole run on B gives
-SIGNOFF PASS with 27 checks passing (Sign-off 7). Its inputs from top registers count on 20 ps of the
-top register's clock-to-output, and ports are buffered again after each setup repair, so its hold and
-electrical checks pass; with the drain engine's fix its setup is met as well (Sign-off 7, review row L17).
-The gate-level failure of `reset_axi` was traced to the partition's drain engine, which let a first flit
-held into the last window cycle go out as a stomped one-flit frame; it is fixed and covered by
-`slot_close`, and 96 of 96 gate-level runs pass with the fix (Gatesim 1). The routed netlists are proved
-equal to the RTL. The hand-off (`make handoff`), the pin tables with their ring check and the IR maps are
-written (Hand-off 1, integration notes).
+from synthesis to GDS at both levels with every stage scripted and saved. The drain engine withdraws a held
+first flit in the first window cycle in which the deferral rule no longer lets its frame start, then starts
+nothing more in that window, and crosses into a page that the writer has just linked without waiting for its
+lookup (review rows C11 to C14); the bench's `held_first` and `line_rate_queues` fail on the RTL before these
+fixes and pass after them, and the bench passes 26 of 26 runs. The flow gate now reads the modes and scenes
+as the flow's stages do, so its test-mode hold and setup figures count from the registers' clock arrival;
+it is seen to fail on an unlisted top hold miss (Drain fix 1). Both levels of that RTL route with 0
+violations. The partition's whole run on it passes 27 of its 28 judged checks and misses setup by 4.0 ps on
+three `in_data` ends (Sign-off 9). The top's whole run, the gate-level runs and the scan, BIST and reset
+checks on the final netlists are of the top's earlier layout (Sign-off 8), whose partition predates these
+fixes. The hand-off (`make handoff`), the pin tables with their ring check and the IR maps were written
+from earlier layouts (Hand-off 1, integration notes).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Setup at the top: -232.6 ps at SS on 1,871 ends (Sign-off 8). The misses cross the band over about 350 um: the
+- Setup in the partition: -4.0 ps at SS on three `in_data` ends into the ingress registers, where the
+  flow's extraction reads +1.1 ps (Sign-off 9).
+- Setup at the top: -232.6 ps at SS on 1,871 ends (Sign-off 8), -240.1 ps by the flow on the new layout. The misses cross the band over about 350 um: the
   crossbar's registers into partitions 0 and 3, the downlink buffers' read registers into the crossbar, and
   the partitions' `cfg_rdata` into the register file at the west end (review row L18). Fixing the crossbar's
   output inverters at its edges cured the first class and made the second worse by 156 ps, so it was not
@@ -85,12 +86,17 @@ Open, each listed with its figure in `signoff/pending`:
   against 1.0%. The command's top ir check draws each partition's power at one point a strap and reads
   11.09% at the partitions' mid-height, so that row is a 'tool:' row and the project's check stands in
   (Top IR 1, Sign-off 8).
-- The drain engine still truncates a frame of three or more data flits whose first flit is taken with fewer
-  cycles left than it has flits, where it could wait for a later slot (review row C11), and two test and
-  model gaps around the closing cycle (C12, C13). The fix and its tests stand on branch `drain-window`
-  (the bench passes, and so does the partition's flow gate), not merged: the top on that partition's views
-  left 49 route violations in the band (Top route 5). The band's route has too little margin: about
-  15,400 global-route overflow markers, which move with every change of the partition's views.
+- The band's route has little margin: about 15,700 global-route overflow markers, which move with every
+  change of the partition's views. On the views of a first build of the drain engine's fixes the top's
+  detailed route hovered between 68 and 1,100 violations for 28 iterations before it was stopped (Drain
+  fix 1). The flow's last detailed-route round, which clears and routes again the nets of remaining
+  violations, has not yet run on a real violation.
+- The partition pipeline model passes with the drain engine's withdrawal rule (5,953,903 states), but it
+  took 570 s at two threads, and `make model` at four threads on a loaded machine stopped it at the
+  five-minute limit, so `make model` fails on time. It has not been timed alone at four threads.
+- The top's whole sign-off run on the layout of Drain fix 1 has not been made, nor the project's checks on
+  its final netlists (scan shift, BIST, reset check, flat timing, top IR), so every top figure from the
+  command is of Sign-off 8.
 - Release 1.0: no release run has been made yet.
 - The bench's remaining weaknesses (Bench on the RTL): its estimate of a downlink buffer's occupancy is exact
   only in the incast run, and from the ports a partition that takes flits while its logic is in reset is
@@ -113,7 +119,7 @@ sign-off command in full at each level and the project's checks; `make handoff` 
 views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) and the pin tables, as
 the integration notes describe. `make model` runs the protocol models outside
 CI. Stages rerun only when the content of their inputs changes; results go to `build/`. `make bench-rtl` runs
-every bench test at two seeds in the simulator in about a minute. The top's whole sign-off run with 14 jobs
+every bench test at two seeds in the simulator in about two minutes. The top's whole sign-off run with 14 jobs
 peaked above the 47 GB of its machine (Sign-off 5), and with 10 jobs it reached 48.2 GB in six minutes; with
 8 jobs it peaked at 46.9 GB of used memory and took 2 h 34 min (Sign-off 7). `make signoff` runs each level
 with 4 jobs (`SIGNOFF_CORES`) and builds the top's layout beside the partition's run, which with 8 jobs
