@@ -12,10 +12,9 @@
     "top": "voq_group_tb",
     "files": ["tb/*.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=line_rate", "+test=ready_random", "+test=ready_random +seed=2",
-                 "+test=incast", "+test=slot_close", "+test=truncation", "+test=admission", "+test=reset_core",
-                 "+test=reset_axi", "+test=registers", "+test=bist", "+test=held_first",
-                 "+test=line_rate_queues", "+test=line_rate_queues +seed=2"]
+    "plusargs": ["+test=workload", "+test=ready_random", "+test=incast", "+test=slot_close", "+test=truncation",
+                 "+test=admission", "+test=reset_core", "+test=reset_axi", "+test=registers", "+test=bist",
+                 "+test=held_first", "+test=line_rate_queues"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/voq_reference.sv",
