@@ -98,6 +98,9 @@ Open, each listed with its figure in `signoff/pending`:
   its final netlists (scan shift, BIST, reset check, flat timing, top IR), so every top figure from the
   command is of Sign-off 8.
 - Release 1.0: no release run has been made yet.
+- The sign-off command takes at most twelve bench runs, so its list for the top leaves out `line_rate` and
+  the second seeds of `ready_random` and `line_rate_queues`, which `make bench-rtl` runs. The partition's
+  list does not yet hold `held_first` or `line_rate_queues`.
 - The bench's remaining weaknesses (Bench on the RTL): its estimate of a downlink buffer's occupancy is exact
   only in the incast run, and from the ports a partition that takes flits while its logic is in reset is
   caught only when the gap exceeds about 9 cycles.
