@@ -99,3 +99,10 @@ which clears the nets of remaining violations, did not run, since the first call
 
 Not run on this layout: the top's sign-off, flat timing, the scan shift, BIST and reset checks on its
 netlist, the top's IR check and the layout picture.
+
+The top's bench in the sign-off command, with its list of twelve runs (``signoff run signoff/voq_group.toml
+--only bench -j 3``, 698 s, on the RTL of this build and the bench that holds the two new tests):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 698 s

@@ -44,7 +44,7 @@ models are estimates.
 | IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command reads 11.09%, drawing each partition's power at one point a strap (a 'tool:' row); project's check 7.16% func and 6.71% in the top's shift window, at the band's pin channel near x = 349 um; partition: the command's ir check passes (Sign-off 9), project's check 1.44% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 1) | sign-off partition met; project's check open at both levels |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 459.5 ps at most, 428.6 ps mean (Drain fix 1); top's registers 710.4 ps at most, 671.9 ps mean; partitions' registers up to 714.1 ps | missed |
 | Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes on the partition (B) and passed on the top's layout A (Sign-off 7); on this layout it fails, ring stage 1 up to 54.3 ps from the mean at SS (Sign-off 8, audit checks alone); the project's layout check reads ring stage 1's port registers up to 51.2 ps before the top's mean at SS | partition met, top open |
-| Sign-off | SIGNOFF PASS | top: SIGNOFF FAIL, 21 checks pass, among them gatesim 24 of 24, DRC, LVS and routing; failed: sdc, exceptions, clocks and constrained (the timing audit of shift at SS did not finish in 120 minutes) and levels (a stale row, since removed); open: slack, electrical, ir (Sign-off 8); partition of the current RTL: 19 checks pass, among them bench 15 of 15, equiv, LVS and routing, and slack fails by 4.0 ps (Sign-off 9, whose gate-level runs, DRC and timing audits had not reported at landing); the partition of B signed off (Sign-off 7) | open at both levels |
+| Sign-off | SIGNOFF PASS | top: SIGNOFF FAIL, 21 checks pass, among them gatesim 24 of 24, DRC, LVS and routing; failed: sdc, exceptions, clocks and constrained (the timing audit of shift at SS did not finish in 120 minutes) and levels (a stale row, since removed); open: slack, electrical, ir (Sign-off 8); partition of the current RTL: 19 checks pass, among them bench 15 of 15, equiv, LVS and routing, and slack fails by 4.0 ps (Sign-off 9, whose gate-level runs, DRC and timing audits had not reported at landing); the top's bench in the command, with its list of twelve runs, passes 16 of 16 items on this RTL (Drain fix 1); the partition of B signed off (Sign-off 7) | open at both levels |
 
 ## What is closed and what is open
 
