@@ -106,3 +106,8 @@ The top's bench in the sign-off command, with its list of twelve runs (``signoff
 .. code-block:: text
 
    PASS  bench        16 of 16 items passed, 698 s
+
+The project's CI checks on these builds, run by hand: the floorplan checks of both levels pass (partition 32
+chains of 689 to 690 flops, top 20 chains of 1,127 to 1,128), the four-state reset check on the RTL passes
+(control outputs known in all 400 cycles after reset), and the partition's early run on its placed DEF gives
+SIGNOFF PARTIAL with its five checks passing (sdc 29 of 29, 946 s). The top's early run was not made.
