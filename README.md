@@ -44,7 +44,7 @@ models are estimates.
 | IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command reads 11.09%, drawing each partition's power at one point a strap (a 'tool:' row); project's check 7.16% func and 6.71% in the top's shift window, at the band's pin channel near x = 349 um; partition: the command's ir check passes (Sign-off 9), project's check 1.44% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 1) | sign-off partition met; project's check open at both levels |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 459.5 ps at most, 428.6 ps mean (Drain fix 1); top's registers 710.4 ps at most, 671.9 ps mean; partitions' registers up to 714.1 ps | missed |
 | Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes on the partition (B) and passed on the top's layout A (Sign-off 7); on this layout it fails, ring stage 1 up to 54.3 ps from the mean at SS (Sign-off 8, audit checks alone); the project's layout check reads ring stage 1's port registers up to 51.2 ps before the top's mean at SS | partition met, top open |
-| Sign-off | SIGNOFF PASS | top: SIGNOFF FAIL, 21 checks pass, among them gatesim 24 of 24, DRC, LVS and routing; failed: sdc, exceptions, clocks and constrained (the timing audit of shift at SS did not finish in 120 minutes) and levels (a stale row, since removed); open: slack, electrical, ir (Sign-off 8); partition of the current RTL: 19 checks pass, among them bench 15 of 15, equiv, LVS and routing, and slack fails by 4.0 ps (Sign-off 9, whose gate-level runs, DRC and timing audits had not reported at landing); the top's bench in the command, with its list of twelve runs, passes 16 of 16 items on this RTL (Drain fix 1); the partition of B signed off (Sign-off 7) | open at both levels |
+| Sign-off | SIGNOFF PASS | top: SIGNOFF FAIL, 21 checks pass, among them gatesim 24 of 24, DRC, LVS and routing; failed: sdc, exceptions, clocks and constrained (the timing audit of shift at SS did not finish in 120 minutes) and levels (a stale row, since removed); open: slack, electrical, ir (Sign-off 8); partition of the current RTL: 20 checks pass, among them bench 15 of 15, gatesim 24 of 24, equiv, LVS and routing, and slack fails by 4.0 ps (Sign-off 9, whose mutants, DRC and timing audits had not reported at landing); the top's bench in the command, with its list of twelve runs, passes 16 of 16 items on this RTL (Drain fix 1); the partition of B signed off (Sign-off 7) | open at both levels |
 
 ## What is closed and what is open
 
@@ -57,8 +57,8 @@ lookup (review rows C11 to C14); the bench's `held_first` and `line_rate_queues`
 fixes and pass after them, and the bench passes 26 of 26 runs. The flow gate now reads the modes and scenes
 as the flow's stages do, so its test-mode hold and setup figures count from the registers' clock arrival;
 it is seen to fail on an unlisted top hold miss (Drain fix 1). Both levels of that RTL route with 0
-violations. The partition's whole run on it passes the 19 checks that had reported at landing and misses setup
-by 4.0 ps on three `in_data` ends (Sign-off 9). The top's whole run, the gate-level runs and the scan, BIST and reset
+violations. The partition's whole run on it passes the 20 checks that had reported at landing, gate-level runs 24 of
+24 among them, and misses setup by 4.0 ps on three `in_data` ends (Sign-off 9). The top's whole run, the gate-level runs and the scan, BIST and reset
 checks on the final netlists are of the top's earlier layout (Sign-off 8), whose partition predates these
 fixes. The hand-off (`make handoff`), the pin tables with their ring check and the IR maps were written
 from earlier layouts (Hand-off 1, integration notes).
