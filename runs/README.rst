@@ -523,10 +523,10 @@ files named in the last column.
      - 4.32% hold cells
      - signoff_9.rst
    * - voq_group
-     - detailed route and ECO's first round on those views, from d85131c; stopped in the ECO's second round
-     - -240.1 (flow, after route)
+     - GDS on those views, from d85131c; flow gate
+     - -240.2 (flow gate)
      - 1,000+ ends
-     - -48.2 (flow, SS)
+     - -11.1 (flow gate, FF)
      - 15,686 markers
      - 0 (router)
      - 

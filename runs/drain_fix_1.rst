@@ -92,10 +92,21 @@ The top on the new partition's views, from the floorplan:
 
 Of the detailed route's 3,988 s, about 35 minutes went to a late single-threaded phase in which the router
 leads long lone wires off the partitions (the repeated buses to u_port0 and u_port3), 6 to 33 s a net. The
-ECO's first round routed clean again in 2,239 s with the same phase; its second round had reached
-iteration 5 with 8,484 violations when these figures were written, and the build was stopped there, so the
-top has no final layout of this RTL yet and its gate was not run on one. Its last detailed-route round,
-which clears the nets of remaining violations, did not run, since the first call left none.
+ECO ran on the clean route in 4,628 s, each of its rounds routing clean again. The flow gate on the final
+layout (``make gate-voq_group``) passes with the rows of ``signoff/pending``:
+
+.. code-block:: text
+
+   voq_group:setup_slack:func                   fail, listed  worst -240.2 at SS
+   voq_group:hold_slack:func                    fail, listed  worst -5.6 at FF
+   voq_group:setup_slack:shift                  pass          worst 33.7 at SS
+   voq_group:hold_slack:shift                   pass          worst 11.3 at FF
+   voq_group:setup_slack:capture                pass          worst 1846.4 at SS
+   voq_group:hold_slack:capture                 fail, listed  worst -11.1 at FF
+   voq_group:router_drc                         pass          0 violations
+
+The last detailed-route round, which clears the nets of remaining violations, did not run, since the
+first call left none.
 
 Not run on this layout: the top's sign-off, flat timing, the scan shift, BIST and reset checks on its
 netlist, the top's IR check and the layout picture.

@@ -18,16 +18,15 @@ south band with the downlink buffers, the crossbar, the calendar and the registe
 
 The RTL of commit d85131c (the drain engine's withdrawal and page-crossing fixes) is laid out at both levels
 in Drain fix 1. Partition figures come from that layout and its whole sign-off run, Sign-off 9. The top's
-rebuild on the new partition routed clean, but its ECO had not ended when these figures were
-written and its sign-off has not run: top figures marked (Sign-off 8) are
+rebuild on the new partition routes clean and reaches GDS, but its sign-off has not run: top figures marked (Sign-off 8) are
 of the layout of commit 2ea91b5, whose partition views predate the drain engine's fixes, and those marked
 (Drain fix 1) are the flow's own. Neither level is signed off. Figures that rest on the macros' typical-only
 models are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition: -4.0 ps at SS on 3 in_data ends (Sign-off 9; the flow's extraction reads +1.1 ps), met at TT and FF and in shift and capture; top: -232.6 ps at SS on 1,871 ends (the crossbar's output registers into partition 0's in_data), -31.6 ps at TT on 8 ends (Sign-off 8); -240.1 ps at SS by the flow after detailed route (Drain fix 1); flat across the hierarchy -251.9 ps at SS and -40.3 ps at TT, met in shift and capture (Sign-off 8) | open at both levels |
-| Hold | slack at least 0 in every mode and corner | partition: met at SS, TT and FF in every mode (Sign-off 9); top: met at SS, TT and FF in every mode, by sign-off and flat across the hierarchy (Sign-off 8); on the new layout the flow reads -48.1 ps after detailed route, before the ECO's hold repair, which had not ended at the time of these figures (Drain fix 1) | partition met, top not judged on the new layout |
+| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition: -4.0 ps at SS on 3 in_data ends (Sign-off 9; the flow's extraction reads +1.1 ps), met at TT and FF and in shift and capture; top: -232.6 ps at SS on 1,871 ends (the crossbar's output registers into partition 0's in_data), -31.6 ps at TT on 8 ends (Sign-off 8); -240.2 ps at SS by the flow gate on the final layout (Drain fix 1); flat across the hierarchy -251.9 ps at SS and -40.3 ps at TT, met in shift and capture (Sign-off 8) | open at both levels |
+| Hold | slack at least 0 in every mode and corner | partition: met at SS, TT and FF in every mode (Sign-off 9); top: met at SS, TT and FF in every mode, by sign-off and flat across the hierarchy (Sign-off 8); on the new layout the flow gate reads -5.6 ps at FF in func (1 end) and -11.1 ps at FF in capture (7 ends), shift met (Drain fix 1) | partition met, top not judged on the new layout |
 | Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL, and the command's gate-level runs) | met |
 | Downlink acceptance in the workload | 100% | 100.00 (bench `workload`) | met |
 | Cells per partition | about 69,000 | 72,611 synthesized at NUM_QUEUES = 15 (Drain fix 1) | 5.2% over the estimate |
@@ -67,7 +66,7 @@ Open, each listed with its figure in `signoff/pending`:
 
 - Setup in the partition: -4.0 ps at SS on three `in_data` ends into the ingress registers, where the
   flow's extraction reads +1.1 ps (Sign-off 9).
-- Setup at the top: -232.6 ps at SS on 1,871 ends (Sign-off 8), -240.1 ps by the flow on the new layout. The misses cross the band over about 350 um: the
+- Setup at the top: -232.6 ps at SS on 1,871 ends (Sign-off 8), -240.2 ps by the flow gate on the new layout. The misses cross the band over about 350 um: the
   crossbar's registers into partitions 0 and 3, the downlink buffers' read registers into the crossbar, and
   the partitions' `cfg_rdata` into the register file at the west end (review row L18). Fixing the crossbar's
   output inverters at its edges cured the first class and made the second worse by 156 ps, so it was not
