@@ -44,17 +44,17 @@ $(1)_SCAN_ENABLE := $$(call flow_setting,$(1),SCAN_ENABLE)
 $(1)_SCAN_OUTPUT_PORTS := $$(sort $$(foreach port,$$(call flow_setting,$(1),SCAN_OUTPUTS),$$(firstword $$(subst [, ,$$(port)))))
 
 .PHONY: equiv-$(1)
-equiv-$(1): $(FLOW_LAST_STAGE)-$(1)
+equiv-$(1): $($(1)_LAST_STAGE)-$(1)
 	@rm -rf $$($(1)_EQUIV)
 	@mkdir -p $$($(1)_EQUIV)/inputs
 	@test -f $$($(1)_BUILD)/stages/ladder.txt || { echo "equiv-$(1): no stages in $$($(1)_BUILD)/stages"; exit 1; }
 	@cp -r $$($(1)_BUILD)/stages $$($(1)_EQUIV)/inputs/stages
-	@echo "equiv-$(1): reference and netlist of $(FLOW_LAST_DB), logs in $$($(1)_EQUIV)"
+	@echo "equiv-$(1): reference and netlist of $($(1)_LAST_DB), logs in $$($(1)_EQUIV)"
 	@$$(SYNTH) ref --top $$($(1)_TOP) $$(addprefix --lib ,$$($(1)_LIBS_SLOW)) \
 	  $$(addprefix --blackbox ,$$($(1)_BLACKBOXES)) $$(addprefix --remove-port ,$$($(1)_SCAN_OUTPUT_PORTS)) \
 	  --findings $$($(1)_EQUIV)/inputs/findings.txt -o $$($(1)_EQUIV)/inputs/reference.v $$($(1)_SOURCES) \
 	  > $$($(1)_EQUIV)/reference.log 2>&1 || { tail -n 20 $$($(1)_EQUIV)/reference.log; exit 1; }
-	@env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$(FLOW_LAST_DB) FLOW_EQUIV_INPUTS=$$($(1)_EQUIV)/inputs \
+	@env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$($(1)_LAST_DB) FLOW_EQUIV_INPUTS=$$($(1)_EQUIV)/inputs \
 	  FLOW_REMOVE_PORTS='$$($(1)_SCAN_OUTPUT_PORTS)' $$(LAYOUT_CHECK_RUN) flow/equiv_inputs.tcl \
 	  > $$($(1)_EQUIV)/netlist.log 2>&1 || { tail -n 20 $$($(1)_EQUIV)/netlist.log; exit 1; }
 	@cd $$($(1)_EQUIV) && { \
