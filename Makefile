@@ -21,11 +21,15 @@ CI_SIGNOFF_CORES := 4
 # SIGNOFF_FLAGS=--record writes a whole run's figures to runs/signoff.csv, for the record check.
 SIGNOFF_FLAGS :=
 
-.PHONY: ci flow-ci early-ci checks-ci $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) signoff own-checks handoff \
+.PHONY: ci flow-ci early-ci checks-ci $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) $(addprefix early-ci-,$(SIGNOFF_LEVELS)) signoff own-checks handoff \
   $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix handoff-,$(FLOW_LEVELS))
 
 # CONTINUOUS INTEGRATION
-# The two sign-off runs and the flow run side by side.
+# The two sign-off runs and the flow run side by side. The flow goes through detailed routing at both levels.
+# The partition goes on through its ECO to the final views that the top is laid out on, and its gate reads
+# the final database; the top stops at detailed routing, where its gate and the equivalence check read the
+# routed database, and its ECO runs in make signoff. Each level's early run starts once it is placed.
+
 ci:
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) flow-ci
 	@echo "ci: $(words $(SIGNOFF_LEVELS) flow) passed, 0 failed"
@@ -37,16 +41,19 @@ $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)): signoff-ci-%:
 
 flow-ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 1 finish-uplink_port finish-voq_group gate-ci equiv-ci early-ci checks-ci || exit 1; \
+	$(MAKE) --no-print-directory -j 2 voq_group_LAST_STAGE=droute voq_group_LAST_DB=route \
+	  $(addprefix early-ci-,$(SIGNOFF_LEVELS)) gate-ci equiv-ci checks-ci || exit 1; \
 	echo "$@: done in $$(( $$(date +%s) - start )) s"
 
-early-ci:
-	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --early build/$$level/place.def -j $(CI_SIGNOFF_CORES) \
-	    --out build/signoff/early-$$level || exit 1; \
-	done
+early-ci: $(addprefix early-ci-,$(SIGNOFF_LEVELS))
 
-checks-ci: check-floorplan-uplink_port check-floorplan-voq_group reset-check-rtl
+$(addprefix early-ci-,$(SIGNOFF_LEVELS)): early-ci-%: place-%
+	@start=$$(date +%s); \
+	signoff run signoff/$*.toml --early build/$*/place.def -j $(CI_SIGNOFF_CORES) --out build/signoff/early-$* || exit 1; \
+	echo "$@: done in $$(( $$(date +%s) - start )) s"
+
+checks-ci: $(addprefix place-,$(SIGNOFF_LEVELS))
+	@$(MAKE) --no-print-directory $(addprefix check-floorplan-,$(SIGNOFF_LEVELS)) reset-check-rtl
 
 # SIGN-OFF
 # The top's layout is built beside the partition's sign-off run, and the top's sign-off run then runs alone,

@@ -200,28 +200,32 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(level)_SETTINGS += $(filter-out %/settin
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)_LATE := $(wildcard $(addprefix flow/$(level)/,$(LATE_LEVEL_SCRIPTS)))))
 
 # LAST STAGE
+# The gate, the picture and the equivalence check read a level's last stage. LEVEL_LAST_STAGE and
+# LEVEL_LAST_DB on make's command line name an earlier one (CI's top stops at detailed route).
 FLOW_LAST_STAGE := finish
 FLOW_LAST_DB := final
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)_LAST_STAGE ?= $(FLOW_LAST_STAGE)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)_LAST_DB ?= $(FLOW_LAST_DB)))
 
 # REPORT AND GATE
 # The gate fails on a failing item that signoff/pending does not list, and on a report that it can't read.
 define level_report
 .PHONY: report-$(1) gate-$(1) picture-$(1)
 
-report-$(1): $(FLOW_LAST_STAGE)-$(1)
+report-$(1): $($(1)_LAST_STAGE)-$(1)
 	$$(call run_stage,$$($(1)_BUILD)/report,$$($(1)_SETTINGS) flow/report.tcl $$(wildcard constraints/$(1)/*.sdc) \
-	  $$($(1)_BUILD)/$(FLOW_LAST_STAGE).key,$$($(1)_BUILD)/reports/gate.txt, \
-	  env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$(FLOW_LAST_DB) $$(LAYOUT_CHECK_RUN) flow/report.tcl,stage $(FLOW_LAST_DB))
+	  $$($(1)_BUILD)/$($(1)_LAST_STAGE).key,$$($(1)_BUILD)/reports/gate.txt, \
+	  env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$($(1)_LAST_DB) $$(LAYOUT_CHECK_RUN) flow/report.tcl,stage $($(1)_LAST_DB))
 
 gate-$(1): report-$(1)
 	@tclsh scripts/flow_gate.tcl $(1) $$($(1)_BUILD)/reports/gate.txt signoff/pending
 
 # PICTURE
-picture-$(1): $(FLOW_LAST_STAGE)-$(1)
+picture-$(1): $($(1)_LAST_STAGE)-$(1)
 	@mkdir -p doc/images
-	@env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$(FLOW_LAST_DB) FLOW_PICTURE=doc/images/$(1).png $$(PICTURE_RUN) \
+	@env $$($(1)_LAYOUT_ENV) FLOW_STAGE=$($(1)_LAST_DB) FLOW_PICTURE=doc/images/$(1).png $$(PICTURE_RUN) \
 	  flow/picture.tcl > $$($(1)_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $$($(1)_BUILD)/logs/picture.log; exit 1; }
-	@echo "picture-$(1): doc/images/$(1).png from $$($(1)_BUILD)/$(FLOW_LAST_DB).def"
+	@echo "picture-$(1): doc/images/$(1).png from $$($(1)_BUILD)/$($(1)_LAST_DB).def"
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_report,$(level))))
