@@ -113,10 +113,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command (`signoff run --only lock,design,bench,coverage,mutants`) at both levels, the flow of
-both levels at full size through detailed routing and fill, a gate on each level's flow report against
-`signoff/pending`, equivalence of the routed netlists with the RTL, `signoff run --early` on each placed
-level, and the project's floorplan and reset checks. `make signoff` rebuilds every level to GDS and runs the
+It runs the sign-off command (`signoff run --only lock,design,bench,coverage,mutants`) at both levels and,
+beside it, the flow of both levels at full size through detailed routing. The partition goes on through its
+ECO to the final views that the top is laid out on; the top stops at detailed routing, and its ECO runs in
+`make signoff`. A gate holds each level's flow report (the partition's final database, the top's routed
+one) against `signoff/pending`, the equivalence checker proves the same netlists equal to the RTL, and
+`signoff run --early` and the project's floorplan check run on each level once it is placed, with the reset
+check on the RTL. `make signoff` rebuilds every level to GDS and runs the
 sign-off command in full at each level and the project's checks; `make handoff` writes the hand-off
 views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode) and the pin tables, as
 the integration notes describe. `make model` runs the protocol models outside
