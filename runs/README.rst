@@ -531,3 +531,12 @@ files named in the last column.
      - 0 (router)
      - 
      - drain_fix_1.rst
+   * - voq_group
+     - flow gate on the routed database of Drain fix 1, before the ECO (CI's gate from now on)
+     - -240.1 (flow gate)
+     - 
+     - -48.2 (flow gate, SS)
+     - 15,686 markers
+     - 0 (router)
+     - 
+     - ci_time_1.rst
