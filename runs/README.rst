@@ -540,3 +540,21 @@ files named in the last column.
      - 0 (router)
      - 
      - ci_time_1.rst
+   * - uplink_port
+     - GDS with a 10 ps setup margin in the ECO, from the clock tree of Drain fix 1; sign-off slack only
+     - +10.8 (sign-off)
+     - 
+     - -2.2 (sign-off, FF, in_data)
+     - 
+     - 0 (router)
+     - 
+     - partition_eco_1.rst
+   * - uplink_port
+     - the same with a 6 ps margin; not taken
+     - +5.5 (sign-off)
+     - 
+     - -2.1 (sign-off, FF, in_data)
+     - 
+     - 0 (router)
+     - 
+     - partition_eco_1.rst
