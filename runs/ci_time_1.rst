@@ -57,11 +57,19 @@ made here.
 Left open
 ---------
 
-The top's detailed route spends about 32 of its 66 minutes in one phase on one thread, leading the outer
-partitions' ``in_data`` buses off the blocks (``bus_repeater_u_port0_in_data_*`` and
-``bus_repeater_u_port3_in_data_*``), and the ECO's route repeats it. The repeaters of these buses sit in the
-channels beside the outer partitions, and the nets run on M6 and M7 over the partition to its M5 pins on the
-south edge. Those nets are held to M6 and M7, so each pin can only be reached by a via straight down onto
-it, and the 512 ``in_data`` pins stand 0.30 um apart on average (0.096 um at the closest) along 152 um of that
-edge. That this is the cause is a reading of the log and the
-routed DEF. It has not been tried.
+The top's detailed route spends about 32 of its 66 minutes in one phase on one thread ("ways off blocks
+and away from neighbours"), and the ECO's route repeats it. The nets that the log names there are the outer
+partitions' ``in_data`` buses into their last repeaters (``bus_repeater_u_port0_in_data_*`` and
+``bus_repeater_u_port3_in_data_*``, 49 nets named over both logs). Those repeaters stand in the 12 um
+channels beside the outer partitions, 5 to 31 um above the band (for example
+``bus_repeater_u_port0_in_data_10_1658`` at x = 211.5, y = 109.4 um, between u_port0 and u_port1), and the
+bus nets are held to M6 and M7, so each one must come down from M6 through the channel's M5 straps to a cell
+pin on M1. The router then reports:
+
+.. code-block:: text
+
+   [INFO DRT-9997] Long searches have found no way past fixed metal in 270 million steps. Most often pins
+   lie behind obstructions, supply wires or fixed wires. Later searches end early.
+
+That the repeaters' place in the channels is the cause is a reading of the log and the routed DEF. It has
+not been tried.
