@@ -64,12 +64,8 @@ partitions' ``in_data`` buses into their last repeaters (``bus_repeater_u_port0_
 channels beside the outer partitions, 5 to 31 um above the band (for example
 ``bus_repeater_u_port0_in_data_10_1658`` at x = 211.5, y = 109.4 um, between u_port0 and u_port1), and the
 bus nets are held to M6 and M7, so each one must come down from M6 through the channel's M5 straps to a cell
-pin on M1. The router then reports:
-
-.. code-block:: text
-
-   [INFO DRT-9997] Long searches have found no way past fixed metal in 270 million steps. Most often pins
-   lie behind obstructions, supply wires or fixed wires. Later searches end early.
+pin on M1. The router's log then says that long searches found no way past fixed metal, most often because
+pins lie behind obstructions or supply wires (quoted in Tools, Log excerpts).
 
 That the repeaters' place in the channels is the cause is a reading of the log and the routed DEF. It has
 not been tried.

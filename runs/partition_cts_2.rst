@@ -125,10 +125,7 @@ Partition views: the clock insertion that the top sees
 The partition's timing views gave a ``max_clock_tree_path`` of 280.5 to 305.0 ps at SS (181.6 to 194.6 at
 FF), while the partition's registers arrive at 394.6 to 473.7 ps late at SS (mean 428.2) by the flow's own
 extraction. The view stage extracts the routed partition without ``-for_timing``, and the layout tool's timer
-then sees none of the extracted wires::
-
-   [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this
-   extraction; -for_timing brings it at once.
+then sees none of the extracted wires, as its log says (quoted in Tools, Log excerpts).
 
 In a scratch session on ``final.odb`` the same extraction put the registers at 249.4 to 294.5 ps, which
 is the view's figure. Extracted with ``-for_timing``, the views give 451.1 to 475.3 ps at SS and 327.7 to

@@ -38,12 +38,9 @@ Results
      - +5.5 ps
      - -2.1 ps at FF, 2 ends (``in_data[116]``), in func, shift and capture
 
-Both margins close setup, and both move the hold miss to another ``in_data`` end. The ECO says why it stops:
-
-.. code-block:: text
-
-   [INFO RCX-0992] At some ends more of -hold_margin would cost the setup margin. There the rounds keep 0.173.
-   [INFO RCX-0970] The rounds end short of the target (hold), since round 4 was undone for too little gain.
+Both margins close setup, and both move the hold miss to another ``in_data`` end. The ECO's log says that
+at some ends more hold margin would cost the setup margin, so that its rounds keep 0.17 ps there, and that
+the rounds end short of the hold target (quoted in Tools, Log excerpts).
 
 The flow's own timer on the final database of the 6 ps run gives ``u_ingress.flit_data[116]`` setup
 +26.8 ps at SS and hold +0.21 ps at FF, where sign-off reads hold -2.1 ps, a difference of 2.3 ps. The path
