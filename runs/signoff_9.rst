@@ -18,7 +18,8 @@ The command's verdicts as they came in
    FAIL   slack 53 of 54: setup/func/SS -0.003954 ns, in_data[456] to u_ingress.flit_data[456]$_DFF_P_/D;
           3 of 48437 endpoints miss, by 0.004149 ns in all
 
-The bench's 15 runs include ``held_first`` and ``line_rate_queues``. Hold passes at SS, TT and FF in every
+The bench's twelve runs are the partition's list of that commit, which does not hold ``held_first`` or
+``line_rate_queues`` (both pass in ``make bench-rtl`` and in the top's run of the command). Hold passes at SS, TT and FF in every
 mode. The one miss is the input budget into the ingress registers: the flow's extraction reads +1.1 ps on
 the same layout, the command -4.0 ps. It is listed as ``uplink_port:slack``.
 
