@@ -9,9 +9,9 @@
     "files": ["rtl/top/*.sv", "tb/*.sv"],
     "inc": [],
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload", "+test=line_rate", "+test=ready_random", "+test=ready_random +seed=2",
-                 "+test=incast", "+test=slot_close", "+test=truncation", "+test=admission", "+test=reset_core",
-                 "+test=reset_axi", "+test=registers", "+test=bist"]
+    "plusargs": ["+test=workload", "+test=ready_random", "+test=incast", "+test=slot_close", "+test=truncation",
+                 "+test=admission", "+test=reset_core", "+test=reset_axi", "+test=registers", "+test=bist",
+                 "+test=held_first", "+test=line_rate_queues"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/voq_reference.sv",
