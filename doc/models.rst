@@ -11,31 +11,30 @@ Murphi models before the RTL was written, using the Rumur model checker.
 - ``model/port_pipeline.m`` is a cycle model of one partition's buffer
   manager and drain engine.
 
-``make model`` translates each model with Rumur (four threads), compiles the
+``make model`` translates each model with Rumur (eight threads), compiles the
 verifier with ``cc -O2 -mcx16 -pthread`` into ``build/model/``, and runs it.
 A run fails on a counterexample, on a cover point that no state reaches, and
 when it runs past five minutes. The logs stay in ``build/model/``.
 
-Final runs, the crossbar's with four threads and the pipeline's with two:
+Final runs of ``make model``, with eight threads, while other runs held about seven of the fifteen cores:
 
 ================================ ========== ============ ========== ===================
 Run                              States     Rules fired  Time       Result
 ================================ ========== ============ ========== ===================
-``crossbar``                     2,580,626  9,311,458    55 s       pass
+``crossbar``                     2,580,626  9,311,458    33 s       pass
 ``crossbar_incast``              316        446          below 1 s  pass
 ``crossbar_light_load``          35,624     105,596      1 s        pass
-``crossbar_incast_no_aging``     257        356          below 1 s  counterexample,
+``crossbar_incast_no_aging``     172        187          below 1 s  counterexample,
                                                                     expected
-``crossbar_light_load_no_aging`` 18,610     47,990       below 1 s  counterexample,
+``crossbar_light_load_no_aging`` 22,094     57,843       below 1 s  counterexample,
                                                                     expected
-``port_pipeline``                5,953,903  30,256,240   570 s      pass
+``port_pipeline``                5,953,903  30,256,240   142 s      pass
 ================================ ========== ============ ========== ===================
 
-The pipeline run took 570 s with two threads, in 434 MB, so ``make model``
-with ``MODEL_THREADS=2`` fails it on the five-minute limit. The make rule's
-default of four threads has not been timed with this model.
+The pipeline run took 297 s with four threads on a loaded machine and 570 s with two, so the make rule
+uses eight, and a change of the thread count translates the models again.
 The counterexample runs stop at their first error, so their counts vary a
-little from run to run with four threads.
+little from run to run with several threads.
 
 The four other crossbar runs are copies of ``crossbar.m`` with some constants
 changed, made by the make rule. ``crossbar_incast`` and ``crossbar_light_load``

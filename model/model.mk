@@ -1,5 +1,5 @@
 MODEL_BUILD := build/model
-MODEL_THREADS := 4
+MODEL_THREADS := 8
 MODEL_TIME_LIMIT := 300
 MODEL_CHECKS := crossbar crossbar_incast crossbar_light_load port_pipeline
 MODEL_COUNTEREXAMPLES := crossbar_incast_no_aging crossbar_light_load_no_aging
@@ -46,7 +46,7 @@ model: $(MODEL_VERIFIERS)
 $(MODEL_VERIFIERS): %: %.c
 	cc -O2 -mcx16 -pthread -o $@ $<
 
-$(MODEL_BUILD)/%.c: model/%.m
+$(MODEL_BUILD)/%.c: model/%.m model/model.mk
 	mkdir -p $(@D)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
@@ -73,5 +73,5 @@ $(CROSSBAR_CASE_MODELS): model/crossbar.m
 	  grep -q "^  $$name: $$value;" $@ || exit 1; \
 	done
 
-$(CROSSBAR_CASE_MODELS:.m=.c): %.c: %.m
+$(CROSSBAR_CASE_MODELS:.m=.c): %.c: %.m model/model.mk
 	rumur --threads $(MODEL_THREADS) --output $@ $<
