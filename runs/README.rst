@@ -558,3 +558,13 @@ files named in the last column.
      - 0 (router)
      - 
      - partition_eco_1.rst
+   * - voq_group
+     - whole sign-off run on the layout of Drain fix 1 (checks reported by the time of landing); the
+       project's checks on it
+     - -230.6 (sign-off)
+     - 2,522 ends
+     - -7.0 (sign-off, FF, capture)
+     - 15,686 markers
+     - 0 (router), DRC and LVS clean
+     - 10.55% hold cells
+     - signoff_10.rst

@@ -10,23 +10,22 @@ AXI4-Lite.
 
 ![voq_group routed](doc/images/voq_group.png)
 
-The top `voq_group` as routed from commit 2ea91b5 (Top route 5, Sign-off 8): the four partitions above the
-south band with the downlink buffers, the crossbar, the calendar and the registers. The partition's picture,
-`doc/images/uplink_port.png`, is of its layout of Drain fix 1.
+The top `voq_group` as routed in Drain fix 1 (RTL of commit d85131c): the four partitions above the south
+band with the downlink buffers, the crossbar, the calendar and the registers. The partition's picture,
+`doc/images/uplink_port.png`, is of its layout of Drain fix 1 too.
 
 ## Targets and results
 
 The RTL of commit d85131c (the drain engine's withdrawal and page-crossing fixes) is laid out at both levels
-in Drain fix 1. Partition figures come from that layout and its whole sign-off run, Sign-off 9. The top's
-rebuild on the new partition routes clean and reaches GDS, but its sign-off has not run: top figures marked (Sign-off 8) are
-of the layout of commit 2ea91b5, whose partition views predate the drain engine's fixes, and those marked
-(Drain fix 1) are the flow's own. Neither level is signed off. Figures that rest on the macros' typical-only
-models are estimates.
+in Drain fix 1, with the flow of commit 8fab17c, whose stage keys the current flow still matches, and every
+figure below is of those layouts: the partition's from its whole sign-off run,
+Sign-off 9, the top's from its whole run, Sign-off 10, and the project's own checks on the same databases.
+Neither level is signed off. Figures that rest on the macros' typical-only models are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition: -4.0 ps at SS on 3 in_data ends (Sign-off 9; the flow's extraction reads +1.1 ps), met at TT and FF and in shift and capture; top: -232.6 ps at SS on 1,871 ends (the crossbar's output registers into partition 0's in_data), -31.6 ps at TT on 8 ends (Sign-off 8); -240.2 ps at SS by the flow gate on the final layout (Drain fix 1); flat across the hierarchy -251.9 ps at SS and -40.3 ps at TT, met in shift and capture (Sign-off 8) | open at both levels |
-| Hold | slack at least 0 in every mode and corner | partition: met at SS, TT and FF in every mode (Sign-off 9); top: met at SS, TT and FF in every mode, by sign-off and flat across the hierarchy (Sign-off 8); on the new layout the flow gate reads -5.6 ps at FF in func (1 end) and -11.1 ps at FF in capture (7 ends), shift met (Drain fix 1) | partition met, top not judged on the new layout |
+| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition: -4.0 ps at SS on 3 in_data ends (Sign-off 9; the flow's extraction reads +1.1 ps), met at TT and FF and in shift and capture; top: -230.6 ps at SS on 2,522 ends (the crossbar's output registers into partition 0's in_data), -19.3 ps at TT on 3 ends (Sign-off 10); flat across the hierarchy -240.2 ps at SS and -13.9 ps at TT, met in shift and capture | open at both levels |
+| Hold | slack at least 0 in every mode and corner | partition: met at SS, TT and FF in every mode (Sign-off 9); top: -4.4 ps at FF in func (7 ends, dl1_data into downlink 1's port registers) and -7.0 ps at FF in capture (4 ends, the crossbar into partition 3's in_data), shift met (Sign-off 10); flat across the hierarchy func -16.5 ps at FF and -6.9 ps at TT (ring stage 2 into ring_out_data), capture -11.1 ps at FF | partition met, top open |
 | Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL, and the command's gate-level runs) | met |
 | Downlink acceptance in the workload | 100% | 100.00 (bench `workload`) | met |
 | Cells per partition | about 69,000 | 72,611 synthesized at NUM_QUEUES = 15 (Drain fix 1) | 5.2% over the estimate |
@@ -34,16 +33,16 @@ models are estimates.
 | Partition utilization | 62% | 62% routed (Drain fix 1) | met |
 | Channels between partitions | at most 12 um | 11.964 um | met |
 | Outline | about 1.4:1, die area at most 505,000 um2 | 832.572 x 605.880 um, 504,439 um2 (1.37:1); the command's goals check passes | met |
-| Scan chains | at most 1,200 flops, balanced | partition 32 x 689-690, top 20 x 1,127-1,128, ordered by the clock tree; all 148 shift with the staggered clocks on the final netlists, and BIST through AXI4-Lite and the four-state reset check pass on them (Sign-off 8) | met |
-| SLVT share | at most 28% of cells | partition 17.65% (Drain fix 1), top 18.75% | met |
-| Hold buffers | under 7% of cell area in every mode | partition 4.32% (Drain fix 1), top 10.60% (all modes together) | partition met, top missed |
+| Scan chains | at most 1,200 flops, balanced | partition 32 x 689-690, top 20 x 1,127-1,128, ordered by the clock tree; all 148 shift with the staggered clocks on the final netlists, and BIST through AXI4-Lite and the four-state reset check pass on them (Sign-off 10) | met |
+| SLVT share | at most 28% of cells | partition 17.65%, top 15.11% (Drain fix 1) | met |
+| Hold buffers | under 7% of cell area in every mode | partition 4.32%, top 10.55% (all modes together) (Drain fix 1) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | both levels route with 0 violations in the first call (Drain fix 1); the command's routing and LVS checks pass on the partition (Sign-off 9), and routing, DRC and LVS passed on the top's layout of Sign-off 8 | met |
+| Routing | clean | both levels route with 0 violations in the first call (Drain fix 1); the command's routing and LVS checks pass on the partition (Sign-off 9), and DRC and LVS on the top (Sign-off 10), whose routing check had not reported at landing | met at the partition, top open |
 | Power at the workload | none of its own (IR rests on it) | partition 173.1 mW (sign-off, B) | estimate |
-| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command reads 11.09%, drawing each partition's power at one point a strap (a 'tool:' row); project's check 7.16% func and 6.71% in the top's shift window, at the band's pin channel near x = 349 um; partition: the command's ir check passes (Sign-off 9), project's check 1.44% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 1) | sign-off partition met; project's check open at both levels |
-| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 459.5 ps at most, 428.6 ps mean (Drain fix 1); top's registers 710.4 ps at most, 671.9 ps mean; partitions' registers up to 714.1 ps | missed |
-| Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes on the partition (B) and passed on the top's layout A (Sign-off 7); on this layout it fails, ring stage 1 up to 54.3 ps from the mean at SS (Sign-off 8, audit checks alone); the project's layout check reads ring stage 1's port registers up to 51.2 ps before the top's mean at SS | partition met, top open |
-| Sign-off | SIGNOFF PASS | top: SIGNOFF FAIL, 21 checks pass, among them gatesim 24 of 24, DRC, LVS and routing; failed: sdc, exceptions, clocks and constrained (the timing audit of shift at SS did not finish in 120 minutes) and levels (a stale row, since removed); open: slack, electrical, ir (Sign-off 8); partition of the current RTL: 20 checks pass, among them bench 15 of 15, gatesim 24 of 24, equiv, LVS and routing, and slack fails by 4.0 ps (Sign-off 9, whose mutants, DRC and timing audits had not reported at landing); the top's bench in the command, with its list of twelve runs, passes 16 of 16 items on this RTL (Drain fix 1); the partition of B signed off (Sign-off 7) | open at both levels |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command reads VDD 1.63% and VSS 1.64% at the outer buses' repeaters in the channel near x = 629 um (Sign-off 10); project's check 6.25% func and 6.00% in the top's shift window, at the band's pin channel near x = 349 um and the outer buses' repeaters near x = 629 um (Sign-off 10); partition: the command's ir check passes (Sign-off 9), project's check 1.44% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 1) | sign-off partition met; project's check open at both levels |
+| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 459.5 ps at most, 428.6 ps mean (Drain fix 1); top's registers 675.6 ps at most, 642.8 ps mean; partitions' registers up to 702.1 ps (Sign-off 10) | missed |
+| Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes on the partition (B); at the top it failed on the layout of Sign-off 8 (ring stage 1 up to 54.3 ps from the mean at SS) and did not finish on this one, since its timing audit ran past the 180-minute time-out (Sign-off 10); the project's layout check reads the partitions' clk pins up to 70.3 ps after the top's port registers' mean at SS | partition met, top open |
+| Sign-off | SIGNOFF PASS | top of Drain fix 1: 19 checks pass, among them bench 16 of 16, gatesim 24 of 24, mutants, DRC and LVS; open: slack, electrical, ir, clocks; sdc, exceptions and constrained did not finish, since their timing audit ran past the 180-minute time-out; routing, levels, goals and the record had not reported at landing (Sign-off 10); partition of the current RTL: 20 checks pass, among them bench 15 of 15, gatesim 24 of 24, equiv, LVS and routing, and slack fails by 4.0 ps (Sign-off 9, whose mutants, DRC and timing audits had not reported); the partition's bench, coverage and mutants pass with its new list of twelve runs (Sign-off 10); the partition of B signed off (Sign-off 7) | open at both levels |
 
 ## What is closed and what is open
 
@@ -53,53 +52,52 @@ from synthesis to GDS at both levels with every stage scripted and saved. The dr
 first flit in the first window cycle in which the deferral rule no longer lets its frame start, then starts
 nothing more in that window, and crosses into a page that the writer has just linked without waiting for its
 lookup (review rows C11 to C14); the bench's `held_first` and `line_rate_queues` fail on the RTL before these
-fixes and pass after them, and the bench passes 26 of 26 runs. The flow gate now reads the modes and scenes
-as the flow's stages do, so its test-mode hold and setup figures count from the registers' clock arrival;
-it is seen to fail on an unlisted top hold miss (Drain fix 1). Both levels of that RTL route with 0
-violations. The partition's whole run on it passes the 20 checks that had reported at landing, gate-level runs 24 of
-24 among them, and misses setup by 4.0 ps on three `in_data` ends (Sign-off 9). The top's whole run, the gate-level runs and the scan, BIST and reset
-checks on the final netlists are of the top's earlier layout (Sign-off 8), whose partition predates these
-fixes. The hand-off (`make handoff`), the pin tables with their ring check and the IR maps were written
-from earlier layouts (Hand-off 1, integration notes).
+fixes and pass after them, and the bench passes 26 of 26 runs. The flow gate reads the modes and scenes as
+the flow's stages do and is seen to fail on an unlisted top hold miss (Drain fix 1). Both levels of that
+RTL route with 0 violations. The partition's whole run on it passes the 20 checks that had reported,
+gate-level runs 24 of 24 among them, and misses setup by 4.0 ps on three `in_data` ends (Sign-off 9). The
+top's whole run on it passes 19 checks, among them gate-level runs 24 of 24, DRC, LVS and mutants, and the
+scan shift, BIST and four-state reset checks pass on the final netlists of both levels (Sign-off 10). The
+protocol models pass in `make model` in 255 s. The hand-off (`make handoff`) and the pin tables with their
+ring check were written from earlier layouts (Hand-off 1, integration notes).
 
 Open, each listed with its figure in `signoff/pending`:
 
 - Setup in the partition: -4.0 ps at SS on three `in_data` ends into the ingress registers, where the
-  flow's extraction reads +1.1 ps (Sign-off 9).
-- Setup at the top: -232.6 ps at SS on 1,871 ends (Sign-off 8), -240.2 ps by the flow gate on the new layout. The misses cross the band over about 350 um: the
-  crossbar's registers into partitions 0 and 3, the downlink buffers' read registers into the crossbar, and
-  the partitions' `cfg_rdata` into the register file at the west end (review row L18). Fixing the crossbar's
-  output inverters at its edges cured the first class and made the second worse by 156 ps, so it was not
-  taken (Top route 4).
-- Electrical at the top: slew over 0.32 ns on 225 pins, up to 0.680 ns, among them the outer buses'
+  flow's extraction reads +1.1 ps (Sign-off 9). A setup margin in the ECO closed it and opened a hold miss
+  of 2.1 ps on another `in_data` end, so it was not taken (Partition ECO 1).
+- Setup at the top: -230.6 ps at SS on 2,522 ends and -19.3 ps at TT (Sign-off 10). The misses cross the
+  band over about 350 um: the crossbar's registers into partitions 0 and 3, the downlink buffers' read
+  registers into the crossbar, and the partitions' `cfg_rdata` into the register file at the west end
+  (review row L18). Fixing the crossbar's output inverters at its edges cured the first class and made the
+  second worse by 156 ps, so it was not taken (Top route 4).
+- Hold at the top: -4.4 ps at FF in func (7 ends, `dl1_data` into downlink 1's port registers) and -7.0 ps
+  in capture (4 ends, the crossbar into partition 3), by the command with the partitions' views; flat
+  timing reads func hold -16.5 ps at FF on `ring_out_data` from ring stage 2, which the command meets
+  (Sign-off 10).
+- Electrical at the top: slew over 0.32 ns on 187 pins at SS, up to 0.700 ns, among them the outer buses'
   repeaters.
-- The top's port skew: ring stage 1's registers are clocked up to 54.3 ps from the clk_core port
-  registers' mean at SS, against 33.9 ps. The command's sdc, exceptions and constrained checks pass when
-  run alone on this layout; in the whole run their audit timed out on a shared machine (Sign-off 8).
-- Clock insertion at both levels: 454.8 ps in the partition against 300 ps, because the tree builder
-  branches two ways a level (Clock trees 2), and up to 714.1 ps for the whole against 500 ps. The project's
-  check puts ring stage 1's port registers up to 51.2 ps before the top's port registers' mean.
-- The top's hold cells, 10.60% of cell area against 7%.
-- Static IR drop. The project's check reads 7.16% at the top (func, at the band's pin channel near
-  x = 349 um) against 2.0%, and 1.44% in the partition (func, at its input port buffers on the south edge)
-  against 1.0%. The command's top ir check draws each partition's power at one point a strap and reads
-  11.09% at the partitions' mid-height, so that row is a 'tool:' row and the project's check stands in
-  (Top IR 1, Sign-off 8).
-- The band's route has little margin: about 15,700 global-route overflow markers, which move with every
-  change of the partition's views. On the views of a first build of the drain engine's fixes the top's
-  detailed route hovered between 68 and 1,100 violations for 28 iterations before it was stopped (Drain
-  fix 1). The flow's last detailed-route round, which clears and routes again the nets of remaining
-  violations, has not yet run on a real violation.
-- The partition pipeline model passes with the drain engine's withdrawal rule (5,953,903 states), but it
-  took 570 s at two threads, and `make model` at four threads on a loaded machine stopped it at the
-  five-minute limit, so `make model` fails on time. It has not been timed alone at four threads.
-- The top's whole sign-off run on the layout of Drain fix 1 has not been made, nor the project's checks on
-  its final netlists (scan shift, BIST, reset check, flat timing, top IR), so every top figure from the
-  command is of Sign-off 8.
+- The top's sdc, exceptions, constrained and clocks checks: their timing audit of func at SS ran past the
+  command's 180-minute time-out in the whole run, with other runs on the machine (Sign-off 10). Alone on
+  the layout of Sign-off 8 the first three passed and clocks failed on port skew (ring stage 1 up to 54.3 ps
+  from the mean, against 33.9 ps). The project's check reads the partitions' clk pins up to 70.3 ps after
+  the top's port registers' mean at SS.
+- Clock insertion at both levels: 459.5 ps in the partition against 300 ps, because the tree builder
+  branches two ways a level (Clock trees 2), and up to 702.1 ps for the whole against 500 ps.
+- The top's hold cells, 10.55% of cell area against 7%.
+- Static IR drop. The command's top ir check reads VDD 1.63% and VSS 1.64% against 1.6%, at the outer
+  buses' repeaters in the channel near x = 629 um. The project's check, with the bumps as sources at 1.25
+  times the workload, reads 6.25% at the top (func) against 2.0% and 1.44% in the partition against 1.0%.
+- The top's detailed route takes 66 minutes, about half of it in one single-threaded phase on the nets into
+  the outer buses' repeaters in the channels, and the ECO's route repeats it (CI time 1). CI therefore
+  stops the top at detailed routing; a whole CI run of this form has not been made here. The band's route
+  has little margin (about 15,700 global-route overflow markers), and the flow's last detailed-route round,
+  which clears and routes again the nets of remaining violations, has not yet run on a real violation.
+- Six mutants survive the partition's sign-off bench (Sign-off 10) and three the top's, and need better
+  tests.
 - Release 1.0: no release run has been made yet.
-- The sign-off command takes at most twelve bench runs, so its list for the top leaves out `line_rate` and
-  the second seeds of `ready_random` and `line_rate_queues`, which `make bench-rtl` runs. The partition's
-  list does not yet hold `held_first` or `line_rate_queues`.
+- The sign-off command takes at most twelve bench runs, so both levels' lists leave out `line_rate` and the
+  second seeds of `ready_random` and `line_rate_queues`, which `make bench-rtl` runs.
 - The bench's remaining weaknesses (Bench on the RTL): its estimate of a downlink buffer's occupancy is exact
   only in the incast run, and from the ports a partition that takes flits while its logic is in reset is
   caught only when the gap exceeds about 9 cycles.
@@ -128,7 +126,9 @@ every bench test at two seeds in the simulator in about two minutes. The top's w
 peaked above the 47 GB of its machine (Sign-off 5), and with 10 jobs it reached 48.2 GB in six minutes; with
 8 jobs it peaked at 46.9 GB of used memory and took 2 h 34 min (Sign-off 7). `make signoff` runs each level
 with 4 jobs (`SIGNOFF_CORES`) and builds the top's layout beside the partition's run, which with 8 jobs
-peaked at 43.6 GB together (Sign-off 6).
+peaked at 43.6 GB together (Sign-off 6). On the top of Drain fix 1 the whole run with 8 jobs took over
+4 h 40 min beside other runs, three of them spent in the single-threaded timing audits, which did not
+finish (Sign-off 10); alone on the layout of Sign-off 8 the four checks that rest on them took 8,225 s.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS signs a level off), the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and rumur. The team's
