@@ -559,8 +559,8 @@ files named in the last column.
      - 
      - partition_eco_1.rst
    * - voq_group
-     - whole sign-off run on the layout of Drain fix 1 (checks reported by the time of landing); the
-       project's checks on it
+     - whole sign-off run on the layout of Drain fix 1 (SIGNOFF FAIL, 21 checks pass); the project's checks
+       on it
      - -230.6 (sign-off)
      - 2,522 ends
      - -7.0 (sign-off, FF, capture)

@@ -26,23 +26,20 @@ uplink_port,timed_endpoints,169063
 uplink_port,wire_length_um,1.08294e+06
 voq_group,bench_cycles,5939
 voq_group,bench_downlink_accept_pct,100
-voq_group,bench_handover_accept_pct,100
-voq_group,bench_handover_line_rate_pct,100
 voq_group,bench_incast_sweep_worst_wait,295
 voq_group,bench_light_load_gap5_worst_wait,85
 voq_group,bench_light_load_gap7_worst_wait,74
-voq_group,bench_rotation_accept_pct,100
-voq_group,bench_short_frame_line_rate_pct,100
+voq_group,bench_queue_line_rate_pct,100
 voq_group,bench_store_fill_accept_pct,100
 voq_group,bench_uplink_line_rate_pct,100
 voq_group,bench_workload_end_ns,1587.9
 voq_group,bench_workload_start_ns,546.5
-voq_group,cell_area_um2,23676.7
-voq_group,core_area_um2,501561
-voq_group,die_area_um2,504664
-voq_group,hold_slack_ns,0.00253
+voq_group,cell_area_um2,23279.1
+voq_group,core_area_um2,501336
+voq_group,die_area_um2,504439
+voq_group,hold_slack_ns,-0.006996
 voq_group,period_ns,0.6779
-voq_group,power_mw,884.486
-voq_group,setup_slack_ns,-0.23258
+voq_group,power_mw,186.44
+voq_group,setup_slack_ns,-0.230597
 voq_group,synth_cells,74361
-voq_group,wire_length_um,3.41165e+06
+voq_group,wire_length_um,3.42942e+06

@@ -3,7 +3,7 @@ Sign-off 10: the top's whole run on the layout of Drain fix 1
 
 ``signoff run signoff/voq_group.toml -j 8 --record --out build/signoff/voq_group`` on the top of Drain fix 1
 (RTL of commit d85131c, the flow of commit 8fab17c), on the partition views that Sign-off 9 judged, from
-02:41; it had not ended when this record was written, at 07:45. Patience was 3 (commit 1562ae8), since the shift audit had run past two hours in Sign-off 8.
+02:41 to 07:55 (18,850 s). Patience was 3 (commit 1562ae8), since the shift audit had run past two hours in Sign-off 8.
 Beside it ran the partition runs of Partition ECO 1 at eight threads, the partition's bench check below at
 four jobs, the protocol models and the project's checks below; used memory read at most 30 GB when
 sampled.
@@ -23,8 +23,12 @@ The command's verdicts
    ERROR  sdc, exceptions, constrained: openroad had not finished after 180 minutes (patience = 3), see
           timing/func/SS/audit.log
    OPEN   clocks: the same time-out, under its pending row
-   not reported at 07:45: routing (the router's check of the routed DEF, in its second tiling), levels,
-          goals, faults and the record
+   PASS   routing 6 of 6 (18,776 s), goals 3 of 3
+   FAIL   levels: uplink_port: no run of its own has judged this GDS
+   N/A    faults (none listed), record (19 figures written to runs/signoff.csv)
+
+   SIGNOFF FAIL voq_group (not signed off): 21 passed; failed: sdc, constrained, exceptions, levels;
+   open: ir, slack, clocks, electrical
 
 The one-line figures, against Sign-off 8 (layout of commit 2ea91b5, the partition before the drain
 engine's fixes):
@@ -127,14 +131,12 @@ both bars (2,736 s). Six mutants survive, four over all modules and two in contr
 An earlier list caught 27 of 30 and 19 of 20 on an older RTL (Bench on the RTL). These survivors need better
 tests, which this work did not write.
 
-Not run
--------
+Not run or not read
+-------------------
 
-- The verdict of this run: its routing check was still running at 07:45, and levels, goals, faults and the
-  record come after it, so no row was written to ``runs/signoff.csv``. The routing check's first tiling
-  (17 um) found markers in every one of its ten strips, 520 in all, among them min width on M5 along
-  y = 19.0 um and end-of-line keep-outs; the command then tiles again, and what it judges of them was not
-  known at landing.
+- How the routing check weighs its tiles' markers was not read: its first tiling (17 um) found 520 markers
+  in ten strips, among them min width on M5 along y = 19.0 um, its second (21 um) 230, and it passes
+  6 of 6.
 - The four checks on the timing audit, alone on this layout.
 - The partition's whole run to its verdict (Sign-off 9 had not finished), and a whole run of CI in its new
   form.

@@ -37,12 +37,12 @@ Neither level is signed off. Figures that rest on the macros' typical-only model
 | SLVT share | at most 28% of cells | partition 17.65%, top 15.11% (Drain fix 1) | met |
 | Hold buffers | under 7% of cell area in every mode | partition 4.32%, top 10.55% (all modes together) (Drain fix 1) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | both levels route with 0 violations in the first call (Drain fix 1); the command's routing and LVS checks pass on the partition (Sign-off 9), and DRC and LVS on the top (Sign-off 10), whose routing check had not reported at landing | met at the partition, top open |
+| Routing | clean | both levels route with 0 violations in the first call (Drain fix 1); the command's routing and LVS checks pass on the partition (Sign-off 9), and routing, DRC and LVS on the top (Sign-off 10) | met |
 | Power at the workload | none of its own (IR rests on it) | partition 173.1 mW (sign-off, B) | estimate |
 | IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command reads VDD 1.63% and VSS 1.64% at the outer buses' repeaters in the channel near x = 629 um (Sign-off 10); project's check 6.25% func and 6.00% in the top's shift window, at the band's pin channel near x = 349 um and the outer buses' repeaters near x = 629 um (Sign-off 10); partition: the command's ir check passes (Sign-off 9), project's check 1.44% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 1) | sign-off partition met; project's check open at both levels |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 459.5 ps at most, 428.6 ps mean (Drain fix 1); top's registers 675.6 ps at most, 642.8 ps mean; partitions' registers up to 702.1 ps (Sign-off 10) | missed |
 | Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes on the partition (B); at the top it failed on the layout of Sign-off 8 (ring stage 1 up to 54.3 ps from the mean at SS) and did not finish on this one, since its timing audit ran past the 180-minute time-out (Sign-off 10); the project's layout check reads the partitions' clk pins up to 70.3 ps after the top's port registers' mean at SS | partition met, top open |
-| Sign-off | SIGNOFF PASS | top of Drain fix 1: 19 checks pass, among them bench 16 of 16, gatesim 24 of 24, mutants, DRC and LVS; open: slack, electrical, ir, clocks; sdc, exceptions and constrained did not finish, since their timing audit ran past the 180-minute time-out; routing, levels, goals and the record had not reported at landing (Sign-off 10); partition of the current RTL: 20 checks pass, among them bench 15 of 15, gatesim 24 of 24, equiv, LVS and routing, and slack fails by 4.0 ps (Sign-off 9, whose mutants, DRC and timing audits had not reported); the partition's bench, coverage and mutants pass with its new list of twelve runs (Sign-off 10); the partition of B signed off (Sign-off 7) | open at both levels |
+| Sign-off | SIGNOFF PASS | top of Drain fix 1: SIGNOFF FAIL, 21 checks pass, among them bench 16 of 16, gatesim 24 of 24, mutants, DRC, LVS, routing and goals; open: slack, electrical, ir, clocks; failed: sdc, exceptions and constrained, whose timing audit ran past the 180-minute time-out, and levels, since no partition run has judged its GDS to a verdict (Sign-off 10); partition of the current RTL: 20 checks pass, among them bench 15 of 15, gatesim 24 of 24, equiv, LVS and routing, and slack fails by 4.0 ps (Sign-off 9, whose mutants, DRC and timing audits had not reported); the partition's bench, coverage and mutants pass with its new list of twelve runs (Sign-off 10); the partition of B signed off (Sign-off 7) | open at both levels |
 
 ## What is closed and what is open
 
@@ -56,7 +56,7 @@ fixes and pass after them, and the bench passes 26 of 26 runs. The flow gate rea
 the flow's stages do and is seen to fail on an unlisted top hold miss (Drain fix 1). Both levels of that
 RTL route with 0 violations. The partition's whole run on it passes the 20 checks that had reported,
 gate-level runs 24 of 24 among them, and misses setup by 4.0 ps on three `in_data` ends (Sign-off 9). The
-top's whole run on it passes 19 checks, among them gate-level runs 24 of 24, DRC, LVS and mutants, and the
+top's whole run on it gives SIGNOFF FAIL and passes 21 checks, among them gate-level runs 24 of 24, DRC, LVS, routing and mutants, and the
 scan shift, BIST and four-state reset checks pass on the final netlists of both levels (Sign-off 10). The
 protocol models pass in `make model` in 255 s. The hand-off (`make handoff`) and the pin tables with their
 ring check were written from earlier layouts (Hand-off 1, integration notes).
@@ -126,8 +126,8 @@ every bench test at two seeds in the simulator in about two minutes. The top's w
 peaked above the 47 GB of its machine (Sign-off 5), and with 10 jobs it reached 48.2 GB in six minutes; with
 8 jobs it peaked at 46.9 GB of used memory and took 2 h 34 min (Sign-off 7). `make signoff` runs each level
 with 4 jobs (`SIGNOFF_CORES`) and builds the top's layout beside the partition's run, which with 8 jobs
-peaked at 43.6 GB together (Sign-off 6). On the top of Drain fix 1 the whole run with 8 jobs took over
-4 h 40 min beside other runs, three of them spent in the single-threaded timing audits, which did not
+peaked at 43.6 GB together (Sign-off 6). On the top of Drain fix 1 the whole run with 8 jobs took
+5 h 14 min beside other runs, three of them spent in the single-threaded timing audits, which did not
 finish (Sign-off 10); alone on the layout of Sign-off 8 the four checks that rest on them took 8,225 s.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS signs a level off), the
