@@ -182,8 +182,8 @@ scan chains and the top's measured size.
        one buffer.
    * - C2
      - Window of 100 cycles, ``DRAIN_RATE`` 0x10. Queue A is truncated, and its 13-page discard takes up to
-       51 cycles. In the next slot queue B's head frame is too long for the window and is dropped. A
-       partition runs one discard at a time, so B's discard ends about 35 cycles after the interface's limit,
+       52 cycles. In the next slot queue B's head frame is too long for the window and is dropped. A
+       partition runs one discard at a time, so B's discard ends about 36 cycles after the interface's limit,
        and a stored frame behind it loses eligible cycles.
      - moderate
      - The interface says that a discard runs after any discard already running in the partition, and that
@@ -237,7 +237,7 @@ Claims that the review checked and found holding:
   differ by at most four flits, which the room rule needs.
 - An acceptance of 100 in the workload with rotating 1,024-byte frames.
 - The admission count equals floor((L + 63) / 512) + 1 pages.
-- Page allocation keeps up with a two-entry prefetch, the discard of the longest frame takes up to 69
+- Page allocation keeps up with a two-entry prefetch, the discard of the longest frame takes up to 70
   cycles, and the two-stage lookups keep the latency within eight cycles.
 - Scan chains stay under 1,200 flops.
 - The power and IR estimates at the measured cell counts. The top's drop stays within its 12.6 mV share.

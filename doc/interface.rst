@@ -354,11 +354,12 @@ queue at or above ``NUM_QUEUES`` sends nothing.
   discarded. The queue sends nothing more until the discard is done.
 - A frame that ends normally in the last window cycle (its own ``ul_eop`` flit is transferred) is whole.
 - A discard, after a truncation or of a frame too long for a whole window, takes up to three cycles for each
-  page that the discarded frame occupies, plus twelve, after any discard already running in the same
+  page that the discarded frame occupies, plus thirteen, after any discard already running in the same
   partition, since a partition runs one discard at a time. It counts from the closing cycle, or from the
-  cycle in which the frame reaches the head in a window, to the first cycle in which the queue's next frame
-  can be transferred. The queue sends nothing during it or while it waits, and those cycles are not
-  eligible (below).
+  first window cycle in which the frame is at the head, to the first cycle in which the queue's next frame
+  can be transferred. A frame that comes to the head as the frame before it leaves is at the head from the
+  cycle after that frame's last transfer. The queue sends nothing during it or while it waits, and those
+  cycles are not eligible (below).
 
 An uplink is eligible in a send-window cycle in which its queue holds, and has held for at least eight
 cycles, the next flit of the open frame, or the header and first data flit of a frame that the deferral rule
