@@ -447,7 +447,9 @@ module drain_engine
   logic lookup_written;
   logic lookup_settled;
 
-  assign queue_lookup = (read_state == READ_STOP || read_state == READ_WAIT) ? target_queue : slot_queue_in;
+  // A stopped read side looks up a newly opened slot's queue at once, as the running one does, so that its
+  // first read can meet the first window cycle
+  assign queue_lookup = (read_state == READ_STOP || read_state == READ_WAIT) && !slot_open_in ? target_queue : slot_queue_in;
   assign lookup_written = written_valid && written_queue == queue_lookup;
 
   always_ff @(posedge clk) begin
