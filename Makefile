@@ -139,7 +139,7 @@ lint:
 # A run passes only with exit status 0 and BENCH PASS as its verdict.
 BENCH := build/bench
 BENCH_TESTS := workload line_rate ready_random incast slot_close truncation admission reset_core reset_axi \
-  registers bist held_first line_rate_queues
+  registers bist held_first line_rate_queues slot_after_drop
 BENCH_SEEDS := 1 2
 BENCH_THREADS := 2
 

@@ -2239,6 +2239,126 @@ module voq_group_tb;
     finish_traffic(8000, queue_list);
   endtask
 
+  // TEST: SLOT AFTER A DROP IN ANOTHER QUEUE
+  // Calendar entries 0 and 1 open uplink 0 for queue 6 and queue 13 in turn, in 19-cycle slots with an
+  // 8-cycle guard (an 11-cycle window) at DRAIN_RATE 0x10, so a frame of F data flits needs L >= F + 1. Every
+  // frame is stored hundreds of cycles before its slot, and ul0_ready is high throughout.
+  // Window 1, queue 6: two frames of two data flits leave at L 11 to 8, and a frame of nine is deferred.
+  // Window 2, queue 13: a frame of two data flits leaves at L 11 and 10, and a frame of fourteen, too long for
+  // any window, reaches the head at L 9 and is dropped. Its discard may run into the guard of the next slot.
+  // Window 3, queue 6: the frame of nine must leave at L 11 to 3, since the discard holds only queue 13.
+  localparam int DROP_SLOT = 19;
+  localparam int DROP_GUARD = 8;
+  localparam int DROP_WINDOW = DROP_SLOT - DROP_GUARD;
+  localparam int DROP_QUEUE_A = 6;
+  localparam int DROP_QUEUE_B = 13;
+
+  bit drop_sent [3][DROP_WINDOW + 1];  // transfers at ul0 by window and L
+
+  task automatic test_slot_after_drop();
+    int short_a [2];
+    int deferred;
+    int short_b;
+    int dropped;
+    int frame;
+    int last_due [3];
+    longint window;
+    longint cycle;
+    int left;
+    begin_test();
+    if (u_reference.num_queues <= DROP_QUEUE_B) begin
+      fail($sformatf("bench: queue %0d needs more than %0d queues", DROP_QUEUE_B, u_reference.num_queues));
+    end
+    u_reference.strict_timing = 1;
+    set_rates(16'h10, 16'h1F, 16'h1F, 16'h1F);
+    axi_write(A_CAL_ENTRY, entry_of(DROP_QUEUE_A, -1, -1, -1));
+    axi_write(A_CAL_ENTRY + 16'h4, entry_of(DROP_QUEUE_B, -1, -1, -1));
+
+    // Page layout
+    // Queue 6 first sends a frame of eight data flits in slots of the reset length. Its later frames then
+    // start one bank further on, and the frame of nine has its header in bank 7, so its first data flit is
+    // read from a new page, which leaves the read-ahead no spare cycle in an 8-cycle guard.
+    void'(push(0, 0, DROP_QUEUE_A, 512));
+    wait_sources_empty(200);
+    wait_slot_start();
+    axi_write(A_CAL_LENGTH, 2);
+    axi_write(A_CAL_CONTROL, 1);
+    run_slots(2);
+
+    // Slot registers before the frames, so that the frame of fourteen is known to be too long as it arrives
+    axi_write(A_SLOT_CYCLES, DROP_SLOT);
+    axi_write(A_GUARD_CYCLES, DROP_GUARD);
+    short_a[0] = push(0, 0, DROP_QUEUE_A, 128);
+    short_a[1] = push(0, 0, DROP_QUEUE_A, 128);
+    deferred = push(0, 0, DROP_QUEUE_A, 576);
+    short_b = push(0, 0, DROP_QUEUE_B, 128);
+    dropped = push(0, 0, DROP_QUEUE_B, 896);
+    wait_sources_empty(200);
+    axi_write(A_CAL_CONTROL, 1);
+    wait_slot_start();
+    if (!u_reference.slot_run || u_reference.slot_cycles != DROP_SLOT || u_reference.slot_index != 0) begin
+      fail("bench: the calendar did not start at entry 0 with 19-cycle slots");
+    end
+    window = u_reference.slot_start + DROP_GUARD;
+    u_reference.enforce_line_rate = 4'h1;
+
+    // Three windows at ul0
+    for (int w = 0; w < 3; w++) begin
+      for (int l = 0; l <= DROP_WINDOW; l++) begin
+        drop_sent[w][l] = 0;
+      end
+      wait_cycle(window + w * DROP_SLOT);
+      for (int i = 0; i < DROP_WINDOW; i++) begin
+        left = u_reference.window_left_at(u_reference.now, 0);
+        if (left > 0 && left <= DROP_WINDOW) begin
+          drop_sent[w][left] = ul_valid[0] && ul_ready[0];
+        end
+        cycles(1);
+      end
+    end
+    u_reference.enforce_line_rate = 4'h0;
+
+    // Every eligible cycle transfers a flit, and no other does
+    last_due[0] = 8;
+    last_due[1] = 10;
+    last_due[2] = 3;
+    for (int w = 0; w < 3; w++) begin
+      for (int l = DROP_WINDOW; l >= 1; l--) begin
+        cycle = window + w * DROP_SLOT + DROP_WINDOW - l;
+        if (l >= last_due[w] && !drop_sent[w][l]) begin
+          fail($sformatf("window %0d of ul0 (queue %0d): no flit transferred in cycle %0d (L %0d), where one is due",
+                         w + 1, (w == 1) ? DROP_QUEUE_B : DROP_QUEUE_A, cycle, l));
+        end else if (l < last_due[w] && drop_sent[w][l]) begin
+          fail($sformatf("window %0d of ul0 (queue %0d): flit transferred in cycle %0d (L %0d), after the last due at L %0d",
+                         w + 1, (w == 1) ? DROP_QUEUE_B : DROP_QUEUE_A, cycle, l, last_due[w]));
+        end
+      end
+    end
+    expect_sent_in(0, short_a[0], window, window, "queue 6 first frame at L 11");
+    expect_sent_in(0, short_a[1], window + 2, window + 2, "queue 6 second frame at L 9");
+    expect_sent_in(0, short_b, window + DROP_SLOT, window + DROP_SLOT, "queue 13 frame at L 11");
+    expect_sent_in(0, deferred, window + 2 * DROP_SLOT, window + 2 * DROP_SLOT,
+                   "queue 6 deferred frame at L 11 of its next window");
+    frame = arrived_frame(0, dropped);
+    if (frame < 0) begin
+      fail("queue 13 frame of fourteen data flits: frame never arrived");
+    end else if (u_reference.frame_state[frame] != u_reference.F_PENDING || u_reference.frame_sent[frame] != 0) begin
+      fail($sformatf("%s was sent, although it is too long for the window", u_reference.frame_name(frame)));
+    end
+
+    // Counters, the frame of eight data flits included
+    cycles(40);
+    expect_read(queue_address(0, DROP_QUEUE_A, Q_DEFERRALS), 32'd1);
+    expect_read(queue_address(0, DROP_QUEUE_A, Q_DROPS), 32'd0);
+    expect_read(queue_address(0, DROP_QUEUE_A, Q_TRUNCATIONS), 32'd0);
+    expect_read(queue_address(0, DROP_QUEUE_A, Q_FRAMES), 32'd4);
+    expect_read(queue_address(0, DROP_QUEUE_B, Q_DEFERRALS), 32'd0);
+    expect_read(queue_address(0, DROP_QUEUE_B, Q_DROPS), 32'd1);
+    expect_read(queue_address(0, DROP_QUEUE_B, Q_TRUNCATIONS), 32'd0);
+    expect_read(queue_address(0, DROP_QUEUE_B, Q_FRAMES), 32'd1);
+    u_reference.resolve_all();
+  endtask
+
   // TEST: ADMISSION, MALFORMED HEADERS, LONGEST FRAME
   task automatic test_admission();
     logic [511:0] flit;
@@ -3501,6 +3621,7 @@ module voq_group_tb;
       "bist": test_bist();
       "held_first": test_held_first();
       "line_rate_queues": test_line_rate_queues();
+      "slot_after_drop": test_slot_after_drop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);

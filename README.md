@@ -96,8 +96,8 @@ Open, each listed with its figure in `signoff/pending`:
 - Six mutants survive the partition's sign-off bench (Sign-off 10) and three the top's, and need better
   tests.
 - Release 1.0: no release run has been made yet.
-- The sign-off command takes at most twelve bench runs, so both levels' lists leave out `line_rate` and the
-  second seeds of `ready_random` and `line_rate_queues`, which `make bench-rtl` runs.
+- The sign-off command takes at most twelve bench runs, so both levels' lists leave out `line_rate`,
+  `slot_after_drop` and the second seeds of `ready_random` and `line_rate_queues`, which `make bench-rtl` runs.
 - The bench's remaining weaknesses (Bench on the RTL): its estimate of a downlink buffer's occupancy is exact
   only in the incast run, and from the ports a partition that takes flits while its logic is in reset is
   caught only when the gap exceeds about 9 cycles.
