@@ -29,7 +29,7 @@ if {$violations == 0} {
   read_spef $results/eco_before.spef
   report_scenes $reports/eco_before_scenes.txt
   allow_hold_cells
-  routed_repair $::env(PLATFORM_DIR)/rcx_patterns.rules $SETUP_MARGIN $HOLD_MARGIN
+  routed_repair $::env(PLATFORM_DIR)/rcx_patterns.rules $ECO_SETUP_MARGIN $HOLD_MARGIN
   puts $summary "ECO run on a clean route"
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {

@@ -14,6 +14,7 @@ set CLOCK_CLUSTER_DIAMETER 60
 set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (Partition clock tree 1)
 set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}  ;# hold repair only
 set HOLD_MARGIN 6                       ;# ps; 10 inserted 20,162 hold buffers, 10.5% of cell area (Partition route 2)
+set ECO_SETUP_MARGIN 8                   ;# ps; sign-off reads the in_data ends 5 to 6 ps below the flow's extraction (Partition ECO 2)
 
 # ROUTING
 set GLOBAL_ROUTE_ADJUSTMENTS {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}

@@ -10,6 +10,7 @@ set AXI_DELAY_BUFFER BUFx4_ASAP7_75t_SL  ;# the chain that balances the AXI tree
 
 # REPAIR
 set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (Partition clock tree 1)
+set ECO_SETUP_MARGIN 0
 # The first two tries of full repair on the top's global routes ran over half an hour without an end; a route
 # with no repair there left every hold path unrepaired (Top route 1). The top repairs hold only.
 set ROUTE_REPAIR {hold}
