@@ -40,7 +40,10 @@ def main():
     for extra in [cell for cell in layout.top_cells() if cell.name != arguments.top]:
         extra.prune_cell()
 
-    layout.write(arguments.out)
+    # The library and cell dates stay zero, so that a rebuild from the same database gives the same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
     print(f"{arguments.out}: top {arguments.top}, {top.child_cells()} cells used, "
           f"empty: {' '.join(sorted(missing)) if missing else 'none'}")
 
