@@ -6,7 +6,8 @@ Only faults shown with a failing case are listed. R1 to R15 come from that revie
 review of the changed architecture. Later changes of the architecture got the same review, and C1 to C6 come
 from it. C7 to C10 come from the review of the changes after the first full pass (a port register at each
 downlink, the crossbar's own reset count, the drain's registered flags), C11 to C13 from the review of the
-drain engine's fix of Gatesim 1, and C14 from randomized runs at line rate. M1 to M5 are findings of the
+drain engine's fix of Gatesim 1, C14 from randomized runs at line rate, and C15 from a case with an 8-cycle
+guard after another queue's drop. M1 to M5 are findings of the
 protocol models that changed the design, L1 is a finding of the top's first placement, L2 to L4 are findings
 of the first pass of both levels to GDS, and L5 to L19 are the causes read from that pass's sign-off runs and
 the runs after it.
@@ -314,6 +315,16 @@ Claims that the review checked and found holding:
      - The read takes a freshly linked page's frame-end row from a registered copy of the linking write and
        no longer waits for its lookup (plan, Pages and lookups).
      - Run ``line_rate_queues``.
+   * - C15
+     - Partition 0 at ``DRAIN_RATE`` 0x10 with 19-cycle slots and an 8-cycle guard alternates queues 6 and 13
+       on uplink 0. Queue 13's slot drops a frame too long for the window, and queue 6's next slot opens
+       while the read side still waits for queue 13's head to settle. Queue 6's deferred frame is then
+       transferred from the second window cycle, so the first eligible cycle is idle with ``ul_ready``
+       high. The data stay intact.
+     - moderate
+     - While a slot is open, the read side's lookup takes the slot's queue in its stop states too, so the
+       new queue's head is looked up in the cycle in which its slot reaches the partition (plan, Drain).
+     - Run ``slot_after_drop``.
 
 Protocol models
 ---------------

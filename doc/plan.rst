@@ -268,7 +268,9 @@ The drain engine serves the queue that the calendar names for its uplink.
 - Read-ahead. The engine starts reading when the slot opens, during the guard, into a FIFO of six flits in
   front of the uplink output register. The slot reaches the partition's pins three cycles before the uplink
   ports. The first read is registered a cycle later and reaches ``ul_data`` four edges after that (see the
-  latency table), well inside a guard of at least eight cycles, even when it waits for the rule below.
+  latency table), well inside a guard of at least eight cycles, even when it waits for the rule below. The
+  new slot's queue is looked up in the cycle in which it reaches the pins, also while the read side is still
+  stopped for another queue.
 - Bank spacing. The engine keeps the banks of its last two read cycles and never reads a bank again within
   three cycles, across a change of slot or queue as well. A held write therefore always reaches its bank
   before that bank is read again. The pipeline model gets the same result by issuing no read in the last
