@@ -568,3 +568,32 @@ files named in the last column.
      - 0 (router), DRC and LVS clean
      - 10.55% hold cells
      - signoff_10.rst
+   * - uplink_port
+     - GDS, Drain fix 2 (RTL of commit f117823) with the ECO's setup margin of 0; the command's slack check
+     - -5.6 (sign-off)
+     - -93.1 (sign-off), 52 ends
+     - +6.6 (sign-off, FF)
+     - 
+     - 0 (router)
+     - 101,033 cells, 63%
+     - partition_eco_2.rst
+   * - uplink_port
+     - GDS, Drain fix 2 with the ECO's setup margin of 8 ps, the partition of record; the command's slack
+       check
+     - +5.4 (sign-off)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 
+     - 0 (router)
+     - 101,023 cells, 6.43% hold cells
+     - partition_eco_2.rst
+   * - voq_group
+     - GDS, Drain fix 2 on the partition of record; the command's slack and electrical checks and the
+       project's layout check
+     - -363.0 (sign-off)
+     - -124.6 ns (sign-off), 2,423 ends
+     - +0.1 (sign-off, FF, func)
+     - 16,891 markers
+     - 0 (router)
+     - 175,554 cells, 9.82% hold cells
+     - drain_fix_2.rst

@@ -10,39 +10,40 @@ AXI4-Lite.
 
 ![voq_group routed](doc/images/voq_group.png)
 
-The top `voq_group` as routed in Drain fix 1 (RTL of commit d85131c): the four partitions above the south
+The top `voq_group` as routed in Drain fix 2 (RTL of commit f117823): the four partitions above the south
 band with the downlink buffers, the crossbar, the calendar and the registers. The partition's picture,
-`doc/images/uplink_port.png`, is of its layout of Drain fix 1 too.
+`doc/images/uplink_port.png`, is of its layout of Drain fix 2 too.
 
 ## Targets and results
 
-The RTL of commit d85131c (the drain engine's withdrawal and page-crossing fixes) is laid out at both levels
-in Drain fix 1, with the flow of commit 8fab17c, whose stage keys the current flow still matches, and every
-figure below is of those layouts: the partition's from its whole sign-off run,
-Sign-off 9, the top's from its whole run, Sign-off 10, and the project's own checks on the same databases.
-Neither level is signed off. Figures that rest on the macros' typical-only models are estimates.
+The RTL of commit f117823 (the drain engine's lookup of a newly opened slot's queue) is laid out at both
+levels in Drain fix 2, with the flow of commit 24f8b3f, and every figure below is of those layouts: the
+partition's from its whole sign-off run, Sign-off 11, as far as it had reported, the top's from the
+command's slack and electrical checks (Drain fix 2), and the project's own checks on the same databases. No whole run of the command has
+been made on this top. Neither level is signed off. Figures that rest on the macros' typical-only models are
+estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition: -4.0 ps at SS on 3 in_data ends (Sign-off 9; the flow's extraction reads +1.1 ps), met at TT and FF and in shift and capture; top: -230.6 ps at SS on 2,522 ends (the crossbar's output registers into partition 0's in_data), -19.3 ps at TT on 3 ends (Sign-off 10); flat across the hierarchy -240.2 ps at SS and -13.9 ps at TT, met in shift and capture | open at both levels |
-| Hold | slack at least 0 in every mode and corner | partition: met at SS, TT and FF in every mode (Sign-off 9); top: -4.4 ps at FF in func (7 ends, dl1_data into downlink 1's port registers) and -7.0 ps at FF in capture (4 ends, the crossbar into partition 3's in_data), shift met (Sign-off 10); flat across the hierarchy func -16.5 ps at FF and -6.9 ps at TT (ring stage 2 into ring_out_data), capture -11.1 ps at FF | partition met, top open |
+| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition: +5.4 ps at SS, met at TT and FF and in shift and capture (Sign-off 11); top: -363.0 ps at SS on 2,423 ends (the downlink buffers' read registers into the crossbar and the crossbar's output registers into the partitions), -137.6 ps at TT on 35 ends, and -15.7 ps at FF and -4.9 ps in shift at SS on one end each, `u_crossbar.g_out[0].captured[29]` into `u_port0/in_data[29]` (the command's slack check, Drain fix 2); flat across the hierarchy -382.7 ps at SS, -147.2 ps at TT, -22.9 ps at FF and -15.3 ps in shift | partition met, top open |
+| Hold | slack at least 0 in every mode and corner | partition: met at SS, TT and FF in every mode, +6.8 ps at FF (Sign-off 11); top: met in every mode and corner, +0.1 ps at FF in func (the command's slack check, Drain fix 2); flat across the hierarchy met in every mode and corner, +5.6 ps at FF | met |
 | Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL, and the command's gate-level runs) | met |
 | Downlink acceptance in the workload | 100% | 100.00 (bench `workload`) | met |
-| Cells per partition | about 69,000 | 72,611 synthesized at NUM_QUEUES = 15 (Drain fix 1) | 5.2% over the estimate |
+| Cells per partition | about 69,000 | 72,778 synthesized at NUM_QUEUES = 15 (Drain fix 2) | 5.5% over the estimate |
 | Cells in the top | about 33,000 (planned 70,000, the plan, Levels and units) | 74,382 synthesized, with the downlink port registers | off the specification's estimate, 6% over the plan |
-| Partition utilization | 62% | 62% routed (Drain fix 1) | met |
+| Partition utilization | 62% | placed at 62%, 63% of the core after routing (Drain fix 2) | met at placement |
 | Channels between partitions | at most 12 um | 11.964 um | met |
 | Outline | about 1.4:1, die area at most 505,000 um2 | 832.572 x 605.880 um, 504,439 um2 (1.37:1); the command's goals check passes | met |
-| Scan chains | at most 1,200 flops, balanced | partition 32 x 689-690, top 20 x 1,127-1,128, ordered by the clock tree; all 148 shift with the staggered clocks on the final netlists, and BIST through AXI4-Lite and the four-state reset check pass on them (Sign-off 10) | met |
-| SLVT share | at most 28% of cells | partition 17.65%, top 15.11% (Drain fix 1) | met |
-| Hold buffers | under 7% of cell area in every mode | partition 4.32%, top 10.55% (all modes together) (Drain fix 1) | partition met, top missed |
+| Scan chains | at most 1,200 flops, balanced | partition 32 x 689-690, top 20 x 1,127-1,128, ordered by the clock tree; all 148 shift with the staggered clocks on the final netlists, and BIST through AXI4-Lite and the four-state reset check pass on them (Drain fix 2) | met |
+| SLVT share | at most 28% of cells | partition 13.56%, top 17.22% (Drain fix 2) | met |
+| Hold buffers | under 7% of cell area in every mode | partition 6.43%, top 9.82% (all modes together) (Drain fix 2) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | both levels route with 0 violations in the first call (Drain fix 1); the command's routing and LVS checks pass on the partition (Sign-off 9), and routing, DRC and LVS on the top (Sign-off 10) | met |
+| Routing | clean | both levels route with 0 violations in the first call (Drain fix 2); the command's routing and LVS checks pass on the partition (Sign-off 11); on the top they were not run on this layout, and passed with DRC on the top of Drain fix 1 (Sign-off 10) | met where run |
 | Power at the workload | none of its own (IR rests on it) | partition 173.1 mW (sign-off, B) | estimate |
-| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command reads VDD 1.63% and VSS 1.64% at the outer buses' repeaters in the channel near x = 629 um (Sign-off 10); project's check 6.25% func and 6.00% in the top's shift window, at the band's pin channel near x = 349 um and the outer buses' repeaters near x = 629 um (Sign-off 10); partition: the command's ir check passes (Sign-off 9), project's check 1.44% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 1) | sign-off partition met; project's check open at both levels |
-| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 459.5 ps at most, 428.6 ps mean (Drain fix 1); top's registers 675.6 ps at most, 642.8 ps mean; partitions' registers up to 702.1 ps (Sign-off 10) | missed |
-| Port skew | within 33.9 ps of the mean at every corner | the command's clocks check passes on the partition (B); at the top it failed on the layout of Sign-off 8 (ring stage 1 up to 54.3 ps from the mean at SS) and did not finish on this one, since its timing audit ran past the 180-minute time-out (Sign-off 10); the project's layout check reads the partitions' clk pins up to 70.3 ps after the top's port registers' mean at SS | partition met, top open |
-| Sign-off | SIGNOFF PASS | top of Drain fix 1: SIGNOFF FAIL, 21 checks pass, among them bench 16 of 16, gatesim 24 of 24, mutants, DRC, LVS, routing and goals; open: slack, electrical, ir, clocks; failed: sdc, exceptions and constrained, whose timing audit ran past the 180-minute time-out, and levels, since no partition run has judged its GDS to a verdict (Sign-off 10); partition of the current RTL: 20 checks pass, among them bench 15 of 15, gatesim 24 of 24, equiv, LVS and routing, and slack fails by 4.0 ps (Sign-off 9, whose mutants, DRC and timing audits had not reported); the partition's bench, coverage and mutants pass with its new list of twelve runs (Sign-off 10); the partition of B signed off (Sign-off 7) | open at both levels |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command's ir check was not run on this layout (Drain fix 1: VDD 1.63% and VSS 1.64%, Sign-off 10); project's check 6.71% func and 6.17% in the top's shift window, at the band's pin channel near x = 349 um (Drain fix 2); partition: the command's ir check passes (Sign-off 11), project's check 1.30% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 2) | sign-off partition met; project's check open at both levels |
+| Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 434.6 ps at most, 399.3 ps mean; top's registers 673.3 ps at most, 650.4 ps mean; partitions' registers up to 693.4 ps (Drain fix 2) | missed |
+| Port skew | within 33.9 ps of the mean at every corner | partition: the command's clocks check passed on the partition of B and has not yet reported in Sign-off 11; top: not judged on this layout, and on the layout of Sign-off 8 it failed (ring stage 1 up to 54.3 ps from the mean at SS); the project's layout check reads the partitions' clk pins up to 47.1 ps after the top's port registers' mean at SS (Drain fix 2), against 70.3 ps on Drain fix 1 | open at the top |
+| Sign-off | SIGNOFF PASS | partition of Drain fix 2: the whole run (Sign-off 11) has passed the 22 checks that have reported, among them slack, electrical, bench 15 of 15, coverage, equiv, LVS, routing and ir, and was still running its mutants, gate-level runs, DRC and timing audits when this was written; top of Drain fix 2: no whole run, its slack and electrical checks open; top of Drain fix 1: SIGNOFF FAIL with 21 checks passed (Sign-off 10) | open at both levels |
 
 ## What is closed and what is open
 
@@ -50,49 +51,52 @@ Closed: the specification and interface, the review table, the protocol models, 
 the self-checking testbench with its reference model, constraints for func, shift and capture, and the flow
 from synthesis to GDS at both levels with every stage scripted and saved. The drain engine withdraws a held
 first flit in the first window cycle in which the deferral rule no longer lets its frame start, then starts
-nothing more in that window, and crosses into a page that the writer has just linked without waiting for its
-lookup (review rows C11 to C14); the bench's `held_first` and `line_rate_queues` fail on the RTL before these
-fixes and pass after them, and the bench passes 26 of 26 runs. The flow gate reads the modes and scenes as
-the flow's stages do and is seen to fail on an unlisted top hold miss (Drain fix 1). Both levels of that
-RTL route with 0 violations. The partition's whole run on it passes the 20 checks that had reported,
-gate-level runs 24 of 24 among them, and misses setup by 4.0 ps on three `in_data` ends (Sign-off 9). The
-top's whole run on it gives SIGNOFF FAIL and passes 21 checks, among them gate-level runs 24 of 24, DRC, LVS, routing and mutants, and the
-scan shift, BIST and four-state reset checks pass on the final netlists of both levels (Sign-off 10). The
-protocol models pass in `make model` in 255 s. The hand-off (`make handoff`) and the pin tables with their
+nothing more in that window, crosses into a page that the writer has just linked without waiting for its
+lookup, and looks up a newly opened slot's queue in the cycle in which it reaches the partition, also while
+its read side is stopped (review rows C11 to C15); the bench's `held_first`, `line_rate_queues` and
+`slot_after_drop` fail on the RTL before these fixes and pass after them, and the bench passes 28 of 28
+runs. Both levels of that RTL route with 0 violations (Drain fix 2). The partition's ECO repairs setup with an
+8 ps margin, which covers the gap between the flow's extraction and the command's on its `in_data` ends
+(Partition ECO 2), and the command then meets setup (+5.4 ps) and hold at the partition. Hold is met at the
+top in every mode and corner by the command and by flat timing, and the scan shift, BIST, four-state reset
+and equivalence checks pass on the final netlists (Drain fix 2). The ECO gives each end that still misses
+hold after its rounds a delay cell, and the GDS carries no dates, so that a rebuild gives the same file.
+The protocol models pass in `make model` in 255 s. The hand-off (`make handoff`) and the pin tables with their
 ring check were written from earlier layouts (Hand-off 1, integration notes).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Setup in the partition: -4.0 ps at SS on three `in_data` ends into the ingress registers, where the
-  flow's extraction reads +1.1 ps (Sign-off 9). A setup margin in the ECO closed it and opened a hold miss
-  of 2.1 ps on another `in_data` end, so it was not taken (Partition ECO 1).
-- Setup at the top: -230.6 ps at SS on 2,522 ends and -19.3 ps at TT (Sign-off 10). The misses cross the
-  band over about 350 um: the crossbar's registers into partitions 0 and 3, the downlink buffers' read
-  registers into the crossbar, and the partitions' `cfg_rdata` into the register file at the west end
-  (review row L18). Fixing the crossbar's output inverters at its edges cured the first class and made the
-  second worse by 156 ps, so it was not taken (Top route 4).
-- Hold at the top: -4.4 ps at FF in func (7 ends, `dl1_data` into downlink 1's port registers) and -7.0 ps
-  in capture (4 ends, the crossbar into partition 3), by the command with the partitions' views; flat
-  timing reads func hold -16.5 ps at FF on `ring_out_data` from ring stage 2, which the command meets
-  (Sign-off 10).
-- Electrical at the top: slew over 0.32 ns on 187 pins at SS, up to 0.700 ns, among them the outer buses'
-  repeaters.
-- The top's sdc, exceptions, constrained and clocks checks: their timing audit of func at SS ran past the
-  command's 180-minute time-out in the whole run, with other runs on the machine (Sign-off 10). Alone on
-  the layout of Sign-off 8 the first three passed and clocks failed on port skew (ring stage 1 up to 54.3 ps
-  from the mean, against 33.9 ps). The project's check reads the partitions' clk pins up to 70.3 ps after
-  the top's port registers' mean at SS.
-- Clock insertion at both levels: 459.5 ps in the partition against 300 ps, because the tree builder
-  branches two ways a level (Clock trees 2), and up to 702.1 ps for the whole against 500 ps.
-- The top's hold cells, 10.55% of cell area against 7%.
-- Static IR drop. The command's top ir check reads VDD 1.63% and VSS 1.64% against 1.6%, at the outer
-  buses' repeaters in the channel near x = 629 um. The project's check, with the bumps as sources at 1.25
-  times the workload, reads 6.25% at the top (func) against 2.0% and 1.44% in the partition against 1.0%.
-- The top's detailed route takes 66 minutes, about half of it in one single-threaded phase on the nets into
-  the outer buses' repeaters in the channels, and the ECO's route repeats it (CI time 1). CI therefore
-  stops the top at detailed routing; a whole CI run of this form has not been made here. The band's route
-  has little margin (about 15,700 global-route overflow markers), and the flow's last detailed-route round,
-  which clears and routes again the nets of remaining violations, has not yet run on a real violation.
+- Setup at the top: -363.0 ps at SS on 2,423 ends, -137.6 ps at TT, and one end at FF (-15.7 ps) and in
+  shift at SS (-4.9 ps) (the command's slack check, Drain fix 2). The misses cross the band over about
+  350 um: the downlink buffers' read registers into the crossbar and the crossbar's registers into the
+  partitions (review row L18). This layout is worse than Drain fix 1 (-230.6 ps at SS, -19.3 ps at TT) and
+  Sign-off 8 (-232.6 ps): its worst end into the partitions already held a 301 ps wire between two repair
+  buffers at global routing, and one round of the ECO's hold repair cost 24.7 ps of setup. No attempt to
+  restore it has been made yet. Fixing the crossbar's output inverters at its edges cured the first class
+  on an earlier layout and made the second worse by 156 ps (Top route 4).
+- Electrical at the top: slew over 0.32 ns on 267 pins at SS, up to 1.24 ns (Drain fix 2), against 187 pins
+  and 0.700 ns on Drain fix 1.
+- The top's whole sign-off run has not been made on Drain fix 2, so its sdc, exceptions, constrained,
+  clocks, ir, DRC and levels checks are not judged on this layout. On Drain fix 1 the timing audits ran past
+  the command's 180-minute time-out with other runs on the machine (Sign-off 10); alone on the layout of
+  Sign-off 8 sdc, exceptions and constrained passed and clocks failed on port skew (ring stage 1 up to
+  54.3 ps from the mean, against 33.9 ps). The project's check reads the partitions' clk pins up to 47.1 ps
+  after the top's port registers' mean at SS (Drain fix 2).
+- Clock insertion at both levels: 434.6 ps in the partition against 300 ps, because the tree builder
+  branches two ways a level (Clock trees 2), and up to 693.4 ps for the whole against 500 ps (Drain fix 2).
+- The top's hold cells, 9.82% of cell area against 7% (Drain fix 2).
+- Static IR drop. The command's top ir check read VDD 1.63% and VSS 1.64% against 1.6% on Drain fix 1, at
+  the outer buses' repeaters in the channel near x = 629 um, and has not run on Drain fix 2. The project's
+  check, with the bumps as sources at 1.25 times the workload, reads 6.71% at the top (func) against 2.0%,
+  up from 6.25% on Drain fix 1, and 1.30% in the partition against 1.0% (Drain fix 2).
+- The top's detailed route takes over an hour, much of it in one single-threaded phase on the nets into the
+  outer buses' repeaters in the channels, and each route of the ECO repeats it (CI time 1; 4,257 s and
+  2,942 s in Drain fix 2, with other runs on the machine). CI therefore stops the top at detailed routing.
+  The band's route has little margin (16,891 global-route overflow markers in Drain fix 2), and the flow's
+  last detailed-route round, which clears and routes again the nets of remaining violations, has not yet
+  run on a real violation. The ECO's last hold step has run only on a copy of the routed top of Drain fix
+  1, where its route reached 0 violations and was then stopped in that single-threaded phase, before its
+  extraction; in Drain fix 2 no end missed hold after the rounds, so it added nothing.
 - Six mutants survive the partition's sign-off bench (Sign-off 10) and three the top's, and need better
   tests.
 - Release 1.0: no release run has been made yet.
