@@ -43,7 +43,7 @@ estimates.
 | IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command's ir check was not run on this layout (Drain fix 1: VDD 1.63% and VSS 1.64%, Sign-off 10); project's check 6.71% func and 6.17% in the top's shift window, at the band's pin channel near x = 349 um (Drain fix 2); partition: the command's ir check passes (Sign-off 11), project's check 1.30% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 2) | sign-off partition met; project's check open at both levels |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 434.6 ps at most, 399.3 ps mean; top's registers 673.3 ps at most, 650.4 ps mean; partitions' registers up to 693.4 ps (Drain fix 2) | missed |
 | Port skew | within 33.9 ps of the mean at every corner | partition: the command's clocks check passed on the partition of B and has not yet reported in Sign-off 11; top: not judged on this layout, and on the layout of Sign-off 8 it failed (ring stage 1 up to 54.3 ps from the mean at SS); the project's layout check reads the partitions' clk pins up to 47.1 ps after the top's port registers' mean at SS (Drain fix 2), against 70.3 ps on Drain fix 1 | open at the top |
-| Sign-off | SIGNOFF PASS | partition of Drain fix 2: the whole run (Sign-off 11) has passed the 22 checks that have reported, among them slack, electrical, bench 15 of 15, coverage, equiv, LVS, routing and ir, and was still running its mutants, gate-level runs, DRC and timing audits when this was written; top of Drain fix 2: no whole run, its slack and electrical checks open; top of Drain fix 1: SIGNOFF FAIL with 21 checks passed (Sign-off 10) | open at both levels |
+| Sign-off | SIGNOFF PASS | partition of Drain fix 2: the whole run (Sign-off 11) has passed the 20 checks that have reported, among them slack, electrical, bench 15 of 15, coverage, equiv, LVS, routing and ir, and was still running its mutants, gate-level runs, DRC and timing audits when this was written; top of Drain fix 2: no whole run, its slack and electrical checks open; top of Drain fix 1: SIGNOFF FAIL with 21 checks passed (Sign-off 10) | open at both levels |
 
 ## What is closed and what is open
 
