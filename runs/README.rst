@@ -597,3 +597,12 @@ files named in the last column.
      - 0 (router)
      - 175,554 cells, 9.82% hold cells
      - drain_fix_2.rst
+   * - uplink_port
+     - whole sign-off run on the layout of Drain fix 2 (SIGNOFF PASS, 27 checks)
+     - +5.4 (sign-off)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 
+     - 0 (router), DRC and LVS clean
+     - 72,746 synthesized cells
+     - signoff_11.rst

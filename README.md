@@ -18,10 +18,10 @@ band with the downlink buffers, the crossbar, the calendar and the registers. Th
 
 The RTL of commit f117823 (the drain engine's lookup of a newly opened slot's queue) is laid out at both
 levels in Drain fix 2, with the flow of commit 24f8b3f, and every figure below is of those layouts: the
-partition's from its whole sign-off run, Sign-off 11, as far as it had reported, the top's from the
-command's slack and electrical checks (Drain fix 2), and the project's own checks on the same databases. No whole run of the command has
-been made on this top. Neither level is signed off. Figures that rest on the macros' typical-only models are
-estimates.
+partition's from its whole sign-off run, Sign-off 11, which gives SIGNOFF PASS, the top's from the
+command's slack and electrical checks (Drain fix 2), and the project's own checks on the same databases.
+No whole run of the command has been made on this top, which is not signed off. Figures that rest on the
+macros' typical-only models are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -38,12 +38,12 @@ estimates.
 | SLVT share | at most 28% of cells | partition 13.56%, top 17.22% (Drain fix 2) | met |
 | Hold buffers | under 7% of cell area in every mode | partition 6.43%, top 9.82% (all modes together) (Drain fix 2) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | both levels route with 0 violations in the first call (Drain fix 2); the command's routing and LVS checks pass on the partition (Sign-off 11); on the top they were not run on this layout, and passed with DRC on the top of Drain fix 1 (Sign-off 10) | met where run |
+| Routing | clean | both levels route with 0 violations in the first call (Drain fix 2); the command's routing, DRC and LVS checks pass on the partition (Sign-off 11); on the top they were not run on this layout, and passed with DRC on the top of Drain fix 1 (Sign-off 10) | met where run |
 | Power at the workload | none of its own (IR rests on it) | partition 173.1 mW (sign-off, B) | estimate |
 | IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command's ir check was not run on this layout (Drain fix 1: VDD 1.63% and VSS 1.64%, Sign-off 10); project's check 6.71% func and 6.17% in the top's shift window, at the band's pin channel near x = 349 um (Drain fix 2); partition: the command's ir check passes (Sign-off 11), project's check 1.30% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 2) | sign-off partition met; project's check open at both levels |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 434.6 ps at most, 399.3 ps mean; top's registers 673.3 ps at most, 650.4 ps mean; partitions' registers up to 693.4 ps (Drain fix 2) | missed |
-| Port skew | within 33.9 ps of the mean at every corner | partition: the command's clocks check passed on the partition of B and has not yet reported in Sign-off 11; top: not judged on this layout, and on the layout of Sign-off 8 it failed (ring stage 1 up to 54.3 ps from the mean at SS); the project's layout check reads the partitions' clk pins up to 47.1 ps after the top's port registers' mean at SS (Drain fix 2), against 70.3 ps on Drain fix 1 | open at the top |
-| Sign-off | SIGNOFF PASS | partition of Drain fix 2: the whole run (Sign-off 11) has passed the 20 checks that have reported, among them slack, electrical, bench 15 of 15, coverage, equiv, LVS, routing and ir, and was still running its mutants, gate-level runs, DRC and timing audits when this was written; top of Drain fix 2: no whole run, its slack and electrical checks open; top of Drain fix 1: SIGNOFF FAIL with 21 checks passed (Sign-off 10) | open at both levels |
+| Port skew | within 33.9 ps of the mean at every corner | partition: 28.8 ps at SS, the command's clocks check passes (Sign-off 11); top: not judged on this layout, and on the layout of Sign-off 8 it failed (ring stage 1 up to 54.3 ps from the mean at SS); the project's layout check reads the partitions' clk pins up to 47.1 ps after the top's port registers' mean at SS (Drain fix 2), against 70.3 ps on Drain fix 1 | partition met, top open |
+| Sign-off | SIGNOFF PASS | partition of Drain fix 2: SIGNOFF PASS, 27 checks pass, among them slack, clocks, sdc, exceptions, constrained, DRC, LVS, mutants and gate-level runs 24 of 24 (Sign-off 11); top of Drain fix 2: no whole run, its slack and electrical checks open (Drain fix 2); top of Drain fix 1: SIGNOFF FAIL with 21 checks passed (Sign-off 10) | partition signed off, top open |
 
 ## What is closed and what is open
 
@@ -57,7 +57,7 @@ its read side is stopped (review rows C11 to C15); the bench's `held_first`, `li
 `slot_after_drop` fail on the RTL before these fixes and pass after them, and the bench passes 28 of 28
 runs. Both levels of that RTL route with 0 violations (Drain fix 2). The partition's ECO repairs setup with an
 8 ps margin, which covers the gap between the flow's extraction and the command's on its `in_data` ends
-(Partition ECO 2), and the command then meets setup (+5.4 ps) and hold at the partition. Hold is met at the
+(Partition ECO 2), and the partition's whole run gives SIGNOFF PASS with 27 checks (Sign-off 11). Hold is met at the
 top in every mode and corner by the command and by flat timing, and the scan shift, BIST, four-state reset
 and equivalence checks pass on the final netlists (Drain fix 2). The ECO gives each end that still misses
 hold after its rounds a delay cell, and the GDS carries no dates, so that a rebuild gives the same file.
@@ -97,7 +97,7 @@ Open, each listed with its figure in `signoff/pending`:
   run on a real violation. The ECO's last hold step has run only on a copy of the routed top of Drain fix
   1, where its route reached 0 violations and was then stopped in that single-threaded phase, before its
   extraction; in Drain fix 2 no end missed hold after the rounds, so it added nothing.
-- Six mutants survive the partition's sign-off bench (Sign-off 10) and three the top's, and need better
+- Six mutants survive the partition's sign-off bench (Sign-off 11) and three the top's (Sign-off 10), and need better
   tests.
 - Release 1.0: no release run has been made yet.
 - The sign-off command takes at most twelve bench runs, so both levels' lists leave out `line_rate`,
