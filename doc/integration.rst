@@ -7,10 +7,10 @@ ring entering on the west edge and leaving on the east edge. Inside it four part
 ``u_port3``) are hardened once and placed four times. Ports, registers and protocols are specified in the
 Flatworm-VOQ interface, and the design behind them in the Flatworm-VOQ plan.
 
-The block is not signed off. The partition of the current RTL misses setup by 4.0 ps on three ``in_data``
-ends (Sign-off 9). On the top's layout of the same RTL (Sign-off 10), setup at SS and TT, hold at FF on a
-few ends, the clock insertion, the top's slew and the IR drop miss, and the sign-off command's timing audit
-did not finish, each listed in the README and in ``signoff/pending``. The pin table in ``doc/pin_order_voq_group.txt`` is written from the layouts of
+The block is not signed off. The partition of the current RTL signs off (Sign-off 11). On the top's layout
+of the same RTL (Drain fix 2) hold is met, and setup at SS, TT and FF, the clock insertion, the top's slew
+and the IR drop miss; the top's whole sign-off run has not been made on it. Each miss is listed in the
+README and in ``signoff/pending``. The pin table in ``doc/pin_order_voq_group.txt`` is written from the layouts of
 commit 38c44bc; the top's pins are placed by the same script since, and the table was not written again.
 The other figures below that rest on a layout still come from the earlier layouts of commit 4bb11f4
 (Hand-off 1), which had routing violations, and have not been read again from later layouts.
