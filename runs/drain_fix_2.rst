@@ -114,7 +114,10 @@ worse: the worst end at SS moves from -230.6 to -363.0 ps, TT from -19.3 to -137
 shift at SS (-4.9 ps) now miss on one end each, ``u_crossbar.g_out[0].captured[29]`` into
 ``u_port0/in_data[29]``. Its path at global routing already held a 301 ps wire between two repair buffers
 in the band, and the worst func end is the downlink buffers' read registers into the crossbar, both in the
-class of review row L18. Slew is over its limit on 267 pins at SS, against 187. These are listed misses that
+class of review row L18. On the final database that wire is net ``net79956``, from ``load_slew79976`` at
+(330.4, 24.0 um) to ``rebuffer94218`` at (260.6, 24.3 um): its cells stand 70 um apart in the band and its
+route is 452 um long, so the route detours about six times over. Slew is over its limit on 267 pins at SS,
+against 187. These are listed misses that
 this layout makes worse; the causes beyond those paths were not read, and no further attempt at the top was
 made in this work.
 
