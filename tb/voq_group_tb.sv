@@ -3315,6 +3315,9 @@ module voq_group_tb;
     expect_read(port_address(2, P_MALFORMED), 32'd0);
     wait_drained(4000);
 
+    // Counter clears of queue 5 against truncations and drops of queue 4, on all four uplinks
+    counter_clear_sweep();
+
     // Slots shorter than the guard plus two: a window of two cycles carries one 64-byte frame
     axi_write(A_CAL_ENTRY + 16'd8, entry_of(-1, -1, -1, 6));
     hold_sources(1);
@@ -3338,8 +3341,104 @@ module voq_group_tb;
     wait_drained(1000);
     u_reference.enforce_line_rate = 4'h0;
     u_reference.strict_timing = 0;
-    queue_list = '{1, 3, 6};
+    queue_list = '{1, 3, 4, 6};
     finish_traffic(4000, queue_list);
+  endtask
+
+  // Slots of 61 cycles with a guard of 24 give windows of 37. An uplink that truncates takes one 512-byte frame
+  // a slot and has ready low in all but the first two window cycles, and one that drops gets 3840-byte frames,
+  // too long for the window. A clear of queue 5 must leave queue 4's count alone in every cycle. The clears of
+  // step j fall 2j cycles later in the slot pair than those of step 0, so over 61 steps they meet every cycle
+  // of the slot on both phases of the AXI clock, wherever the counted event lies. The second pass swaps the
+  // roles, so that every partition counts both.
+  localparam int SWEEP_SLOT = 61;
+  localparam int SWEEP_GUARD = 24;
+  localparam int SWEEP_FRAMES = 130;
+
+  task automatic counter_clear_sweep();
+    logic [31:0] value;
+    logic [31:0] flits;
+    longint start;
+    int waited;
+    bit truncating;
+    for (int p = 0; p < 4; p++) begin
+      axi_write(queue_address(p, 4, Q_DROPS), 32'h0);
+      axi_write(queue_address(p, 4, Q_TRUNCATIONS), 32'h0);
+    end
+    wait_slot_start();
+    axi_write(A_CAL_ENTRY, entry_of(4, 4, 4, 4));
+    wait_slot_start();
+    axi_write(A_CAL_LENGTH, 1);
+    axi_write(A_GUARD_CYCLES, SWEEP_GUARD);
+    axi_write(A_SLOT_CYCLES, SWEEP_SLOT);
+    wait_slot_start();
+    wait_slot_start();
+    wait_slot_start();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int u = 0; u < 4; u++) begin
+        truncating = (u + pass) % 2 == 0;
+        ready_mode[u] = truncating ? READY_WINDOW : READY_HIGH;
+        ready_low_from[u] = 1;
+        ready_low_to[u] = SWEEP_SLOT - SWEEP_GUARD - 2;
+      end
+      hold_sources(1);
+      for (int i = 0; i < SWEEP_FRAMES; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          void'(push(k, k, 4, ((k + pass) % 2 == 0) ? 512 : 3840));
+        end
+      end
+      hold_sources(0);
+
+      // Clears
+      start = u_reference.now + 20;
+      for (int j = 0; j < SWEEP_SLOT; j++) begin
+        wait_cycle(start + longint'(j) * (2 * SWEEP_SLOT + 2));
+        for (int p = 0; p < 4; p++) begin
+          axi_write(queue_address(p, 5, ((p + pass) % 2 == 0) ? Q_TRUNCATIONS : Q_DROPS), 32'h0);
+        end
+      end
+
+      // Every frame truncated or dropped
+      wait_sources_empty(20000);
+      wait_drained(20000);
+      waited = 0;
+      value = 32'h1;
+      while (value != 32'h0 && waited < 200) begin
+        cycles(50);
+        value = 32'h0;
+        for (int p = 0; p < 4; p++) begin
+          axi_read(queue_address(p, 4, Q_FLITS), flits);
+          value |= flits;
+        end
+        waited++;
+      end
+      for (int u = 0; u < 4; u++) begin
+        ready_mode[u] = READY_HIGH;
+      end
+      u_reference.resolve_all();
+      for (int p = 0; p < 4; p++) begin
+        wait_cycle(u_reference.pressure_until[p]);
+      end
+    end
+
+    // Each counted once
+    for (int p = 0; p < 4; p++) begin
+      axi_read(queue_address(p, 4, Q_TRUNCATIONS), value);
+      if (value !== 32'(SWEEP_FRAMES)) begin
+        fail($sformatf("TRUNCATIONS of partition %0d queue 4 reads %0d after %0d truncations, with that of queue 5 cleared in every cycle of the slot",
+                       p, value, SWEEP_FRAMES));
+      end
+      axi_read(queue_address(p, 4, Q_DROPS), value);
+      if (value !== 32'(SWEEP_FRAMES)) begin
+        fail($sformatf("DROPS of partition %0d queue 4 reads %0d after %0d frames too long for the window, with that of queue 5 cleared in every cycle of the slot",
+                       p, value, SWEEP_FRAMES));
+      end
+    end
+    wait_slot_start();
+    axi_write(A_SLOT_CYCLES, 100);
+    wait_slot_start();
+    wait_slot_start();
   endtask
 
   // TEST: MEMORY BIST IN MID-TRAFFIC
