@@ -2538,6 +2538,8 @@ module voq_group_tb;
   // and checked, and a core reset discards queue 2.
   localparam int FULL_BYTES = 448;
   localparam int FULL_SLOT = 160;
+  localparam int CYCLED_FRAMES = 80;
+  localparam int CYCLED_SLOT = 2000;
 
   function automatic void push_full(int k, int queue, int frames);
     int number;
@@ -2549,6 +2551,9 @@ module voq_group_tb;
 
   task automatic store_full();
     int number;
+    int waited;
+    int stored;
+    logic [31:0] value;
     reset_core(8);
     wait_t0();
     wait_slot_start();
@@ -2603,6 +2608,42 @@ module voq_group_tb;
       expect_read(queue_address(p, 0, Q_FRAMES), 32'd32);
     end
     u_reference.strict_timing = 0;
+
+    // Queue 0 drains at about a third of line rate while ingress keeps the 32 free pages full, so that frames
+    // of random length lay ends and middles of frames in every bank of those pages, page 255 among them, and
+    // are read back from the store
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_RANDOM;
+      ready_percent[u] = 30;
+    end
+    hold_sources(1);
+    for (int i = 0; i < CYCLED_FRAMES; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(push(k, k, 0, 64 + $urandom % 1400));
+      end
+    end
+    axi_write(A_CAL_ENTRY, entry_of(0, 0, 0, 0));
+    configure_calendar(CYCLED_SLOT, 16, 1, 1);
+    hold_sources(0);
+    wait_sources_empty(20000);
+    waited = 0;
+    stored = 1;
+    while (stored != 0 && waited < 100) begin
+      cycles(100);
+      stored = 0;
+      for (int p = 0; p < 4; p++) begin
+        axi_read(queue_address(p, 0, Q_FLITS), value);
+        stored += int'(value);
+      end
+      waited++;
+    end
+    if (stored != 0) begin
+      fail($sformatf("queue 0 still holds %0d flits after the drain at a third of line rate", stored));
+    end
+    for (int u = 0; u < 4; u++) begin
+      ready_mode[u] = READY_HIGH;
+    end
+    run_slots(1);
     reset_core(8);
     wait_t0();
     for (int p = 0; p < 4; p++) begin
