@@ -97,8 +97,13 @@ Open, each listed with its figure in `signoff/pending`:
   run on a real violation. The ECO's last hold step has run only on a copy of the routed top of Drain fix
   1, where its route reached 0 violations and was then stopped in that single-threaded phase, before its
   extraction; in Drain fix 2 no end missed hold after the rounds, so it added nothing.
-- Six mutants survive the partition's sign-off bench (Sign-off 11) and three the top's (Sign-off 10), and need better
-  tests.
+- Six mutants survive the partition's sign-off bench (Sign-off 11) and three the top's (Sign-off 10). After
+  Sign-off 11 the bench's `registers` run sweeps counter clears of one queue against truncations and drops
+  of another, and its `admission` run cycles a queue through the top pages of a nearly full store; on copies
+  of the RTL mutated by hand as the command describes them, these catch the four survivors in
+  `queue_counters.sv` (133, 134) and `buffer_manager.sv` (344, twice), and the command's bench check passes
+  15 of 15 with them (734 s). The command's mutant check has not been run on the new bench. The two
+  head-valid survivors (`buffer_manager.sv` 184 and 189) still need tests.
 - Release 1.0: no release run has been made yet.
 - The sign-off command takes at most twelve bench runs, so both levels' lists leave out `line_rate`,
   `slot_after_drop` and the second seeds of `ready_random` and `line_rate_queues`, which `make bench-rtl` runs.
