@@ -47,8 +47,10 @@ The figures against Sign-off 7, the partition's last pass (RTL before the drain 
      - 72,746
 
 The six mutants that survive are those of Sign-off 10's bench run: ``queue_counters.sv:133`` and ``:134``,
-``buffer_manager.sv:344`` twice, ``:184`` and ``:189``. They still need better tests, which this work did
-not write.
+``buffer_manager.sv:344`` twice, ``:184`` and ``:189``. After this run the ``registers`` and ``admission``
+runs were strengthened, and on copies of the RTL mutated by hand as the report words them they now catch the
+first four; the command's bench check passes 15 of 15 with them (734 s), and its mutant check has not been
+run on them. The two head-valid survivors (``:184``, ``:189``) still need tests.
 
 The partition is signed off. The top's levels check needs this run to say PASS on the same GDS and RTL; the
 top's whole run on Drain fix 2 has not been made, so that check has not been judged.
