@@ -1,6 +1,6 @@
 include = "signoff/voq_group.limits.toml"
 design = "design.json"
-patience = 3                              # the timing audit of shift at SS ran past two hours on one core at 2 (Sign-off 8)
+patience = 5                              # the timing audits of func and shift at SS ran past 180 minutes at 3 while other runs shared the machine (Sign-off 10)
 related_clocks = [["clk_core", "clk_axi"], ["test_clk0", "test_clk1", "test_clk2", "test_clk3", "test_clk4"]]
 
 [files]
