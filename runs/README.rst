@@ -606,3 +606,13 @@ files named in the last column.
      - 0 (router), DRC and LVS clean
      - 72,746 synthesized cells
      - signoff_11.rst
+   * - voq_group
+     - global route x 6 from the clock tree of Drain fix 2: route repair, bus legs, length bounds and two
+       combinations; best, all three: -329.3 ps (Drain fix 2's own: -425.1)
+     - -329.3
+     - -70.6 ns (late registers)
+     - -69.3 (FF)
+     - 16,212 markers
+     - not routed
+     - 
+     - top_setup_1.rst

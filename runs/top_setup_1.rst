@@ -125,4 +125,10 @@ bank select (``flit_bank``) spread over 350 um. Restoring the -232.6 ps of Sign-
 crossbar's place and its buses together (review row L18); all three changes together are the start that
 these runs point to.
 
-Not done: any run past global route, any change to the tree, and any try on the other classes.
+The last row was run again from these scripts as committed (commit 683ebc0, with a preroute file
+that sources the three), from 22:01 to 22:14, and gave the same figures to the 0.1 ps.
+
+Not done: any run past global route, any change to the tree, and any try on the other classes. For the
+tree, the runs point to putting the delay that matches the partitions' insertion into one chain below the
+registers' clock mux, so that the band's launch and capture clocks share it, in place of the chains that
+each branch now gets.
