@@ -1581,6 +1581,7 @@ module voq_group_tb;
     queue = (queue + 1 + $urandom % (u_reference.num_queues - 1)) % u_reference.num_queues;
     truncation_then_same_queue(queue);
     first_flit_held_to_close(queue);
+    arrival_at_slot_start();
   endtask
 
   // A frame of two data flits is first presented with ul_ready low, which stays low until the last window
@@ -1615,6 +1616,86 @@ module voq_group_tb;
       expect_read(queue_address(k, queue, Q_TRUNCATIONS), truncations[k]);
       expect_read(queue_address(k, queue, Q_FRAMES), frames[k] + 32'd1);
     end
+    u_reference.resolve_all();
+  endtask
+
+  // After a core reset every uplink alternates between queue A and queue B in 40-cycle slots with an 8-cycle
+  // guard. A frame of seven data flits fills one page with its header, so a queue whose frame has left is
+  // empty at a page end and holds no page. In each round queue A sends one frame in its slot, and queue B's
+  // next frame then enters the downlink one cycle later than in the round before, from 24 cycles before B's
+  // slot starts to 8 cycles after. Its first write thus meets each cycle in which the partition takes up
+  // queue B, and the frame must leave whole in the window of that slot.
+  // A freed page waits behind the two prefetched pages and the one found for them, and only queue A's frame
+  // takes a page between two frames of queue B. Queue B's next frame therefore never opens the page that its
+  // last one freed, where a read that starts from the freed page would go unseen.
+  localparam int ARRIVAL_SLOT = 40;
+  localparam int ARRIVAL_GUARD = 8;
+  localparam int ARRIVAL_FIRST = -24;
+  localparam int ARRIVAL_ROUNDS = 33;
+  localparam int ARRIVAL_BYTES = 448;
+
+  task automatic arrival_at_slot_start();
+    int queue_a;
+    int queue_b;
+    int number [4][ARRIVAL_ROUNDS];
+    longint slot_b [ARRIVAL_ROUNDS];
+    reset_core(8);
+    wait_t0();
+    wait_slot_start();
+    u_reference.strict_timing = 1;
+    u_reference.enforce_line_rate = 4'hF;
+    queue_a = $urandom % u_reference.num_queues;
+    queue_b = (queue_a + 1 + $urandom % (u_reference.num_queues - 1)) % u_reference.num_queues;
+    axi_write(A_CAL_ENTRY, entry_of(queue_a, queue_a, queue_a, queue_a));
+    axi_write(A_CAL_ENTRY + 4, entry_of(queue_b, queue_b, queue_b, queue_b));
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+      set_pace(k, 1);
+      void'(push(k, k, queue_a, ARRIVAL_BYTES));
+      set_budget(k, 8);
+    end
+    configure_calendar(ARRIVAL_SLOT, ARRIVAL_GUARD, 2, 1);
+
+    // Rounds, each from the start of queue A's slot
+    for (int round = 0; round < ARRIVAL_ROUNDS; round++) begin
+      do begin
+        wait_slot_start();
+      end while (!(u_reference.slot_run && u_reference.slot_index == 0));
+      slot_b[round] = u_reference.slot_start + ARRIVAL_SLOT;
+      for (int k = 0; k < 4; k++) begin
+        number[k][round] = push(k, k, queue_b, ARRIVAL_BYTES);
+        void'(push(k, k, queue_a, ARRIVAL_BYTES));
+      end
+      wait_cycle(slot_b[round] + ARRIVAL_FIRST + round);
+      @(posedge clk_core);
+      for (int k = 0; k < 4; k++) begin
+        set_budget(k, 8);
+      end
+
+      // Queue A's frame for the next round, once queue B's has left the downlink
+      wait_cycle(slot_b[round] + 16);
+      @(posedge clk_core);
+      for (int k = 0; k < 4; k++) begin
+        set_budget(k, 8);
+      end
+    end
+    wait_cycle(slot_b[ARRIVAL_ROUNDS - 1] + ARRIVAL_SLOT + 4);
+    wait_slot_start();
+    axi_write(A_CAL_CONTROL, 32'h0);
+    wait_slot_start();
+    u_reference.enforce_line_rate = 4'h0;
+    for (int round = 0; round < ARRIVAL_ROUNDS; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        expect_sent_in(k, number[k][round], slot_b[round] + ARRIVAL_GUARD, slot_b[round] + ARRIVAL_SLOT - 1,
+                       $sformatf("ul%0d queue B frame entering %0d cycles from its slot start", k,
+                                 ARRIVAL_FIRST + round));
+      end
+    end
+    hold_sources(0);
+    wait_sources_empty(1000);
+    wait_slot_start();
+    u_reference.strict_timing = 0;
     u_reference.resolve_all();
   endtask
 
