@@ -536,8 +536,10 @@ Layout
        partitions' ``cfg_rdata`` into the register file at the west end (-132 ps).
      - serious
      - Open. Fixing the crossbar's output inverters at its edges cured the first class and made the second
-       worse by 156 ps (Top route 4); the crossbar's place and its buses need one plan.
-     - Top route 4, Sign-off 7.
+       worse by 156 ps (Top route 4). Setup repair on the global routes, the bus legs released from M6 and
+       M7 and length bounds on the bus nets together took the global route from -425.1 to -329.3 ps (Top
+       setup 1); the crossbar's place and its buses need one plan.
+     - Top route 4, Sign-off 7, Top setup 1.
    * - L19
      - The top's M5 straps in the north strip continue the partitions' own strap tracks and came down to
        0.1 um above the partitions' north pins on those tracks; the router's way out over M6 and M7 left 120

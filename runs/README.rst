@@ -616,3 +616,13 @@ files named in the last column.
      - not routed
      - 
      - top_setup_1.rst
+   * - voq_group
+     - whole sign-off run on the layout of Drain fix 2: sdc, exceptions, constrained, clocks, DRC and LVS
+       pass; slack, electrical and ir open
+     - -363.0 (sign-off)
+     - -124.6 ns (sign-off), 2,423 ends
+     - met (sign-off)
+     - 
+     - DRC and LVS clean
+     - 880 mW with the partitions
+     - signoff_12.rst

@@ -18,10 +18,11 @@ band with the downlink buffers, the crossbar, the calendar and the registers. Th
 
 The RTL of commit f117823 (the drain engine's lookup of a newly opened slot's queue) is laid out at both
 levels in Drain fix 2, with the flow of commit 24f8b3f, and every figure below is of those layouts: the
-partition's from its whole sign-off run, Sign-off 11, which gives SIGNOFF PASS, the top's from the
-command's slack and electrical checks (Drain fix 2), and the project's own checks on the same databases.
-No whole run of the command has been made on this top, which is not signed off. Figures that rest on the
-macros' typical-only models are estimates.
+partition's from its whole sign-off run, Sign-off 11, which gives SIGNOFF PASS, the top's from its whole
+sign-off run, Sign-off 12 (configuration of commit 92b32f0), and the project's own checks on the same
+databases. The top is not signed off: its setup, slew and the command's IR model stay open, and its routing,
+goals and levels checks had not reported when this was written. Figures that rest on the macros'
+typical-only models are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -38,12 +39,12 @@ macros' typical-only models are estimates.
 | SLVT share | at most 28% of cells | partition 13.56%, top 17.22% (Drain fix 2) | met |
 | Hold buffers | under 7% of cell area in every mode | partition 6.43%, top 9.82% (all modes together) (Drain fix 2) | partition met, top missed |
 | Layers | partitions M1-M5, top to M7, M8-M9 power | as set | met by the flow settings |
-| Routing | clean | both levels route with 0 violations in the first call (Drain fix 2); the command's routing, DRC and LVS checks pass on the partition (Sign-off 11); on the top they were not run on this layout, and passed with DRC on the top of Drain fix 1 (Sign-off 10) | met where run |
+| Routing | clean | both levels route with 0 violations in the first call (Drain fix 2); the command's routing, DRC and LVS checks pass on the partition (Sign-off 11); on the top DRC and LVS pass (Sign-off 12), and its routing check had not reported when this was written | met where run |
 | Power at the workload | none of its own (IR rests on it) | partition 173.1 mW (sign-off, B) | estimate |
-| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command's ir check was not run on this layout (Drain fix 1: VDD 1.63% and VSS 1.64%, Sign-off 10); project's check 6.71% func and 6.17% in the top's shift window, at the band's pin channel near x = 349 um (Drain fix 2); partition: the command's ir check passes (Sign-off 11), project's check 1.30% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 2) | sign-off partition met; project's check open at both levels |
+| IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command's ir check reads VDD 10.97% and VSS 10.26% with each partition's current at one node a strap (Sign-off 12, a 'tool:' row); project's check 6.71% func and 6.17% in the top's shift window, at the band's pin channel near x = 349 um (Drain fix 2); partition: the command's ir check passes (Sign-off 11), project's check 1.30% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 2) | sign-off partition met; project's check open at both levels |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 434.6 ps at most, 399.3 ps mean; top's registers 673.3 ps at most, 650.4 ps mean; partitions' registers up to 693.4 ps (Drain fix 2) | missed |
-| Port skew | within 33.9 ps of the mean at every corner | partition: 28.8 ps at SS, the command's clocks check passes (Sign-off 11); top: not judged on this layout, and on the layout of Sign-off 8 it failed (ring stage 1 up to 54.3 ps from the mean at SS); the project's layout check reads the partitions' clk pins up to 47.1 ps after the top's port registers' mean at SS (Drain fix 2), against 70.3 ps on Drain fix 1 | partition met, top open |
-| Sign-off | SIGNOFF PASS | partition of Drain fix 2: SIGNOFF PASS, 27 checks pass, among them slack, clocks, sdc, exceptions, constrained, DRC, LVS, mutants and gate-level runs 24 of 24 (Sign-off 11); top of Drain fix 2: no whole run, its slack and electrical checks open (Drain fix 2); top of Drain fix 1: SIGNOFF FAIL with 21 checks passed (Sign-off 10) | partition signed off, top open |
+| Port skew | within 33.9 ps of the mean at every corner | partition: 28.8 ps at SS, the command's clocks check passes (Sign-off 11); top: the command's clocks check passes (Sign-off 12); the project's layout check reads the partitions' clk pins up to 47.1 ps after the top's port registers' mean at SS (Drain fix 2), against 70.3 ps on Drain fix 1 | met by the command; the project's check open at the top |
+| Sign-off | SIGNOFF PASS | partition of Drain fix 2: SIGNOFF PASS, 27 checks pass, among them slack, clocks, sdc, exceptions, constrained, DRC, LVS, mutants and gate-level runs 24 of 24 (Sign-off 11); top of Drain fix 2: whole run (Sign-off 12) with DRC, LVS, gate-level runs 24 of 24, sdc, exceptions, constrained and clocks passing, slack, electrical and ir open, and routing, goals and levels not reported when this was written | partition signed off, top open |
 
 ## What is closed and what is open
 
@@ -67,28 +68,36 @@ ring check were written from earlier layouts (Hand-off 1, integration notes).
 Open, each listed with its figure in `signoff/pending`:
 
 - Setup at the top: -363.0 ps at SS on 2,423 ends, -137.6 ps at TT, and one end at FF (-15.7 ps) and in
-  shift at SS (-4.9 ps) (the command's slack check, Drain fix 2). The misses cross the band over about
-  350 um: the downlink buffers' read registers into the crossbar and the crossbar's registers into the
-  partitions (review row L18). This layout is worse than Drain fix 1 (-230.6 ps at SS, -19.3 ps at TT) and
-  Sign-off 8 (-232.6 ps): its worst end into the partitions already held a 301 ps wire between two repair
-  buffers at global routing, and one round of the ECO's hold repair cost 24.7 ps of setup. No attempt to
-  restore it has been made yet. Fixing the crossbar's output inverters at its edges cured the first class
-  on an earlier layout and made the second worse by 156 ps (Top route 4).
+  shift at SS (-4.9 ps) (Sign-off 12). The misses cross the band over about 350 um: the downlink buffers'
+  read registers into the crossbar and the crossbar's registers into the partitions (review row L18). This
+  layout is worse than Drain fix 1 (-230.6 ps at SS, -19.3 ps at TT) and Sign-off 8 (-232.6 ps). Three
+  changes to the top's global route were tried on its clock-tree database (Top setup 1): setup repair on the
+  global routes, the outer buses' band legs released from M6 and M7, and length bounds on the bus nets. All
+  three together read -329.3 ps at SS at global route against -425.1 ps for Drain fix 2's own, with 16,212
+  overflow markers, so none was routed and none is in the flow. What is left is the band's own: more
+  horizontal demand than tracks at the buffer macros' pin channels, some 32,000 hold cells because the band's
+  launch and capture clocks part near the tree's root, and the downlink buffers' bank select spread over
+  350 um. Fixing the crossbar's output inverters at its edges cured the first class on an earlier layout and
+  made the second worse by 156 ps (Top route 4).
 - Electrical at the top: slew over 0.32 ns on 267 pins at SS, up to 1.24 ns (Drain fix 2), against 187 pins
   and 0.700 ns on Drain fix 1.
-- The top's whole sign-off run has not been made on Drain fix 2, so its sdc, exceptions, constrained,
-  clocks, ir, DRC and levels checks are not judged on this layout. On Drain fix 1 the timing audits ran past
-  the command's 180-minute time-out with other runs on the machine (Sign-off 10); alone on the layout of
-  Sign-off 8 sdc, exceptions and constrained passed and clocks failed on port skew (ring stage 1 up to
-  54.3 ps from the mean, against 33.9 ps). The project's check reads the partitions' clk pins up to 47.1 ps
-  after the top's port registers' mean at SS (Drain fix 2).
+- The top's whole sign-off run on Drain fix 2 (Sign-off 12, 8 jobs, patience 5) passes lock, design,
+  size, structure, equivalence, bench 16 of 16, RTL, placement, coverage, crossings, gate-level runs 24 of
+  24, mutants, grid, power, parasitics, corners, LVS, macros and DRC, and every item of sdc, exceptions,
+  constrained and clocks (port skew included), whose timing audits ran about three hours each. Slack,
+  electrical and ir stay open as listed. Its routing, goals and levels checks had not reported when this
+  was written. The project's layout check reads the partitions' clk pins up to 47.1 ps after the top's port
+  registers' mean at SS (Drain fix 2), against 34.0 ps.
 - Clock insertion at both levels: 434.6 ps in the partition against 300 ps, because the tree builder
   branches two ways a level (Clock trees 2), and up to 693.4 ps for the whole against 500 ps (Drain fix 2).
 - The top's hold cells, 9.82% of cell area against 7% (Drain fix 2).
-- Static IR drop. The command's top ir check read VDD 1.63% and VSS 1.64% against 1.6% on Drain fix 1, at
-  the outer buses' repeaters in the channel near x = 629 um, and has not run on Drain fix 2. The project's
-  check, with the bumps as sources at 1.25 times the workload, reads 6.71% at the top (func) against 2.0%,
-  up from 6.25% on Drain fix 1, and 1.30% in the partition against 1.0% (Drain fix 2).
+- Static IR drop. The command's top ir check reads VDD 10.97% and VSS 10.26% against 1.6% on Drain fix 2
+  (Sign-off 12), at the partitions' mid-height, because it puts each partition's current into one node a
+  strap there (its current map gives 4.85 mA on each M5 strap at y = 350.3 um). This is the command's model,
+  not the grid, so the row is a 'tool:' row, and the project's check stands in. Sign-off 10's 1.63% counted
+  the partitions as drawing nothing (the top's power read 186.4 mW), since their own run had no verdict. The
+  project's check, with the bumps as sources at 1.25 times the workload, reads 6.71% at the top (func)
+  against 2.0%, up from 6.25% on Drain fix 1, and 1.30% in the partition against 1.0% (Drain fix 2).
 - The top's detailed route takes over an hour, much of it in one single-threaded phase on the nets into the
   outer buses' repeaters in the channels, and each route of the ECO repeats it (CI time 1; 4,257 s and
   2,942 s in Drain fix 2, with other runs on the machine). CI therefore stops the top at detailed routing.
@@ -97,13 +106,18 @@ Open, each listed with its figure in `signoff/pending`:
   run on a real violation. The ECO's last hold step has run only on a copy of the routed top of Drain fix
   1, where its route reached 0 violations and was then stopped in that single-threaded phase, before its
   extraction; in Drain fix 2 no end missed hold after the rounds, so it added nothing.
-- Six mutants survive the partition's sign-off bench (Sign-off 11) and three the top's (Sign-off 10). After
-  Sign-off 11 the bench's `registers` run sweeps counter clears of one queue against truncations and drops
-  of another, and its `admission` run cycles a queue through the top pages of a nearly full store; on copies
-  of the RTL mutated by hand as the command describes them, these catch the four survivors in
-  `queue_counters.sv` (133, 134) and `buffer_manager.sv` (344, twice), and the command's bench check passes
-  15 of 15 with them (734 s). The command's mutant check has not been run on the new bench. The two
-  head-valid survivors (`buffer_manager.sv` 184 and 189) still need tests.
+- Mutants that survive the partition's bench. After Sign-off 11 the bench's `registers` run sweeps counter
+  clears of one queue against truncations and drops of another, its `admission` run cycles a queue through
+  the top pages of a nearly full store, and `slot_close` ends with a queue's frame entering at every cycle
+  around its slot's start while the queue is empty at a page end. The command's bench and mutant checks on
+  this bench (`--only bench,mutants`, Sign-off 12 record) pass 15 of 15 runs and catch 27 of 30 and 19 of 20
+  mutants (26 and 18 in Sign-off 11): `queue_counters.sv` 133 and 134 are now caught, and
+  `buffer_manager.sv` 344 (twice), 184 and 189 still survive. On copies of the RTL mutated by hand as the
+  command words them, 344 (twice) and 189 fail the bench (189 in `slot_close` at both seeds, by sending the
+  frame left in the freed page), so the command's mutants of those lines act otherwise than our copies; why
+  was not read. For 184 we found no effect at the ports: by our reading of the RTL a data flit never opens a
+  page while its queue's head is neither valid nor held, and monitors in every bench run never saw it; this
+  is not proven. Three mutants survive the top's bench (Sign-off 12).
 - Release 1.0: no release run has been made yet.
 - The sign-off command takes at most twelve bench runs, so both levels' lists leave out `line_rate`,
   `slot_after_drop` and the second seeds of `ready_random` and `line_rate_queues`, which `make bench-rtl` runs.
