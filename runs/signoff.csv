@@ -31,12 +31,16 @@ voq_group,bench_store_fill_accept_pct,100
 voq_group,bench_uplink_line_rate_pct,100
 voq_group,bench_workload_end_ns,1587.9
 voq_group,bench_workload_start_ns,546.5
-voq_group,cell_area_um2,23279.1
+voq_group,cell_area_um2,23813.4
 voq_group,core_area_um2,501336
 voq_group,die_area_um2,504439
-voq_group,hold_slack_ns,-0.006996
+voq_group,excepted_endpoints,4764
+voq_group,exceptions,17
+voq_group,hold_slack_ns,0.000115
+voq_group,max_delays_ns,5.0137
 voq_group,period_ns,0.6779
-voq_group,power_mw,186.44
-voq_group,setup_slack_ns,-0.230597
+voq_group,power_mw,880.499
+voq_group,setup_slack_ns,-0.363027
 voq_group,synth_cells,74361
-voq_group,wire_length_um,3.42942e+06
+voq_group,timed_endpoints,185512
+voq_group,wire_length_um,3.45996e+06

@@ -3,7 +3,7 @@ Sign-off 12: the top's whole run on the layout of Drain fix 2
 
 ``signoff run signoff/voq_group.toml -j 8 --record --out build/signoff/voq_group`` on the top of Drain fix 2
 (RTL of commit f117823, the flow of commit 24f8b3f, the configuration of commit 92b32f0 with patience 5), on
-the partition views that Sign-off 11 judged, from 19:48 on 2026-12-25. Beside it ran the top's global-route
+the partition views that Sign-off 11 judged, from 19:48 on 2026-12-25 to 01:00 (18,601 s). Beside it ran the top's global-route
 trials of Top setup 1 at eight threads and, from 23:12, the partition's bench and mutant checks below at four
 jobs.
 
@@ -21,6 +21,11 @@ The command's verdicts
           at u_port0 and u_port2, (103.6, 350.3) and (520.2, 350.3))
    FAIL   sdc 30 of 31, exceptions 3 of 4, constrained 26 of 27, clocks 18 of 19 (16,800 s): in each the
           one item that fails is the pending row, under which nothing fails any more
+   PASS   routing 6 of 6 (18,601 s), levels 1 of 1, goals 3 of 3
+   N/A    faults, record (23 figures written to runs/signoff.csv)
+
+   SIGNOFF FAIL voq_group (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions;
+   open: ir, slack, electrical
 
 Against the earlier runs of the top:
 
@@ -63,7 +68,9 @@ row is a 'tool:' row again, as it was before Sign-off 10, and the project's IR c
 6.71% in func, 5.70% and 6.17% in the top's shift window, Drain fix 2). Sign-off 10's 1.63% read the top
 alone, because the partition's run then had no verdict.
 
-The pending rows of sdc, exceptions, constrained and clocks were removed after this run.
+The four checks that fail do so only on their stale pending rows, which were removed after this run, so on
+the committed pending list the top's open checks are slack, electrical and ir. The levels check passes, since
+Sign-off 11 judged the partition's GDS that the top merges.
 
 The partition's bench and mutant checks on the strengthened bench
 -----------------------------------------------------------------
@@ -89,5 +96,3 @@ read. For 184 no effect at the ports was found: a data flit would have to open a
 is neither valid nor held by the head-advance engine, and monitors in every bench run never saw that state.
 This is not proven. The partition's whole run was not repeated, so its Sign-off 11 verdict stands on the
 bench of that run.
-
-Not reported when this was written: the top's routing, goals and levels checks, and its record row.
