@@ -25,8 +25,8 @@ typical-only models are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition: +5.4 ps at SS, met at TT and FF and in shift and capture (Sign-off 11); top: -363.0 ps at SS on 2,423 ends (the downlink buffers' read registers into the crossbar and the crossbar's output registers into the partitions), -137.6 ps at TT on 35 ends, and -15.7 ps at FF and -4.9 ps in shift at SS on one end each, `u_crossbar.g_out[0].captured[29]` into `u_port0/in_data[29]` (the command's slack check, Drain fix 2); flat across the hierarchy -382.7 ps at SS, -147.2 ps at TT, -22.9 ps at FF and -15.3 ps in shift | partition met, top open |
-| Hold | slack at least 0 in every mode and corner | partition: met at SS, TT and FF in every mode, +6.8 ps at FF (Sign-off 11); top: met in every mode and corner, +0.1 ps at FF in func (the command's slack check, Drain fix 2); flat across the hierarchy met in every mode and corner, +5.6 ps at FF | met |
+| Core clock, setup at SS with 5% OCV | 677.9 ps (1.475 GHz), slack at least 0 | partition: +5.4 ps at SS, met at TT and FF and in shift and capture (Sign-off 11); top: -363.0 ps at SS on 2,423 ends (the downlink buffers' read registers into the crossbar and the crossbar's output registers into the partitions), -137.6 ps at TT on 35 ends, and -15.7 ps at FF and -4.9 ps in shift at SS on one end each, `u_crossbar.g_out[0].captured[29]` into `u_port0/in_data[29]` (Sign-off 12); flat across the hierarchy -382.7 ps at SS, -147.2 ps at TT, -22.9 ps at FF and -15.3 ps in shift | partition met, top open |
+| Hold | slack at least 0 in every mode and corner | partition: met at SS, TT and FF in every mode, +6.8 ps at FF (Sign-off 11); top: met in every mode and corner, +0.1 ps at FF in func (Sign-off 12); flat across the hierarchy met in every mode and corner, +5.6 ps at FF | met |
 | Uplink line rate in the workload | 100% | 100.00 (bench `workload`, RTL, and the command's gate-level runs) | met |
 | Downlink acceptance in the workload | 100% | 100.00 (bench `workload`) | met |
 | Cells per partition | about 69,000 | 72,778 synthesized at NUM_QUEUES = 15 (Drain fix 2) | 5.5% over the estimate |
@@ -59,7 +59,8 @@ runs. Both levels of that RTL route with 0 violations (Drain fix 2). The partiti
 8 ps margin, which covers the gap between the flow's extraction and the command's on its `in_data` ends
 (Partition ECO 2), and the partition's whole run gives SIGNOFF PASS with 27 checks (Sign-off 11). Hold is met at the
 top in every mode and corner by the command and by flat timing, and the scan shift, BIST, four-state reset
-and equivalence checks pass on the final netlists (Drain fix 2). The ECO gives each end that still misses
+and equivalence checks pass on the final netlists (Drain fix 2). The top's whole run passes DRC, LVS,
+routing, levels and every item of sdc, exceptions, constrained and clocks (Sign-off 12). The ECO gives each end that still misses
 hold after its rounds a delay cell, and the GDS carries no dates, so that a rebuild gives the same file.
 The protocol models pass in `make model` in 255 s. The hand-off (`make handoff`) and the pin tables with their
 ring check were written from earlier layouts (Hand-off 1, integration notes).
