@@ -617,8 +617,8 @@ files named in the last column.
      - 
      - top_setup_1.rst
    * - voq_group
-     - whole sign-off run on the layout of Drain fix 2: sdc, exceptions, constrained, clocks, DRC and LVS
-       pass; slack, electrical and ir open
+     - whole sign-off run on the layout of Drain fix 2: SIGNOFF FAIL, 22 passed; sdc, exceptions,
+       constrained and clocks fail only on their stale pending rows; slack, electrical and ir open
      - -363.0 (sign-off)
      - -124.6 ns (sign-off), 2,423 ends
      - met (sign-off)
