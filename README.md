@@ -79,16 +79,15 @@ Open, each listed with its figure in `signoff/pending`:
   launch and capture clocks part near the tree's root, and the downlink buffers' bank select spread over
   350 um. Fixing the crossbar's output inverters at its edges cured the first class on an earlier layout and
   made the second worse by 156 ps (Top route 4).
-- Electrical at the top: slew over 0.32 ns on 267 pins at SS, up to 1.24 ns (Drain fix 2), against 187 pins
+- Electrical at the top: slew over 0.32 ns on 267 pins at SS, up to 1.24 ns (Sign-off 12), against 187 pins
   and 0.700 ns on Drain fix 1.
-- The top's whole sign-off run on Drain fix 2 (Sign-off 12) passes lock, design,
-  size, structure, equivalence, bench 16 of 16, RTL, placement, coverage, crossings, gate-level runs 24 of
-  24, mutants, grid, power, parasitics, corners, LVS, macros and DRC, and every item of sdc, exceptions,
-  constrained and clocks (port skew included), whose timing audits ran about three hours each, and routing,
-  levels and goals. Slack, electrical and ir stay open as listed. The run's verdict is SIGNOFF FAIL with
-  22 checks passed, since sdc, exceptions, constrained and clocks failed only on their pending rows, which
-  were then removed; it took 5 h 10 min. The project's layout check reads the partitions' clk pins up to 47.1 ps after the top's port
-  registers' mean at SS (Drain fix 2), against 34.0 ps.
+- The top's whole sign-off run on Drain fix 2 (Sign-off 12, 5 h 10 min) ends SIGNOFF FAIL with 22 checks
+  passed. Lock, design, size, structure, equivalence, bench 16 of 16, RTL, placement, coverage, crossings,
+  gate-level runs 24 of 24, mutants, grid, power, parasitics, corners, LVS, macros, DRC, routing, levels and
+  goals pass. Sdc, exceptions, constrained and clocks (port skew included) pass every item and failed only
+  on their pending rows, which were then removed; their timing audits ran about three hours each. Slack,
+  electrical and ir stay open as listed. The project's layout check reads the partitions' clk pins up to
+  47.1 ps after the top's port registers' mean at SS (Drain fix 2), against 34.0 ps.
 - Clock insertion at both levels: 434.6 ps in the partition against 300 ps, because the tree builder
   branches two ways a level (Clock trees 2), and up to 693.4 ps for the whole against 500 ps (Drain fix 2).
 - The top's hold cells, 9.82% of cell area against 7% (Drain fix 2).
