@@ -1619,15 +1619,17 @@ module voq_group_tb;
     u_reference.resolve_all();
   endtask
 
-  // After a core reset every uplink alternates between queue A and queue B in 40-cycle slots with an 8-cycle
-  // guard. A frame of seven data flits fills one page with its header, so a queue whose frame has left is
-  // empty at a page end and holds no page. In each round queue A sends one frame in its slot, and queue B's
+  // After a core reset every uplink alternates between its queue A and queue B in 40-cycle slots with an
+  // 8-cycle guard. A frame of seven data flits fills one page with its header, so a queue whose frame has left
+  // is empty at a page end and holds no page. In each round queue A sends one frame in its slot, and queue B's
   // next frame then enters the downlink one cycle later than in the round before, from 24 cycles before B's
   // slot starts to 8 cycles after. Its first write thus meets each cycle in which the partition takes up
   // queue B, and the frame must leave whole in the window of that slot.
   // A freed page waits behind the two prefetched pages and the one found for them, and only queue A's frame
   // takes a page between two frames of queue B. Queue B's next frame therefore never opens the page that its
   // last one freed, where a read that starts from the freed page would go unseen.
+  // The four uplinks take different queues B, and the sweep is repeated, each time after a core reset, until
+  // every queue has been queue B on some uplink.
   localparam int ARRIVAL_SLOT = 40;
   localparam int ARRIVAL_GUARD = 8;
   localparam int ARRIVAL_FIRST = -24;
@@ -1635,8 +1637,20 @@ module voq_group_tb;
   localparam int ARRIVAL_BYTES = 448;
 
   task automatic arrival_at_slot_start();
-    int queue_a;
-    int queue_b;
+    int first;
+    int queue_a [4];
+    int queue_b [4];
+    first = $urandom % u_reference.num_queues;
+    for (int pass = 0; 4 * pass < u_reference.num_queues; pass++) begin
+      for (int u = 0; u < 4; u++) begin
+        queue_b[u] = (first + 4 * pass + u) % u_reference.num_queues;
+        queue_a[u] = (queue_b[u] + 1 + $urandom % (u_reference.num_queues - 1)) % u_reference.num_queues;
+      end
+      arrival_pass(queue_a, queue_b);
+    end
+  endtask
+
+  task automatic arrival_pass(int queue_a [4], int queue_b [4]);
     int number [4][ARRIVAL_ROUNDS];
     longint slot_b [ARRIVAL_ROUNDS];
     reset_core(8);
@@ -1644,15 +1658,13 @@ module voq_group_tb;
     wait_slot_start();
     u_reference.strict_timing = 1;
     u_reference.enforce_line_rate = 4'hF;
-    queue_a = $urandom % u_reference.num_queues;
-    queue_b = (queue_a + 1 + $urandom % (u_reference.num_queues - 1)) % u_reference.num_queues;
-    axi_write(A_CAL_ENTRY, entry_of(queue_a, queue_a, queue_a, queue_a));
-    axi_write(A_CAL_ENTRY + 4, entry_of(queue_b, queue_b, queue_b, queue_b));
+    axi_write(A_CAL_ENTRY, entry_of(queue_a[0], queue_a[1], queue_a[2], queue_a[3]));
+    axi_write(A_CAL_ENTRY + 4, entry_of(queue_b[0], queue_b[1], queue_b[2], queue_b[3]));
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
     hold_sources(1);
     for (int k = 0; k < 4; k++) begin
       set_pace(k, 1);
-      void'(push(k, k, queue_a, ARRIVAL_BYTES));
+      void'(push(k, k, queue_a[k], ARRIVAL_BYTES));
       set_budget(k, 8);
     end
     configure_calendar(ARRIVAL_SLOT, ARRIVAL_GUARD, 2, 1);
@@ -1664,8 +1676,8 @@ module voq_group_tb;
       end while (!(u_reference.slot_run && u_reference.slot_index == 0));
       slot_b[round] = u_reference.slot_start + ARRIVAL_SLOT;
       for (int k = 0; k < 4; k++) begin
-        number[k][round] = push(k, k, queue_b, ARRIVAL_BYTES);
-        void'(push(k, k, queue_a, ARRIVAL_BYTES));
+        number[k][round] = push(k, k, queue_b[k], ARRIVAL_BYTES);
+        void'(push(k, k, queue_a[k], ARRIVAL_BYTES));
       end
       wait_cycle(slot_b[round] + ARRIVAL_FIRST + round);
       @(posedge clk_core);
@@ -1688,7 +1700,7 @@ module voq_group_tb;
     for (int round = 0; round < ARRIVAL_ROUNDS; round++) begin
       for (int k = 0; k < 4; k++) begin
         expect_sent_in(k, number[k][round], slot_b[round] + ARRIVAL_GUARD, slot_b[round] + ARRIVAL_SLOT - 1,
-                       $sformatf("ul%0d queue B frame entering %0d cycles from its slot start", k,
+                       $sformatf("ul%0d queue B (%0d) frame entering %0d cycles from its slot start", k, queue_b[k],
                                  ARRIVAL_FIRST + round));
       end
     end
