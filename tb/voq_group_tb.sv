@@ -2533,6 +2533,7 @@ module voq_group_tb;
     store_fill();
     store_full();
     successive_pages();
+    store_ends();
   endtask
 
   // The store filled until frames drop at their header. Downlink k feeds partition k alone at one flit a
@@ -2777,6 +2778,68 @@ module voq_group_tb;
       expect_read(port_address(p, P_FREE_PAGES), 32'd255);
       expect_read(queue_address(p, 0, Q_FRAMES), PAIRS);
       expect_read(queue_address(p, 1, Q_FRAMES), PAIRS);
+    end
+    u_reference.resolve_all();
+  endtask
+
+  // Frame ends at every place of a full store, read back from the store. After a core reset downlink k
+  // sends partition k frames of two data flits for one queue while the calendar is stopped, led by one of
+  // 2 + k mod 3 data flits, so that headers, middles and ends of frames take every third place of the
+  // queue from a different start in each partition. The fill goes on until no page is free and the last
+  // frames drop at their header. The queue covers every page, so between partitions every bank of every page
+  // but the queue's last holds a frame end that is stored before its read. Each queue is then drained in one
+  // window.
+  localparam int ENDS_FLITS = 2080;
+  localparam int ENDS_SLOT = 1600;
+
+  task automatic store_ends();
+    int queue [4];
+    int stored [4];
+    int drops [4];
+    int number;
+    int flits;
+    int offered;
+    reset_core(8);
+    wait_t0();
+    wait_slot_start();
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+      queue[k] = $urandom % u_reference.num_queues;
+      stored[k] = 0;
+      drops[k] = 0;
+      offered = 0;
+      for (int i = 0; offered < ENDS_FLITS; i++) begin
+        flits = (i == 0) ? 2 + k % 3 : 2;
+        number = push(k, k, queue[k], 64 * (flits - 1) + 1 + $urandom % 64);
+        offered += flits + 1;
+        if (256 - (stored[k] + 7) / 8 >= (flits + 1 + 7) / 8) begin
+          stored[k] += flits + 1;
+          u_reference.expect_outcome(k, number, EXPECT_DELIVER);
+        end else begin
+          drops[k]++;
+          u_reference.expect_outcome(k, number, EXPECT_DROP);
+        end
+      end
+    end
+    hold_sources(0);
+    wait_sources_empty(ENDS_FLITS + 1000);
+    cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), 32'd0);
+      expect_read(queue_address(p, queue[p], Q_FLITS), stored[p]);
+      expect_read(queue_address(p, queue[p], Q_DROPS), drops[p]);
+    end
+
+    axi_write(A_CAL_ENTRY, entry_of(queue[0], queue[1], queue[2], queue[3]));
+    set_rates(16'h10, 16'h10, 16'h10, 16'h10);
+    configure_calendar(ENDS_SLOT, 16, 1, 1);
+    wait_drained(3 * ENDS_SLOT);
+    axi_write(A_CAL_CONTROL, 32'h0);
+    wait_slot_start();
+    cycles(50);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, P_FREE_PAGES), (stored[p] % 8 == 0) ? 32'd256 : 32'd255);
+      expect_read(queue_address(p, queue[p], Q_FLITS), 32'd0);
     end
     u_reference.resolve_all();
   endtask
