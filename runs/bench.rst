@@ -626,3 +626,99 @@ tells them apart, and the bench follows it. The difference inside is held by the
 Not run here: the bench on the netlists, the partition's bench, and the coverage and mutant checks. The interface's bound of 6 cycles for ``dl_ready`` to fall is
 unchanged in the model. It judges the level of the ready and not transfers, and it is looser than the rule
 above.
+
+Partition survivors of Sign-off 12
+----------------------------------
+
+The partition's mutant check of Sign-off 12 left four survivors in ``buffer_manager.sv``, although copies of
+the RTL mutated by hand at the same lines failed the bench. The command mutates the netlist that Yosys reads,
+in which the loops over pages and queues are unrolled, so each of its mutants changes one cell: one page and
+bank of the frame-end table, or one queue of a lookup. The hand copies changed every page and every queue,
+and any traffic reached them. We rebuilt the command's mutant bench from its ``mutated.v`` and build
+commands, with the RTL read again to the same netlist, and ran each mutant as its ``runs/N.log.cmd`` does
+(Verilator 5.046, ``+verilator+seed+1 +verilator+rand+reset+1``, seed 1). The mutant is in all four
+partitions, as in the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no run caught it
+   * - 19, line 344
+     - The end bit of page 163, bank 3 is loaded in every cycle except the one that writes it, so it holds
+       the write register's last-flit bit, which is 0 while ingress is idle.
+     - A frame must end there and its end bit must come from the table, which happens only with 163 lower
+       pages taken and the drain entering page 163 after that flit was written. In the four-state
+       simulator the random fill of admission put only middles of frames there, and its workload at seed 1
+       meets the case by chance. Verilator's draw of the same seed does not.
+   * - 96, line 189
+     - The drain's lookup of queue 5 sees a valid head while the queue is empty and the head advance engine
+       is elsewhere.
+     - The take-up then starts from the page that the queue's last frame freed, when the queue's next flit
+       is written in the take-up cycle or the one before. The arrival sweep of slot_close makes exactly
+       that case, but for one random queue B (4 and 8 at seeds 1 and 2 in the four-state simulator).
+   * - 32, line 344
+     - Every data flit written to page 172 also writes its end bit into bank 7's place.
+     - See below. We found no effect at the ports.
+   * - 26, line 184
+     - A data flit of queue 8 that opens a page links it from the previous page even while the queue's
+       head is invalid and the engine is elsewhere.
+     - See below. We found no effect at the ports.
+
+The fixes are two changes to listed runs, with no new run:
+
+- slot_close: the arrival sweep now gives each uplink its own queue B and is repeated, each pass after a core
+  reset, until every queue has been queue B on some uplink (four passes for 15 queues).
+- admission: a last phase fills the store after a core reset with frames of two data flits for one queue per
+  partition, led by a frame of 2 + k mod 3 data flits in partition k, until no page is free, and then drains
+  it in one window. Between partitions every place of every page but the queue's last holds a frame end
+  that the drain takes from the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+   * - 19
+     - admission passes
+     - admission fails: ``ul0: ul_eop 0 on flit 1 of frame 4139 (downlink 0, uplink 0, queue 10, 128 bytes)``
+   * - 96
+     - slot_close passes
+     - slot_close fails: ``ul1: presented frame matches no frame waiting in the slot's queue (word0 b5009c00)``
+   * - 32, 26
+     - every run passes
+     - every run passes
+   * - none
+     - every run passes
+     - every run passes from starts of zeros and of ones, admission and slot_close also at ``+seed=2``
+
+Both new cases also fail their mutant at ``+seed=2``. ``make bench-rtl`` passes all 28 runs. The twelve
+listed runs take 211,002 cycles in the mutant bench against 196,515 before (slot_close 6,800 to 16,847,
+admission 25,723 to 30,163), and 50.8 s against 47.3 s on three shared cores.
+
+Mutant 32 changes the bank-7 end bit of page 172 only while bank 7 of that page is not yet written in its
+current use. A queue fills a page in bank order, so the write of bank 7 comes last and sets the bit
+correctly, and no later write reaches the page before it is freed. The drain uses that bit only when it
+reads a data flit in bank 7, which must have been written by then. A row that the drain took from the
+table earlier has its bank-7 bit replaced by the write itself as it arrives, or the whole row is replaced by
+a restart. A monitor followed the mutant's table bit and the drain's copy of it beside the RTL in every
+bench run and in a scratch case that keeps 171 pages stored while another queue streams through the pages
+above in cut-through, with random lengths, gaps and ``ul_ready``. The table bit differed for up to 17,389
+cycles and the drain's copy for up to 263, but never at a read of bank 7 (0 of about 380 reads in each
+partition). The same case fails with mutant 19 when 162 pages are stored.
+
+Mutant 26 writes an extra link only from the page of the frame's previous flit while the queue's head is
+invalid. The head is invalid only after it crossed the end of that page with nothing left, which freed the
+page. A frame is stored whole before ingress stores another, so the freed page can go to no other queue
+before the link is written, and each later owner writes its own link from the page before anything follows
+it. The condition itself never arose: monitors counted no such flit in any bench run, and a scratch case
+that forced partition 0's slot pins from queue 8 to queue 9 in mid-frame saw the partition abort the frame,
+after which its rest was discarded and never stored. The uplink traces of that case were equal with and
+without the mutant.
+
+Neither argument is proven. The command's own proofs of 26 and 32 did not finish in their time limit, and
+we ran no formal check. The new cases rely on the mutant being present in all four partitions, as the
+command places it: queue 5 is queue B on one uplink only, and a frame end lies in page 163, bank 3 in
+partitions 0 and 3 only.
