@@ -2834,9 +2834,7 @@ module voq_group_tb;
     set_rates(16'h10, 16'h10, 16'h10, 16'h10);
     configure_calendar(ENDS_SLOT, 16, 1, 1);
     wait_drained(3 * ENDS_SLOT);
-    axi_write(A_CAL_CONTROL, 32'h0);
-    wait_slot_start();
-    cycles(50);
+    cycles(150);
     for (int p = 0; p < 4; p++) begin
       expect_read(port_address(p, P_FREE_PAGES), (stored[p] % 8 == 0) ? 32'd256 : 32'd255);
       expect_read(queue_address(p, queue[p], Q_FLITS), 32'd0);
