@@ -694,9 +694,10 @@ The fixes are two changes to listed runs, with no new run:
      - every run passes
      - every run passes from starts of zeros and of ones, admission and slot_close also at ``+seed=2``
 
-Both new cases also fail their mutant at ``+seed=2``. ``make bench-rtl`` passes all 28 runs. The twelve
-listed runs take 211,002 cycles in the mutant bench against 196,515 before (slot_close 6,800 to 16,847,
-admission 25,723 to 30,163), and 50.8 s against 47.3 s on three shared cores.
+Both new cases also fail their mutant at ``+seed=2``, and in the four-state simulator at seeds 1 to 4.
+Unmutated, both pass at seeds 1 to 8 there, and ``make bench-rtl`` passes all 28 runs (74 s). The twelve
+listed runs take 210,890 cycles in the mutant bench against 196,515 before (slot_close 6,800 to 16,847,
+admission 25,723 to 30,051), and 50.7 s against 48.4 s on three shared cores.
 
 Mutant 32 changes the bank-7 end bit of page 172 only while bank 7 of that page is not yet written in its
 current use. A queue fills a page in bank order, so the write of bank 7 comes last and sets the bit
