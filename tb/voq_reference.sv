@@ -192,6 +192,7 @@ module voq_reference (
   int          slot_guard;
   bit          slot_run;
   int          slot_index;
+  int          step_length;                  // CAL_LENGTH for the step at the next boundary
   logic [31:0] slot_entry [2];
   int          slot_version;
   int          slot_rate [4];
@@ -911,6 +912,13 @@ module voq_reference (
     return enables(0, u) || enables(1, u);
   endfunction
 
+  // CAL_LENGTH is taken at a boundary and first used for the step at the boundary after it, since the
+  // sequencer reads the following entry during the slot. An entry at or past that length is followed by
+  // entry 0, which a modulo would miss once the length shrinks below the entry.
+  function automatic int following_entry(int index);
+    return (index + 1 >= step_length) ? 0 : index + 1;
+  endfunction
+
   function automatic void start_slot();
     longint previous_slot_start;
     bit was_running;
@@ -925,7 +933,7 @@ module voq_reference (
     slot_cycles = window_slot_cycles();
     slot_run = reg_run;
     if (slot_run) begin
-      slot_index = was_running ? (slot_index + 1) % reg_length : 0;
+      slot_index = was_running ? following_entry(slot_index) : 0;
       index = slot_index;
       if (!entry_known[index]) begin
         fail($sformatf("bench: calendar entry %0d used before it was written", index));
@@ -944,6 +952,7 @@ module voq_reference (
       slot_entry[1] = 32'h0;
     end
     slot_version = (slot_entry[0] == slot_entry[1]) ? 1 : -1;
+    step_length = reg_length;
     for (int u = 0; u < 4; u++) begin
       slot_rate[u] = reg_rate[u];
       slot_rate_other[u] = reg_rate[u];
@@ -1639,6 +1648,7 @@ module voq_reference (
     bist_cal_started = 0;
     reg_run = 0;
     reg_length = 1;
+    step_length = 1;
     reg_slot = 512;
     reg_guard = 16;
     config_write_done = -1000;
@@ -2014,7 +2024,7 @@ module voq_reference (
       end
     end
     if (next_boundary <= to + 2 * SLOT_OFFSET && t0_known) begin
-      if (running == reg_run && (!running || entry == ((slot_active && slot_run) ? (slot_index + 1) % reg_length : 0))) begin
+      if (running == reg_run && (!running || entry == ((slot_active && slot_run) ? following_entry(slot_index) : 0))) begin
         ok = 1;
       end
     end
