@@ -3510,6 +3510,9 @@ module voq_group_tb;
     expect_read(port_address(2, P_MALFORMED), 32'd0);
     wait_drained(4000);
 
+    // Calendar length and an entry rewritten while the calendar runs
+    length_in_run();
+
     // Counter clears of queue 5 against truncations and drops of queue 4, on all four uplinks
     counter_clear_sweep();
 
@@ -3538,6 +3541,89 @@ module voq_group_tb;
     u_reference.strict_timing = 0;
     queue_list = '{1, 3, 4, 6};
     finish_traffic(4000, queue_list);
+  endtask
+
+  // Entries 0 to 3 each open one uplink, entry 4 uplinks 0 and 2 and entry 5 uplinks 1 and 3, so the uplinks
+  // that send show each slot's entry. Each CAL_LENGTH is written in a slot whose next step wraps under one of
+  // the two lengths and not the other, so a length used a boundary early moves a slot to another uplink. The
+  // shrink from 6 to 2 also needs entry 4 to be followed by entry 0. Entry 1 is rewritten late in the slot
+  // before the one that reads it. Late writes start RUN_LATE cycles before a boundary, the nearest that the
+  // model's margin for calendar writes allows.
+  localparam int RUN_QUEUE = 9;
+  localparam int RUN_LATE = 48;
+  localparam int RUN_SLOTS = 24;
+
+  task automatic late_in_slot();
+    wait_cycle(u_reference.next_boundary - RUN_LATE);
+  endtask
+
+  task automatic length_in_run();
+    int frames [4];
+    longint first_slot;
+    logic [31:0] value;
+    frames = '{150, 50, 90, 90};
+
+    // Frames wait while the entries in use name other queues
+    hold_sources(1);
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < frames[k]; i++) begin
+        void'(push(k, k, RUN_QUEUE + k, 512));
+      end
+    end
+    hold_sources(0);
+    wait_sources_empty(3000);
+
+    // Entry 0 alone from the second boundary on
+    wait_slot_start();
+    axi_write(A_CAL_LENGTH, 1);
+    axi_write(A_CAL_ENTRY, entry_of(RUN_QUEUE, -1, -1, -1));
+    axi_write(A_CAL_ENTRY + 16'd4, entry_of(-1, RUN_QUEUE + 1, -1, -1));
+    axi_write(A_CAL_ENTRY + 16'd8, entry_of(-1, -1, RUN_QUEUE + 2, -1));
+    axi_write(A_CAL_ENTRY + 16'd12, entry_of(-1, -1, -1, RUN_QUEUE + 3));
+    axi_write(A_CAL_ENTRY + 16'd16, entry_of(RUN_QUEUE, -1, RUN_QUEUE + 2, -1));
+    axi_write(A_CAL_ENTRY + 16'd20, entry_of(-1, RUN_QUEUE + 1, -1, RUN_QUEUE + 3));
+    wait_slot_start();
+    wait_slot_start();
+    wait_slot_start();
+    u_reference.strict_timing = 1;
+    u_reference.enforce_line_rate = 4'hF;
+
+    // Entries 0 0 1 2 0 1 2 0 1 2 0 1 2 3 4 5 0 1 2 3 4 0 1 0, entry 1 opening uplink 3 from slot 8
+    first_slot = u_reference.slot_count;
+    for (int s = 0; s < RUN_SLOTS; s++) begin
+      case (s)
+        0: begin
+          axi_write(A_CAL_LENGTH, 3);
+          $display("NOTE CAL_LENGTH 3 written %0d cycles after the boundary", u_reference.config_write_done -
+                   u_reference.slot_start);
+        end
+        6: begin
+          late_in_slot();
+          axi_write(A_CAL_ENTRY + 16'd4, entry_of(-1, -1, -1, RUN_QUEUE + 3));
+          $display("NOTE entry 1 written %0d cycles before the boundary", u_reference.next_boundary -
+                   u_reference.entry_write_done[1]);
+        end
+        9, 19: begin
+          late_in_slot();
+          axi_write(A_CAL_LENGTH, (s == 9) ? 6 : 2);
+          $display("NOTE CAL_LENGTH %0d written %0d cycles before the boundary", (s == 9) ? 6 : 2,
+                   u_reference.next_boundary - u_reference.config_write_done);
+        end
+        default: begin
+          late_in_slot();
+          axi_read(A_CAL_STATUS, value);
+        end
+      endcase
+      while (u_reference.slot_count < first_slot + s + 1) begin
+        cycles(1);
+      end
+    end
+    u_reference.enforce_line_rate = 4'h0;
+
+    // Every uplink drains
+    axi_write(A_CAL_ENTRY, entry_of(RUN_QUEUE, RUN_QUEUE + 1, RUN_QUEUE + 2, RUN_QUEUE + 3));
+    wait_drained(4000);
+    u_reference.strict_timing = 0;
   endtask
 
   // Slots of 61 cycles with a guard of 24 give windows of 37. An uplink that truncates takes one 512-byte frame
