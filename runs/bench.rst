@@ -723,3 +723,17 @@ Neither argument is proven. The command's own proofs of 26 and 32 did not finish
 we ran no formal check. The new cases rely on the mutant being present in all four partitions, as the
 command places it: queue 5 is queue B on one uplink only, and a frame end lies in page 163, bank 3 in
 partitions 0 and 3 only.
+
+Calendar length in run
+----------------------
+
+The reference model stepped the calendar with the ``CAL_LENGTH`` written before the boundary itself, one
+boundary earlier than the interface gives ("Flatworm-VOQ interface", Global registers), and wrapped by modulo
+where the interface returns to entry 0 from an entry at or past a shortened length. It now keeps the length
+taken at each boundary for the step at the next, and the registers run rewrites ``CAL_LENGTH`` while the
+calendar runs, from 1 to 3 in a slot's guard and from 3 to 6 and 6 to 2 43 cycles before a boundary, and
+entry 1 39 cycles before the slot that reads it, with each entry opening its own uplinks. The RTL passes at
+seeds 1 to 6, as do all 28 runs of ``make bench-rtl`` (83 s) and the sign-off command's bench check (16 of 16
+items), while the old model fails at the first boundary after the first change (``ul0: ul_valid high outside
+a send window of an enabled slot``, cycle 23,225 at seed 1), and a model with only the modulo left, or a copy
+of the sequencer that wraps by modulo and passed the run before, fails at the shrink (cycle 25,225).
