@@ -626,3 +626,13 @@ files named in the last column.
      - DRC and LVS clean
      - 880 mW with the partitions
      - signoff_12.rst
+   * - uplink_port
+     - whole sign-off run on the layout of Drain fix 2 with the bench of commit 8a1d377 (SIGNOFF PASS, 27
+       checks; mutants 27 of 30 and 19 of 20)
+     - +5.4 (sign-off)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 
+     - 0 (router), DRC and LVS clean
+     - 72,746 synthesized cells
+     - signoff_13.rst
