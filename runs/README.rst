@@ -636,3 +636,13 @@ files named in the last column.
      - 0 (router), DRC and LVS clean
      - 72,746 synthesized cells
      - signoff_13.rst
+   * - voq_group
+     - tree, global and detailed route from the placement of Drain fix 2: the band's sinks behind one delay
+       chain, Top setup 1's three route changes, no last route round; then pin-edge strips (38 violations)
+     - -134.9 (routed)
+     - 
+     - -34.0 (SS), -30.1 (FF)
+     - 15,498 markers
+     - 94 (router)
+     - not finished
+     - top_setup_2.rst

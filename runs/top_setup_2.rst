@@ -1,0 +1,217 @@
+Top setup 2: a shared delay for the band's registers, with Top setup 1's route changes
+======================================================================================
+
+On 2026-12-26 we built the top's clock tree again from the placement of Drain fix 2 (its ``place.odb``, the
+partition views of Sign-off 11), at THREADS=8, and judged it at the tree, after the tree's repair and at
+global route. The partitions were not touched.
+
+Cause
+-----
+
+Drain fix 2's worst end, read on its final database with the SS parasitics of its layout check, launches at
+689.7 ps and captures at 581.3 ps (early), and the two clock paths part after the second of 25 levels:
+
+.. code-block:: text
+
+   launch   clk_core  ...  _080686_/Y 157.1  clkbuf_2_0_0 219.3  clkbuf_3_0_0 264.2 ... clkbuf_14_0__f 541.2
+            g_downlink[0]...g_read[0].u_read_gate GCLK 613.7  ...captured[310]/CLK 689.7
+   capture  clk_core  ...  _080686_/Y 800.2  clkbuf_2_0_0 854.6  clkbuf_3_1_0 893.0 ... clkbuf_12_4__f 1146.3
+            u_crossbar.g_out[0].u_out_gate GCLK 1182.4  ...captured[310]/CLK 1259.2
+            clock reconvergence pessimism 42.6, slack -382.7
+
+Below the first split the branches are chains of single buffers. They are not a delay for the partitions'
+insertion: a first try put twelve buffers below the top registers' clock mux ahead of every sink, and the tree
+builder kept them and made every branch as long as before, so the top's latency rose from 698.6 to 976.9 ps
+and the partitions' clk pins were delayed to match. The longest branch is the one to the ring's stage
+registers (1,026 flops in the channels between the partitions, up to 500 um north of the band), and the
+band's branches are built out to its latency.
+
+Change
+------
+
+The tree stage's pretree file (``top_setup_2/pretree.tcl``) leaves the ring's stage registers on the clock mux and puts every other sink of
+the mux, 9,162 pins, behind a chain of ten ``BUFx4_ASAP7_75t_SL`` beside it (about 200 ps at SS), ahead of the
+tree builder. The tree builder counts the time behind the design's own buffers, so the band's tree is built
+below the chain and shares it.
+
+.. list-table:: One path of each class at the tree, placement parasitics, func at SS
+   :header-rows: 1
+
+   * - Tree
+     - Latency (tree builder)
+     - ``g_read[0].captured[310]`` to ``g_out[0].captured[310]``
+     - ``g_out[0].captured[29]`` to ``u_port0/in_data[29]``
+   * - Drain fix 2
+     - 39.9 to 698.6 ps, 25 levels
+     - -22.2 ps, pessimism removed 43.8 ps
+     - -65.6 ps
+   * - Chain of 12 for the band's sinks
+     - 44.6 to 707.8 ps, 28 levels
+     - +4.4 ps, 71.2 ps
+     - -93.2 ps
+   * - Chain of 10 for the band's sinks
+     - 49.4 to 687.3 ps, 27 levels
+     - -0.8 ps, 64.7 ps
+     - -74.0 ps
+
+With twelve the band's registers came about 48 ps after Drain fix 2's, later than the partitions' clk pins,
+which cost the paths into the partitions; with ten they come within 10 ps. After the tree's repair the worst
+end at SS reads -55.5 ps against Drain fix 2's -63.6 ps, hold at FF -80.3 ps against -90.0 ps.
+
+Global route
+------------
+
+The global route ran from the new clock-tree database twice, once with all three of Top setup 1's changes
+(setup repair on the global routes, the outer buses' band legs released from M6 and M7, length bounds on the
+bus nets) and once without the length bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup SS (ps)
+     - Setup FF (ps)
+     - Hold SS / FF (ps)
+     - Shift setup SS (ps)
+     - Overflow markers
+     - Hold cells
+   * - Drain fix 2
+     - -425.1
+     - -72.2
+     - -61.1 / -51.2
+     - -78.7
+     - 16,891
+     - 33,179
+   * - Top setup 1, all three, on Drain fix 2's tree
+     - -329.3
+     - -70.8
+     - -65.0 / -69.3
+     -
+     - 16,212
+     -
+   * - New tree, bus legs and route repair
+     - -339.8
+     - -41.7
+     - -28.9 / -36.4
+     - -78.5
+     - 16,654
+     - 459 + 32,716
+   * - New tree, all three
+     - -278.2
+     - -38.8
+     - -53.6 / -56.2
+     - met
+     - 15,498
+     - 828 + 32,395
+
+Hold repair still stops at its buffer limit in both. The late-register report of the last row
+(``top_setup_1/late_registers.tcl``, ``top_setup_1/classes.py``):
+
+.. code-block:: text
+
+   85 registers, worst -269.9 ps, total -70.0 ns
+     crossbar to inner partitions   worst   -107.9 ps  total    -0.4 ns
+     crossbar to outer partitions   worst   -179.7 ps  total   -21.2 ns
+     downlink buffers to crossbar   worst   -269.9 ps  total   -27.7 ns
+     other                          worst   -143.2 ps  total   -14.1 ns
+     register file                  worst   -210.4 ps  total    -6.6 ns
+
+The worst ends now start at the downlink buffers' bank select (``g_downlink[3].u_downlink_buffer.flit_bank``),
+which drives 512 bank muxes.
+
+The three changes were then written as one preroute file (``top_setup_2/preroute.tcl`` without its last
+section, with the routing rules in a hook of their own) and the global route was run again from the same
+clock-tree database: the scenes and the saved database were the same to the byte.
+
+Detailed route
+--------------
+
+The routed database of the last row was not clean. The first call of the detailed route stopped at 94
+violations after 24 rounds, and a second call left 94. The flow's last round, which took away the wires of
+the 109 signal nets named in them and routed those nets again, ended with 747 violations (308 shorts), and
+the stage kept that route. A router call cannot be taken back inside the session, so the stage keeps whatever
+a call or the round leaves; the round and a call that ends worse both remain weaknesses of the flow's stage,
+which on the layouts of record reached 0 violations before them.
+
+Without the last round (``top_setup_2/droute.patch``, which also adds the call of the next paragraph) the
+stage was run again from the same global route, at the same 94 violations. Its
+timing, from the stage's extraction with the shorted nets allowed:
+
+.. code-block:: text
+
+   func_SS        setup worst   -134.9 ps  failing   1000 (report capped)
+   func_SS        hold  worst    -34.0 ps  failing      6
+   func_FF        setup met
+   func_FF        hold  worst    -30.1 ps  failing    214
+   shift, capture met
+
+Drain fix 2's routed top read -357.9 ps at SS. The ECO runs only on a clean route, so it did not run, and the
+hold misses stay.
+
+The violations stood in two places, at x = 327.3 to 328.2 um on the pin edge of
+``g_downlink[1]...g_bank[1].g_half[0]`` (mirrored, pins on its east edge) and at x = 532 to 535 um on the pin
+edge of ``g_downlink[2]...g_bank[0].g_half[1]``; the router named more nets than tracks and pins hemmed in by
+supply wires. 45 were shorts on M6. The shorted nets run from buffers in one pin channel over the macro to
+buffers of the repair on the global routes that stand in the first site column of the next channel,
+1.4 um from the pin edge (for example ``rebuffer18216`` at x = 256 um to ``rebuffer86600`` at x = 329 um),
+so their wires drop off M6 at the macro's edge beside its pins.
+
+A further call that lets wires leave the tracks (``-spread_off_track``) took the 94 to 54 in three rounds.
+A second such call rose to 1,582 in its first rounds and was stopped.
+
+Pin edges
+---------
+
+A second global route from the same clock-tree database added the last section of
+``top_setup_2/preroute.tcl``: 6,409 placement blockages, cut row by row around the fixed end caps and taps,
+keep a strip from 2 um inside to 3 um outside each buffer macro's pin edge free of cells from the repair on
+(a first version without the cuts stopped with DPL-0033 on 2,953 fixed cells under it). The detailed route
+ran with the patched stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route SS / FF (ps)
+     - Overflow
+     - Detailed route calls
+     - Violations
+     - Routed setup SS (ps)
+     - Routed hold SS / FF (ps)
+   * - All three, no last round
+     - -278.2 / -38.8
+     - 15,498
+     - 94, 94; off the tracks 54 (tried on the saved route)
+     - 94
+     - -134.9
+     - -34.0 / -30.1
+   * - All three and pin edges
+     - -283.0 / -17.0
+     - 15,596
+     - 102, 45, 45; off the tracks 38
+     - 38
+     - -165.0
+     - -54.6 / -42.0
+
+The strips moved the receiving buffers off the edges but left the violations where they were: 35 of the 38
+stand at x = 327 to 328 um and 5 at x = 532 um, 17 of them shorts on M6. Both places are pin edges of the
+two macros next to the crossbar's gap (x = 383 to 478 um), where the band's data drop off the macros into
+the pin channels on their way into the crossbar, and at both a pair of the band's M5 straps (pitch 5.4 um)
+stands within 1.2 um of the edge, at x = 327.4 to 327.7 and 532.6 to 532.9 um, with an M6 via pad every
+6.25 um. The straps alone are not the cause: six other pin edges have a pair as close, among them x = 775.6 um
+at 0.06 um, with no violation. The cause is the demand into the crossbar at those two channels, the class of
+review row L18.
+
+Result
+------
+
+The shared delay and the three route changes take the top's routed setup at SS from -357.9 ps (Drain fix 2)
+to -134.9 ps, but neither route closes (94 and 38 violations), so the ECO did not run, no layout was
+finished, and none of these changes is in the flow. The next attempt that these runs point to is a place and
+route plan for the two channels next to the crossbar: fewer band nets dropping there, the crossbar's inputs
+taken over the macros on M6 to pins beyond the channels, or the straps moved off those edges, judged at the
+detailed route.
+
+Not done: an ECO, GDS or sign-off of either layout, a run with the strips alone, and any change of the
+band's supply grid. The route changes went through the detailed route only on the new tree, never on Drain
+fix 2's.
