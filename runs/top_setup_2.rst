@@ -133,7 +133,7 @@ the stage kept that route. A router call cannot be taken back inside the session
 a call or the round leaves; the round and a call that ends worse both remain weaknesses of the flow's stage,
 which on the layouts of record reached 0 violations before them.
 
-Without the last round (``top_setup_2/droute.patch``, which also adds the call of the next paragraph) the
+Without the last round (``top_setup_2/droute.patch``) the
 stage was run again from the same global route, at the same 94 violations. Its
 timing, from the stage's extraction with the shorted nets allowed:
 
@@ -156,7 +156,8 @@ buffers of the repair on the global routes that stand in the first site column o
 1.4 um from the pin edge (for example ``rebuffer18216`` at x = 256 um to ``rebuffer86600`` at x = 329 um),
 so their wires drop off M6 at the macro's edge beside its pins.
 
-A further call that lets wires leave the tracks (``-spread_off_track``) took the 94 to 54 in three rounds.
+A further call that lets wires leave the tracks and moves tracks to the pins (an option of the router of its
+own, see tools/README.rst) took the 94 to 54 in three rounds, run on the saved route.
 A second such call rose to 1,582 in its first rounds and was stopped.
 
 Pin edges
@@ -181,7 +182,7 @@ ran with the patched stage:
    * - All three, no last round
      - -278.2 / -38.8
      - 15,498
-     - 94, 94; off the tracks 54 (tried on the saved route)
+     - 94, 94; off the tracks 54 (run on the saved route)
      - 94
      - -134.9
      - -34.0 / -30.1
