@@ -29,7 +29,8 @@ set violations [route_violations $reports/droute_drc.rpt]
 
 # A further call starts from the wires that the last one left and routes again only the faulty ones. On the
 # top's route of Top route 5 a second call took 133 violations to 128 in a minute. Calls go on while the
-# count falls, up to four in all.
+# count falls, up to four in all. A call that ends with more violations is kept, since a route cannot be
+# taken back in the session.
 for {set call 2} {$call <= 4 && $violations > 0} {incr call} {
   detailed_route -output_drc $reports/droute_drc.rpt -droute_end_iter $DETAILED_ROUTE_ITERATIONS -verbose 1
   set before $violations
@@ -40,42 +41,6 @@ for {set call 2} {$call <= 4 && $violations > 0} {incr call} {
   }
 }
 
-# A last round takes away the wires of the signal nets named in the remaining violations and routes those
-# nets again, around the wires that stay and within their guides.
-proc violation_nets {file} {
-  set names {}
-  set channel [open $file]
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-      if {$name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  close $channel
-  return $names
-}
-if {$violations > 0} {
-  set block [ord::get_db_block]
-  set cleared 0
-  foreach name [violation_nets $reports/droute_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  if {$cleared > 0} {
-    detailed_route -output_drc $reports/droute_drc.rpt -droute_end_iter $DETAILED_ROUTE_ITERATIONS -verbose 1
-    set before $violations
-    set violations [route_violations $reports/droute_drc.rpt]
-    puts "detailed route of $cleared cleared nets: $before violations before, $violations after"
-  }
-}
 check_antennas -report_file $reports/droute_antenna.rpt
 
 write_db $results/route.odb
