@@ -129,11 +129,11 @@ Detailed route
 The routed database of the last row was not clean. The first call of the detailed route stopped at 94
 violations after 24 rounds, and a second call left 94. The flow's last round, which took away the wires of
 the 109 signal nets named in them and routed those nets again, ended with 747 violations (308 shorts), and
-the stage kept that route. A router call cannot be taken back inside the session, so the stage keeps whatever
-a call or the round leaves; the round and a call that ends worse both remain weaknesses of the flow's stage,
-which on the layouts of record reached 0 violations before them.
+the stage kept that route. The round was then taken out of the flow; the layouts of record reached 0 violations
+before it, so they are unchanged. A router call cannot be taken back inside the session, so the stage still
+keeps a further call that ends worse.
 
-Without the last round (``top_setup_2/droute.patch``) the
+Without the last round the
 stage was run again from the same global route, at the same 94 violations. Its
 timing, from the stage's extraction with the shorted nets allowed:
 
