@@ -17,10 +17,13 @@ band with the downlink buffers, the crossbar, the calendar and the registers. Th
 ## Targets and results
 
 The RTL of commit f117823 (the drain engine's lookup of a newly opened slot's queue) is laid out at both
-levels in Drain fix 2, with the flow of commit 24f8b3f, and every figure below is of those layouts: the
-partition's from its whole sign-off run, Sign-off 11, which gives SIGNOFF PASS, the top's from its whole
-sign-off run, Sign-off 12 (configuration of commit 92b32f0), and the project's own checks on the same
-databases. The top is not signed off: its setup, slew and the command's IR model stay open. Figures that rest on the macros'
+levels in Drain fix 2, with the flow of commit 24f8b3f (the only flow change since, in commit 69f1915,
+removes a detailed-route round that neither layout reached), and every figure below is of those layouts: the
+partition's from its whole sign-off runs, Sign-off 11 and, on the bench of commit 8a1d377, Sign-off 13,
+which both give SIGNOFF PASS, the top's from its whole sign-off run, Sign-off 12 (configuration of commit
+92b32f0), and the project's own checks on the same databases. The bench has since gained two cases and a
+corrected reference model (commits up to 8f7118b), on which the command's bench and mutant checks ran
+alone. The top is not signed off: its setup, slew and the command's IR model stay open. Figures that rest on the macros'
 typical-only models are estimates.
 
 | Target | Specification | Measured | Status |
@@ -43,7 +46,7 @@ typical-only models are estimates.
 | IR drop | sign-off: top 1.6%, partition 0.8% at the workload's power; project's check 2.0% and 1.0% at 1.25 times, func and shift | top: the command's ir check reads VDD 10.97% and VSS 10.26% with each partition's current at one node a strap (Sign-off 12, a 'tool:' row); project's check 6.71% func and 6.17% in the top's shift window, at the band's pin channel near x = 349 um (Drain fix 2); partition: the command's ir check passes (Sign-off 11), project's check 1.30% func (at the input port buffers on its south edge) and 0.84% shift (Drain fix 2) | sign-off partition met; project's check open at both levels |
 | Clock insertion | partition 300 ps, whole 500 ps at SS (plan) | partition 434.6 ps at most, 399.3 ps mean; top's registers 673.3 ps at most, 650.4 ps mean; partitions' registers up to 693.4 ps (Drain fix 2) | missed |
 | Port skew | within 33.9 ps of the mean at every corner | partition: 28.8 ps at SS, the command's clocks check passes (Sign-off 11); top: the command's clocks check passes (Sign-off 12); the project's layout check reads the partitions' clk pins up to 47.1 ps after the top's port registers' mean at SS (Drain fix 2), against 70.3 ps on Drain fix 1 | met by the command; the project's check open at the top |
-| Sign-off | SIGNOFF PASS | partition of Drain fix 2: SIGNOFF PASS, 27 checks pass, among them slack, clocks, sdc, exceptions, constrained, DRC, LVS, mutants and gate-level runs 24 of 24 (Sign-off 11); top of Drain fix 2: SIGNOFF FAIL with 22 checks passed (Sign-off 12); DRC, LVS, routing, levels, gate-level runs 24 of 24 and every item of sdc, exceptions, constrained and clocks pass, and slack, electrical and ir stay open | partition signed off, top open |
+| Sign-off | SIGNOFF PASS | partition of Drain fix 2: SIGNOFF PASS, 27 checks pass, among them slack, clocks, sdc, exceptions, constrained, DRC, LVS, mutants and gate-level runs 24 of 24 (Sign-off 11, and again on the bench of commit 8a1d377 in Sign-off 13); top of Drain fix 2: SIGNOFF FAIL with 22 checks passed (Sign-off 12); DRC, LVS, routing, levels, gate-level runs 24 of 24 and every item of sdc, exceptions, constrained and clocks pass, and slack, electrical and ir stay open | partition signed off, top open |
 
 ## What is closed and what is open
 
@@ -57,7 +60,8 @@ its read side is stopped (review rows C11 to C15); the bench's `held_first`, `li
 `slot_after_drop` fail on the RTL before these fixes and pass after them, and the bench passes 28 of 28
 runs. Both levels of that RTL route with 0 violations (Drain fix 2). The partition's ECO repairs setup with an
 8 ps margin, which covers the gap between the flow's extraction and the command's on its `in_data` ends
-(Partition ECO 2), and the partition's whole run gives SIGNOFF PASS with 27 checks (Sign-off 11). Hold is met at the
+(Partition ECO 2), and the partition's whole run gives SIGNOFF PASS with 27 checks (Sign-off 11, repeated on
+the bench of commit 8a1d377 as Sign-off 13). Hold is met at the
 top in every mode and corner by the command and by flat timing, and the scan shift, BIST, four-state reset
 and equivalence checks pass on the final netlists (Drain fix 2). The top's whole run passes DRC, LVS,
 routing, levels and every item of sdc, exceptions, constrained and clocks (Sign-off 12). The ECO gives each end that still misses
@@ -78,7 +82,13 @@ Open, each listed with its figure in `signoff/pending`:
   horizontal demand than tracks at the buffer macros' pin channels, some 32,000 hold cells because the band's
   launch and capture clocks part near the tree's root, and the downlink buffers' bank select spread over
   350 um. Fixing the crossbar's output inverters at its edges cured the first class on an earlier layout and
-  made the second worse by 156 ps (Top route 4).
+  made the second worse by 156 ps (Top route 4). Top setup 2 built the tree again with the band's registers
+  behind one delay chain below their clock mux, so that the band's launch and capture clocks share it, and
+  with Top setup 1's three changes the top's routed setup read -134.9 ps at SS against -357.9 ps for Drain
+  fix 2's route. That route kept 94 violations, and 38 with strips kept free of cells at the buffer macros'
+  pin edges, all at the two pin channels next to the crossbar's gap, where the band's data drop off the
+  macros into the crossbar. The ECO runs only on a clean route, so no layout was finished and none of these
+  changes is in the flow; the scripts are in `runs/top_setup_2/`.
 - Electrical at the top: slew over 0.32 ns on 267 pins at SS, up to 1.24 ns (Sign-off 12), against 187 pins
   and 0.700 ns on Drain fix 1.
 - The top's whole sign-off run on Drain fix 2 (Sign-off 12, 5 h 10 min) ends SIGNOFF FAIL with 22 checks
@@ -94,36 +104,40 @@ Open, each listed with its figure in `signoff/pending`:
 - Static IR drop. The command's top ir check reads VDD 10.97% and VSS 10.26% against 1.6% on Drain fix 2
   (Sign-off 12), at the partitions' mid-height, because it puts each partition's current into one node a
   strap there (its current map gives 4.85 mA on each M5 strap at y = 350.3 um). This is the command's model,
-  not the grid, so the row is a 'tool:' row, and the project's check stands in. Sign-off 10's 1.63% counted
+  not the grid, so the row is a 'tool:' row, and the project's check stands in. The installed command is
+  still version 1.6d, which Sign-off 12 ran; the check was not run again on it. Sign-off 10's 1.63% counted
   the partitions as drawing nothing (the top's power read 186.4 mW), since their own run had no verdict. The
   project's check, with the bumps as sources at 1.25 times the workload, reads 6.71% at the top (func)
   against 2.0%, up from 6.25% on Drain fix 1, and 1.30% in the partition against 1.0% (Drain fix 2).
 - The top's detailed route takes over an hour, much of it in one single-threaded phase on the nets into the
   outer buses' repeaters in the channels, and each route of the ECO repeats it (CI time 1; 4,257 s and
   2,942 s in Drain fix 2, with other runs on the machine). CI therefore stops the top at detailed routing.
-  The band's route has little margin (16,891 global-route overflow markers in Drain fix 2), and the flow's
-  last detailed-route round, which clears and routes again the nets of remaining violations, has not yet
-  run on a real violation. The ECO's last hold step has run only on a copy of the routed top of Drain fix
+  The band's route has little margin (16,891 global-route overflow markers in Drain fix 2). The detailed
+  route keeps a further call that ends with more violations, since a route cannot be taken back in the
+  session; its last round on the nets of remaining violations took 94 to 747 in Top setup 2 and is out of the
+  flow, which changes neither layout of record (both reached 0 before it). The ECO's last hold step has run only on a copy of the routed top of Drain fix
   1, where its route reached 0 violations and was then stopped in that single-threaded phase, before its
   extraction; in Drain fix 2 no end missed hold after the rounds, so it added nothing.
-- Mutants that survive the partition's bench. After Sign-off 11 the bench's `registers` run sweeps counter
-  clears of one queue against truncations and drops of another, its `admission` run cycles a queue through
-  the top pages of a nearly full store, and `slot_close` ends with a queue's frame entering at every cycle
-  around its slot's start while the queue is empty at a page end. The command's bench and mutant checks on
-  this bench (`--only bench,mutants`, Sign-off 12 record) pass 15 of 15 runs and catch 27 of 30 and 19 of 20
-  mutants (26 and 18 in Sign-off 11): `queue_counters.sv` 133 and 134 are now caught, and
-  `buffer_manager.sv` 344 (twice), 184 and 189 still survive. On copies of the RTL mutated by hand as the
-  command words them, 344 (twice) and 189 fail the bench (189 in `slot_close` at both seeds, by sending the
-  frame left in the freed page), so the command's mutants of those lines act otherwise than our copies; why
-  was not read. For 184 we found no effect at the ports: by our reading of the RTL a data flit never opens a
-  page while its queue's head is neither valid nor held, and monitors in every bench run never saw it; this
-  is not proven. Three mutants survive the top's bench (Sign-off 12).
+- Mutants that survive the partition's bench. The command's mutants each change one unrolled cell (one page
+  and bank of the frame-end table, one queue's lookup), where our hand-made copies had changed every page and
+  queue (Bench on the RTL). The `admission` run now ends with a full store whose frame ends fall on every
+  place of every page, and `slot_close`'s arrival sweep gives every queue its turn, which catch
+  `buffer_manager.sv` 344 (mutant 19) and 189 (mutant 96). The command's bench and mutant checks on the bench
+  of commit 8f7118b (`--only bench,mutants`) pass 15 of 15 runs and catch 28 of 30 and 20 of 20 mutants at the
+  partition (27 and 19 in Sign-off 13). `buffer_manager.sv` 344 (mutant 32, page 172's bank 7 end bit) and
+  184 (mutant 26, queue 8's cursor lookup) survive: we argue that neither can reach the ports, and monitors
+  in every bench run and in a scratch case holding 171 pages never saw either change an output; this is
+  argued and probed, not proven. The top's mutant check on that bench had not ended at this commit; on the
+  earlier bench three mutants survived it (Sign-off 12).
 - Release 1.0: no release run has been made yet.
 - The sign-off command takes at most twelve bench runs, so both levels' lists leave out `line_rate`,
   `slot_after_drop` and the second seeds of `ready_random` and `line_rate_queues`, which `make bench-rtl` runs.
 - The bench's remaining weaknesses (Bench on the RTL): its estimate of a downlink buffer's occupancy is exact
   only in the incast run, and from the ports a partition that takes flits while its logic is in reset is
-  caught only when the gap exceeds about 9 cycles.
+  caught only when the gap exceeds about 9 cycles. Its reference model took a new `CAL_LENGTH` one slot
+  boundary early and wrapped by modulo; it now follows the interface (Global registers), and the `registers`
+  run rewrites the length and an entry while the calendar runs, which the old model fails. The bench's
+  32-cycle guard on calendar writes leaves writes within 4 to 32 cycles of a boundary untested.
 - The test-mode timing of functional inputs assumes that the tester drives them 2 ns after their group's
   edge (constraints/voq_group/test_ports.sdc); a neighbour that drove them from its own flop at the edge
   would need that statement revisited.
