@@ -737,3 +737,7 @@ seeds 1 to 6, as do all 28 runs of ``make bench-rtl`` (83 s) and the sign-off co
 items), while the old model fails at the first boundary after the first change (``ul0: ul_valid high outside
 a send window of an enabled slot``, cycle 23,225 at seed 1), and a model with only the modulo left, or a copy
 of the sequencer that wraps by modulo and passed the run before, fails at the shrink (cycle 25,225).
+
+The command's bench and mutant checks on this bench (commit 8f7118b, ``signoff run signoff/uplink_port.toml
+--only bench,mutants -j 3``, 2026-12-26) pass 15 of 15 runs at the partition (1,711 s) and catch 28 of 30
+mutants and 20 of 20 in control logic (2,523 s). The survivors are 26 and 32, as argued above.
