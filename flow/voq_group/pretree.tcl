@@ -1,10 +1,10 @@
-# SHARED DELAY OF THE TOP'S REGISTERS
-# The top's registers are clocked later than the partitions' clk pins by about the partitions' internal
-# insertion. Left to the tree builder, that delay comes as chains of single buffers in each branch below the
-# first split, so a path across the band shares only the first 216 of its 689 ps of clock, and the 5% derate
-# on the rest costs setup and brings hold repair (Top setup 1). Here the delay is one chain straight below the
-# top registers' clock mux, ahead of the tree, so that every register of the top shares it; the tree builder
-# counts the time behind the design's own buffers and balances the rest.
+# SHARED DELAY OF THE BAND'S REGISTERS
+# The ring's stage registers, in the channels up to 500 um north of the band, set the tree's latency, and the
+# tree builder builds the band's branches out to it with chains of single buffers below the first split. A
+# path across the band then shares only the first 216 of its 689 ps of clock, and the derate on the rest
+# costs setup and hold cells (Top setup 2). The band's sinks therefore go behind one chain below their clock
+# mux, ahead of the tree, and the ring's stage registers stay on the mux. The tree builder counts the time
+# behind the design's own buffers and balances the rest.
 
 # The cell that clk_core and test_clk4 both reach past the clk_core port's repeaters, with no clk_axi: the
 # clock mux of the top's registers.
@@ -47,8 +47,6 @@ foreach iterm [$top_mux getITerms] {
     set top_mux_net [[$iterm getNet] getName]
   }
 }
-# The ring's stage registers stand in the channels up to 500 um north of the band, and their branch sets
-# the tree's latency, so they stay on the mux and only the band's sinks go behind the chain.
 set ring_prefixes {}
 foreach {stage gap} $RING_STAGES {
   lappend ring_prefixes "$stage."
