@@ -741,3 +741,8 @@ of the sequencer that wraps by modulo and passed the run before, fails at the sh
 The command's bench and mutant checks on this bench (commit 8f7118b, ``signoff run signoff/uplink_port.toml
 --only bench,mutants -j 3``, 2026-12-26) pass 15 of 15 runs at the partition (1,711 s) and catch 28 of 30
 mutants and 20 of 20 in control logic (2,523 s). The survivors are 26 and 32, as argued above.
+At the top the same checks (``signoff/voq_group.toml``, ``-j 4``) pass 16 of 16 runs (981 s) and catch 28 of
+30 mutants, one set aside by the command's rule, and 19 of 20 in control logic, one proved equivalent
+(2,860 s). The survivors are ``port_ingress.sv`` 87 (mutant 5, a bit of the length limit's constant in
+``u_port1``), ``downlink_buffer.sv`` 547 (25, downlink buffer 1's clear of ``visible_nonempty``) and
+``drain_engine.sv`` 579 (99, ``u_port0``'s flush of ``tag_header_valid``); none of them was read further.

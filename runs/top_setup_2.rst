@@ -203,16 +203,38 @@ stands within 1.2 um of the edge, at x = 327.4 to 327.7 and 532.6 to 532.9 um, w
 at 0.06 um, with no violation. The cause is the demand into the crossbar at those two channels, the class of
 review row L18.
 
+Without the length bounds
+-------------------------
+
+The global route with bus legs and route repair alone (the third row of the global-route table, -339.8 ps
+at SS) went through the detailed route too, with the stage as it is now. Its first call left 50 violations
+after 14 rounds (975 s), and its second call closed the route (50 to 0, 2,171 s, the single-threaded phase
+of the channels' nets again). Its timing from the stage's extraction:
+
+.. code-block:: text
+
+   func_SS        setup worst   -252.1 ps  failing   1001 (report capped)
+   func_SS        hold  worst    -10.1 ps  failing      1
+   func_FF        hold  worst    -21.1 ps  failing    245
+   shift and capture met, setup and hold
+
+That is 105.8 ps better than Drain fix 2's routed top at SS, and shift setup, which missed by 15.1 ps on
+Drain fix 2's route, is met. The length bounds gain another 117 ps on the route but leave the violations of
+the next section. This route is the one that the flow now builds: the tree's chain in
+``flow/voq_group/pretree.tcl`` and the bus legs and route repair in ``flow/voq_group/preroute.tcl``, with the
+layer release in ``tools/routing.tcl``. Its global route, run again with the flow's scripts from the same
+clock-tree database, gave the same database to the byte, and the flow's later stages ran from it.
+
 Result
 ------
 
-The shared delay and the three route changes take the top's routed setup at SS from -357.9 ps (Drain fix 2)
-to -134.9 ps, but neither route closes (94 and 38 violations), so the ECO did not run, no layout was
-finished, and none of these changes is in the flow. The next attempt that these runs point to is a place and
-route plan for the two channels next to the crossbar: fewer band nets dropping there, the crossbar's inputs
-taken over the macros on M6 to pins beyond the channels, or the straps moved off those edges, judged at the
-detailed route.
+The shared delay with bus legs and route repair routes clean at -252.1 ps at SS, against -357.9 ps for Drain
+fix 2's route, and is in the flow. With the length bounds as well the route reaches -134.9 ps but keeps 94
+violations (38 with the pin-edge strips) at the two channels next to the crossbar, so the bounds and the
+strips stay out of the flow (``top_setup_2/preroute.tcl`` holds them). The next attempt that these runs
+point to is a place and route plan for those two channels: fewer band nets dropping there, the crossbar's
+inputs taken over the macros on M6 to pins beyond the channels, or the straps moved off those edges, judged
+at the detailed route, after which the length bounds can come back.
 
-Not done: an ECO, GDS or sign-off of either layout, a run with the strips alone, and any change of the
-band's supply grid. The route changes went through the detailed route only on the new tree, never on Drain
-fix 2's.
+Not done: an ECO of the two routes with violations, a run with the strips alone, any change of the band's
+supply grid, and the route changes through the detailed route on Drain fix 2's tree.

@@ -127,8 +127,9 @@ Open, each listed with its figure in `signoff/pending`:
   partition (27 and 19 in Sign-off 13). `buffer_manager.sv` 344 (mutant 32, page 172's bank 7 end bit) and
   184 (mutant 26, queue 8's cursor lookup) survive: we argue that neither can reach the ports, and monitors
   in every bench run and in a scratch case holding 171 pages never saw either change an output; this is
-  argued and probed, not proven. The top's mutant check on that bench had not ended at this commit; on the
-  earlier bench three mutants survived it (Sign-off 12).
+  argued and probed, not proven. At the top the same checks pass 16 of 16 runs and catch 28 of 30 and 19 of 20;
+  `port_ingress.sv` 87, `downlink_buffer.sv` 547 and `drain_engine.sv` 579 survive there and were not read
+  further (Bench on the RTL).
 - Release 1.0: no release run has been made yet.
 - The sign-off command takes at most twelve bench runs, so both levels' lists leave out `line_rate`,
   `slot_after_drop` and the second seeds of `ready_random` and `line_rate_queues`, which `make bench-rtl` runs.
