@@ -197,9 +197,7 @@ $(foreach level,$(FLOW_LEVELS),$(if $($(level)_BLACKBOXES),$(eval $(call partiti
 LATE_LEVEL_SCRIPTS := late.tcl pretree.tcl posttree.tcl preroute.tcl
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)_SETTINGS += $(filter-out %/settings.tcl \
   $(addprefix %/,$(LATE_LEVEL_SCRIPTS)),$(wildcard flow/$(level)/*.tcl))))
-# A level with a preroute file also counts the routing rules that it sources.
-$(foreach level,$(FLOW_LEVELS),$(eval $(level)_LATE := $(wildcard $(addprefix flow/$(level)/,$(LATE_LEVEL_SCRIPTS))) \
-  $(if $(wildcard flow/$(level)/preroute.tcl),$(ROUTE_HOOKS))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)_LATE := $(wildcard $(addprefix flow/$(level)/,$(LATE_LEVEL_SCRIPTS)))))
 
 # LAST STAGE
 # The gate, the picture and the equivalence check read a level's last stage. LEVEL_LAST_STAGE and

@@ -7,15 +7,13 @@ set CLOCK_MAX_SKEW 20                   ;# ps, inside the 30 ps that port regist
 set CLOCK_CLUSTER_SIZE 24
 set CLOCK_CLUSTER_DIAMETER 40
 set AXI_DELAY_BUFFER BUFx4_ASAP7_75t_SL  ;# the chain that balances the AXI tree to clk_core's (posttree.tcl)
-set TOP_CLOCK_DELAY_CELL BUFx4_ASAP7_75t_SL  ;# the chain below the top registers' clock mux (pretree.tcl)
-set TOP_CLOCK_DELAY_CELLS 10             ;# about 200 ps at SS: the band's registers then come with the ring stages' and the partitions'
 
 # REPAIR
 set SETUP_MARGIN 0                      ;# ps; repair with margin churned and was taken back (Partition clock tree 1)
 set ECO_SETUP_MARGIN 0
-# Setup and hold are repaired on the global routes. Design-rule repair there buffered 51,000 nets for sharper
-# edges and lost setup (Top setup 1), so it stays out.
-set ROUTE_REPAIR {setup hold}
+# The first two tries of full repair on the top's global routes ran over half an hour without an end; a route
+# with no repair there left every hold path unrepaired (Top route 1). The top repairs hold only.
+set ROUTE_REPAIR {hold}
 set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}  ;# hold repair only
 set HOLD_MARGIN 6                       ;# ps, as in the partition (its late settings)
 
