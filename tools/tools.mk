@@ -15,8 +15,6 @@ LAYOUT := laypnr
 LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
 # Settings that only this tool takes, sourced by the stages that optimize
 LAYOUT_HOOKS := tools/layout.tcl
-# Net routing rules, sourced by a level's preroute file; they count in the keys from the tree on
-ROUTE_HOOKS := tools/routing.tcl
 # Checks of a layout run as a stage does
 LAYOUT_CHECK_RUN = $(LAYOUT_RUN)
 
