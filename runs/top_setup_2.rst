@@ -220,21 +220,69 @@ of the channels' nets again). Its timing from the stage's extraction:
 
 That is 105.8 ps better than Drain fix 2's routed top at SS, and shift setup, which missed by 15.1 ps on
 Drain fix 2's route, is met. The length bounds gain another 117 ps on the route but leave the violations of
-the next section. This route is the one that the flow now builds: the tree's chain in
-``flow/voq_group/pretree.tcl`` and the bus legs and route repair in ``flow/voq_group/preroute.tcl``, with the
-layer release in ``tools/routing.tcl``. Its global route, run again with the flow's scripts from the same
-clock-tree database, gave the same database to the byte, and the flow's later stages ran from it.
+the next section. The flow's scripts for this route (the tree's chain as the tree stage's pretree file, the
+bus legs in the preroute file, the layer release in a tool hook, ``ROUTE_REPAIR`` of setup and hold) gave,
+from the same clock-tree database, the same global route to the byte, and the flow's ECO, finish and GDS
+stages then ran on this route:
+
+.. code-block:: text
+
+   ECO      rounds 1, 2 and 4 kept, 3 and 7 to 10 undone; no end missed hold after them
+   final    setup -252.5 ps at SS (func), met at FF; shift setup +78.9 ps; hold met in every mode (+0.8 ps at FF)
+   gate     passes, with setup and the unconstrained ends listed
+
+The project's checks on that final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Drain fix 2
+     - This layout
+   * - Flat timing, func setup at SS
+     - -382.7 ps, 5,507 ends
+     - -252.5 ps, 3,003 ends
+   * - Flat timing, func hold at SS
+     - met
+     - -1.0 ps on ``ring_out_data[117]``
+   * - Flat timing, shift setup at SS
+     - -15.3 ps
+     - +78.8 ps
+   * - clk_core port registers from their mean at SS, TT, FF
+     - +47.1, 49.0, 49.4 ps (``u_port3/clk``)
+     - -67.8 ps (``u_ring_stage2.out_data[117]``), +57.7, +60.4 ps (``u_port0/clk``)
+   * - Insertion of the top's registers at SS
+     - 673.3 ps at most, 650.4 mean
+     - 688.5 ps at most, 656.3 mean
+   * - Insertion of the partitions' registers at SS
+     - 693.4 ps at most
+     - 692.2 ps at most
+   * - Hold cells, all modes
+     - 9.82% of cell area
+     - 9.38% (33,624 cells)
+   * - SLVT share
+     - 17.22%
+     - 27.25% (limit 28%)
+
+The ring's stage registers, which stay on the mux, come out of the tree 68 ps before the port registers'
+mean at SS, because the tree builder balances the chain's branch against theirs only coarsely, and the
+output ``ring_out_data[117]`` then misses hold by 1.0 ps. Setup is far better, but the port registers'
+spread, the flat hold and the top's insertion are worse than on Drain fix 2, so this layout did not replace
+it and its scripts went back out of the flow. ``top_setup_2/pretree.tcl`` and the first section of
+``top_setup_2/preroute.tcl`` rebuild it. The ring's branch needs a delay of its own, balanced by hand to the
+port registers' mean as the AXI registers' chains are, before the layout can be taken.
 
 Result
 ------
 
-The shared delay with bus legs and route repair routes clean at -252.1 ps at SS, against -357.9 ps for Drain
-fix 2's route, and is in the flow. With the length bounds as well the route reaches -134.9 ps but keeps 94
-violations (38 with the pin-edge strips) at the two channels next to the crossbar, so the bounds and the
-strips stay out of the flow (``top_setup_2/preroute.tcl`` holds them). The next attempt that these runs
-point to is a place and route plan for those two channels: fewer band nets dropping there, the crossbar's
-inputs taken over the macros on M6 to pins beyond the channels, or the straps moved off those edges, judged
-at the detailed route, after which the length bounds can come back.
+The shared delay with bus legs and route repair routes clean and reaches -252.5 ps at SS after the ECO,
+against -382.7 ps for Drain fix 2, but leaves the ring's stage registers 68 ps early, so it is not the layout
+of record. With the length bounds as well the route reaches -134.9 ps but keeps 94 violations (38 with the
+pin-edge strips) at the two channels next to the crossbar. The next attempts that these runs point to are a
+hand-balanced delay for the ring's branch with the shared chain, and a place and route plan for those two
+channels (fewer band nets dropping there, the crossbar's inputs taken over the macros on M6 to pins beyond
+the channels, or the straps moved off those edges), after which the length bounds can come back.
 
 Not done: an ECO of the two routes with violations, a run with the strips alone, any change of the band's
-supply grid, and the route changes through the detailed route on Drain fix 2's tree.
+supply grid, the route changes through the detailed route on Drain fix 2's tree, and the command's whole
+run, IR and electrical checks on the clean layout. SLOTCHECK

@@ -1,5 +1,6 @@
 # Sourced as flow/voq_group/preroute.tcl, with ROUTE_REPAIR {setup hold} and PIN_EDGE_KEEPOUT {2.0 3.0} in
-# flow/voq_group/late.tcl; the pin edges were in the second global route only.
+# flow/voq_group/late.tcl. The clean route of Top setup 2 ran the band legs alone; the routes with violations
+# added the length bounds, and the last of them the pin edges.
 source flow/voq_group/buses.tcl
 source tools/analysis.tcl
 

@@ -83,12 +83,13 @@ Open, each listed with its figure in `signoff/pending`:
   launch and capture clocks part near the tree's root, and the downlink buffers' bank select spread over
   350 um. Fixing the crossbar's output inverters at its edges cured the first class on an earlier layout and
   made the second worse by 156 ps (Top route 4). Top setup 2 built the tree again with the band's registers
-  behind one delay chain below their clock mux, so that the band's launch and capture clocks share it, and
-  with Top setup 1's three changes the top's routed setup read -134.9 ps at SS against -357.9 ps for Drain
-  fix 2's route. That route kept 94 violations, and 38 with strips kept free of cells at the buffer macros'
-  pin edges, all at the two pin channels next to the crossbar's gap, where the band's data drop off the
-  macros into the crossbar. The ECO runs only on a clean route, so no layout was finished and none of these
-  changes is in the flow; the scripts are in `runs/top_setup_2/`.
+  behind one delay chain below their clock mux, so that the band's launch and capture clocks share it. With
+  setup repair on the global routes and the band legs released, that top routes clean and reads -252.5 ps at
+  SS after the ECO (flow and flat timing; hold met in the flow, shift setup met), but the ring's stage
+  registers, left on the mux, come 67.8 ps before the port registers' mean, flat hold misses by 1.0 ps at
+  `ring_out_data[117]`, and the top's insertion rises to 688.5 ps, so Drain fix 2 stays the layout of record
+  and none of these changes is in the flow. With the length bounds as well the route reached -134.9 ps but kept 94
+  violations at the two pin channels next to the crossbar's gap. The scripts are in `runs/top_setup_2/`.
 - Electrical at the top: slew over 0.32 ns on 267 pins at SS, up to 1.24 ns (Sign-off 12), against 187 pins
   and 0.700 ns on Drain fix 1.
 - The top's whole sign-off run on Drain fix 2 (Sign-off 12, 5 h 10 min) ends SIGNOFF FAIL with 22 checks
