@@ -648,10 +648,10 @@ files named in the last column.
      - top_setup_2.rst
    * - voq_group
      - the same tree with bus legs and route repair only, through ECO and GDS: clean, but the ring's stage
-       registers 67.8 ps before the port registers' mean and flat hold -1.0 ps; not taken
+       registers 67.8 ps before the port registers' mean and flat hold -17.2 ps at FF; not taken
      - -252.5 (flow and flat)
      - -69.9 ns (flat, 3,003 ends)
-     - +0.8 (FF, flow); -1.0 (flat, SS)
+     - +0.8 (FF, flow); -17.2 (flat, FF)
      - 16,654 markers
      - 0 (router)
      - 173,508 cells, SLVT 27.25%

@@ -242,9 +242,12 @@ The project's checks on that final database:
    * - Flat timing, func setup at SS
      - -382.7 ps, 5,507 ends
      - -252.5 ps, 3,003 ends
-   * - Flat timing, func hold at SS
+   * - Flat timing, func hold at SS, TT, FF
      - met
-     - -1.0 ps on ``ring_out_data[117]``
+     - -1.0 ps (1 end), -10.6 ps (280 ends), -17.2 ps (474 ends), worst at ``ring_out_data``
+   * - Flat timing, func setup at TT and FF
+     - -147.2 ps, -22.9 ps
+     - -78.0 ps (5 ends), met
    * - Flat timing, shift setup at SS
      - -15.3 ps
      - +78.8 ps
@@ -266,8 +269,10 @@ The project's checks on that final database:
 
 The ring's stage registers, which stay on the mux, come out of the tree 68 ps before the port registers'
 mean at SS, because the tree builder balances the chain's branch against theirs only coarsely, and the
-output ``ring_out_data[117]`` then misses hold by 1.0 ps. Setup is far better, but the port registers'
-spread, the flat hold and the top's insertion are worse than on Drain fix 2, so this layout did not replace
+ring's outputs then miss hold across the hierarchy, by up to 17.2 ps on 474 ends at FF, though the flow's
+own timing, with the partitions as views, meets hold. Setup is far better, but the port registers'
+spread, hold across the hierarchy and in the command's check, slew and the top's insertion are worse than on
+Drain fix 2, so this layout did not replace
 it and its scripts went back out of the flow. ``top_setup_2/pretree.tcl`` and the first section of
 ``top_setup_2/preroute.tcl`` rebuild it. The ring's branch needs a delay of its own, balanced by hand to the
 port registers' mean as the AXI registers' chains are, before the layout can be taken.
@@ -283,6 +288,18 @@ hand-balanced delay for the ring's branch with the shared chain, and a place and
 channels (fewer band nets dropping there, the crossbar's inputs taken over the macros on M6 to pins beyond
 the channels, or the straps moved off those edges), after which the length bounds can come back.
 
+The command's slack and electrical checks on the clean layout (``--only slack,electrical -j 6``, 1,675 s):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.2487 ns, g_downlink[0].u_downlink_buffer.flit_bank to u_crossbar.g_out[1].captured[247];
+        804 of 51612 endpoints miss, by 19.1 ns in all       (Drain fix 2: -0.363, 2,423 ends, 124.6 ns)
+   fail setup/func/TT: -0.075617 ns, the same path; 5 ends   (Drain fix 2: -0.1376, 35 ends)
+   setup met at FF and in shift                              (Drain fix 2: -15.7 ps at FF, -4.9 ps in shift)
+   fail hold/func/FF: -0.001193 ns, dl3_data[281] to g_downlink[3].u_downlink_buffer.port_data[281]; 26 ends
+                                                             (Drain fix 2: met)
+   fail slew/func/SS: 302 pins over, worst _101241_/B1 1.441 ns (Drain fix 2: 267 pins, 1.24 ns)
+
 Not done: an ECO of the two routes with violations, a run with the strips alone, any change of the band's
-supply grid, the route changes through the detailed route on Drain fix 2's tree, and the command's whole
-run, IR and electrical checks on the clean layout. SLOTCHECK
+supply grid, the route changes through the detailed route on Drain fix 2's tree, and on the clean layout
+the equivalence, scan, BIST and IR checks and the command's other checks.

@@ -85,9 +85,11 @@ Open, each listed with its figure in `signoff/pending`:
   made the second worse by 156 ps (Top route 4). Top setup 2 built the tree again with the band's registers
   behind one delay chain below their clock mux, so that the band's launch and capture clocks share it. With
   setup repair on the global routes and the band legs released, that top routes clean and reads -252.5 ps at
-  SS after the ECO (flow and flat timing; hold met in the flow, shift setup met), but the ring's stage
-  registers, left on the mux, come 67.8 ps before the port registers' mean, flat hold misses by 1.0 ps at
-  `ring_out_data[117]`, and the top's insertion rises to 688.5 ps, so Drain fix 2 stays the layout of record
+  SS after the ECO in the flow and in flat timing, and the command's slack check reads -248.7 ps at SS on 804
+  ends and -75.6 ps at TT, with FF and shift setup met. But the command also finds hold missed by 1.2 ps at FF
+  on 26 `dl3_data` ends and slew over its limit on 302 pins, the ring's stage
+  registers, left on the mux, come 67.8 ps before the port registers' mean, flat hold misses at the ring's
+  outputs (-17.2 ps on 474 ends at FF), and the top's insertion rises to 688.5 ps, so Drain fix 2 stays the layout of record
   and none of these changes is in the flow. With the length bounds as well the route reached -134.9 ps but kept 94
   violations at the two pin channels next to the crossbar's gap. The scripts are in `runs/top_setup_2/`.
 - Electrical at the top: slew over 0.32 ns on 267 pins at SS, up to 1.24 ns (Sign-off 12), against 187 pins
